@@ -118,7 +118,10 @@ lattice origin and supply pattern are inputs, never outputs.
    }
 
 Every key shown is required except ``unregistered`` (default: none),
-``poor_site_margin_nm`` (default: twice the pitch) and ``assembly_lef``.
+``timing.die_skew_ps``, ``poor_site_margin_nm`` (default: twice the pitch) and
+``assembly_lef``. ``timing.die_skew_ps`` is one skew allowance for every
+transfer, used only when the planner is given no clock arrival file; the test
+stacks give the file and leave the key out.
 Without ``assembly_lef`` the chiplet definitions name no LEF and
 ``read_3dbx`` refuses the assembly.
 
@@ -226,6 +229,52 @@ build the die floorplan database. It holds only what the floorplan fixes.
 Instance names are the die-top netlist's instance names. Origins follow the
 instance convention above and lie on the bump lattice's cell corners.
 
+Clock arrival
+-------------
+
+Given to ``d2dplan plan`` with ``--clocks`` and to the baseline script, and
+written again from the routed dies by ``flow/sta/check_clock.py``. It holds
+the mean clock arrival of every instance's registers in ps at each corner.
+
+.. code-block:: json
+
+   {
+     "format": "d2d-clock-1",
+     "source": "floorplan estimate by flow/stack/clock_estimate.py",
+     "corners": ["slow", "fast"],
+     "dies": {
+       "compute": {"entry": {"slow": 0.0, "fast": 0.0},
+                   "instances": {"u_lsu": {"slow": 181.0, "fast": 126.7},
+                                 "u_lane0": {"slow": 164.5, "fast": 114.8}}},
+       "memory":  {"entry": {"slow": 13.5, "fast": 13.5},
+                   "instances": {"u_bank0": {"slow": 162.9, "fast": 108.8}}}
+     }
+   }
+
+=============================== ===============================================
+key                             meaning
+=============================== ===============================================
+``corners``                     corner names; every time below gives each
+``dies.D.entry``                arrival of die D's clock entry (its clock port
+                                or clock bump) from the common source, with
+                                the bottom die at that corner, because the top
+                                die's clock crosses the bottom die first
+``dies.D.instances.I``          mean arrival of instance I's registers from
+                                die D's clock entry, with die D at that corner
+=============================== ===============================================
+
+Both dies must be present and every instance of the bump plan's floorplans
+must be named once. Times are finite and not negative. Unknown keys are
+refused.
+
+The estimate is made from tree figures that the flows keep beside each
+stack's placements (``clock_trees.json``, format ``d2d-trees-1``): for each
+master its tile size and the mean register arrival from its clock port at each
+corner (``insertion_ps``), and under ``die_wire`` the resistance and
+capacitance per um of the die top's clock wire and the load of a partition's
+clock pin. Both files carry a ``source`` line saying where the figures come
+from.
+
 Decision file
 -------------
 
@@ -273,10 +322,12 @@ the next run and records every choice with its reason.
 present only on a link that passes through a feedthrough channel.
 An unregistered signal has ``"link": null`` in ``signals``. In ``budgets``,
 ``compute_ps`` and ``memory_ps`` are each die's share of the period, counted
-from that die's registers' mean clock arrival, and ``hold_min_ps`` is the
-least register-to-bump or bump-to-register delay each die guarantees. A bond
-input's minimum delay is the other die's ``hold_min_ps`` plus ``bond_ps`` less
-``skew_ps``.
+from the mean clock arrival of the registers of the instance that holds the
+port, and ``hold_min_ps`` is the least register-to-bump or bump-to-register
+delay each die guarantees. ``skew_ps`` is the transfer's skew allowance (see
+"Clock arrival"). A bond input's minimum delay is the other die's
+``hold_min_ps`` plus ``bond_ps`` less ``skew_ps``. ``inputs.clocks`` is the
+SHA-256 of the clock arrival file, present when one was given.
 ``reason`` is ``null`` or an object ``{"code": C, "detail": TEXT}`` with C one
 of ``capacity``, ``blockage``, ``shared_plan``, ``budget`` or ``replay``.
 

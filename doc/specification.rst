@@ -232,7 +232,8 @@ Budgets
 
 Every bond signal is registered on both dies, and each transfer must fit one
 period T of the common clock, including the bond delay b and the skew
-allowance s between the dies. For a transfer launched on die L and captured on
+allowance s between the launching and the capturing instance (see "Clock
+arrival and skew" below). For a transfer launched on die L and captured on
 die C, the planner estimates each side's stage delay from the register to the
 bond pin:
 
@@ -291,8 +292,48 @@ die. For every transfer ``dL + dC + b + s = T`` exactly, and
 ``hL + hC = s + hold_margin``.
 
 The unregistered bond signals named in the bump plan (``d2d_clk_mem`` and
-``d2d_rst_mem_n``) are placed as a class of their own, on clear sites, with no
-budget written.
+``d2d_rst_mem_n``) are placed as a class of their own, on the clear sites
+nearest the middle of the bond overlap, with no budget written.
+
+Clock arrival and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks come from one source. The bottom die's clocks enter at the middle
+of its south edge, on M9 in the column gap nearest the die centre, and the
+package's clock buffer is taken to be a BUFx24. The top die's clock crosses
+the bottom die to the clock bump nearest the middle of the bond overlap and
+enters the top die there. Every partition's clock pin sits on the free bump
+site nearest its tile centre, so the die top's clock wire runs at most half a
+die from its entry to any partition. The die top has no cells, and each
+partition's own tree starts at its clock pin.
+
+The planner takes every instance's clock arrival from a file
+(``--clocks``, format in "Data formats", section "Clock arrival"). For
+instance i on die D at corner k, r_i = entry_D + a_i, where a_i is the mean
+arrival of i's registers from die D's clock entry with die D at corner k, and
+entry_D is the arrival of that entry from the source with the bottom die at
+its own corner. The two dies come from different wafers, so each may sit at
+either corner. The skew allowance of a transfer from instance L to instance C
+is the worst difference over the four corner pairs, rounded up to a whole ps:
+
+``s = max over (k_bottom, k_top) of | r_L - r_C |``
+
+It replaces the single ``die_skew_ps`` of earlier plans in both the setup
+split and the hold need of that transfer. A master's budget is the worst over
+all its instances, as for every other share. Flat STA times each bond port
+against the mean clock arrival of the registers of the instance that holds
+it, which is the reference the block was hardened against, so ``s`` covers
+the offset between the two instances and nothing else.
+
+Before routing the file is an estimate (``flow/stack/clock_estimate.py``).
+Each die's clock wire is modelled as a riser from the entry to the row of
+clock pins, a trunk along the row and a stub to each pin, and its Elmore delay
+is taken with the resistance and capacitance per um of minimum-width M8. To
+that comes each master's tree insertion at each corner, measured on its
+hardened block. After routing, ``flow/sta/check_clock.py`` rebuilds the file
+from flat STA of both dies and fails when any transfer sees more skew than its
+budget allowed. The baseline takes its single skew allowance as the worst of
+the same estimate over all its bonded instance pairs.
 
 Reasons
 -------

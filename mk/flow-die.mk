@@ -49,7 +49,10 @@ baseline-plan:
 	    -p "hierarchy -top $${die}_die" \
 	    -p "proc; opt_clean; write_json $(RUN)/plan/$${die}_die.json" || exit 1; \
 	done
-	$(DIE_PYTHON) flow/baseline/baseline_plan.py --bumpplan $(STACK_DIR)/bumpplan.json \
+	$(DIE_PYTHON) flow/stack/clock_estimate.py --bumpplan $(STACK_DIR)/bumpplan.json \
+	  --placements $(foreach die,$(DIES),$(STACK_DIR)/$(die).placement.json) \
+	  --trees $(STACK_DIR)/clock_trees.json --out $(RUN)/plan/clocks.json
+	$(DIE_PYTHON) flow/baseline/baseline_plan.py --bumpplan $(STACK_DIR)/bumpplan.json --clocks $(RUN)/plan/clocks.json \
 	  $(foreach die,$(DIES),--placement $(die)=$(STACK_DIR)/$(die).placement.json \
 	    --netlist $(die)=$(RUN)/plan/$(die)_die.json) \
 	  $(foreach m,$(sort $(foreach die,$(DIES),$(call die_masters,$(die)))),\

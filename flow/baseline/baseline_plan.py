@@ -198,6 +198,31 @@ def bond_signals(plan, bottom, top):
     return signals
 
 
+def interface_skew(path, signals, bottom, top):
+    """Worst clock skew over the bonded instance pairs, each die at either corner."""
+    arrivals = load_json(path, "d2d-clock-1")
+    corners = arrivals["corners"]
+    entry = {name: die["entry"] for name, die in arrivals["dies"].items()}
+    owner = {inst: name for name, die in arrivals["dies"].items() for inst in die["instances"]}
+    times = {inst: t for die in arrivals["dies"].values() for inst, t in die["instances"].items()}
+
+    def arrival(inst, bottom_corner, top_corner):
+        if inst not in times:
+            raise PlanError(f"{path}: no clock arrival for instance {inst}")
+        die = owner[inst]
+        return entry[die][bottom_corner] + times[inst][bottom_corner if die == bottom["name"] else top_corner]
+
+    worst = 0.0
+    for signal in signals:
+        if signal["unregistered"]:
+            continue
+        launch = signal.get("source") or signal["landing"]
+        for a in corners:
+            for b in corners:
+                worst = max(worst, abs(arrival(launch, a, b) - arrival(signal["top_owner"], a, b)))
+    return int(-(-worst // 1))
+
+
 def instance_under(box, die):
     cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
     for inst in die["instances"].values():
@@ -287,17 +312,33 @@ def assign_bumps(signals, plan, bottom, top):
     pitch, ox, oy, _, _ = site_grid(plan)
     free = {}
     bumps = {}
+    bond_area = overlap((0, 0) + tuple(bottom["size"]), footprint_of_die(top))
+
+    # Clock and reset nearest the middle of the bond area
+    # The die tops feed every partition from there, as the planner's stack does.
+    centre = ((bond_area[0] + bond_area[2]) / 2, (bond_area[1] + bond_area[3]) / 2)
+    middle = sorted((s for s in sites_in(bond_area, plan) if supply_net(s, plan) is None),
+                    key=lambda s: (abs(ox + s[0] * pitch - centre[0]) + abs(oy + s[1] * pitch - centre[1]), s[1], s[0]))
     for signal in signals:
+        if signal["unregistered"]:
+            if not middle:
+                raise PlanError(f"{signal['label']}: no free site in the bond area")
+            site = middle.pop(0)
+            signal["site"] = site
+            bumps[site] = signal["label"]
+
+    for signal in signals:
+        if signal["unregistered"]:
+            continue
         region_key = (signal["landing"], signal["top_owner"])
         if region_key not in free:
             region = overlap(bottom["instances"][signal["landing"]]["box"], top["instances"][signal["top_owner"]]["box"])
-            free[region_key] = [s for s in sites_in(region, plan) if supply_net(s, plan) is None]
+            free[region_key] = [s for s in sites_in(region, plan) if supply_net(s, plan) is None and s not in bumps]
         if not free[region_key]:
             raise PlanError(f"{signal['label']}: no free site over {signal['landing']} and {signal['top_owner']}")
         site = free[region_key].pop(0)
         signal["site"] = site
         bumps[site] = signal["label"]
-    bond_area = overlap((0, 0) + tuple(bottom["size"]), footprint_of_die(top))
     supply_count = 0
     for site in sites_in(bond_area, plan):
         net = supply_net(site, plan)
@@ -595,6 +636,7 @@ def main():
     parser.add_argument("--master-size", action="append", default=[], help="MASTER=W,H in nm")
     parser.add_argument("--master-params", action="append", default=[],
                         help="MASTER=\"NAME VALUE ...\" as the block flow passes them to the hardened top")
+    parser.add_argument("--clocks", help="clock arrival of every instance (d2d-clock-1)")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--bump-lef", required=True)
     parser.add_argument("--out", required=True)
@@ -628,9 +670,12 @@ def main():
 
         period = plan["timing"]["clocks"][bottom["name"]]["period_ps"]
         bond = plan["timing"]["bond_delay_ps"]
-        skew = plan["timing"]["die_skew_ps"]
+        skew = interface_skew(args.clocks, signals, bottom, top) if args.clocks else plan["timing"].get("die_skew_ps")
+        if skew is None:
+            raise PlanError("no skew allowance: give --clocks or timing.die_skew_ps in the bump plan")
         share = (period - bond - skew) // 2
-        budget = {"method": "even split of the period between the dies, after bond delay and die skew",
+        budget = {"method": "even split of the period between the dies, after bond delay and the worst skew "
+                            "between any two bonded instances",
                   "period_ps": period, "bond_ps": bond, "skew_ps": skew,
                   "die_ps": {bottom["name"]: share, top["name"]: period - bond - skew - share},
                   "hold_min_ps": {bottom["name"]: plan["timing"]["hold_margin_ps"],

@@ -132,9 +132,16 @@ for {set row_y [expr {$pitch / 2}]} {$row_y < $die_height} {incr row_y $pitch} {
     lappend slots [expr {((($row_y + $step * 80 - 116) / 80) * 80) + 116}]
   }
 }
+set clock_names {}
+dict for {die_name clock} [dict get $bumpplan timing clocks] { lappend clock_names [dict get $clock name] }
 set package_ports {}
+set clock_ports {}
 foreach bterm [$block getBTerms] {
   if {[dict exists $bond_ports [$bterm getName]]} continue
+  if {[$bterm getName] in $clock_names} {
+    lappend clock_ports $bterm
+    continue
+  }
   lappend package_ports $bterm
 }
 if {[llength $package_ports] > [llength $slots]} {
@@ -242,5 +249,51 @@ foreach bump $supply_bumps {
   if {!$joined} { error "$net pad at ($cx, $cy) has neither a $net stripe beside it nor a $net strap under it" }
 }
 puts "die top: [dict size $stripes] M8 stripes, $cut_count V7 cuts onto straps, $drops pad drops onto straps"
+
+# Clock package pins
+# Clocks enter on M9 at the middle of the south edge, in the column gap
+# nearest the die centre that no supply shape takes, so the die-level wire
+# to the farthest partition is half the die wide.
+set m9_grid [$block findTrackGrid $m9]
+set m9_tracks [lsort -integer -unique [$m9_grid getGridX]]
+set taken {}
+foreach name {VDD VSS} {
+  foreach swire [$supply($name) getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      lappend taken [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+set pin_depth 400
+set lattice_x [lindex [dict get $bumpplan lattice_origin_nm] 0]
+set gaps {}
+for {set gap_x [expr {$lattice_x + $pitch / 2}]} {$gap_x < $die_width} {incr gap_x $pitch} {
+  lappend gaps [list [expr {abs($gap_x - $die_width / 2)}] $gap_x]
+}
+set clock_ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_ports]
+foreach bterm $clock_ports {
+  set placed 0
+  foreach gap [lsort -integer -index 0 [lsort -integer -index 1 $gaps]] {
+    lassign $gap distance gap_x
+    set track [lindex $m9_tracks [lsearch -bisect -integer $m9_tracks $gap_x]]
+    set box [list [expr {$track - 20}] 0 [expr {$track + 20}] $pin_depth]
+    set clear [expr {abs($track - $gap_x) <= 80}]
+    foreach shape $taken {
+      lassign $shape x0 y0 x1 y1
+      if {[lindex $box 0] - 80 < $x1 && [lindex $box 2] + 80 > $x0 && $y0 < $pin_depth + 80} { set clear 0 }
+    }
+    if {!$clear} continue
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 {*}$box
+    $bpin setPlacementStatus FIRM
+    lappend taken $box
+    set gaps [lsearch -inline -all -not -exact $gaps $gap]
+    puts "die top: clock [$bterm getName] enters on M9 at x = [expr {$track / 1000.0}] um on the south edge"
+    set placed 1
+    break
+  }
+  if {!$placed} { error "no free column gap on the south edge for clock [$bterm getName]" }
+}
 
 write_db $out/1_floorplan.odb

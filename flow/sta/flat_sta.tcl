@@ -50,6 +50,27 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Port environment
+proc port_net {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] != 1} { error "port [get_full_name $port] is on no single net" }
+  return $net
+}
+
+# A feed is a package input wired straight to an unregistered bond output,
+# such as the top die's clock and reset on the bottom die.
+proc is_feed {port} {
+  upvar #0 bond_pattern pattern unregistered unregistered
+  set net [port_net $port]
+  if {[llength [get_pins -quiet -of_objects $net]]} { return 0 }
+  set outputs [lsearch -all -inline -not -exact [get_ports -of_objects $net] $port]
+  if {![llength $outputs]} { return 0 }
+  foreach other $outputs {
+    set name [get_full_name $other]
+    if {![string match $pattern $name] || [lsearch -exact $unregistered [regsub {\[.*} $name ""]] < 0} { return 0 }
+  }
+  return 1
+}
+set feed_inputs {}
 set bond_inputs {}
 set bond_outputs {}
 set package_inputs {}
@@ -58,6 +79,10 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name eq [get_full_name $clock_port]} continue
   set direction [get_property $port direction]
+  if {$direction eq "input" && ![string match $bond_pattern $name] && [is_feed $port]} {
+    lappend feed_inputs $port
+    continue
+  }
   if {[string match $bond_pattern $name]} {
     if {[lsearch -exact $unregistered [regsub {\[.*} $name ""]] >= 0} continue
     if {$direction eq "input"} { lappend bond_inputs $port } else { lappend bond_outputs $port }
@@ -69,6 +94,57 @@ foreach port [get_ports *] {
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $bond_inputs $package_inputs]
 set_load 2 [concat $bond_outputs $package_outputs]
+
+# The package's clock buffer is assumed to be a BUFx24, and on the top die
+# the bottom die's feed stands in the same place.
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y [concat $clock_port $feed_inputs]
+
+# Clock arrival of every partition copy
+# Each copy's registers are timed against their own mean arrival, as the
+# copy's block was, so a port's budget counts from the copy it enters.
+lassign [::clock_arrival::measure $budget_clock] clock_name clock_pins clock_means
+set copy_pins {}
+dict for {pin corners} $clock_pins {
+  set copy [lindex [split [sta::get_full_name $pin] /] 0]
+  dict lappend copy_pins $copy [list $pin [lindex [dict values $corners] 0]]
+}
+set arrival_table [open $out/clock_arrival.tsv w]
+puts $arrival_table "instance\tregisters\tmean_ps\tmin_ps\tmax_ps"
+set copy_reference {}
+foreach copy [lsort [dict keys $copy_pins]] {
+  set times [lmap item [dict get $copy_pins $copy] { lindex $item 1 }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best {}
+  foreach item [dict get $copy_pins $copy] {
+    lassign $item pin time
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $pin] }
+  }
+  dict set copy_reference $copy [lindex $best 1]
+  puts $arrival_table [format "%s\t%d\t%.1f\t%.1f\t%.1f" $copy [llength $times] [sta::time_sta_ui $mean] \
+    [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]]
+}
+close $arrival_table
+foreach inst [get_cells *] {
+  if {![dict exists $copy_reference [get_full_name $inst]]} { error "no register of [get_full_name $inst] is clocked by $clock_name" }
+}
+
+proc copy_outside {port} {
+  upvar #0 clock_name clock copy_reference reference
+  set copies {}
+  foreach pin [get_pins -quiet -of_objects [port_net $port]] {
+    set copy [lindex [split [get_full_name $pin] /] 0]
+    if {[dict exists $reference $copy]} { dict set copies $copy 1 }
+  }
+  if {[dict size $copies] != 1} {
+    puts "flat sta: bond port [get_full_name $port] reaches [dict size $copies] partition copies, so it counts from the die's mean"
+    incr ::die_referenced
+    return $::die_outside
+  }
+  return [list -clock $clock -reference_pin [dict get $reference [lindex [dict keys $copies] 0]]]
+}
+set die_outside [at_mean_arrival $budget_clock]
+set die_referenced 0
 
 # Bond budgets
 # A die's share counts from its registers' mean clock arrival. An input sees
@@ -83,17 +159,20 @@ proc port_budget {name} {
 }
 foreach port $bond_inputs {
   set b [port_budget [get_full_name $port]]
+  set outside [copy_outside $port]
   set_input_delay {*}$outside -max [expr {$budget_period - [dict get $b own]}] $port
   set_input_delay {*}$outside -min [expr {[dict get $b hold_other] + [dict get $b bond] - [dict get $b skew]}] $port
 }
 foreach port $bond_outputs {
   set b [port_budget [get_full_name $port]]
+  set outside [copy_outside $port]
   set_output_delay {*}$outside -max [expr {$budget_period - [dict get $b own]}] $port
   set_output_delay {*}$outside -min [expr {-[dict get $b hold_own]}] $port
 }
 
 # Package ports
 # Half a period each way, as the partitions assume for ports they do not share.
+set outside [at_mean_arrival $budget_clock]
 set half [expr {$budget_period / 2.0}]
 if {[llength $package_inputs]} {
   set_input_delay {*}$outside -max $half $package_inputs
@@ -150,6 +229,7 @@ puts $summary "partition_copies $copies"
 puts $summary "bond_ports [expr {[llength $bond_inputs] + [llength $bond_outputs]}]"
 puts $summary "bond_ports_untimed [llength $untimed]"
 puts $summary "bond_ports_failing $failing"
+puts $summary "bond_ports_die_reference $die_referenced"
 puts $summary [format "interface_setup_wns_ps %.1f" $worst_setup]
 puts $summary [format "interface_hold_wns_ps %.1f" $worst_hold]
 puts $summary [format "internal_setup_wns_ps %.1f" $internal_wns]
@@ -159,6 +239,22 @@ puts $summary [format "internal_hold_tns_ps %.1f" $internal_hold_tns]
 foreach name $untimed { puts $summary "untimed $name" }
 close $summary
 puts "flat sta: [file join $out summary.txt]"
+
+# Feed delays
+# The top die's clock reaches its bump through this die, so its wire delay
+# is part of the top die's clock arrival.
+set feeds [open $out/feeds.tsv w]
+puts $feeds "input\toutput\tdelay_ps"
+foreach port $feed_inputs {
+  set output [lsearch -all -inline -not -exact [get_ports -of_objects [port_net $port]] $port]
+  set_input_delay 0 -clock $budget_clock $port
+  set_output_delay 0 -clock $budget_clock $output
+  set ends [find_timing_paths -from $port -to $output -path_delay max]
+  if {![llength $ends]} { error "no timed path from feed [get_full_name $port] to [get_full_name $output]" }
+  puts $feeds [format "%s\t%s\t%.1f" [get_full_name $port] [get_full_name $output] \
+    [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+}
+close $feeds
 
 # An untimed bond port is a gap in the check, never a pass.
 if {[llength $untimed]} { puts "flat sta: error: [llength $untimed] bond ports have no timed path"; exit 1 }

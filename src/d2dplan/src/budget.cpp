@@ -30,8 +30,6 @@ void Planner::computeBudgets() {
     return it->second;
   };
   auto wire = [&](Coord nm) { return timing.wireDelayPsPerUm * double(nm) / 1000.0; };
-  const int holdTotal = timing.holdMarginPs + timing.dieSkewPs;
-
   for (const Link& link : links) {
     const int a = link.srcDie, b = 1 - a;
     int period = std::min(timing.clocks.at(dies[a].spec.name).periodPs, timing.clocks.at(dies[b].spec.name).periodPs);
@@ -96,7 +94,9 @@ void Planner::computeBudgets() {
       Budget budget;
       budget.signal = s;
       budget.periodPs = period;
-      int available = period - timing.bondDelayPs - timing.dieSkewPs;
+      budget.skewPs = skewPs(pa.front(), pb.back());
+      const int holdTotal = timing.holdMarginPs + budget.skewPs;
+      int available = period - timing.bondDelayPs - budget.skewPs;
       budget.dieShare[a] = int(std::floor(double(available) * estimate[a] / (estimate[a] + estimate[b])));
       budget.dieShare[b] = available - budget.dieShare[a];
       // The hold need is split by the data-path delay each side has, since a

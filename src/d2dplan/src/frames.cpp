@@ -1,5 +1,7 @@
 #include <algorithm>
+#include <cmath>
 #include <filesystem>
+#include <set>
 #include <sstream>
 
 #include "planner.h"
@@ -67,6 +69,56 @@ void Planner::load() {
     previous = readPrevious(options_.previous);
     hasPrevious = true;
   }
+  if (!options_.clocks.empty()) {
+    clockArrivals = readClockArrivals(options_.clocks);
+    hasClockArrivals = true;
+  } else if (plan.timing.dieSkewPs < 0) {
+    throw PlanError(plan.path + ": no skew allowance: give --clocks FILE or timing.die_skew_ps");
+  }
+}
+
+void Planner::checkClockArrivals() const {
+  if (!hasClockArrivals) return;
+  const std::string& file = clockArrivals.path;
+  for (int d = 0; d < 2; ++d) {
+    if (!clockArrivals.entry.count(dies[d].spec.name)) {
+      throw PlanError(file + ": missing key \"dies." + dies[d].spec.name + "\"");
+    }
+  }
+  for (const auto& [name, times] : clockArrivals.entry) {
+    if (name != dies[0].spec.name && name != dies[1].spec.name) {
+      throw PlanError(file + ": key \"dies." + name + "\": no such die in the bump plan");
+    }
+  }
+  std::set<std::string> known;
+  for (const InstData& inst : insts) {
+    known.insert(inst.name);
+    if (!clockArrivals.instances.count(inst.name)) {
+      throw PlanError(file + ": no clock arrival for instance " + inst.name + " of die " + dies[inst.die].spec.name);
+    }
+  }
+  for (const auto& [name, times] : clockArrivals.instances) {
+    if (!known.count(name)) throw PlanError(file + ": instance " + name + " is on neither die");
+  }
+}
+
+int Planner::skewPs(int launch, int capture) const {
+  if (!hasClockArrivals) return plan.timing.dieSkewPs;
+  // Each die may sit at either corner. The bottom die's corner sets the
+  // entry of both dies, because the top die's clock runs across it first.
+  const ClockArrivals& arrivals = clockArrivals;
+  auto arrival = [&](int inst, const std::string& bottomCorner, const std::string& topCorner) {
+    const DieData& die = dies[insts[inst].die];
+    const std::string& own = insts[inst].die == 0 ? bottomCorner : topCorner;
+    return arrivals.entry.at(die.spec.name).at(bottomCorner) + arrivals.instances.at(insts[inst].name).at(own);
+  };
+  double worst = 0;
+  for (const std::string& bottomCorner : arrivals.corners) {
+    for (const std::string& topCorner : arrivals.corners) {
+      worst = std::max(worst, std::abs(arrival(launch, bottomCorner, topCorner) - arrival(capture, bottomCorner, topCorner)));
+    }
+  }
+  return int(std::ceil(worst));
 }
 
 void Planner::buildFrames() {

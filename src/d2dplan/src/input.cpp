@@ -1,6 +1,7 @@
 #include <openssl/evp.h>
 
 #include <cctype>
+#include <cmath>
 #include <cstdlib>
 #include <filesystem>
 #include <fstream>
@@ -237,7 +238,10 @@ BumpPlan readBumpPlan(const std::string& path) {
     plan.timing.clocks[it.key()] = spec;
   }
   plan.timing.bondDelayPs = int(asInt(timing.req("bond_delay_ps"), path, "timing.bond_delay_ps"));
-  plan.timing.dieSkewPs = int(asInt(timing.req("die_skew_ps"), path, "timing.die_skew_ps"));
+  if (const json* skew = timing.opt("die_skew_ps")) {
+    plan.timing.dieSkewPs = int(asInt(*skew, path, "timing.die_skew_ps"));
+    if (plan.timing.dieSkewPs < 0) bad(path, "timing.die_skew_ps", "must not be negative");
+  }
   plan.timing.holdMarginPs = int(asInt(timing.req("hold_margin_ps"), path, "timing.hold_margin_ps"));
   plan.timing.wireDelayPsPerUm =
       asNumber(timing.req("wire_delay_ps_per_um"), path, "timing.wire_delay_ps_per_um");
@@ -552,6 +556,50 @@ std::pair<std::string, int> splitBit(const std::string& name) {
     }
   }
   return {name, -1};
+}
+
+ClockArrivals readClockArrivals(const std::string& path) {
+  json doc = loadJson(path, "d2d-clock-1");
+  Obj top(doc, path, "");
+  ClockArrivals arrivals;
+  arrivals.path = path;
+  arrivals.sha = sha256File(path);
+  top.req("format");
+  arrivals.source = asString(top.req("source"), path, "source");
+  const json& corners = top.req("corners");
+  if (!corners.is_array() || corners.empty()) bad(path, "corners", "must be a non-empty list");
+  for (size_t k = 0; k < corners.size(); ++k) {
+    arrivals.corners.push_back(asString(corners[k], path, "corners[" + std::to_string(k) + "]"));
+  }
+  auto readCorners = [&](const json& node, const std::string& where) {
+    Obj times(node, path, where);
+    std::map<std::string, double> result;
+    for (const std::string& corner : arrivals.corners) {
+      double value = asNumber(times.req(corner), path, where + "." + corner);
+      if (!std::isfinite(value) || value < 0) bad(path, where + "." + corner, "must be a finite arrival of 0 ps or more");
+      result[corner] = value;
+    }
+    times.done();
+    return result;
+  };
+  Obj dies(top.req("dies"), path, "dies");
+  const json& diesNode = doc.at("dies");
+  for (auto it = diesNode.begin(); it != diesNode.end(); ++it) {
+    std::string where = "dies." + it.key();
+    Obj die(it.value(), path, where);
+    arrivals.entry[it.key()] = readCorners(die.req("entry"), where + ".entry");
+    const json& instances = die.req("instances");
+    if (!instances.is_object() || instances.empty()) bad(path, where + ".instances", "must be a non-empty object");
+    for (auto inst = instances.begin(); inst != instances.end(); ++inst) {
+      if (arrivals.instances.count(inst.key())) bad(path, where + ".instances." + inst.key(), "is named on two dies");
+      arrivals.instances[inst.key()] = readCorners(inst.value(), where + ".instances." + inst.key());
+    }
+    die.done();
+    dies.req(it.key());
+  }
+  dies.done();
+  top.done();
+  return arrivals;
 }
 
 }  // namespace d2d

@@ -6,7 +6,7 @@
 namespace {
 
 const char* kUsage =
-    "usage: d2dplan plan --bumpplan FILE --out DIR [--previous DECISIONS] [--full-replan]\n"
+    "usage: d2dplan plan --bumpplan FILE --out DIR [--clocks ARRIVALS] [--previous DECISIONS] [--full-replan]\n"
     "       d2dplan --help\n"
     "\n"
     "Plans the die-to-die bumps, pins, feedthroughs and interface budgets of a\n"
@@ -18,7 +18,8 @@ const char* kUsage =
     "  --bumpplan FILE        bump plan (format d2d-bumpplan-1)\n"
     "  --out DIR              output folder\n"
     "  --previous DECISIONS   decisions.json of an earlier run to replay\n"
-    "  --full-replan          with --previous, allow kept decisions to move\n";
+    "  --full-replan          with --previous, allow kept decisions to move\n"
+    "  --clocks ARRIVALS      clock arrival of every instance (d2d-clock-1); sets each transfer's skew\n";
 
 int refuse(const std::string& message) {
   std::cerr << "d2dplan: error: " << message << "\n";
@@ -51,6 +52,8 @@ int main(int argc, char** argv) {
       ok = value(options.out);
     } else if (arg == "--previous") {
       ok = value(options.previous);
+    } else if (arg == "--clocks") {
+      ok = value(options.clocks);
     } else if (arg == "--full-replan") {
       options.fullReplan = true;
     } else if (arg == "--help" || arg == "-h") {

@@ -42,7 +42,7 @@ struct ClockSpec {
 struct Timing {
   std::map<std::string, ClockSpec> clocks;
   int bondDelayPs = 0;
-  int dieSkewPs = 0;
+  int dieSkewPs = -1;  // absent unless the bump plan gives one
   int holdMarginPs = 0;
   double wireDelayPsPerUm = 0;
   int feedthroughDelayPs = 0;
@@ -173,7 +173,20 @@ struct Previous {
   std::vector<PreviousPin> pins;
 };
 
+// Mean register clock arrival of every instance, in ps, at each corner.
+// A die's entry is the arrival of its own clock entry from the common source,
+// taken at the corner of the die that carries that path (the bottom die).
+struct ClockArrivals {
+  std::string path;
+  std::string sha;
+  std::string source;
+  std::vector<std::string> corners;
+  std::map<std::string, std::map<std::string, double>> entry;      // die, corner
+  std::map<std::string, std::map<std::string, double>> instances;  // instance, corner
+};
+
 BumpPlan readBumpPlan(const std::string& path);
+ClockArrivals readClockArrivals(const std::string& path);
 Floorplan readFloorplan(const std::string& path);
 Previous readPrevious(const std::string& path);
 

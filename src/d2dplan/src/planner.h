@@ -15,6 +15,7 @@ struct Options {
   std::string bumpPlan;
   std::string out;
   std::string previous;
+  std::string clocks;
   bool fullReplan = false;
 };
 
@@ -211,6 +212,7 @@ struct Budget {
   int periodPs = 0;
   int dieShare[2] = {0, 0};
   int holdMin[2] = {0, 0};
+  int skewPs = 0;
 };
 
 // Timing limits on one master port bit, worst over the instances that share it.
@@ -276,6 +278,8 @@ class Planner {
   std::vector<std::string> notes;
   Previous previous;
   bool hasPrevious = false;
+  ClockArrivals clockArrivals;
+  bool hasClockArrivals = false;
   long searchNodes = 0;
   bool searchExhaustive = true;
 
@@ -288,6 +292,10 @@ class Planner {
   Point bumpPoint(int signal) const;
   int keyOf(const Unit& unit, int master) const;
   Coord pinLength() const;
+  // Skew allowance between a launching and a capturing instance: the clock
+  // arrival file's worst difference over corners, else the bump plan's figure.
+  int skewPs(int launch, int capture) const;
+  void checkClockArrivals() const;
   // Supply sites whose pad lies inside both dies, in lattice order.
   std::vector<SupplyBump> supplyBumps() const;
 

@@ -350,7 +350,7 @@ void Planner::routeLinks() {
             route.length[b] = lenB;
             route.feedthroughs = int(pathA.size() + route.pathSink.size()) - 2;
             int crossed = int(std::max<size_t>(pathA.size(), 2) - 2 + std::max<size_t>(route.pathSink.size(), 2) - 2);
-            route.delayPs = timing.registerDelayPs * 2 + timing.bondDelayPs + timing.dieSkewPs +
+            route.delayPs = timing.registerDelayPs * 2 + timing.bondDelayPs + skewPs(pathA.front(), route.pathSink.back()) +
                             int(std::lround(timing.wireDelayPsPerUm * double(lenA + lenB) / 1000.0)) +
                             timing.feedthroughDelayPs * crossed;
             Coord cost = lenA + lenB;

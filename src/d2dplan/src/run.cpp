@@ -28,6 +28,7 @@ struct Scratch {
 std::string Planner::run() {
   load();
   buildFrames();
+  checkClockArrivals();
   buildRegions();
   collectSignals();
   buildAbutments();

@@ -171,6 +171,7 @@ void Planner::writeOutputs(const std::string& folderText) {
   decisions["format"] = "d2d-decisions-1";
   decisions["inputs"] = {{"bumpplan", plan.sha},
                          {"floorplans", {{dies[0].spec.name, dies[0].fp.sha}, {dies[1].spec.name, dies[1].fp.sha}}}};
+  if (hasClockArrivals) decisions["inputs"]["clocks"] = clockArrivals.sha;
   decisions["tolerance_nm"] = tolerance();
   decisions["links"] = ordered::array();
   for (const Link& link : links) {
@@ -232,7 +233,7 @@ void Planner::writeOutputs(const std::string& folderText) {
     entry[bottom + "_ps"] = budget.dieShare[0];
     entry[top + "_ps"] = budget.dieShare[1];
     entry["bond_ps"] = plan.timing.bondDelayPs;
-    entry["skew_ps"] = plan.timing.dieSkewPs;
+    entry["skew_ps"] = budget.skewPs;
     entry["hold_min_ps"] = {{bottom, budget.holdMin[0]}, {top, budget.holdMin[1]}};
     decisions["budgets"].push_back(entry);
   }
