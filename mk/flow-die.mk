@@ -25,7 +25,7 @@ hardened_masters = $(shell awk '{ print $$2 }' $(RUN)/plan/harden.txt 2>/dev/nul
 die_masters = $(shell $(DIE_PYTHON) -c 'import json,sys; print(" ".join(sorted({i["master"] for i in json.load(open(sys.argv[1]))["instances"]})))' $(STACK_DIR)/$(1).placement.json)
 hardened_as = $(shell awk '$$1 == "$(1)" { print $$2 }' $(RUN)/plan/harden.txt)
 
-.PHONY: baseline-a sta-a length-a baseline baseline-plan baseline-blocks die-tops sta length die-test
+.PHONY: baseline-a sta-a length-a clock-check-a baseline baseline-plan baseline-blocks die-tops sta length clock-check die-test
 
 baseline-a:
 	$(MAKE) --no-print-directory baseline STACK=stack_a
@@ -35,6 +35,9 @@ sta-a:
 
 length-a:
 	$(MAKE) --no-print-directory length STACK=stack_a
+
+clock-check-a:
+	$(MAKE) --no-print-directory clock-check STACK=stack_a
 
 baseline: baseline-plan baseline-blocks die-tops
 
@@ -123,6 +126,11 @@ sta:
 	done
 
 # Routed length of every net from each bump to its registers
+# Routed clock arrivals of both dies against the skew the budgets allowed
+clock-check:
+	$(DIE_PYTHON) flow/sta/check_clock.py --bumpplan $(STACK_DIR)/bumpplan.json --plan $(RUN)/plan \
+	  --sta $(RUN)/sta --estimate $(RUN)/plan/clocks.json --out $(RUN)/sta/clocks.routed.json
+
 length:
 	total=0; \
 	for die in $(DIES); do \

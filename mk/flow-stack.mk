@@ -26,9 +26,10 @@ stack-run:
 rebuild-all:
 	$(MAKE) --no-print-directory baseline-a
 	$(MAKE) --no-print-directory sta-a
+	$(MAKE) --no-print-directory clock-check-a
 	$(MAKE) --no-print-directory length-a
 	for seed in 2 3; do \
-	  $(MAKE) --no-print-directory baseline-a sta-a length-a SEED=$$seed || exit 1; \
+	  $(MAKE) --no-print-directory baseline-a sta-a clock-check-a length-a SEED=$$seed || exit 1; \
 	done
 	$(MAKE) --no-print-directory planner-a
 	$(MAKE) --no-print-directory ir-a

@@ -20,6 +20,12 @@ detailed_route {*}$options
 
 write_db $out/2_route.odb
 
+# Antenna check of the die-top wires
+# The partitions' abstracts carry no antenna figures, so only the die-top
+# nets and pad pins are judged here.
+set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+if {![string is integer -strict $antenna_nets]} { error "check_antennas returned $antenna_nets" }
+
 # Route summary
 set block [ord::get_db_block]
 set open 0
@@ -37,5 +43,6 @@ if {[file exists $out/drc.rpt]} {
 set summary [open $out/route.summary w]
 puts $summary "unrouted_nets $open"
 puts $summary "drc_violations $violations"
+puts $summary "antenna_violations $antenna_nets"
 close $summary
-puts "die top route: $open unrouted nets, $violations DRC violations"
+puts "die top route: $open unrouted nets, $violations DRC violations, $antenna_nets antenna violations"

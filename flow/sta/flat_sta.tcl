@@ -220,6 +220,15 @@ set internal_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set internal_hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set internal_hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
+# Electrical limits of the die
+# The blocks' own limits, so the die-top wires and every copy are held to them.
+set_max_transition 120 [current_design]
+set_max_fanout 32 [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/electrical.rpt
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set fanout_violations [sta::max_fanout_violation_count]
+
 set summary [open $out/summary.txt w]
 puts $summary "die $::env(STA_DESIGN)"
 puts $summary "corner $corner"
@@ -236,6 +245,9 @@ puts $summary [format "internal_setup_wns_ps %.1f" $internal_wns]
 puts $summary [format "internal_setup_tns_ps %.1f" $internal_tns]
 puts $summary [format "internal_hold_wns_ps %.1f" $internal_hold_wns]
 puts $summary [format "internal_hold_tns_ps %.1f" $internal_hold_tns]
+puts $summary "max_slew_violations $slew_violations"
+puts $summary "max_capacitance_violations $capacitance_violations"
+puts $summary "max_fanout_violations $fanout_violations"
 foreach name $untimed { puts $summary "untimed $name" }
 close $summary
 puts "flat sta: [file join $out summary.txt]"

@@ -316,6 +316,7 @@ die_tops() {
   mkdir -p "$run"
   cp -r "$work/plan" "$run/plan"
   cp "$work/harden.txt" "$run/plan/harden.txt"
+  cp "$work/floorplan/clocks.json" "$run/plan/clocks.json"
   ln -s ../blocks "$run/blocks"
   for die in $dies; do
     $tools restore-assigns --source "$work/netlists/${die}_die.v" --netlist "$run/plan/verilog/${die}_die.v" \
@@ -331,6 +332,10 @@ timing() {
 
 length() {
   make -C "$root" --no-print-directory length STACK="$stack" RUN="$run"
+}
+
+clock_check() {
+  make -C "$root" --no-print-directory clock-check STACK="$stack" RUN="$run"
 }
 
 compare() {
@@ -361,12 +366,13 @@ if [ "$mode" = full ]; then
   step bump-over-pin-routed check_pins "$work/plan" \
     "compute $run/die/compute/2_route.odb memory $run/die/memory/2_route.odb"
   step flat-sta timing
+  step clock-check clock_check
   step interface-length length
   step baseline-compare compare
 fi
 
-for name in d2dcheck check-3dblox bump-over-pin bump-over-pin-routed flat-sta interface-length; do
-  [ -f "$work/logs/$name.log" ] && grep -h "check_pins:\|check_3dblox:\|matched of\|^read_3dbx\|^compute \|^memory \|^total" \
+for name in d2dcheck check-3dblox bump-over-pin bump-over-pin-routed flat-sta clock-check interface-length; do
+  [ -f "$work/logs/$name.log" ] && grep -h "check_pins:\|check_3dblox:\|check_clock:\|matched of\|^read_3dbx\|^compute \|^memory \|^total" \
     "$work/logs/$name.log" | sed "s/^/$name: /"
 done
 echo "$passed passed, $failed failed"
