@@ -745,21 +745,79 @@ conservative ones.
    register_delay_ps       100     DFFHQNx1 clock to output 95.8 ps, rounded up
    feedthrough_delay_ps    30      one BUFx4 stage, 27.5 ps, rounded up
    bond_delay_ps           10      two pads of about 2 fF on a 1.66 kohm driver
-   die_skew_ps             60      90 ps memory clock insertion at typical x
-                                   (55.15 - 29.74) / 39.30 = 58 ps
    hold_margin_ps          20      flop hold 12.3 ps at the fast corner x 1.05
    ======================= ======= ============================================
 
-The skew allowance covers the two dies at opposite corners. The flows balance
-the two clocks at the typical corner, and then the memory die's tree is slow
-while the compute die is fast, or the reverse, so the memory die's part of the
-``clk_mem`` insertion delay sets the difference. The 90 ps of that delay is an
-estimate, to be replaced by the memory die's clock tree report once the die
-top is built. The hold requirement is then 60 + 20 = 80 ps per transfer. The
-launching flop alone gives 45.8 ps at the fast corner.
+The skew allowance is not a bump plan figure. The bump plans of the test
+stacks leave ``die_skew_ps`` out, and each stack is planned with a clock
+arrival file that ``flow/stack/clock_estimate.py`` makes from the stack's
+placements and its ``clock_trees.json``. Every transfer then gets its own
+allowance as described under "Clock arrival and skew". The launching flop
+alone gives 45.8 ps of hold at the fast corner.
 
-The split of one period (1250 ps) for three typical paths follows, with the
-bond and skew taken off first (A = 1180 ps). Lengths are estimated from tile
+For stack A the estimate gives the arrivals below, counted from the common
+source with each die at the corner named. The tree insertion of each master
+was measured on the baseline blocks and is recorded in
+``tests/cases/stack_a/clock_trees.json``. The lanes nearest the middle of the
+compute die see the least die-top wire, and the ``lsu`` at the west end sees
+the most. The memory die's entry lies 13.5 ps behind the compute die's, which
+is the wire from the compute die's entry to the bond site plus the 10 ps bond.
+
+.. table:: Clock arrival estimate
+
+   ================ ========== ==========
+   stack A          slow (ps)  fast (ps)
+   ================ ========== ==========
+   compute entry    0.0        0.0
+   u_lsu            181.0      126.7
+   u_lane0          164.5      114.8
+   u_lane1          155.1      105.4
+   u_lane2          164.5      114.8
+   u_lane3          168.0      118.3
+   memory entry     13.5       13.5
+   u_bank0          162.9      108.8
+   u_bank1          159.4      105.3
+   u_bank2          159.4      105.3
+   u_bank3          162.9      108.8
+   ================ ========== ==========
+
+As an example, the LSU link to bank 3 is launched at 181.0 ps with the compute
+die slow and captured at 13.5 + 108.8 = 122.3 ps with the memory die fast.
+That pair of corners is the worst of the four, so the transfer's allowance is
+58.7 ps rounded up to 59 ps. The allowance of every link follows. An LSU link
+is counted from ``u_lsu`` to the bank and a lane link from the bank to its
+lane.
+
+.. table:: Skew allowances
+
+   ============== ====== ====== ====== ====== ======
+   link           bank 0 bank 1 bank 2 bank 3 bank 4
+   ============== ====== ====== ====== ====== ======
+   A, LSU link    59     63     63     59     --
+   A, lane link   62     68     59     59     --
+   B, LSU link    65     68     78     68     65
+   B, lane link   56     62     53     53     53
+   CI, LSU link   59     59     --     --     --
+   CI, lane link  60     59     --     --     --
+   ============== ====== ====== ====== ====== ======
+
+The largest allowance of stack A is on the lane link of bank 1 (68 ps),
+because lane 1 sits at the compute die's clock entry and clocks earliest,
+while its bank waits for the feed through the bond. In stack B the LSU link
+to bank 2 needs 78 ps, because bank 2 lies nearest the memory die's entry and
+the ``lsu`` furthest from the compute die's.
+
+Stack B has no committed placements, so its figures are estimated on a layout
+derived like its floorplan above: the ``lsu`` and five lanes alternating R0
+and MX from the west, and bank k over lane k moved west by d. Its masters take
+stack A's tree insertion, although B's ``lsu`` is larger and its tree has not
+been measured. The CI stack's ``clock_trees.json`` gives every master the
+stack A lane's tree, also unmeasured for that stack. ``make spec-check`` runs
+the estimate on the committed files and compares both tables above.
+
+The split of one period (1250 ps) for typical paths follows, with the bond
+delay and the path's own skew allowance taken off first (A = 1250 - 10 - 59 =
+1181 ps for the far LSU link of stack A). Lengths are estimated from tile
 centres. The far LSU link of stack A runs from the ``lsu`` centre (38.4 um)
 across three lanes (230.4 um) to the middle of lane 3 (38.4 um), plus a quarter
 tile (19.2 um) across the row, 326 um in all. With three lanes crossed, the
@@ -767,19 +825,27 @@ pass-through from the bond pin to lane 3's edge and no port buffers it needs
 100 + 326 + 4 x 30 = 546 ps at the slow corner, less than the 600 ps first
 estimated, which counted a port buffer at every boundary. In stack B the bond
 strip of bank 4 lies at the east end of lane 3, which makes the path 357 um.
-The capture side's data-path estimate is its 38 ps of wire, so it takes 5 of
-the 80 ps hold need: the launch side's register and long route cover the rest
-without buffers.
+On both far links the capture side's data-path estimate is its 38 ps of wire,
+so it takes 5 ps of the hold need, and the launch side's register and long
+route cover the rest without buffers.
+
+A lane link is shown at the bank with the largest allowance in its stack. Both
+sides have the same estimate, so the setup time splits evenly, and the hold
+need splits by the data-path estimates, 138 to 38 ps. Because a master takes
+the worst share over its instances, the figures of bank 1 would set the lane
+link ports of every lane and bank of stack A if all lane links had these
+estimates.
 
 .. table:: Transfer budgets
 
-   =========================== =========== =========== ============= ============== ============ =============
-   path                        launch e    capture e   launch share  capture share  launch hold  capture hold
-   =========================== =========== =========== ============= ============== ============ =============
-   A, LSU to bank 3            546         138         941           239            75           5
-   B, LSU to bank 4            577         138         952           228            76           4
-   bank k to lane k            138         138         590           590            63           17
-   =========================== =========== =========== ============= ============== ============ =============
+   =========================== =========== =========== ====== ============= ============== ============ =============
+   path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
+   =========================== =========== =========== ====== ============= ============== ============ =============
+   A, LSU to bank 3            546         138         59     942           239            74           5
+   B, LSU to bank 4            577         138         65     948           227            80           5
+   A, bank 1 to lane 1         138         138         68     586           586            69           19
+   B, bank 1 to lane 1         138         138         62     589           589            65           17
+   =========================== =========== =========== ====== ============= ============== ============ =============
 
 Clock period
 ~~~~~~~~~~~~

@@ -7,6 +7,12 @@ import math
 import os
 import re
 import sys
+import tempfile
+from decimal import Decimal
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(REPO, "flow", "stack"))
+import clock_estimate  # noqa: E402
 
 # Kit figures, typed in from the ASAP7 platform as installed
 M7_PITCH_NM = 64
@@ -21,7 +27,6 @@ V8_OHM = 6.3
 BUF_SS_INTRINSIC_PS = 27.5         # BUFx4 RVT SS, 5 ps slew, extrapolated to no load
 BUF_SS_DRIVE_KOHM = 1.66           # BUFx4 RVT SS, slope from 11.52 to 23.04 fF
 BUF_INPUT_FF = 0.51
-BUF_SS_PS, BUF_TT_PS, BUF_FF_PS = 55.15, 39.30, 29.74   # BUFx4 at 20 ps, 11.52 fF
 WIRE_KOHM_PER_UM = 0.0323151       # setRC.tcl, set_wire_rc -signal
 WIRE_FF_PER_UM = 0.173323
 DFF_SS_CLK_Q_PS = 95.8             # DFFHQNx1 RVT SS, 20 ps clock slew, 2.88 fF
@@ -37,7 +42,6 @@ DERATE = 1.05
 POWER_W_PER_MM2 = 1.0              # design figure for the drop estimate
 BOND_OHM = 1.0                     # pad interface, assumed
 VIA_CUTS = 4
-CLOCK_INSERTION_TT_PS = 90         # memory die tree from the split point, estimate
 PERIOD_PS = 1250
 LANE_SLACK_1000_PS = -118.5        # lane after placement at 1000 ps, ABC delay script
 SUPPLY_PERIOD = 4
@@ -219,16 +223,102 @@ def wire_delay():
 
 def timing():
     per_um, derated, segment = wire_delay()
-    skew = CLOCK_INSERTION_TT_PS * (BUF_SS_PS - BUF_FF_PS) / BUF_TT_PS
     return {
         "wire_ps_per_um": math.ceil(derated * 10) / 10 if derated > 0.9 else 1.0,
         "wire_raw": per_um, "wire_derated": derated, "segment_um": segment,
         "register_ps": round_up(DFF_SS_CLK_Q_PS, 10),
         "feedthrough_ps": round_up(BUF_SS_INTRINSIC_PS, 5),
         "bond_ps": 10,
-        "skew_raw": skew, "skew_ps": round_up(skew, 10),
         "hold_margin_ps": round_up(DFF_FF_HOLD_PS * DERATE, 10),
     }
+
+
+# Clock arrival and skew
+
+def run_estimate(bumpplan, bottom, top, trees):
+    with tempfile.TemporaryDirectory() as folder:
+        out = os.path.join(folder, "clocks.json")
+        status = clock_estimate.main(["--bumpplan", bumpplan, "--placements", bottom, top,
+                                      "--trees", trees, "--out", out])
+        if status != 0:
+            raise ValueError("clock_estimate.py refused %s" % bumpplan)
+        with open(out) as handle:
+            return json.load(handle)
+
+
+def stack_b_inputs(folder, cases, side, lsu_width, offset_nm, lanes):
+    """Stack B bump plan and placements, laid out as stack A with five lanes."""
+    with open(os.path.join(cases, "stack_a", "bumpplan.json")) as handle:
+        plan = json.load(handle)
+    memory_width = lanes * side
+    top = next(d for d in plan["dies"] if d["role"] == "top")
+    top["loc_nm"] = [lsu_width - offset_nm, 0]
+    if top["orient"] != "MZ_MY":
+        raise ValueError("stack A top die is %s, stack B is laid out for MZ_MY" % top["orient"])
+    orient = ["R0" if k % 2 == 0 else "MX" for k in range(lanes)]
+    compute = {"format": "d2d-placement-1", "die": "compute", "design": "compute_die",
+               "size_nm": [lsu_width + lanes * side, side],
+               "instances": [{"name": "u_lsu", "master": "lsu", "origin_nm": [0, 0], "orient": "R0"}]
+               + [{"name": "u_lane%d" % k, "master": "lane", "origin_nm": [lsu_width + k * side, 0],
+                   "orient": orient[k]} for k in range(lanes)]}
+
+    # MZ_MY flips x, which puts bank 0 at the east end of the memory frame
+    memory = {"format": "d2d-placement-1", "die": "memory", "design": "memory_die",
+              "size_nm": [memory_width, side],
+              "instances": [{"name": "u_bank%d" % k, "master": "bank",
+                             "origin_nm": [memory_width - (k + 1) * side, 0], "orient": orient[k]}
+                            for k in range(lanes)]}
+
+    paths = []
+    for name, document in (("bumpplan.json", plan), ("compute.placement.json", compute),
+                           ("memory.placement.json", memory)):
+        paths.append(os.path.join(folder, name))
+        with open(paths[-1], "w") as handle:
+            json.dump(document, handle)
+    return paths
+
+
+def skew_allowance(arrivals, bottom, launch, capture):
+    """Worst |r_L - r_C| over both dies' corners, rounded up to a whole ps."""
+    dies = arrivals["dies"]
+    owner = {inst: die for die in dies for inst in dies[die]["instances"]}
+
+    def arrival(inst, bottom_corner, top_corner):
+        die = dies[owner[inst]]
+        own = bottom_corner if owner[inst] == bottom else top_corner
+        return Decimal(str(die["entry"][bottom_corner])) + Decimal(str(die["instances"][inst][own]))
+
+    corners = arrivals["corners"]
+    worst = max(abs(arrival(launch, b, t) - arrival(capture, b, t)) for b in corners for t in corners)
+    return math.ceil(worst)
+
+
+def clock_figures(cases, tiles, offset_nm):
+    """Floorplan clock estimate of stacks A, B and CI and the skew of every link."""
+    arrivals = {}
+    for stack, folder in (("A", "stack_a"), ("CI", "stack_ci")):
+        base = os.path.join(cases, folder)
+        arrivals[stack] = run_estimate(os.path.join(base, "bumpplan.json"),
+                                       os.path.join(base, "compute.placement.json"),
+                                       os.path.join(base, "memory.placement.json"),
+                                       os.path.join(base, "clock_trees.json"))
+
+    # Stack B has no placements of its own, and its trees are taken from stack A.
+    full = tiles["full"]
+    with tempfile.TemporaryDirectory() as folder:
+        plan, bottom, top = stack_b_inputs(folder, cases, full["side"], full["lsu_width"],
+                                           offset_nm, CONFIGS["full"]["lanes"]["B"])
+        arrivals["B"] = run_estimate(plan, bottom, top,
+                                     os.path.join(cases, "stack_a", "clock_trees.json"))
+
+    lanes = dict(CONFIGS["full"]["lanes"], **CONFIGS["reduced"]["lanes"])
+    skews = {}
+    for stack, data in arrivals.items():
+        skews[stack + ", LSU link"] = [skew_allowance(data, "compute", "u_lsu", "u_bank%d" % k)
+                                       for k in range(lanes[stack])]
+        skews[stack + ", lane link"] = [skew_allowance(data, "compute", "u_bank%d" % k, "u_lane%d" % k)
+                                        for k in range(lanes[stack])]
+    return arrivals, skews
 
 
 def split(launch, capture, period, bond, skew, hold_margin, register):
@@ -242,24 +332,30 @@ def split(launch, capture, period, bond, skew, hold_margin, register):
     return available, launch_share, available - launch_share, launch_hold, hold - launch_hold
 
 
-def path_examples(height, lsu_width, offset_nm, t):
+def path_examples(height, lsu_width, offset_nm, t, skews):
     tile = height / 1000
     examples = []
 
     # far LSU links: lsu centre to its east edge, three lanes crossed, then to
     # the bond site in the fourth lane (its middle in A, its east strip in B)
     strip = offset_nm / 1000
-    for name, last_lane in (("A, LSU to bank 3", tile / 2), ("B, LSU to bank 4", tile - strip / 2)):
+    for stack, bank, last_lane in (("A", 3, tile / 2), ("B", 4, tile - strip / 2)):
         length = lsu_width / 1000 / 2 + 3 * tile + last_lane + tile / 4
         # three lanes crossed and the pass-through from the bond pin to the
         # edge of the fourth
         launch = t["register_ps"] + round(length * t["wire_ps_per_um"]) + 4 * t["feedthrough_ps"]
         capture = t["register_ps"] + round(tile / 2 * t["wire_ps_per_um"])
-        examples.append((name, round(length), launch, capture))
+        skew = skews[stack + ", LSU link"][bank]
+        examples.append(("%s, LSU to bank %d" % (stack, bank), round(length), launch, capture, skew))
 
-    # lane links: register and bump a quarter tile apart in x and y on each die
+    # lane links: register and bump a quarter tile apart in x and y on each
+    # die, taken at the bank with the largest skew
     lane = t["register_ps"] + round(tile / 2 * t["wire_ps_per_um"])
-    examples.append(("bank k to lane k", round(tile / 2), lane, lane))
+    for stack in ("A", "B"):
+        row = skews[stack + ", lane link"]
+        bank = row.index(max(row))
+        examples.append(("%s, bank %d to lane %d" % (stack, bank, bank), round(tile / 2), lane, lane,
+                         row[bank]))
     return examples
 
 
@@ -280,7 +376,7 @@ def offset_bound(pitch, side):
             "max_columns": rows - lane_columns}
 
 
-def figures():
+def figures(cases):
     f = {}
     scan = pitch_scan()
     feasible = [row for row in scan if row[6]]
@@ -296,7 +392,8 @@ def figures():
     f["timing"] = timing()
     f["offset"] = offset_bound(WORKING_PITCH_NM, full["side"])
     f["offset_nm"] = WORKING_OFFSET_PITCHES * WORKING_PITCH_NM
-    f["paths"] = path_examples(full["side"], full["lsu_width"], f["offset_nm"], f["timing"])
+    f["arrivals"], f["skews"] = clock_figures(cases, f["tiles"], f["offset_nm"])
+    f["paths"] = path_examples(full["side"], full["lsu_width"], f["offset_nm"], f["timing"], f["skews"])
     return f
 
 
@@ -322,10 +419,17 @@ def report(f):
     for key, value in f["timing"].items():
         print("timing %s: %.2f" % (key, value))
     t = f["timing"]
-    for name, length, launch, capture in f["paths"]:
-        shares = split(launch, capture, PERIOD_PS, t["bond_ps"], t["skew_ps"], t["hold_margin_ps"],
+    for stack, data in f["arrivals"].items():
+        for die, entry in data["dies"].items():
+            print("clock %s %s entry %s" % (stack, die, entry["entry"]))
+            for inst, times in entry["instances"].items():
+                print("clock %s %s %s %s" % (stack, die, inst, times))
+    for name, row in f["skews"].items():
+        print("skew %s: %s" % (name, row))
+    for name, length, launch, capture, skew in f["paths"]:
+        shares = split(launch, capture, PERIOD_PS, t["bond_ps"], skew, t["hold_margin_ps"],
                        t["register_ps"])
-        print("path %s: %d um, e %d / %d, shares %s" % (name, length, launch, capture, shares))
+        print("path %s: %d um, e %d / %d, skew %d, shares %s" % (name, length, launch, capture, skew, shares))
     print("offset", f["offset"])
     shortest = 1000 - LANE_SLACK_1000_PS
     print("clock: shortest %.1f ps, period %d ps, lane slack left %.1f ps" % (
@@ -443,7 +547,6 @@ def check_document(path, f, checker):
         ("Timing figures", "register_delay_ps", "value", t["register_ps"], 0),
         ("Timing figures", "feedthrough_delay_ps", "value", t["feedthrough_ps"], 0),
         ("Timing figures", "bond_delay_ps", "value", t["bond_ps"], 0),
-        ("Timing figures", "die_skew_ps", "value", t["skew_ps"], 0),
         ("Timing figures", "hold_margin_ps", "value", t["hold_margin_ps"], 0),
         ("Stack B offset", "smallest offset", "pitches", f["offset"]["min_columns"], 0),
         ("Stack B offset", "largest offset", "pitches", f["offset"]["max_columns"], 0),
@@ -532,10 +635,28 @@ def check_document(path, f, checker):
                    and WORKING_OFFSET_PITCHES % SUPPLY_PERIOD == 0, True)
     total = sum(SHARES_MV.values())
     checker.expect("IR shares add up to the limit", total, f["ir_limit_mv"])
-    for name, length, launch, capture in f["paths"]:
-        _, dl, dc, hl, hc = split(launch, capture, PERIOD_PS, t["bond_ps"], t["skew_ps"],
+    for name, row in f["skews"].items():
+        for bank, value in enumerate(row):
+            label = "Skew allowances / %s / bank %d" % (name, bank)
+            try:
+                checker.expect(label, cell(tables, "Skew allowances", name, "bank %d" % bank), value)
+            except (KeyError, ValueError) as error:
+                checker.fail(label, error)
+    estimate = f["arrivals"]["A"]["dies"]
+    rows = [("%s entry" % die, times["entry"]) for die, times in estimate.items()]
+    rows += [(inst, times) for die in estimate.values() for inst, times in die["instances"].items()]
+    for row, times in rows:
+        for corner, value in times.items():
+            label = "Clock arrival estimate / %s / %s" % (row, corner)
+            try:
+                checker.expect(label, cell(tables, "Clock arrival estimate", row, "%s (ps)" % corner),
+                               value, 0.05)
+            except (KeyError, ValueError) as error:
+                checker.fail(label, error)
+    for name, length, launch, capture, skew in f["paths"]:
+        _, dl, dc, hl, hc = split(launch, capture, PERIOD_PS, t["bond_ps"], skew,
                                   t["hold_margin_ps"], t["register_ps"])
-        for column, value in (("launch e", launch), ("capture e", capture),
+        for column, value in (("launch e", launch), ("capture e", capture), ("skew", skew),
                               ("launch share", dl), ("capture share", dc),
                               ("launch hold", hl), ("capture hold", hc)):
             label = "Transfer budgets / %s / %s" % (name, column)
@@ -584,12 +705,25 @@ def check_cases(root, f, checker, spec_path):
         else:
             checker.fail("%s supply pattern" % stack, "differs from the working pattern")
         timing_block = plan.get("timing", {})
-        for key, value in (("bond_delay_ps", t["bond_ps"]), ("die_skew_ps", t["skew_ps"]),
+        for key, value in (("bond_delay_ps", t["bond_ps"]),
                            ("hold_margin_ps", t["hold_margin_ps"]),
                            ("wire_delay_ps_per_um", t["wire_ps_per_um"]),
                            ("feedthrough_delay_ps", t["feedthrough_ps"]),
                            ("register_delay_ps", t["register_ps"])):
             checker.expect("%s timing.%s" % (stack, key), timing_block.get(key), value)
+        if "die_skew_ps" in timing_block:
+            checker.fail("%s timing.die_skew_ps" % stack,
+                         "present, but the test stacks take their skew from clock_trees.json")
+        else:
+            checker.expect("%s timing.die_skew_ps absent" % stack, 1, 1)
+        try:
+            with open(os.path.join(folder, "clock_trees.json")) as handle:
+                trees = json.load(handle)
+            for master, entry in trees["masters"].items():
+                size = [lsu_width, side] if master == "lsu" else [side, side]
+                checker.same("%s clock_trees %s tile_nm" % (stack, master), entry["tile_nm"], size)
+        except (OSError, ValueError, KeyError) as error:
+            checker.fail("%s clock_trees.json" % stack, error)
         for clock in timing_block.get("clocks", {}).values():
             checker.expect("%s %s period" % (stack, clock.get("name")),
                            clock.get("period_ps"), PERIOD_PS)
@@ -617,7 +751,11 @@ def main():
     parser.add_argument("--check", metavar="SPEC")
     parser.add_argument("--cases", metavar="DIR")
     args = parser.parse_args()
-    f = figures()
+    try:
+        f = figures(args.cases or os.path.join(REPO, "tests", "cases"))
+    except (OSError, ValueError, KeyError) as error:
+        print("FAIL derived figures: %s" % error)
+        return 1
     if not args.check:
         report(f)
         return 0
