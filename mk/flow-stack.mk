@@ -37,3 +37,13 @@ rebuild-all:
 	$(MAKE) --no-print-directory equiv RUN=$(BUILD)/stack/stack_a/run
 	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=baseline
 	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=planner
+
+# Clock estimate and routed clock check on the hand-worked cases of tests/cases/clock
+CLOCKTESTS_BUILD = $(BUILD)/clocktests
+CLOCKTESTS_PYTHON ?= python3
+
+.PHONY: clock-test
+clock-test:
+	mkdir -p $(CLOCKTESTS_BUILD)
+	PYTHONDONTWRITEBYTECODE=1 $(CLOCKTESTS_PYTHON) -m pytest tests/clock \
+	  -q -p no:cacheprovider --basetemp=$(CLOCKTESTS_BUILD)/pytest

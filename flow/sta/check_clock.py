@@ -3,6 +3,7 @@
 import argparse
 import csv
 import json
+import math
 import os
 import sys
 
@@ -36,6 +37,17 @@ def read_table(path, columns):
     return rows
 
 
+def number(path, row, column):
+    # float() takes "nan", which would pass every comparison below
+    try:
+        value = float(row[column])
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        raise CheckError(f"{path}: row {row}: {column} is not a finite number")
+    return value
+
+
 def measured_arrivals(sta, plan, corners):
     """d2d-clock-1 arrivals from flat STA's clock_arrival.tsv and feeds.tsv."""
     dies = {d["role"]: d["name"] for d in plan["dies"]}
@@ -45,13 +57,15 @@ def measured_arrivals(sta, plan, corners):
         die = dies[role]
         instances = {}
         for corner in corners:
-            for row in read_table(os.path.join(sta, die, corner, "clock_arrival.tsv"), ("instance", "mean_ps")):
-                instances.setdefault(row["instance"], {})[corner] = float(row["mean_ps"])
+            table = os.path.join(sta, die, corner, "clock_arrival.tsv")
+            for row in read_table(table, ("instance", "mean_ps")):
+                instances.setdefault(row["instance"], {})[corner] = number(table, row, "mean_ps")
         result["dies"][die] = {"instances": instances, "entry": {}}
     top_clock = next(name for name, kind in plan.get("unregistered", {}).items() if kind == "clock")
     for corner in corners:
-        feeds = read_table(os.path.join(sta, dies["bottom"], corner, "feeds.tsv"), ("input", "output", "delay_ps"))
-        feed = [float(r["delay_ps"]) for r in feeds if r["output"] == top_clock]
+        table = os.path.join(sta, dies["bottom"], corner, "feeds.tsv")
+        feeds = read_table(table, ("input", "output", "delay_ps"))
+        feed = [number(table, r, "delay_ps") for r in feeds if r["output"] == top_clock]
         if len(feed) != 1:
             raise CheckError(f"{sta}/{dies['bottom']}/{corner}/feeds.tsv: no single feed of {top_clock}")
         result["dies"][dies["bottom"]]["entry"][corner] = 0.0

@@ -52,6 +52,7 @@ installed on this machine.
 | `make tcl-test` | export, apply and their refusals inside OpenROAD |
 | `make rtl-lint`, `make rtl-test` | lint of every die top, and the self-checking stack testbench |
 | `make flow-block-test`, `make die-test` | stack rules, block checks, block SDC, baseline plan |
+| `make clock-test` | the floorplan clock estimate and the routed clock check on small hand-worked cases |
 | `make ir-test`, `make equiv-test` | the drop analysis and the die equivalence check on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
 | `make ci-stack` | the reduced stack from RTL through the planner to routed blocks, with mating checks |
