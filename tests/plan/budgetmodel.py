@@ -143,12 +143,13 @@ def split_share(parts, weight, key, total):
 
 
 class Transfer:
-    def __init__(self, signal, launch, capture, timing, period):
+    def __init__(self, signal, launch, capture, timing, period, skew):
         self.signal = signal
         self.launch = launch
         self.capture = capture
-        self.available = period - timing["bond_delay_ps"] - timing["die_skew_ps"]
-        self.hold = timing["die_skew_ps"] + timing["hold_margin_ps"]
+        self.skew = skew
+        self.available = period - timing["bond_delay_ps"] - skew
+        self.hold = skew + timing["hold_margin_ps"]
 
         total = launch.estimate + capture.estimate
         self.setup_launch = math.floor(self.available * launch.estimate / total)
@@ -171,9 +172,13 @@ class Transfer:
 
 
 class BudgetModel:
-    """Every registered transfer of a finished plan, split by the budget rules."""
+    """Every registered transfer of a finished plan, split by the budget rules.
 
-    def __init__(self, plan):
+    skews gives each signal's skew allowance, and without it every transfer
+    takes the bump plan's die_skew_ps.
+    """
+
+    def __init__(self, plan, skews=None):
         self.plan = plan
         timing = plan.bumpplan["timing"]
         self.timing = timing
@@ -204,7 +209,8 @@ class BudgetModel:
                 sides[die] = Side(die, stages, direction == "output", geometry[die], timing)
             launch = next(side for side in sides.values() if side.launch)
             capture = next(side for side in sides.values() if not side.launch)
-            self.transfers[signal] = Transfer(signal, launch, capture, timing, self.period)
+            skew = skews[signal] if skews is not None else timing["die_skew_ps"]
+            self.transfers[signal] = Transfer(signal, launch, capture, timing, self.period, skew)
 
     def shares(self):
         """Setup and hold shares of every copy, by hardened master and budgeted port or path."""

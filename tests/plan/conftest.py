@@ -35,10 +35,12 @@ def planner():
     return path
 
 
-def run_planner(planner, bumpplan, out, previous=None, full_replan=False):
+def run_planner(planner, bumpplan, out, previous=None, full_replan=False, clocks=None):
     command = [str(planner), "plan", "--bumpplan", str(bumpplan), "--out", str(out)]
     if previous is not None:
         command += ["--previous", str(previous)]
+    if clocks is not None:
+        command += ["--clocks", str(clocks)]
     if full_replan:
         command.append("--full-replan")
     try:
@@ -50,10 +52,11 @@ def run_planner(planner, bumpplan, out, previous=None, full_replan=False):
 class Plan:
     """One finished planner run with its inputs and outputs."""
 
-    def __init__(self, case_dir, out, result):
+    def __init__(self, case_dir, out, result, clocks=None):
         self.case_dir = pathlib.Path(case_dir)
         self.out = pathlib.Path(out)
         self.result = result
+        self.clocks = clocks
         self.bumpplan_path = self.case_dir / "bumpplan.json"
         self._cache = {}
 
@@ -143,11 +146,11 @@ def make_case(case_root):
 
 @pytest.fixture(scope="session")
 def plan_case(planner, make_case):
-    def plan(case_dir, previous=None, full_replan=False, label="out"):
+    def plan(case_dir, previous=None, full_replan=False, label="out", clocks=None):
         out = case_dir.parent / label / "result"
         out.parent.mkdir()
         return Plan(case_dir, out, run_planner(planner, case_dir / "bumpplan.json", out,
-                                               previous, full_replan))
+                                               previous, full_replan, clocks), clocks)
     return plan
 
 
@@ -163,7 +166,7 @@ def planned(make_case, plan_case):
     return get
 
 
-def refusal(planner, case_dir, previous=None, full_replan=False, watched=()):
+def refusal(planner, case_dir, previous=None, full_replan=False, watched=(), clocks=None):
     """Run a case that must be refused and return its single error line."""
     inputs = [pathlib.Path(case_dir)] + [pathlib.Path(p) for p in watched]
     before = [planlib.tree_hashes(folder) for folder in inputs]
@@ -171,7 +174,7 @@ def refusal(planner, case_dir, previous=None, full_replan=False, watched=()):
     parent.mkdir()
     out = parent / "result"
 
-    result = run_planner(planner, pathlib.Path(case_dir) / "bumpplan.json", out, previous, full_replan)
+    result = run_planner(planner, pathlib.Path(case_dir) / "bumpplan.json", out, previous, full_replan, clocks)
 
     errors = [line for line in result.stderr.splitlines() if line.startswith("d2dplan: error:")]
     assert result.returncode == 2, (

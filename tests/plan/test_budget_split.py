@@ -35,8 +35,8 @@ def written_sdc(plan):
 
 # Checks, each returning a list of problems
 
-def die_share_problems(plan):
-    model = model_of(plan)
+def die_share_problems(plan, model=None):
+    model = model or model_of(plan)
     budgets = {b["signal"]: b for b in plan.decisions["budgets"]}
     problems = []
     if set(budgets) != set(model.transfers):
@@ -59,8 +59,8 @@ def die_share_problems(plan):
     return problems
 
 
-def sdc_problems(plan):
-    model = model_of(plan)
+def sdc_problems(plan, model=None):
+    model = model or model_of(plan)
     expected = model.expected_sdc()
     written = written_sdc(plan)
     problems = []

@@ -2,7 +2,7 @@
 
 These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` and judge what it writes against "Data formats" and the specification. They share no code with the planner. Frame changes are typed in from the convention tables of "Data formats" (section "Units and frames"), and every mating point is recomputed from the written bump maps and the assembly's `orient` and `loc`.
 
-`budgetmodel.py` recomputes every transfer's split from the bump plan's timing figures, the register locations of the export and the pin rectangles of the change list, in exact fractions. It follows each bond signal through the written die-top netlist and the wrappers' pass-through buffers, which `netlist.py` reads bit by bit. The budget and channel port tests end with a set of spoiled outputs: each one edits a copy of a planner output (an SDC value, a hold share, a die-top connection, a wrapper port) and requires the check to report it.
+`budgetmodel.py` recomputes every transfer's split from the bump plan's timing figures, the register locations of the export and the pin rectangles of the change list, in exact fractions. It follows each bond signal through the written die-top netlist and the wrappers' pass-through buffers, which `netlist.py` reads bit by bit. `clockmodel.py` recomputes each transfer's skew allowance from a clock arrival file, in decimal so that a whole-ps difference stays whole. The budget and channel port tests end with a set of spoiled outputs: each one edits a copy of a planner output (an SDC value, a hold share, a die-top connection, a wrapper port) and requires the check to report it.
 
 `make plan-test` builds the planner (`make d2dplan`) and runs the suite with pytest in `$(BUILD)/plantests`. Another binary can be given with `D2DPLAN=PATH`. A missing binary fails every test.
 
@@ -17,6 +17,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
 | `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
+| `test_clock_skew.py` | with `--clocks`, every budget's `skew_ps` is the worst difference of the two instances' arrivals over the four corner pairs, with the top die's entry taken at the bottom die's corner, rounded up, and that skew sets both the setup split and the hold need. A master's budget lines take the worst of its copies, `inputs.clocks` is the file's SHA-256, the file wins over `timing.die_skew_ps`, and without it every transfer takes `timing.die_skew_ps`. A plan with neither is refused, and so is a clock file with a wrong format, a missing die, instance or corner, an instance on neither die or on both, a negative or non-finite time, or an unknown key |
 | `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, a kept decision that would have to move is refused unless `--full-replan` is given, and repeated runs give identical files |
 
 ## Readings of the documents
@@ -36,3 +37,7 @@ A transfer's route length on one die is the sum of the Manhattan lengths inside 
 Partitions are taken in signal order: on the launch die from the register's partition to the bond partition, on the capture die from the bond partition to the register's partition. Setup and hold shares of every partition but the last are rounded down, and the last takes what is left. The capture register's partition leaves `register_delay` out of its data-path part. A master's budget line for a port, or for a pair of pass-through ports, takes the smallest setup share and the largest hold share over every copy and transfer that uses it, and every budget line must belong to some transfer.
 
 A channel port is used in a copy when some bond port of the die reaches it through die-top nets and the pass-through buffers of the wrappers. Every other channel port must be unconnected, which the tests accept in three forms: the port is missing from the instance's port list, its connection is empty, or its bit is on a net that reaches no other pin and no die port. A used port on such a net counts as unconnected too, and a pass-through whose input is connected in some copy must have its `set_max_delay` and `set_min_delay` lines. A bond port must reach exactly the instance pins that the export joins it to, and cross a pass-through in exactly the copies whose route role is `feedthrough` or `bond` on that die.
+
+The specification words no refusal for a plan with neither `--clocks` nor `timing.die_skew_ps`, nor for a clock file that leaves out an instance or names one on neither die or on both. Those tests require exit 2 and one error line, which for a clock file must start with the file's path and name the instance. Wrong format, missing die or corner, negative time and unknown key follow the generic rows of the refusal table. JSON has no form for an infinite or undefined number, so a non-finite time can only reach the planner as an overflowing literal (`1e999`) or a bare `NaN`, and either refusal, unparsed file or bad value, is accepted.
+
+Three tests are marked as expected failures, because the planner disagrees with our reading of the documents. An instance named twice in one die's object is planned with one of its entries, although every instance must be named once. An instance given under the other die's key is planned with that die's entry and corner, which the formats document does not forbid in words. And times whose decimal difference is a whole number of ps can come out 1 ps higher, because the planner sums them in binary floating point before rounding up (0.1 + 0.2 - 0.3 gives 1 ps, not 0). The marks are strict, so a fix in the planner shows up as a failure until the mark is removed.
