@@ -755,13 +755,16 @@ placements and its ``clock_trees.json``. Every transfer then gets its own
 allowance as described under "Clock arrival and skew". The launching flop
 alone gives 45.8 ps of hold at the fast corner.
 
-For stack A the estimate gives the arrivals below, counted from the common
-source with each die at the corner named. The tree insertion of each master
-was measured on the baseline blocks and is recorded in
+For stack A the estimate gives the arrivals below, as the clock arrival file
+holds them: each die's entry from the common source, and each instance's
+registers from its own die's entry. The tree insertion of each master was
+measured on the baseline blocks and is recorded in
 ``tests/cases/stack_a/clock_trees.json``. The lanes nearest the middle of the
-compute die see the least die-top wire, and the ``lsu`` at the west end sees
-the most. The memory die's entry lies 13.5 ps behind the compute die's, which
-is the wire from the compute die's entry to the bond site plus the 10 ps bond.
+compute die see the least die-top wire. The ``lsu`` and lane 3 sit at the two
+ends and see the most, and the ``lsu`` arrives last because its own tree is
+also the slowest. The memory die's entry lies 13.5 ps behind the compute die's,
+which is the wire from the compute die's entry to the bond site plus the 10 ps
+bond.
 
 .. table:: Clock arrival estimate
 
@@ -804,8 +807,8 @@ lane.
 The largest allowance of stack A is on the lane link of bank 1 (68 ps),
 because lane 1 sits at the compute die's clock entry and clocks earliest,
 while its bank waits for the feed through the bond. In stack B the LSU link
-to bank 2 needs 78 ps, because bank 2 lies nearest the memory die's entry and
-the ``lsu`` furthest from the compute die's.
+to bank 2 needs 78 ps, because bank 2 lies nearest the memory die's entry
+while the ``lsu`` sits at the end of the compute die and has the slowest tree.
 
 Stack B has no committed placements, so its figures are estimated on a layout
 derived like its floorplan above: the ``lsu`` and five lanes alternating R0
