@@ -229,9 +229,6 @@ def test_instance_named_twice_on_one_die_refused(planner, make_case):
     assert text.startswith(f"{path}: ") and "u_bank1" in text, text
 
 
-@pytest.mark.xfail(strict=True, reason="the planner matches instances by name over both dies and plans, timing "
-                   "the instance from the other die's entry and corner. The formats document does not "
-                   "say in words that this must be refused")
 def test_instance_under_wrong_die_refused(planner, make_case):
     def change(document):
         instances(document, "memory")["u_lane0"] = instances(document, "compute").pop("u_lane0")
@@ -239,8 +236,6 @@ def test_instance_under_wrong_die_refused(planner, make_case):
     assert text.startswith(f"{path}: ") and "u_lane0" in text, text
 
 
-@pytest.mark.xfail(strict=True, reason="the planner adds and subtracts the times as binary floating point, "
-                   "so 0.1 + 0.2 - 0.3 comes to 5.6e-17 ps and is rounded up to 1 ps")
 def test_whole_ps_difference_not_rounded_up(make_case, plan_case):
     """Sums whose decimal difference is exactly 0 ps give an allowance of 0 ps."""
     folder = make_case("row")

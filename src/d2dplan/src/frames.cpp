@@ -96,6 +96,10 @@ void Planner::checkClockArrivals() const {
     if (!clockArrivals.instances.count(inst.name)) {
       throw PlanError(file + ": no clock arrival for instance " + inst.name + " of die " + dies[inst.die].spec.name);
     }
+    if (clockArrivals.dieOf.at(inst.name) != dies[inst.die].spec.name) {
+      throw PlanError(file + ": instance " + inst.name + " is listed under die " + clockArrivals.dieOf.at(inst.name) +
+                      " but lies on die " + dies[inst.die].spec.name);
+    }
   }
   for (const auto& [name, times] : clockArrivals.instances) {
     if (!known.count(name)) throw PlanError(file + ": instance " + name + " is on neither die");
@@ -118,7 +122,8 @@ int Planner::skewPs(int launch, int capture) const {
       worst = std::max(worst, std::abs(arrival(launch, bottomCorner, topCorner) - arrival(capture, bottomCorner, topCorner)));
     }
   }
-  return int(std::ceil(worst));
+  // Rounded up to a whole ps, less what binary arithmetic leaves over.
+  return int(std::ceil(worst - 1e-6));
 }
 
 void Planner::buildFrames() {

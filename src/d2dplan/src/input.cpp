@@ -593,6 +593,7 @@ ClockArrivals readClockArrivals(const std::string& path) {
     for (auto inst = instances.begin(); inst != instances.end(); ++inst) {
       if (arrivals.instances.count(inst.key())) bad(path, where + ".instances." + inst.key(), "is named on two dies");
       arrivals.instances[inst.key()] = readCorners(inst.value(), where + ".instances." + inst.key());
+      arrivals.dieOf[inst.key()] = it.key();
     }
     die.done();
     dies.req(it.key());

@@ -183,6 +183,7 @@ struct ClockArrivals {
   std::vector<std::string> corners;
   std::map<std::string, std::map<std::string, double>> entry;      // die, corner
   std::map<std::string, std::map<std::string, double>> instances;  // instance, corner
+  std::map<std::string, std::string> dieOf;                        // instance, die
 };
 
 BumpPlan readBumpPlan(const std::string& path);

@@ -40,4 +40,4 @@ A channel port is used in a copy when some bond port of the die reaches it throu
 
 The specification words no refusal for a plan with neither `--clocks` nor `timing.die_skew_ps`, nor for a clock file that leaves out an instance or names one on neither die or on both. Those tests require exit 2 and one error line, which for a clock file must start with the file's path and name the instance. Wrong format, missing die or corner, negative time and unknown key follow the generic rows of the refusal table. JSON has no form for an infinite or undefined number, so a non-finite time can only reach the planner as an overflowing literal (`1e999`) or a bare `NaN`, and either refusal, unparsed file or bad value, is accepted.
 
-Three tests are marked as expected failures, because the planner disagrees with our reading of the documents. An instance named twice in one die's object is planned with one of its entries, although every instance must be named once. An instance given under the other die's key is planned with that die's entry and corner, which the formats document does not forbid in words. And times whose decimal difference is a whole number of ps can come out 1 ps higher, because the planner sums them in binary floating point before rounding up (0.1 + 0.2 - 0.3 gives 1 ps, not 0). The marks are strict, so a fix in the planner shows up as a failure until the mark is removed.
+One test is marked as an expected failure, because the planner disagrees with our reading of the documents: an instance named twice in one die's object is planned with one of its entries (the JSON reader keeps the last), although every instance must be named once. The mark is strict, so a fix in the planner shows up as a failure until the mark is removed. An instance given under the other die's key and a whole-ps difference summed in binary floating point were two more such cases, and the planner now refuses the first and rounds the second to the whole ps.
