@@ -27,6 +27,7 @@ equiv-run:
 
 equiv-test:
 	EQUIV_LIBS="$(EQUIV_LIBS)" python3 $(EQUIV_FLOW)/test/run_tests.py --build $(EQUIV_BUILD)/test
+	python3 $(EQUIV_FLOW)/test/points_tests.py --build $(EQUIV_BUILD)/test-points
 
 # Sign-off of one run's blocks, side by side, one core each, outside CI:
 #   make signoff-blocks SIGNOFF_RUN=baseline
@@ -37,6 +38,8 @@ signoff_blocks_baseline = build/die/stack_a/baseline/blocks
 signoff_budgets_baseline = build/die/stack_a/baseline/budgets
 signoff_blocks_planner = build/stack/stack_a/blocks
 signoff_budgets_planner = build/stack/stack_a/plan/sdc
+signoff_blocks_edge = build/stack/stack_a_edge/blocks
+signoff_budgets_edge = build/stack/stack_a_edge/plan/sdc
 
 # Each run's lane_ft is the lane inside that run's own wrapper.
 signoff_config_baseline_lane_ft = signoff/stack_a_lane.toml -D rtl=stack_a_baseline_lane_ft
@@ -56,3 +59,22 @@ $(signoff_blocks): signoff-block-%:
 	  -D budget=$(signoff_budgets_$(SIGNOFF_RUN))/$*.budget.sdc \
 	  --out build/signoff/$(SIGNOFF_RUN)-$* > $(EQUIV_BUILD)/logs/signoff-$(SIGNOFF_RUN)-$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(EQUIV_BUILD)/logs/signoff-$(SIGNOFF_RUN)-$*.log; exit $$status
+
+# Points that a block's rtl check left to random cycles, decided without the
+# check's conflict limit, outside CI:
+#   make equiv-points SIGNOFF_RUN=edge
+#   make equiv-points SIGNOFF_RUN=baseline POINTS_BLOCKS=/elsewhere/blocks
+POINTS_BLOCK ?= bank
+POINTS_BLOCKS ?= $(signoff_blocks_$(SIGNOFF_RUN))
+points_name = $(SIGNOFF_RUN)-$(POINTS_BLOCK)-points
+
+.PHONY: equiv-points
+equiv-points:
+	mkdir -p $(EQUIV_BUILD)/logs
+	signoff run $(call signoff_config,$(POINTS_BLOCK)) -j 1 --only rtl \
+	  -D blocks=$(POINTS_BLOCKS) -D hardened=$(POINTS_BLOCK) \
+	  --out build/signoff/$(points_name) > $(EQUIV_BUILD)/logs/signoff-$(points_name).log 2>&1; \
+	  status=$$?; tail -n 1 $(EQUIV_BUILD)/logs/signoff-$(points_name).log; exit $$status
+	python3 $(EQUIV_FLOW)/decide_points.py build/signoff/$(points_name)/rtl --work $(EQUIV_BUILD)/points/$(points_name) \
+	  > $(EQUIV_BUILD)/logs/decide-$(points_name).log 2>&1; \
+	  status=$$?; cat $(EQUIV_BUILD)/logs/decide-$(points_name).log; exit $$status

@@ -49,6 +49,7 @@ wires, both sides give the net {`u_lsu/cmd_flit[40]`, `d2d_lsu1_cmd_flit[5]`}.
 | `make equiv RUN=build/die/stack_a/baseline` | the check on both dies of a run folder, then on two planted copies of each routed die |
 | `make equiv-test` | the check on a small die in `tests/cases/equiv`, good and broken |
 | `make signoff-blocks SIGNOFF_RUN=baseline` | `signoff` on the run's three hardened blocks, side by side, one core each (`planner` for the planner run) |
+| `make equiv-points SIGNOFF_RUN=edge` | `signoff`'s check `rtl` on one block (`POINTS_BLOCK`, the `bank` by default), then `decide_points.py` on the points it left undecided |
 
 The stack is taken from the run folder's path (`stack_a` in both examples),
 and `EQUIV_STACK` overrides it. Results go to `build/equiv/`, one folder a run,
@@ -67,3 +68,41 @@ and runs the check on it and on broken copies: two tile pins swapped, a hub
 input dropped, two channel bits crossed, a used channel tied low, a port left
 out, an inverter in the wrapper, a missing database and logic in the RTL die
 top. Each must give its own failure.
+
+## Points a block's proof leaves open
+
+`signoff`'s check `rtl` gives each compare point at most 3000 SAT conflicts
+in ABC. A point it cannot decide within that passes on 64 random runs of
+20,000 cycles, with a note. In the `bank` these are bit 21 of the write data
+of two of its four SRAMs (`g_store[1]` and `g_store[2]`). That bit is the
+overall parity of a SECDED word, which XORs the 16 data bits and the 5 check
+bits. Six data bits (3, 6, 8, 9, 13 and 15) lie in an odd number of check
+bits and cancel. The RTL and the netlist cancel them in different XOR trees
+behind the write-data mux, so ABC's sweep finds little to merge between the
+two cones, and the SAT solver needs several times the limit.
+
+`decide_points.py` takes the check's folder (`OUT/rtl`) and decides those
+points again without a conflict limit. It reads the last question the check
+put to ABC (`abc.aig`), whose outputs are true where a point differs, and the
+outputs that ABC left open (`abc.rest.aig`). There must be exactly one open
+output for each `undecided` line of `points.txt`, or the points cannot be
+tied to outputs and the script stops. Each open output is then solved twice:
+
+1. ABC's `&sat` on the output's cone, with no conflict limit.
+2. Yosys's `sat` (MiniSat) on all open outputs together, with the question
+   read by `read_aiger`.
+
+A point is proved only if both engines prove its output constant 0. The
+script exits with 0 when every undecided point is proved, 1 on a difference,
+an undecided output or a check that did not pass, and 2 when it cannot
+decide (a missing or unreadable file, or outputs that do not fit the points).
+The proof is made inside the check's induction, so it rests on the same
+register pairing as the block's other points. Nothing else of `signoff`'s
+verdict is repeated.
+
+`make equiv-test` builds a miter of the parity bit of the RTL encoder
+against a reordered XOR in `tests/cases/equiv/points` and runs the script on
+it: the equal pair must be proved, and refused at 3000 conflicts, and a pair
+with one cancelled bit kept (a planted difference) must give `differs`. It
+also feeds it a missing and an unreadable question, more points than open
+outputs, a point that `signoff` found different and a failed check.
