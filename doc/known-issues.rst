@@ -224,10 +224,12 @@ figures measure the noise of that flow.
 The bond is analysed only by an estimate (pad current times an assumed
 1 ohm).
 
-The equivalence of the ``bank``'s final netlist with its RTL rests on random
-simulation for two of its 6986 points (bit 21 of the write data of two
-SRAMs). The die equivalence check trusts each block to match its master and
-wrapper, and it is run with the check bits off.
+``signoff``'s check ``rtl`` leaves two of the ``bank``'s 6986 points
+undecided (bit 21 of the write data of two SRAMs, a SECDED parity bit) and
+passes them on random simulation. ``make equiv-points`` proves them without
+the check's conflict limit, but it runs outside CI and rests on the check's
+own pairing of registers. The die equivalence check trusts each block to
+match its master and wrapper, and it is run with the check bits off.
 
 ``signoff`` cannot judge power or static drop of a block, because no bench
 drives a single block (``signoff/pending``). The function and project groups

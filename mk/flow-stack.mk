@@ -37,3 +37,5 @@ rebuild-all:
 	$(MAKE) --no-print-directory equiv RUN=$(BUILD)/stack/stack_a/run
 	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=baseline
 	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=planner
+	$(MAKE) --no-print-directory equiv-points SIGNOFF_RUN=baseline
+	$(MAKE) --no-print-directory equiv-points SIGNOFF_RUN=planner

@@ -52,14 +52,15 @@ installed on this machine.
 | `make tcl-test` | export, apply and their refusals inside OpenROAD |
 | `make rtl-lint`, `make rtl-test` | lint of every die top, and the self-checking stack testbench |
 | `make flow-block-test`, `make die-test` | stack rules, block checks, block SDC, baseline plan |
-| `make ir-test`, `make equiv-test` | the drop analysis and the die equivalence check on small committed cases |
+| `make ir-test`, `make equiv-test` | the drop analysis, the die equivalence check and the decision of a block's undecided points, on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
 | `make ci-stack` | the reduced stack from RTL through the planner to routed blocks, with mating checks |
 | `make mutants` | plants every row of `tests/mutants/table.tsv` and requires its check to fail |
 
 Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make
 length-a`, `make planner-a`, `make ir RUN=...`, `make equiv RUN=...`, `make
-signoff-blocks SIGNOFF_RUN=baseline|planner`, and `make rebuild-all`, which
+signoff-blocks SIGNOFF_RUN=baseline|planner`, `make equiv-points
+SIGNOFF_RUN=baseline|planner|edge`, and `make rebuild-all`, which
 rebuilds every result of stack A from the committed files.
 
 ## Status
@@ -92,7 +93,7 @@ step apart"). The earlier full run of commit 4603d8a is in the same record.
 | internal WNS and TNS no worse than the baseline beyond its noise | compute: setup +214.0, fast hold -22.0 ps / TNS -1756.7; memory: setup +352.8, fast hold +6.7 ps; noise over seeds 1 to 3 below 0.1 ps | compute: setup +235.1, fast hold +8.6 ps; memory: setup +363.8, fast hold +20.6 ps; every TNS 0 | met |
 | no new DRC violation | 0 on every block and both die tops | 0 on every block (router; sign-off sample of the 4603d8a blocks) and both die tops | met |
 | interface routed length at least 15% below the baseline | 231,676 um, the same over seeds 1 to 3 | 77,391 um, 66.6% below | met |
-| each die's final netlist equal to its RTL | both dies equal (die top), blocks proved, 2 bank points by simulation | both dies equal (die top), `lsu` and `lane_ft` proved, `bank` with 2 of 6986 points by random simulation (signoff logic group on the 32a75c9 blocks) | met, with the bank's 2 points by simulation |
+| each die's final netlist equal to its RTL | both dies equal (die top), blocks proved, the bank's last 2 points by `make equiv-points` | both dies equal (die top), `lsu` and `lane_ft` proved, `bank` 6984 of 6986 points by the signoff logic group on the 32a75c9 blocks and the last 2 by `make equiv-points` | met |
 
 The compute die's hold miss comes from its clock: the die top has no cells,
 and lane 3's registers clock about 85 ps after the die's mean over one

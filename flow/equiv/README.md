@@ -71,9 +71,9 @@ top. Each must give its own failure.
 
 ## Points a block's proof leaves open
 
-`signoff`'s check `rtl` gives each compare point at most 3000 SAT conflicts
-in ABC. A point it cannot decide within that passes on 64 random runs of
-20,000 cycles, with a note. In the `bank` these are bit 21 of the write data
+`signoff`'s check `rtl` gives ABC at most 3000 SAT conflicts for each
+compare point. A point it cannot decide within that passes on 64 random runs
+of 20,000 cycles, with a note. In the `bank` these are bit 21 of the write data
 of two of its four SRAMs (`g_store[1]` and `g_store[2]`). That bit is the
 overall parity of a SECDED word, which XORs the 16 data bits and the 5 check
 bits. Six data bits (3, 6, 8, 9, 13 and 15) lie in an odd number of check
