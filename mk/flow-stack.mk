@@ -22,22 +22,11 @@ stack-run:
 	test -n "$(STACK_RTL)" || { echo "stack-run: STACK_RTL is not set for $(STACK)" >&2; exit 2; }
 	$(stack_run) $(STACK_MODE)
 
-# Every result of stack A from the committed files, baseline first
+# Every result of stack A from the committed files: the release run, then the
+# baseline's rerun noise
 rebuild-all:
-	$(MAKE) --no-print-directory baseline-a
-	$(MAKE) --no-print-directory sta-a
-	$(MAKE) --no-print-directory clock-check-a
-	$(MAKE) --no-print-directory length-a
-	for seed in 2 3; do \
-	  $(MAKE) --no-print-directory baseline-a sta-a clock-check-a length-a SEED=$$seed || exit 1; \
-	done
-	$(MAKE) --no-print-directory planner-a
-	$(MAKE) --no-print-directory ir-a
-	$(MAKE) --no-print-directory ir STACK=stack_a RUN=$(abspath $(BUILD))/stack/stack_a/run
-	$(MAKE) --no-print-directory equiv RUN=$(BUILD)/die/stack_a/baseline
-	$(MAKE) --no-print-directory equiv RUN=$(BUILD)/stack/stack_a/run
-	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=baseline
-	$(MAKE) --no-print-directory signoff-blocks SIGNOFF_RUN=planner
+	$(MAKE) --no-print-directory release-a; status=$$?; \
+	$(MAKE) --no-print-directory release-seeds-a && exit $$status
 
 # Clock estimate and routed clock check on the hand-worked cases of tests/cases/clock
 CLOCKTESTS_BUILD = $(BUILD)/clocktests
