@@ -9,4 +9,4 @@ d2dplan:
 	cmake --build $(D2DPLAN_BUILD) -j $(D2DPLAN_JOBS)
 
 d2dplan-test: d2dplan
-	ctest --test-dir $(D2DPLAN_BUILD) --output-on-failure -j $(D2DPLAN_JOBS)
+	ctest --test-dir $(D2DPLAN_BUILD) --output-on-failure -j $(D2DPLAN_JOBS) $(D2DPLAN_TEST_ARGS)

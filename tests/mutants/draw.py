@@ -23,6 +23,11 @@ AREAS = {
     "tcl": {"globs": ["src/tcl/*.tcl"], "build": "-", "check": "tcl-test"},
     "rtl": {"globs": ["tests/cases/stack/rtl/*.sv"], "build": "-", "check": "rtl-test"},
     "flow": {"globs": ["flow/*.sdc", "flow/*/config.mk"], "build": "-", "check": "flow-block-test"},
+    "core": {"globs": [f"src/d2dplan/src/{name}.cpp"
+                       for name in ("frames", "geometry", "matching", "assign", "pins", "writers", "budget")],
+             "build": "d2dplan", "check": "engine-test"},
+    "sdc": {"globs": ["src/d2dplan/src/writers.cpp"], "span": ("// Interface budgets", "// Change list"),
+            "build": "d2dplan", "check": "engine-test"},
 }
 
 
@@ -39,7 +44,19 @@ def committed_text(repo, name):
                           capture_output=True, text=True, check=True).stdout
 
 
-def candidates(repo, name):
+# An area with a span draws only from the lines after its first marker and
+# before its second, but a drawn line must still occur once in the whole file.
+def within(stripped, span):
+    if span is None:
+        return stripped
+    first, last = span
+    if first not in stripped or last not in stripped[stripped.index(first):]:
+        raise SystemExit(f"draw: markers {first!r} and {last!r} not found in order")
+    start = stripped.index(first) + 1
+    return stripped[start:stripped.index(last, start)]
+
+
+def candidates(repo, name, span=None):
     """Every (line, operator, mutated) of one file, on lines that occur once in it."""
     lines = committed_text(repo, name).splitlines()
     lang = operators.language(name, lines[0] if lines else "")
@@ -47,7 +64,7 @@ def candidates(repo, name):
         return []
     stripped = [line.strip() for line in lines]
     found = []
-    for text in stripped:
+    for text in within(stripped, span):
         if stripped.count(text) != 1 or not operators.is_code(text, lang):
             continue
         for name, operator in operators.operators_for(lang).items():
@@ -57,12 +74,15 @@ def candidates(repo, name):
     return found
 
 
+# Retired rows count as drawn, so that their ids stay unused and a later
+# draw neither repeats their seed nor picks their fault again.
 def draw(repo, rows, area, seed):
     rng = random.Random(f"{seed}:{len(rows)}:{area}")
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     files = []
     for relative in source_files(repo, area):
-        options = [c for c in candidates(repo, relative) if (relative, c[0], c[1]) not in taken]
+        options = [c for c in candidates(repo, relative, AREAS[area].get("span"))
+                   if (relative, c[0], c[1]) not in taken]
         if options:
             files.append((relative, options))
     if not files:
@@ -79,10 +99,11 @@ def main():
     parser.add_argument("areas", nargs="+", choices=sorted(AREAS))
     parser.add_argument("--repo", type=pathlib.Path, default=REPO)
     parser.add_argument("--table", type=pathlib.Path, default=HERE / "table.tsv")
+    parser.add_argument("--retired", type=pathlib.Path, default=HERE / "retired.tsv")
     parser.add_argument("--seed", type=int, default=SEED)
     args = parser.parse_args()
 
-    rows = table.read(args.table)
+    rows = table.read(args.table) + table.read(args.retired)
     added = []
     for area in args.areas:
         row = draw(args.repo.resolve(), rows + added, area, args.seed)

@@ -2,11 +2,14 @@
 """Plant each fault of the table in a copy of the repository and require its check to fail."""
 
 import argparse
+import os
 import pathlib
 import py_compile
 import shutil
+import signal
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 
 import operators
@@ -15,9 +18,13 @@ import table
 HERE = pathlib.Path(__file__).resolve().parent
 REPO = HERE.parents[1]
 
-# Checks whose pytest results are compared test by test, so that a test
-# already failing without the fault cannot count as a catch
-JUNIT_CHECKS = {"plan-test": "PLAN_TEST_ARGS"}
+# Checks whose JUnit results are compared test by test, so that a test
+# already failing without the fault cannot count as a catch. Each entry is
+# the make variable that takes the option and the option itself.
+JUNIT_CHECKS = {
+    "plan-test": [("PLAN_TEST_ARGS", "--junitxml={}")],
+    "engine-test": [("D2DPLAN_TEST_ARGS", "--output-junit {}"), ("PLAN_TEST_ARGS", "--junitxml={}")],
+}
 
 
 class Copy:
@@ -46,35 +53,46 @@ class Copy:
         cores = [f"{name}={self.jobs}" for name in ("NUM_CORES", "D2DPLAN_JOBS", "FLOW_BLOCK_CORES", "DIE_CORES")]
         command = ["make", "--no-print-directory", "-C", str(self.src), f"BUILD={self.build}",
                    *cores, target, *extra]
+        # The whole process group is killed on a time-out, because a hung
+        # test binary under ctest or pytest outlives a killed make.
         with log.open("w") as handle:
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
             try:
-                return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                      timeout=timeout or self.check_timeout).returncode
+                return process.wait(timeout=timeout or self.check_timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 handle.write(f"\n*** time-out after {timeout or self.check_timeout} s\n")
                 return None
 
-    def check(self, check, label):
+    def check(self, check, label, timeout=None):
         """Run one check; return (exit status, passed test names or None)."""
         extra = []
-        junit = None
-        if check in JUNIT_CHECKS:
-            junit = self.logs / f"{label}.xml"
-            junit.unlink(missing_ok=True)
-            extra = [f"{JUNIT_CHECKS[check]}=--junitxml={junit}"]
-        status = self.make(check, label, extra)
-        if junit is None:
+        results = []
+        for number, (variable, option) in enumerate(JUNIT_CHECKS.get(check, [])):
+            path = self.logs / f"{label}_{number}.xml"
+            path.unlink(missing_ok=True)
+            results.append(path)
+            extra.append(f"{variable}={option.format(path)}")
+        status = self.make(check, label, extra, timeout)
+        if not results:
             return status, None
-        return status, passed_tests(junit)
+        return status, passed_tests(results)
 
 
-def passed_tests(path):
-    if not path.exists():
+# A missing result file makes the whole set None, because the part of the
+# check that writes it did not run.
+def passed_tests(paths):
+    if not all(path.exists() for path in paths):
         return None
     passed = set()
-    for case in ElementTree.parse(path).getroot().iter("testcase"):
-        if not any(child.tag in ("failure", "error", "skipped") for child in case):
-            passed.add(f"{case.get('classname')}::{case.get('name')}")
+    for path in paths:
+        for case in ElementTree.parse(path).getroot().iter("testcase"):
+            # ctest writes status="fail" or "notrun" next to a failure element
+            if case.get("status") in ("fail", "notrun", "disabled"):
+                continue
+            if not any(child.tag in ("failure", "error", "skipped") for child in case):
+                passed.add(f"{case.get('classname')}::{case.get('name')}")
     return passed
 
 
@@ -104,6 +122,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="row ids to run")
     parser.add_argument("--build-timeout", type=int, default=1200)
     parser.add_argument("--check-timeout", type=int, default=1800)
+    parser.add_argument("--check-floor", type=int, default=120)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
@@ -121,18 +140,31 @@ def main():
 
     copy = Copy(args.repo.resolve(), args.work.resolve(), args.build_timeout, args.check_timeout, args.jobs)
 
-    # Each check must run clean on the unchanged copy, or for pytest checks
+    # Builds of the unchanged copy
+    for target in sorted({row["build"] for row in active} - {"-"}):
+        if copy.make(target, f"baseline_build_{target}", timeout=args.build_timeout) != 0:
+            print(f"baseline build {target}: FAILED, no row can be judged")
+            print(f"0 passed, {len(active)} failed")
+            return 1
+        print(f"baseline build {target}: done")
+
+    # Each check must run clean on the unchanged copy, or for JUnit checks
     # pass at least one test, before a failure can be read as a catch.
     baseline = {}
+    limit = {}
     for check in sorted({row["check"] for row in active}):
+        start = time.monotonic()
         status, passed = copy.check(check, f"baseline_{check}")
+        # A fault that hangs the engine would otherwise hold CI for the whole
+        # check time-out, so each check gets ten times its unchanged run.
+        limit[check] = min(args.check_timeout, max(args.check_floor, int(10 * (time.monotonic() - start))))
         if check in JUNIT_CHECKS:
             baseline[check] = passed if passed else None
             detail = f"{len(passed)} tests pass" if passed else "no test passes"
         else:
             baseline[check] = set() if status == 0 else None
             detail = "passes" if status == 0 else f"fails (exit {status})"
-        print(f"baseline {check}: {detail}")
+        print(f"baseline {check}: {detail}, time limit of a fault {limit[check]} s")
 
     caught = 0
     missed = 0
@@ -164,7 +196,7 @@ def main():
                 missed += 1
                 continue
 
-            status, passed = copy.check(row["check"], label)
+            status, passed = copy.check(row["check"], label, limit[row["check"]])
             if status is None:
                 print(f"{name}: caught, the check timed out")
                 caught += 1

@@ -4,6 +4,7 @@ import pathlib
 
 COLUMNS = ["id", "area", "file", "line", "operator", "mutated", "build", "check", "note"]
 TITLE = "# Planted-bug table, drawn by tests/mutants/draw.py. Later draws only add rows."
+RETIRED_TITLE = "# Rows taken out of table.tsv because they do not build or their logic is gone."
 
 
 def escape(text):
@@ -39,9 +40,9 @@ def read(path):
     return rows
 
 
-def append(path, rows):
+def append(path, rows, title=TITLE):
     path = pathlib.Path(path)
-    lines = [] if path.exists() else [TITLE, "\t".join(COLUMNS)]
+    lines = [] if path.exists() else [title, "\t".join(COLUMNS)]
     for row in rows:
         lines.append("\t".join(escape(str(row[key])) for key in COLUMNS))
     with path.open("a") as handle:

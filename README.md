@@ -48,6 +48,7 @@ installed on this machine.
 | `make d2dplan` | builds `build/d2dplan/d2dplan` |
 | `make d2dplan-test` | the engine's unit and end-to-end tests (ctest) |
 | `make plan-test` | behaviour tests of the planner command line, written from the specification |
+| `make engine-test` | the engine's own tests and then the behaviour tests, both run whatever the first gives |
 | `make d2dcheck-test` | the checker on the article's fault cases and the `read_3dbx` convention |
 | `make tcl-test` | export, apply and their refusals inside OpenROAD |
 | `make rtl-lint`, `make rtl-test` | lint of every die top, and the self-checking stack testbench |

@@ -8,7 +8,7 @@ We plant known faults in a copy of the repository and require the project's own 
 python3 tests/mutants/draw.py engine checker flow
 ```
 
-draws one row for each area named, from the committed tree (`git show HEAD:`), so commit the sources first. The random generator is seeded from the fixed seed, the number of rows already in the table and the area, so a draw is repeatable and a later draw only adds rows. Only lines that occur once in their file are drawn, because a row finds its line again by text.
+draws one row for each area named, from the committed tree (`git show HEAD:`), so commit the sources first. The random generator is seeded from the fixed seed, the number of rows drawn so far (in `table.tsv` and `retired.tsv`) and the area, so a draw is repeatable and a later draw only adds rows. Only lines that occur once in their file are drawn, because a row finds its line again by text.
 
 | area | files | built before the check | check |
 |---|---|---|---|
@@ -17,6 +17,10 @@ draws one row for each area named, from the committed tree (`git show HEAD:`), s
 | `tcl` | `src/tcl/*.tcl` | none | `tcl-test` |
 | `rtl` | `tests/cases/stack/rtl/*.sv` | none | `rtl-test` |
 | `flow` | `*.sdc` and `config.mk` under `flow/` | none | `flow-block-test` |
+| `core` | `frames`, `geometry`, `matching`, `assign`, `pins`, `writers` and `budget` `.cpp` in `src/d2dplan/src` | `d2dplan` | `engine-test` |
+| `sdc` | the interface budget writer in `src/d2dplan/src/writers.cpp` | `d2dplan` | `engine-test` |
+
+The `engine` area takes every engine source, including the command line, and its check is the behaviour suite alone. The `core` area holds the planning steps where a fault would reach the written design: frames and mirroring, the lattice and site phase, site matching, pin placement, budgets and the writers. Its check `engine-test` runs the engine's own tests (`d2dplan-test`) and then the behaviour suite (`plan-test`), the second even when the first fails. The `sdc` area draws only the lines between the `// Interface budgets` and `// Change list` labels of `writers.cpp`, so that the constraints the planner writes get a row of their own.
 
 | operator | applies to | fault |
 |---|---|---|
@@ -46,11 +50,13 @@ The first line of `table.tsv` names its generator, and the second the columns. T
 | `check` | make target that must fail |
 | `note` | why the row was changed, or `equivalent: REASON` |
 
-A row is edited by hand in only three ways. When its line is renamed, moved or rewritten, `line` and `mutated` follow it with the same fault, and the note says so. When the fault is shown to change nothing, the note starts with `equivalent:` and gives the reason, the row stays, and another row is drawn for the same area. A row is removed only when it does not build or its logic has been deleted.
+A row is edited by hand in only three ways. When its line is renamed, moved or rewritten, `line` and `mutated` follow it with the same fault, and the note says so. When the fault is shown to change nothing, the note starts with `equivalent:` and gives the reason, the row stays, and another row is drawn for the same area. A row is removed only when it does not build or its logic has been deleted. It is then moved to `retired.tsv` with the reason in its note, and another row is drawn for the same area. The draw counts retired rows, so their ids are never reused and their faults are not drawn again.
 
 ## Running
 
-`make mutants` extracts the committed tree (`git archive HEAD`) into `$(BUILD)/plantests/mutants/src` and builds it in `$(BUILD)/plantests/mutants/build`. Each check named in the table is first run on the unchanged copy. A check that fails there cannot judge a fault, except `plan-test`, whose pytest results are compared test by test: a fault counts as caught when a test that passed on the unchanged copy fails. Each row is then planted, built and checked in turn, and its file is restored afterwards. The logs of every run are kept in `$(BUILD)/plantests/mutants/logs`.
+`make mutants` extracts the committed tree (`git archive HEAD`) into `$(BUILD)/plantests/mutants/src` and builds it in `$(BUILD)/plantests/mutants/build`. Every build target named in the table is first built and each check run on the unchanged copy. A check that fails there cannot judge a fault, except `plan-test` and `engine-test`, whose JUnit results (pytest and ctest) are compared test by test: a fault counts as caught when a test that passed on the unchanged copy fails, or when a part of the check writes no result file. Each row is then planted, built and checked in turn, and its file is restored afterwards. The logs and result files of every run are kept in `$(BUILD)/plantests/mutants/logs`.
+
+A fault can make the planner loop, so each check of a planted fault is stopped after ten times its run on the unchanged copy, but never sooner than 120 s (`--check-floor`) and never later than 1800 s (`--check-timeout`). The whole process group of the check is killed, and the row counts as caught.
 
 | result | meaning | counted |
 |---|---|---|
