@@ -27,6 +27,7 @@ set(engine_names
   supply_pattern_refused_when_mx_moves_it
   channels_shift_by_one_per_lane
   edge_pins_face_each_other_in_every_copy
+  column_of_mirrored_copies_chains_a_channel_north_to_south
   self_facing_edge_has_no_capacity_and_route_goes_round
   self_facing_rows_on_both_dies_are_refused
   offset_along_the_row_shares_one_map_per_link

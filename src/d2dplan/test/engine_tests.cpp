@@ -57,6 +57,46 @@ const Link& linkNamed(const Planner& p, const std::string& name) {
   throw testing::Failure("no link " + name);
 }
 
+// The same stack with x and y exchanged, so that a row of copies becomes a
+// column. MX and MY trade places, and so do the top die flips.
+cases::Case transposed(cases::Case c) {
+  auto swapPair = [](cases::json& pair) { std::swap(pair[0], pair[1]); };
+  auto swapRect = [](cases::json& rect) {
+    std::swap(rect[0], rect[1]);
+    std::swap(rect[2], rect[3]);
+  };
+  auto swapMirror = [](cases::json& orient) {
+    const std::map<std::string, std::string> other{{"MX", "MY"}, {"MY", "MX"}, {"MZ_MX", "MZ_MY"}, {"MZ_MY", "MZ_MX"}};
+    auto found = other.find(orient.get<std::string>());
+    if (found != other.end()) orient = found->second;
+  };
+
+  for (cases::json* die : {&c.compute, &c.memory}) {
+    cases::json& fp = *die;
+    swapPair(fp["size_nm"]);
+    fp["pin_layer"]["direction"] = fp["pin_layer"]["direction"] == "vertical" ? "horizontal" : "vertical";
+    for (auto& [name, master] : fp["masters"].items()) {
+      swapPair(master["size_nm"]);
+      for (cases::json& blockage : master["blockages"]) swapRect(blockage["rect_nm"]);
+      for (auto& [port, location] : master["registers"].items()) swapPair(location);
+    }
+    for (cases::json& inst : fp["instances"]) {
+      swapPair(inst["origin_nm"]);
+      swapMirror(inst["orient"]);
+    }
+  }
+
+  cases::json& plan = c.bumpplan;
+  swapPair(plan["lattice_origin_nm"]);
+  swapPair(plan["supply_pattern"]["period"]);
+  for (cases::json& site : plan["supply_pattern"]["sites"]) swapPair(site["offset"]);
+  for (cases::json& die : plan["dies"]) {
+    swapPair(die["loc_nm"]);
+    swapMirror(die["orient"]);
+  }
+  return c;
+}
+
 stack::Options symmetricSupply(stack::Options o) {
   o.periodX = 8;
   o.periodY = 8;
@@ -159,6 +199,50 @@ TEST(edge_pins_face_each_other_in_every_copy) {
         CHECK(ab.vertical);
         CHECK_EQ(x.centre().y, y.centre().y);
         CHECK(std::llabs(x.centre().x - ab.at) < 300 && std::llabs(y.centre().x - ab.at) < 300);
+        ++faces;
+      }
+    }
+  }
+  CHECK(faces > 0);
+}
+
+// A column of R0 and MY copies meets north to south as a row of R0 and MX
+// copies meets east to west.
+TEST(column_of_mirrored_copies_chains_a_channel_north_to_south) {
+  stack::Options o;
+  o.lanes = {"R0", "MX", "R0", "MX"};
+  // Supply rows 1 and 2 of each period after the exchange. The die top draws
+  // its M8 stripes along rows, and a stripe on a shared edge would leave it
+  // no edge pin position.
+  o.supply = {{1, 0, "VDD"}, {1, 3, "VDD"}, {2, 1, "VSS"}, {2, 2, "VSS"}};
+  cases::Case c = transposed(stack::build(o));
+  auto p = stages(c, "column", Until::Pins);
+
+  for (const Abutment& ab : p->abutments) {
+    CHECK(!ab.vertical);
+    CHECK(!ab.selfFacing);
+  }
+  const Link& far = linkNamed(*p, "d2d_lsu3_cmd");
+  std::vector<std::string> path;
+  for (int inst : far.route.pathSrc) path.push_back(p->insts[inst].name);
+  CHECK(path == (std::vector<std::string>{"u_lsu", "u_lane0", "u_lane1", "u_lane2", "u_lane3"}));
+
+  std::map<std::pair<int, std::string>, Rect> pinRect;
+  for (const Pin& pin : p->pins) pinRect[{pin.master, pin.port}] = pin.rect;
+  int faces = 0;
+  for (const Link& link : p->links) {
+    RouteUse use = describeRoute(*p, link, link.route);
+    for (const FacePair& face : use.faces) {
+      const Abutment& ab = p->abutments[face.abutment];
+      for (int s : link.signals) {
+        int bit = std::max(p->signals[s].bit, 0);
+        auto portOf = [&](int inst, const std::string& bus) {
+          return p->portDefs[p->insts[inst].master][bus].added ? bitName(bus, bit) : p->signals[s].pin[p->insts[inst].die];
+        };
+        Rect x = p->insts[face.instX].toDie.apply(pinRect.at({p->insts[face.instX].master, portOf(face.instX, face.busX)}));
+        Rect y = p->insts[face.instY].toDie.apply(pinRect.at({p->insts[face.instY].master, portOf(face.instY, face.busY)}));
+        CHECK_EQ(x.centre().x, y.centre().x);
+        CHECK(std::llabs(x.centre().y - ab.at) < 300 && std::llabs(y.centre().y - ab.at) < 300);
         ++faces;
       }
     }

@@ -79,7 +79,7 @@ With `--previous`, a link keeps its route when its name, source and sink are unc
 | suite | what it covers |
 |---|---|
 | `unit_tests` | transform tables of every orientation, side mapping, matching against brute force |
-| `engine_tests` | lattice phase, supply invariance, channel shift, facing edge pins, edge pin heights and stripe clearance, edge capacity at stack A size, self-facing rows, memory die offsets, budget sums, pins on track, a stack A sized run |
+| `engine_tests` | lattice phase, supply invariance, channel shift, facing edge pins in a row and in a column of copies, edge pin heights and stripe clearance, edge capacity at stack A size, self-facing rows, memory die offsets, budget sums, pins on track, a stack A sized run |
 | `e2e_tests` | the binary on the tiny stack in `test/data` and on generated lane rows: mating of the written bump maps, refusals that leave the output and inputs untouched (an overfull edge among them), replay (a kept edge pin in a stripe band among it), identical reruns, and yosys elaboration of the written netlists |
 
 The behaviour tests in `tests/plan` are written separately from the specification and also run against this binary.
