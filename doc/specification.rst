@@ -318,6 +318,9 @@ code            given when
 =============== ===============================================================
 
 The detail text names the partition, region or previous run that caused it.
+A ``replay`` detail also gives how much cheaper the best free site is, in nm,
+which is the signal's ``cost_nm`` less its ``best_free_cost_nm`` in the
+decision file.
 Every signal with a reason is listed in ``report.txt``, which also prints the
 frame and the mating tolerance, half the pitch.
 
@@ -335,9 +338,24 @@ A kept decision that is no longer legal (its point is off the lattice, a
 supply site, outside its region, or its route is gone) would have to move.
 So would kept decisions that leave too few sites for the new bits of the same
 region. In either case the run is refused unless ``--full-replan`` is given,
-which plans from scratch. A replay on unchanged inputs writes the same
-decision file again. Two runs on the same inputs write byte-identical output
-folders.
+which plans from scratch. The refusal names the first signal that would move
+and gives the cause as one of the texts below, checked in this order.
+
+=========================================================================== ===============================================
+``<why>`` in the refusal                                                    when
+=========================================================================== ===============================================
+``the route of link <link> is gone``                                        the kept route is no longer a candidate
+``its point is off the lattice``                                            the kept assembly point is no lattice centre
+``its site is now a supply site``                                           the bump plan now makes the site a supply site
+``its site is outside its region``                                          the point is not a site of the link's region
+``its site no longer matches the shared plan``                              the instance pairs of one master link now
+                                                                            reach different master sites from it
+``its site is held by another kept decision``                               two kept decisions claim one master site
+``kept decisions leave too few sites for the new bits in region <m1>/<m2>`` the new bits of a region find no free site
+=========================================================================== ===============================================
+
+A replay on unchanged inputs writes the same decision file again. Two runs
+on the same inputs write byte-identical output folders.
 
 Refusals
 --------

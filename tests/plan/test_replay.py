@@ -1,3 +1,4 @@
+import json
 import re
 
 import planlib
@@ -46,6 +47,24 @@ def test_check_bits_keep_earlier_decisions(planned, make_case, plan_case):
     check_mating(second)
 
 
+def test_replay_reason_names_the_previous_run_and_the_saving(planned, make_case, plan_case):
+    first = planned("row")
+    previous = first.out / "decisions.json"
+    folder = make_case("row", lane_bits=(6, 6), register_shift=(5760, 3840))
+    second = plan_case(folder, previous=previous)
+    second.check_ok()
+
+    margin = second.bumpplan.get("poor_site_margin_nm", 2 * second.bumpplan["pitch_nm"])
+    replayed = [s for s in second.decisions["signals"] if s["reason"] and s["reason"]["code"] == "replay"]
+    assert replayed, "moving every register left no kept site with the reason replay"
+    for signal in replayed:
+        saving = signal["cost_nm"] - signal["best_free_cost_nm"]
+        detail = signal["reason"]["detail"]
+        assert saving > margin, f"{signal['name']}: replay reason with a saving of {saving} nm"
+        assert str(previous) in detail, f"{signal['name']}: {detail} does not name {previous}"
+        assert f" {saving} nm" in detail, f"{signal['name']}: {detail} does not give the saving of {saving} nm"
+
+
 def test_replay_of_same_inputs_is_stable(planned, make_case, plan_case):
     first = planned("row")
     again = plan_case(make_case("row"), previous=first.out / "decisions.json")
@@ -89,10 +108,23 @@ def test_replay_refuses_to_move_kept_decision(planner, planned, make_case):
     first = planned("row")
     folder, hit = moved_site_case(first, make_case)
     line = refusal(planner, folder, previous=first.out / "decisions.json", watched=[first.out])
-    found = re.fullmatch(r"d2dplan: error: replay: (\d+) kept decisions would move, first (\S+): .+; "
-                         r"use --full-replan", line)
+    found = re.fullmatch(r"d2dplan: error: replay: (\d+) kept decisions would move, first (\S+): "
+                         r"its site is now a supply site; use --full-replan", line)
     assert found, f"message differs from the specification: {line}"
     assert int(found.group(1)) >= 1 and found.group(2) in hit, f"{line}\n  expected one of {sorted(hit)}"
+
+
+def test_replay_names_a_point_off_the_lattice(planner, planned, make_case, tmp_path):
+    first = planned("row")
+    decisions = planlib.load_json(first.out / "decisions.json")
+    signal = next(s for s in decisions["signals"] if s["name"] == "d2d_lane0_rd_data[0]")
+    signal["assembly_nm"][0] += 320
+    previous = tmp_path / "decisions.json"
+    previous.write_text(json.dumps(decisions, indent=2) + "\n")
+
+    line = refusal(planner, make_case("row"), previous=previous, watched=[first.out])
+    assert line == ("d2dplan: error: replay: 1 kept decisions would move, first d2d_lane0_rd_data[0]: "
+                    "its point is off the lattice; use --full-replan"), line
 
 
 def test_full_replan_moves_kept_decision(planned, make_case, plan_case):

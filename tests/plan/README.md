@@ -17,7 +17,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
 | `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
-| `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, a kept decision that would have to move is refused unless `--full-replan` is given, and repeated runs give identical files |
+| `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, and each `replay` reason names the previous decision file and the saving of the best free site. A kept decision that would have to move is refused unless `--full-replan` is given, and the refusal gives the cause for a site that became a supply site and for a point off the lattice. Repeated runs give identical files |
 
 ## Readings of the documents
 
