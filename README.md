@@ -74,9 +74,14 @@ Figures name the run that made them. Run records are in `runs/`.
 passed in 19 minutes. It now also runs `ir-test` and `equiv-test`. The
 reduced stack (`make ci-stack`) mates 278 of 278 bumps, agrees with
 `read_3dbx`, gives no `check_3dblox` marker and passes every pin check on
-the routed blocks. The planted-bug table has 5 rows (one equivalent, four
-caught), one of them in the block flow's settings. The testbench plants five
-more bugs in the RTL, all caught.
+the routed blocks. The planted-bug table has 10 rows (one equivalent, nine
+caught), one of them in the block flow's settings and one in the budget SDC
+that the planner writes. Five of them are in the planner's planning steps
+(frames, replay, budgets and the SDC writer). `make mutants` caught all nine
+in 703 s on 2 cores at commit 4c1146a (`build/plantests/mutants`), against
+536 s for the first five rows. A sixth planner row did not compile and is
+kept in `tests/mutants/retired.tsv`. The testbench plants five more bugs in
+the RTL, all caught.
 
 ### Stack A against the bars
 
