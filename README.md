@@ -79,7 +79,7 @@ caught), one of them in the block flow's settings and one in the budget SDC
 that the planner writes. Five of them are in the planner's planning steps
 (frames, replay, budgets and the SDC writer). `make mutants` caught all nine
 in 703 s on 2 cores at commit 4c1146a (`build/plantests/mutants`), against
-536 s for the first five rows. A sixth planner row did not compile and is
+536 s for the first five rows at commit 73b45c7. A sixth planner row did not compile and is
 kept in `tests/mutants/retired.tsv`. The testbench plants five more bugs in
 the RTL, all caught.
 
