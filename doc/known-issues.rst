@@ -30,9 +30,12 @@ Specification
 
 The pitch rule of the specification asks for the largest multiple of 320 nm at
 which the busiest bond region holds its links with check bits and 20% spare.
-At the 76800 nm tiles its arithmetic allows 2880 nm. The bump plans keep
-1920 nm, the value fixed before work started, which leaves 870 clear sites for
-the 308 that region needs. The derivation and the choice are in the
+It gives 2880 nm with 80640 nm tiles, and no limit we found excludes that
+pitch. 1920 nm follows from the rule only when the tiles are first rounded to
+four of its own pitches. The bump plans and flows keep 1920 nm, the value fixed
+before work started, which leaves 870 clear sites for the 308 that region
+needs, and the rule is not met until the pitch is re-fixed and stack A is
+frozen again. The arithmetic and what a change would take are in the
 specification's "Pitch" section.
 
 Synthesized cell counts differ from the request's sizes. With the stock

@@ -530,11 +530,11 @@ Tile sizes
 ~~~~~~~~~~
 
 A tile takes the synthesized area of its master, cells plus SRAM macros at
-their LEF footprint, at 65% utilization, rounded up to a multiple of 7680 nm.
-Lanes and banks share one square tile, sized for the larger of the two, and the
-``lsu`` takes the same height and the width its area needs. The tile must also
-hold the busiest region's bits with 20% spare (see "Pitch"), and the larger of
-the two sizes is taken.
+their LEF footprint, at 65% utilization, rounded up to whole supply periods
+(7680 nm at the working pitch). Lanes and banks share one square tile, sized
+for the larger of the two, and the ``lsu`` takes the same height and the
+width its area needs. The tile must also hold the busiest region's bits with
+20% spare (see "Pitch"), and the larger of the two sizes is taken.
 
 The areas come from the block flow's synthesis at 1250 ps, with the lane
 mapped by ABC's delay script, as recorded in "Stack A", section "Tile sizes"
@@ -564,14 +564,28 @@ Pitch
 ~~~~~
 
 The busiest region in stack A holds lane link k and the LSU link to bank k,
-which bonds in lane k, plus the two unregistered signals. The pitch is the
-largest multiple of 320 nm at which the region's clear sites hold these bits
-with the check bits and 20% spare. A site is lost to an SRAM when its pad
-square overlaps the macro, counted at the worst lattice phase, and the lane
-and bank SRAM columns are stacked, so the bank's four macros set the count.
-Pads must keep the M9 spacing: a 1200 nm pad needs 40 nm to its neighbour,
-because two square pads run in parallel for 1.2 um, short of the 1.8 um at
-which the wide-metal rule asks for 1.0 um.
+which bonds in lane k, plus the two unregistered signals. In stack B the same
+bits are split between a lane link strip and an LSU link strip (see "Stack B
+offset"). A pitch is admissible when all of the following hold:
+
+* It is a multiple of 320 nm, so that every bump column sees the M7, M8 and M9
+  tracks at one phase.
+* A 1200 nm pad keeps the M9 spacing to its neighbour, which needs at least
+  1240 nm. Two square pads run in parallel for 1.2 um, short of the 1.8 um at
+  which the wide-metal rule asks for 1.0 um, so 40 nm is enough.
+* The lane tile at that pitch, the smallest whole number of supply periods
+  that holds the lane's area at 65% utilization, leaves at least 308 clear
+  sites in the busiest region.
+* Stack B finds an offset of whole supply periods at that tile, at which the
+  lane link strip (with the SRAMs) and the LSU link strip both hold their bits
+  with 20% spare.
+
+A site is lost to an SRAM when its pad square overlaps the macro. The lane and
+bank SRAM columns are stacked, so the bank's four macros set the count. Each
+macro is counted at the worst lattice phase, where its window of lost sites
+starts at the supply column and row that leave the most signal sites under
+it. The rule takes the largest admissible pitch, because a coarser pitch gives
+a larger mating tolerance and fewer bumps.
 
 .. table:: Pitch
 
@@ -583,7 +597,7 @@ which the wide-metal rule asks for 1.0 um.
                                          2 unregistered
    sites needed with spare      308      256 x 1.2, rounded up
    largest pitch that fits      2880     see the scan below
-   working pitch                1920     fixed for the flows
+   working pitch                1920     in the bump plans and flows
    clear sites, stack A slots   870      1200 signal sites less 330 under the
                                          committed SRAM slots
    ============================ ======== ====================================
@@ -599,19 +613,62 @@ which the wide-metal rule asks for 1.0 um.
    2240   71680      1024    768      448     yes
    2560   71680      784     588      384     yes
    2880   80640      784     588      408     yes
-   3200   76800      576     432      292     no
+   3200   76800      576     432      288     no
    ====== ========== ======= ======== ======= ======
 
-Each row takes the tile that the area rule gives at that pitch, a multiple of
-four pitches. The arithmetic disagrees with the working value. It allows
-2880 nm, three steps above 1920 nm, where an 80640 nm tile keeps 408 clear
-sites for the 308 needed and stack B still finds an offset (5 to 9 pitches).
-The 76800 nm tile of stack A is not a multiple of four 2880 nm pitches, so
-that pitch would also need larger tiles. We keep 1920 nm, because the pitch
-was fixed before work started and the flows, bump plans and pad master are
-built on it, and because it leaves well over twice the sites the busiest
-region needs. With the SRAM slots committed for stack A, the region has 870
-clear sites for the 308 needed.
+The rule gives 2880 nm with 80640 nm tiles, not the 1920 nm of the bump plans
+and flows. 1920 nm is admissible, with 832 clear sites for the 308 needed, but
+the rule yields it only when the tiles are first rounded to 7680 nm, which is
+four of its own pitches, and that argument is circular. We found no other limit
+that excludes a coarser pitch. A side keeps more edge positions than the 304
+pins of the busiest side need, because the die top's M8 stripes thin out with
+the pitch. The mating tolerance grows with the pitch, and the supply ratio is
+a count of sites, so it does not change. The compute die grid estimate falls,
+because the M9 straps widen with the gap between pad columns. If the smallest tile were taken first and the largest pitch second, the rule
+would give 2560 nm with 71680 nm tiles, which is closer to the 65%
+utilization than the present tiles are.
+
+.. table:: Pitch against the rule
+
+   ================================ ======== ======== ========
+   item                             1920 nm  2560 nm  2880 nm
+   ================================ ======== ======== ========
+   lane and bank tile (nm)          76800    71680    80640
+   sites in a tile                  1600     784      784
+   clear sites, busiest region      832      384      408
+   lane utilization (%)             55.3     63.5     50.2
+   lattice origin (nm)              960      1280     1440
+   supply period (nm)               7680     10240    11520
+   lsu width (nm)                   76800    81920    80640
+   stack A compute die width (nm)   384000   368640   403200
+   stack B offset, 8 pitches (nm)   15360    20480    23040
+   edge positions left on a side    340      332      378
+   CI tile (nm)                     30720    40960    46080
+   compute die grid estimate (mV)   9.0      5.2      5.9
+   ================================ ======== ======== ========
+
+Moving to 2880 nm would change every figure that hangs on the pitch. The
+tiles and the ``lsu`` become 80640 nm squares of 28 x 28 sites, and the stack A
+memory die sits at (80640, 0). The lattice origin moves to (1440, 1440), and
+the supply period, which is also the repeat of the partition M7 straps, to
+11520 nm. The M7 track nearest a bump centre (tracks at x = 16 + 64k in every
+master frame) then lies 16 nm west of it instead of 16 nm east, so the strap
+offset that keeps 72 nm to the pin must be set again. The SRAM slots of all
+three masters are set again, and the lane's east column can leave stack B's
+LSU link strip in the same step. Stack B keeps an offset of eight pitches
+(23040 nm), but only 5 to 8 pitches fit at that tile. The CI tiles grow to
+46080 nm, because 34560 nm leaves 95 clear sites for the 105 needed, so the CI
+stack gets 2.25 times the area per tile within the same time budget. The flows
+take the pitch from the bump plan in most places, but the block site and block
+check scripts and several flow tests hold 1920 nm or 7680 nm as constants.
+
+Re-freezing stack A at that pitch means new floorplans, SRAM slots and bump
+plans, hardening every master again for the baseline and for the planner, and
+the baseline's three seeds again before the planner is tuned. Block sign-off,
+die equivalence and the drop analysis are then run again, and every recorded
+stack A figure is replaced. The transfer budgets, which the script
+recomputes, and the edge capacity in "Pins" move with the tile. Until the
+pitch is re-fixed, the bump plans keep 1920 nm.
 
 Supply pattern and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

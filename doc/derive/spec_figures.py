@@ -45,6 +45,10 @@ SUPPLY_SITES = {(0, 0): "VDD", (0, 3): "VDD", (2, 1): "VSS", (2, 2): "VSS"}
 WORKING_PITCH_NM = 1920
 PAD_NM = 1200
 WORKING_OFFSET_PITCHES = 8
+COMPARED_PITCHES_NM = (1920, 2560, 2880)
+EDGE_POSITION_NM = 192             # "Edge pins" table of the specification
+EDGE_CORNER_NM = 256
+EDGE_GAP_NM = 316
 SHARES_MV = {"compute die grid": 10, "bond": 1, "memory die grid": 4,
              "partition grid": 20}
 
@@ -101,9 +105,10 @@ def supply_fraction():
 
 
 def sram_signal_sites(config, pitch, pad):
-    # Worst lattice phase: the most sites whose pad square overlaps a macro,
-    # with the fewest supply columns among them. Lane and bank columns are
-    # stacked, so the master that loses more sets the count.
+    # Worst lattice phase: the pad squares that overlap a macro fill a window
+    # of ceil((w + pad) / p) columns and rows, and the window may start at any
+    # column and row of the supply period. Lane and bank columns are stacked,
+    # so the master that loses more sets the count.
     worst = 0
     for name in ("lane", "bank"):
         lost = 0
@@ -111,8 +116,10 @@ def sram_signal_sites(config, pitch, pad):
             width, height = SRAM_NM[sram]
             columns = math.ceil((width + pad) / pitch)
             rows = math.ceil((height + pad) / pitch)
-            supply_columns = columns // 2
-            lost += rows * columns - rows * supply_columns // 2
+            lost += max(sum(1 for i in range(column, column + columns)
+                            for j in range(row, row + rows)
+                            if (i % SUPPLY_PERIOD, j % SUPPLY_PERIOD) not in SUPPLY_SITES)
+                        for column in range(SUPPLY_PERIOD) for row in range(SUPPLY_PERIOD))
         worst = max(worst, lost)
     return worst
 
@@ -169,6 +176,27 @@ def tile_sizes(config, pitch):
             "lsu_width": lsu_width, "need": need}
 
 
+def strip_signal_sites(rows, columns):
+    # Tile columns of a strip, with whole supply periods in every column
+    return sum(rows - rows * sum(1 for i, _ in SUPPLY_SITES if i == column % SUPPLY_PERIOD)
+               // SUPPLY_PERIOD for column in columns)
+
+
+def offsets(pitch, side):
+    # Offsets in pitches at which the lane link strip (lane frame x from 0 to
+    # W - d, with the SRAMs) and the LSU link strip (W - d to W) both fit
+    links = CONFIGS["full"]["links"]
+    lane = links["lane link"]
+    lane_need = math.ceil((lane["bits"] + lane["check"] + UNREGISTERED_BITS) * (1 + SPARE))
+    lsu = links["LSU link"]
+    lsu_need = math.ceil((lsu["bits"] + lsu["check"]) * (1 + SPARE))
+    blocked = sram_signal_sites("full", pitch, PAD_NM)
+    n = side // pitch
+    return [m for m in range(1, n)
+            if strip_signal_sites(n, range(0, n - m)) >= lane_need + blocked
+            and strip_signal_sites(n, range(n - m, n)) >= lsu_need]
+
+
 def pitch_scan():
     rows = []
     need = math.ceil(bits_needed("full") * (1 + SPARE))
@@ -177,11 +205,40 @@ def pitch_scan():
         side = tile_sizes("full", pitch)["by_area"]
         sites = (side // pitch) ** 2
         signal, clear = clear_sites("full", side, pitch)
-        offset = offset_bound(pitch, side)
-        fits_b = offset["min_columns"] <= offset["max_columns"]
+        fits_b = any(m % SUPPLY_PERIOD == 0 for m in offsets(pitch, side))
         rows.append((pitch, side, sites, signal, clear, need,
                      pad_ok and clear >= need and fits_b))
     return rows
+
+
+def edge_positions(pitch, side):
+    # West or east side, positions counted from the middle, less those near
+    # the die top's M8 stripes, which lie on every second gap between rows
+    middle = side // 2
+    reach = (middle - EDGE_CORNER_NM) // EDGE_POSITION_NM
+    positions = [middle + EDGE_POSITION_NM * k for k in range(-reach, reach + 1)]
+    gaps = [2 * pitch * g for g in range(1, side // (2 * pitch))]
+    return sum(1 for y in positions if all(abs(y - gap) >= EDGE_GAP_NM for gap in gaps))
+
+
+def pitch_case(pitch):
+    tiles = tile_sizes("full", pitch)
+    side = tiles["side"]
+    offset = WORKING_OFFSET_PITCHES
+    return {
+        "lane and bank tile (nm)": side,
+        "sites in a tile": (side // pitch) ** 2,
+        "clear sites, busiest region": clear_sites("full", side, pitch)[1],
+        "lane utilization (%)": round(100 * tiles["areas"]["lane"] * 1e6 / side ** 2, 1),
+        "lattice origin (nm)": pitch // 2,
+        "supply period (nm)": SUPPLY_PERIOD * pitch,
+        "lsu width (nm)": tiles["lsu_width"],
+        "stack A compute die width (nm)": tiles["lsu_width"] + CONFIGS["full"]["lanes"]["A"] * side,
+        "stack B offset, 8 pitches (nm)": offset * pitch if offset in offsets(pitch, side) else None,
+        "edge positions left on a side": edge_positions(pitch, side),
+        "CI tile (nm)": tile_sizes("reduced", pitch)["side"],
+        "compute die grid estimate (mV)": round(ir_drop(pitch, side)["compute_grid_mv"], 1),
+    }
 
 
 def ir_drop(pitch, height_nm):
@@ -297,6 +354,7 @@ def figures():
     f["offset"] = offset_bound(WORKING_PITCH_NM, full["side"])
     f["offset_nm"] = WORKING_OFFSET_PITCHES * WORKING_PITCH_NM
     f["paths"] = path_examples(full["side"], full["lsu_width"], f["offset_nm"], f["timing"])
+    f["cases"] = {pitch: pitch_case(pitch) for pitch in COMPARED_PITCHES_NM}
     return f
 
 
@@ -327,6 +385,9 @@ def report(f):
                        t["register_ps"])
         print("path %s: %d um, e %d / %d, shares %s" % (name, length, launch, capture, shares))
     print("offset", f["offset"])
+    print("exact offsets (pitches) at the working pitch:", offsets(WORKING_PITCH_NM, f["tiles"]["full"]["side"]))
+    for pitch, case in f["cases"].items():
+        print("at %d nm: %s" % (pitch, case))
     shortest = 1000 - LANE_SLACK_1000_PS
     print("clock: shortest %.1f ps, period %d ps, lane slack left %.1f ps" % (
         shortest, PERIOD_PS, PERIOD_PS - shortest))
@@ -460,6 +521,10 @@ def check_document(path, f, checker):
                 checker.expect(label, text == ("yes" if fits else "no"), True)
             except KeyError as error:
                 checker.fail(label, "missing %s" % error)
+    for pitch, case in f["cases"].items():
+        for row, value in case.items():
+            wanted.append(("Pitch against the rule", row, "%d nm" % pitch,
+                           value if value is not None else float("nan"), 0))
     for name, master in CONFIGS["full"]["masters"].items():
         wanted.append(("Masters", name, "cells A", master["cells"], 0))
     for name, master in CONFIGS["reduced"]["masters"].items():
