@@ -1,5 +1,5 @@
 cmake_minimum_required(VERSION 3.20)
-project(d2dplan CXX)
+project(d2dplan VERSION 1.0 LANGUAGES CXX)
 
 set(CMAKE_CXX_STANDARD 20)
 set(CMAKE_CXX_STANDARD_REQUIRED ON)
@@ -28,6 +28,7 @@ target_link_libraries(d2dcore PUBLIC nlohmann_json::nlohmann_json OpenSSL::Crypt
 
 add_executable(d2dplan src/main.cpp)
 target_link_libraries(d2dplan PRIVATE d2dcore)
+target_compile_definitions(d2dplan PRIVATE D2DPLAN_VERSION="${PROJECT_VERSION}")
 
 enable_testing()
 add_subdirectory(test)

@@ -129,5 +129,6 @@ set die_lefs [list $tech_lef [file join $cases tmaster.lef] [file join $cases tb
 
 source [file join $here floorplan_tests.tcl]
 source [file join $here apply_tests.tcl]
+source [file join $here version_tests.tcl]
 
 finish

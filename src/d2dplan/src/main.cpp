@@ -7,7 +7,7 @@ namespace {
 
 const char* kUsage =
     "usage: d2dplan plan --bumpplan FILE --out DIR [--previous DECISIONS] [--full-replan]\n"
-    "       d2dplan --help\n"
+    "       d2dplan --help | --version\n"
     "\n"
     "Plans the die-to-die bumps, pins, feedthroughs and interface budgets of a\n"
     "face-to-face two-die stack from a bump plan and the floorplan export of each\n"
@@ -18,7 +18,8 @@ const char* kUsage =
     "  --bumpplan FILE        bump plan (format d2d-bumpplan-1)\n"
     "  --out DIR              output folder\n"
     "  --previous DECISIONS   decisions.json of an earlier run to replay\n"
-    "  --full-replan          with --previous, allow kept decisions to move\n";
+    "  --full-replan          with --previous, allow kept decisions to move\n"
+    "  --version              print the release number and exit\n";
 
 int refuse(const std::string& message) {
   std::cerr << "d2dplan: error: " << message << "\n";
@@ -30,6 +31,10 @@ int refuse(const std::string& message) {
 int main(int argc, char** argv) {
   if (argc >= 2 && (!std::strcmp(argv[1], "--help") || !std::strcmp(argv[1], "-h"))) {
     std::cout << kUsage;
+    return 0;
+  }
+  if (argc >= 2 && !std::strcmp(argv[1], "--version")) {
+    std::cout << "d2dplan " << D2DPLAN_VERSION << "\n";
     return 0;
   }
   if (argc < 2 || std::strcmp(argv[1], "plan") != 0) {
