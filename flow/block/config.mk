@@ -56,6 +56,11 @@ export HOLD_SLACK_MARGIN ?= 20
 export SETUP_SLACK_MARGIN ?= 0
 export TNS_END_PERCENT = 100
 
+# Slew is repaired against estimated parasitics and never after detailed
+# routing, where the stack A lsu came out up to 15% slower on single long
+# nets. Repairing to 80% of the 120 ps limit keeps those under it.
+export SLEW_MARGIN ?= 20
+
 # Routing stays below the die-top layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
