@@ -36,6 +36,38 @@ def bond_ports(netlist, master, pattern, unregistered):
     return found
 
 
+def outside_ports(netlist, master, plan, clock_port):
+    """Master port bits on package ports and on resets, with their direction."""
+    top = next(module for module in netlist["modules"].values()
+               if module.get("attributes", {}).get("top"))
+    package = plan["timing"]["package"]
+    resets = set(package["reset_ports"])
+    resets |= {name for name, kind in plan.get("unregistered", {}).items() if kind == "reset"}
+    kind_of = {}
+    for name, port in top["ports"].items():
+        if name in resets:
+            kind = "reset"
+        elif fnmatch.fnmatchcase(name, plan["bond_port_pattern"]):
+            continue
+        else:
+            kind = "package"
+        kind_of.update({bit: kind for bit in port["bits"] if isinstance(bit, int)})
+    found = {"package": {}, "reset": {}}
+    for cell in top["cells"].values():
+        if cell["type"].split("$")[0] != master:
+            continue
+        module = netlist["modules"][cell["type"]]
+        for name, port in module["ports"].items():
+            if name == clock_port:
+                continue
+            bits = cell["connections"].get(name, [])
+            names = bit_names(name, len(port["bits"]))
+            for position, bit in enumerate(bits):
+                if bit in kind_of:
+                    found[kind_of[bit]][names[position]] = port["direction"]
+    return found
+
+
 def channel_pairs(wrapper):
     """Pass-through bit pairs of a baseline lane wrapper, from its assigns."""
     with open(wrapper) as handle:
@@ -93,6 +125,26 @@ def main():
         lines.append(f"set_{kind}_delay -max {outside} -clock {clock} [get_ports {{{port}}}]")
         lines.append(f"set_{kind}_delay -min {low} -clock {clock} [get_ports {{{port}}}]")
 
+    # package ports and resets, from the bump plan's package block
+    package = plan["timing"]["package"]
+    outside = outside_ports(netlist, args.master, plan, plan["timing"]["clocks"][args.die]["port"])
+    if outside["package"]:
+        lines += ["", "# package ports"]
+    for port, direction in sorted(outside["package"].items()):
+        kind = "input" if direction == "input" else "output"
+        window = package[f"{kind}_delay_ps"]
+        lines.append(f"set_{kind}_delay -max {window['max']} -clock {clock} [get_ports {{{port}}}]")
+        lines.append(f"set_{kind}_delay -min {window['min']} -clock {clock} [get_ports {{{port}}}]")
+    for port in sorted(outside["reset"]):
+        window = package["input_delay_ps"]
+        lines += ["", f"# reset {port}",
+                  f"set_input_delay -max {window['max']} -clock {clock} [get_ports {{{port}}}]",
+                  f"set_input_delay -min {window['min']} -clock {clock} [get_ports {{{port}}}]",
+                  "# The reset asserts asynchronously and is released through the two-flop reset synchronizer,",
+                  "# so its path keeps only a bound and no removal check.",
+                  f"set_max_delay -ignore_clock_latency {package['reset_max_delay_ps']} -from [get_ports {{{port}}}]",
+                  f"set_false_path -hold -from [get_ports {{{port}}}]"]
+
     # Fixed feedthroughs share what is left of the die's part after the register.
     if args.wrapper:
         depth = baseline["channels"]["depth"]
@@ -101,6 +153,11 @@ def main():
         for source, target in channel_pairs(args.wrapper):
             lines.append(f"set_max_delay {hop} -from [get_ports {{{source}}}] -to [get_ports {{{target}}}]")
             lines.append(f"set_min_delay 0 -from [get_ports {{{source}}}] -to [get_ports {{{target}}}]")
+
+    lines += ["", "# clock at the partition pin",
+              f"set_clock_transition {package['clock_transition_ps']} [get_clocks {clock}]",
+              "# placeholder until the die clock arrivals are measured",
+              f"set_clock_latency -source {package['clock_source_latency_ps']} [get_clocks {clock}]"]
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

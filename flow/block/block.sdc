@@ -50,9 +50,39 @@ if {[info exists ::env(BLOCK_BUDGET)] && $::env(BLOCK_BUDGET) ne ""} {
   }
   eval [string map [list "-clock $clock_name " "$outside "] $budget]
   foreach {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $budget] { dict set budgeted $name 1 }
+
+  # Reset synchronizer
+  # A budget may drop the hold check of a reset only where the reset reaches
+  # nothing but the asynchronous clears of the two reset_sync flops, whose
+  # second stage samples the first and so cannot go metastable on release.
+  set hold_cut {^\s*set_false_path -hold -from \[get_ports \{([^\}]+)\}\]}
+  foreach {match name} [regexp -all -inline -line $hold_cut $budget] {
+    set clears {}
+    set nets [get_nets -quiet $name]
+    if {![llength $nets]} { error "$::env(BLOCK_BUDGET): reset $name has no net of its own name" }
+    while {[llength $nets]} {
+      set next {}
+      foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[get_property $pin lib_pin_name] eq "RESETN" && [string match {u_reset.*} [get_full_name $cell]]} {
+          lappend clears [get_full_name $cell]
+        } else {
+          error "$::env(BLOCK_BUDGET): reset $name reaches [get_full_name $pin], not only the reset synchronizer"
+        }
+      }
+      set nets $next
+    }
+    if {[llength [lsort -unique $clears]] != 2} {
+      error "$::env(BLOCK_BUDGET): reset $name clears [llength $clears] synchronizer flops, not 2"
+    }
+  }
 }
 
-# Ports the budget leaves out (reset, package ports) get half a period each way.
+# Ports the budget leaves out, and every port of a run without a budget, get
+# half a period each way.
 set free_inputs {}
 foreach port $data_inputs {
   if {![dict exists $budgeted [get_name $port]]} { lappend free_inputs $port }

@@ -93,15 +93,28 @@ foreach port $bond_outputs {
 }
 
 # Package ports
-# Half a period each way, as the partitions assume for ports they do not share.
-set half [expr {$budget_period / 2.0}]
+# The bump plan's package figures, as the partitions assume them.
 if {[llength $package_inputs]} {
-  set_input_delay {*}$outside -max $half $package_inputs
-  set_input_delay {*}$outside -min 0 $package_inputs
+  set_input_delay {*}$outside -max [dict get $package_input max] $package_inputs
+  set_input_delay {*}$outside -min [dict get $package_input min] $package_inputs
 }
 if {[llength $package_outputs]} {
-  set_output_delay {*}$outside -max $half $package_outputs
-  set_output_delay {*}$outside -min 0 $package_outputs
+  set_output_delay {*}$outside -max [dict get $package_output max] $package_outputs
+  set_output_delay {*}$outside -min [dict get $package_output min] $package_outputs
+}
+
+# Resets
+foreach name $reset_ports {
+  set port [get_ports -quiet $name]
+  if {![llength $port] || [get_property $port direction] ne "input"} continue
+  if {[lsearch -exact $package_inputs $port] < 0} {
+    set_input_delay {*}$outside -max [dict get $package_input max] $port
+    set_input_delay {*}$outside -min [dict get $package_input min] $port
+  }
+  # Every partition releases its reset through its own reset synchronizer,
+  # which block.sdc checks, and the die top has no cells.
+  set_max_delay -ignore_clock_latency $reset_max_delay -from $port
+  set_false_path -hold -from $port
 }
 
 # Bump-to-register slack

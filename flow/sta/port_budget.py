@@ -31,6 +31,15 @@ def main():
              f"set bond_pattern {{{plan['bond_port_pattern']}}}",
              f"set unregistered {{{' '.join(sorted(plan.get('unregistered', {})))}}}"]
 
+    package = plan["timing"]["package"]
+    resets = set(package["reset_ports"])
+    resets |= {name for name, kind in plan.get("unregistered", {}).items() if kind == "reset"}
+    for kind in ("input", "output"):
+        window = package[f"{kind}_delay_ps"]
+        lines.append(f"set package_{kind} {{max {window['max']} min {window['min']}}}")
+    lines.append(f"set reset_ports {{{' '.join(sorted(resets))}}}")
+    lines.append(f"set reset_max_delay {package['reset_max_delay_ps']}")
+
     def entry(own, bond, skew, hold_own, hold_other):
         return f"{{own {own} bond {bond} skew {skew} hold_own {hold_own} hold_other {hold_other}}}"
 

@@ -15,6 +15,17 @@ SDC_PATH = re.compile(
     r"set_(?P<bound>max|min)_delay (?P<value>-?\d+) -from \[get_ports \{(?P<source>[^{}]+)\}\] "
     r"-to \[get_ports \{(?P<target>[^{}]+)\}\]$")
 
+# Lines for the ports outside the plan, which test_package.py checks. They
+# follow one of these headers to the end of the file.
+OUTSIDE_HEADERS = ("# package ports", "# reset ", "# clock at the partition pin")
+OUTSIDE_FORMS = [
+    SDC_PORT,
+    re.compile(r"set_max_delay -ignore_clock_latency \d+ -from \[get_ports \{[^{}]+\}\]$"),
+    re.compile(r"set_false_path -hold -from \[get_ports \{[^{}]+\}\]$"),
+    re.compile(r"set_clock_transition \d+ \[get_clocks \S+\]$"),
+    re.compile(r"set_clock_latency -source -?\d+ \[get_clocks \S+\]$"),
+]
+
 
 class CheckError(AssertionError):
     pass
@@ -39,9 +50,15 @@ def parse_sdc_line(text):
 def read_sdc(path):
     """Budget lines of one SDC as {key: value}, and the clocks it names."""
     lines, clocks = {}, set()
+    outside = False
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         text = line.strip()
+        outside = outside or text.startswith(OUTSIDE_HEADERS)
         if not text or text.startswith("#"):
+            continue
+        if outside:
+            if not any(form.match(text) for form in OUTSIDE_FORMS):
+                raise CheckError(f"{path}:{number}: line not in the outside port form: {line!r}")
             continue
         parsed = parse_sdc_line(text)
         if parsed is None:

@@ -260,6 +260,21 @@ def test_sdc():
     record("a budget that names its clock another way is refused",
            text is None and "do not name -clock clk_core" in output, output[-800:])
 
+    reset = ("set_input_delay -max 300 -clock clk_core [get_ports {rst_n}]\n"
+             "set_input_delay -min 40 -clock clk_core [get_ports {rst_n}]\n"
+             "set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n}]\n"
+             "set_false_path -hold -from [get_ports {rst_n}]\n")
+    budget.write_text(reset)
+    text, output = read_sdc(database, work / "lane.reset_budget.written.sdc", str(budget))
+    record("a reset that reaches only the reset synchronizer may drop its hold check",
+           text is not None and re.search(r"^set_false_path -hold .*-from \[get_ports \{rst_n\}\]", text, re.M)
+           and re.search(r"^set_max_delay .*-ignore_clock_latency .*rst_n", text, re.M), output[-800:])
+
+    budget.write_text(reset + "set_false_path -hold -from [get_ports {rd_valid}]\n")
+    text, output = read_sdc(database, work / "lane.cut_budget.written.sdc", str(budget))
+    record("a hold cut on a port that is no reset is refused",
+           text is None and "not only the reset synchronizer" in output, output[-800:])
+
 
 def main():
     test_stacks()

@@ -245,6 +245,34 @@ BumpPlan readBumpPlan(const std::string& path) {
       int(asInt(timing.req("feedthrough_delay_ps"), path, "timing.feedthrough_delay_ps"));
   plan.timing.registerDelayPs =
       int(asInt(timing.req("register_delay_ps"), path, "timing.register_delay_ps"));
+
+  // Package ports, resets and clock pin
+  Obj package(timing.req("package"), path, "timing.package");
+  PackageTiming& outside = plan.timing.package;
+  auto window = [&](const char* key, int& max, int& min) {
+    std::string where = std::string("timing.package.") + key;
+    Obj delay(package.req(key), path, where);
+    max = int(asInt(delay.req("max"), path, where + ".max"));
+    min = int(asInt(delay.req("min"), path, where + ".min"));
+    delay.done();
+    if (min > max) bad(path, where + ".min", "must not exceed max");
+  };
+  window("input_delay_ps", outside.inputMaxPs, outside.inputMinPs);
+  window("output_delay_ps", outside.outputMaxPs, outside.outputMinPs);
+  const json& resets = package.req("reset_ports");
+  if (!resets.is_array()) bad(path, "timing.package.reset_ports", "must be a list");
+  for (size_t k = 0; k < resets.size(); ++k) {
+    outside.resetPorts.push_back(asString(resets[k], path, "timing.package.reset_ports[" + std::to_string(k) + "]"));
+  }
+  outside.resetMaxDelayPs =
+      int(asInt(package.req("reset_max_delay_ps"), path, "timing.package.reset_max_delay_ps"));
+  if (outside.resetMaxDelayPs <= 0) bad(path, "timing.package.reset_max_delay_ps", "must be positive");
+  outside.clockTransitionPs =
+      int(asInt(package.req("clock_transition_ps"), path, "timing.package.clock_transition_ps"));
+  if (outside.clockTransitionPs <= 0) bad(path, "timing.package.clock_transition_ps", "must be positive");
+  outside.clockSourceLatencyPs =
+      int(asInt(package.req("clock_source_latency_ps"), path, "timing.package.clock_source_latency_ps"));
+  package.done();
   timing.done();
 
   const json* margin = top.opt("poor_site_margin_nm");

@@ -39,6 +39,18 @@ struct ClockSpec {
   int periodPs = 0;
 };
 
+// Outside timing of the ports that reach the package, and of the clock pin
+struct PackageTiming {
+  int inputMaxPs = 0;
+  int inputMinPs = 0;
+  int outputMaxPs = 0;
+  int outputMinPs = 0;
+  std::vector<std::string> resetPorts;
+  int resetMaxDelayPs = 0;
+  int clockTransitionPs = 0;
+  int clockSourceLatencyPs = 0;
+};
+
 struct Timing {
   std::map<std::string, ClockSpec> clocks;
   int bondDelayPs = 0;
@@ -47,6 +59,7 @@ struct Timing {
   double wireDelayPsPerUm = 0;
   int feedthroughDelayPs = 0;
   int registerDelayPs = 0;
+  PackageTiming package;
 };
 
 struct BumpPlan {

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <filesystem>
 #include <fstream>
@@ -426,10 +427,38 @@ void Planner::writeOutputs(const std::string& folderText) {
     writeText(folder / netlistPath[d], v.str());
   }
 
+  // Ports outside the plan
+  const PackageTiming& outside = plan.timing.package;
+  std::map<int, std::map<std::string, std::string>> packagePorts;
+  std::map<int, std::set<std::string>> resetPorts;
+  for (int d = 0; d < 2; ++d) {
+    for (const Net& net : dies[d].fp.nets) {
+      if (!net.port) continue;
+      const std::string& diePort = *net.port;
+      auto unregistered = plan.unregistered.find(diePort);
+      bool reset = std::find(outside.resetPorts.begin(), outside.resetPorts.end(), diePort) !=
+                       outside.resetPorts.end() ||
+                   (unregistered != plan.unregistered.end() && unregistered->second == "reset");
+      if (!reset && globMatch(plan.bondPortPattern, diePort)) continue;
+      for (const NetPin& pin : net.pins) {
+        int mi = insts[instByName(d, pin.instance)].master;
+        const Master& master = *masters[mi].master;
+        auto port = master.portIndex.find(pin.pin);
+        if (pin.pin == master.clockPort || port == master.portIndex.end()) continue;
+        if (reset) {
+          resetPorts[mi].insert(pin.pin);
+        } else {
+          packagePorts[mi][pin.pin] = master.ports[port->second].direction;
+        }
+      }
+    }
+  }
+
   // Interface budgets
   for (size_t mi = 0; mi < masters.size(); ++mi) {
     const MasterData& md = masters[mi];
-    bool hasPorts = portBudgets.count(int(mi)) || pathBudgets.count(int(mi));
+    bool hasPorts = portBudgets.count(int(mi)) || pathBudgets.count(int(mi)) || packagePorts.count(int(mi)) ||
+                    resetPorts.count(int(mi));
     if (!hasPorts) continue;
     const ClockSpec& clock = plan.timing.clocks.at(dies[md.die].spec.name);
     std::ostringstream sdc;
@@ -448,6 +477,32 @@ void Planner::writeOutputs(const std::string& folderText) {
             << "}]\n";
       }
     }
+
+    std::string clocked = " -clock " + clock.name + " [get_ports {";
+    if (packagePorts.count(int(mi))) {
+      sdc << "\n# package ports\n";
+      for (auto& [port, direction] : packagePorts[int(mi)]) {
+        bool input = direction == "input";
+        const char* kind = input ? "set_input_delay" : "set_output_delay";
+        sdc << kind << " -max " << (input ? outside.inputMaxPs : outside.outputMaxPs) << clocked << port << "}]\n";
+        sdc << kind << " -min " << (input ? outside.inputMinPs : outside.outputMinPs) << clocked << port << "}]\n";
+      }
+    }
+    for (const std::string& port : resetPorts[int(mi)]) {
+      sdc << "\n# reset " << port << "\n";
+      sdc << "set_input_delay -max " << outside.inputMaxPs << clocked << port << "}]\n";
+      sdc << "set_input_delay -min " << outside.inputMinPs << clocked << port << "}]\n";
+      sdc << "# The reset asserts asynchronously and is released through the two-flop reset synchronizer,\n"
+          << "# so its path keeps only a bound and no removal check.\n";
+      sdc << "set_max_delay -ignore_clock_latency " << outside.resetMaxDelayPs << " -from [get_ports {" << port
+          << "}]\n";
+      sdc << "set_false_path -hold -from [get_ports {" << port << "}]\n";
+    }
+
+    sdc << "\n# clock at the partition pin\n";
+    sdc << "set_clock_transition " << outside.clockTransitionPs << " [get_clocks " << clock.name << "]\n";
+    sdc << "# placeholder until the die clock arrivals are measured\n";
+    sdc << "set_clock_latency -source " << outside.clockSourceLatencyPs << " [get_clocks " << clock.name << "]\n";
     writeText(folder / "sdc" / (md.hardenedAs + ".budget.sdc"), sdc.str());
   }
 

@@ -32,6 +32,7 @@ set(engine_names
   offset_along_the_row_shares_one_map_per_link
   offset_across_the_row_is_refused_with_the_residue
   budgets_add_up_to_one_period
+  package_figures_are_read_as_given
   bond_pins_sit_on_track_inside_their_pads
   edge_pins_of_one_side_never_share_a_height
   edge_pins_keep_clear_of_the_die_top_supply_stripes
@@ -45,6 +46,8 @@ set(e2e_names
   refuses_r0_top_die
   refuses_turned_instance
   refuses_unknown_key
+  refuses_bump_plan_without_package_figures
+  refuses_package_window_turned_round
   offset_memory_die_mates
   same_inputs_give_identical_outputs
   replay_on_same_inputs_writes_same_decisions

@@ -155,6 +155,18 @@ TEST(refuses_unknown_key) {
   checkRefused(c, "refuse_unknown_key", "memory.fp.json: unknown key \"colour\"");
 }
 
+TEST(refuses_bump_plan_without_package_figures) {
+  cases::Case c = cases::tiny();
+  c.bumpplan["timing"].erase("package");
+  checkRefused(c, "refuse_no_package", "bumpplan.json: missing key \"timing.package\"");
+}
+
+TEST(refuses_package_window_turned_round) {
+  cases::Case c = cases::tiny();
+  c.bumpplan["timing"]["package"]["output_delay_ps"] = {{"max", -60}, {"min", 160}};
+  checkRefused(c, "refuse_package_window", "key \"timing.package.output_delay_ps.min\": must not exceed max");
+}
+
 
 
 namespace {

@@ -260,6 +260,20 @@ TEST(budgets_add_up_to_one_period) {
 }
 
 // Pins
+TEST(package_figures_are_read_as_given) {
+  cases::Case c = stack::build({});
+  auto p = stages(c, "package_read", Until::Frames);
+  const PackageTiming& outside = p->plan.timing.package;
+  CHECK_EQ(outside.inputMaxPs, 300);
+  CHECK_EQ(outside.inputMinPs, 40);
+  CHECK_EQ(outside.outputMaxPs, 160);
+  CHECK_EQ(outside.outputMinPs, -60);
+  CHECK_EQ(outside.resetPorts.size(), size_t(2));
+  CHECK_EQ(outside.resetMaxDelayPs, 1000);
+  CHECK_EQ(outside.clockTransitionPs, 20);
+  CHECK_EQ(outside.clockSourceLatencyPs, 0);
+}
+
 TEST(bond_pins_sit_on_track_inside_their_pads) {
   cases::Case c = stack::build({});
   auto p = stages(c, "pins", Until::Pins);

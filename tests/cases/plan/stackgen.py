@@ -40,6 +40,14 @@ TIMING = {
     "wire_delay_ps_per_um": 1.0,
     "feedthrough_delay_ps": 25,
     "register_delay_ps": 60,
+    "package": {
+        "input_delay_ps": {"max": 300, "min": 40},
+        "output_delay_ps": {"max": 160, "min": -60},
+        "reset_ports": ["rst_core_n"],
+        "reset_max_delay_ps": 1000,
+        "clock_transition_ps": 20,
+        "clock_source_latency_ps": 0,
+    },
 }
 
 
@@ -110,13 +118,15 @@ def build(name,
           compute_track_offset=16,
           memory_track_offset=16,
           with_sram=True,
-          register_shift=(0, 0)):
+          register_shift=(0, 0),
+          package=False):
     """Return (bumpplan, compute export, memory export) as dictionaries.
 
     Lane k sits east of the LSU, and bank k sits over lane k shifted by
     offset_pitches in the assembly frame.  banks maps a lane index to the
     bank's orientation in the memory die frame.  bank_masters and lane_masters
-    rename the master of single tiles.
+    rename the master of single tiles.  package gives the LSU host ports and
+    every partition a reset, the memory die's through an unregistered bond.
     """
     lane_count = len(lanes)
     if banks is None:
@@ -137,15 +147,17 @@ def build(name,
     # Masters
     lane_size = (TILE + lane_extra_width, height)
     lane_sram = [sram((PITCH, PITCH, 3 * PITCH, height - PITCH))] if with_sram else []
+    reset = [port("rst_n", "rst_n", None, "input")] if package else []
+    host = bus_ports("host_req", 2, "input") + [port("host_ack", "host_ack", None, "output")] if package else []
     lane = master(lane_size,
-                  bus_ports("rd_data", rd_width, "input") + bus_ports("wr_data", wr_width, "output"),
+                  bus_ports("rd_data", rd_width, "input") + bus_ports("wr_data", wr_width, "output") + reset,
                   lane_sram, register_shift)
 
     lsu_ports = []
     for k in sorted(lsu_links):
         cmd, resp = lsu_links[k]
         lsu_ports += bus_ports(f"cmd{k}", cmd, "output") + bus_ports(f"resp{k}", resp, "input")
-    lsu = master((TILE, height), lsu_ports, [], register_shift)
+    lsu = master((TILE, height), lsu_ports + reset + host, [], register_shift)
 
     # Stacked SRAM columns: the bank copy sits where the lane's column lands.
     if top_orient == "MZ_MY":
@@ -155,7 +167,7 @@ def build(name,
     cmd_width = max([c for c, _ in lsu_links.values()] + [1])
     resp_width = max([r for _, r in lsu_links.values()] + [1])
     bank_ports = (bus_ports("rd_data", rd_width, "output") + bus_ports("wr_data", wr_width, "input")
-                  + bus_ports("cmd", cmd_width, "input") + bus_ports("resp", resp_width, "output"))
+                  + bus_ports("cmd", cmd_width, "input") + bus_ports("resp", resp_width, "output") + reset)
     bank_sram = [sram((bank_sram_x[0], PITCH, bank_sram_x[1], height - PITCH))] if with_sram else []
     memory_masters = {}
     for k in banks:
@@ -231,6 +243,20 @@ def build(name,
         memory_ports.append({"name": net, "direction": flip[c_dir]})
         compute_nets.append({"name": net, "port": net, "pins": [{"instance": c_inst, "pin": c_pin}]})
         memory_nets.append({"name": net, "port": net, "pins": [{"instance": m_inst, "pin": m_pin}]})
+    unregistered = {}
+    if package:
+        compute_ports.append({"name": "rst_core_n", "direction": "input"})
+        compute_nets.append({"name": "rst_core_n", "port": "rst_core_n",
+                             "pins": [{"instance": i["name"], "pin": "rst_n"} for i in compute_instances]})
+        for pin in ("host_req[0]", "host_req[1]", "host_ack"):
+            compute_ports.append({"name": pin, "direction": "output" if pin == "host_ack" else "input"})
+            compute_nets.append({"name": pin, "port": pin, "pins": [{"instance": "u_lsu", "pin": pin}]})
+        compute_ports.append({"name": "d2d_rst_mem_n", "direction": "output"})
+        compute_nets.append({"name": "d2d_rst_mem_n", "port": "d2d_rst_mem_n", "pins": []})
+        memory_ports.append({"name": "d2d_rst_mem_n", "direction": "input"})
+        memory_nets.append({"name": "d2d_rst_mem_n", "port": "d2d_rst_mem_n",
+                            "pins": [{"instance": i["name"], "pin": "rst_n"} for i in memory_instances]})
+        unregistered["d2d_rst_mem_n"] = "reset"
 
     compute = {
         "format": "d2d-floorplan-1",
@@ -263,7 +289,7 @@ def build(name,
         "bump_cell": "d2d_bump",
         "pad_nm": 1200,
         "bond_port_pattern": "d2d_*",
-        "unregistered": {},
+        "unregistered": unregistered,
         "dies": [
             {"name": "compute", "floorplan": "compute.fp.json", "role": "bottom",
              "orient": bottom_orient, "loc_nm": [0, 0], "z_um": 0.0, "thickness_um": 50.0},
@@ -291,6 +317,8 @@ CASES = {
     # arrangement A in small: LSU plus three lanes, banks over the lanes
     "row": {},
     "row_mzmx": {"top_orient": "MZ_MX"},
+    # the same with host ports on the LSU and a reset on every partition
+    "package": {"package": True},
     # arrangement B in small: memory die three pitches toward the LSU
     "offset_x": {"offset_pitches": (-3, 0), "supply": SUPPLY_ROWS,
                  "lsu_links": {0: (2, 1), 1: (2, 1), 2: (2, 1)}},
