@@ -108,7 +108,15 @@ lattice origin and supply pattern are inputs, never outputs.
        "hold_margin_ps": 20,
        "wire_delay_ps_per_um": 1.0,
        "feedthrough_delay_ps": 25,
-       "register_delay_ps": 60
+       "register_delay_ps": 60,
+       "package": {
+         "input_delay_ps": {"max": 300, "min": 0},
+         "output_delay_ps": {"max": 160, "min": -60},
+         "reset_ports": ["rst_core_n", "rst_mem_n"],
+         "reset_max_delay_ps": 1000,
+         "clock_transition_ps": 20,
+         "clock_source_latency_ps": 0
+       }
      },
      "poor_site_margin_nm": 3840,
      "assembly_lef": {
@@ -138,12 +146,32 @@ key                         meaning
                             the bump plan
 ``dies[].role``             ``bottom`` or ``top``; exactly one of each
 ``timing``                  figures the budget split works from
+``timing.package``          budgets of the ports outside the plan (see below)
 ``poor_site_margin_nm``     a bit whose site cost exceeds its best free site's
                             by more than this gets a reason code
 ``assembly_lef``            technology LEF and bump cell LEFs written into each
                             chiplet definition as absolute paths; ``$NAME``
                             and ``${NAME}`` are taken from the environment and
                             a relative path counts from the bump plan
+=========================== ===================================================
+
+The ``package`` block gives the outside timing of every port that is not a
+registered bond port. Its figures are in picoseconds and count from the
+registers' mean clock arrival, and the specification derives them under
+"Package interface", where all but the reset bound are marked as assumed.
+
+=========================== ===================================================
+key                         meaning
+=========================== ===================================================
+``input_delay_ps``          ``max`` and ``min`` input delay of a package input
+                            and of a reset; ``min`` may not exceed ``max``
+``output_delay_ps``         ``max`` and ``min`` output delay of a package output
+``reset_ports``             die ports that carry an asynchronous reset, besides
+                            the unregistered bond signals of class ``reset``
+``reset_max_delay_ps``      bound on every path from a reset port
+``clock_transition_ps``     transition at a partition clock pin before the tree
+``clock_source_latency_ps`` source latency at a partition clock pin, a
+                            placeholder until the die clock is measured
 =========================== ===================================================
 
 Floorplan export

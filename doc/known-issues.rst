@@ -158,8 +158,10 @@ puts them on free sites by the west edge (193 host ports of the ``lsu``),
 which may add routing congestion there. The two unregistered bond signals are
 therefore not held to bump over pin.
 
-Ports outside the plan get the default hold budget, which costs many hold
-buffers (2509 in the stack A ``lsu``).
+The package figures and the clock transition at a partition pin are assumed,
+because the test stack has no package and no host. The clock source latency at
+a partition pin is a placeholder of 0 ps until the die clock is measured per
+instance. The full-size blocks have not been hardened again with these budgets.
 
 ``make ci-stack`` took 20.5 minutes on 6 cores. In CI it runs beside the other
 test targets, which keeps the whole CI run near 20 minutes on 15 cores but

@@ -294,6 +294,53 @@ The unregistered bond signals named in the bump plan (``d2d_clk_mem`` and
 ``d2d_rst_mem_n``) are placed as a class of their own, on clear sites, with no
 budget written.
 
+Ports outside the plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+A master port on a die port that is no bond port (the ``lsu`` host ports, for
+example) reaches the package. Its budget comes from the bump plan's
+``timing.package`` block and is the same in every master and both flows. The
+figures count from the registers' mean clock arrival, like the bond budgets,
+and are derived under "Package interface" below. They are assumed, because
+the test stack has no package and no host.
+
+=================== ======================================================
+port                SDC
+=================== ======================================================
+package input       ``set_input_delay -max input_max`` and ``-min input_min``
+package output      ``set_output_delay -max output_max`` and ``-min output_min``
+reset               the package input delays, and
+                    ``set_max_delay -ignore_clock_latency reset_max`` and
+                    ``set_false_path -hold``, both ``-from`` the port
+clock               ``set_clock_transition`` and ``set_clock_latency -source``
+                    on the master's clock
+=================== ======================================================
+
+A reset port is a die port listed in ``reset_ports`` (``rst_core_n`` and
+``rst_mem_n``) or an unregistered bond signal of class ``reset``
+(``d2d_rst_mem_n``), and every master port on it is a reset. Each master
+feeds its reset straight into the clears of a two-flop reset synchronizer
+(``reset_sync``). Assertion is therefore asynchronous, and release reaches the
+logic only through the second flop, which samples the first. A release that
+misses the first flop's recovery time can leave that flop metastable for one
+cycle, but the second flop still holds its reset value, so no removal check is
+needed. We drop it with the hold false path and keep a bound of one period on
+the path, so that repair still treats the reset net like any other.
+``block.sdc`` refuses the hold false path unless the port reaches nothing but
+the ``RESETN`` pins of exactly the two ``u_reset`` flops, through buffers and
+inverters only. Equivalence of the block netlist with the RTL covers the rest
+of the argument.
+
+A block may assume two things of its clock pin. Before the tree is built the
+clock has the ``clock_transition_ps`` transition. The die top has no cells, so
+this is a requirement on the package clock driver and the die-top clock wire,
+to be checked on the routed die top. After the tree, the block flow and
+sign-off take the slew from the ``BUFx4_ASAP7_75t_R`` driving cell on the
+clock port instead. The source latency at the partition pin
+(``clock_source_latency_ps``) is a placeholder of 0 ps until the die clock is
+measured per instance. Port budgets count from the registers' mean arrival,
+so it does not move them.
+
 Reasons
 -------
 
@@ -739,6 +786,36 @@ without buffers.
    B, LSU to bank 4            577         138         952           228            76           4
    bank k to lane k            138         138         590           590            63           17
    =========================== =========== =========== ============= ============== ============ =============
+
+Package interface
+~~~~~~~~~~~~~~~~~
+
+The host is taken to be a synchronous device on the package, clocked from the
+same source as the dies, with its registers kept within the die skew
+allowance (60 ps) of the die registers' mean arrival. Every host and package
+figure below is assumed: the host drives its pins 40 to 200 ps after its clock
+and needs 60 ps of setup and 20 ps of hold at its pins, and a package trace
+takes 20 to 40 ps. The 40 ps is our own flop's fastest clock to output
+(45.8 ps) rounded down. The skew counts against the die on every bound.
+Sign-off takes no input minimum above 0 ps, and the figures give exactly 0.
+
+.. table:: Package interface
+
+   ====================== ===== ==========================================
+   figure                 ps    arithmetic
+   ====================== ===== ==========================================
+   input max              300   200 + 40 + 60, leaving 950 ps to the die
+   input min              0     40 + 20 - 60
+   output max             160   40 + 60 + 60, leaving 1090 ps to the die
+   output min             -60   20 - 20 - 60, so outputs hold 60 ps
+   reset max delay        1250  one period
+   clock transition       20    assumed, before the tree only
+   clock source latency   0     placeholder
+   ====================== ===== ==========================================
+
+The launching flop gives 45.8 ps at the fast corner, so a package output
+needs about 15 ps more from its output buffer or hold buffers to meet the
+output minimum.
 
 Clock period
 ~~~~~~~~~~~~

@@ -48,6 +48,13 @@ WORKING_OFFSET_PITCHES = 8
 SHARES_MV = {"compute die grid": 10, "bond": 1, "memory die grid": 4,
              "partition grid": 20}
 
+# Package interface, assumed: no host or package exists for the test stack
+HOST_CLOCK_TO_PIN_PS = (40, 200)   # min, max, at the host's package pin
+HOST_SETUP_PS = 60
+HOST_HOLD_PS = 20
+PACKAGE_TRACE_PS = (20, 40)        # min, max, host pin to die pin
+CLOCK_TRANSITION_PS = 20           # at a partition clock pin, ideal clock
+
 # Test stack. Cell counts are the stock synthesis of "Test stack", section
 # "Synthesis". Areas are the block flow synthesis at 1250 ps (lane mapped with
 # ABC_AREA = 1) of the "Stack A" and "CI stack" tile tables, with the macros at
@@ -280,6 +287,22 @@ def offset_bound(pitch, side):
             "max_columns": rows - lane_columns}
 
 
+def package_figures(period, skew):
+    """Port delays at the package, counted from the die registers' mean clock
+    arrival, with the host's registers within the die skew allowance of it."""
+    trace_min, trace_max = PACKAGE_TRACE_PS
+    host_min, host_max = HOST_CLOCK_TO_PIN_PS
+    return {
+        "input max": host_max + trace_max + skew,
+        "input min": host_min + trace_min - skew,
+        "output max": trace_max + HOST_SETUP_PS + skew,
+        "output min": trace_min - HOST_HOLD_PS - skew,
+        "reset max delay": period,
+        "clock transition": CLOCK_TRANSITION_PS,
+        "clock source latency": 0,
+    }
+
+
 def figures():
     f = {}
     scan = pitch_scan()
@@ -297,6 +320,7 @@ def figures():
     f["offset"] = offset_bound(WORKING_PITCH_NM, full["side"])
     f["offset_nm"] = WORKING_OFFSET_PITCHES * WORKING_PITCH_NM
     f["paths"] = path_examples(full["side"], full["lsu_width"], f["offset_nm"], f["timing"])
+    f["package"] = package_figures(PERIOD_PS, f["timing"]["skew_ps"])
     return f
 
 
@@ -526,6 +550,13 @@ def check_document(path, f, checker):
             except (KeyError, ValueError) as error:
                 checker.fail(name, "missing %s" % error)
 
+    for row, value in f["package"].items():
+        name = "Package interface / %s / ps" % row
+        try:
+            checker.expect(name, cell(tables, "Package interface", row, "ps"), value)
+        except (KeyError, ValueError) as error:
+            checker.fail(name, error)
+
     offset = f["offset"]
     checker.expect("working offset inside its bounds",
                    offset["min_columns"] <= WORKING_OFFSET_PITCHES <= offset["max_columns"]
@@ -590,6 +621,15 @@ def check_cases(root, f, checker, spec_path):
                            ("feedthrough_delay_ps", t["feedthrough_ps"]),
                            ("register_delay_ps", t["register_ps"])):
             checker.expect("%s timing.%s" % (stack, key), timing_block.get(key), value)
+        package = timing_block.get("package", {})
+        wanted = f["package"]
+        for key, value in (("input_delay_ps", {"max": wanted["input max"], "min": wanted["input min"]}),
+                           ("output_delay_ps", {"max": wanted["output max"], "min": wanted["output min"]}),
+                           ("reset_ports", ["rst_core_n", "rst_mem_n"]),
+                           ("reset_max_delay_ps", wanted["reset max delay"]),
+                           ("clock_transition_ps", wanted["clock transition"]),
+                           ("clock_source_latency_ps", wanted["clock source latency"])):
+            checker.same("%s timing.package.%s" % (stack, key), package.get(key), value)
         for clock in timing_block.get("clocks", {}).values():
             checker.expect("%s %s period" % (stack, clock.get("name")),
                            clock.get("period_ps"), PERIOD_PS)

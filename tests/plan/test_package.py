@@ -106,8 +106,8 @@ def _replace(path, old, new, count=1):
 
 SPOILERS = {
     "input_min_figure": lambda sdc: _replace(sdc / "lsu.budget.sdc",
-                                             "set_input_delay -min 40 -clock clk_core [get_ports {host_req[0]}]",
-                                             "set_input_delay -min 0 -clock clk_core [get_ports {host_req[0]}]"),
+                                             "set_input_delay -min 0 -clock clk_core [get_ports {host_req[0]}]",
+                                             "set_input_delay -min 25 -clock clk_core [get_ports {host_req[0]}]"),
     "output_as_input": lambda sdc: _replace(sdc / "lsu.budget.sdc",
                                             "set_output_delay -max 160 -clock clk_core [get_ports {host_ack}]",
                                             "set_input_delay -max 160 -clock clk_core [get_ports {host_ack}]"),

@@ -261,7 +261,7 @@ def test_sdc():
            text is None and "do not name -clock clk_core" in output, output[-800:])
 
     reset = ("set_input_delay -max 300 -clock clk_core [get_ports {rst_n}]\n"
-             "set_input_delay -min 40 -clock clk_core [get_ports {rst_n}]\n"
+             "set_input_delay -min 0 -clock clk_core [get_ports {rst_n}]\n"
              "set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n}]\n"
              "set_false_path -hold -from [get_ports {rst_n}]\n")
     budget.write_text(reset)

@@ -265,7 +265,7 @@ TEST(package_figures_are_read_as_given) {
   auto p = stages(c, "package_read", Until::Frames);
   const PackageTiming& outside = p->plan.timing.package;
   CHECK_EQ(outside.inputMaxPs, 300);
-  CHECK_EQ(outside.inputMinPs, 40);
+  CHECK_EQ(outside.inputMinPs, 0);
   CHECK_EQ(outside.outputMaxPs, 160);
   CHECK_EQ(outside.outputMinPs, -60);
   CHECK_EQ(outside.resetPorts.size(), size_t(2));

@@ -41,7 +41,7 @@ TIMING = {
     "feedthrough_delay_ps": 25,
     "register_delay_ps": 60,
     "package": {
-        "input_delay_ps": {"max": 300, "min": 40},
+        "input_delay_ps": {"max": 300, "min": 0},
         "output_delay_ps": {"max": 160, "min": -60},
         "reset_ports": ["rst_core_n"],
         "reset_max_delay_ps": 1000,

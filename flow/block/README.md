@@ -95,13 +95,23 @@ typical), the port environment and the interface budget. The budget SDC of
 the planner names the bare clock (`-clock clk_core`). It is read with the
 clock words of `at_mean_arrival` in place of those, so that once the tree is
 built every port delay counts from the registers' mean clock arrival. A
-budget that names its clock in another form is refused. Every port the budget
-leaves out (the reset and the package ports), and every port when there is no
-budget, gets half a period each way. The tree is built without the stock
+budget that names its clock in another form is refused. The budget also holds
+the package ports, the reset and the clock pin, with the figures of the bump
+plan's package block. A hold false path in a budget is refused unless its port
+reaches only the clears of the reset synchronizer. A port the budget leaves
+out, and every port of a run without a budget, gets half a period each way,
+with a minimum of 0. The tree is built without the stock
 repair, and `post_cts.tcl` sources the SDC again with
 `::clock_tree_built` set before it repairs setup and hold (hold margin 20 ps,
 up to 40% new buffers, because the stock 20% stopped the CI `lsu` short of
 its hold repair with RSZ-0060).
+
+Slew is repaired with a 20% margin (`SLEW_MARGIN`), so to 96 ps against the
+120 ps limit. Repair runs on estimated parasitics after placement and after
+global routing, and never after detailed routing. On the stack A `lsu` the
+routed nets came out up to 15% slower than the global route estimate, and two
+pins ended over the limit at sign-off (run record "Block flow: port budgets
+and the lsu slew failure").
 
 Routing uses M2 to M7 only. M8 and M9 belong to the die top.
 

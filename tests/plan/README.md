@@ -17,6 +17,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
 | `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
+| `test_package.py` | on a stack with host ports and resets, every master port on a package port has the bump plan's package delays in its master's budget SDC, every reset port its input delays, its `set_max_delay -ignore_clock_latency` bound and its hold false path, the bank's reset through the unregistered bond included, every budget SDC the clock transition and source latency lines, and no other port a false path or the clock port a delay. Five spoiled copies (a changed figure, an output written as an input, a dropped hold cut, a hold cut on a data port, a dropped latency line) must each be reported |
 | `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, a kept decision that would have to move is refused unless `--full-replan` is given, and repeated runs give identical files |
 
 ## Readings of the documents
@@ -34,5 +35,7 @@ A refused replay must name, as its first signal, one whose kept site has become 
 A transfer's route length on one die is the sum of the Manhattan lengths inside its partitions, from the register location or entry pin to the exit pin or bond pin. The hop between two facing edge pins (a few hundred nanometres) is die-top wire and no partition's part, so it is left out, and each die's estimate is the sum of its partitions' parts. Counting it would move some die shares by 1 ps.
 
 Partitions are taken in signal order: on the launch die from the register's partition to the bond partition, on the capture die from the bond partition to the register's partition. Setup and hold shares of every partition but the last are rounded down, and the last takes what is left. The capture register's partition leaves `register_delay` out of its data-path part. A master's budget line for a port, or for a pair of pass-through ports, takes the smallest setup share and the largest hold share over every copy and transfer that uses it, and every budget line must belong to some transfer.
+
+The planner writes the lines of the ports outside the plan after the bond and pass-through lines, under a `# package ports`, `# reset PORT` or `# clock at the partition pin` header. The budget split tests read every line from the first such header on as an outside port's line, which must still have one of the five outside forms, and `test_package.py` checks their figures.
 
 A channel port is used in a copy when some bond port of the die reaches it through die-top nets and the pass-through buffers of the wrappers. Every other channel port must be unconnected, which the tests accept in three forms: the port is missing from the instance's port list, its connection is empty, or its bit is on a net that reaches no other pin and no die port. A used port on such a net counts as unconnected too, and a pass-through whose input is connected in some copy must have its `set_max_delay` and `set_min_delay` lines. A bond port must reach exactly the instance pins that the export joins it to, and cross a pass-through in exactly the copies whose route role is `feedthrough` or `bond` on that die.
