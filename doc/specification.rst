@@ -321,15 +321,17 @@ A reset port is a die port listed in ``reset_ports`` (``rst_core_n`` and
 (``d2d_rst_mem_n``), and every master port on it is a reset. Each master
 feeds its reset straight into the clears of a two-flop reset synchronizer
 (``reset_sync``). Assertion is therefore asynchronous, and release reaches the
-logic only through the second flop, which samples the first. A release that
-misses the first flop's recovery time can leave that flop metastable for one
-cycle, but the second flop still holds its reset value, so no removal check is
-needed. We drop it with the hold false path and keep a bound of one period on
+logic only through the second flop. A release that misses the first flop's
+recovery time can leave that flop metastable for a cycle. The second flop
+samples the first, which is still 0 at the release, so it stays 0 whichever
+of the release and the clock edge comes first. Neither flop needs a removal
+check. We drop it with the hold false path and keep a bound of one period on
 the path, so that repair still treats the reset net like any other.
 ``block.sdc`` refuses the hold false path unless the port reaches nothing but
-the ``RESETN`` pins of exactly the two ``u_reset`` flops, through buffers and
-inverters only. Equivalence of the block netlist with the RTL covers the rest
-of the argument.
+the ``RESETN`` pins of exactly two ``u_reset`` flops, through buffers and
+inverters only. That check finds the flops by name, so it relies on the
+netlist keeping the structure of the RTL, which the block equivalence check
+compares.
 
 A block may assume two things of its clock pin. Before the tree is built the
 clock has the ``clock_transition_ps`` transition. The die top has no cells, so
