@@ -64,7 +64,10 @@ if {[info exists ::env(BLOCK_BUDGET)] && $::env(BLOCK_BUDGET) ne ""} {
       set next {}
       foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
-        set lib_cell [get_lib_cells -of_objects $cell]
+        set lib_cell [get_lib_cells -quiet -of_objects $cell]
+        if {![llength $lib_cell]} {
+          error "$::env(BLOCK_BUDGET): reset $name reaches [get_full_name $cell], which has no Liberty cell"
+        }
         if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
           lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         } elseif {[get_property $pin lib_pin_name] eq "RESETN" && [string match {u_reset.*} [get_full_name $cell]]} {

@@ -266,9 +266,11 @@ def test_sdc():
              "set_false_path -hold -from [get_ports {rst_n}]\n")
     budget.write_text(reset)
     text, output = read_sdc(database, work / "lane.reset_budget.written.sdc", str(budget))
+    joined = re.sub(r"\\\n\s*", " ", text or "")
     record("a reset that reaches only the reset synchronizer may drop its hold check",
-           text is not None and re.search(r"^set_false_path -hold .*-from \[get_ports \{rst_n\}\]", text, re.M)
-           and re.search(r"^set_max_delay .*-ignore_clock_latency .*rst_n", text, re.M), output[-800:])
+           re.search(r"^set_false_path -hold -from \[get_ports \{rst_n\}\]$", joined, re.M)
+           and re.search(r"^set_max_delay -ignore_clock_latency -from \[get_ports \{rst_n\}\] 1000\.0000$",
+                         joined, re.M), output[-800:])
 
     budget.write_text(reset + "set_false_path -hold -from [get_ports {rd_valid}]\n")
     text, output = read_sdc(database, work / "lane.cut_budget.written.sdc", str(budget))

@@ -1,5 +1,5 @@
 # Reads the block SDC on a database and writes it back as OpenSTA sees it
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*] {
+foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] {
   read_liberty $lib
 }
 foreach sram $::env(BLOCK_SRAMS) {
