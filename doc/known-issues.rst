@@ -162,6 +162,13 @@ The package figures and the clock transition at a partition pin are assumed,
 because the test stack has no package and no host. The clock source latency at
 a partition pin is a placeholder of 0 ps until the die clock is measured per
 instance. The full-size blocks have not been hardened again with these budgets.
+On the stack A ``lsu`` the post-tree repair then adds 2282 hold buffers
+instead of 2061, mostly for the host outputs, which must now hold 60 ps.
+
+The stack A ``lsu`` of 4603d8a, routed again from its tree with the slew
+margin, passes sign-off's electrical check but misses setup at the slow
+corner by 0.03 ps on ``rsp_flit[129]``, a bond input whose budget leaves the
+block 260 ps. The same path had 2.9 ps in the first routing.
 
 ``make ci-stack`` took 20.5 minutes on 6 cores. In CI it runs beside the other
 test targets, which keeps the whole CI run near 20 minutes on 15 cores but
@@ -201,8 +208,11 @@ repeated (the supply grid is the same).
 
 The planner's ``lsu`` of the 4603d8a run fails sign-off's electrical check at
 the slow corner, with two pins over the 120 ps slew limit (138.1 ps at
-``place4349/A``). The cause has not been analysed, and the ``lsu`` of 32a75c9
-has not been judged.
+``place4349/A``), and the ``lsu`` of 32a75c9 with five (127.3 ps at
+``output591/A``). Slew was repaired to the limit on estimated parasitics, and
+routing added up to 15%. The block flow now repairs to 80% of the limit,
+which cleared the 4603d8a ``lsu`` routed again from its tree, but no block has
+been hardened from synthesis with it.
 
 The planner's blocks meet timing by far smaller margins than the baseline's
 (setup +1.9 to +6.8 ps, hold +0.9 to +6.5 ps in the 32a75c9 run, against
