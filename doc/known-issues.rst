@@ -210,7 +210,7 @@ The planner's ``lsu`` of the 4603d8a run fails sign-off's electrical check at
 the slow corner, with two pins over the 120 ps slew limit (138.1 ps at
 ``place4349/A``), and the ``lsu`` of 32a75c9 with five (127.3 ps at
 ``output591/A``). Slew was repaired to the limit on estimated parasitics, and
-routing added up to 15%. The block flow now repairs to 80% of the limit,
+routing added at least 15% on the worst net. The block flow now repairs to 80% of the limit,
 which cleared the 4603d8a ``lsu`` routed again from its tree, but no block has
 been hardened from synthesis with it.
 

@@ -57,8 +57,8 @@ export SETUP_SLACK_MARGIN ?= 0
 export TNS_END_PERCENT = 100
 
 # Slew is repaired against estimated parasitics and never after detailed
-# routing, where the stack A lsu came out up to 15% slower on single long
-# nets. Repairing to 80% of the 120 ps limit keeps those under it.
+# routing, where a long net of the stack A lsu came out at least 15% slower.
+# Repairing to 80% of the 120 ps limit leaves room for 25%.
 export SLEW_MARGIN ?= 20
 
 # Routing stays below the die-top layers

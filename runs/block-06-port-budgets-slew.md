@@ -12,8 +12,8 @@ the reset and the clock pin. Flat STA reads the same block through
 sections "Ports outside the plan" and "Package interface". They are assumed,
 because the test stack has no package or host.
 
-The first draft took a host that holds its outputs 80 ps, which gave package
-inputs a minimum of +40 ps. Sign-off refused it, since its port bar takes no
+The first draft took a host whose outputs change no earlier than 80 ps after
+its clock, which gave package inputs a minimum of +40 ps. Sign-off refused it, since its port bar takes no
 input minimum above 0:
 
 ```
@@ -54,7 +54,7 @@ added the new lines for the ports outside the plan:
 | half a period, minimum 0 | 587 | 2061 |
 | package block | 661 | 2282 |
 
-The package figures cost 221 more hold buffers. The 82 host outputs now have
+The package figures cost 221 more hold buffers. The 76 host outputs now have
 to hold 60 ps past the mean clock arrival, where they had to hold 0 ps
 before, and the 115 host inputs keep their minimum of 0. Only the reset lost
 its hold check, which had cost six buffers. The 2509 buffers of the first
@@ -76,10 +76,10 @@ same pins and the same figures (138.07 ps), so the limit (120 ps in
 `block.sdc` and in sign-off) and the corner (SS) are the same in both, and
 the two extractions agree. The nets were repaired: `repair_design` after
 global routing found 7 violations in the 4603d8a run and left the worst slew
-slack at +0.4 ps. Nothing repairs slew after detailed routing, and the routed
-nets came out up to 15% slower than the global route estimate. We now repair
-slew with a 20% margin (`SLEW_MARGIN = 20` in `flow/block/config.mk`), so to
-96 ps, which covers that spread. The setting is in the block flow, so the
+slack at +0.4 ps. Nothing repairs slew after detailed routing, and the worst
+net went from at most 120 ps on the global route estimate to 138.1 ps routed,
+at least 15% slower. We now repair slew with a 20% margin (`SLEW_MARGIN = 20`
+in `flow/block/config.mk`), so to 96 ps, which leaves room for 25%. The setting is in the block flow, so the
 baseline and planner blocks both get it.
 
 We checked it on the 4603d8a `lsu`, from its kept `4_cts.odb` through global
@@ -106,8 +106,8 @@ FAIL  slack        23 of 24 items passed, 103 s
 
 The setup miss is on the path that was already the worst in 4603d8a
 (`rsp_flit[129]`, +2.9 ps there). Its input budget leaves the `lsu` 260 ps,
-and the path holds five hold buffers from the post-tree repair, all present
-before routing. The slews along it stay under 25 ps, so the margin gave
+and the path holds five hold buffers from the hold repairs after the tree and
+after global routing. The slews along it stay under 25 ps, so the margin gave
 repair no reason to touch it. We take the 3 ps as the spread of a second
 routing, but we have not proved that.
 

@@ -108,8 +108,8 @@ its hold repair with RSZ-0060).
 
 Slew is repaired with a 20% margin (`SLEW_MARGIN`), so to 96 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
-global routing, and never after detailed routing. On the stack A `lsu` the
-routed nets came out up to 15% slower than the global route estimate, and two
+global routing, and never after detailed routing. On the stack A `lsu` a
+long net came out at least 15% slower than its global route estimate, and two
 pins ended over the limit at sign-off (run record "Block flow: port budgets
 and the lsu slew failure").
 
