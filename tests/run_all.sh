@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # The reduced stack runs beside the others, because it is mostly waiting on
 # single-threaded routing. Its output is shown when it ends.
 background=(${BACKGROUND_TARGETS:-ci-stack})
-targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test flow-block-test ir-test equiv-test rtl-test spec-check mutants})
+targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test flow-block-test ir-test power-test equiv-test rtl-test spec-check mutants})
 logs=build/logs/tests
 mkdir -p "$logs"
 passed=0

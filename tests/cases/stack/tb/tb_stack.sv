@@ -5,7 +5,8 @@ module tb_stack
   parameter int NUM_LANES = 4,
   parameter int REDUCED = 0,
   parameter int CHECK_BITS = 0,
-  parameter int COMMANDS = 2000
+  parameter int COMMANDS = 2000,
+  parameter int PERIOD = 1000
 );
 
   localparam int VW = vec_w(REDUCED);
@@ -17,7 +18,6 @@ module tb_stack
   localparam int RSP_W = host_rsp_w(REDUCED);
   localparam int WINDOW = 16;
   localparam int MAX_OUTSTANDING = 40;
-  localparam int PERIOD = 1000;
 
   localparam int O_BANK = 2;
   localparam int O_TAG = O_BANK + BANK_W;
@@ -100,6 +100,12 @@ module tb_stack
   int               poison_next = 0;
   realtime          release_time;
 
+  // full-rate window for switching activity
+  string            power_saif = "";
+  int               power_commands = 4000;
+  bit               full_rate = 0;
+  bit               ops_only = 0;
+
   function automatic logic [CMD_W-1:0] command(
     input int kind, input int bank, input int addr, input int op,
     input int rd, input int rs, input int dst, input logic [VW-1:0] data
@@ -132,6 +138,7 @@ module tb_stack
     else if (pick < 50) kind = int'(KIND_WRITE);
     else if (pick < 95 || !ecc_traffic) kind = int'(KIND_OP);
     else kind = int'(KIND_INJECT);
+    if (ops_only) kind = int'(KIND_OP);
     bank = $urandom_range(NUM_LANES - 1);
     if (NUM_LANES < 8 && $urandom_range(199) == 0) bank = $urandom_range(7, NUM_LANES);
     if (kind == int'(KIND_INJECT))
@@ -193,7 +200,8 @@ module tb_stack
           candidate = directed[directed_head % 64];
           directed_head++;
           have_candidate = 1;
-        end else if (traffic && random_left > 0 && outstanding < MAX_OUTSTANDING && $urandom_range(3) != 0) begin
+        end else if (traffic && random_left > 0 && outstanding < MAX_OUTSTANDING &&
+                     (full_rate || $urandom_range(3) != 0)) begin
           candidate = random_command();
           random_left--;
           have_candidate = 1;
@@ -237,7 +245,7 @@ module tb_stack
       pending[tag] = 0;
       outstanding--;
     end
-    host_rsp_ready <= !hold_responses && $urandom_range(9) < 7;
+    host_rsp_ready <= !hold_responses && (full_rate || $urandom_range(9) < 7);
   end
 
   // link monitors
@@ -447,8 +455,30 @@ module tb_stack
     wait_idle(2000, "after poisoned operations");
   endtask
 
+  // A command is offered in every cycle and every response is taken at once.
+  // The run ends with the window, because Verilator's SAIF writer counts until
+  // $finish and ignores $dumpoff.
+  task automatic power_window();
+    realtime start;
+    int first_cycle;
+    int first_accepted;
+    int first_responses;
+    $dumpfile(power_saif);
+    $dumpvars(0, tb_stack);
+    start = $realtime;
+    first_cycle = cycle;
+    first_accepted = accepted;
+    first_responses = responses;
+    run_random(power_commands);
+    $display("power window from %0.0f ps to %0.0f ps: %0d cycles, %0d commands, %0d responses",
+             start, $realtime, cycle - first_cycle, accepted - first_accepted, responses - first_responses);
+  endtask
+
   initial begin
     $display("tb_stack: NUM_LANES=%0d REDUCED=%0d CHECK_BITS=%0d", NUM_LANES, REDUCED, CHECK_BITS);
+    full_rate = $value$plusargs("power_saif=%s", power_saif);
+    void'($value$plusargs("power_commands=%d", power_commands));
+    ops_only = full_rate && $test$plusargs("power_ops_only");
 
     // both resets released in the same cycle
     wait_cycles(5);
@@ -470,6 +500,13 @@ module tb_stack
       queue_command(command(int'(KIND_OP), b, KEEP_WORD, int'(OP_LOAD), KEEP_REG, 0, KEEP_WORD, '0));
     end
     wait_idle(4000, "kept word and register");
+
+    if (full_rate) begin
+      power_window();
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "tb_stack failed");
+      $finish;
+    end
 
     ecc_directed();
     if (CHECK_BITS != 0) poison_directed();
