@@ -44,8 +44,13 @@ power:
 	$(MAKE) --no-print-directory power-summary
 
 # Cell models come from the typical Liberty files, so that every threshold
-# flavour simulates. The C++ of the flat netlist takes hours to compile at the
-# default -Os and the run is short, so it is compiled without optimisation.
+# flavour simulates. Verilator has two states and sees no edge on a reset that
+# is low from time zero, which leaves every asynchronous-reset flop unreset, so
+# the copy of the stack holds both die resets high for the first picosecond.
+# The platform's fakeram models OR the write data into the stored word, which
+# the RTL clears in its wrapper, so the copies used here write the word alone.
+# The C++ of the flat netlist takes hours to compile at the default -Os and the
+# run is short, so it is compiled without optimisation.
 power-sim:
 	mkdir -p $(POWER_SIM)/lib
 	for vt in R L SL; do \
@@ -56,12 +61,23 @@ power-sim:
 	yosys -q -l $(POWER_SIM)/cells.log \
 	  -p "$$(for lib in $(POWER_SIM)/lib/*.lib; do printf 'read_liberty -ignore_miss_func %s; ' $$lib; done)" \
 	  -p "write_verilog -noattr $(POWER_SIM)/cells.v"
-	sed 's/_die #(.REDUCED(REDUCED), .CHECK_BITS(CHECK_BITS)) u_/_die u_/' $(DIE_TOPS)/stack.sv > $(POWER_SIM)/stack.sv
-	grep -q '_die #' $(POWER_SIM)/stack.sv && { echo "power: die parameters left in $(POWER_SIM)/stack.sv" >&2; exit 1; } || true
+	sed -e 's/_die #(.REDUCED(REDUCED), .CHECK_BITS(CHECK_BITS)) u_/_die u_/' \
+	  -e 's/\.\(rst_core_n\|rst_mem_n\)(\(rst_core_n\|rst_mem_n\))/.\1(\2 | power_up)/' \
+	  -e '/^  compute_die u_compute (/i\  logic power_up = 1;\n  initial #1 power_up = 0;\n' \
+	  $(DIE_TOPS)/stack.sv > $(POWER_SIM)/stack.sv
+	test $$(grep -c 'power_up' $(POWER_SIM)/stack.sv) -eq 4 && ! grep -q '_die #' $(POWER_SIM)/stack.sv \
+	  || { echo "power: $(POWER_SIM)/stack.sv is not the expected edit of $(DIE_TOPS)/stack.sv" >&2; exit 1; }
+	mkdir -p $(POWER_SIM)/models
+	for ram in $(power_srams); do \
+	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+	    $(POWER_PLATFORM)/verilog/$$ram.v > $(POWER_SIM)/models/$$ram.v; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(POWER_SIM)/models/$$ram.v \
+	    || { echo "power: the write of $$ram.v is not the one expected" >&2; exit 1; }; \
+	done
 	verilator --binary --timing --trace-saif -CFLAGS -O0 -j $(POWER_CORES) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1ps --top-module tb_stack -Mdir $(POWER_SIM)/obj $(power_tb_params) \
 	  $(CURDIR)/tests/cases/stack/rtl/stack_pkg.sv $(POWER_SIM)/cells.v \
-	  $(foreach r,$(power_srams),$(POWER_PLATFORM)/verilog/$(r).v) \
+	  $(foreach r,$(power_srams),$(POWER_SIM)/models/$(r).v) \
 	  $(foreach h,$(hardened_masters),$(call hardened_results,$(h))/6_final.v) \
 	  $(foreach die,$(DIES),$(RUN)/plan/verilog/$(die)_die.v) $(POWER_SIM)/stack.sv \
 	  $(CURDIR)/tests/cases/stack/tb/stack_ref.sv $(CURDIR)/tests/cases/stack/tb/tb_stack.sv \
