@@ -49,8 +49,10 @@ power:
 # the copy of the stack holds both die resets high for the first picosecond.
 # The platform's fakeram models OR the write data into the stored word, which
 # the RTL clears in its wrapper, so the copies used here write the word alone.
-# The C++ of the flat netlist takes hours to compile at the default -Os and the
-# run is short, so it is compiled without optimisation.
+# Most cells are named _NNNNN_, and Verilator leaves names that begin with an
+# underscore out of the SAIF unless told otherwise. The C++ of the flat
+# netlist takes hours to compile at the default -Os and the run is short, so
+# it is compiled without optimisation.
 power-sim:
 	mkdir -p $(POWER_SIM)/lib
 	for vt in R L SL; do \
@@ -74,7 +76,7 @@ power-sim:
 	  grep -q 'mem\[addr_in\] <= wd_in;' $(POWER_SIM)/models/$$ram.v \
 	    || { echo "power: the write of $$ram.v is not the one expected" >&2; exit 1; }; \
 	done
-	verilator --binary --timing --trace-saif -CFLAGS -O0 -j $(POWER_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --trace-saif --trace-underscore -CFLAGS -O0 -j $(POWER_CORES) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1ps --top-module tb_stack -Mdir $(POWER_SIM)/obj $(power_tb_params) \
 	  $(CURDIR)/tests/cases/stack/rtl/stack_pkg.sv $(POWER_SIM)/cells.v \
 	  $(foreach r,$(power_srams),$(POWER_SIM)/models/$(r).v) \
