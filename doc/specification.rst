@@ -619,19 +619,60 @@ Supply pattern and IR drop
 We take a static drop limit of 5% of the 0.7 V nominal supply, 35 mV from the
 package feed to any cell rail. The memory die's supply runs through four
 levels in series: the compute die grid, the bond, the memory die grid and the
-bank grid. The compute die grid carries both dies' current. The estimate
-below takes a design figure of 1 W/mm2 on each die (1.43 uA/um2 at 0.7 V),
-not a measured power, and a package feed along the north and south edges of
-the compute die.
+bank grid. The compute die grid carries both dies' current.
+
+The grids are designed for 3.6 W/mm2 on each die (5.14 uA/um2 at 0.7 V). This
+is the busiest partition at full traffic, the ``lsu`` at 2.83 W/mm2, with a
+margin of 27%. The margin covers what the measurement leaves out. At the fast
+corner (0.77 V) the ``lsu`` draws 15% more (3.25 W/mm2), and the simulation
+has no delays, so glitches are not counted, for which we allow 10%. The later
+netlist drop adds check bits to the lane and bank links only, and both
+masters stay well below the ``lsu``.
+
+The power was measured on the routed blocks of the stack A baseline. The
+self-checking testbench ran on the gate-level netlists of both dies, offering
+a command in every cycle and taking every response at once. The ``lsu``
+queues host commands in one single-port SRAM and so accepts one command every
+two cycles, which is the busiest sustained traffic the stack takes. Each run
+held 3999 random commands over 7998 cycles of 1250 ps, every response was
+checked against the reference model, and every lane and bank was busy. One
+run used the testbench's own command mix and one used OP alone. OpenSTA then
+gave the power of each partition copy at the typical corner with its own SPEF
+and every cell pin annotated from the simulation. The table shows the busiest
+copy of each master over a 76.8 um tile, and the vectorless figure (every
+input at 0.2 transitions a cycle) for comparison.
+
+.. table:: Power at full traffic, typical corner
+
+   ======= ========== ========== ========== ========== ======== ========== ==========
+   master  busiest    internal   switching  leakage    total    SRAM share measured
+           copy       (mW)       (mW)       (mW)       (W/mm2)  (%)        vectorless
+                                                                           (W/mm2)
+   ======= ========== ========== ========== ========== ======== ========== ==========
+   lsu     mixed      14.17      2.00       0.54       2.83     55         3.98
+   bank    OP         12.24      1.15       0.54       2.36     66         3.16
+   lane    OP         6.64       1.24       0.36       1.40     56         7.05
+   ======= ========== ========== ========== ========== ======== ========== ==========
+
+More than half of each figure is the fakeram macros, whose Liberty charges
+1.345 pJ on every clock edge whether the macro is enabled or not, plus 129 uW
+of leakage. That model is not characterized, so the SRAM share is a model
+figure. The vectorless lane figure is five times the measured one, because
+the activity OpenSTA propagates through the multiplier saturates. The run is
+recorded in "Power of stack A at full traffic" (``make power-a``, commit
+646b59e, ``build/power/stack_a_baseline``).
+
+The estimate below takes the design figure on both dies and a package feed
+along the north and south edges of the compute die.
 
 * Compute die grid: M9 straps of 640 nm in the 720 nm gaps between pad
   columns, one per net every four pitches, give 0.356 x 7680 / 640 =
   4.27 ohm/sq. A 76.8 um strip fed from both edges drops
-  J R H^2 / 8 = 2.86e-6 x 4.27 x 76.8^2 / 8 = 9.0 mV.
-* Bond: each VDD pad feeds 29.5 um2 (eight sites), 42 uA, through an assumed
+  J R H^2 / 8 = 1.03e-5 x 4.27 x 76.8^2 / 8 = 32.4 mV.
+* Bond: each VDD pad feeds 29.5 um2 (eight sites), 152 uA, through an assumed
   1 ohm of pad interface.
 * Memory die grid: the pads sit over the partitions' M7 supply straps, so the
-  drop is the V8 and V7 stack, (6.3 + 8.2) / 4 cuts = 3.6 ohm at 42 uA.
+  drop is the V8 and V7 stack, (6.3 + 8.2) / 4 cuts = 3.6 ohm at 152 uA.
 
 .. table:: IR drop shares
 
@@ -639,22 +680,25 @@ the compute die.
    level              share (mV)   estimate (mV)  check
    ================== ============ ============== =================================
    limit              35           --             5% of 700 mV
-   compute die grid   10           9.0            flow drop analysis, compute die
-   bond               1            0.04           not analysed, estimate only
-   memory die grid    4            0.15           flow drop analysis, memory die
+   compute die grid   10           32.4           flow drop analysis, compute die
+   bond               1            0.15           not analysed, estimate only
+   memory die grid    4            0.55           flow drop analysis, memory die
    partition grid     20           --             flow drop analysis, each master
    ================== ============ ============== =================================
 
 The shares add up to the limit along the memory die's path. The compute die's
 own path (compute die grid and lane grid) takes 30 mV of the 35. The compute
-die grid estimate leaves only 1 mV of its share, because the 76800 nm tiles
-make the strip taller, so it is the first level to check when the die top is
-built. The memory
-die grid's share would still be met with one VDD pad in about 209 sites, so
-the working pattern of one VDD site in eight is far denser than the drop
-needs. It is kept, because the ratio was fixed before work started, every
-partition M7 supply strap column needs pads above it, and the site budget
-holds with it.
+die grid as estimated does not support the design figure: it drops 32.4 mV
+against its 10 mV share. The estimate is pessimistic over the lanes, because
+it puts the design figure on both dies, while a lane and the bank above it
+draw 3.76 W/mm2 together. Even that measured current, without margin, drops
+16.9 mV, and the ``lsu`` strip alone drops 12.7 mV, so the compute die grid
+needs more M9 than one strap per net every four pitches whatever margin is
+taken. The memory die grid's share would still be met with one VDD pad in
+about 58 sites, so the working pattern of one VDD site in eight is far denser
+than the drop needs. It is kept, because the ratio was fixed before work
+started, every partition M7 supply strap column needs pads above it, and the
+site budget holds with it.
 
 Stack B offset
 ~~~~~~~~~~~~~~
