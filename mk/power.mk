@@ -17,8 +17,7 @@ POWER_ACTIVITY ?= 0.2
 
 # testbench parameters follow the stack's masters
 param_of = $(shell echo $($(1)_PARAMS) | awk '{ for (i = 1; i < NF; i += 2) if ($$i == "$(2)") print $$(i + 1) }')
-power_lanes = $(call param_of,lsu,NUM_LANES)
-power_tb_params = -GNUM_LANES=$(power_lanes) -GREDUCED=$(call param_of,lane,REDUCED) \
+power_tb_params = -GNUM_LANES=$(call param_of,lsu,NUM_LANES) -GREDUCED=$(call param_of,lane,REDUCED) \
   -GCHECK_BITS=$(call param_of,lane,CHECK_BITS) -GPERIOD=$(CLOCK_PERIOD_PS)
 
 # partition copies of each die top, as "master instance" pairs
@@ -28,6 +27,7 @@ power_instances = $(shell awk '$$1 == "$(1)" && $$2 ~ /^u_/ && $$3 == "\050" { p
   $(foreach die,$(DIES),$(RUN)/plan/verilog/$(die)_die.v))
 power_scope = tb_stack/u_stack/u_$(call power_die_of,$(1))
 power_srams = $(sort $(foreach m,$(STACK_MASTERS),$($(m)_SRAMS)))
+power_master = $(shell awk '$$2 == "$(1)" { print $$1 }' $(RUN)/plan/harden.txt)
 
 .PHONY: power-a power power-sim power-saif power-blocks power-summary power-test
 
@@ -44,15 +44,19 @@ power:
 	$(MAKE) --no-print-directory power-summary
 
 # Cell models come from the typical Liberty files, so that every threshold
-# flavour simulates. Verilator has two states and sees no edge on a reset that
-# is low from time zero, which leaves every asynchronous-reset flop unreset, so
-# the copy of the stack holds both die resets high for the first picosecond.
-# The platform's fakeram models OR the write data into the stored word, which
-# the RTL clears in its wrapper, so the copies used here write the word alone.
+# flavour simulates.
+#
+# Verilator has two states and sees no edge on a reset that is low from time
+# zero, so the copy of the stack holds both die resets high for the first
+# picosecond. Otherwise no asynchronous-reset flop is ever reset.
+#
+# The platform's fakeram models OR the write data into the stored word. The
+# RTL clears the word in its wrapper, and the copies used here write it alone.
+#
 # Most cells are named _NNNNN_, and Verilator leaves names that begin with an
-# underscore out of the SAIF unless told otherwise. The C++ of the flat
-# netlist takes hours to compile at the default -Os and the run is short, so
-# it is compiled without optimisation.
+# underscore out of the SAIF unless given --trace-underscore. The C++ of the
+# flat netlist takes hours to compile at the default -Os, so it is compiled
+# without optimisation, which costs little in a run of 8000 cycles.
 power-sim:
 	mkdir -p $(POWER_SIM)/lib
 	for vt in R L SL; do \
@@ -121,7 +125,7 @@ power-summary:
 	$(POWER_PYTHON) $(POWER_FLOW)/power_summary.py --run $(POWER_OUT) \
 	  $(foreach c,$(POWER_CORNERS),--corner $(c)) $(foreach w,$(POWER_WINDOWS),--window $(w)) \
 	  $(foreach h,$(hardened_masters),--copies $(h)=$(shell echo $(call power_instances,$(h)) | tr ' ' ,) \
-	    --tile $(h)=$(shell echo $($(call ir_master,$(h))_TILE_UM) | tr ' ' x))
+	    --tile $(h)=$(shell echo $($(call power_master,$(h))_TILE_UM) | tr ' ' x))
 
 power-test:
 	$(POWER_PYTHON) $(POWER_FLOW)/test/run_tests.py

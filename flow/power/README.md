@@ -22,8 +22,8 @@ want to measure.
    1250 ps).
 3. The testbench runs once for every traffic window. After the bank and lane
    windows are filled it starts the SAIF, offers a command in every cycle and
-   takes every response at once, and stops when `POWER_COMMANDS` (4000)
-   random commands have been accepted. `mixed` is the testbench's own mix
+   takes every response at once, and stops when the last of `POWER_COMMANDS`
+   (4000) random commands has been issued. `mixed` is the testbench's own mix
    (30% READ, 20% WRITE, 45% OP, 5% INJECT). `ops` is OP alone, which keeps
    every lane's multiplier busy. Each response in the window is checked
    against the reference model as usual, and a run with any failure stops the
