@@ -623,11 +623,12 @@ bank grid. The compute die grid carries both dies' current.
 
 The grids are designed for 3.6 W/mm2 on each die (5.14 uA/um2 at 0.7 V). This
 is the busiest partition at full traffic, the ``lsu`` at 2.83 W/mm2, with a
-margin of 27%. The margin covers what the measurement leaves out. At the fast
-corner (0.77 V) the ``lsu`` draws 15% more (3.25 W/mm2), and the simulation
-has no delays, so glitches are not counted, for which we allow 10%. The later
-netlist drop adds check bits to the lane and bank links only, and both
-masters stay well below the ``lsu``.
+margin of 27%. The margin covers two things that the measurement leaves out.
+At the fast corner (0.77 V) the ``lsu`` draws 15% more (3.25 W/mm2). The
+simulation has no delays and so counts no glitches, for which we allow 10%.
+Together they give 1.15 x 1.10 = 1.27. The later netlist drop adds check bits
+to the lane and bank links only, and those masters are 17% and 51% below the
+``lsu``.
 
 The power was measured on the routed blocks of the stack A baseline. The
 self-checking testbench ran on the gate-level netlists of both dies, offering
@@ -644,15 +645,14 @@ input at 0.2 transitions a cycle) for comparison.
 
 .. table:: Power at full traffic, typical corner
 
-   ======= ========== ========== ========== ========== ======== ========== ==========
-   master  busiest    internal   switching  leakage    total    SRAM share measured
-           copy       (mW)       (mW)       (mW)       (W/mm2)  (%)        vectorless
-                                                                           (W/mm2)
-   ======= ========== ========== ========== ========== ======== ========== ==========
-   lsu     mixed      14.17      2.00       0.54       2.83     55         3.98
-   bank    OP         12.24      1.15       0.54       2.36     66         3.16
-   lane    OP         6.64       1.24       0.36       1.40     56         7.05
-   ======= ========== ========== ========== ========== ======== ========== ==========
+   ======= ======== ========== ========== ========= ======= ======== ========= ============
+   master  traffic  internal   switching  leakage   total   density  SRAM      vectorless
+                    (mW)       (mW)       (mW)      (mW)    (W/mm2)  share (%) (W/mm2)
+   ======= ======== ========== ========== ========= ======= ======== ========= ============
+   lsu     mixed    14.17      2.00       0.54      16.70   2.83     55        3.98
+   bank    OP       12.24      1.15       0.54      13.93   2.36     66        3.16
+   lane    OP       6.64       1.24       0.36      8.23    1.40     56        7.05
+   ======= ======== ========== ========== ========= ======= ======== ========= ============
 
 More than half of each figure is the fakeram macros, whose Liberty charges
 1.345 pJ on every clock edge whether the macro is enabled or not, plus 129 uW
@@ -688,8 +688,8 @@ along the north and south edges of the compute die.
 
 The shares add up to the limit along the memory die's path. The compute die's
 own path (compute die grid and lane grid) takes 30 mV of the 35. The compute
-die grid as estimated does not support the design figure: it drops 32.4 mV
-against its 10 mV share. The estimate is pessimistic over the lanes, because
+die grid as estimated does not support the design figure, because it drops
+32.4 mV against its 10 mV share. The estimate is pessimistic over the lanes, because
 it puts the design figure on both dies, while a lane and the bank above it
 draw 3.76 W/mm2 together. Even that measured current, without margin, drops
 16.9 mV, and the ``lsu`` strip alone drops 12.7 mV, so the compute die grid
