@@ -52,14 +52,14 @@ installed on this machine.
 | `make tcl-test` | export, apply and their refusals inside OpenROAD |
 | `make rtl-lint`, `make rtl-test` | lint of every die top, and the self-checking stack testbench |
 | `make flow-block-test`, `make die-test` | stack rules, block checks, block SDC, baseline plan |
-| `make ir-test`, `make equiv-test` | the drop analysis and the die equivalence check on small committed cases |
+| `make ir-test`, `make equiv-test`, `make power-test` | the drop analysis, the die equivalence check and the power summary on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
 | `make ci-stack` | the reduced stack from RTL through the planner to routed blocks, with mating checks |
 | `make mutants` | plants every row of `tests/mutants/table.tsv` and requires its check to fail |
 
 Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make
 length-a`, `make planner-a`, `make ir RUN=...`, `make equiv RUN=...`, `make
-signoff-blocks SIGNOFF_RUN=baseline|planner`, and `make rebuild-all`, which
+power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, and `make rebuild-all`, which
 rebuilds every result of stack A from the committed files.
 
 ## Status
