@@ -376,6 +376,14 @@ accumulators are known. A run goes through these steps:
 With ``CHECK_BITS=1`` the bond model also flips one bit of a lane link word
 in about one cycle in 20 during random traffic.
 
+The power flow runs a shorter sequence. With ``+power_saif=FILE`` the
+testbench goes through steps 1 and 2, then starts the SAIF and runs
+``+power_commands`` random commands (4000 by default) with a command offered
+in every cycle and every response taken at once, and ends there.
+``+power_ops_only`` makes every random command an OP. The ``PERIOD``
+parameter sets the clock (1000 ps by default, the block clock of 1250 ps in
+the power flow).
+
 The testbench checks the following, and prints ``N passed, N failed`` at the
 end, counting each response and each rule below as one check.
 
