@@ -25,9 +25,13 @@ set_power_activity -input -activity $::env(POWER_ACTIVITY) -duty 0.5
 report_power -format json -digits 6 > $out/vectorless.json
 unset_power_activity -input
 
-# Each copy from its own SAIF, one folder a traffic window
+# Each copy from its own SAIF, one folder a traffic window. The cell pins of
+# the copy before are cleared first, so that each annotation report counts its
+# own copy. The block's ports stay set, but every SAIF sets them again.
+set cell_pins [get_pins -hierarchical *]
 foreach {window instance scope saif} $::env(POWER_SAIFS) {
   file mkdir $out/$window
+  unset_power_activity -pins $cell_pins
   read_saif -scope $scope $saif
   report_activity_annotation > $out/$window/$instance.annotation.txt
   report_power -format json -digits 6 > $out/$window/$instance.json
