@@ -46,6 +46,18 @@ had fallen back to OpenSTA's propagated activity without any warning.
 | fakeram copy, reset edge | 0 | 12,614 of 45,096 |
 | `--trace-underscore` | 0 | 45,096 of 45,096 |
 
+One more fault showed up while checking that refusal. The OpenSTA session
+reads the SAIF of every copy in turn, and the pins annotated for one copy
+stayed annotated for the next, so from the second copy on the annotation
+report also counted pins that the copy's own SAIF did not set. The session now
+clears the cell pins before each SAIF. A bank SAIF cut to 40% of its cells and
+read after a full one is now refused:
+
+    power_summary: .../bank/typical/mixed/u_bank1.annotation.txt: 25225 of 45096 pins not annotated from the SAIF
+
+The OpenSTA step was then repeated at commit b8fa07c (2 minutes 8 seconds)
+and gave the same `power.tsv` to the last digit.
+
 ## Run
 
 Both traffic windows gave the same counts as the RTL testbench in the same
