@@ -11,7 +11,10 @@ the Verilator build. The output is in `build/power/stack_a_baseline`. The
 method is described in "Power from testbench activity". In short, the stack
 testbench runs on the gate-level netlists at full rate, Verilator writes a
 SAIF, and OpenSTA gives the power of each partition copy at the typical, slow
-and fast corners with the block's SPEF.
+and fast corners with the block's SPEF. We simulated the routed netlists
+rather than propagating RTL activity, so that every cell pin, the clock tree
+and the repair buffers included, has its own toggle count and none is left to
+OpenSTA's estimate.
 
 ## Failed attempts
 
@@ -60,8 +63,8 @@ and gave the same `power.tsv` to the last digit.
 
 ## Run
 
-Both traffic windows gave the same counts as the RTL testbench in the same
-mode:
+Both traffic windows gave the same counts as a run of the RTL testbench by
+hand in the same mode and at the same clock:
 
     mixed: power window from 1103125 ps to 11100625 ps: 7998 cycles, 3999 commands, 3986 responses
     mixed: 8284 passed, 0 failed
