@@ -45,6 +45,7 @@ want to measure.
 |---|---|
 | Verilator's SAIF counts toggles and high time from `$dumpvars` but writes the DURATION of the whole run, and it ignores `$dumpoff` | the testbench ends the run with the window, and `saif_scope.py` sets DURATION and T0 from the window in the log. It checks that each copy's clock toggled twice a period over exactly that window |
 | OpenSTA keeps escaped Verilog names with `[` and `]` escaped and looks SAIF instances up by the raw token | `saif_scope.py` escapes them, so that the flops (`\u_core.a_q[0]$_DFFE_PP_`) are found |
+| OpenSTA keeps a pin's SAIF activity until it is unset, across every later `read_saif` | the session clears the cell pins before each copy's SAIF, so that each annotation report counts its own copy |
 | OpenSTA leaves a pin that the SAIF misses to propagation | `report_activity_annotation` is kept for every copy, and the summary refuses a copy with more than 1% of its pins not from the SAIF |
 | Verilator is two-state, so a reset that is low from time zero has no edge | the simulated copy of `stack.sv` holds both die resets high for the first picosecond |
 
