@@ -12,9 +12,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 FLOW = ROOT / "flow/power"
 CASE = ROOT / "tests/cases/power"
-BUILD = Path(os.environ.get("POWER_TEST_BUILD", ROOT / "build/power/test"))
+BUILD = Path(os.environ.get("POWER_TEST_BUILD", Path(os.environ.get("BUILD", ROOT / "build")) / "power/test"))
 SCOPE = "tb_stack/u_stack/u_die/u_blk"
-# 9.261 mW and 28.461 mW over a 76.8 um square tile
+# Internal, switching and leakage power (W) of each OpenSTA group. The copy
+# adds up to 9.261 mW and the vectorless run to 28.461 mW, over a 76.8 um tile.
+COPY = {"Sequential": (1e-3, 2e-4, 1e-5), "Combinational": (2e-3, 1e-3, 5e-5), "Clock": (5e-4, 3e-4, 1e-6),
+        "Macro": (4e-3, 0.0, 2e-4), "Pad": (0.0, 0.0, 0.0)}
+VECTORLESS = {"Sequential": (2e-3, 4e-4, 1e-5), "Combinational": (9e-3, 1.2e-2, 5e-5), "Clock": (5e-4, 3e-4, 1e-6),
+              "Macro": (4e-3, 0.0, 2e-4), "Pad": (0.0, 0.0, 0.0)}
 MEASURED_W_PER_MM2 = 9.261e-3 / (76.8 * 76.8 * 1e-6)
 VECTORLESS_W_PER_MM2 = 28.461e-3 / (76.8 * 76.8 * 1e-6)
 
@@ -48,11 +53,25 @@ def summary(run_folder, script=FLOW / "power_summary.py"):
     return run(script, ["--run", run_folder, "--copies", "blk=u_blk", "--tile", "blk=76.8x76.8", "--window", "mixed"])
 
 
+def power_report(groups):
+    report = {}
+    for group, (internal, switching, leakage) in groups.items():
+        report[group] = {"internal": internal, "switching": switching, "leakage": leakage,
+                         "total": round(internal + switching + leakage, 9)}
+    report["Total"] = {field: round(sum(report[group][field] for group in groups), 9)
+                       for field in ("internal", "switching", "leakage", "total")}
+    return json.dumps(report, indent=2)
+
+
 def copy_run(name):
     folder = BUILD / name
     shutil.rmtree(folder, ignore_errors=True)
-    shutil.copytree(CASE / "run", folder)
-    return folder, folder / "blk/typical/mixed"
+    corner = folder / "blk/typical"
+    (corner / "mixed").mkdir(parents=True)
+    (corner / "vectorless.json").write_text(power_report(VECTORLESS))
+    (corner / "mixed/u_blk.json").write_text(power_report(COPY))
+    shutil.copy(CASE / "u_blk.annotation.txt", corner / "mixed")
+    return folder, corner / "mixed"
 
 
 def edited(source, name, old, new):
