@@ -752,7 +752,7 @@ utilization than the present tiles are.
    stack B offset, 8 pitches (nm)   15360    20480    23040
    edge positions left on a side    340      332      378
    CI tile (nm)                     30720    40960    46080
-   compute die grid estimate (mV)   9.0      5.2      5.9
+   compute die grid estimate (mV)   32.4     18.8     21.4
    ================================ ======== ======== ========
 
 Moving to 2880 nm would change every figure that hangs on the pitch. The
