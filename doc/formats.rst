@@ -269,7 +269,7 @@ the next run and records every choice with its reason.
      ]
    }
 
-``pins[].kind`` is ``bond``, ``edge`` or ``feedthrough``. ``channel`` is
+``pins[].kind`` is ``bond``, ``edge``, ``feedthrough`` or ``tie``. ``channel`` is
 present only on a link that passes through a feedthrough channel.
 An unregistered signal has ``"link": null`` in ``signals``. In ``budgets``,
 ``compute_ps`` and ``memory_ps`` are each die's share of the period, counted
@@ -371,8 +371,17 @@ ports the file does not name half a period each way.
 
 A wrapper ``wrappers/MASTER_ft.v`` instantiates the master as ``u_core`` and
 joins each pass-through input to its output by one ``BUFx2_ASAP7_75t_R`` a
-bit. The die-top netlist leaves a channel port that carries nothing in some
-copy unconnected in that copy, and holds no constant.
+bit. A channel input that some copy leaves unused gets a tie output of the
+same width, named with ``_tie`` after the bus (``ft_bank_cmd_flit_w3_tie`` for
+``ft_bank_cmd_flit_w3``), and each of its bits is driven by its own
+``TIELOx1_ASAP7_75t_R``. The tie pin of a bit has kind ``tie`` and lies two
+tracks further from the edge than the channel pin, at the same height.
+
+In the die-top netlist every partition input has a driver. Where a copy leaves
+a channel input unused, the input and the tie output beside it share a net of
+their own, named after the instance and the tie bus
+(``u_lane3_ft_bank_cmd_flit_w3_tie[5]``). A tie output stays unconnected in the
+copies that use its channel, and the netlist holds no constant.
 
 Bump map
 --------

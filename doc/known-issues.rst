@@ -76,6 +76,11 @@ because edge pins are placed after matching.
 One master port cannot be a bond pin in one copy and an edge pin in another.
 Such plans are refused.
 
+A channel input gets a tie pin only on an edge. A plan in which some copy
+leaves a bond-side channel input (``ft_CLASS_b``) unused, or leaves only part
+of a channel bus unused, is refused, because the tie pin would have no place
+beside its input. The stack arrangements never do either.
+
 The stripe width and the M8 bridge width and spacing of the edge pin rules
 are typed into the planner, so a change in the die-top flow has to be copied
 there by hand.
@@ -107,14 +112,12 @@ registers' mean clock arrival (20 + 10 - 60 ps). On the stand-ins this left
 fast-corner hold misses of up to 10.7 ps at bond ports. The baseline's blocks
 need a budget SDC with the same split.
 
-Unused feedthrough channels of a lane wrapper are left unconnected at the die
-top in both the baseline and the planner's stack, because the die has no rows
-for tie cells. Their inputs float, and in the planner's wrapper each drives a
-buffer (or a hold buffer that the flow adds), which is a floating gate in
-silicon. One tie-low output per copy was tried in the planner and dropped: its
-nets of up to 229 pins along the lane edges kept the compute die top's
-detailed routing from converging. A tie-low port beside each channel pin,
-joined by a short jumper, is the likely remedy and is not built.
+Unused feedthrough channel inputs are now joined to tie-low outputs of the
+lane wrapper, in the baseline and in the planner's stack. This was routed and
+checked on stack CI only. Neither full-size stack A run has been repeated
+with the tie outputs, so their block timing, die-top routing and figures
+still come from wrappers without them, and the baseline's lane will be
+hardened again when it is.
 
 The baseline's pin-slot pitch and origin are written in its make file, and
 package pins go on the west die edge only.

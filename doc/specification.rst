@@ -146,11 +146,20 @@ west channel 0 goes to the bond pin, and the link on west channel i leaves on
 east channel i - 1. Links that run back toward the source use the same channels
 the other way: the bond pin drives west channel 0, and east channel i - 1
 drives west channel i. In stack A the LSU link to bank k enters lane 0 on
-channel k and reaches the bond in lane k on channel 0. Channel ports that carry
-nothing in some copy are left unconnected in that copy at the die top, inputs
-as well as outputs. The die top has no cells to drive a constant, and a
-constant in its netlist is a net that the router refuses. Port names of channels are
-the planner's choice but are recorded in the decision file and kept on replay.
+channel k and reaches the bond in lane k on channel 0. Port names of channels
+are the planner's choice but are recorded in the decision file and kept on
+replay.
+
+A channel output that carries nothing in some copy is left unconnected there.
+A channel input must not float, because it feeds a buffer in every copy. The
+die top has no rows for tie cells, and a constant in its netlist is a net that
+the router refuses. So the wrapper drives a tie-low output beside every channel
+input that some copy leaves unused, and in those copies the die top joins the
+input to its tie output by a net of two pins. In stack A lane 1 ties one
+forward and one return channel (76 inputs), lane 2 two of each (152) and
+lane 3 three of each (228), while lane 0 uses every channel. One tie-low output
+per copy was tried before and dropped, because its nets had up to 229 pins
+along the lane edges.
 
 Pins
 ----
@@ -183,6 +192,14 @@ planner finds these gaps from the supply bumps it writes into each die's bump
 map. An edge pin that is bridged in some copy must keep its whole length,
 plus the M8 spacing and half the bridge width, out of every stripe in that
 copy.
+
+The tie pin of a channel input sits two M7 tracks (128 nm) further from the
+edge than the input's pin, at the same height, so an outer input's tie lands
+on the third track and an inner input's on the fourth. Each of those tracks
+keeps the full step between its pins. In a copy that leaves the input unused,
+the die top joins the pair with an M8 jumper at the pin height, inward from the
+pin where no bridge runs. A tied input must therefore clear the stripes in
+every copy, not only where it is bridged. In stack A this moved no pin.
 
 .. table:: Edge pins
 
@@ -402,7 +419,9 @@ the lanes beneath its bank with fixed feedthroughs, and runs ``place_pins``
 with an M7 pin pattern over each block alone. The stock edge pins on M4 and M5
 cannot be used, because a hardened block's abstract blocks M1 to M7 over the
 whole tile. The baseline die top joins each bump to its pin, and each
-feedthrough pin to its neighbour's, on M8 and M9.
+feedthrough pin to its neighbour's, on M8 and M9. Its lane wrapper ties
+unused channel inputs the same way as the planner's, with each tie pin placed
+on the M7 track 128 nm east of its channel pin after ``place_pins``.
 
 Each partition grid carries M7 straps with supply pins under the supply-site
 columns, the same in every instance, and the die top joins them to the supply

@@ -471,7 +471,15 @@ def channel_layout(links):
     return depth, forward, back
 
 
-def write_wrapper(path, master, ports, depth, forward, back, parameters, producer):
+def channel_inputs(depth, forward, back):
+    """Input channel buses of the lane wrapper with their widths."""
+    found = [(f"west{c}_fwd", forward) for c in range(depth)]
+    found += [(f"east{c}_ret", back) for c in range(depth - 1)]
+    found.append(("bond_ret", back))
+    return [(name, width) for name, width in found if width]
+
+
+def write_wrapper(path, master, ports, depth, forward, back, parameters, tied, producer):
     wrapper = f"{master}_ft"
     declarations = []
     for pin, (direction, width) in ports.items():
@@ -492,6 +500,9 @@ def write_wrapper(path, master, ports, depth, forward, back, parameters, produce
         add("input", f"east{c}_ret", back)
     add("output", "bond_fwd", forward)
     add("input", "bond_ret", back)
+    for name, width in channel_inputs(depth, forward, back):
+        if name in tied:
+            add("output", f"{name}_tie", width)
     # The wrapper takes the master's parameters, so the block flow can set them on its top.
     header = f"module {wrapper} ("
     instance = master
@@ -513,6 +524,12 @@ def write_wrapper(path, master, ports, depth, forward, back, parameters, produce
             lines.append(f"  assign east{c - 1}_fwd = west{c}_fwd;")
         if back:
             lines.append(f"  assign west{c}_ret = east{c - 1}_ret;")
+    if tied:
+        lines.append("")
+        lines.append("  // tie-low outputs, joined to their channel inputs where a copy leaves them open")
+    for name, _ in channel_inputs(depth, forward, back):
+        if name in tied:
+            lines.append(f"  assign {name}_tie = '0;")
     lines.append("endmodule")
     write_text(path, "\n".join(lines) + "\n")
     return wrapper
@@ -541,8 +558,7 @@ def rewrite_bottom(bottom, links, depth, forward, back, parameters, out, produce
         if direction is None:
             raise PlanError(f"{sample}: direction of pin {pin} unknown")
         ports[pin] = (direction, len(bits))
-    wrapper = write_wrapper(os.path.join(out, "wrappers", f"{chain_master}_ft.v"), chain_master, ports,
-                            depth, forward, back, parameters.get(chain_master, []), producer)
+    wrapper = f"{chain_master}_ft"
     for name, cell in cells.items():
         if cell["master"] == chain_master:
             cell["master"] = wrapper
@@ -576,6 +592,26 @@ def rewrite_bottom(bottom, links, depth, forward, back, parameters, out, produce
                     if p < k:
                         cells[instance]["connections"][f"east{channel - 1}_{kind}"][position] = west_nets[p + 1]
                 cells[chain[-1]]["connections"][f"bond_{kind}"][position] = port_bit
+
+    # A channel input that a copy leaves open is joined to the tie output beside it.
+    copies = [name for name, cell in cells.items() if cell["master"] == wrapper]
+    inputs = channel_inputs(depth, forward, back)
+    tied = {bus for bus, _ in inputs for name in copies if None in cells[name]["connections"][bus]}
+    for name in copies:
+        connections = cells[name]["connections"]
+        for bus, width in inputs:
+            if bus not in tied:
+                continue
+            connections[f"{bus}_tie"] = [None] * width
+            open_bits = [position for position, bit in enumerate(connections[bus]) if bit is None]
+            if not open_bits:
+                continue
+            nets = writer.new_bits(f"{name.removeprefix('u_')}_{bus}_tie", width)
+            for position in open_bits:
+                connections[bus][position] = nets[position]
+                connections[f"{bus}_tie"][position] = nets[position]
+    write_wrapper(os.path.join(out, "wrappers", f"{chain_master}_ft.v"), chain_master, ports,
+                  depth, forward, back, parameters.get(chain_master, []), tied, producer)
     writer.write(path, cells, producer)
     wrapper_masters[chain_master] = wrapper
     return wrapper_masters

@@ -292,8 +292,8 @@ broken_copy() {
   $tools break --plan "$work/plan" --fault "$1" --out "$work/checks/$1"
 }
 
-# Full size only: die tops, flat STA, interface length and the baseline figures.
-# They run in run/, laid out as the die-top targets expect, with the
+# Die tops, and at full size flat STA, interface length and the baseline
+# figures. They run in run/, laid out as the die-top targets expect, with the
 # planner's die-top netlists given back the port-to-port assigns that the
 # floorplan export could not carry. The plan itself stays as written.
 run=$work/run
@@ -318,6 +318,25 @@ die_tops() {
   done
   make -C "$root" --no-print-directory die-tops STACK="$stack" RUN="$run" DIE_CORES="$cores" || return 1
   echo "$key" > "$work/stamps/die_tops"
+}
+
+routed_clean() {
+  local status=0
+  for die in $dies; do
+    echo "$die: $(tr '\n' ' ' < "$run/die/$die/route.summary")"
+    grep -qx "unrouted_nets 0" "$run/die/$die/route.summary" \
+      && grep -qx "drc_violations 0" "$run/die/$die/route.summary" || status=1
+  done
+  return $status
+}
+
+driven() {
+  make -C "$root" --no-print-directory check-driven STACK="$stack" RUN="$run"
+}
+
+driven_case() {
+  python3 "$here/check_driven.py" --netlist "$root/tests/cases/driven/$1.v" --design compute_die \
+    --verilog "$root/tests/cases/driven/masters.v"
 }
 
 timing() {
@@ -351,8 +370,13 @@ expect_fail d2dcheck-swapped-nets mating "$work/checks/swap-nets" d2dcheck_swapp
 expect_fail check-3dblox-floating-die structure "$work/checks/float-die"
 expect_fail bump-over-pin-moved-pin check_pins "$work/checks/move-pin"
 
+step die-tops die_tops
+step die-tops-clean routed_clean
+step driven-inputs driven
+step driven-inputs-tied-case driven_case tied
+expect_fail driven-inputs-open-channel driven_case open_channel
+
 if [ "$mode" = full ]; then
-  step die-tops die_tops
   step bump-over-pin-routed check_pins "$work/plan" \
     "compute $run/die/compute/2_route.odb memory $run/die/memory/2_route.odb"
   step flat-sta timing
@@ -362,6 +386,10 @@ fi
 
 for name in d2dcheck check-3dblox bump-over-pin bump-over-pin-routed flat-sta interface-length; do
   [ -f "$work/logs/$name.log" ] && grep -h "check_pins:\|check_3dblox:\|matched of\|^read_3dbx\|^compute \|^memory \|^total" \
+    "$work/logs/$name.log" | sed "s/^/$name: /"
+done
+for name in die-tops-clean driven-inputs; do
+  [ -f "$work/logs/$name.log" ] && grep -h "^compute: \|^memory: \|^check_driven:" \
     "$work/logs/$name.log" | sed "s/^/$name: /"
 done
 echo "$passed passed, $failed failed"

@@ -5,6 +5,7 @@ import re
 
 # ASAP7 cell pins, typed in from the kit's standard-cell LEF
 BUFFER_CELL, BUFFER_IN, BUFFER_OUT = "BUFx2_ASAP7_75t_R", "A", "Y"
+TIE_CELL, TIE_OUT = "TIELOx1_ASAP7_75t_R", "L"
 CONSTANT = re.compile(r"\d*'[sS]?[bBoOdDhH]")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
 
@@ -200,7 +201,8 @@ def read(path):
 
 
 class Wrapper:
-    """A feedthrough wrapper: the master as u_core and one buffer a pass-through bit."""
+    """A feedthrough wrapper: the master as u_core, one buffer a pass-through bit
+    and one tie cell a bit of each tie output."""
 
     def __init__(self, path, name, master):
         modules = read(path)
@@ -210,6 +212,7 @@ class Wrapper:
             raise NetlistError(f"{path}: no module {self.name}")
         self.module = modules[self.name]
         self.forward = {}
+        self.ties = {}
         self.core = None
         for instance in self.module.instances:
             if instance.cell == BUFFER_CELL:
@@ -221,6 +224,11 @@ class Wrapper:
                 if source in self.forward or target in self.forward.values():
                     raise NetlistError(f"{path}: {source} or {target} on two pass-through buffers")
                 self.forward[source] = target
+            elif instance.cell == TIE_CELL:
+                tie = self.single(instance, TIE_OUT)
+                if self.module.directions.get(tie.split("[")[0]) != "output" or tie in self.ties:
+                    raise NetlistError(f"{path}: {instance.name} does not drive an output port of its own")
+                self.ties[tie] = instance.name
             elif instance.cell == master and instance.name == "u_core":
                 self.core = instance
             else:
@@ -231,6 +239,22 @@ class Wrapper:
             if bits != self.module.bits(pin):
                 raise NetlistError(f"{path}: u_core pin {pin} is not joined to the wrapper port {pin}")
         self.backward = {target: source for source, target in self.forward.items()}
+
+        # Each tie output is named after a pass-through input and covers all of its bits.
+        self.tie_of = {}
+        for bus in sorted({bit.split("[")[0] for bit in self.ties}):
+            channel = bus.removesuffix("_tie")
+            bits = self.module.bits(bus)
+            if channel == bus or channel not in self.module.ranges or \
+                    [b.replace(bus, channel, 1) for b in bits] != self.module.bits(channel):
+                raise NetlistError(f"{path}: tie output {bus} is not named after an input bus of its width")
+            for bit in bits:
+                if bit not in self.ties:
+                    raise NetlistError(f"{path}: tie output bit {bit} has no tie cell")
+                source = bit.replace(bus, channel, 1)
+                if source not in self.forward:
+                    raise NetlistError(f"{path}: tie output {bit} stands beside {source}, which is no pass-through input")
+                self.tie_of[source] = bit
 
     def single(self, instance, pin):
         bits = instance.connections.get(pin)
@@ -243,7 +267,7 @@ class Wrapper:
 
     def extra_ports(self):
         """Ports that are neither the master's own nor a pass-through end."""
-        channel = {bit.split("[")[0] for bit in self.channel_ports()}
+        channel = {bit.split("[")[0] for bit in self.channel_ports() | set(self.ties)}
         return [port for port in self.module.port_order
                 if port not in self.core.connections and port not in channel]
 

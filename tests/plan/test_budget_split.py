@@ -133,7 +133,8 @@ def pass_through_problems(plan):
 
 
 def channel_report(plan):
-    """Problems with the channel ports, and the unused ones left open in each die."""
+    """Problems with the channel ports, and the unused ones in each die: outputs
+    left open and inputs joined to their tie outputs."""
     problems = []
     left_open = {}
     links = {link["name"]: link for link in plan.decisions["links"]}
@@ -179,18 +180,33 @@ def channel_report(plan):
                 problems.append(f"{die}: {signal} passes through {[c[0] for c in crossed]}, "
                                 f"its decided route through {passing}")
 
-        # Unused channel ports
+        # Unused channel ports and tie outputs
         left_open[die] = []
         for instance, cell in sorted(top.cells.items()):
             wrapper = top.wrappers.get(cell)
             if wrapper is None:
                 continue
-            for bit in sorted(wrapper.channel_ports() - {pin for i, pin in used if i == instance}):
-                if top.is_connected(instance, bit):
-                    problems.append(f"{die}: {instance}.{bit} carries no link and is on "
-                                    f"{top.pin_nets[(instance, bit)]}")
+            unused = wrapper.channel_ports() - {pin for i, pin in used if i == instance}
+            for bit in sorted(unused):
+                net = top.pin_nets.get((instance, bit))
+                if bit in wrapper.backward:
+                    if top.is_connected(instance, bit):
+                        problems.append(f"{die}: {instance}.{bit} carries no link and is on {net}")
+                    else:
+                        left_open[die].append((instance, bit))
+                    continue
+                tie = wrapper.tie_of.get(bit)
+                if tie is None:
+                    problems.append(f"{die}: {instance}.{bit} carries no link and has no tie output")
+                elif net is None or net in top.port_bits or \
+                        sorted(top.net_pins[net]) != sorted([(instance, bit), (instance, tie)]):
+                    problems.append(f"{die}: {instance}.{bit} carries no link and is not joined "
+                                    f"to {tie} alone (net {net})")
                 else:
                     left_open[die].append((instance, bit))
+            for bit, tie in sorted(wrapper.tie_of.items()):
+                if bit not in unused and top.is_connected(instance, tie):
+                    problems.append(f"{die}: {instance}.{tie} is joined while {bit} carries a link")
     return problems, left_open
 
 
@@ -249,7 +265,7 @@ def test_pass_throughs_have_min_delay(planned, name):
 
 
 @pytest.mark.parametrize("name", sorted(CHANNEL_CASES))
-def test_unused_channel_ports_open(planned, name):
+def test_unused_channel_ports_open_or_tied(planned, name):
     plan = planned(name)
     problems, left_open = channel_report(plan)
     assert not problems, "\n".join(problems)
@@ -312,7 +328,7 @@ def largest_setup_share(out, plan):
     set_sdc_value(out / "sdc" / f"{cell}.budget.sdc", lambda found: found == line, lambda value: spoiled)
 
 
-# The tie-low output that wrappers carried under the earlier channel rule
+# One tie-low output for the whole wrapper, as tried under an earlier rule
 TIE_CELL, TIE_OUT, TIE_PORT = "TIELOx1_ASAP7_75t_R", "L", "d2d_tie_lo"
 
 
@@ -361,6 +377,21 @@ def join_unused_inputs(out, plan):
     path = out / "verilog" / "compute_die.v"
     declare_wire(path, "spare")
     reconnect(path, "u_lane0", "ft_bank_cmd_w0", "{spare, spare, spare}")
+
+
+def tie_a_used_channel(out, plan):
+    """Join a tie output in a copy whose channel carries a link, next to the link's own net."""
+    path = out / "verilog" / "compute_die.v"
+    text = path.read_text()
+    start, end = instance_span(text, "u_lane3")
+    match = re.search(r"\.ft_bank_resp_b\(([^()]*)\)", text[start:end])
+    assert match, "u_lane3 has no connection on ft_bank_resp_b"
+    reconnect(path, "u_lane3", "ft_bank_resp_b_tie", match.group(1))
+
+
+def drop_tie_cell(out, plan):
+    path = out / "wrappers" / "lane_ft.v"
+    drop_line(path, rf"^\s*{TIE_CELL} ")
 
 
 def is_path(bound):
@@ -417,6 +448,11 @@ SPOILERS = {
         "chain", channel_problems,
         lambda out, plan: rename_pin(out / "verilog" / "compute_die.v", "u_lane1",
                                      "ft_bank_resp_e1", "ft_bank_resp_e0")),
+    "unused channel input left open": (
+        "chain", channel_problems,
+        lambda out, plan: reconnect(out / "verilog" / "compute_die.v", "u_lane0", "ft_bank_resp_b", None)),
+    "tie output joined where its channel is used": ("chain", channel_problems, tie_a_used_channel),
+    "tie output bit without its cell": ("chain", channel_problems, drop_tie_cell),
     "tie-low port and cell in a wrapper": (
         "channels_all_used", channel_problems,
         lambda out, plan: add_tie_port(out / "wrappers" / "lane_west_ft.v")),

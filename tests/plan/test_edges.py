@@ -21,7 +21,7 @@ def original_master(plan, name):
 
 
 def edge_points(plan, die, instance_name, line):
-    """Layer and die-frame span along the edge of every non-bond pin near one shared edge.
+    """Layer and die-frame span along the edge of every edge or feedthrough pin near one shared edge.
 
     A pin may sit on the last track inside the tile or be set back from the
     edge for an M8 bridge, so anything within one pitch of the edge counts.
@@ -33,7 +33,7 @@ def edge_points(plan, die, instance_name, line):
     axis, value = line
     points = Counter()
     for pin in plan.decisions["pins"]:
-        if pin["kind"] == "bond" or original_master(plan, pin["master"]) != instance["master"]:
+        if pin["kind"] in ("bond", "tie") or original_master(plan, pin["master"]) != instance["master"]:
             continue
         rect = planlib.instance_rect(instance, size, pin["rect_nm"])
         if axis == "x" and min(abs(rect[0] - value), abs(rect[2] - value)) <= reach:

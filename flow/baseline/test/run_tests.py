@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -15,6 +16,7 @@ TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
                         "asap7_tech_1x_201209.lef")
 BUMP_LEF = os.path.join(ROOT, "flow", "common", "d2d_bump.lef")
 TILE = 30720
+CHECK_DRIVEN = os.path.join(ROOT, "flow", "stack", "check_driven.py")
 
 
 def run(command, **kwargs):
@@ -146,6 +148,33 @@ def test_feedthroughs_keep_connectivity(work, out):
     gold = {frozenset((n.split("$")[0] if isinstance(n, str) else n, p, i) for n, p, i in net) for net in gold}
     gate = rewritten_connectivity(work, out, os.path.join(out, "wrappers", "lane_ft.v"))
     assert gold == gate, f"{len(gold ^ gate)} nets differ"
+
+
+def driven(work, out, netlist):
+    """check_driven on a die-top netlist, with the masters' port headers from the case RTL."""
+    stubs = os.path.join(work, "masters.v")
+    with open(os.path.join(CASE, "stack.v")) as handle:
+        headers = re.findall(r"^module\s.*?;", handle.read(), re.M | re.S)
+    with open(stubs, "w") as handle:
+        handle.write("".join(f"{header}\nendmodule\n" for header in headers))
+    return run([sys.executable, CHECK_DRIVEN, "--netlist", netlist, "--design", "compute_die",
+                "--verilog", stubs, "--verilog", os.path.join(out, "wrappers", "lane_ft.v")])
+
+
+def test_every_channel_input_is_driven(work, out):
+    result = driven(work, out, os.path.join(out, "verilog", "compute_die.v"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert " 0 undriven" in result.stdout, result.stdout
+
+
+def test_open_channel_input_is_caught(work, out):
+    with open(os.path.join(out, "verilog", "compute_die.v")) as handle:
+        text = handle.read()
+    broken = os.path.join(work, "compute_die_open.v")
+    with open(broken, "w") as handle:
+        handle.write(re.sub(r"\.(\w+)_tie\([^()]*\)", r".\1_tie()", text))
+    result = driven(work, out, broken)
+    assert result.returncode == 1 and "undriven u_lane1/" in result.stdout, result.stdout + result.stderr
 
 
 def test_swapped_channel_is_caught(work, out):

@@ -453,6 +453,11 @@ std::string Planner::channelPort(const std::string& cls, int side, int index) {
 
 std::string Planner::bondPort(const std::string& cls) { return "ft_" + cls + "_b"; }
 
+std::string Planner::tiePort(const std::string& port) {
+  auto [bus, bit] = splitBit(port);
+  return bit >= 0 ? bitName(bus + "_tie", bit) : port + "_tie";
+}
+
 std::vector<SupplyBump> Planner::supplyBumps() const {
   std::vector<SupplyBump> found;
   Rect overlap = dies[0].asmRect.intersect(dies[1].asmRect);

@@ -293,6 +293,45 @@ void Planner::placePins() {
     }
   }
 
+  // A channel input that some copy leaves open gets a tie-low output two
+  // tracks further in, which the die top joins to it in those copies. The
+  // join runs on M8 at the pin's height, so an edge pin must clear the supply
+  // stripes in every copy, not only where it is bridged.
+  std::map<int, std::set<int>> copiesOf;
+  for (size_t k = 0; k < insts.size(); ++k) copiesOf[insts[k].master].insert(int(k));
+  std::map<std::pair<int, std::string>, std::set<int>> usedIn;
+  for (const Link& link : links) {
+    RouteUse use = describeRoute(*this, link, link.route);
+    for (const PortUse& port : use.ports) {
+      if (!port.added || port.direction != "input") continue;
+      for (int s : link.signals) {
+        usedIn[{insts[port.inst].master, bitName(port.bus, std::max(signals[s].bit, 0))}].insert(port.inst);
+      }
+    }
+  }
+  for (auto& [key, copies] : usedIn) {
+    if (copies.size() < copiesOf[key.first].size()) tiedPorts[key.first].insert(key.second);
+  }
+  for (size_t n = 0; n < nodes.size(); ++n) {
+    if (!tiedPorts[nodes[n].master].count(nodes[n].port)) continue;
+    const std::set<int>& all = copiesOf[nodes[n].master];
+    bridged[n].assign(all.begin(), all.end());
+  }
+  for (auto& [master, ports] : tiedPorts) {
+    std::map<std::string, int> bits;
+    for (const std::string& port : ports) bits[splitBit(port).first] += 1;
+    for (auto& [bus, count] : bits) {
+      const PortDef def = portDefs[master][bus];
+      if (count != def.width) {
+        throw PlanError("master " + masters[master].name + ": " + std::to_string(count) + " of the " +
+                        std::to_string(def.width) + " bits of " + bus +
+                        " are left open in some copy, and a tie bus must cover every bit");
+      }
+      std::string tieBus = splitBit(tiePort(bitName(bus, 0))).first;
+      portDefs[master][tieBus] = {tieBus, def.width, "output", true};
+    }
+  }
+
   EdgeGeometry geometry(*this);
   std::map<std::pair<int, int>, std::vector<std::pair<Coord, int>>> occupied;  // master, side
   auto fits = [&](int n, int depth, Coord pos) {
@@ -407,6 +446,34 @@ void Planner::placePins() {
   for (const EdgeNode& node : nodes) {
     pins.push_back({node.master, node.port, geometry.rect(node.master, node.side, node.pos, node.depth),
                     node.added ? "feedthrough" : "edge", node.side});
+    if (tiedPorts[node.master].count(node.port)) {
+      pins.push_back({node.master, tiePort(node.port),
+                      geometry.rect(node.master, node.side, node.pos, node.depth + 2), "tie", node.side});
+    }
+  }
+
+  // Tie pins of bond-side inputs, two tracks east or north of the bond pin
+  size_t placedPins = pins.size();
+  for (size_t k = 0; k < placedPins; ++k) {
+    if (pins[k].kind != "bond" || !tiedPorts[pins[k].master].count(pins[k].port)) continue;
+    const PinLayer& l = dies[masters[pins[k].master].die].fp.pinLayer;
+    Rect rect = pins[k].rect;
+    Coord shift = 2 * l.pitch;
+    if (l.vertical()) {
+      rect.xlo += shift;
+      rect.xhi += shift;
+    } else {
+      rect.ylo += shift;
+      rect.yhi += shift;
+    }
+    pins.push_back({pins[k].master, tiePort(pins[k].port), rect, "tie", -1});
+  }
+  for (auto& [master, ports] : tiedPorts) {
+    for (const std::string& port : ports) {
+      bool found = false;
+      for (const Pin& pin : pins) found |= pin.master == master && pin.port == tiePort(port);
+      if (!found) throw PlanError("internal: tied input " + port + " of master " + masters[master].name + " has no pin");
+    }
   }
 
   // Pin overlap check

@@ -195,7 +195,7 @@ struct Pin {
   int master = 0;
   std::string port;
   Rect rect;
-  std::string kind;  // bond, edge or feedthrough
+  std::string kind;  // bond, edge, feedthrough or tie
   int side = -1;
 };
 
@@ -268,6 +268,7 @@ class Planner {
   std::vector<UnregisteredPlacement> unregistered;
   std::map<int, std::map<std::string, PortDef>> portDefs;  // by master
   std::map<int, std::vector<PassThrough>> passThroughs;    // by master
+  std::map<int, std::set<std::string>> tiedPorts;           // by master, channel input bits with a tie pin
   std::vector<Pin> pins;
   std::vector<Budget> budgets;
   std::map<int, std::map<std::string, PortBudget>> portBudgets;  // by master, port bit
@@ -294,6 +295,7 @@ class Planner {
   // Port naming of feedthrough channels.
   static std::string channelPort(const std::string& cls, int side, int index);
   static std::string bondPort(const std::string& cls);
+  static std::string tiePort(const std::string& port);
 
  private:
   Options options_;

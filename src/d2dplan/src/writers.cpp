@@ -288,6 +288,11 @@ void Planner::writeOutputs(const std::string& folderText) {
           << bit << "]));\n";
       }
     }
+    if (tiedPorts.count(int(mi))) v << "\n  // tie-low outputs, joined to their channel inputs where a copy leaves them open\n";
+    int ties = 0;
+    for (const std::string& port : tiedPorts[int(mi)]) {
+      v << "  TIELOx1_ASAP7_75t_R u_tie_" << ties++ << " (.L(" << tiePort(port) << "));\n";
+    }
     v << "endmodule\n";
     wrapperPath[int(mi)] = "wrappers/" + md.hardenedAs + ".v";
     writeText(folder / wrapperPath[int(mi)], v.str());
@@ -329,6 +334,26 @@ void Planner::writeOutputs(const std::string& folderText) {
         if (hop > 0) {
           int bondInst = use.bondInst[d];
           conn[bondInst][bitName(use.bondBus[d], bit)] = original;
+        }
+      }
+    }
+
+    // Channel inputs a copy leaves open go to the tie output beside them.
+    for (size_t k = 0; k < insts.size(); ++k) {
+      if (insts[k].die != d) continue;
+      int mi = insts[k].master;
+      for (auto& [bus, def] : portDefs[mi]) {
+        if (!def.added || def.direction != "input") continue;
+        for (int bit = 0; bit < def.width; ++bit) {
+          std::string port = bitName(bus, bit);
+          if (conn[int(k)].count(port)) continue;
+          if (!tiedPorts[mi].count(port)) {
+            throw PlanError("input " + port + " of " + insts[k].name + " is left open and lies on no edge, so it has no tie");
+          }
+          std::string net = bitName(insts[k].name + "_" + bus + "_tie", bit);
+          conn[int(k)][port] = net;
+          conn[int(k)][tiePort(port)] = net;
+          netOrder.push_back(net);
         }
       }
     }
@@ -533,7 +558,7 @@ void Planner::writeOutputs(const std::string& folderText) {
   report << "\nEdge pins\n";
   std::map<std::pair<int, int>, int> edgeUse;
   for (const Pin& pin : pins) {
-    if (pin.kind != "bond") edgeUse[{pin.master, pin.side}] += 1;
+    if (pin.kind == "edge" || pin.kind == "feedthrough") edgeUse[{pin.master, pin.side}] += 1;
   }
   for (const auto& [key, count] : edgeUse) {
     report << "  " << masters[key.first].hardenedAs << " " << sideName(key.second) << ": " << count << " of "

@@ -34,6 +34,7 @@ set(engine_names
   budgets_add_up_to_one_period
   bond_pins_sit_on_track_inside_their_pads
   edge_pins_of_one_side_never_share_a_height
+  open_channel_inputs_get_a_tie_two_tracks_inside
   edge_pins_keep_clear_of_the_die_top_supply_stripes
   edge_capacity_at_stack_a_size
   stack_a_size_plans_in_time

@@ -330,6 +330,7 @@ TEST(netlists_elaborate_against_the_masters) {
     }
   }
   stubs << "(* blackbox *)\nmodule BUFx2_ASAP7_75t_R (input A, output Y);\nendmodule\n";
+  stubs << "(* blackbox *)\nmodule TIELOx1_ASAP7_75t_R (output L);\nendmodule\n";
   std::ofstream(c.folder / "stubs.v") << stubs.str();
   for (const char* top : {"compute_die", "memory_die"}) {
     std::string files = (c.folder / "stubs.v").string();

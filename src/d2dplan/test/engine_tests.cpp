@@ -352,7 +352,7 @@ TEST(edge_pins_of_one_side_never_share_a_height) {
   auto p = stages(c, "edge_heights", Until::Pins);
   std::map<std::pair<int, int>, std::vector<const Pin*>> bySide;
   for (const Pin& pin : p->pins) {
-    if (pin.kind != "bond") bySide[{pin.master, pin.side}].push_back(&pin);
+    if (pin.kind == "edge" || pin.kind == "feedthrough") bySide[{pin.master, pin.side}].push_back(&pin);
   }
   int inner = 0, outer = 0;
   for (auto& [key, list] : bySide) {
@@ -380,6 +380,54 @@ TEST(edge_pins_of_one_side_never_share_a_height) {
     }
   }
   CHECK(inner > 50 && outer > 50);
+}
+
+TEST(open_channel_inputs_get_a_tie_two_tracks_inside) {
+  cases::Case c = stack::build(wideLsuLinks());
+  auto p = stages(c, "ties", Until::Pins);
+  std::map<std::pair<int, std::string>, const Pin*> byPort;
+  int tiePins = 0;
+  for (const Pin& pin : p->pins) {
+    byPort[{pin.master, pin.port}] = &pin;
+    tiePins += pin.kind == "tie" ? 1 : 0;
+  }
+  std::map<int, int> copies;
+  for (const InstData& inst : p->insts) copies[inst.master] += 1;
+
+  // Copies in which each added edge port meets a partner
+  std::map<std::pair<int, std::string>, std::set<int>> used;
+  for (const Link& link : p->links) {
+    RouteUse use = describeRoute(*p, link, link.route);
+    for (const FacePair& face : use.faces) {
+      for (int s : link.signals) {
+        int bit = std::max(p->signals[s].bit, 0);
+        for (auto [inst, bus] : {std::make_pair(face.instX, face.busX), std::make_pair(face.instY, face.busY)}) {
+          int master = p->insts[inst].master;
+          auto def = p->portDefs.at(master).find(bus);
+          if (def != p->portDefs.at(master).end() && def->second.added) used[{master, bitName(bus, bit)}].insert(inst);
+        }
+      }
+    }
+  }
+
+  int ties = 0;
+  for (auto& [key, where] : used) {
+    auto [master, port] = key;
+    const PortDef& def = p->portDefs.at(master).at(splitBit(port).first);
+    bool open = def.direction == "input" && int(where.size()) < copies[master];
+    auto tie = byPort.find({master, Planner::tiePort(port)});
+    CHECK_EQ(tie != byPort.end(), open);
+    if (!open) continue;
+    ++ties;
+    const Pin* pin = byPort.at(key);
+    Coord inward = 2 * p->dies[p->masters[master].die].fp.pinLayer.pitch * (pin->side == kWest ? 1 : -1);
+    CHECK(tie->second->kind == "tie");
+    CHECK_EQ(tie->second->rect.xlo - pin->rect.xlo, inward);
+    CHECK_EQ(tie->second->rect.ylo, pin->rect.ylo);
+    CHECK_EQ(tie->second->rect.yhi, pin->rect.yhi);
+  }
+  CHECK(ties > 0);
+  CHECK_EQ(tiePins, ties);
 }
 
 TEST(edge_pins_keep_clear_of_the_die_top_supply_stripes) {

@@ -54,7 +54,7 @@ installed on this machine.
 | `make flow-block-test`, `make die-test` | stack rules, block checks, block SDC, baseline plan |
 | `make ir-test`, `make equiv-test` | the drop analysis and the die equivalence check on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
-| `make ci-stack` | the reduced stack from RTL through the planner to routed blocks, with mating checks |
+| `make ci-stack` | the reduced stack from RTL through the planner to routed blocks and die tops, with mating and driven-input checks |
 | `make mutants` | plants every row of `tests/mutants/table.tsv` and requires its check to fail |
 
 Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make

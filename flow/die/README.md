@@ -73,6 +73,7 @@ plain wires in the wrapper.
 | `east<i>_fwd` | output | `west<i>_fwd` of the lane to the east |
 | `bond_fwd` | output | the bond ports of the link landing here |
 | `west<i>_ret`, `east<i>_ret`, `bond_ret` | reverse | the same path for return bits |
+| `<input>_tie` | output | the channel input it is named after, in copies that leave that input unused |
 
 Each master is then hardened alone by the block flow with
 `flow/baseline/place_pins.tcl` as its pin file. That file runs the skip-IO
@@ -81,9 +82,16 @@ slot pattern, one slot under each bump site on the track 16 nm east of its
 centre. Edge pins on M4 and M5 cannot be used, because the abstract blocks M1
 to M7.
 
-Note that the channels a lane does not use stay unconnected at the die top,
-because the die top has no rows for tie cells. They only feed wires that end
-in other unused outputs.
+A channel that a lane copy does not use still reaches gates inside the block,
+because the block flow buffers its ports. Its input must be driven, but the
+die top has no rows for tie cells. So every channel input that some copy
+leaves unused gets a tie output of its own width, driven low inside the
+wrapper (`assign west3_fwd_tie = '0;`). After `place_pins`, the pin file moves
+each tie pin onto the M7 track 128 nm east of its channel pin. The die top then
+joins input and tie pin with a two-pin net in each copy that leaves the input
+unused. In stack A lane 3 ties `west1_fwd` to `west3_fwd` and `east0_ret` to
+`east2_ret`, and lane 0 ties nothing. A tie pin does not go west of its
+channel pin, because the supply strap of a supply column lies there.
 
 ## Flat STA
 

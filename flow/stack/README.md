@@ -7,8 +7,9 @@ place where the parts meet: the block flow, the `d2d` Tcl package, `d2dplan`,
 measurement. `run_stack.sh` is a plain sequence of those tools, and
 `stack_files.py` does the few file steps between them.
 
-`make ci-stack` runs it on `tests/cases/stack_ci` in CI. `make planner-a` runs
-it on `tests/cases/stack_a` and goes on to the die tops and their measurements.
+`make ci-stack` runs it on `tests/cases/stack_ci` in CI, up to the routed die
+tops. `make planner-a` runs it on `tests/cases/stack_a` and goes on to the die
+tops' measurements.
 Everything goes to `build/stack/STACK/`, and every stage keeps its database.
 
 ## Stages
@@ -25,7 +26,10 @@ Everything goes to `build/stack/STACK/`, and every stage keeps its database.
 | `d2dcheck` | `d2dcheck` with the `read_3dbx` comparison | `checks/d2dcheck.json` |
 | `check-3dblox` | `read_3dbx` and `check_3dblox` in a fresh `openroad` | log only |
 | `bump-over-pin` | `check_pins.py` in `openroad -python` | log only |
-| `die-tops`, `flat-sta`, `interface-length` | `make die-tops`, `make sta`, `make length` with `RUN` set to `run/` (full size only) | `run/die/`, `run/sta/`, `run/length/` |
+| `die-tops` | `make die-tops` with `RUN` set to `run/` | `run/die/` |
+| `die-tops-clean` | reads `run/die/DIE/route.summary` | log only |
+| `driven-inputs` | `make check-driven` with `RUN` set to `run/` | `run/driven/` |
+| `flat-sta`, `interface-length` | `make sta`, `make length` with `RUN` set to `run/` (full size only) | `run/sta/`, `run/length/` |
 | `baseline-compare` | `compare.py` (full size only) | `compare.md` |
 
 A step that fails stops the chain, and every later step is reported as failed
@@ -51,7 +55,7 @@ assign (`DIE_die.export.v`), so the export lists `clk_mem` and `d2d_clk_mem`
 as two nets with no partition pins. The planner's die-top netlist carries no
 assign either, and `d2d::apply_changes` needs it that way, because with the
 assign OpenDB names the merged net `clk_mem` and the `d2d_clk_mem` bump finds
-no net. The die tops at full size are built in `run/`, from a copy of the plan
+no net. The die tops are built in `run/`, from a copy of the plan
 whose die-top netlists have the assigns put back.
 
 **Ports without a planned pin.** The planner places pins for bond signals and
@@ -80,9 +84,24 @@ parameters and the buffers are library cells.
 | `d2dcheck` | exit status 0: every bump mates, and OpenROAD's `read_3dbx` places every bump where `d2dcheck` does | the plan with two bump nets swapped in the memory bump map (2 net mismatches) |
 | `check-3dblox` | `read_3dbx` loads two dies and `check_3dblox` reports no marker | the plan with the memory die lifted to z = 90 um (floating chip, invalid connection) |
 | `bump-over-pin` | every pin of every routed block equals its change-list rectangle (or its free-pin rectangle), every bump in the applied die database equals its bump map entry, and every partition pin on a registered signal bump has its centre inside that bump's pad square in every copy | a change list with one pin moved up one pitch |
+| `die-tops-clean` | both routed die tops report 0 unrouted nets and 0 DRC violations | not tried on a broken copy |
+| `driven-inputs` | every input pin of every partition in the routed die tops has exactly one driver, a die input port or a partition output | `tests/cases/driven/open_channel.v` (an open channel input, a constant input and a net with two drivers) |
 
 The three broken copies are made by `stack_files.py break` in `checks/` on
-every run, and the step passes only when the check exits with status 1.
+every run, and the step passes only when the check exits with status 1. The
+driven-input check is shown the committed cases `tied.v` (must pass) and
+`open_channel.v` (must fail) on every run.
+
+`check_driven.py` reads a die-top netlist and the port directions of every
+master, from a LEF (`--lef`) or from Verilog headers (`--verilog`). `make
+check-driven RUN=DIR` writes each routed die top of `DIR` as Verilog with
+OpenROAD's `write_verilog` and checks it against the hardened masters' LEFs
+and the bump LEF. A pad pin is `INOUT` and counts as neither driver nor load.
+The check exits with 1 on an undriven input, an input on a constant or a net
+with several drivers, and with 2 when it cannot read its inputs or finds no
+partition input at all. On the full-size runs of commit 32a75c9 (planner) and
+the baseline, before the tie outputs, it found 456 undriven inputs on each
+compute die (lane 1 76, lane 2 152, lane 3 228) and none on the memory dies.
 
 Unregistered signals (`d2d_clk_mem`, `d2d_rst_mem_n`) are counted but not
 held to bump over pin, because the planner gives them no partition pin and
@@ -92,7 +111,8 @@ the die top routes them to every partition that uses them.
 
 | target | what it runs |
 |---|---|
-| `make ci-stack` | the chain on stack CI, up to the checks |
+| `make ci-stack` | the chain on stack CI, up to the routed die tops and their driven-input check |
+| `make check-driven RUN=DIR [DRIVEN_OUT=DIR]` | the driven-input check on the routed die tops of a run folder |
 | `make planner-a` | the chain on stack A, then die tops, flat STA at both corners, interface length and the comparison with `build/die/stack_a/baseline` |
 | `make rebuild-all` | baseline A with its STA and length, then planner A |
 
