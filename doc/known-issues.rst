@@ -112,12 +112,12 @@ registers' mean clock arrival (20 + 10 - 60 ps). On the stand-ins this left
 fast-corner hold misses of up to 10.7 ps at bond ports. The baseline's blocks
 need a budget SDC with the same split.
 
-Unused feedthrough channel inputs are now joined to tie-low outputs of the
-lane wrapper, in the baseline and in the planner's stack. This was routed and
-checked on stack CI only. Neither full-size stack A run has been repeated
-with the tie outputs, so their block timing, die-top routing and figures
-still come from wrappers without them, and the baseline's lane will be
-hardened again when it is.
+Unused feedthrough channel inputs are joined to tie-low outputs of the lane
+wrapper, in the baseline and in the planner's stack, but this has been routed
+only on stack CI (run record "Tie outputs on unused channel inputs"). Neither full-size
+stack A run has been repeated with the tie outputs, so the recorded block
+timing, die-top routing and interface figures of stack A still come from
+wrappers without them, and both lanes will be hardened again when they are.
 
 The baseline's pin-slot pitch and origin are written in its make file, and
 package pins go on the west die edge only.
@@ -164,7 +164,8 @@ therefore not held to bump over pin.
 Ports outside the plan get the default hold budget, which costs many hold
 buffers (2509 in the stack A ``lsu``).
 
-``make ci-stack`` took 20.5 minutes on 6 cores. In CI it runs beside the other
+``make ci-stack`` took 20.5 minutes on 6 cores before it routed the die tops,
+which add about 3.5 minutes (209 s on 4 cores). In CI it runs beside the other
 test targets, which keeps the whole CI run near 20 minutes on 15 cores but
 not under it.
 

@@ -421,7 +421,8 @@ cannot be used, because a hardened block's abstract blocks M1 to M7 over the
 whole tile. The baseline die top joins each bump to its pin, and each
 feedthrough pin to its neighbour's, on M8 and M9. Its lane wrapper ties
 unused channel inputs the same way as the planner's, with each tie pin placed
-on the M7 track 128 nm east of its channel pin after ``place_pins``.
+on the M7 track 128 nm east of its channel pin once the stock placer has
+placed the channel pins.
 
 Each partition grid carries M7 straps with supply pins under the supply-site
 columns, the same in every instance, and the die top joins them to the supply

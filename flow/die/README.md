@@ -86,12 +86,15 @@ A channel that a lane copy does not use still reaches gates inside the block,
 because the block flow buffers its ports. Its input must be driven, but the
 die top has no rows for tie cells. So every channel input that some copy
 leaves unused gets a tie output of its own width, driven low inside the
-wrapper (`assign west3_fwd_tie = '0;`). After `place_pins`, the pin file moves
-each tie pin onto the M7 track 128 nm east of its channel pin. The die top then
-joins input and tie pin with a two-pin net in each copy that leaves the input
-unused. In stack A lane 3 ties `west1_fwd` to `west3_fwd` and `east0_ret` to
-`east2_ret`, and lane 0 ties nothing. A tie pin does not go west of its
-channel pin, because the supply strap of a supply column lies there.
+wrapper (`assign west3_fwd_tie = '0;`). `tie_pins.tcl` moves each tie pin onto
+the M7 track 128 nm east of its channel pin. It runs after `place_pins` in the
+pin file and again before global placement (as `PRE_GLOBAL_PLACE_TCL`),
+because the stock IO placement step places the channel pins once more. The
+die top then joins input and tie pin with a two-pin net in each copy that
+leaves the input unused. In stack A, lane 1 joins the ties of `west3_fwd` and `east2_ret`,
+lane 3 those of `west1_fwd` to `west3_fwd` and `east0_ret` to `east2_ret`, and
+lane 0 none. A tie pin does not go west of its channel pin, because the supply
+strap of a supply column lies there.
 
 ## Flat STA
 

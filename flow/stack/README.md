@@ -84,7 +84,7 @@ parameters and the buffers are library cells.
 | `d2dcheck` | exit status 0: every bump mates, and OpenROAD's `read_3dbx` places every bump where `d2dcheck` does | the plan with two bump nets swapped in the memory bump map (2 net mismatches) |
 | `check-3dblox` | `read_3dbx` loads two dies and `check_3dblox` reports no marker | the plan with the memory die lifted to z = 90 um (floating chip, invalid connection) |
 | `bump-over-pin` | every pin of every routed block equals its change-list rectangle (or its free-pin rectangle), every bump in the applied die database equals its bump map entry, and every partition pin on a registered signal bump has its centre inside that bump's pad square in every copy | a change list with one pin moved up one pitch |
-| `die-tops-clean` | both routed die tops report 0 unrouted nets and 0 DRC violations | not tried on a broken copy |
+| `die-tops-clean` | both routed die tops report 0 unrouted nets and 0 DRC violations | a route summary with 3 DRC violations, and a missing one (tried by hand, not in CI) |
 | `driven-inputs` | every input pin of every partition in the routed die tops has exactly one driver, a die input port or a partition output | `tests/cases/driven/open_channel.v` (an open channel input, a constant input and a net with two drivers) |
 
 The three broken copies are made by `stack_files.py break` in `checks/` on
