@@ -114,9 +114,9 @@ need a budget SDC with the same split.
 
 Unused feedthrough channel inputs are joined to tie-low outputs of the lane
 wrapper, in the baseline and in the planner's stack, but this has been routed
-only on stack CI (run record "Tie outputs on unused channel inputs"). Neither full-size
-stack A run has been repeated with the tie outputs, so the recorded block
-timing, die-top routing and interface figures of stack A still come from
+only on stack CI (run record "Tie outputs on unused channel inputs"). Neither
+full-size stack A run has been repeated with the tie outputs, so the recorded
+block timing, die-top routing and interface figures of stack A still come from
 wrappers without them, and both lanes will be hardened again when they are.
 
 The baseline's pin-slot pitch and origin are written in its make file, and

@@ -73,7 +73,9 @@ Figures name the run that made them. Run records are in `runs/`.
 passed in 19 minutes. It now also runs `ir-test` and `equiv-test`. The
 reduced stack (`make ci-stack`) mates 278 of 278 bumps, agrees with
 `read_3dbx`, gives no `check_3dblox` marker and passes every pin check on
-the routed blocks. The planted-bug table has 5 rows (one equivalent, four
+the routed blocks. Since the unused channel inputs were tied, it also routes
+both die tops with no DRC violation and finds every partition input driven
+(run record "Tie outputs on unused channel inputs"). The planted-bug table has 5 rows (one equivalent, four
 caught), one of them in the block flow's settings. The testbench plants five
 more bugs in the RTL, all caught.
 
