@@ -316,7 +316,7 @@ differently.
    }
 
 ``wrapper`` is present only for a master that gains feedthroughs. A master's
-pins cover its bond and edge pins only. A port that no pin names (clock,
+pins cover its bond, edge and tie pins only. A port that no pin names (clock,
 reset, package ports) is placed by the block flow on a free signal site near
 the west edge.
 ``hardened_as`` is the master name after feedthroughs are added; it equals the

@@ -76,10 +76,15 @@ because edge pins are placed after matching.
 One master port cannot be a bond pin in one copy and an edge pin in another.
 Such plans are refused.
 
-A channel input gets a tie pin only on an edge. A plan in which some copy
-leaves a bond-side channel input (``ft_CLASS_b``) unused, or leaves only part
-of a channel bus unused, is refused, because the tie pin would have no place
-beside its input. The stack arrangements never do either.
+A plan in which some copy leaves only part of a channel bus unused is
+refused, because a tie output covers every bit of its channel. So is a plan
+with a channel bit that no link uses in any copy, because such a bit gets no
+pin. The stack arrangements do neither.
+
+The route search counts a side's capacity from the positions that clear the
+supply stripes in the copies with a neighbour on that side, but a tied input
+must clear them in every copy. A plan can therefore pass the route search and
+then be refused in pin placement. In stack A no pin moved.
 
 The stripe width and the M8 bridge width and spacing of the edge pin rules
 are typed into the planner, so a change in the die-top flow has to be copied

@@ -348,7 +348,8 @@ void Planner::writeOutputs(const std::string& folderText) {
           std::string port = bitName(bus, bit);
           if (conn[int(k)].count(port)) continue;
           if (!tiedPorts[mi].count(port)) {
-            throw PlanError("input " + port + " of " + insts[k].name + " is left open and lies on no edge, so it has no tie");
+            throw PlanError("input " + port + " of " + insts[k].name +
+                            " carries no link in any copy, so it has no pin or tie");
           }
           std::string net = bitName(insts[k].name + "_" + bus + "_tie", bit);
           conn[int(k)][port] = net;
