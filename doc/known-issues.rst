@@ -79,6 +79,16 @@ because edge pins are placed after matching.
 One master port cannot be a bond pin in one copy and an edge pin in another.
 Such plans are refused.
 
+A plan in which some copy leaves only part of a channel bus unused is
+refused, because a tie output covers every bit of its channel. So is a plan
+with a channel bit that no link uses in any copy, because such a bit gets no
+pin. The stack arrangements do neither.
+
+The route search counts a side's capacity from the positions that clear the
+supply stripes in the copies with a neighbour on that side, but a tied input
+must clear them in every copy. A plan can therefore pass the route search and
+then be refused in pin placement. In stack A no pin moved.
+
 The stripe width and the M8 bridge width and spacing of the edge pin rules
 are typed into the planner, so a change in the die-top flow has to be copied
 there by hand.
@@ -110,14 +120,12 @@ registers' mean clock arrival (20 + 10 - 60 ps). On the stand-ins this left
 fast-corner hold misses of up to 10.7 ps at bond ports. The baseline's blocks
 need a budget SDC with the same split.
 
-Unused feedthrough channels of a lane wrapper are left unconnected at the die
-top in both the baseline and the planner's stack, because the die has no rows
-for tie cells. Their inputs float, and in the planner's wrapper each drives a
-buffer (or a hold buffer that the flow adds), which is a floating gate in
-silicon. One tie-low output per copy was tried in the planner and dropped: its
-nets of up to 229 pins along the lane edges kept the compute die top's
-detailed routing from converging. A tie-low port beside each channel pin,
-joined by a short jumper, is the likely remedy and is not built.
+Unused feedthrough channel inputs are joined to tie-low outputs of the lane
+wrapper, in the baseline and in the planner's stack, but this has been routed
+only on stack CI (run record "Tie outputs on unused channel inputs"). Neither
+full-size stack A run has been repeated with the tie outputs, so the recorded
+block timing, die-top routing and interface figures of stack A still come from
+wrappers without them, and both lanes will be hardened again when they are.
 
 The baseline's pin-slot pitch and origin are written in its make file, and
 package pins go on the west die edge only.
@@ -173,7 +181,8 @@ margin, passes sign-off's electrical check but misses setup at the slow
 corner by 0.03 ps on ``rsp_flit[129]``, a bond input whose budget leaves the
 block 260 ps. The same path had 2.9 ps in the first routing.
 
-``make ci-stack`` took 20.5 minutes on 6 cores. In CI it runs beside the other
+``make ci-stack`` took 20.5 minutes on 6 cores before it routed the die tops,
+which add about 3.5 minutes (209 s on 4 cores). In CI it runs beside the other
 test targets, which keeps the whole CI run near 20 minutes on 15 cores but
 not under it.
 

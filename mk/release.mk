@@ -23,6 +23,7 @@ release-baseline-a:
 	$(call release_step,sta-a,sta-a)
 	$(call release_step,clock-check-a,clock-check-a)
 	$(call release_step,length-a,length-a)
+	$(call release_step,check-driven-a,check-driven STACK=stack_a)
 
 release-planner-a:
 	$(call release_step,planner-a,planner-a NUM_CORES=$(RELEASE_PLANNER_CORES))

@@ -26,3 +26,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_io_pin_constraint -region up:* -pin_names $signal_ports
 
 place_pins -hor_layers M6 -ver_layers M7
+
+source [file join [file dirname [info script]] tie_pins.tcl]

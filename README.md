@@ -56,7 +56,7 @@ installed on this machine.
 | `make clock-test` | the floorplan clock estimate and the routed clock check on small hand-worked cases |
 | `make ir-test`, `make equiv-test`, `make power-test` | the drop analysis, the die equivalence check, the decision of a block's undecided points and the power summary, on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
-| `make ci-stack` | the reduced stack from RTL through the planner to routed blocks, with mating checks |
+| `make ci-stack` | the reduced stack from RTL through the planner to routed blocks and die tops, with mating and driven-input checks |
 | `make mutants` | plants every row of `tests/mutants/table.tsv` and requires its check to fail |
 
 Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make
@@ -76,7 +76,9 @@ Figures name the run that made them. Run records are in `runs/`.
 passed in 19 minutes. It now also runs `ir-test` and `equiv-test`. The
 reduced stack (`make ci-stack`) mates 278 of 278 bumps, agrees with
 `read_3dbx`, gives no `check_3dblox` marker and passes every pin check on
-the routed blocks. The planted-bug table has 10 rows (one equivalent, nine
+the routed blocks. Since the unused channel inputs were tied, it also routes
+both die tops with no DRC violation and finds every partition input driven
+(run record "Tie outputs on unused channel inputs"). The planted-bug table has 10 rows (one equivalent, nine
 caught), one of them in the block flow's settings and one in the budget SDC
 that the planner writes. Five of them are in the planner's planning steps
 (frames, replay, budgets and the SDC writer). `make mutants` caught all nine
