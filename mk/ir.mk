@@ -10,7 +10,7 @@ IR_LOADINGS = sta design
 
 # Transitions a clock period on every primary input, propagated by OpenSTA
 IR_ACTIVITY ?= 0.2
-IR_DESIGN_W_PER_MM2 ?= 1.0
+IR_DESIGN_W_PER_MM2 ?= 3.6
 
 # The specification's static drop limit and its shares, in mV ("Supply
 # pattern and IR drop"), and the pad resistance its bond estimate assumes

@@ -3,8 +3,8 @@
 # The baseline and the planner run side by side. Every later stage runs even
 # when an earlier one fails, and release-status.txt lists each stage's exit.
 
-RELEASE_BASELINE_CORES ?= 3
-RELEASE_PLANNER_CORES ?= 6
+RELEASE_BASELINE_CORES ?= 4
+RELEASE_PLANNER_CORES ?= 9
 RELEASE_STATUS = $(abspath $(BUILD))/release-status.txt
 release_step = { $(MAKE) --no-print-directory $(2); status=$$?; echo "$(1) $$status" >> $(RELEASE_STATUS); }
 
