@@ -16,13 +16,21 @@ Each die goes through three OpenROAD sessions, and each keeps its database in
 | step | script | database | what it does |
 |---|---|---|---|
 | floorplan | `floorplan.tcl` | `1_floorplan.odb` | partitions placed FIRM from the die placement, a pad at every bump map entry, package pins, supply grid |
-| route | `route.tcl` | `2_1_groute.odb`, `2_route.odb` | global and detailed routing on M7 to M9, `route.summary` with unrouted nets and DRC count |
+| route | `route.tcl` | `2_1_groute.odb`, `2_route.odb` | global and detailed routing on M7 to M9, antenna check, `route.summary` with unrouted nets, DRC markers and antenna violations |
 | extract | `extract.tcl` | none | `slow.spef` and `fast.spef` from the platform's extraction rules |
 
 A signal pad is connected to the net of the die port of the same name, and the
 port's pin is the pad square on M9. Supply pads go to `VDD` and `VSS`. Package
 ports (those that do not match the bond pattern) leave the west edge on M8, five
-tracks to a bump row, between the supply stripes.
+tracks to a bump row, between the supply stripes. The clock ports named in the
+bump plan's `timing.clocks` are the exception. They enter on M9 at the south
+edge, in the column gaps nearest the middle of the die that no supply shape
+takes, so that the die-level clock wire to the farthest partition is about
+half a die long. Each partition's clock pin sits on the free bump site nearest
+its tile centre (`flow/block/place_pins.tcl`), and the top die's clock bump is
+the free site nearest the middle of the bond overlap. The die top has no
+cells, so each clock is one wire from its entry to every partition's own
+tree.
 
 The supply grid follows the bump plan's supply pattern. With VDD at site
 offsets (0, 0) and (0, 3) and VSS at (2, 1) and (2, 2), the gap between bump
@@ -100,8 +108,11 @@ strap of a supply column lies there.
 
 `flow/sta/flat_sta.tcl` times one die at one corner in `sta`, with every
 partition's final netlist and each copy's SPEF read with `-path`. Clocks are
-propagated, and the derate is 0.95 early and 1.05 late. Bond port delays count
-from the registers' mean clock arrival (`at_mean_arrival` from the sign-off
+propagated, and the derate is 0.95 early and 1.05 late. The package clock
+driver is taken to be a BUFx24. Bond port delays count from the mean clock
+arrival of the registers of the partition copy that holds the port, which is
+the reference that copy's block was hardened against, and package ports from
+the registers' mean arrival over the die (`at_mean_arrival` from the sign-off
 helpers). For a signal whose transfer gives this die a share S of the period P,
 with bond delay B, die skew K and hold minimums H:
 
@@ -109,18 +120,26 @@ with bond delay B, die skew K and hold minimums H:
 |---|---|---|
 | bond input | P - S | H(other die) + B - K |
 | bond output | P - S | -H(this die) |
-| package port | P / 2 | 0 |
+| package port | bump plan's `timing.package` | bump plan's `timing.package` |
 
-A baseline run takes S = (P - B - K) / 2 for both dies and H from the bump
-plan's hold margin (465 ps and 20 ps at 1 ns). A planner run takes S and H for
-each signal from its decision file. `port_budget.py` writes them as Tcl.
+A baseline run takes S = (P - B - K) / 2 for both dies, with K the worst skew
+of the clock estimate over its bonded instance pairs, and H from the bump
+plan's hold margin. A planner run takes S, H and K for each signal from its
+decision file. `port_budget.py` writes them as Tcl.
 
 The check writes `interface.tsv` (worst setup and hold slack through every
 bond port), `summary.txt` and path reports. Internal WNS and TNS are taken
 after every path to or from a port has been cut, so they cover register to
 register and register to SRAM paths, across partitions too. A bond port with
 no timed path fails the run. The unregistered clock and reset ports are left
-out of the interface table.
+out of the interface table. The check also writes `clock_arrival.tsv` (every
+copy's mean, earliest and latest register clock arrival), `feeds.tsv` (the
+delay from a package input to the unregistered bond output it feeds, such as
+`clk_mem` to `d2d_clk_mem`), and `electrical.rpt` with the counts of pins over
+the blocks' limits (120 ps slew, fanout 32, and the library's capacitance).
+`flow/sta/check_clock.py` (`make clock-check`) reads both dies' tables and
+fails when a transfer sees more skew between its two copies than its budget
+allowed.
 
 ## Interface length
 
