@@ -61,8 +61,17 @@ level but the memory die grid misses. The memory die grid (0.02 mV), the
 partition grids (1.0 mV) and supply reach of all nine copies pass. The bond
 is an estimate only.
 
-The skew allowance between the dies (60 ps) rests on an estimated 90 ps clock
-insertion on the memory die, not on a measured tree.
+Each transfer's skew allowance comes from a floorplan estimate of every
+instance's clock arrival ("Clock arrival and skew" in the specification). The
+estimate takes each partition's clock pin at its tile centre rather than on
+the free site the block flow picks, loads the bottom die's feed to the top
+die's clock bump with one pin rather than the whole top-die clock net, and
+gives the top die's entry no corner dependence. The tree insertion of each
+master is measured on the baseline blocks of c76779a and used for the
+planner's blocks too. The CI stack's tree figures are assumed, not measured.
+``flow/sta/check_clock.py`` compares the routed arrivals with the budgets and
+is the check of record. An instance named twice under one die in the clock
+file is not refused, because the JSON reader keeps the last entry.
 
 Planner
 -------
@@ -96,9 +105,9 @@ there by hand.
 Tcl layer
 ---------
 
-No export has run on full-size masters yet. The netlist walk that finds the
-register behind each port is plain Tcl, and its run time at 15,000 cells is
-not known.
+The netlist walk that finds the register behind each port is plain Tcl. On
+stack A's masters the planner chain's export step takes a few minutes, which
+is not measured on its own.
 
 The wrapper port parser reads constant ranges only, in ANSI and non-ANSI
 headers, and no parameters or SystemVerilog types. The planner's wrappers fit
@@ -113,12 +122,6 @@ end-of-line spacing between pins on one track.
 
 Die-top flow and baseline
 -------------------------
-
-Blocks are hardened with a minimum input delay of 0 on bond ports unless a
-budget SDC is given, while flat STA lets a bond input change 30 ps before the
-registers' mean clock arrival (20 + 10 - 60 ps). On the stand-ins this left
-fast-corner hold misses of up to 10.7 ps at bond ports. The baseline's blocks
-need a budget SDC with the same split.
 
 Unused feedthrough channel inputs are joined to tie-low outputs of the lane
 wrapper, in the baseline and in the planner's stack, but this has been routed
