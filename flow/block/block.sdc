@@ -70,7 +70,7 @@ if {[info exists ::env(BLOCK_BUDGET)] && $::env(BLOCK_BUDGET) ne ""} {
         }
         if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
           lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        } elseif {[get_property $pin lib_pin_name] eq "RESETN" && [string match {u_reset.*} [get_full_name $cell]]} {
+        } elseif {[get_property $pin lib_pin_name] eq "RESETN" && [regexp {(^|[./])u_reset\.} [get_full_name $cell]]} {
           lappend clears [get_full_name $cell]
         } else {
           error "$::env(BLOCK_BUDGET): reset $name reaches [get_full_name $pin], not only the reset synchronizer"
