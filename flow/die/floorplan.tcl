@@ -243,4 +243,53 @@ foreach bump $supply_bumps {
 }
 puts "die top: [dict size $stripes] M8 stripes, $cut_count V7 cuts onto straps, $drops pad drops onto straps"
 
+# North-south M9 straps
+# A strap of each supply net runs in the column gap east of every column of
+# its pads, over the whole die width at the supply period, so the lsu, which
+# has no pads above it, is fed from the north and south edges too. The strap
+# fills the gap less the M9 spacing on either side, which makes it wide metal.
+# That is legal beside single pads but not beside the other net's tab-joined
+# pad pairs, so a column of those east of a strap stops the floorplan.
+set period [expr {$pitch * [lindex [dict get $bumpplan supply_pattern period] 0]}]
+set strap_half [expr {($pitch - $pad) / 2 - [$m9 getSpacing]}]
+if {$strap_half <= 0} { error "no room for an M9 strap between pads $pad nm wide at a $pitch nm pitch" }
+set column_nets {}
+foreach bump $supply_bumps {
+  lassign $bump net cx cy
+  dict set column_nets [expr {$cx % $period}] $net 1
+}
+set phases {}
+dict for {phase nets} $column_nets {
+  if {[dict size $nets] != 1} { error "supply column at $phase nm (mod $period) holds [dict keys $nets]" }
+  set net [dict keys $nets]
+  set east [expr {($phase + $pitch) % $period}]
+  if {[dict exists $column_nets $east] && [dict keys [dict get $column_nets $east]] ne $net} {
+    error "$net strap east of the column at $phase nm (mod $period) would face [dict keys [dict get $column_nets $east]] pads"
+  }
+  dict lappend phases $net [expr {($phase + $pitch / 2) % $period}]
+}
+
+set strap_count 0
+set strap_cuts 0
+dict for {net strap_phases} $phases {
+  foreach phase $strap_phases {
+    for {set x $phase} {$x + $strap_half <= $die_width} {incr x $period} {
+      if {$x < $strap_half} continue
+      set x0 [expr {$x - $strap_half}]
+      set x1 [expr {$x + $strap_half}]
+      odb::dbSBox_create $wire($net) $m9 $x0 0 $x1 $die_height STRIPE
+      set joins 0
+      dict for {gap_y stripe_net} $stripes {
+        if {$stripe_net ne $net} continue
+        incr joins [cut_array $wire($net) $via89 $x0 [expr {max(0, $gap_y - $stripe_half)}] \
+          $x1 [expr {min($die_height, $gap_y + $stripe_half)}] 60 120]
+      }
+      if {!$joins} { error "$net M9 strap at x $x nm crosses no $net stripe" }
+      incr strap_count
+      incr strap_cuts $joins
+    }
+  }
+}
+puts "die top: $strap_count M9 straps [expr {2 * $strap_half}] nm wide, $strap_cuts V8 cuts onto stripes"
+
 write_db $out/1_floorplan.odb
