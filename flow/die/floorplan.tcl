@@ -246,13 +246,17 @@ puts "die top: [dict size $stripes] M8 stripes, $cut_count V7 cuts onto straps, 
 # North-south M9 straps
 # A strap of each supply net runs in the column gap east of every column of
 # its pads, over the whole die width at the supply period, so the lsu, which
-# has no pads above it, is fed from the north and south edges too. The strap
-# fills the gap less the M9 spacing on either side, which makes it wide metal.
-# That is legal beside single pads but not beside the other net's tab-joined
-# pad pairs, so a column of those east of a strap stops the floorplan.
+# has no pads above it, is fed from the north and south edges too. The die
+# top's vertical signal routing has nowhere else to go but these gaps, so a
+# strap leaves DIE_STRAP_FREE_TRACKS M9 tracks free on either side (one gives
+# 440 nm straps at a 1920 nm pitch). Straps of 500 nm or more are wide metal,
+# legal beside single pads but not beside the other net's tab-joined pad
+# pairs, so a column of those east of a strap stops the floorplan.
 set period [expr {$pitch * [lindex [dict get $bumpplan supply_pattern period] 0]}]
-set strap_half [expr {($pitch - $pad) / 2 - [$m9 getSpacing]}]
-if {$strap_half <= 0} { error "no room for an M9 strap between pads $pad nm wide at a $pitch nm pitch" }
+set free_tracks [env_or DIE_STRAP_FREE_TRACKS 1]
+set m9_spacing [$m9 getSpacing]
+set m9_width [$m9 getWidth]
+lassign [[$block findTrackGrid $m9] getGridPatternX 0] track_origin track_count track_step
 set column_nets {}
 foreach bump $supply_bumps {
   lassign $bump net cx cy
@@ -271,13 +275,27 @@ dict for {phase nets} $column_nets {
 
 set strap_count 0
 set strap_cuts 0
+set strap_widths {}
 dict for {net strap_phases} $phases {
   foreach phase $strap_phases {
-    for {set x $phase} {$x + $strap_half <= $die_width} {incr x $period} {
-      if {$x < $strap_half} continue
-      set x0 [expr {$x - $strap_half}]
-      set x1 [expr {$x + $strap_half}]
+    for {set x $phase} {$x + ($pitch - $pad) / 2 <= $die_width} {incr x $period} {
+      if {$x < ($pitch - $pad) / 2} continue
+      set clear [expr {$m9_width / 2 + $m9_spacing}]
+      set first [expr {$x - ($pitch - $pad) / 2 + $clear}]
+      set last [expr {$x + ($pitch - $pad) / 2 - $clear}]
+      set first_track [expr {$track_origin + (($first - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+      set last_track [expr {$track_origin + (($last - $track_origin) / $track_step) * $track_step}]
+      if {$free_tracks > 0} {
+        set x0 [expr {$first_track + ($free_tracks - 1) * $track_step + $clear}]
+        set x1 [expr {$last_track - ($free_tracks - 1) * $track_step - $clear}]
+      } else {
+        set x0 [expr {$x - ($pitch - $pad) / 2 + $m9_spacing}]
+        set x1 [expr {$x + ($pitch - $pad) / 2 - $m9_spacing}]
+      }
+      if {$x1 - $x0 < $m9_width} { error "no room for a $net strap at x $x nm with $free_tracks free tracks on either side" }
       odb::dbSBox_create $wire($net) $m9 $x0 0 $x1 $die_height STRIPE
+      dict set strap_widths [expr {$x1 - $x0}] 1
+
       set joins 0
       dict for {gap_y stripe_net} $stripes {
         if {$stripe_net ne $net} continue
@@ -290,6 +308,6 @@ dict for {net strap_phases} $phases {
     }
   }
 }
-puts "die top: $strap_count M9 straps [expr {2 * $strap_half}] nm wide, $strap_cuts V8 cuts onto stripes"
+puts "die top: $strap_count M9 straps [join [dict keys $strap_widths] /] nm wide, $free_tracks free tracks beside each, $strap_cuts V8 cuts onto stripes"
 
 write_db $out/1_floorplan.odb
