@@ -10,6 +10,8 @@ IR_LOADINGS = sta design
 
 # Transitions a clock period on every primary input, propagated by OpenSTA
 IR_ACTIVITY ?= 0.2
+
+# Power density of the design loading, spread over each tile
 IR_DESIGN_W_PER_MM2 ?= 1.0
 
 # The specification's static drop limit and its shares, in mV ("Supply
@@ -82,7 +84,7 @@ ir-dies:
 ir-summary:
 	$(IR_PYTHON) $(IR_FLOW)/ir_summary.py --out $(IR_OUT) --total-mv $(IR_TOTAL_MV) \
 	  --partition-mv $(IR_PARTITION_MV) --bottom-die-mv $(IR_BOTTOM_DIE_MV) --bond-mv $(IR_BOND_MV) \
-	  --top-die-mv $(IR_TOP_DIE_MV) --bond-ohm $(IR_BOND_OHM)
+	  --top-die-mv $(IR_TOP_DIE_MV) --bond-ohm $(IR_BOND_OHM) --design-w-per-mm2 $(IR_DESIGN_W_PER_MM2)
 
 # Every check on broken copies of the run that make ir has judged
 ir-selftest:

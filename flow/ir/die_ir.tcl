@@ -145,8 +145,18 @@ foreach {net volts} {VDD 0.7 VSS 0.0} {
 }
 
 # Feed points and analysis
-# Every point must be the centre of a pad of its net, because PSM would move
-# a point that hits no metal to the nearest node without a word.
+# A feed point must be the centre of a pad of its net or lie on an M9 strap of
+# that net, because PSM would move a point that hits no metal to the nearest
+# node without a word.
+set straps_m9 {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach sbox [$wire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      dict lappend straps_m9 $net [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
 set rows {}
 foreach net {VDD VSS} {
   set centres {}
@@ -154,9 +164,15 @@ foreach net {VDD VSS} {
   set points [ir_read_vsrc $inputs/$net.vsrc]
   foreach point $points {
     lassign $point x y
-    if {![dict exists $centres [list [expr {round($x * 1000)}] [expr {round($y * 1000)}]]]} {
-      error "feed point ($x, $y) um of die $die is not on a $net pad"
+    set px [expr {round($x * 1000)}]
+    set py [expr {round($y * 1000)}]
+    set on_metal [dict exists $centres [list $px $py]]
+    foreach rect [dict get $straps_m9 $net] {
+      if {$on_metal} break
+      lassign $rect x0 y0 x1 y1
+      set on_metal [expr {$x0 <= $px && $px <= $x1 && $y0 <= $py && $py <= $y1}]
     }
+    if {!$on_metal} { error "feed point ($x, $y) um of die $die is not on a $net pad or M9 strap" }
   }
   lassign [ir_analyze $net $inputs/$net.vsrc $out] worst total
   lappend rows [list $net $worst $total [llength $points]]

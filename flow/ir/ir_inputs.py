@@ -192,6 +192,29 @@ def partition_power(folder, hardened, loading):
     return power["power_w"], power["size_nm"]
 
 
+# The die top puts an M9 strap in the column gap east of every supply column,
+# at the supply period over the whole die. A feed point is a square touching
+# the die edge, as wide as the widest strap (the gap less the M9 spacing on
+# either side), so it covers the end of a narrower strap too.
+M9_SPACING_NM = 40
+
+
+def strap_ends(stack, bumps, size, net):
+    """Package feed points of one net along the north and south edges: both ends of each M9 strap."""
+    width, height = size
+    period = stack.pitch * stack.period[0]
+    half = (stack.pitch - stack.pad) // 2 - M9_SPACING_NM
+    phases = {(bump["x"] + stack.pitch // 2) % period for bump in bumps if bump["net"] == net}
+    points = []
+    for phase in sorted(phases):
+        for x in range(phase, width - half + 1, period):
+            if x >= half:
+                points += [(x, half, 2 * half), (x, height - half, 2 * half)]
+    if not points:
+        raise InputError(f"no {net} strap on the bottom die")
+    return sorted(points)
+
+
 # Die feed points and loads
 def die_inputs(args):
     stack = Stack(args.bumpplan, pairs(args.placement, "--placement"))
@@ -261,13 +284,11 @@ def die_inputs(args):
             if not pads:
                 raise InputError(f"die {die} has no {net} pad")
             if die == bottom:
-                # Package feed along the north and south edges: the outermost
-                # pad row of each net at either edge.
-                low = min(pad["y"] for pad in pads)
-                high = max(pad["y"] for pad in pads)
-                pads = [pad for pad in pads if pad["y"] in (low, high)]
-            write_vsrc(folder / f"{net}.vsrc", [(pad["x"], pad["y"], stack.pad) for pad in pads], volts)
-            feeds[net] = len(pads)
+                points = strap_ends(stack, bumpmaps[die], stack.placements[die]["size_nm"], net)
+            else:
+                points = [(pad["x"], pad["y"], stack.pad) for pad in pads]
+            write_vsrc(folder / f"{net}.vsrc", points, volts)
+            feeds[net] = len(points)
         with open(folder / "loads.tsv", "w") as handle:
             handle.write("kind\tinstance\tnet\tx_nm\ty_nm\tpower_w\tsource\n")
             for load in loads[die]:

@@ -92,6 +92,13 @@ def judge(out, limits, judge_rows):
             if result is None or power is None:
                 judge_rows.fail("partition", item, error or power_error)
                 continue
+            if loading == "design":
+                width, height = power["size_nm"]
+                expected = width / 1000 * height / 1000 * limits["w_per_mm2"] / 1e6
+                if abs(power["power_w"] - expected) > 1e-6 * expected:
+                    judge_rows.fail("partition", item, f"design power {power['power_w']} W is not "
+                                    f"{limits['w_per_mm2']:g} W/mm2 over {width} x {height} nm")
+                    continue
             for net in NETS:
                 drop, psm_power = result[net]
                 if not power_matches(psm_power, power["power_w"]):
@@ -193,8 +200,9 @@ def write(out, judge_rows, limits):
             value = "" if row["value"] is None else f"{row['value']:.3f}"
             limit = "" if row["limit"] is None else f"{row['limit']:g}"
             handle.write(f"{row['check']}\t{row['item']}\t{value}\t{limit}\t{row['status']}\t{row['note']}\n")
-    lines = [f"static IR drop of {out}",
-             "limits (mV): " + ", ".join(f"{key} {value:g}" for key, value in limits.items() if key != "bond_ohm")]
+    lines = [f"static IR drop of {out}, design figure {limits['w_per_mm2']:g} W/mm2",
+             "limits (mV): " + ", ".join(f"{key} {value:g}" for key, value in limits.items()
+                                         if key not in ("bond_ohm", "w_per_mm2"))]
     for row in judge_rows.rows:
         if row["check"] == "reach" and row["status"] == "pass":
             continue
@@ -220,9 +228,11 @@ def main(argv=None):
     parser.add_argument("--bond-mv", type=float, required=True)
     parser.add_argument("--top-die-mv", type=float, required=True)
     parser.add_argument("--bond-ohm", type=float, required=True)
+    parser.add_argument("--design-w-per-mm2", type=float, required=True)
     args = parser.parse_args(argv)
     limits = {"total": args.total_mv, "partition": args.partition_mv, "bottom_die": args.bottom_die_mv,
-              "bond": args.bond_mv, "top_die": args.top_die_mv, "bond_ohm": args.bond_ohm}
+              "bond": args.bond_mv, "top_die": args.top_die_mv, "bond_ohm": args.bond_ohm,
+              "w_per_mm2": args.design_w_per_mm2}
     out = Path(args.out)
     if not out.is_dir():
         print(f"ir_summary: error: {out} is not a folder", file=sys.stderr)

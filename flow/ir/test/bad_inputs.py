@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 FLOW = ROOT / "flow/ir"
 LIMITS = ["--total-mv", "35", "--partition-mv", "20", "--bottom-die-mv", "10", "--bond-mv", "1",
-          "--top-die-mv", "4", "--bond-ohm", "1.0"]
+          "--top-die-mv", "4", "--bond-ohm", "1.0", "--design-w-per-mm2", "1.0"]
 
 results = []
 
@@ -106,7 +106,7 @@ def main():
                             {"IR_OUT": str(scratch / "feed-out"), "IR_INPUTS": str(moved), "IR_DIE": bottom,
                              "IR_LOADING": "design", "IR_ODB": str(run_dir / "die" / bottom / "2_route.odb")},
                             scratch / "feed.log")
-    record(f"die feed point moved to {line}", status != 0 and "is not on a VDD pad" in text, f"exit {status}")
+    record(f"die feed point moved to {line}", status != 0 and "is not on a VDD pad or M9 strap" in text, f"exit {status}")
 
     # Partition feed point with no strap under it
     partition = sorted(p.name for p in (ir / "partition").iterdir() if p.is_dir())[0]

@@ -13,9 +13,11 @@ FLOW = ROOT / "flow/ir"
 STACK = ROOT / "tests/cases/stack_a"
 BUILD = Path(os.environ.get("IR_TEST_BUILD", ROOT / "build/ir/test"))
 LIMITS = ["--total-mv", "35", "--partition-mv", "20", "--bottom-die-mv", "10", "--bond-mv", "1",
-          "--top-die-mv", "4", "--bond-ohm", "1.0"]
+          "--top-die-mv", "4", "--bond-ohm", "1.0", "--design-w-per-mm2", "1.0"]
 TILE = 76800
 PITCH = 1920
+# 1 W/mm2 over a 76.8 um tile
+DESIGN_W = 5.89824e-3
 
 results = []
 
@@ -42,9 +44,10 @@ def read_vsrc(path):
 
 # Partition feed points
 
-def partition(master, out, folder=STACK):
+def partition(master, out, folder=STACK, density=None):
     return run([FLOW / "ir_inputs.py", "partition", "--bumpplan", folder / "bumpplan.json"] + placements(folder)
-               + ["--master", master, "--size-um", "76.8", "76.8", "--out", out])
+               + ["--master", master, "--size-um", "76.8", "76.8", "--out", out]
+               + (["--design-w-per-mm2", density] if density else []))
 
 
 def test_partition_sites():
@@ -64,8 +67,14 @@ def test_partition_sites():
                and all(volts == 0.7 and size == 1.2 for x, y, size, volts in vdd), f"{columns_vdd} {rows_vdd} {len(vdd)}")
         record(f"{master} VSS sites in column {vss_x} um", columns_vss == {vss_x} and len(vss) == 200
                and all(volts == 0.0 for x, y, size, volts in vss), f"{columns_vss} {len(vss)}")
-        record(f"{master} design figure 1 W/mm2", abs(info["design_power_w"] - 5.89824e-3) < 1e-9,
+        record(f"{master} design figure 1 W/mm2", abs(info["design_power_w"] - DESIGN_W) < 1e-9,
                str(info["design_power_w"]))
+
+    out = BUILD / "sites" / "lane_dense"
+    status, text = partition("lane", out, density="2.5")
+    info = json.loads((out / "partition.json").read_text()) if status == 0 else {}
+    record("lane design figure 2.5 W/mm2", status == 0 and abs(info.get("design_power_w", 0) - 2.5 * DESIGN_W) < 1e-9,
+           text or str(info))
 
 
 def broken_stack(name, change):
@@ -158,7 +167,14 @@ def test_die_inputs():
         str(compute["expected_power_w"]))
     feeds = read_vsrc(inputs / "compute" / "VDD.vsrc")
     rows = sorted({y for x, y, size, volts in feeds})
-    record("compute die fed at its outermost VDD pad rows only", rows == [0.96, 75.84] and len(feeds) == 80, str(rows))
+    columns = {round(x % 7.68, 3) for x, y, size, volts in feeds}
+    record("compute die fed at both ends of its 50 VDD straps, the lsu's too",
+           rows == [0.32, 76.48] and columns == {1.92} and len(feeds) == 100
+           and min(x for x, y, size, volts in feeds) < 76.8 and {size for x, y, size, volts in feeds} == {0.64},
+           f"{rows} {columns} {len(feeds)}")
+    feeds = read_vsrc(inputs / "compute" / "VSS.vsrc")
+    record("compute die VSS straps in the gap east of the VSS columns",
+           {round(x % 7.68, 3) for x, y, size, volts in feeds} == {5.76} and len(feeds) == 100, str(len(feeds)))
     record("memory die fed at every supply pad", len(read_vsrc(inputs / "memory" / "VSS.vsrc")) == 800)
     loads = read_loads(inputs / "compute" / "loads.tsv")
     bond = [load for load in loads if load["kind"] == "bond" and load["source"] == "u_bank3"]
@@ -184,9 +200,10 @@ def write_run(folder, die_drop=5.0, reach="connected", drop_result=None):
         for loading in ("sta", "design"):
             target = folder / "partition" / master / loading
             target.mkdir(parents=True)
-            (target / "power.json").write_text(json.dumps({"power_w": 0.01, "size_nm": [TILE, TILE]}))
+            power = 0.01 if loading == "sta" else DESIGN_W
+            (target / "power.json").write_text(json.dumps({"power_w": power, "size_nm": [TILE, TILE]}))
             (target / "result.tsv").write_text(header + "".join(
-                f"partition\t{master}\t{loading}\t{net}\t3.0\t1.00e-02\t200\n" for net in ("VDD", "VSS")))
+                f"partition\t{master}\t{loading}\t{net}\t3.0\t{power:.2e}\t200\n" for net in ("VDD", "VSS")))
     for loading in ("sta", "design"):
         inputs = folder / "die" / loading / "inputs"
         inputs.mkdir(parents=True)
@@ -240,6 +257,12 @@ def test_summary():
     power.write_text(json.dumps({"power_w": 0.02, "size_nm": [TILE, TILE]}))
     status, text = summary(folder)
     record("a partition whose power PSM did not draw fails", status == 1 and "PSM drew" in text, text)
+
+    status, text = summary(write_run(BUILD / "judge" / "density"),
+                           [value if value != "1.0" or LIMITS[index - 1] != "--design-w-per-mm2" else "2.0"
+                            for index, value in enumerate(LIMITS)])
+    record("design figures at another density than the one asked for fail", status == 1
+           and "is not 2 W/mm2" in text and "design figure 2 W/mm2" in text, text)
 
     status, text = summary(BUILD / "judge" / "nothing-here")
     record("a run folder that does not exist fails", status == 2, text)

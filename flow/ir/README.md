@@ -15,15 +15,24 @@ reads the routed databases of a run folder and writes nothing back.
 | partition grid | `6_final.odb` of each hardened master | its M7 straps under every supply bump site of the master frame | its own cells | 20 mV |
 | memory die grid | `die/memory/2_route.odb` | every supply pad | each bank at its supply sites | 4 mV |
 | bond | none | | each memory pad's share of its bank | 1 mV, estimate only |
-| compute die grid | `die/compute/2_route.odb` | the outermost supply pad row of each net at the north and south edges | each partition at its supply sites, and each bank's current at the compute pads under the bank's own pads | 10 mV |
+| compute die grid | `die/compute/2_route.odb` | both ends of every M9 strap, at the north and south edges | each partition at its supply sites, and each bank's current at the compute pads under the bank's own pads | 10 mV |
 
 A partition is fed at the same points on the die top where its own analysis
 feeds it, so the two figures add without counting a strap twice. The feed
 points of a master come from the bump plan's supply pattern, mapped through
 every instance of the master and checked to be the same in each. Each point
 must have a strap of its net under the pad, and a die feed point must be the
-centre of a pad of its net. This matters because PSM moves a feed point that
-hits no metal to the nearest node of the grid without a warning.
+centre of a pad of its net or lie on a die-top M9 strap of that net. This
+matters because PSM moves a feed point that hits no metal to the nearest node
+of the grid without a warning.
+
+The compute die's feed points stand for the package feed along its north and
+south edges. `ir_inputs.py` puts one at each end of every M9 strap, by the
+same rule that `flow/die/floorplan.tcl` places the straps (the gap east of
+each supply column of the bottom die, at the supply period), as a 640 nm
+square touching the die edge. On stack A that is 100 points a net, 20 of them
+over the `lsu`. A strap that the floorplan did not build leaves its points
+off metal, and the run stops.
 
 Each level runs with two loads:
 
@@ -32,9 +41,12 @@ Each level runs with two loads:
   primary input toggles at `IR_ACTIVITY` (0.2) transitions a clock period
   with a duty of 0.5, and OpenSTA propagates that through the logic. The
   fakeram macros take the power their Liberty gives.
-* `design`: the specification's design figure of 1 W/mm2 over the tile,
-  5.90 mW for a 76.8 um tile, shared between the cells and macros in
-  proportion to their area.
+* `design`: a power density over the tile, by default the specification's
+  design figure of 1 W/mm2 (5.90 mW for a 76.8 um tile), shared between the
+  cells and macros in proportion to their area. `IR_DESIGN_W_PER_MM2` sets
+  the density, for example to a measured figure. The summary names it and
+  fails any partition whose design power is not that density over its tile,
+  so a stale result at another density cannot pass.
 
 At the die level every partition draws its master's power evenly at the
 supply sites of each net over it. The load points are small cells from
