@@ -135,7 +135,7 @@ def main():
            and failing_dies == {bottom, top}, f"exit {status}, failing checks {sorted(failing)} on {sorted(failing_dies)}")
 
     copy = summary_copy(ir, scratch / "power")
-    power = copy / "partition" / partition / "design" / "power.json"
+    power = copy / "partition" / partition / "sta" / "power.json"
     data = json.loads(power.read_text())
     data["power_w"] *= 2
     power.write_text(json.dumps(data))
