@@ -44,19 +44,17 @@ cut to reach a size.
 There is no stack B case yet. Its lane SRAM slots must move, because the
 lane's east SRAM column lies in the strip that stack B's LSU links need.
 
-The compute die grid misses its 10 mV share of the static drop limit. On the
-baseline's die tops at the specification's design figure of 1 W/mm2, it drops
-66.9 mV on VDD and 51.9 mV on VSS, so every path through it also misses the
-35 mV limit (``runs/ir-01-stack-a.md``). The die top has M8 stripes running
-east and west and M9 only at the pads, where the estimate assumed M9 straps
-between the pad columns from the north to the south edge, and the ``lsu``
-has no pad above it. A scratch copy of the die-top script with those M9
-straps dropped 5.9 mV and 6.2 mV, within the share, but the die-top flow has
-not been changed, because that would also change the routing of the frozen
-baseline. At the blocks' vectorless OpenSTA power (3.2 to 7.1 W/mm2) every
-level but the memory die grid misses. The memory die grid (0.02 mV), the
-partition grids (1.0 mV) and supply reach of all nine copies pass. The bond
-is an estimate only.
+The die tops now carry north-south M9 straps of 440 nm, and the compute die
+grid meets its 10 mV share at the specification's design figure of 1 W/mm2
+with 7.4 mV on VDD and 8.1 mV on VSS ("Compute die grid with M9 straps").
+The straps leave one signal track free on either side, because full-width
+straps left the baseline's compute die top unroutable in time. With them the
+compute die top still needed 51 of the router's 64 passes. At the blocks'
+vectorless OpenSTA power (3.2 to 7.1 W/mm2) the compute die grid drops 38 to
+41 mV and every path through it misses the 35 mV limit. The baseline's flat
+STA and interface length come from its die tops without straps and were not
+measured again. The memory die grid (0.02 mV), the partition grids (1.0 mV)
+and supply reach of all nine copies pass. The bond is an estimate only.
 
 The skew allowance between the dies (60 ps) rests on an estimated 90 ps clock
 insertion on the memory die, not on a measured tree.

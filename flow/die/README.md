@@ -37,6 +37,40 @@ has no stripe below it at the die edge that reaches a strap, but the VDD strap
 of its column lies 304 nm west of the pad centre, inside the pad, and the via
 stack joins it there.
 
+North-south M9 straps carry the supply along the columns. Each supply column
+gets a strap of its net in the column gap east of it, and the straps repeat at
+the supply period (7680 nm) over the whole die, also over partitions that have
+no pads above them, such as the `lsu`. A strap runs from the south edge to the
+north edge and drops V8 cuts on a 120 nm grid onto every M8 stripe of its net.
+A strap whose phase puts it past the die edge is left out, so on stack A the
+compute die has 50 straps of each net and the memory die 39 VDD and 40 VSS.
+
+The column gaps are the only place where the die top can route a signal north
+or south, because the pads fill M9 in between. A 720 nm gap holds eight M9
+tracks, and a strap leaves `DIE_STRAP_FREE_TRACKS` of them free on each side
+(default 1). The strap keeps 40 nm from the wires on the free tracks, which
+gives these widths at a 1920 nm pitch:
+
+| free tracks a side | strap width | tracks left in a strap gap |
+|---|---|---|
+| 0 | 640 nm (gap less 40 nm on each side) | 0 |
+| 1 | 440 nm | 2 |
+| 2 | 280 nm | 4 |
+| 3 | 120 nm | 6 |
+
+Half of the gaps carry a strap, so one free track a side leaves 20 of the 32
+tracks in each supply period. With none free, the baseline compute die still
+had 4918 violations after the fourth detailed routing pass, against 67 without
+straps, and the run was stopped. The drop that each width gives is in the run
+record "Compute die grid with M9 straps".
+
+With no free track the strap is 640 nm wide, which is wide metal, and any shape that runs beside it for
+1.8 um or more must keep 500 nm away. A single pad runs beside it for only
+1.2 um and needs the normal 40 nm. The VDD pads of rows 3 and 0 are one shape
+with their tabs, 3.12 um long, and so are the VSS pads of rows 1 and 2, so a
+strap must lie beside a column of its own net only. The floorplan step stops
+when the supply pattern would put a column of the other net east of a strap.
+
 Two OpenROAD habits shape the flow. The pad master is read from a run-time copy
 as `CLASS BLOCK`, because the routers leave pins of COVER cells out of their
 guides. And the extraction session takes the signal pads off their nets in
