@@ -127,6 +127,18 @@ density check. `make ir-test` gave 28 passed, 0 failed, with a compute die
 fed at both ends of its straps and a summary at 2 W/mm2 over design figures
 taken at 1 W/mm2 failing, as it should.
 
+## Checks on bad inputs
+
+The floorplan step refused both bad inputs we gave it, each on a copy of the
+compute die's floorplan inputs:
+
+| bad input | what stopped the floorplan |
+|---|---|
+| bump map with pad columns 1 and 2 swapped, so VSS pads lie east of the VDD column | "VDD strap east of the column at 960 nm (mod 7680) would face VSS pads" |
+| `DIE_STRAP_FREE_TRACKS=4` | "no room for a VDD strap at x 1920 nm with 4 free tracks on either side" |
+
+The selftest of the IR flow above ran from commit 6eee390.
+
 ## Not run or not checked
 
 * `make ci-stack` was not run, for lack of time. In CI mode it builds no die
