@@ -256,6 +256,8 @@ set period [expr {$pitch * [lindex [dict get $bumpplan supply_pattern period] 0]
 set free_tracks [env_or DIE_STRAP_FREE_TRACKS 1]
 set m9_spacing [$m9 getSpacing]
 set m9_width [$m9 getWidth]
+set gap_half [expr {($pitch - $pad) / 2}]
+set clear [expr {$m9_width / 2 + $m9_spacing}]
 lassign [[$block findTrackGrid $m9] getGridPatternX 0] track_origin track_count track_step
 set column_nets {}
 foreach bump $supply_bumps {
@@ -278,19 +280,18 @@ set strap_cuts 0
 set strap_widths {}
 dict for {net strap_phases} $phases {
   foreach phase $strap_phases {
-    for {set x $phase} {$x + ($pitch - $pad) / 2 <= $die_width} {incr x $period} {
-      if {$x < ($pitch - $pad) / 2} continue
-      set clear [expr {$m9_width / 2 + $m9_spacing}]
-      set first [expr {$x - ($pitch - $pad) / 2 + $clear}]
-      set last [expr {$x + ($pitch - $pad) / 2 - $clear}]
+    for {set x $phase} {$x + $gap_half <= $die_width} {incr x $period} {
+      if {$x < $gap_half} continue
+      set first [expr {$x - $gap_half + $clear}]
+      set last [expr {$x + $gap_half - $clear}]
       set first_track [expr {$track_origin + (($first - $track_origin + $track_step - 1) / $track_step) * $track_step}]
       set last_track [expr {$track_origin + (($last - $track_origin) / $track_step) * $track_step}]
       if {$free_tracks > 0} {
         set x0 [expr {$first_track + ($free_tracks - 1) * $track_step + $clear}]
         set x1 [expr {$last_track - ($free_tracks - 1) * $track_step - $clear}]
       } else {
-        set x0 [expr {$x - ($pitch - $pad) / 2 + $m9_spacing}]
-        set x1 [expr {$x + ($pitch - $pad) / 2 - $m9_spacing}]
+        set x0 [expr {$x - $gap_half + $m9_spacing}]
+        set x1 [expr {$x + $gap_half - $m9_spacing}]
       }
       if {$x1 - $x0 < $m9_width} { error "no room for a $net strap at x $x nm with $free_tracks free tracks on either side" }
       odb::dbSBox_create $wire($net) $m9 $x0 0 $x1 $die_height STRIPE
