@@ -59,7 +59,7 @@ are in `build/scratch/k0` to `k3` and `build/scratch/ir0` to `ir3`.
 ## Die tops
 
 Both die tops were built from the baseline's plan and hardened blocks
-(`build/die/stack_a/baseline`, read only) with `make die-tops STACK=stack_a
+(`build/die/stack_a/baseline`, read only, linked into the run folder) with `make die-tops STACK=stack_a
 RUN=build/die/stack_a/grid DIE_CORES=3`, from commit 88c9196.
 
 | die | M9 straps | unrouted nets | DRC violations | passes | route time | M8 / M9 wire (um) |
@@ -69,7 +69,7 @@ RUN=build/die/stack_a/grid DIE_CORES=3`, from commit 88c9196.
 | memory, baseline | none | 0 | 0 | 7 | 10 min on 4 threads | 25705 / 31299 |
 | memory, 440 nm straps | 39 VDD, 40 VSS | 0 | 0 | 40 | 15 min on 3 threads | 27931 / 30910 |
 
-Both die tops route clean, but they needed five to six times as many passes,
+Both die tops route clean, but they needed about six times as many passes,
 and the compute die converged only in pass 51 of the router's 64. From its
 log:
 
