@@ -10,7 +10,18 @@ IR_LOADINGS = sta design
 
 # Transitions a clock period on every primary input, propagated by OpenSTA
 IR_ACTIVITY ?= 0.2
+
+# Power density of the design loading, spread over each tile
 IR_DESIGN_W_PER_MM2 ?= 3.6
+
+# The die-top database the drop is taken on; the supply grid is the same
+# after floorplan and after routing
+IR_DIE_STAGE ?= 2_route
+
+# The die tops' north-south M9 straps (flow/die/floorplan.tcl), and with them
+# the bottom die's feed at both strap ends
+DIE_M9_STRAPS ?= 0
+export DIE_M9_STRAPS
 
 # The specification's static drop limit and its shares, in mV ("Supply
 # pattern and IR drop"), and the pad resistance its bond estimate assumes
@@ -68,10 +79,11 @@ ir-dies:
 	  $(IR_PYTHON) $(IR_FLOW)/ir_inputs.py die --bumpplan $(STACK_DIR)/bumpplan.json $(ir_placements) \
 	    $(foreach die,$(DIES),--bumpmap $(die)=$(RUN)/plan/bumpmaps/$(die).bmap) \
 	    --harden $(RUN)/plan/harden.txt --partitions $(IR_OUT)/partition --loading $$loading \
+	    $(if $(filter 1,$(DIE_M9_STRAPS)),--strap-feed) \
 	    --out $(IR_OUT)/die/$$loading/inputs || { status=1; continue; }; \
 	  for die in $(DIES); do \
 	    IR_OUT=$(IR_OUT)/die/$$loading/$$die IR_INPUTS=$(IR_OUT)/die/$$loading/inputs/$$die IR_DIE=$$die \
-	    IR_LOADING=$$loading IR_ODB=$(RUN)/die/$$die/2_route.odb \
+	    IR_LOADING=$$loading IR_ODB=$(RUN)/die/$$die/$(IR_DIE_STAGE).odb \
 	    $(ir_run) $(IR_FLOW)/die_ir.tcl > $(IR_OUT)/die/$$loading/$$die.log 2>&1 \
 	      || { echo "ir: die $$die ($$loading) failed, see $(IR_OUT)/die/$$loading/$$die.log" >&2; status=1; continue; }; \
 	    sed 1d $(IR_OUT)/die/$$loading/$$die/result.tsv; \
@@ -82,7 +94,7 @@ ir-dies:
 ir-summary:
 	$(IR_PYTHON) $(IR_FLOW)/ir_summary.py --out $(IR_OUT) --total-mv $(IR_TOTAL_MV) \
 	  --partition-mv $(IR_PARTITION_MV) --bottom-die-mv $(IR_BOTTOM_DIE_MV) --bond-mv $(IR_BOND_MV) \
-	  --top-die-mv $(IR_TOP_DIE_MV) --bond-ohm $(IR_BOND_OHM)
+	  --top-die-mv $(IR_TOP_DIE_MV) --bond-ohm $(IR_BOND_OHM) --design-w-per-mm2 $(IR_DESIGN_W_PER_MM2)
 
 # Every check on broken copies of the run that make ir has judged
 ir-selftest:

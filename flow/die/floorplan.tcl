@@ -250,6 +250,78 @@ foreach bump $supply_bumps {
 }
 puts "die top: [dict size $stripes] M8 stripes, $cut_count V7 cuts onto straps, $drops pad drops onto straps"
 
+# North-south M9 straps
+# A strap of each supply net runs in the column gap east of every column of
+# its pads, over the whole die width at the supply period, so the lsu, which
+# has no pads above it, is fed from the north and south edges too. The die
+# top's vertical signal routing has nowhere else to go but these gaps, so a
+# strap leaves DIE_STRAP_FREE_TRACKS M9 tracks free on either side (one gives
+# 440 nm straps at a 1920 nm pitch). Straps of 500 nm or more are wide metal,
+# legal beside single pads but not beside the other net's tab-joined pad
+# pairs, so a column of those east of a strap stops the floorplan.
+# The straps are off unless DIE_M9_STRAPS is 1: with them the compute die top
+# of stack A routed clean only at the router's pass 51 of 64.
+if {[env_or DIE_M9_STRAPS 0]} {
+  set period [expr {$pitch * [lindex [dict get $bumpplan supply_pattern period] 0]}]
+  set free_tracks [env_or DIE_STRAP_FREE_TRACKS 1]
+  set m9_spacing [$m9 getSpacing]
+  set m9_width [$m9 getWidth]
+  set gap_half [expr {($pitch - $pad) / 2}]
+  set clear [expr {$m9_width / 2 + $m9_spacing}]
+  lassign [[$block findTrackGrid $m9] getGridPatternX 0] track_origin track_count track_step
+  set column_nets {}
+  foreach bump $supply_bumps {
+    lassign $bump net cx cy
+    dict set column_nets [expr {$cx % $period}] $net 1
+  }
+  set phases {}
+  dict for {phase nets} $column_nets {
+    if {[dict size $nets] != 1} { error "supply column at $phase nm (mod $period) holds [dict keys $nets]" }
+    set net [dict keys $nets]
+    set east [expr {($phase + $pitch) % $period}]
+    if {[dict exists $column_nets $east] && [dict keys [dict get $column_nets $east]] ne $net} {
+      error "$net strap east of the column at $phase nm (mod $period) would face [dict keys [dict get $column_nets $east]] pads"
+    }
+    dict lappend phases $net [expr {($phase + $pitch / 2) % $period}]
+  }
+
+  set strap_count 0
+  set strap_cuts 0
+  set strap_widths {}
+  dict for {net strap_phases} $phases {
+    foreach phase $strap_phases {
+      for {set x $phase} {$x + $gap_half <= $die_width} {incr x $period} {
+        if {$x < $gap_half} continue
+        set first [expr {$x - $gap_half + $clear}]
+        set last [expr {$x + $gap_half - $clear}]
+        set first_track [expr {$track_origin + (($first - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+        set last_track [expr {$track_origin + (($last - $track_origin) / $track_step) * $track_step}]
+        if {$free_tracks > 0} {
+          set x0 [expr {$first_track + ($free_tracks - 1) * $track_step + $clear}]
+          set x1 [expr {$last_track - ($free_tracks - 1) * $track_step - $clear}]
+        } else {
+          set x0 [expr {$x - $gap_half + $m9_spacing}]
+          set x1 [expr {$x + $gap_half - $m9_spacing}]
+        }
+        if {$x1 - $x0 < $m9_width} { error "no room for a $net strap at x $x nm with $free_tracks free tracks on either side" }
+        odb::dbSBox_create $wire($net) $m9 $x0 0 $x1 $die_height STRIPE
+        dict set strap_widths [expr {$x1 - $x0}] 1
+
+        set joins 0
+        dict for {gap_y stripe_net} $stripes {
+          if {$stripe_net ne $net} continue
+          incr joins [cut_array $wire($net) $via89 $x0 [expr {max(0, $gap_y - $stripe_half)}] \
+            $x1 [expr {min($die_height, $gap_y + $stripe_half)}] 60 120]
+        }
+        if {!$joins} { error "$net M9 strap at x $x nm crosses no $net stripe" }
+        incr strap_count
+        incr strap_cuts $joins
+      }
+    }
+  }
+  puts "die top: $strap_count M9 straps [join [dict keys $strap_widths] /] nm wide, $free_tracks free tracks beside each, $strap_cuts V8 cuts onto stripes"
+}
+
 # Clock package pins
 # Clocks enter on M9 at the middle of the south edge, in the column gap
 # nearest the die centre that no supply shape takes, so the die-level wire
