@@ -44,3 +44,10 @@ load_ff = 2
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
+
+# The block's reset is asynchronous at its pin, and its budget takes the hold
+# check off it, because it reaches only the clears of its reset_sync pair.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "partition reset, released through the reset_sync pair that block.sdc checks"

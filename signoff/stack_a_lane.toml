@@ -45,3 +45,17 @@ load_ff = 2
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
+
+# The block's reset is asynchronous at its pin, and its budget takes the hold
+# check off it, because it reaches only the clears of its reset_sync pair.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "partition reset, released through the reset_sync pair that block.sdc checks"
+
+# A lane wrapper ties every channel input that some copy leaves unused to a
+# tie-low output beside it.
+[[allow]]
+what = "constant_output"
+names = ["*_tie"]
+reason = "tie-low outputs of the feedthrough channels, joined at the die top to unused channel inputs"
