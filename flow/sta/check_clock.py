@@ -86,7 +86,7 @@ def skew(arrivals, bottom, launch, capture):
     return max(abs(at(launch, a, b) - at(capture, a, b)) for a in corners for b in corners)
 
 
-def transfers(run_plan):
+def transfers(run_plan, unregistered=()):
     """Launching and capturing instance and allowed skew of every budgeted signal."""
     decisions = os.path.join(run_plan, "decisions.json")
     if os.path.exists(decisions):
@@ -101,7 +101,7 @@ def transfers(run_plan):
     allowed = data["budget"]["skew_ps"]
     sources = {tuple(link["chain"]): link["source"] for link in data["links"]}
     for signal in data["signals"]:
-        if signal["bottom"] is None:
+        if signal["bottom"] is None or signal["name"].split("[")[0] in unregistered:
             continue
         launch = sources.get(tuple(signal["chain"]), signal["bottom"]) if signal["chain"] else signal["bottom"]
         yield signal["name"], launch, signal["top"], allowed
@@ -120,7 +120,7 @@ def main(argv=None):
         estimate = load(args.estimate, "d2d-clock-1")
         measured = measured_arrivals(args.sta, plan, estimate["corners"])
         bottom = next(d["name"] for d in plan["dies"] if d["role"] == "bottom")
-        rows = list(transfers(args.plan))
+        rows = list(transfers(args.plan, set(plan.get("unregistered", {}))))
         if not rows:
             raise CheckError(f"{args.plan}: no budgeted signal")
         over = []
