@@ -47,20 +47,17 @@ cut to reach a size.
 There is no stack B case yet. Its lane SRAM slots must move, because the
 lane's east SRAM column lies in the strip that stack B's LSU links need.
 
-The compute die grid misses its 10 mV share at the design figure of
-3.6 W/mm2. The die-top flow can draw north-south M9 straps of 440 nm
-(``DIE_M9_STRAPS=1``), and with them the compute die grid of the baseline's
-die tops dropped 7.4 mV on VDD and 8.1 mV on VSS at 1 W/mm2 ("Compute die
-grid with M9 straps"), which scales to about 27 mV at 3.6 W/mm2. The straps
-are off by default and the release runs were made without them.
-The straps leave one signal track free on either side, because full-width
-straps left the baseline's compute die top unroutable in time. With them the
-compute die top still needed 51 of the router's 64 passes. At the blocks'
-vectorless OpenSTA power (3.2 to 7.1 W/mm2) the compute die grid drops 38 to
-41 mV and every path through it misses the 35 mV limit. The baseline's flat
-STA and interface length come from its die tops without straps and were not
-measured again. The memory die grid (0.02 mV), the partition grids (1.0 mV)
-and supply reach of all nine copies pass. The bond is an estimate only.
+The compute die grid misses its share (see "Stack A runs"). The die-top flow
+can draw north-south M9 straps of 440 nm (``DIE_M9_STRAPS=1``), and with them
+the compute die grid of the baseline's die tops dropped 7.4 mV on VDD and
+8.1 mV on VSS at 1 W/mm2 ("Compute die grid with M9 straps"), which scales
+to about 27 mV at the 3.6 W/mm2 design figure, still above the share. The
+straps leave one signal track free on either side, because full-width straps
+left the compute die top unroutable in time, and even so the compute die top
+routed clean only at the router's pass 51 of 64. They are off by default, and
+the release runs were made without them. The specification's own estimate
+says one strap per net every four pitches cannot meet the share at the design
+figure.
 
 Each transfer's skew allowance comes from a floorplan estimate of every
 instance's clock arrival ("Clock arrival and skew" in the specification). The
@@ -125,11 +122,8 @@ Die-top flow and baseline
 -------------------------
 
 Unused feedthrough channel inputs are joined to tie-low outputs of the lane
-wrapper, in the baseline and in the planner's stack, but this has been routed
-only on stack CI (run record "Tie outputs on unused channel inputs"). Neither
-full-size stack A run has been repeated with the tie outputs, so the recorded
-block timing, die-top routing and interface figures of stack A still come from
-wrappers without them, and both lanes will be hardened again when they are.
+wrapper in both flows. Stack A's release run routed them clean, and the
+routed die netlists have no undriven partition input.
 
 The baseline's pin-slot pitch and origin are written in its make file, and
 package pins go on the west die edge only.
@@ -175,15 +169,14 @@ therefore not held to bump over pin.
 
 The package figures and the clock transition at a partition pin are assumed,
 because the test stack has no package and no host. The clock source latency at
-a partition pin is a placeholder of 0 ps until the die clock is measured per
-instance. The full-size blocks have not been hardened again with these budgets.
-On the stack A ``lsu`` the post-tree repair then adds 2282 hold buffers
-instead of 2061, mostly for the host outputs, which must now hold 60 ps.
+a partition pin is a placeholder of 0 ps, because each transfer's skew now
+comes from the clock arrival file. The host outputs must hold 60 ps, which
+costs the ``lsu`` hold buffers (2282 against 2061 when its tree and repair
+were rebuilt from the 4603d8a placement).
 
-The stack A ``lsu`` of 4603d8a, routed again from its tree with the slew
-margin, passes sign-off's electrical check but misses setup at the slow
-corner by 0.03 ps on ``rsp_flit[129]``, a bond input whose budget leaves the
-block 260 ps. The same path had 2.9 ps in the first routing.
+The block flow repairs slew to 80% of the limit, because routed nets came out
+up to 15% slower than their estimate (the 4603d8a ``lsu`` failed sign-off's
+electrical check with two pins over 120 ps).
 
 ``make ci-stack`` took 20.5 minutes on 6 cores before it routed the die tops,
 which add about 3.5 minutes (209 s on 4 cores). In CI it runs beside the other
@@ -193,48 +186,58 @@ not under it.
 Stack A runs
 ------------
 
-The planner's compute die fails hold at the fast corner on 82 bond inputs of
-lanes 2 and 3, by up to 13.3 ps (run of commit 32a75c9 in "Stack A planner:
-full run against the baseline"; 58 ports and 10.4 ps in the run of 4603d8a). The die top has no cells, its clock reaches the lanes over one
-unbuffered wire from the west edge, and lane 3's registers clock 85 ps after
-the die's mean arrival, which no budget allows for. Wider clock wires made it
-worse (174 ports, -20.3 ps) and were reverted. A buffered or per-partition
-die-top clock, or budgets that know each partition's clock arrival on the
-die, is needed. The baseline's compute die has the same clock.
+Figures below come from the release run of commit f648954 ("Release 1.0 run
+of stack A") unless another run is named.
 
-In the run of 4603d8a the memory die's internal setup WNS at the slow corner
-was 14.5 ps below the baseline's (+338.3 against +352.8 ps). In the run of
-32a75c9 it is +363.8 ps, so the bar is met there, but the two runs differ by
-25 ps on one die with the same memory die blocks' RTL and budgets that moved
-by at most 6 ps, which is larger than the baseline's seed noise.
+The routed clock skew between the dies exceeds what the budgets planned.
+Every transfer is given a skew from a floorplan estimate of each instance's
+clock arrival, and ``check_clock`` on the routed dies finds up to 108 ps
+(bank 3 to lane 3 at opposite corners) against 59 to 68 ps planned in the
+planner's stack, and 185 ps against the baseline's single 68 ps. The routed
+arrivals are 14 to 70 ps above the estimate, because the wire model leaves
+out the package driver, the slow ramp that an unbuffered die-top clock wire
+gives each partition's clock root (205 ps at the ``lsu``'s) and the route's
+detours around the pads. Flat STA of each die meets every bond port with the
+planned skew, so the miss lies in transfers between dies at opposite
+corners, which no single-die STA sees. Replanning with the routed arrivals
+raises the skews to 74 to 108 ps and needs every block hardened again. A
+buffered die-level clock would shrink both the arrivals and their spread,
+but the die top has no rows for cells.
 
-The compute die top of the 4603d8a run left 237 DRC markers at the lane
-edges, where the planner then placed two edge pins at one height. The run of
-32a75c9, with edge pins half a step apart and clear of the die top's M8
-supply stripes, routed both die tops with none. Block DRC accepted the new
-pins, but the M7 end-of-line spacing between an outer pin's end and the
-inner pin on the next track is judged only by the router, not by a
-``signoff`` DRC run of these blocks.
+The planner's ``lsu`` misses setup by 7.7 ps (TNS -10.0 ps) on
+``rsp_flit[66]``, a bond input from a bank with a share of 402 ps, where hold
+repair put eight BUFx2 stages on the port for a 12 ps hold share. Flat STA of
+the compute die meets the same port at the die level.
 
-The full run of 32a75c9 ran in ``build/stack/stack_a_edge``, a work folder
-given to ``flow/stack/run_stack.sh`` by hand, while ``make planner-a`` still
-held the 4603d8a run in ``build/stack/stack_a``. Its blocks were not judged
-by ``signoff`` except for the logic group, and its drop analysis was not
-repeated (the supply grid is the same).
+On the memory die the planner's internal setup WNS is 50.1 ps below the
+rebuilt baseline's (+382.9 against +433.0 ps) and its fast-corner hold WNS
+2.3 ps below (+17.7 against +20.0 ps). Both worst setup paths run inside
+``u_bank3`` from a register to an SRAM input, on different cones in the two
+runs. The baseline's rerun noise over router seeds does not cover placement,
+and the two earlier planner runs differed by 25 ps on this die from placement
+alone, so we cannot say whether the bar is met.
 
-The planner's ``lsu`` of the 4603d8a run fails sign-off's electrical check at
-the slow corner, with two pins over the 120 ps slew limit (138.1 ps at
-``place4349/A``), and the ``lsu`` of 32a75c9 with five (127.3 ps at
-``output591/A``). Slew was repaired to the limit on estimated parasitics, and
-routing added at least 15% on the worst net. The block flow now repairs to 80% of the limit,
-which cleared the 4603d8a ``lsu`` routed again from its tree, but no block has
-been hardened from synthesis with it.
+The die tops have no cells, so their long nets are not buffered. At the die
+level 102 pins of the planner's compute die exceed the 120 ps slew limit at
+the slow corner (11 at the fast), the worst being each partition's reset
+input buffer (252 ps) and clock root buffer (205 ps at the ``lsu``); the
+baseline's compute die has 1397, mostly on its die-top feedthrough hops.
 
-The planner's blocks meet timing by far smaller margins than the baseline's
-(setup +1.9 to +6.8 ps, hold +0.9 to +6.5 ps in the 32a75c9 run, against
-+35.5 to +258.0 ps and +7.3 to +12.5 ps), because the planner's budgets hand each block only its
-share of a far link's period. Every worst path starts or ends at a bond port
-or a pass-through.
+The compute die grid misses its 10 mV share at the design figure of
+3.6 W/mm2 by far (241 mV on VDD, the most over the ``lsu``, which has no pad
+above it), so every supply path misses 35 mV. The partition grids (at most
+17.7 mV with OpenSTA power), the memory die grid (0.07 mV) and the bond
+estimate (0.15 mV) pass.
+
+The die tops are not given to ``signoff``: the die-top flow writes no GDS,
+because the partitions are abstracts, and ``signoff`` judges a block from its
+RTL to its GDS. They are judged by the router's DRC, ``check_antennas`` on the
+die-top nets and the electrical limits in flat STA, and no DRC deck runs on
+them.
+
+The baseline's rerun noise of the rebuilt baseline was measured over router
+seeds only as far as the release record says. At c76779a seeds 1 to 3 gave
+the same figures to 0.1 ps, because the seed reaches only detailed routing.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper
@@ -243,11 +246,6 @@ minutes), and they come out the same.
 
 The hardening step splits its cores by the number of masters in the list,
 not by the number that must be hardened again.
-
-The seed of this ORFS reaches only detailed routing, and three seeds gave the
-same block timing to 0.1 ps. The die tops of seeds 2 and 3 were routed with
-the die-top flow before the clock nets were widened, so their interface
-figures measure the noise of that flow.
 
 The bond is analysed only by an estimate (pad current times an assumed
 1 ohm).

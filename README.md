@@ -65,67 +65,93 @@ power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make equi
 SIGNOFF_RUN=baseline|planner|edge`, `make release-a`, and `make rebuild-all`, which
 rebuilds every result of stack A from the committed files.
 
+## Release 1.0
+
+Release 1.0 is the planner on the nine-instance stack A. Its figures come
+from one run of `make release-a` at commit f648954 from a clean clone with an
+empty build folder (run record "Release 1.0 run of stack A"), in which the
+baseline was rebuilt with the same die clock, tie outputs, package budgets
+and block flow as the planner's stack. Block sign-off ran again on the same
+blocks from commit 76de58d, which only adds the reset crossing and the tie
+outputs to the sign-off configurations.
+
+### Bars of the request
+
+| bar | baseline (f648954) | planner (f648954) | state |
+|---|---|---|---|
+| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 2554 of 2554 matched, 5108 positions agree, `check_3dblox` 0 markers | met |
+| bump over pin on the routed blocks and dies | not measured | 3641 of 3641 | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 192 bond ports fail, setup -542.1 ps; compute fast: 1 fails, setup -22.1 ps; memory met | per-die flat STA: every bond port met on both dies at both corners (worst: memory slow setup +19.2 ps, compute fast hold +28.3 ps); routed clock skew between the dies up to 108 ps against 59 to 68 ps planned (`check_clock` fails) | not met |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0 | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
+| no new DRC violation | 0 on every block and both die tops | 0 on every block and both die tops (router; antenna check of the die tops) | met |
+| interface routed length at least 15% below the baseline | 233,553 um | 77,705 um, 66.7% below | met |
+
+Blocks, from the final ORFS reports: baseline `lsu` +230.7 / +9.3 ps,
+`lane_ft` +29.5 / +15.0, `bank` +246.2 / +9.2 (setup / hold WNS); planner
+`lsu` -7.7 / +6.4 (TNS -10.0 ps), `lane_ft` +5.0 / +12.3, `bank` +4.9 / +6.3.
+
+Two things keep the timing bar open. First, flat STA of each die is met with
+the budgets, but the budgets' skew came from a floorplan estimate of every
+instance's clock arrival that the routed dies exceed by 14 to 70 ps, so the
+transfers between the dies at opposite corners see up to 108 ps of skew where
+59 to 68 ps were planned. A second pass with the routed arrivals needs the
+blocks hardened again. Second, the planner's `lsu` misses setup by 7.7 ps on
+one bond input where hold repair stacked eight buffers. On the memory die the
+internal setup WNS is 50.1 ps below the baseline's and the fast hold WNS 2.3 ps
+below. Whether that exceeds rerun noise is not known: seed noise reaches only
+the detailed router, and the two earlier planner runs already differed by
+25 ps on this die from placement alone (run record "Die clock: entry at the
+middle, clock pins at tile centres, skew per transfer").
+
+### Other figures of the release run
+
+| item | baseline | planner |
+|---|---|---|
+| die tops: unrouted nets, DRC, antenna | 0, 0, 0 on both dies | 0, 0, 0 on both dies |
+| undriven partition inputs of the routed dies (`check_driven`) | 0 | 0 |
+| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1397 / 270, 44 / 2 | 102 / 11, 3 / 2 |
+| each die's netlist against its RTL (`make equiv`) | both equal | both equal |
+| static drop at 3.6 W/mm2 | partition grids at most 17.7 of 20 mV, memory die grid 0.07 of 4, bond 0.15 of 1 (estimate), compute die grid 241 of 10 | the same levels within 2 mV, compute die grid misses likewise |
+| block sign-off (timing, layout, decks, logic; commit 76de58d) | SIGNOFF_BASELINE | SIGNOFF_PLANNER |
+
+The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
+2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of
+stack A at full traffic"). The compute die grid has M8 stripes only; the die
+flow can add north-south M9 straps (`DIE_M9_STRAPS=1`), which took the
+baseline's compute die to 7.4 mV at 1 W/mm2 but left its die top routing
+clean only at the router's pass 51 of 64, so the release runs without them.
+
+### What release 1.0 contains
+
+- `d2dplan` 1.0: bump and pin planning, feedthroughs, budgets per transfer
+  with each transfer's skew from a clock arrival file (`--clocks`), budget
+  lines for package ports, resets and the clock pin, tie-low outputs beside
+  unused channel inputs, the 3Dblox assembly and reasons; `d2dplan --version`.
+- The Tcl package `d2d` 1.0 and the mating checker `d2dcheck`.
+- A user guide (`doc/user-guide.rst`), tried on the reduced stack.
+- Flows: die clock entry at the middle of each die and partition clock pins
+  at tile centres, a floorplan clock estimate and the routed clock check,
+  the check of undriven partition inputs, die-level electrical and antenna
+  checks, drop analysis at the measured design figure, and `make release-a`.
+- Planted bugs in the planner's planning steps and its SDC writer, caught in
+  CI.
+
 ## Status
 
 Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit eb7d720 with an empty HOME
-(10 targets, 34 minutes on a loaded machine), and the CI of the last landing
-passed in 19 minutes. It now also runs `ir-test` and `equiv-test`. The
-reduced stack (`make ci-stack`) mates 278 of 278 bumps, agrees with
-`read_3dbx`, gives no `check_3dblox` marker and passes every pin check on
-the routed blocks. Since the unused channel inputs were tied, it also routes
-both die tops with no DRC violation and finds every partition input driven
-(run record "Tie outputs on unused channel inputs"). The planted-bug table has 10 rows (one equivalent, nine
-caught), one of them in the block flow's settings and one in the budget SDC
-that the planner writes. Five of them are in the planner's planning steps
-(frames, replay, budgets and the SDC writer). `make mutants` caught all nine
-in 703 s on 2 cores at commit 4c1146a (`build/plantests/mutants`), against
-536 s for the first five rows at commit 73b45c7. A sixth planner row did not compile and is
-kept in `tests/mutants/retired.tsv`. The testbench plants five more bugs in
-the RTL, all caught.
-
-### Stack A against the bars
-
-The baseline ran from commit c76779a ("Baseline on stack A"). The planner
-figures come from the full run of commit 32a75c9 in `build/stack/stack_a_edge`
-("Stack A planner: full run against the baseline", section "Edge pins half a
-step apart"). The earlier full run of commit 4603d8a is in the same record.
-
-| bar | baseline | planner (32a75c9) | state |
-|---|---|---|---|
-| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | 2554 of 2554 matched | 2554 of 2554 matched, 5108 positions agree | met |
-| bump over pin on the routed dies | not measured | 3413 of 3413 checks | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute: setup -482.1 ps (451 ports), hold -234.2 ps (273 ports); memory: hold -14.6 ps (136 ports) | compute slow: setup +195.1, hold +30.3 ps; compute fast: setup +292.7, hold -13.3 ps on 82 inputs of lanes 2 and 3; memory: setup +14.5, hold +21.9 ps | not met (compute die, fast hold) |
-| internal WNS and TNS no worse than the baseline beyond its noise | compute: setup +214.0, fast hold -22.0 ps / TNS -1756.7; memory: setup +352.8, fast hold +6.7 ps; noise over seeds 1 to 3 below 0.1 ps | compute: setup +235.1, fast hold +8.6 ps; memory: setup +363.8, fast hold +20.6 ps; every TNS 0 | met |
-| no new DRC violation | 0 on every block and both die tops | 0 on every block (router; sign-off sample of the 4603d8a blocks) and both die tops | met |
-| interface routed length at least 15% below the baseline | 231,676 um, the same over seeds 1 to 3 | 77,391 um, 66.6% below | met |
-| each die's final netlist equal to its RTL | both dies equal (die top), blocks proved, the bank's last 2 points by `make equiv-points` | both dies equal (die top), `lsu` and `lane_ft` proved, `bank` 6984 of 6986 points by the signoff logic group on the 32a75c9 blocks and the last 2 by `make equiv-points` | met |
-
-The compute die's hold miss comes from its clock: the die top has no cells,
-and lane 3's registers clock about 85 ps after the die's mean over one
-unbuffered wire. Drawing that wire wider made it worse and was reverted.
-
-### Other figures of stack A
-
-| item | figure | run |
-|---|---|---|
-| planner blocks, setup / hold WNS | `lsu` +1.9 / +3.0 ps, `lane_ft` +6.8 / +0.9 ps, `bank` +4.6 / +6.5 ps | 32a75c9 |
-| block sign-off | baseline: every check that ran passes; planner blocks of the 4603d8a run: `lsu` fails electrical (2 pins over the 120 ps slew limit), the rest pass; the 32a75c9 blocks are not signed off; power and ir cannot run without a block bench | "Sign-off of the stack A baseline blocks" |
-| static drop, design figure 1 W/mm2 | partition grids at most 1.45 mV of 20, memory die grid 0.02 of 4, bond 0.04 of 1 (estimate), compute die grid 66.9 mV of 10 | "Static IR drop on the stack A baseline", both runs |
-| supply reach | all nine partition copies reach a pad on both dies | same |
+CI_STATUS
 
 ### Parts
 
 | part | state |
 |---|---|
-| specification, data formats, design review table | written; `make spec-check` recomputes every derived figure |
+| specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
-| stack A baseline | routed, extracted, timed flat, measured, signed off at block level, drop analysed; seeds 1 to 3 agree |
-| stack A planner run | routed, extracted, timed flat and measured; misses only the compute die's fast-corner hold |
+| stack A baseline and planner run | rebuilt together in the release run; the timing bar and the compute die grid are missed |
 | static IR drop | built; the compute die grid misses its share on both runs |
 | stack B and the netlist drop | not started; there is no stack B case |
 
