@@ -169,14 +169,20 @@ plan() {
   local key
   key=$(digest "$STACK_DIR/bumpplan.json" "$work/floorplan/compute.fp.json" "$work/floorplan/memory.fp.json" \
     "$STACK_PLANNER_BUILD/d2dplan" "$work/netlists" "$STACK_DIR"/*.placement.json "$STACK_DIR/clock_trees.json" \
-    "$here/clock_estimate.py")
+    "$here/clock_estimate.py" ${STACK_CLOCKS:+"$STACK_CLOCKS"})
   current plan "$key" && { echo "plan is current"; return 0; }
   rm -f "$work/stamps/plan"
   $tools bumpplan --bumpplan "$STACK_DIR/bumpplan.json" --out "$work/floorplan/bumpplan.json" \
     --export compute="$work/floorplan/compute.fp.json" --export memory="$work/floorplan/memory.fp.json" || return 1
-  python3 "$here/clock_estimate.py" --bumpplan "$STACK_DIR/bumpplan.json" \
-    --placements "$STACK_DIR/compute.placement.json" "$STACK_DIR/memory.placement.json" \
-    --trees "$STACK_DIR/clock_trees.json" --out "$work/floorplan/clocks.json" || return 1
+  # STACK_CLOCKS replaces the floorplan estimate with measured arrivals, such
+  # as clocks.routed.json of an earlier run's check_clock.
+  if [ -n "${STACK_CLOCKS:-}" ]; then
+    cp "$STACK_CLOCKS" "$work/floorplan/clocks.json" || return 1
+  else
+    python3 "$here/clock_estimate.py" --bumpplan "$STACK_DIR/bumpplan.json" \
+      --placements "$STACK_DIR/compute.placement.json" "$STACK_DIR/memory.placement.json" \
+      --trees "$STACK_DIR/clock_trees.json" --out "$work/floorplan/clocks.json" || return 1
+  fi
   "$STACK_PLANNER_BUILD/d2dplan" plan --bumpplan "$work/floorplan/bumpplan.json" --clocks "$work/floorplan/clocks.json" \
     --out "$work/plan" || return 1
   $tools harden-list --changes "$work/plan/changes.json" --out "$work/harden.txt" || return 1
