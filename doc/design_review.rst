@@ -125,9 +125,9 @@ and every flow were not run for this table.
      - Engine test ``budgets_add_up_to_one_period`` and
        ``tests/plan/test_budgets.py`` (``test_budgets_fit_one_period``,
        ``test_far_link_takes_more_on_compute``): passing. Flat STA of the
-       planner's run A: setup passing at both corners on both dies (compute
-       slow +193.8 ps, memory slow +14.9 ps) ("Stack A planner: full run
-       against the baseline").
+       planner's stack A in the release run: setup passing at both corners
+       on both dies (compute slow +196.1 ps, memory slow +19.2 ps) ("Release
+       1.0 run of stack A").
    * - 6
      - The stock pin placer puts pins on the block edge on M4 and M5, under the
        hardened abstract's M1 to M7 blockage, so the baseline die top cannot
@@ -184,19 +184,20 @@ and every flow were not run for this table.
        against 12 ps of hold plus 58 ps of skew, so it fails hold by about
        24 ps while each die's own STA passes.
      - high
-     - A hold requirement of skew plus hold margin (80 ps) is split per port
+     - A hold requirement of skew plus hold margin is split per port
        between the dies and written as minimum input and output delays, so
-       that both dies' guaranteed minimum delays together cover it.
+       that both dies' guaranteed minimum delays together cover it. The skew
+       is each transfer's own, from the clock arrival of its two instances
+       with the dies at either corner.
      - ``tests/plan/test_budgets.py`` (``test_hold_budgets_cover_skew``) and
-       ``tests/plan/test_budget_split.py``: passing. Flat STA hold at the fast
-       corner of the planner's stack A ("Stack A planner: full run against the
-       baseline"): memory die passing (+21.8 ps), compute die failing on 58
-       inputs of lanes 2 and 3 (-10.4 ps), because the unbuffered die-top
-       clock reaches lane 3 85 ps after the die's mean, which the split does
-       not cover. On the stand-in, with the baseline's even split, 28 and 17
-       bond ports failed hold at the fast corner because the blocks were
-       hardened with a zero minimum input delay ("Die top: stand-in bring-up
-       on the CI geometry").
+       ``tests/plan/test_budget_split.py``: passing. ``tests/plan/test_clock_skew.py``: passing. Flat STA hold at both corners
+       of the planner's stack A in the release run: every bond port passing
+       on both dies (compute fast +28.3 ps, memory fast +28.8 ps), each port
+       timed against its own copy's registers with the planned skew. The
+       routed clock check (``flow/sta/check_clock.py``) fails: the transfers
+       between the dies see up to 108 ps of skew at opposite corners against
+       59 to 68 ps planned, because the floorplan estimate of the die-level
+       clock was low ("Release 1.0 run of stack A"). The fix is not complete.
    * - 10
      - With straight feedthroughs a channel keeps its number through every
        lane. The LSU link to bank 2 enters lane 0 on channel 2, so lane 2
@@ -244,14 +245,14 @@ and every flow were not run for this table.
        supply: compute die grid, bond, memory die grid and bank grid. The
        compute die grid's share is sized for both dies' current.
      - IR share derivation, ``make spec-check``: passing. ``make ir`` judges
-       each level and the sum along each path ("Static IR drop on the stack A
-       baseline"): partition grids (at most 1.45 mV of 20 at the design
-       figure), memory die grid (0.02 of 4) and bond estimate (0.04 of 1)
-       passing; compute die grid failing at 66.9 mV of 10 on the baseline
-       and on the planner's run, so every path misses 35 mV. The die top has
-       no north-south M9 straps, which the estimate assumed, and no pad over
-       the ``lsu``. A scratch run with the straps gave 5.9 mV; the die flow is
-       not changed yet.
+       each level and the sum along each path at the measured design figure
+       of 3.6 W/mm2 ("Release 1.0 run of stack A"): partition grids (at most
+       17.7 mV of 20), memory die grid (0.07 of 4) and bond estimate (0.15 of
+       1) passing; compute die grid failing at 241 mV of 10 on both runs, so
+       every path misses 35 mV. North-south M9 straps (``DIE_M9_STRAPS=1``)
+       took the baseline's compute die grid to 7.4 mV at 1 W/mm2 ("Compute
+       die grid with M9 straps"), about 27 mV at the design figure, and are
+       not in the release flow.
    * - 13
      - The planner's own check required one master-to-master map for every
        instance pair of two bonded masters. In arrangement B with an offset
