@@ -163,9 +163,10 @@ parameters to the instance it wraps. The stack flow hardens a wrapper from
 the master's synthesized netlist followed by the wrapper.
 
 The planner gives no pin to ``clk``, ``rst_n`` or the package ports. The flow
-puts them on free sites by the west edge (193 host ports of the ``lsu``),
-which may add routing congestion there. The two unregistered bond signals are
-therefore not held to bump over pin.
+puts the clock on the free site nearest the tile centre and the others on
+free sites by the west edge (193 host ports of the ``lsu``), which may add
+routing congestion there. The two unregistered bond signals are therefore not
+held to bump over pin.
 
 The package figures and the clock transition at a partition pin are assumed,
 because the test stack has no package and no host. The clock source latency at
