@@ -128,7 +128,16 @@ Plan
 
 ::
 
-   d2dplan plan --bumpplan bumpplan.json --out plan
+   d2dplan plan --bumpplan bumpplan.json --clocks clocks.json --out plan
+
+``clocks.json`` gives the clock arrival of every instance's registers at each
+corner (section "Clock arrival" of "Data formats"), from which the planner
+takes each transfer's skew allowance. Before routing it is an estimate from
+the placements and each master's tree insertion
+(``flow/stack/clock_estimate.py``); after a routed run,
+``flow/sta/check_clock.py`` writes the measured one, which a later plan can
+take. Without ``--clocks`` the bump plan must give one allowance for every
+transfer in ``timing.die_skew_ps``.
 
 The planner prints one line with the signal and link counts, the mating
 tolerance and the output folder, and exits with status 0. On any refusal it
@@ -303,7 +312,7 @@ decisions so that the hardened work moves as little as possible:
 
 ::
 
-   d2dplan plan --bumpplan bumpplan.json --out plan_drop --previous plan/decisions.json
+   d2dplan plan --bumpplan bumpplan.json --clocks clocks.json --out plan_drop --previous plan/decisions.json
 
 Every signal whose name and end instances are unchanged keeps its site, its
 pins and its link's route. New signals take free sites by the usual cost, and
@@ -408,7 +417,10 @@ and plan:
 ::
 
    sed "s|\.\./\.\./\.\./flow/common|$REPO/flow/common|" $REPO/tests/cases/stack_ci/bumpplan.json > bumpplan.json
-   build/d2dplan/d2dplan plan --bumpplan bumpplan.json --out plan
+   python3 $REPO/flow/stack/clock_estimate.py --bumpplan bumpplan.json \
+     --placements $REPO/tests/cases/stack_ci/compute.placement.json $REPO/tests/cases/stack_ci/memory.placement.json \
+     --trees $REPO/tests/cases/stack_ci/clock_trees.json --out clocks.json
+   build/d2dplan/d2dplan plan --bumpplan bumpplan.json --clocks clocks.json --out plan
 
 The planner answers at once:
 
@@ -458,8 +470,9 @@ and carries the same pin plan, so lane 0 needs no file of its own.
 The bank's budget for this bit is ``set_input_delay -max 893 -clock clk_mem``
 on ``cmd_flit[3]``, which leaves the bank 1250 - 893 = 357 ps of the period.
 That is the ``memory_ps`` share in the decision file's budget entry. The
-compute die takes 823 ps, because the bit runs through lane 0 into lane 1
-there, and the bond (10 ps) and the skew allowance (60 ps) make up the rest.
+compute die takes 824 ps, because the bit runs through lane 0 into lane 1
+there, and the bond (10 ps) and the transfer's skew allowance (59 ps, from
+``clocks.json``) make up the rest.
 
 Apply and check
 ~~~~~~~~~~~~~~~
@@ -538,7 +551,7 @@ above. The plan replays the first one:
 
 ::
 
-   ../build/d2dplan/d2dplan plan --bumpplan bumpplan.json --out plan --previous ../plan/decisions.json
+   ../build/d2dplan/d2dplan plan --bumpplan bumpplan.json --clocks ../clocks.json --out plan --previous ../plan/decisions.json
 
 It plans 172 bond signals, 22 more than before. The report's "Changes
 against ../plan/decisions.json" section lists the 22 added bits with their
