@@ -112,7 +112,8 @@ middle, clock pins at tile centres, skew per transfer").
 | pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1397 / 270, 44 / 2 | 102 / 11, 3 / 2 |
 | each die's netlist against its RTL (`make equiv`) | both equal | both equal |
 | static drop at 3.6 W/mm2 | partition grids at most 17.7 of 20 mV, memory die grid 0.07 of 4, bond 0.15 of 1 (estimate), compute die grid 241 of 10 | the same levels within 2 mV, compute die grid misses likewise |
-| block sign-off (timing, layout, decks, logic; commit 76de58d) | SIGNOFF_BASELINE | SIGNOFF_PLANNER |
+| block sign-off (timing, layout, decks, logic; commit 76de58d, fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lane_ft` and `bank` pass their 19 checks; `lsu` fails only slack (setup -7.6 ps on `rsp_flit[66]`, 2 of 3369 endpoints) and passes electrical; power and ir open |
+| the bank's last two equivalence points (`make equiv-points`) | proved | proved |
 
 The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
 2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of

@@ -36,7 +36,7 @@ about 12.
 | equiv-baseline, equiv-planner | 0 | both dies equal their RTL in both runs |
 | signoff-baseline, signoff-planner | 2 | stopped by hand, see "Sign-off" |
 | equiv-points-baseline | 2 | stopped by the same hand kill |
-| equiv-points-planner | see the README | |
+| equiv-points-planner | 0 | the bank's two points proved |
 
 The planner's interface length was then run by hand on the same folder
 (`make length STACK=stack_a RUN=.../build/stack/stack_a/run`), because the
@@ -160,7 +160,20 @@ reset crossing and the tie outputs in the stack A configurations. The
 release's own sign-off stages, which would have used the old
 configurations, were stopped by hand, and sign-off ran again in a fresh
 process from a clone of 76de58d on the same blocks
-(`build/signoff/76de58d-*`). Its results are in the README.
+(`build/signoff/76de58d-*`):
+
+| block | baseline | planner |
+|---|---|---|
+| `lsu` | SIGNOFF PARTIAL, 19 passed | SIGNOFF FAIL, 18 passed, slack fails (setup -7.6 ps on `rsp_flit[66]`, 2 of 3369 endpoints) |
+| `lane_ft` | SIGNOFF PARTIAL, 19 passed | SIGNOFF PARTIAL, 19 passed |
+| `bank` | SIGNOFF PARTIAL, 19 passed | SIGNOFF PARTIAL, 19 passed |
+
+PARTIAL means every check of the groups run passed and power and ir stay
+open, because no bench drives a single block. Electrical passes on every
+block, the planner's `lsu` included, so the 20% slew margin cleared the
+4603d8a failure. `make equiv-points` proved the bank's two points that the
+`rtl` check leaves to random simulation, in both runs (the baseline's run by
+hand after the hand kill).
 
 ## Not run
 
