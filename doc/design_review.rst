@@ -24,11 +24,12 @@ running, not yet measured      the full-size stack A run that gives the figure
 not yet built                  no such test or run exists in the repository
 ============================== ==================================================
 
-The tests marked passing were run with ``make d2dplan-test`` (35 of 35
-ctest entries), ``make plan-test`` (111 passed), ``make d2dcheck-test``
-(31 passed), ``make tcl-test`` (24 passed) and ``make spec-check``
-(149 passed), every one with no failure. The block, die and RTL test targets
-and every flow were not run for this table.
+The tests marked passing were run by ``bash .ci/run`` on a clean clone of
+commit 69471b1: ``make d2dplan-test`` (46 of 46 ctest entries), ``make
+plan-test`` (197 passed, one listed expected failure), ``make d2dcheck-test``
+(31 passed), ``make tcl-test`` (26 passed), ``make spec-check`` (263 passed),
+``make die-test``, ``make clock-test``, ``make flow-block-test``, ``make
+rtl-test`` and ``make ci-stack``, every one with no failure.
 
 .. list-table::
    :header-rows: 1

@@ -179,10 +179,9 @@ The block flow repairs slew to 80% of the limit, because routed nets came out
 up to 15% slower than their estimate (the 4603d8a ``lsu`` failed sign-off's
 electrical check with two pins over 120 ps).
 
-``make ci-stack`` took 20.5 minutes on 6 cores before it routed the die tops,
-which add about 3.5 minutes (209 s on 4 cores). In CI it runs beside the other
-test targets, which keeps the whole CI run near 20 minutes on 15 cores but
-not under it.
+CI took 18 minutes 51 seconds at commit 69471b1 with the full-size runs
+sharing the machine. ``make ci-stack`` is most of it (1123 s) and runs beside
+the other targets, and it now routes the reduced stack's die tops.
 
 Stack A runs
 ------------

@@ -143,7 +143,14 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-CI_STATUS
+`bash .ci/run` passed on a clean clone of commit 69471b1 with an empty HOME:
+14 of 14 targets in 18 minutes 51 seconds, while the full-size runs of stack
+A used most of the machine. `make ci-stack` (19 steps) now routes both die
+tops of the reduced stack, requires them clean and checks that every
+partition input is driven. The planted-bug table has 10 rows (one
+equivalent, nine caught), five of them in the planner's planning steps and
+its budget SDC writer, and `make mutants` caught all nine in that run (526 s).
+The testbench plants five more bugs in the RTL, all caught.
 
 ### Parts
 
