@@ -199,10 +199,14 @@ out the package driver, the slow ramp that an unbuffered die-top clock wire
 gives each partition's clock root (205 ps at the ``lsu``'s) and the route's
 detours around the pads. Flat STA of each die meets every bond port with the
 planned skew, so the miss lies in transfers between dies at opposite
-corners, which no single-die STA sees. Replanning with the routed arrivals
-raises the skews to 74 to 108 ps and needs every block hardened again. A
-buffered die-level clock would shrink both the arrivals and their spread,
-but the die top has no rows for cells.
+corners, which no single-die STA sees. A second pass outside the release,
+planned with the routed arrivals (skews of 74 to 108 ps, ``STACK_CLOCKS``),
+hardened every block again and routed arrivals within 2.3 ps of the first
+pass, so ``check_clock`` then missed by only 2.0 ps on 304 transfers, which
+the plan took with no margin. But the larger hold needs cost the blocks:
+``lsu`` setup -22.7 ps and ``bank`` hold -6.7 ps at block level. A buffered
+die-level clock would shrink both the arrivals and their spread, but the die
+top has no rows for cells.
 
 The planner's ``lsu`` misses setup by 7.7 ps (TNS -10.0 ps) on
 ``rsp_flit[66]``, a bond input from a bank with a share of 402 ps, where hold

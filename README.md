@@ -82,9 +82,9 @@ outputs to the sign-off configurations.
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 2554 of 2554 matched, 5108 positions agree, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 192 bond ports fail, setup -542.1 ps; compute fast: 1 fails, setup -22.1 ps; memory met | per-die flat STA: every bond port met on both dies at both corners (worst: memory slow setup +19.2 ps, compute fast hold +28.3 ps); routed clock skew between the dies up to 108 ps against 59 to 68 ps planned (`check_clock` fails) | not met |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0 | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0; router seed 2 gave every figure the same to 0.1 ps | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
 | no new DRC violation | 0 on every block and both die tops | 0 on every block and both die tops (router; antenna check of the die tops) | met |
-| interface routed length at least 15% below the baseline | 233,553 um | 77,705 um, 66.7% below | met |
+| interface routed length at least 15% below the baseline | 233,553 um (the same with router seed 2) | 77,705 um, 66.7% below | met |
 
 Blocks, from the final ORFS reports: baseline `lsu` +230.7 / +9.3 ps,
 `lane_ft` +29.5 / +15.0, `bank` +246.2 / +9.2 (setup / hold WNS); planner
@@ -94,8 +94,10 @@ Two things keep the timing bar open. First, flat STA of each die is met with
 the budgets, but the budgets' skew came from a floorplan estimate of every
 instance's clock arrival that the routed dies exceed by 14 to 70 ps, so the
 transfers between the dies at opposite corners see up to 108 ps of skew where
-59 to 68 ps were planned. A second pass with the routed arrivals needs the
-blocks hardened again. Second, the planner's `lsu` misses setup by 7.7 ps on
+59 to 68 ps were planned. A second pass outside the release, planned with
+the routed arrivals, brought the clock check within 2.0 ps and met every bond
+port in flat STA, but its `lsu` missed setup by 22.7 ps and its `bank` hold
+by 6.7 ps at block level, because the larger skew leaves the blocks less. Second, the planner's `lsu` misses setup by 7.7 ps on
 one bond input where hold repair stacked eight buffers. On the memory die the
 internal setup WNS is 50.1 ps below the baseline's and the fast hold WNS 2.3 ps
 below. Whether that exceeds rerun noise is not known: seed noise reaches only

@@ -132,6 +132,34 @@ route's detours around the pads. Planning again with the routed arrivals
 skews of 74 to 108 ps, takes up to 34 ps from a die's setup share and adds up
 to 49 ps to a hold share, so the blocks would have to be hardened again.
 
+### Second pass with the routed arrivals
+
+We ran the planner chain once more outside the release, from commit 245ad7c
+(`STACK_CLOCKS` gives the plan measured arrivals), on a copy of the release's
+work folder (`build/stack/stack_a_pass2`), with the planner's routed arrivals
+of this run as the clock file. The plan gave skews of 74 to 108 ps, and every
+master was hardened again:
+
+| master | first pass setup / hold WNS (ps) | second pass setup / hold WNS (ps) |
+|---|---|---|
+| `lsu` | -7.7 / +6.4 | -22.7 / +7.8 (TNS -52.9) |
+| `lane_ft` | +5.0 / +12.3 | +8.3 / +4.9 |
+| `bank` | +4.9 / +6.3 | +4.8 / -6.7 |
+
+The larger hold needs cost the blocks their setup and hold margins, so a
+budget that covers the routed skew does not close either. The skew itself has
+to shrink, which needs buffers in the die-level clock.
+
+Both die tops of the second pass routed clean (0 open nets, 0 DRC, 0
+antenna), every partition input is driven, and flat STA met every bond port
+on both dies at both corners (worst: compute slow setup +85.6 ps, memory fast
+hold +6.3 ps; internal compute +266.8 / +16.4 ps, memory +395.5 / +17.6 ps,
+every TNS 0). The routed arrivals came within 2.3 ps of the first pass's, so
+the estimate problem is solved by measuring once. `check_clock` still fails,
+by 2.0 ps at worst on 304 transfers (bank 1 to `lsu`, 106 ps allowed, 108.0
+routed), because the arrivals moved by that much between the passes and the
+plan took them with no margin.
+
 ## Interface length
 
 | run | compute die (um) | memory die (um) | total (um) |
@@ -178,6 +206,9 @@ hand after the hand kill).
 ## Not run
 
 The baseline's seeds 2 and 3 (`make release-seeds-a`) were started beside
-the checks; what finished is in the README. The planner's comparison step
+the checks. Seed 2 gave every flat STA figure of both dies at both corners
+the same to 0.1 ps and the same interface length (233,553 um) as seed 1; its
+`clock-check-a` failed as seed 1's did, which stopped that make call before
+`length-a`, so the length was run by hand. SEED3_TEXT The planner's comparison step
 (`compare.py`) did not run. No DRC deck ran on a die top, and the die tops
 were not given to `signoff`.
