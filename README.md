@@ -79,7 +79,7 @@ outputs to the sign-off configurations.
 
 | bar | baseline (f648954) | planner (f648954) | state |
 |---|---|---|---|
-| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 2554 of 2554 matched, 5108 positions agree, `check_3dblox` 0 markers | met |
+| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction (not checked in this run) | 2554 of 2554 matched, 5108 positions agree, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 192 bond ports fail, setup -542.1 ps; compute fast: 1 fails, setup -22.1 ps; memory met | per-die flat STA: every bond port met on both dies at both corners (worst: memory slow setup +19.2 ps, compute fast hold +28.3 ps); routed clock skew between the dies up to 108 ps against 59 to 68 ps planned (`check_clock` fails) | not met |
 | internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0; router seed 2 gave every figure the same to 0.1 ps | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
@@ -113,7 +113,7 @@ middle, clock pins at tile centres, skew per transfer").
 | undriven partition inputs of the routed dies (`check_driven`) | 0 | 0 |
 | pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1397 / 270, 44 / 2 | 102 / 11, 3 / 2 |
 | each die's netlist against its RTL (`make equiv`) | both equal | both equal |
-| static drop at 3.6 W/mm2 | partition grids at most 17.7 of 20 mV, memory die grid 0.07 of 4, bond 0.15 of 1 (estimate), compute die grid 241 of 10 | the same levels within 2 mV, compute die grid misses likewise |
+| static drop at 3.6 W/mm2 | partition grids at most 17.7 of 20 mV, memory die grid 0.07 of 4, bond 0.15 of 1 (estimate), compute die grid 241 of 10 | partition grids at most 13.5 of 20 mV, memory die grid and bond alike, compute die grid 241 of 10 |
 | block sign-off (timing, layout, decks, logic; commit 76de58d, fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lane_ft` and `bank` pass their 19 checks; `lsu` fails only slack (setup -7.6 ps on `rsp_flit[66]`, 2 of 3369 endpoints) and passes electrical; power and ir open |
 | the bank's last two equivalence points (`make equiv-points`) | proved | proved |
 
@@ -123,6 +123,11 @@ stack A at full traffic"). The compute die grid has M8 stripes only; the die
 flow can add north-south M9 straps (`DIE_M9_STRAPS=1`), which took the
 baseline's compute die to 7.4 mV at 1 W/mm2 but left its die top routing
 clean only at the router's pass 51 of 64, so the release runs without them.
+
+The specification's pitch rule gives 2880 nm with 80640 nm tiles, while
+stack A keeps the 1920 nm fixed before work started. Stack A has not been
+frozen again at the rule's pitch, and what that would change is in the
+specification's "Pitch" section.
 
 ### What release 1.0 contains
 
