@@ -239,9 +239,11 @@ RTL to its GDS. They are judged by the router's DRC, ``check_antennas`` on the
 die-top nets and the electrical limits in flat STA, and no DRC deck runs on
 them.
 
-The baseline's rerun noise of the rebuilt baseline was measured over router
-seeds only as far as the release record says. At c76779a seeds 1 to 3 gave
-the same figures to 0.1 ps, because the seed reaches only detailed routing.
+The rerun noise of the rebuilt baseline is measured over router seeds only:
+seeds 2 and 3 gave every flat STA figure the same to 0.1 ps as seed 1 (and
+seed 2 the same interface length), because the seed reaches only detailed
+routing. Noise from placement, which a re-hardened block shows, is not
+measured.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper

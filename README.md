@@ -82,7 +82,7 @@ outputs to the sign-off configurations.
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction (not checked in this run) | 2554 of 2554 matched, 5108 positions agree, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 192 bond ports fail, setup -542.1 ps; compute fast: 1 fails, setup -22.1 ps; memory met | per-die flat STA: every bond port met on both dies at both corners (worst: memory slow setup +19.2 ps, compute fast hold +28.3 ps); routed clock skew between the dies up to 108 ps against 59 to 68 ps planned (`check_clock` fails) | not met |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0; router seed 2 gave every figure the same to 0.1 ps | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +217.4, fast hold +4.0; memory: setup +433.0, fast hold +20.0; every TNS 0; router seeds 2 and 3 gave every figure the same to 0.1 ps | compute: setup +268.9, fast hold +20.5; memory: setup +382.9 (-50.1), fast hold +17.7 (-2.3); every TNS 0 | not met on the memory die (see below) |
 | no new DRC violation | 0 on every block and both die tops | 0 on every block and both die tops (router; antenna check of the die tops) | met |
 | interface routed length at least 15% below the baseline | 233,553 um (the same with router seed 2) | 77,705 um, 66.7% below | met |
 

@@ -209,6 +209,6 @@ The baseline's seeds 2 and 3 (`make release-seeds-a`) were started beside
 the checks. Seed 2 gave every flat STA figure of both dies at both corners
 the same to 0.1 ps and the same interface length (233,553 um) as seed 1; its
 `clock-check-a` failed as seed 1's did, which stopped that make call before
-`length-a`, so the length was run by hand. SEED3_TEXT The planner's comparison step
+`length-a`, so the length was run by hand. Seed 3 gave the same flat STA figures to 0.1 ps as well; its length was not run, for the same reason, before the stop. The planner's comparison step
 (`compare.py`) did not run. No DRC deck ran on a die top, and the die tops
 were not given to `signoff`.
