@@ -297,7 +297,7 @@ port                SDC
 register to bond    ``set_output_delay -max (T - share)`` and
                     ``set_output_delay -min (-hold share)``
 bond to register    ``set_input_delay -max (T - share)`` and
-                    ``set_input_delay -min (-hold share)``
+                    ``set_input_delay -min (hold_margin - hold share)``
 pass-through        ``set_max_delay share -from IN -to OUT`` and
                     ``set_min_delay (hold share) -from IN -to OUT``
 =================== ======================================================
@@ -308,6 +308,19 @@ compute die, ``clk_mem`` on the memory die). The figures in the bump plan's
 takes most of the period on the compute die and leaves little on the memory
 die. For every transfer ``dL + dC + b + s = T`` exactly, and
 ``hL + hC = s + hold_margin``.
+
+A hold share is data path that a partition must have, and the hold margin
+inside ``h`` stands for the capture register's hold time. The partition that
+holds the capture register checks that hold time itself, from its library,
+so its input's minimum delay gives the margin back: the data cannot change at
+that pin before ``hold_margin - hold share`` after the registers' mean clock
+arrival, once the launch side and every pass-through before it have their
+shares. An output, and a pass-through, keeps its share as it is. The bond's
+delay is not counted towards hold, because ``bond_delay_ps`` is an upper
+estimate. Release 1.1 and earlier wrote ``-hold share`` there, which
+counted the hold time twice (once in the margin and once in the partition's
+library check), and the planner's partitions then missed hold at block level
+by up to 11 ps on bond inputs that flat timing of the die met.
 
 The unregistered bond signals named in the bump plan (``d2d_clk_mem`` and
 ``d2d_rst_mem_n``) are placed as a class of their own, on the clear sites

@@ -1,6 +1,6 @@
 # Release number of the d2d package
 
-set release 1.1
+set release 1.2
 
 test package_version {
   expect_equal "provided version" [package present d2d] $release

@@ -124,8 +124,14 @@ void Planner::computeBudgets() {
             const std::string& port = stage.from.empty() ? stage.to : stage.from;
             PortBudget& pb2 = portBudgets[master][port];
             int external = period - share;
-            int minExternal = -holdShare;
-            pb2.isInput = !stage.from.empty();
+            // A register's hold share is data path it must have. At an output
+            // that is all. At an input the block's own timing also checks the
+            // capture register's hold time, which the hold margin stands for,
+            // so the margin is given back there; the bond's delay is not,
+            // because its figure is an upper estimate.
+            bool input = !stage.from.empty();
+            int minExternal = input ? timing.holdMarginPs - holdShare : -holdShare;
+            pb2.isInput = input;
             if (!pb2.hasMax) {
               pb2.maxExternal = external;
               pb2.minExternal = minExternal;
