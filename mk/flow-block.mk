@@ -35,9 +35,13 @@ block_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 BLOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: block-floorplan block-harden block-views
+.PHONY: block-floorplan block-synth block-harden block-views block-script
 block-floorplan:
 	$(call block_orfs,$(MASTER),$(MASTER),floorplan,$(STACK_RTL)) NUM_CORES=$(FLOW_BLOCK_CORES) floorplan
+
+# Synthesis alone, into the floorplan run's folder (floorplan_netlist)
+block-synth:
+	$(call block_orfs,$(MASTER),$(MASTER),floorplan,$(STACK_RTL)) NUM_CORES=$(FLOW_BLOCK_CORES) synth
 
 block-harden:
 	test -n "$(PINS)" || { echo "block-harden: PINS is not set" >&2; exit 2; }
@@ -57,6 +61,14 @@ block-views:
 	  $(call block_orfs,$(MASTER),$(HARDENED),hard,$(STACK_RTL)) CORNERS=$$corner BLOCK_VIEWS=1 \
 	    RUN_SCRIPT=$(FLOW_BLOCK)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
 	done
+
+# A Tcl script run on a hardened block with the flow's settings, for
+# experiments on its databases:
+#   make block-script STACK=stack_a MASTER=bank SCRIPT=/tmp/try.tcl FLOW_BLOCK_BUILD=...
+block-script:
+	test -n "$(SCRIPT)" || { echo "block-script: SCRIPT is not set" >&2; exit 2; }
+	$(call block_orfs,$(MASTER),$(HARDENED),hard,$(STACK_RTL)) \
+	  RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=script_$(notdir $(basename $(SCRIPT))) run
 
 # Every master of a stack, side by side, the cores split between them
 STACK_JOBS = $(words $(STACK_MASTERS))

@@ -32,6 +32,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Feedthrough buffers are kept through repair
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/keep_feedthroughs.tcl
+
 # Floorplan
 export DIE_AREA = 0 0 $(BLOCK_TILE_UM)
 export CORE_AREA = $(shell echo $(BLOCK_TILE_UM) $(BLOCK_CORE_MARGIN_UM) | \
@@ -57,9 +60,15 @@ export POST_CTS_TCL = $(BLOCK_FLOW)/post_cts.tcl
 # to 10 ps, ended at -1.8 ps on an SRAM input). The 15 ps setup margin keeps
 # hold repair from taking a bond input's last setup slack (the f648954 lsu
 # lost 7.7 ps on rsp_flit[66] to eight hold buffers).
+# Endpoints that repair leaves under the margin get single buffers from the
+# hold ECO (hold_eco.tcl) where their setup slack pays for one; its cost is a
+# BUFx2_ASAP7_75t_R at the slow corner (26 to 28 ps measured, 30 taken).
 export HOLD_SLACK_MARGIN ?= 20
 export SETUP_SLACK_MARGIN ?= 15
 export TNS_END_PERCENT = 100
+export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
+export HOLD_ECO_COST_PS = 30
+export HOLD_ECO_ROUNDS = 4
 
 # Slew is repaired against estimated parasitics and never after detailed
 # routing, where a long net of the stack A lsu came out at least 15% slower.

@@ -5,4 +5,7 @@ estimate_parasitics -placement
 # The stock cap of 20% new buffers stopped the CI lsu at 607 hold buffers
 # (RSZ-0060) once its host ports had a hold budget, so allow twice that.
 repair_timing_helper -max_buffer_percent 40
+source $::env(BLOCK_FLOW)/hold_eco.tcl
+d2d_hold_eco $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_ECO_CELL) \
+  $::env(HOLD_ECO_COST_PS) $::env(HOLD_ECO_ROUNDS)
 detailed_placement

@@ -1,0 +1,97 @@
+# Hold buffers on the endpoints that repair_timing leaves short
+#
+# repair_timing -hold takes no partial step: where the buffers that would
+# reach the hold margin cost more setup slack than an endpoint has, it leaves
+# the endpoint as it is (RSZ-0064). A bond input whose window is narrower
+# than the margin then keeps a hold miss that one buffer would mend. This
+# pass walks each endpoint still under the hold margin, finds the input pin
+# on its shortest path with the most setup slack through it, and puts one
+# buffer in front of that pin alone (insert_buffer -load_pins), so paths that
+# do not pass the pin keep their timing. A pin is taken only when its setup
+# slack is at least the setup margin plus the buffer's cost at the slow
+# corner; the buffer is not removed again, because remove_buffers left the
+# timing graph with a dangling pin here, and the log counts any buffer that
+# took its pin below the margin. Each round gives an endpoint at most one
+# buffer, and the pass ends when a round adds none. Repair and this pass see
+# placement parasitics only.
+
+proc d2d_hold_eco_candidates {path_end} {
+  set pins {}
+  # The path's pins run from the endpoint back to the startpoint (a register
+  # clock pin or an input port), which is left out.
+  foreach pin [lrange [[$path_end path] pins] 0 end-1] {
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc d2d_hold_eco {hold_margin setup_margin buffer_cell cost max_rounds} {
+  set cell [get_lib_cells -quiet */$buffer_cell]
+  if {![llength $cell]} { error "hold ECO: no library cell $buffer_cell" }
+  set cell [lindex $cell 0]
+  set inserted 0
+  set over 0
+  set count 0
+  set stuck {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    # Path ends go stale once the netlist changes, so each round reads the
+    # endpoints and their candidate pins by name before it edits anything.
+    set work {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property $path_end slack] >= $hold_margin} continue
+      set names {}
+      foreach pin [d2d_hold_eco_candidates $path_end] { lappend names [get_full_name $pin] }
+      lappend work [get_full_name [get_property $path_end endpoint]] $names
+    }
+    set added 0
+    set stuck {}
+    set touched [dict create]
+    foreach {endpoint names} $work {
+      # An earlier buffer of this round may already have mended the endpoint.
+      set end_pin [get_pins -quiet $endpoint]
+      if {[llength $end_pin] && [get_property $end_pin slack_min] >= $hold_margin} continue
+      set best ""
+      set best_setup ""
+      foreach name $names {
+        if {[dict exists $touched $name]} continue
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup eq "" || $setup eq "INF"} continue
+        if {$best eq "" || $setup > $best_setup} {
+          set best $name
+          set best_setup $setup
+        }
+      }
+      if {$best eq "" || $best_setup < $setup_margin + $cost} {
+        lappend stuck $endpoint
+        continue
+      }
+      incr count
+      set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $best]]]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$load getLocation] x y
+      set hold_before [get_property [get_pins $best] slack_min]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $best] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+      dict set touched $best 1
+      estimate_parasitics -placement
+      set setup_after [get_property [get_pins $best] slack_max]
+      if {$count <= 10} {
+        puts [format "hold ECO: before %s setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $best $best_setup $setup_after \
+                $hold_before [get_property [get_pins $best] slack_min]]
+      }
+      if {$setup_after < $setup_margin} { incr over }
+      incr added
+    }
+    incr inserted $added
+    puts "hold ECO round $round: [expr {[llength $work] / 2}] endpoints under $hold_margin ps, $added buffers added, [llength $stuck] left without one"
+    if {$added == 0} break
+  }
+  estimate_parasitics -placement
+  puts "hold ECO: $inserted buffers, $over of them left their pin under the setup margin"
+  foreach endpoint [lrange $stuck 0 19] { puts "hold ECO: no buffer fits before $endpoint" }
+  return $inserted
+}
