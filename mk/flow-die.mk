@@ -64,7 +64,10 @@ baseline-plan:
 	  --tech-lef $(DIE_PLATFORM)/lef/asap7_tech_1x_201209.lef --bump-lef $(BUMP_LEF) --out $(RUN)/plan
 
 # Each master alone with the stock pin placer on an M7 slot pattern, all side
-# by side, each with the even-split budget of its die
+# by side, each with the even-split budget of its die. A master with a
+# feedthrough wrapper is hardened from its own synthesized netlist followed by
+# the wrapper's gate-level form, as the planner's flow hardens its wrapper, so
+# that both flows time the same logic.
 baseline-blocks:
 	mkdir -p $(RUN)/budgets
 	while read master hardened wrapper; do \
@@ -74,14 +77,24 @@ baseline-blocks:
 	    --master $$master --hardened $$hardened $$( [ "$$wrapper" = - ] || echo --wrapper $(RUN)/plan/$$wrapper ) \
 	    --out $(RUN)/budgets/$$hardened.budget.sdc || exit 1; \
 	done < $(RUN)/plan/harden.txt
+	mkdir -p $(RUN)/netlists
 	pids=""; \
 	while read master hardened wrapper; do \
-	  OR_SEED=$(SEED) BASELINE_SLOT_COLUMN_NM=$(BASELINE_SLOT_COLUMN_NM) \
-	  PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/baseline/tie_pins.tcl \
-	  $(MAKE) --no-print-directory block-harden STACK=$(STACK) MASTER=$$master HARDENED=$$hardened \
-	    $$( [ "$$wrapper" = - ] || echo VERILOG=$(RUN)/plan/$$wrapper ) \
-	    PINS=$(CURDIR)/flow/baseline/place_pins.tcl BUDGET=$(RUN)/budgets/$$hardened.budget.sdc \
-	    FLOW_BLOCK_BUILD=$(RUN)/blocks FLOW_BLOCK_CORES=$(DIE_CORES) > $(RUN)/block_$$hardened.log 2>&1 & \
+	  ( set -e; \
+	    netlist=; \
+	    if [ "$$wrapper" != - ]; then \
+	      $(MAKE) --no-print-directory block-synth STACK=$(STACK) MASTER=$$master \
+	        FLOW_BLOCK_BUILD=$(RUN)/blocks FLOW_BLOCK_CORES=$(DIE_CORES); \
+	      netlist=$(RUN)/netlists/$$hardened.netlist.v; \
+	      cat $(RUN)/blocks/$(STACK)/$$master/results/asap7/$$master/floorplan/1_2_yosys.v \
+	        $(RUN)/plan/$${wrapper%.v}.netlist.v > $$netlist; \
+	    fi; \
+	    OR_SEED=$(SEED) BASELINE_SLOT_COLUMN_NM=$(BASELINE_SLOT_COLUMN_NM) \
+	    PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/baseline/tie_pins.tcl \
+	    $(MAKE) --no-print-directory block-harden STACK=$(STACK) MASTER=$$master HARDENED=$$hardened \
+	      $${netlist:+floorplan_netlist=$$netlist} \
+	      PINS=$(CURDIR)/flow/baseline/place_pins.tcl BUDGET=$(RUN)/budgets/$$hardened.budget.sdc \
+	      FLOW_BLOCK_BUILD=$(RUN)/blocks FLOW_BLOCK_CORES=$(DIE_CORES) ) > $(RUN)/block_$$hardened.log 2>&1 & \
 	  pids="$$pids $$!:$$hardened"; \
 	done < $(RUN)/plan/harden.txt; \
 	status=0; \
