@@ -247,9 +247,17 @@ class BudgetModel:
         return found
 
     def sdc_line(self, key, bound, share):
-        if key[0] == "delay":
-            return ("delay", key[1], bound, key[2]), (self.period - share if bound == "max" else -share)
-        return ("path", bound, key[1], key[2]), share
+        if key[0] == "path":
+            return ("path", bound, key[1], key[2]), share
+        line = ("delay", key[1], bound, key[2])
+        if bound == "max":
+            return line, self.period - share
+
+        # An input's minimum gives the hold margin back, because the capture
+        # partition checks the register's hold time from its own library.
+        if key[1] == "input":
+            return line, self.timing["hold_margin_ps"] - share
+        return line, -share
 
     def expected_sdc(self):
         """Budget lines of each hardened master, with the smallest setup and largest hold share of its copies."""

@@ -398,8 +398,8 @@ def is_path(bound):
     return lambda key: key[0] == "path" and key[1] == bound
 
 
-def is_delay(bound):
-    return lambda key: key[0] == "delay" and key[2] == bound
+def is_delay(bound, kind=None):
+    return lambda key: key[0] == "delay" and key[2] == bound and kind in (None, key[1])
 
 
 SPOILERS = {
@@ -409,6 +409,10 @@ SPOILERS = {
     "register hold share off by one": (
         "chain", sdc_problems,
         lambda out, plan: set_sdc_value(out / "sdc" / "bank.budget.sdc", is_delay("min"), lambda v: v - 1)),
+    "input minimum written as -hold share": (
+        "chain", sdc_problems,
+        lambda out, plan: set_sdc_value(out / "sdc" / "lsu.budget.sdc", is_delay("min", "input"),
+                                        lambda v: v - plan.bumpplan["timing"]["hold_margin_ps"])),
     "largest setup share of the copies": ("row", sdc_problems, largest_setup_share),
     "set_min_delay dropped": (
         "chain", pass_through_problems,

@@ -2,7 +2,7 @@
 
 These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` and judge what it writes against "Data formats" and the specification. They share no code with the planner. Frame changes are typed in from the convention tables of "Data formats" (section "Units and frames"), and every mating point is recomputed from the written bump maps and the assembly's `orient` and `loc`.
 
-`budgetmodel.py` recomputes every transfer's split from the bump plan's timing figures, the register locations of the export and the pin rectangles of the change list, in exact fractions. It follows each bond signal through the written die-top netlist and the wrappers' pass-through buffers, which `netlist.py` reads bit by bit. `clockmodel.py` recomputes each transfer's skew allowance from a clock arrival file, in decimal so that a whole-ps difference stays whole. The budget and channel port tests end with a set of spoiled outputs: each one edits a copy of a planner output (an SDC value, a hold share, a die-top connection, a wrapper port) and requires the check to report it.
+`budgetmodel.py` recomputes every transfer's split from the bump plan's timing figures, the register locations of the export and the pin rectangles of the change list, in exact fractions. It follows each bond signal through the written die-top netlist and the wrappers' pass-through buffers, which `netlist.py` reads bit by bit. `clockmodel.py` recomputes each transfer's skew allowance from a clock arrival file, in decimal so that a whole-ps difference stays whole. The budget and channel port tests end with a set of spoiled outputs: each one edits a copy of a planner output (an SDC value, an input minimum without the hold margin, a hold share, a die-top connection, a wrapper port) and requires the check to report it.
 
 `make plan-test` builds the planner (`make d2dplan`) and runs the suite with pytest in `$(BUILD)/plantests`. Another binary can be given with `D2DPLAN=PATH`. A missing binary fails every test.
 
@@ -16,11 +16,11 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_pins.py` | every bond pin is on the pin layer's tracks and inside its bump's pad in every instance of its master |
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
-| `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
+| `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. A bond input's `set_input_delay -min` is the hold margin less its hold share, while an output's `set_output_delay -min` is its hold share negated and a pass-through's `set_min_delay` is its hold share. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
 | `test_clock_skew.py` | with `--clocks`, every budget's `skew_ps` is the worst difference of the two instances' arrivals over the four corner pairs, with the top die's entry taken at the bottom die's corner, rounded up, and that skew sets both the setup split and the hold need. A master's budget lines take the worst of its copies, `inputs.clocks` is the file's SHA-256, the file wins over `timing.die_skew_ps`, and without it every transfer takes `timing.die_skew_ps`. A plan with neither is refused, and so is a clock file with a wrong format, a missing die, instance or corner, an instance on neither die or on both, a negative or non-finite time, or an unknown key. The file's `uncertainty_ps` is added to every transfer's worst difference before it is rounded up, a whole value (0 or 12) moves every skew by exactly that much, a decimal sum of exactly 1 ps stays 1 ps, and a negative, non-finite or quoted uncertainty is refused |
 | `test_package.py` | on a stack with host ports and resets, every master port on a package port has the bump plan's package delays in its master's budget SDC, every reset port its input delays, its `set_max_delay -ignore_clock_latency` bound and its hold false path, the bank's reset through the unregistered bond included, every budget SDC the clock transition and source latency lines, and no other port a false path or the clock port a delay. Five spoiled copies (a changed figure, an output written as an input, a dropped hold cut, a hold cut on a data port, a dropped latency line) must each be reported |
 | `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, and each `replay` reason names the previous decision file and the saving of the best free site. A kept decision that would have to move is refused unless `--full-replan` is given, and the refusal gives the cause for a site that became a supply site and for a point off the lattice. Repeated runs give identical files |
-| `test_version.py` | `d2dplan --version` prints the release number 1.0 |
+| `test_version.py` | `d2dplan --version` prints the release number 1.2 |
 
 ## Readings of the documents
 
@@ -36,7 +36,7 @@ A refused replay must name, as its first signal, one whose kept site has become 
 
 A transfer's route length on one die is the sum of the Manhattan lengths inside its partitions, from the register location or entry pin to the exit pin or bond pin. The hop between two facing edge pins (a few hundred nanometres) is die-top wire and no partition's part, so it is left out, and each die's estimate is the sum of its partitions' parts. Counting it would move some die shares by 1 ps.
 
-Partitions are taken in signal order: on the launch die from the register's partition to the bond partition, on the capture die from the bond partition to the register's partition. Setup and hold shares of every partition but the last are rounded down, and the last takes what is left. The capture register's partition leaves `register_delay` out of its data-path part. A master's budget line for a port, or for a pair of pass-through ports, takes the smallest setup share and the largest hold share over every copy and transfer that uses it, and every budget line must belong to some transfer.
+Partitions are taken in signal order: on the launch die from the register's partition to the bond partition, on the capture die from the bond partition to the register's partition. Setup and hold shares of every partition but the last are rounded down, and the last takes what is left. The capture register's partition leaves `register_delay` out of its data-path part. A master's budget line for a port, or for a pair of pass-through ports, takes the smallest setup share and the largest hold share over every copy and transfer that uses it, and every budget line must belong to some transfer. A master's input minimum is therefore the hold margin less the largest hold share of its copies.
 
 The planner writes the lines of the ports outside the plan after the bond and pass-through lines, under a `# package ports`, `# reset PORT` or `# clock at the partition pin` header. The budget split tests read every line from the first such header on as an outside port's line, which must still have one of the five outside forms, and `test_package.py` checks their figures.
 
