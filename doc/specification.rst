@@ -1146,7 +1146,7 @@ figure below is assumed: the host drives its pins 40 to 200 ps after its clock
 and needs 60 ps of setup and 20 ps of hold at its pins, and a package trace
 takes 20 to 40 ps. The 40 ps is our own flop's fastest clock to output
 (45.8 ps) rounded down. The skew counts against the die on every bound.
-Sign-off takes no input minimum above 0 ps, and the figures give exactly 0.
+Sign-off takes no host input minimum above 0 ps, and the figures give exactly 0.
 
 .. table:: Package interface
 

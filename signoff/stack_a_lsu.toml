@@ -33,9 +33,18 @@ period_ns = 1.25
 uncertainty_ns = [0.01, 0.02]
 
 # Port budgets come from the planner, so the bar is only the smallest outside
-# delay any transfer split leaves (70 ps).
+# delay any transfer split leaves (70 ps). A bond input's minimum is the hold
+# margin less its hold share, so it can reach the 20 ps margin.
 [[timing.port]]
 name = "*"
+input_ns = [0.02, 0.05]
+output_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# Host inputs come from the package, whose figures give a minimum of 0.
+[[timing.port]]
+name = "host_*"
 input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
