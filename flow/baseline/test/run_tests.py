@@ -21,6 +21,10 @@ with open(os.path.join(CASE, "bumpplan.json")) as handle:
 PITCH = LATTICE["pitch_nm"]
 ORIGIN = LATTICE["lattice_origin_nm"]
 CHECK_DRIVEN = os.path.join(ROOT, "flow", "stack", "check_driven.py")
+LIBERTY = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM", name)
+           for name in ("asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz", "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz")]
+FEEDTHROUGH_CELL = "BUFx2_ASAP7_75t_R"
+TIE_CELL = "TIELOx1_ASAP7_75t_R"
 
 
 def run(command, **kwargs):
@@ -98,14 +102,51 @@ def connectivity(json_path, design, rename=lambda name: name):
     return {frozenset(points) for points in nets.values() if len(points) > 1}
 
 
+def gate_connectivity(json_path, design, rename):
+    """connectivity() with each feedthrough buffer joining its two nets and
+    each tie cell's net taken as a constant, as yosys leaves an RTL tie."""
+    with open(json_path) as handle:
+        module = json.load(handle)["modules"][design]
+    parent = {}
+
+    def find(bit):
+        while parent.get(bit, bit) != bit:
+            bit = parent[bit]
+        return bit
+
+    tied = set()
+    for cell in module["cells"].values():
+        if cell["type"] == FEEDTHROUGH_CELL:
+            parent[find(cell["connections"]["Y"][0])] = find(cell["connections"]["A"][0])
+        elif cell["type"] == TIE_CELL:
+            tied.add(cell["connections"]["L"][0])
+    tied = {find(bit) for bit in tied}
+    nets = {}
+    for name, port in module["ports"].items():
+        for index, bit in enumerate(port["bits"]):
+            if isinstance(bit, int) and find(bit) not in tied:
+                nets.setdefault(find(bit), set()).add(("port", name, index))
+    for name, cell in module["cells"].items():
+        if cell["type"] in (FEEDTHROUGH_CELL, TIE_CELL):
+            continue
+        for pin, bits in cell["connections"].items():
+            for index, bit in enumerate(bits):
+                if isinstance(bit, int) and find(bit) not in tied:
+                    nets.setdefault(find(bit), set()).add((rename(name), pin, index))
+    return {frozenset(points) for points in nets.values() if len(points) > 1}
+
+
 def rewritten_connectivity(work, out, wrapper_path):
     path = os.path.join(work, "rewritten.json")
+    gate = wrapper_path.endswith(".netlist.v")
+    cells = f"read_liberty -lib {' '.join(LIBERTY)}; " if gate else ""
     result = run(["yosys", "-q", "-p",
-                  f"read_verilog -lib {CASE}/stack.v; read_verilog {out}/verilog/compute_die.v {wrapper_path}",
+                  f"read_verilog -lib {CASE}/stack.v; {cells}read_verilog {out}/verilog/compute_die.v {wrapper_path}",
                   "-p", "hierarchy -top compute_die; flatten; opt_clean", "-p", f"write_json {path}"])
     if result.returncode:
         raise RuntimeError(f"yosys on the rewritten die top: {result.stderr}")
-    return connectivity(path, "compute_die", rename=lambda name: name.removesuffix(".u_core"))
+    rename = lambda name: name.removesuffix(".u_core")
+    return gate_connectivity(path, "compute_die", rename) if gate else connectivity(path, "compute_die", rename)
 
 
 # Tests
@@ -156,7 +197,146 @@ def test_feedthroughs_keep_connectivity(work, out):
     assert gold == gate, f"{len(gold ^ gate)} nets differ"
 
 
-def driven(work, out, netlist):
+def test_gate_wrapper_keeps_connectivity(work, out):
+    gold = connectivity(os.path.join(work, "compute_die.json"), "compute_die")
+    gold = {frozenset((n.split("$")[0] if isinstance(n, str) else n, p, i) for n, p, i in net) for net in gold}
+    gate = rewritten_connectivity(work, out, os.path.join(out, "wrappers", "lane_ft.netlist.v"))
+    assert gold == gate, f"{len(gold ^ gate)} nets differ"
+
+
+# Gate-level wrapper against the RTL wrapper
+
+def wrapper_module(work, path):
+    """The wrapper as yosys reads it, with the master and the ASAP7 cells as blackboxes."""
+    gate = path.endswith(".netlist.v")
+    json_path = os.path.join(work, os.path.basename(path) + ".json")
+    cells = f"read_liberty -lib {' '.join(LIBERTY)}; " if gate else ""
+    result = run(["yosys", "-q", "-p", f"read_verilog -lib {CASE}/stack.v; {cells}read_verilog -sv {path}",
+                  "-p", "hierarchy -top lane_ft; proc; opt_clean", "-p", f"write_json {json_path}"])
+    if result.returncode:
+        raise RuntimeError(f"yosys on {path}: {result.stderr}")
+    with open(json_path) as handle:
+        return json.load(handle)["modules"]["lane_ft"]
+
+
+def wrapper_sources(module):
+    """Every output port bit and master input bit, with the port bit, master
+    output bit or constant it comes from and the cells passed on the way."""
+    drivers = {}
+    for name, port in module["ports"].items():
+        assert port["direction"] in ("input", "output"), f"port {name} is {port['direction']}"
+        if port["direction"] == "input":
+            for index, bit in enumerate(port["bits"]):
+                drivers.setdefault(bit, []).append(("port", name, index))
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions")
+        assert directions, f"{name} ({cell['type']}) has no pin directions"
+        for pin, bits in cell["connections"].items():
+            if directions[pin] == "output":
+                for index, bit in enumerate(bits):
+                    drivers.setdefault(bit, []).append((name, pin, index))
+
+    def source(bit, passed):
+        if bit in ("0", "1"):
+            return ("const", bit), passed
+        found = drivers.get(bit, [])
+        if len(found) != 1:
+            return ("drivers", len(found)), passed
+        name = found[0][0]
+        if name == "port":
+            return found[0], passed
+        cell = module["cells"][name]
+        if cell["type"] == FEEDTHROUGH_CELL:
+            return source(cell["connections"]["A"][0], passed + (name,))
+        if cell["type"] == TIE_CELL:
+            return ("const", "0"), passed + (name,)
+        return found[0], passed
+
+    sources = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "output":
+            for index, bit in enumerate(port["bits"]):
+                sources[("port", name, index)] = source(bit, ())
+    for name, cell in module["cells"].items():
+        if cell["type"] in (FEEDTHROUGH_CELL, TIE_CELL):
+            continue
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] == "input":
+                for index, bit in enumerate(bits):
+                    sources[(name, pin, index)] = source(bit, ())
+    return sources
+
+
+def gate_wrapper_faults(work, out, gate_path):
+    rtl = wrapper_sources(wrapper_module(work, os.path.join(out, "wrappers", "lane_ft.v")))
+    module = wrapper_module(work, gate_path)
+    gate = wrapper_sources(module)
+    missing = (("missing",), ())
+    faults = [f"{sink}: {rtl[sink][0]} in the RTL, {gate.get(sink, missing)[0]} at gate level"
+              for sink in rtl if rtl[sink][0] != gate.get(sink, missing)[0]]
+    faults += [f"{sink} is not in the RTL wrapper" for sink in gate if sink not in rtl]
+    for sink, (origin, _) in rtl.items():
+        assert origin[0] in ("port", "const", "u_core"), f"RTL wrapper: {sink} from {origin}"
+
+    # one named cell on every channel and tie bit, none on the master's
+    used = []
+    for sink, (origin, passed) in gate.items():
+        if sink[0] != "port" or sink not in rtl:
+            continue
+        kinds = [(module["cells"][name]["type"], name) for name in passed]
+        if origin[0] == "port":
+            expected = len(kinds) == 1 and kinds[0][0] == FEEDTHROUGH_CELL and re.fullmatch(r"u_ft_\d+", kinds[0][1])
+        elif origin[0] == "const":
+            expected = len(kinds) == 1 and kinds[0][0] == TIE_CELL and re.fullmatch(r"u_tie_\d+", kinds[0][1])
+        else:
+            expected = not kinds
+        if not expected:
+            faults.append(f"{sink} from {origin} through {kinds}")
+        used += passed
+    unused = set(module["cells"]) - set(used) - {"u_core"}
+    faults += [f"cell {name} drives no output" for name in sorted(unused)]
+    faults += [f"cell {name} drives {used.count(name)} outputs" for name in sorted(set(used)) if used.count(name) > 1]
+    if module["cells"].get("u_core", {}).get("parameters"):
+        faults.append(f"u_core has parameters {module['cells']['u_core']['parameters']}")
+    return faults
+
+
+def test_gate_wrapper_has_the_rtl_ports(work, out):
+    rtl = wrapper_module(work, os.path.join(out, "wrappers", "lane_ft.v"))["ports"]
+    gate = wrapper_module(work, os.path.join(out, "wrappers", "lane_ft.netlist.v"))["ports"]
+    shape = lambda ports: {name: (port["direction"], len(port["bits"])) for name, port in ports.items()}
+    assert shape(rtl) == shape(gate), f"RTL {shape(rtl)}, gate level {shape(gate)}"
+    assert any(name.endswith("_tie") for name in rtl) and "bond_fwd" in rtl, "the case has no tie or bond port"
+
+
+def test_gate_wrapper_matches_the_rtl_wrapper(work, out):
+    faults = gate_wrapper_faults(work, out, os.path.join(out, "wrappers", "lane_ft.netlist.v"))
+    assert not faults, faults[:4]
+    with open(os.path.join(out, "wrappers", "lane_ft.netlist.v")) as handle:
+        text = handle.read()
+    buffers = len(re.findall(rf"^\s*{FEEDTHROUGH_CELL} u_ft_\d+ ", text, re.M))
+    ties = len(re.findall(rf"^\s*{TIE_CELL} u_tie_\d+ ", text, re.M))
+    # 2 x 12 forward and 2 x 8 return bits pass through, 12 + 8 are tied
+    assert (buffers, ties) == (40, 20), f"{buffers} feedthrough buffers and {ties} tie cells"
+
+
+def test_swapped_feedthrough_buffers_are_caught(work, out):
+    with open(os.path.join(out, "wrappers", "lane_ft.netlist.v")) as handle:
+        text = handle.read()
+    inputs = [re.search(rf"u_ft_{number} \(\.A\(([^()]+)\)", text) for number in (0, 1)]
+    assert all(inputs), "no u_ft_0 and u_ft_1 buffers to swap"
+    first, second = (match.group(1) for match in inputs)
+    swapped = text.replace(f"u_ft_0 (.A({first})", f"u_ft_0 (.A({second})", 1)
+    swapped = swapped.replace(f"u_ft_1 (.A({second})", f"u_ft_1 (.A({first})", 1)
+    assert f"u_ft_1 (.A({first})" in swapped and f"u_ft_0 (.A({second})" in swapped, "the two buffers were not swapped"
+    broken = os.path.join(work, "lane_ft_swapped.netlist.v")
+    with open(broken, "w") as handle:
+        handle.write(swapped)
+    faults = gate_wrapper_faults(work, out, broken)
+    assert len(faults) == 2 and all("bond_fwd" in fault for fault in faults), faults
+
+
+def driven(work, out, netlist, wrapper="lane_ft.v"):
     """check_driven on a die-top netlist, with the masters' port headers from the case RTL."""
     stubs = os.path.join(work, "masters.v")
     with open(os.path.join(CASE, "stack.v")) as handle:
@@ -164,11 +344,17 @@ def driven(work, out, netlist):
     with open(stubs, "w") as handle:
         handle.write("".join(f"{header}\nendmodule\n" for header in headers))
     return run([sys.executable, CHECK_DRIVEN, "--netlist", netlist, "--design", "compute_die",
-                "--verilog", stubs, "--verilog", os.path.join(out, "wrappers", "lane_ft.v")])
+                "--verilog", stubs, "--verilog", os.path.join(out, "wrappers", wrapper)])
 
 
 def test_every_channel_input_is_driven(work, out):
     result = driven(work, out, os.path.join(out, "verilog", "compute_die.v"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert " 0 undriven" in result.stdout, result.stdout
+
+
+def test_every_channel_input_is_driven_with_gate_wrapper(work, out):
+    result = driven(work, out, os.path.join(out, "verilog", "compute_die.v"), wrapper="lane_ft.netlist.v")
     assert result.returncode == 0, result.stdout + result.stderr
     assert " 0 undriven" in result.stdout, result.stdout
 

@@ -240,7 +240,7 @@ routing stops the measurement.
 | `make baseline-a [SEED=n]` | plan, hardening of each master with baseline pins, both die tops, in `build/die/stack_a/baseline[_seedN]` |
 | `make sta-a` | flat STA of both dies at both corners |
 | `make length-a` | interface length per die and in total |
-| `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty. A failing test that the known issues name is counted apart, and the target fails once that test passes |
+| `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
 
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every
