@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Tests of the stack rule check and the block check, good inputs and bad ones."""
+"""Tests of the stack rule check, the block check and the block flow's own scripts, good inputs and bad ones."""
 
 import json
 import os
@@ -395,8 +395,30 @@ def test_sdc():
            text is None and "not only the reset synchronizer" in output, output[-800:])
 
 
+# Feedthrough buffers kept through buffer removal
+
+KEEP_NAMES = ROOT / "flow/block/test/keep_names.tcl"
+
+
+def test_keep_feedthroughs():
+    code, output = openroad(KEEP_NAMES, {})
+    marks = dict(re.findall(r"^dont_touch (\S+) ([01])$", output, re.M))
+    kept = {name for name, mark in marks.items() if mark == "1"}
+    wanted = {"u_ft_0", "u_ft_1", "u_ft_12"}
+    record("keep_feedthroughs marks exactly the u_ft_<number> instances",
+           code == 0 and len(marks) == 27 and kept == wanted,
+           f"{len(marks)} instances, marked {sorted(kept)}\n{output[-800:]}")
+    count = re.search(r"^keep_feedthroughs: (\d+) feedthrough buffers kept$", output, re.M)
+    record("keep_feedthroughs prints the number it marked", count and int(count.group(1)) == len(kept),
+           count.group(0) if count else output[-800:])
+    buffers = {name for name, master in re.findall(r"^left (\S+) (\S+)$", output, re.M) if master.startswith("BUF")}
+    record("buffer removal keeps the marked buffers and takes the others", code == 0 and buffers == wanted,
+           f"buffers left {sorted(buffers)}")
+
+
 def main():
     test_stacks()
+    test_keep_feedthroughs()
     if "--stacks-only" not in sys.argv:
         test_block()
         test_sdc()
