@@ -18,13 +18,18 @@
 proc d2d_hold_eco_candidates {path_end} {
   set pins {}
   # The path's pins run from the endpoint back to the startpoint (a register
-  # clock pin or an input port), which is left out.
-  foreach pin [lrange [[$path_end path] pins] 0 end-1] {
+  # output or an input port) and then on through the launch clock pin and the
+  # clock tree to the clock port. The walk stops at the startpoint, because a
+  # clock pin can tie the endpoint's setup slack and would take the buffer.
+  set start [get_full_name [get_property $path_end startpoint]]
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $start} { return $pins }
     if {[get_property $pin is_port]} continue
     if {[get_property $pin direction] ne "input"} continue
     lappend pins $pin
   }
-  return $pins
+  # A path that never reaches its startpoint is left without a buffer.
+  return {}
 }
 
 proc d2d_hold_eco {hold_margin setup_margin buffer_cell cost max_rounds} {
