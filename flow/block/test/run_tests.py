@@ -2,6 +2,7 @@
 """Tests of the stack rule check, the block check and the block flow's own scripts, good inputs and bad ones."""
 
 import json
+import math
 import os
 import re
 import shutil
@@ -416,9 +417,112 @@ def test_keep_feedthroughs():
            f"buffers left {sorted(buffers)}")
 
 
+# Hold ECO on a small placed design
+
+HOLD_CASE = ROOT / "flow/block/test/hold_case.tcl"
+HOLD_CASES = ROOT / "tests/cases/hold_eco"
+ECO_CELL = "BUFx2_ASAP7_75t_R"
+
+
+def hold_eco(sdc, design="hold"):
+    """The hold ECO's log, slacks and instances before and after, and the buffers it reports."""
+    code, output = openroad(HOLD_CASE, {"HOLD_DESIGN": design, "HOLD_SDC": str(HOLD_CASES / sdc)})
+    slacks = {(stage, pin): (float(hold), float(setup)) for stage, pin, hold, setup
+              in re.findall(r"^(before|after) slack (\S+) (\S+) (\S+)$", output, re.M)}
+    for key in [(stage, pin) for stage in ("before", "after") for pin in ("ff_a/D", "ff_b/D", "ff_d/D", "ff_e/D")]:
+        slacks.setdefault(key, (math.nan, math.nan))
+    insts = {"before": {}, "after": {}}
+    for stage, name, master, pins in re.findall(r"^(before|after) inst (\S+) (\S+) ?(.*)$", output, re.M):
+        insts[stage][name] = (master, dict(pin.split("=", 1) for pin in pins.split()))
+    added = re.search(r"^buffers (\d+)$", output, re.M)
+    return code, output, slacks, insts, int(added.group(1)) if added else None
+
+
+def chain(insts, load, pin, source_net):
+    """The hold ECO buffers from source_net down to the load pin, or None where another cell sits between."""
+    load_net = insts.get(load, (None, {}))[1].get(pin)
+    drivers = {pins["Y"]: name for name, (master, pins) in insts.items() if "Y" in pins}
+    passed = []
+    net = load_net
+    while net != source_net:
+        if net is None:
+            return None
+        name = drivers.get(net)
+        if name is None or not name.startswith("hold_eco_") or insts[name][0] != ECO_CELL:
+            return None
+        passed.append(name)
+        net = insts[name][1]["A"]
+    return passed
+
+
+def changed_pins(insts):
+    before, after = insts["before"], insts["after"]
+    return sorted(f"{name}/{pin}" for name, (master, pins) in before.items()
+                  for pin, net in pins.items() if after.get(name, (None, {}))[1].get(pin) != net)
+
+
+def test_hold_eco():
+    code, output, slacks, insts, added = hold_eco("under_margin.sdc")
+    if code or added is None:
+        record("hold ECO runs on the small design", False, output[-1500:])
+        return
+    b_hold, b_setup = slacks[("before", "ff_b/D")]
+    d_hold, d_setup = slacks[("before", "ff_d/D")]
+    record("hold ECO case: ff_b/D a few ps under the 20 ps margin with setup to spare, ff_d/D under it "
+           "with less setup slack than the 15 ps margin plus the 30 ps cost",
+           10 < b_hold < 20 and b_setup > 100 and d_hold < 20 and 15 <= d_setup < 45, str(slacks))
+
+    new = sorted(set(insts["after"]) - set(insts["before"]))
+    path = chain(insts["after"], "ff_b", "D", "a_q")
+    record("hold ECO puts one BUFx2 in front of ff_b/D alone, and its hold slack rises",
+           added == 1 and len(new) == 1 and path == new and changed_pins(insts) == ["ff_b/D"]
+           and insts["after"].get("u_near", (None, {}))[1].get("A") == "a_q" and slacks[("after", "ff_b/D")][0] > b_hold,
+           f"{added} added, new {new}, path {path}, changed {changed_pins(insts)}, slacks {slacks}")
+    record("hold ECO gives ff_d/D no buffer and names it as left without one",
+           chain(insts["after"], "ff_d", "D", "d_late") == []
+           and re.search(r"^hold ECO: no buffer fits before ff_d/D$", output, re.M)
+           and not re.search(r"^hold ECO: no buffer fits before ff_b/D$", output, re.M), output[-1500:])
+    rounds = re.findall(r"^hold ECO round (\d+): (\d+) endpoints under 20 ps, (\d+) buffers added", output, re.M)
+    record("hold ECO stops after the first round that adds no buffer",
+           rounds == [("1", "2", "1"), ("2", "1", "0")], str(rounds))
+
+    code, output, slacks, insts, added = hold_eco("setup_room.sdc")
+    path = chain(insts["after"], "ff_d", "D", "d_late")
+    record("hold ECO buffers ff_d/D once its setup slack pays for the buffer",
+           code == 0 and 45 <= slacks[("before", "ff_d/D")][1] and path and len(path) == 1 and added == 2
+           and slacks[("after", "ff_d/D")][0] > slacks[("before", "ff_d/D")][0], f"path {path}\n{output[-1500:]}")
+
+    code, output, slacks, insts, added = hold_eco("two_rounds.sdc")
+    path = chain(insts["after"], "ff_d", "D", "d_late")
+    rounds = re.findall(r"^hold ECO round (\d+): (\d+) endpoints under 20 ps, (\d+) buffers added", output, re.M)
+    record("hold ECO gives an endpoint one buffer a round",
+           code == 0 and path and len(path) == 2 and rounds == [("1", "2", "2"), ("2", "1", "1"), ("3", "0", "0")],
+           f"path {path}, rounds {rounds}\n{output[-1500:]}")
+
+    # Past the startpoint a path runs through the launch clock pin and the
+    # clock tree, whose pins carry about the setup slack of ff_a's paths.
+    code, output, slacks, insts, added = hold_eco("shared_gate.sdc", design="shared")
+    ends = ("ff_b/D", "ff_e/D")
+    record("hold ECO case: ff_b/D and ff_e/D under the margin, each with less setup slack than the margin plus the cost",
+           code == 0 and all(slacks[("before", end)][0] < 20 and slacks[("before", end)][1] < 45 for end in ends),
+           str(slacks))
+    path = chain(insts["after"], "u_g", "A", "a_q")
+    record("hold ECO keeps its buffers off the clock network, in front of the AND gate's input",
+           code == 0 and changed_pins(insts) == ["u_g/A"] and path and len(path) == added
+           and all(slacks[("after", end)][0] >= 20 for end in ends),
+           f"changed {changed_pins(insts)}, path {path}, {added} added, slacks {slacks}")
+
+    code, output, slacks, insts, added = hold_eco("hold_met.sdc")
+    record("hold ECO adds nothing where every endpoint meets the hold margin",
+           code == 0 and all(slacks[(stage, pin)][0] >= 20 for stage in ("before", "after") for pin in ("ff_b/D", "ff_d/D"))
+           and added == 0 and insts["after"] == insts["before"] and len(insts["before"]) == 7,
+           f"{added} added, slacks {slacks}\n{output[-800:]}")
+
+
 def main():
     test_stacks()
     test_keep_feedthroughs()
+    test_hold_eco()
     if "--stacks-only" not in sys.argv:
         test_block()
         test_sdc()

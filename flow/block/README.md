@@ -28,7 +28,7 @@ Every stage's database is kept in `results/asap7/NAME/VARIANT/`.
 | `block-grid-pins` | `STACK` | pins on free sites and a `harden.txt`, for running the flow without a plan |
 | `block-check` | `STACK`, `MASTER`, optional `HARDENED`, `VARIANT` (`floorplan` or `hard`), `PINS` | the block check on one database |
 | `flow-block-a` | optional `PINS_DIR` and the rest of `block-harden-all` | every stack A master to its floorplan, then hardened when pins are given |
-| `flow-block-test` | | the stack and block checks, the SDC and the feedthrough keep on good and bad inputs |
+| `flow-block-test` | | the stack and block checks, the SDC, the feedthrough keep and the hold ECO on good and bad inputs |
 
 `FLOW_BLOCK_CORES` (default 5) is the core budget, split evenly between the
 masters of a side-by-side run, and `FLOW_BLOCK_BUILD` (default `build/flow`)
@@ -162,4 +162,9 @@ pin must lie on the track 16 nm west of its bump centre.
 
 The feedthrough keep is run on a netlist whose buffers carry names close to
 `u_ft_N` (`tests/cases/keep_feedthroughs`), where exactly the `u_ft_N`
-buffers must come out dont_touch and survive `remove_buffers`.
+buffers must come out dont_touch and survive `remove_buffers`. The hold ECO
+is run with the flow's settings on small placed designs with a buffered,
+propagated clock (`tests/cases/hold_eco`). An endpoint under the hold margin
+must get one buffer a round in front of a data pin while its setup slack pays
+for it, an endpoint without that slack must get none and be named, and no
+buffer may go into the clock network.
