@@ -33,10 +33,16 @@ Every stage's database is kept in `results/asap7/NAME/VARIANT/`.
 `FLOW_BLOCK_CORES` (default 5) is the core budget, split evenly between the
 masters of a side-by-side run, and `FLOW_BLOCK_BUILD` (default `build/flow`)
 the build folder. `BLOCK_TARGET` stops a hardening at an earlier ORFS stage
-(`place`, `cts`, `route`), in which case no views are written. A wrapper master is hardened with
-`HARDENED=lane_ft VERILOG=wrappers/lane_ft.v`, which adds the wrapper to the
-RTL and synthesizes it afresh. A master without a wrapper reuses the netlist
-of its floorplan run, so the two variants carry the same logic.
+(`place`, `cts`, `route`), in which case no views are written. Both the
+planner's flow and the baseline harden a wrapper master from the master's own
+synthesized netlist followed by the wrapper's gate-level form, passed as
+`floorplan_netlist`, so the lane logic is the same in both. `block-synth`
+runs synthesis alone into the floorplan variant's folder for that. A wrapper
+can also be hardened with `HARDENED=lane_ft VERILOG=wrappers/lane_ft.v`,
+which synthesizes the wrapper and the RTL together; ABC then maps the lane
+differently. A master without a wrapper reuses the netlist of its floorplan
+run, so the two variants carry the same logic. `block-script SCRIPT=FILE`
+runs a Tcl file on a hardened block's folder with the flow's settings.
 
 The per-stack settings are in `tests/cases/STACK/flow.mk`: the RTL list, each
 master's parameters, tile, SRAM type and slots file, clock and supply strap
@@ -119,6 +125,17 @@ The setup margin stops hold repair from taking the last setup slack of a
 path. In the release run of f648954, with no setup margin, hold repair put
 eight BUFx2 on the `lsu`'s `rsp_flit[66]`, whose setup then missed by 7.7 ps
 after routing.
+
+Where repair cannot reach the hold margin without breaking the setup margin,
+it leaves the endpoint as it is (RSZ-0064). `hold_eco.tcl` then walks each
+endpoint still under the margin and puts one BUFx2 in front of the data pin
+on its shortest path that has the most setup slack, when that slack is at
+least the setup margin plus 30 ps (a BUFx2 costs 26 to 28 ps at the slow
+corner). Only paths through that pin are slowed. It repeats until a round adds
+no buffer. The feedthrough buffers of a wrapper (`u_ft_N`) are marked
+dont_touch before the floorplan step (`keep_feedthroughs.tcl`), because repair
+once removed every cell of a `lane_ft` channel bit and left two ports on one
+net.
 
 Slew is repaired with a 20% margin (`SLEW_MARGIN`), so to 96 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
