@@ -32,8 +32,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Feedthrough buffers are kept through repair
+# Feedthrough buffers are kept through the buffer removal of the floorplan
+# step and of global placement, and freed before repair
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/keep_feedthroughs.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/free_feedthroughs.tcl
 
 # Floorplan
 export DIE_AREA = 0 0 $(BLOCK_TILE_UM)

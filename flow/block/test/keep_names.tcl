@@ -17,3 +17,16 @@ remove_buffers
 foreach inst [[ord::get_db_block] getInsts] {
   puts "left [$inst getName] [[$inst getMaster] getName]"
 }
+
+# A mark that is not a feedthrough's stays when the feedthroughs are freed
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_ft_[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    puts "other [$inst getName]"
+    break
+  }
+}
+source $flow/free_feedthroughs.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  puts "freed [$inst getName] [$inst isDoNotTouch]"
+}

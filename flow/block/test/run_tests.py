@@ -415,6 +415,15 @@ def test_keep_feedthroughs():
     buffers = {name for name, master in re.findall(r"^left (\S+) (\S+)$", output, re.M) if master.startswith("BUF")}
     record("buffer removal keeps the marked buffers and takes the others", code == 0 and buffers == wanted,
            f"buffers left {sorted(buffers)}")
+    other = re.search(r"^other (\S+)$", output, re.M)
+    after = dict(re.findall(r"^freed (\S+) ([01])$", output, re.M))
+    still = {name for name, mark in after.items() if mark == "1"}
+    record("free_feedthroughs clears the feedthrough marks and no other",
+           code == 0 and other is not None and after and still == {other.group(1)},
+           f"marked after freeing {sorted(still)}\n{output[-800:]}")
+    count = re.search(r"^free_feedthroughs: (\d+) feedthrough buffers freed$", output, re.M)
+    record("free_feedthroughs prints the number it freed", count and int(count.group(1)) == len(wanted),
+           count.group(0) if count else output[-800:])
 
 
 # Hold ECO on a small placed design

@@ -18,7 +18,9 @@ lsu_VSS_COLUMN = 2
 # The lane's multiply stage is mapped by ABC's delay script, because the
 # area script left it 230 ps short after placement.
 lane_PARAMS = REDUCED 0 CHECK_BITS 0
-lane_FLOW_VARS = ABC_AREA=1
+# Repair removes no buffer in the lane, so its wrapper's feedthrough
+# buffers stay once they are freed after global placement.
+lane_FLOW_VARS = ABC_AREA=1 SKIP_BUFFER_REMOVAL=1
 lane_TILE_UM = 80.64 80.64
 lane_SRAMS = fakeram7_256x32
 lane_MACROS = tests/cases/stack_a/lane.macros

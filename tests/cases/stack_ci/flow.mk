@@ -16,7 +16,9 @@ lsu_VDD_COLUMN = 0
 lsu_VSS_COLUMN = 2
 
 lane_PARAMS = REDUCED 1 CHECK_BITS 0
-lane_FLOW_VARS = ABC_AREA=1
+# Repair removes no buffer in the lane, so its wrapper's feedthrough
+# buffers stay once they are freed after global placement.
+lane_FLOW_VARS = ABC_AREA=1 SKIP_BUFFER_REMOVAL=1
 lane_TILE_UM = 30.72 30.72
 lane_SRAMS = fakeram7_64x21
 lane_MACROS = tests/cases/stack_ci/lane.macros

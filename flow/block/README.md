@@ -132,10 +132,16 @@ endpoint still under the margin and puts one BUFx2 in front of the data pin
 on its shortest path that has the most setup slack, when that slack is at
 least the setup margin plus 30 ps (a BUFx2 costs 26 to 28 ps at the slow
 corner). Only paths through that pin are slowed. It repeats until a round adds
-no buffer. The feedthrough buffers of a wrapper (`u_ft_N`) are marked
-dont_touch before the floorplan step (`keep_feedthroughs.tcl`), because repair
-once removed every cell of a `lane_ft` channel bit and left two ports on one
-net.
+no buffer.
+
+The feedthrough buffers of a wrapper (`u_ft_N`) are marked dont_touch before
+the floorplan step (`keep_feedthroughs.tcl`), because the stock flow removes
+every buffer ahead of timing-driven global placement, and in the release 1.1
+run that left a `lane_ft` channel bit with no cell and two ports on one net.
+The mark comes off after global placement (`free_feedthroughs.tcl`), since
+hold repair stops with RSZ-3009 when the only load of a net it must buffer is
+dont_touch. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair
+takes no buffer out.
 
 Slew is repaired with a 20% margin (`SLEW_MARGIN`), so to 96 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
