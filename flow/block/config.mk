@@ -71,6 +71,9 @@ export TNS_END_PERCENT = 100
 export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
 export HOLD_ECO_COST_PS = 30
 export HOLD_ECO_ROUNDS = 4
+# Hold degrades by a few ps between the tree and routing, and a Vt swap needs
+# no new routing, so the swaps run once more on global-route parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/post_grt.tcl
 
 # Slew is repaired against estimated parasitics and never after detailed
 # routing, where a long net of the stack A lsu came out at least 15% slower.

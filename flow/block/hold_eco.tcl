@@ -98,5 +98,92 @@ proc d2d_hold_eco {hold_margin setup_margin buffer_cell cost max_rounds} {
   estimate_parasitics -placement
   puts "hold ECO: $inserted buffers, $over of them left their pin under the setup margin"
   foreach endpoint [lrange $stuck 0 19] { puts "hold ECO: no buffer fits before $endpoint" }
-  return $inserted
+  if {![llength $stuck]} { return $inserted }
+  return [expr {$inserted + [d2d_hold_eco_swaps $hold_margin $setup_margin $stuck]}]
+}
+
+# Slower threshold voltage on the shortest path of each endpoint under the
+# margin (those given, or every one). A swap keeps the footprint, so this also
+# runs after global routing, where buffers would need routing again.
+proc d2d_hold_eco_swaps {hold_margin setup_margin {endpoints ""}} {
+  if {$endpoints eq ""} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property $path_end slack] < $hold_margin} {
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+      }
+    }
+  }
+  set swapped 0
+  set left {}
+  foreach endpoint $endpoints {
+    incr swapped [d2d_hold_eco_swap $endpoint $hold_margin $setup_margin]
+    if {[get_property [d2d_hold_eco_endpoint $endpoint] slack_min] < $hold_margin} { lappend left $endpoint }
+  }
+  puts "hold ECO: [llength $endpoints] endpoints under $hold_margin ps, $swapped cells swapped to RVT, [llength $left] still under"
+  foreach endpoint [lrange $left 0 19] {
+    puts [format "hold ECO: no buffer or swap mends %s (%.1f ps)" $endpoint \
+            [get_property [d2d_hold_eco_endpoint $endpoint] slack_min]]
+  }
+  return $swapped
+}
+
+proc d2d_hold_eco_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} { return $pin }
+  return [get_ports $name]
+}
+
+# Worst setup slack through the pins of a cell, clock pins aside
+proc d2d_hold_eco_cell_setup {cell} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# A cell of an endpoint's shortest path goes from LVT or SLVT to RVT where
+# that mends hold and takes no pin of the cell under the setup margin. A swap
+# is a smaller step than a buffer and is undone exactly, so it serves the
+# endpoints whose setup slack pays for no buffer. Each step tries every cell
+# of the path and keeps the swap with the largest hold gain.
+proc d2d_hold_eco_swap {endpoint hold_margin setup_margin} {
+  set target [d2d_hold_eco_endpoint $endpoint]
+  set path_end [lindex [find_timing_paths -path_delay min -to $target -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} { return 0 }
+  set cells {}
+  foreach pin [d2d_hold_eco_candidates $path_end] { lappend cells [get_full_name [get_cells -of_objects $pin]] }
+  set start [get_property $path_end startpoint]
+  if {![get_property $start is_port]} { lappend cells [get_full_name [get_cells -of_objects $start]] }
+  set swapped 0
+  while {[get_property $target slack_min] < $hold_margin} {
+    set hold_before [get_property $target slack_min]
+    set best ""
+    set best_hold $hold_before
+    foreach name [lsort -unique $cells] {
+      set cell [get_cells $name]
+      set old [get_lib_cells -of_objects $cell]
+      if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [get_name $old] -> base]} continue
+      set new [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+      if {![llength $new]} continue
+      set setup_before [d2d_hold_eco_cell_setup $cell]
+      replace_cell $cell [lindex $new 0]
+      set setup_after [d2d_hold_eco_cell_setup $cell]
+      set hold_after [get_property $target slack_min]
+      replace_cell $cell $old
+      if {$setup_after ne "" && $setup_after < $setup_margin && $setup_after < $setup_before} continue
+      if {$hold_after > $best_hold} {
+        set best [list $cell [lindex $new 0]]
+        set best_hold $hold_after
+      }
+    }
+    if {$best eq ""} break
+    replace_cell {*}$best
+    incr swapped
+  }
+  return $swapped
 }

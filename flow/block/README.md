@@ -132,7 +132,14 @@ endpoint still under the margin and puts one BUFx2 in front of the data pin
 on its shortest path that has the most setup slack, when that slack is at
 least the setup margin plus 30 ps (a BUFx2 costs 26 to 28 ps at the slow
 corner). Only paths through that pin are slowed. It repeats until a round adds
-no buffer.
+no buffer. An endpoint that no buffer mends then gets threshold voltage
+swaps: each step tries every LVT or SLVT cell of its shortest path as RVT,
+launching register included, and keeps the swap with the largest hold gain
+that leaves no pin of the cell under the setup margin. A swap is a smaller
+step than a buffer (on the release's planner `bank` a BUFx2 gave 11 ps of
+hold for 27 ps of setup, and the launching register as RVT 6.5 ps for 24 ps).
+Because a swap keeps the footprint, the swaps run again on global-route
+parasitics (`post_grt.tcl`), where hold has lost a few ps since the tree.
 
 The feedthrough buffers of a wrapper (`u_ft_N`) are marked dont_touch before
 the floorplan step (`keep_feedthroughs.tcl`), because the stock flow removes
