@@ -4,20 +4,25 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow [file normalize [file join [file dirname [info script]] ..]]
 set case [file normalize [file join [file dirname [info script]] ../../../tests/cases/hold_eco]]
 
-# Libraries at the block flow's two corners
+# Libraries at the block flow's two corners. HOLD_VT adds LVT and SLVT
+# buffers and flops, which is all the swap design has of those flavours.
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach lib [list INVBUF_RVT_${tag}_nldm_220122.lib.gz SIMPLE_RVT_${tag}_nldm_211120.lib.gz \
                  SEQ_RVT_${tag}_nldm_220123.lib] {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
   }
+  foreach vt [expr {[info exists ::env(HOLD_VT)] ? $::env(HOLD_VT) : ""}] {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_verilog $case/$::env(HOLD_DESIGN).v
 link_design $::env(HOLD_DESIGN)
 
-# Placement in two rows, legalized
+# Placement in rows of five, legalized
 initialize_floorplan -die_area {0 0 8.64 8.64} -core_area {1.08 1.08 7.56 7.56} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 place_pins -hor_layers M4 -ver_layers M5
@@ -30,15 +35,26 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] 
 detailed_placement
 source $platform/setRC.tcl
 read_sdc $::env(HOLD_SDC)
-estimate_parasitics -placement
+# HOLD_ROUTE times the design on global routes, as after global routing
+set parasitics -placement
+if {[info exists ::env(HOLD_ROUTE)]} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  global_route
+  set parasitics -global_routing
+}
+estimate_parasitics $parasitics
 
-proc dump {stage} {
+proc slacks {stage} {
   foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
     set pin [get_pins -quiet $inst/D]
     if {[llength $pin]} {
       puts "$stage slack $inst/D [get_property $pin slack_min] [get_property $pin slack_max]"
     }
   }
+}
+
+proc dump {stage} {
+  slacks $stage
   foreach inst [[ord::get_db_block] getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -48,8 +64,51 @@ proc dump {stage} {
   }
 }
 
+# Worst setup slack through the pins of a cell, clock pins aside
+proc cell_setup {cell} {
+  set worst INF
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+# Each group of HOLD_TRIALS (cells joined by +) as RVT, timed on fresh
+# parasitics and put back, for the premises of a case
+foreach group [expr {[info exists ::env(HOLD_TRIALS)] ? $::env(HOLD_TRIALS) : ""}] {
+  set undo {}
+  foreach name [split $group +] {
+    set cell [get_cells $name]
+    set master [get_lib_cells -of_objects $cell]
+    lappend undo $cell $master
+    replace_cell $cell [lindex [get_lib_cells */[regsub {_ASAP7_75t_S?L$} [get_name $master] _ASAP7_75t_R]] 0]
+  }
+  estimate_parasitics $parasitics
+  slacks trial:$group
+  foreach name [split $group +] { puts "trial:$group setup $name [cell_setup [get_cells $name]]" }
+  foreach {cell master} $undo { replace_cell $cell $master }
+  estimate_parasitics $parasitics
+}
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
+  puts "before setup $inst [cell_setup [get_cells $inst]]"
+}
+
 dump before
 source $flow/hold_eco.tcl
-# The flow's settings (block config.mk)
-puts "buffers [d2d_hold_eco 20 15 BUFx2_ASAP7_75t_R 30 4]"
+# The flow's settings (block config.mk), with the buffers and the swaps after
+# them as after the clock tree, or the swaps alone as after global routing
+if {[info exists ::env(HOLD_PASS)] && $::env(HOLD_PASS) eq "swaps"} {
+  puts "swaps [d2d_hold_eco_swaps 20 15 [expr {[info exists ::env(HOLD_ENDPOINTS)] ? $::env(HOLD_ENDPOINTS) : ""}]]"
+} else {
+  puts "buffers [d2d_hold_eco 20 15 BUFx2_ASAP7_75t_R 30 4]"
+}
+
+# The timing as the ECO left it, then on parasitics estimated afresh
+slacks left
+estimate_parasitics $parasitics
 dump after
+foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] {
+  puts "after setup $inst [cell_setup [get_cells $inst]]"
+}

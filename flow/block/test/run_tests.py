@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
@@ -433,17 +434,18 @@ HOLD_CASES = ROOT / "tests/cases/hold_eco"
 ECO_CELL = "BUFx2_ASAP7_75t_R"
 
 
-def hold_eco(sdc, design="hold"):
-    """The hold ECO's log, slacks and instances before and after, and the buffers it reports."""
-    code, output = openroad(HOLD_CASE, {"HOLD_DESIGN": design, "HOLD_SDC": str(HOLD_CASES / sdc)})
+def hold_eco(sdc, design="hold", env=None):
+    """The hold ECO's log, slacks and instances before and after, and the buffers or swaps it reports."""
+    code, output = openroad(HOLD_CASE, dict(env or {}, HOLD_DESIGN=design, HOLD_SDC=str(HOLD_CASES / sdc)))
     slacks = {(stage, pin): (float(hold), float(setup)) for stage, pin, hold, setup
-              in re.findall(r"^(before|after) slack (\S+) (\S+) (\S+)$", output, re.M)}
-    for key in [(stage, pin) for stage in ("before", "after") for pin in ("ff_a/D", "ff_b/D", "ff_d/D", "ff_e/D")]:
+              in re.findall(r"^(\S+) slack (\S+) (\S+) (\S+)$", output, re.M)}
+    for key in [(stage, pin) for stage in ("before", "left", "after")
+                for pin in ("ff_a/D", "ff_b/D", "ff_c/D", "ff_d/D", "ff_e/D", "ff_g/D", "ff_t/D")]:
         slacks.setdefault(key, (math.nan, math.nan))
     insts = {"before": {}, "after": {}}
     for stage, name, master, pins in re.findall(r"^(before|after) inst (\S+) (\S+) ?(.*)$", output, re.M):
         insts[stage][name] = (master, dict(pin.split("=", 1) for pin in pins.split()))
-    added = re.search(r"^buffers (\d+)$", output, re.M)
+    added = re.search(r"^(?:buffers|swaps) (\d+)$", output, re.M)
     return code, output, slacks, insts, int(added.group(1)) if added else None
 
 
@@ -528,10 +530,143 @@ def test_hold_eco():
            f"{added} added, slacks {slacks}\n{output[-800:]}")
 
 
+# Threshold voltage swaps on the same kind of design, with LVT and SLVT cells
+
+SWAP_VT = {"HOLD_VT": "LVT SLVT"}
+
+
+def swap_run(sdc, env):
+    code, output, slacks, insts, count = hold_eco(sdc, "swap", dict(SWAP_VT, **env))
+    setups = {(stage, cell): float(value) for stage, cell, value
+              in re.findall(r"^(\S+) setup (\S+) (\S+)$", output, re.M) if value != "INF"}
+    masters = {stage: {name: master for name, (master, pins) in insts[stage].items()} for stage in insts}
+    return {"code": code, "output": output, "slacks": slacks, "setups": setups, "masters": masters,
+            "count": count, "insts": insts}
+
+
+def remastered(run):
+    before, after = run["masters"]["before"], run["masters"]["after"]
+    return {name: (before[name], after.get(name)) for name in before if after.get(name) != before[name]}
+
+
+def swap_summary(output):
+    found = re.search(r"^hold ECO: (\d+) endpoints under 20 ps, (\d+) cells swapped to RVT, (\d+) still under$",
+                      output, re.M)
+    return tuple(int(value) for value in found.groups()) if found else None
+
+
+def eco_lines(run):
+    return "\n".join(re.findall(r"^hold ECO.*$", run["output"], re.M))
+
+
+def named(output):
+    return {pin: float(slack) for pin, slack
+            in re.findall(r"^hold ECO: no buffer or swap mends (\S+) \((\S+) ps\)$", output, re.M)}
+
+
+def gain(run, group, pin):
+    return run["slacks"].get((f"trial:{group}", pin), (math.nan,))[0] - run["slacks"][("before", pin)][0]
+
+
+def test_vt_swaps():
+    routed = {"HOLD_ROUTE": "1", "HOLD_PASS": "swaps"}
+    runs = {
+        "path": ("swap_path.sdc", {"HOLD_PASS": "swaps", "HOLD_TRIALS": "ff_a u_buf ff_a+u_buf"}),
+        "setup": ("swap_setup.sdc", {"HOLD_TRIALS": "u_tight"}),
+        "met": ("swap_met.sdc", {"HOLD_PASS": "swaps"}),
+        "met named": ("swap_met.sdc", {"HOLD_PASS": "swaps", "HOLD_ENDPOINTS": "ff_b/D ff_c/D ff_g/D ff_t/D"}),
+        "greedy": ("swap_greedy.sdc", {"HOLD_TRIALS": "u_first u_second u_first+u_second"}),
+        "bond": ("swap_bond.sdc", {"HOLD_PASS": "swaps", "HOLD_TRIALS": "ff_c"}),
+        "path routed": ("swap_path.sdc", dict(routed, HOLD_TRIALS="ff_a u_buf ff_a+u_buf")),
+        "greedy routed": ("swap_greedy.sdc", dict(routed, HOLD_TRIALS="u_first u_second u_first+u_second")),
+        "bond routed": ("swap_bond.sdc", dict(routed, HOLD_TRIALS="ff_c")),
+    }
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        done = dict(zip(runs, pool.map(lambda item: swap_run(*item), runs.values())))
+    for name, run in done.items():
+        if run["code"] or run["count"] is None or swap_summary(run["output"]) is None:
+            record(f"VT swap run {name} completes", False, run["output"][-1500:])
+            return
+
+    for suffix in ("", " routed"):
+        where = " on global routes" if suffix else ""
+
+        # An LVT launching register and an LVT buffer on the path
+        run = done["path" + suffix]
+        before = run["slacks"][("before", "ff_b/D")][0]
+        record(f"VT swap case{where}: ff_b/D 5 to 10 ps under the margin, over it with ff_a and u_buf as RVT "
+               "and not with ff_a alone",
+               10 <= before <= 15 and before + gain(run, "ff_a", "ff_b/D") < 20 <= before + gain(run, "ff_a+u_buf", "ff_b/D")
+               and gain(run, "u_buf", "ff_b/D") < gain(run, "ff_a", "ff_b/D"), str(run["slacks"]))
+        after = run["slacks"][("after", "ff_b/D")][0]
+        record(f"VT swaps{where} take ff_a and u_buf to RVT, raise ff_b/D to the margin and change no other cell",
+               remastered(run) == {"ff_a": ("DFFHQNx1_ASAP7_75t_L", "DFFHQNx1_ASAP7_75t_R"),
+                                   "u_buf": ("BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_R")}
+               and run["masters"]["after"].get("u_clk") == "BUFx2_ASAP7_75t_L" and changed_pins(run["insts"]) == []
+               and after >= 20 and after > before and run["count"] == 2 and swap_summary(run["output"]) == (1, 2, 0),
+               f"changed {remastered(run)}, ff_b/D {before} -> {after}\n{eco_lines(run)}")
+
+        # Two candidates: the first by name gains less, and the setup slack pays for one swap
+        run = done["greedy" + suffix]
+        hold, setup = run["slacks"][("before", "ff_g/D")]
+        small, large = gain(run, "u_first", "ff_g/D"), gain(run, "u_second", "ff_g/D")
+        record(f"VT swap case{where}: ff_g/D under the margin, over it with u_second as RVT and not with u_first, "
+               "and the setup margin kept by either swap alone but not by both",
+               0 < small < large and hold + small < 20 <= hold + large and setup < 45
+               and run["setups"][("trial:u_first", "u_first")] >= 15
+               and run["setups"][("trial:u_second", "u_second")] >= 15
+               and run["setups"][("trial:u_first+u_second", "u_second")] < 15, f"{run['slacks']}\n{run['setups']}")
+        record(f"VT swaps{where} take the larger gain first, u_second, and keep the setup margin",
+               remastered(run) == {"u_second": ("HB1xp67_ASAP7_75t_SL", "HB1xp67_ASAP7_75t_R")}
+               and run["slacks"][("after", "ff_g/D")][0] >= 20 and run["setups"][("after", "u_first")] >= 15
+               and swap_summary(run["output"]) == (1, 1, 0),
+               f"changed {remastered(run)}, after {run['slacks'][('after', 'ff_g/D')]}\n{eco_lines(run)}")
+
+        # A capturing register whose RVT twin needs more hold time
+        run = done["bond" + suffix]
+        hold = run["slacks"][("before", "ff_c/D")][0]
+        record(f"VT swap case{where}: ff_c/D under the margin, and lower with ff_c as RVT",
+               hold < 20 and gain(run, "ff_c", "ff_c/D") < 0, str(run["slacks"]))
+        record(f"VT swaps{where} keep ff_c, whose swap lowers the hold slack, and name ff_c/D",
+               remastered(run) == {} and swap_summary(run["output"]) == (1, 0, 1)
+               and abs(named(run["output"]).get("ff_c/D", math.nan) - hold) < 0.1,
+               f"changed {remastered(run)}, after {run['slacks'][('after', 'ff_c/D')]}\n{eco_lines(run)}")
+
+    # The swap would mend hold but take its cell under the setup margin
+    run = done["setup"]
+    hold, setup = run["slacks"][("before", "ff_t/D")]
+    record("VT swap case: ff_t/D under the margin and over it with u_tight as RVT, "
+           "which takes u_tight under the setup margin",
+           hold < 20 <= hold + gain(run, "u_tight", "ff_t/D") and 15 <= run["setups"][("before", "u_tight")] < 45
+           and run["setups"][("trial:u_tight", "u_tight")] < 15, f"{run['slacks']}\n{run['setups']}")
+    left = named(run["output"])
+    record("VT swaps keep u_tight, whose setup slack does not pay for the swap, and name ff_t/D",
+           remastered(run) == {} and swap_summary(run["output"]) == (1, 0, 1)
+           and re.search(r"^hold ECO: no buffer fits before ff_t/D$", run["output"], re.M)
+           and abs(left.get("ff_t/D", math.nan) - run["slacks"][("after", "ff_t/D")][0]) < 0.1,
+           f"changed {remastered(run)}, named {left}, after {run['slacks'][('after', 'ff_t/D')]}\n{eco_lines(run)}")
+
+    # Nothing to mend
+    run, listed = done["met"], done["met named"]
+    record("VT swaps change nothing where every endpoint meets the hold margin, named or not",
+           all(run["slacks"][("before", pin)][0] >= 20 for pin in ("ff_b/D", "ff_c/D", "ff_g/D", "ff_t/D"))
+           and remastered(run) == {} and run["count"] == 0 and swap_summary(run["output"]) == (0, 0, 0)
+           and remastered(listed) == {} and listed["count"] == 0 and swap_summary(listed["output"])[1:] == (0, 0),
+           f"changed {remastered(run)} and {remastered(listed)}\n{eco_lines(run)}\n{eco_lines(listed)}")
+
+    # Trials and undos must leave the parasitics as a fresh estimate makes them
+    apart = sorted((abs(run["slacks"][("left", pin)][index] - value[index]), name, pin)
+                   for name, run in done.items() for (stage, pin), value in run["slacks"].items()
+                   if stage == "after" and math.isfinite(value[0]) for index in (0, 1))
+    record("VT swaps leave every slack as freshly estimated parasitics give it (0.05 ps)",
+           apart and apart[-1][0] < 0.05, f"largest differences {apart[-3:]}")
+
+
 def main():
     test_stacks()
     test_keep_feedthroughs()
     test_hold_eco()
+    test_vt_swaps()
     if "--stacks-only" not in sys.argv:
         test_block()
         test_sdc()

@@ -197,4 +197,11 @@ is run with the flow's settings on small placed designs with a buffered,
 propagated clock (`tests/cases/hold_eco`). An endpoint under the hold margin
 must get one buffer a round in front of a data pin while its setup slack pays
 for it, an endpoint without that slack must get none and be named, and no
-buffer may go into the clock network.
+buffer may go into the clock network. The threshold voltage swaps are run on
+a design with LVT and SLVT cells, after the buffers and alone, on placement
+and on global-route parasitics. They must take the launching register and a
+buffer of a short path to RVT and leave the clock buffer and the cells off
+the path alone. A swap that would take its cell under the setup margin, or
+that lowers the hold slack, must not be kept, and of two candidates the one
+with the larger gain must go first. Every slack the pass leaves must match
+a fresh parasitics estimate.
