@@ -146,6 +146,21 @@ proc d2d_hold_eco_cell_setup {cell} {
   return $worst
 }
 
+# replace_cell drops the estimated parasitics of the nets on the cell's
+# inputs, the clock net of a register among them, and nothing estimates them
+# again. Every swap, trial and undo therefore estimates the cell's nets anew.
+# Those are placement estimates, so on global-route parasitics a trial times
+# the cell's nets that way both before and after its swap, and the routes'
+# parasitics are estimated again once a step is over.
+proc d2d_hold_eco_estimate {cell} {
+  foreach net [get_nets -quiet -of_objects $cell] { est::estimate_parasitic_net $net }
+}
+
+proc d2d_hold_eco_replace {cell master} {
+  replace_cell $cell $master
+  d2d_hold_eco_estimate $cell
+}
+
 # A cell of an endpoint's shortest path goes from LVT or SLVT to RVT where
 # that mends hold and takes no pin of the cell under the setup margin. A swap
 # is a smaller step than a buffer and is undone exactly, so it serves the
@@ -159,31 +174,38 @@ proc d2d_hold_eco_swap {endpoint hold_margin setup_margin} {
   foreach pin [d2d_hold_eco_candidates $path_end] { lappend cells [get_full_name [get_cells -of_objects $pin]] }
   set start [get_property $path_end startpoint]
   if {![get_property $start is_port]} { lappend cells [get_full_name [get_cells -of_objects $start]] }
+  set routed [grt::have_routes]
   set swapped 0
   while {[get_property $target slack_min] < $hold_margin} {
-    set hold_before [get_property $target slack_min]
     set best ""
-    set best_hold $hold_before
+    set best_gain 0
+    set tried 0
     foreach name [lsort -unique $cells] {
       set cell [get_cells $name]
       set old [get_lib_cells -of_objects $cell]
       if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [get_name $old] -> base]} continue
       set new [get_lib_cells -quiet */${base}_ASAP7_75t_R]
       if {![llength $new]} continue
+      d2d_hold_eco_estimate $cell
+      set tried 1
+      set hold_before [get_property $target slack_min]
       set setup_before [d2d_hold_eco_cell_setup $cell]
-      replace_cell $cell [lindex $new 0]
+      d2d_hold_eco_replace $cell [lindex $new 0]
       set setup_after [d2d_hold_eco_cell_setup $cell]
       set hold_after [get_property $target slack_min]
-      replace_cell $cell $old
+      d2d_hold_eco_replace $cell $old
       if {$setup_after ne "" && $setup_after < $setup_margin && $setup_after < $setup_before} continue
-      if {$hold_after > $best_hold} {
+      if {$hold_after - $hold_before > $best_gain} {
         set best [list $cell [lindex $new 0]]
-        set best_hold $hold_after
+        set best_gain [expr {$hold_after - $hold_before}]
       }
     }
+    if {$best ne ""} {
+      d2d_hold_eco_replace {*}$best
+      incr swapped
+    }
+    if {$routed && $tried} { estimate_parasitics -global_routing }
     if {$best eq ""} break
-    replace_cell {*}$best
-    incr swapped
   }
   return $swapped
 }

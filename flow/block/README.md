@@ -140,6 +140,12 @@ step than a buffer (on the release's planner `bank` a BUFx2 gave 11 ps of
 hold for 27 ps of setup, and the launching register as RVT 6.5 ps for 24 ps).
 Because a swap keeps the footprint, the swaps run again on global-route
 parasitics (`post_grt.tcl`), where hold has lost a few ps since the tree.
+`replace_cell` drops the estimated parasitics of the nets on the cell's
+inputs, the clock net of a flop among them, so the pass estimates the cell's
+nets again after every trial, undo and swap. On global-route parasitics
+those are placement estimates, made before and after each trial alike, and
+the routes' parasitics are estimated again after each step (with the timing
+that follows, 3.1 s on the global-route database of the d35569b `bank`).
 
 The feedthrough buffers of a wrapper (`u_ft_N`) are marked dont_touch before
 the floorplan step (`keep_feedthroughs.tcl`), because the stock flow removes
