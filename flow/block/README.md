@@ -136,8 +136,11 @@ no buffer. An endpoint that no buffer mends then gets threshold voltage
 swaps: each step tries every LVT or SLVT cell of its shortest path as RVT,
 launching register included, and keeps the swap with the largest hold gain
 that leaves no pin of the cell under the setup margin. A swap is a smaller
-step than a buffer (on the release's planner `bank` a BUFx2 gave 11 ps of
-hold for 27 ps of setup, and the launching register as RVT 6.5 ps for 24 ps).
+step than a buffer. On the planner's `bank` at the tree, on `rsp_flit[33]`, a
+BUFx2 gives about 11 ps of hold for 27 ps of setup, the launching register as
+RVT 7.7 ps for 26.4 ps, and its LVT output buffer as RVT 1.9 ps for 7.5 ps.
+`replace_cell` drops the estimated parasitics of the nets on the cell's
+inputs, so every trial and undo estimates the cell's nets again.
 Because a swap keeps the footprint, the swaps run again on global-route
 parasitics (`post_grt.tcl`), where hold has lost a few ps since the tree.
 `replace_cell` drops the estimated parasitics of the nets on the cell's
