@@ -76,9 +76,10 @@ export HOLD_ECO_ROUNDS = 4
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/post_grt.tcl
 
 # Slew is repaired against estimated parasitics and never after detailed
-# routing, where a long net of the stack A lsu came out at least 15% slower.
-# Repairing to 80% of the 120 ps limit leaves room for 25%.
-export SLEW_MARGIN ?= 20
+# routing, where long nets came out slower: 15% on a stack A lsu net, and 30%
+# on three lane_ft channel outputs of the d35569b planner run (125.6 ps).
+# Repairing to 70% of the 120 ps limit leaves room for 43%.
+export SLEW_MARGIN ?= 30
 
 # Routing stays below the die-top layers
 export MIN_ROUTING_LAYER = M2

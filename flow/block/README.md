@@ -159,12 +159,14 @@ hold repair stops with RSZ-3009 when the only load of a net it must buffer is
 dont_touch. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair
 takes no buffer out.
 
-Slew is repaired with a 20% margin (`SLEW_MARGIN`), so to 96 ps against the
+Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
 global routing, and never after detailed routing. On the stack A `lsu` a
 long net came out at least 15% slower than its global route estimate, and two
 pins ended over the limit at sign-off (run record "Block flow: port budgets
-and the lsu slew failure").
+and the lsu slew failure"). With a 20% margin, three `lane_ft` channel
+outputs of the d35569b planner run came out 30% slower and ended at up to
+125.6 ps.
 
 Routing uses M2 to M7 only. M8 and M9 belong to the die top.
 
