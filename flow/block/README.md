@@ -156,7 +156,10 @@ every buffer ahead of timing-driven global placement, and in the release 1.1
 run that left a `lane_ft` channel bit with no cell and two ports on one net.
 The mark comes off after global placement (`free_feedthroughs.tcl`), since
 hold repair stops with RSZ-3009 when the only load of a net it must buffer is
-dont_touch. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair
+dont_touch. The stock port buffering skipped the ports next to a kept buffer,
+so the same script puts a BUFx2 at each such pin. Without them a `u_ft_N`
+buffer drove the die-top hop and the next lane's input wire, and 34 of those
+pins broke the slew limit in flat timing of the d35569b planner run. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair
 takes no buffer out.
 
 Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
