@@ -178,6 +178,12 @@ free sites by the west edge (193 host ports of the ``lsu``), which may add
 routing congestion there. The two unregistered bond signals are therefore not
 held to bump over pin.
 
+Flat STA of a die and the baseline's budgets take a bond input's earliest
+change as the other die's hold share plus the bond delay less the skew, so
+they count the bond's 10 ps towards hold. ``bond_delay_ps`` is an upper
+estimate, and the bond's shortest delay at the fast corner is not measured.
+The planner's own block budgets leave the bond out.
+
 The package figures and the clock transition at a partition pin are assumed,
 because the test stack has no package and no host. The clock source latency at
 a partition pin is a placeholder of 0 ps, because each transfer's skew now
@@ -185,9 +191,25 @@ comes from the clock arrival file. The host outputs must hold 60 ps, which
 costs the ``lsu`` hold buffers (2282 against 2061 when its tree and repair
 were rebuilt from the 4603d8a placement).
 
-The block flow repairs slew to 80% of the limit, because routed nets came out
-up to 15% slower than their estimate (the 4603d8a ``lsu`` failed sign-off's
-electrical check with two pins over 120 ps).
+The block flow repairs slew to 70% of the limit, because routed nets came out
+up to 30% slower than their estimate (the 4603d8a ``lsu`` failed sign-off's
+electrical check with two pins over 120 ps, and three ``lane_ft`` channel
+outputs of the d35569b planner run reached 125.6 ps). Repair after detailed
+routing is not run.
+
+The hold ECO of the block flow (``hold_eco.tcl``) judges a buffer by a fixed
+cost of 30 ps at the slow corner, and a buffer that costs more can leave its
+pin a few ps under the setup margin; the log counts such buffers. It checks
+setup only on the pins of the cell it changes, not on the other loads of
+that cell's driver, and it tries only the cells of each endpoint's first
+shortest path. Its swaps after global routing time each trial on placement
+estimates of the swapped cell's nets and estimate the routes again after
+each step. It takes a pin without a setup constraint as having no setup
+slack to spend, so such an endpoint gets no buffer.
+
+A block's hold ECO, its feedthrough keep and its port buffering for
+feedthroughs are tested on small placed designs only. The feedthrough keep
+and release go by instance name (``u_ft_N``), whatever the cell.
 
 CI took 17 minutes 43 seconds at commit 5b98394. ``make ci-stack`` is most
 of it (1057 s) and runs beside the other targets, and it routes the reduced
