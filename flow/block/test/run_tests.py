@@ -427,6 +427,132 @@ def test_keep_feedthroughs():
            count.group(0) if count else output[-800:])
 
 
+
+# Port buffers at the feedthrough ports, after global placement
+
+PORT_BUFFERS = ROOT / "flow/block/test/port_buffers.tcl"
+PORT_CELL = "BUFx2_ASAP7_75t_L"
+# Port, feedthrough buffer and its pin on the port's net
+FEEDTHROUGH_PORTS = {"a_in": ("u_ft_0", "A"), "b_out": ("u_ft_1", "Y"), "f_in": ("u_ft_14", "A"),
+                     "f_out": ("u_ft_14", "Y")}
+ROW_UM = 0.27
+
+
+def port_buffer_run(env, unset=()):
+    code, output = run(["openroad", "-exit", "-no_init", str(PORT_BUFFERS)], env=env, unset=unset, timeout=120)
+    insts = {"before": {}, "after": {}}
+    for stage, name, master, status, mark, x, y, pins in re.findall(
+            r"^(before|after) inst (\S+) (\S+) (\S+) ([01]) (\S+) (\S+) ?(.*)$", output, re.M):
+        insts[stage][name] = {"master": master, "status": status, "dont_touch": mark == "1",
+                              "at": (float(x), float(y)), "pins": dict(pin.split("=", 1) for pin in pins.split())}
+    ports = {"before": {}, "after": {}}
+    for stage, name, net, x, y in re.findall(r"^(before|after) port (\S+) (\S+) (\S+) (\S+)$", output, re.M):
+        ports[stage][name] = {"net": net, "at": (float(x), float(y))}
+    count = re.search(r"^free_feedthroughs: (\d+) feedthrough ports buffered$", output, re.M)
+    return {"code": code, "output": output, "insts": insts, "ports": ports,
+            "count": int(count.group(1)) if count else None}
+
+
+def net_pins(insts, net):
+    return sorted((name, pin) for name, inst in insts.items() for pin, other in inst["pins"].items() if other == net)
+
+
+def net_ports(ports, net):
+    return sorted(name for name, port in ports.items() if port["net"] == net)
+
+
+def placement(insts):
+    return {name: (inst["master"], inst["status"], inst["at"], inst["pins"]) for name, inst in insts.items()}
+
+
+def test_port_buffers():
+    runs = {"0": ({"DONT_BUFFER_PORTS": "0"}, ()), "1": ({"DONT_BUFFER_PORTS": "1"}, ()),
+            "unset": ({}, ("DONT_BUFFER_PORTS",))}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        done = dict(zip(runs, pool.map(lambda item: port_buffer_run(*item), runs.values())))
+    complete = {}
+    for name, result in done.items():
+        complete[name] = bool(result["code"] == 0 and len(result["insts"]["before"]) == 12
+                              and result["insts"]["after"] and len(result["ports"]["after"]) == 13)
+        record(f"port buffer run with DONT_BUFFER_PORTS {name} completes", complete[name], result["output"][-1500:])
+
+    for name in ("1", "unset"):
+        other = done[name]
+        if complete[name]:
+            record(f"DONT_BUFFER_PORTS {name} adds no buffer and changes no net",
+                   placement(other["insts"]["after"]) == placement(other["insts"]["before"])
+                   and other["ports"]["after"] == other["ports"]["before"] and other["count"] is None,
+                   f"printed {other['count']}, "
+                   f"new {sorted(set(other['insts']['after']) - set(other['insts']['before']))}")
+    still = {name: sorted(inst for inst, data in done[name]["insts"]["after"].items() if data["dont_touch"])
+             for name in done if complete[name]}
+    record("free_feedthroughs frees every u_ft_N mark with DONT_BUFFER_PORTS 0, 1 and unset",
+           all(complete.values()) and not any(still.values()), f"still dont_touch {still}")
+    if not complete["0"]:
+        return
+
+    result = done["0"]
+    before, after = result["insts"]["before"], result["insts"]["after"]
+    ports_before, ports_after = result["ports"]["before"], result["ports"]["after"]
+    feedthroughs = {name for name in before if re.fullmatch(r"u_ft_\d+", name)}
+    record("port buffer case: the five u_ft_N buffers are dont_touch as after global placement, the others not, "
+           "and every cell and port is placed",
+           {name for name, inst in before.items() if inst["dont_touch"]} == feedthroughs and len(feedthroughs) == 5
+           and all(inst["status"] == "PLACED" for inst in before.values())
+           and all(0 < x < 10.8 and 0 < y < 10.8 for port in ports_before.values() for x, y in [port["at"]]),
+           str(before))
+
+    # Each new instance, with the ports its nets reach
+    new = {name: inst for name, inst in after.items() if name not in before}
+    reached = {name: sorted({port for net in inst["pins"].values() for port in net_ports(ports_after, net)})
+               for name, inst in new.items()}
+    record(f"the ports straight on a u_ft_N input or output get one {PORT_CELL} each, and no other port does",
+           sorted(port for ports in reached.values() for port in ports) == sorted(FEEDTHROUGH_PORTS)
+           and all(len(ports) == 1 for ports in reached.values())
+           and all(inst["master"] == PORT_CELL for inst in new.values()),
+           f"new {sorted((name, inst['master'], reached[name]) for name, inst in new.items())}")
+
+    far = []
+    for name, ports in reached.items():
+        if len(ports) != 1:
+            continue
+        (x, y), (px, py) = new[name]["at"], ports_after[ports[0]]["at"]
+        if new[name]["status"] != "PLACED" or abs(x - px) > ROW_UM or abs(y - py) > ROW_UM:
+            far.append(f"{name} {new[name]['status']} at ({x}, {y}), {ports[0]} at ({px}, {py})")
+    record(f"every port buffer is placed within a row ({ROW_UM} um) of its port pin", new and not far, "; ".join(far))
+
+    # Port, then the new buffer, then the u_ft_N pin
+    broken = []
+    for port, (feedthrough, pin) in FEEDTHROUGH_PORTS.items():
+        port_net = ports_after[port]["net"]
+        inner = after[feedthrough]["pins"].get(pin)
+        buffers = [name for name in new if port_net in new[name]["pins"].values()]
+        if len(buffers) != 1:
+            broken.append(f"{port}: buffers {buffers}")
+            continue
+        buffer = buffers[0]
+        outer_pin, inner_pin = ("A", "Y") if pin == "A" else ("Y", "A")
+        if (new[buffer]["pins"].get(outer_pin) != port_net or net_pins(after, port_net) != [(buffer, outer_pin)]
+                or new[buffer]["pins"].get(inner_pin) != inner
+                or net_pins(after, inner) != sorted([(buffer, inner_pin), (feedthrough, pin)])
+                or net_ports(ports_after, inner)):
+            broken.append(f"{port}: {net_pins(after, port_net)} on {port_net}, {net_pins(after, inner)} on {inner}")
+    record("each buffered port reaches its u_ft_N pin through the new buffer alone", not broken, "; ".join(broken))
+
+    changed = sorted(f"{name}/{pin}" for name, inst in before.items() for pin, net in inst["pins"].items()
+                     if after.get(name, {"pins": {}})["pins"].get(pin) != net)
+    moved = sorted(port for port in ports_before if port not in FEEDTHROUGH_PORTS
+                   and ports_after.get(port, {}).get("net") != ports_before[port]["net"])
+    record("no buffer behind the repair buffer output7, on d_in with its second load or around u_ft_5a, "
+           "and no other pin changes net",
+           changed == sorted(f"{feedthrough}/{pin}" for feedthrough, pin in FEEDTHROUGH_PORTS.values()) and not moved
+           and all(net_pins(after, ports_after[port]["net"]) == net_pins(before, ports_before[port]["net"])
+                   for port in ("c_out", "d_in", "e_in", "e_out")),
+           f"changed {changed}, ports on other nets {moved}")
+
+    record("free_feedthroughs prints the number of port buffers it added",
+           result["count"] == len(new) == len(FEEDTHROUGH_PORTS), f"printed {result['count']}, {len(new)} added")
+
 # Hold ECO on a small placed design
 
 HOLD_CASE = ROOT / "flow/block/test/hold_case.tcl"
@@ -665,6 +791,7 @@ def test_vt_swaps():
 def main():
     test_stacks()
     test_keep_feedthroughs()
+    test_port_buffers()
     test_hold_eco()
     test_vt_swaps()
     if "--stacks-only" not in sys.argv:

@@ -28,7 +28,7 @@ Every stage's database is kept in `results/asap7/NAME/VARIANT/`.
 | `block-grid-pins` | `STACK` | pins on free sites and a `harden.txt`, for running the flow without a plan |
 | `block-check` | `STACK`, `MASTER`, optional `HARDENED`, `VARIANT` (`floorplan` or `hard`), `PINS` | the block check on one database |
 | `flow-block-a` | optional `PINS_DIR` and the rest of `block-harden-all` | every stack A master to its floorplan, then hardened when pins are given |
-| `flow-block-test` | | the stack and block checks, the SDC, the feedthrough keep and the hold ECO on good and bad inputs |
+| `flow-block-test` | | the stack and block checks, the SDC, the feedthrough keep and port buffers, and the hold ECO on good and bad inputs |
 
 `FLOW_BLOCK_CORES` (default 5) is the core budget, split evenly between the
 masters of a side-by-side run, and `FLOW_BLOCK_BUILD` (default `build/flow`)
@@ -159,8 +159,8 @@ hold repair stops with RSZ-3009 when the only load of a net it must buffer is
 dont_touch. The stock port buffering skipped the ports next to a kept buffer,
 so the same script puts a BUFx2 at each such pin. Without them a `u_ft_N`
 buffer drove the die-top hop and the next lane's input wire, and 34 of those
-pins broke the slew limit in flat timing of the d35569b planner run. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair
-takes no buffer out.
+pins broke the slew limit in flat timing of the d35569b planner run. The lane
+then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair takes no buffer out.
 
 Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
@@ -206,7 +206,14 @@ pin must lie on the track 16 nm west of its bump centre.
 
 The feedthrough keep is run on a netlist whose buffers carry names close to
 `u_ft_N` (`tests/cases/keep_feedthroughs`), where exactly the `u_ft_N`
-buffers must come out dont_touch and survive `remove_buffers`. The hold ECO
+buffers must come out dont_touch and survive `remove_buffers`. The port
+buffers are tested on a small placed design with area pins
+(`tests/cases/feedthrough_ports`). Exactly the ports straight on a `u_ft_N`
+pin must get one BUFx2_ASAP7_75t_L each, placed within a row of the pin and
+between the port and that pin, and the script must print their number. A
+port behind a repair buffer, a port net with a second load and a buffer named
+close to `u_ft_N` must get none, and with `DONT_BUFFER_PORTS` set to 1 or
+unset no buffer is added. The hold ECO
 is run with the flow's settings on small placed designs with a buffered,
 propagated clock (`tests/cases/hold_eco`). An endpoint under the hold margin
 must get one buffer a round in front of a data pin while its setup slack pays
