@@ -5,14 +5,23 @@
 # taken off once the stock remove_buffers of global placement is past. Later
 # repair runs with SKIP_BUFFER_REMOVAL on wrapper masters and does not remove
 # them.
-#
+set block [ord::get_db_block]
+set freed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ft_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr freed
+  }
+}
+puts "free_feedthroughs: $freed feedthrough buffers freed"
+
 # The stock buffer_ports skipped the ports that a kept buffer drives or is
 # driven by, so a u_ft_N buffer drove the die-top hop and the next lane's
 # input wire itself, and 34 of its pins broke the slew limit in flat timing of
 # the d35569b planner run. Each such port gets the BUFx2 at its pin that the
-# stock step would have put there.
+# stock step would have put there. The marks must be off first, because
+# insert_buffer refuses a net driven by a dont_touch cell (RSZ-3003).
 if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set buffered 0
