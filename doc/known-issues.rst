@@ -205,7 +205,11 @@ that cell's driver, and it tries only the cells of each endpoint's first
 shortest path. Its swaps after global routing time each trial on placement
 estimates of the swapped cell's nets and estimate the routes again after
 each step. It takes a pin without a setup constraint as having no setup
-slack to spend, so such an endpoint gets no buffer.
+slack to spend, so such an endpoint gets no buffer. OpenSTA's
+``find_timing_paths`` returns no path of the "path delay" group here, so the
+ECO never sees a pass-through's ``set_min_delay`` endpoint; those rest on
+``repair_timing`` alone (the 6b0208c planner ``lane_ft`` left one at +8.0 ps
+at the tree).
 
 A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
