@@ -42,7 +42,9 @@ The figures below come from 6b0208c unless a launch is named.
 
 Block sign-off and the bank's point proofs of the baseline and the planner
 ran by hand in the same clone as soon as each flow's blocks were done, and
-`make release-a` then ran them again in its own order; the figures agree.
+`make release-a` then ran them again into the same folders. The figures here
+are from those reruns; the verdicts of the hand runs that had ended (the
+three baseline blocks, the planner's `bank` and `lsu`) were the same.
 `release-status.txt` ends with `planner-a 2` (the clock check), `ir-* 2`
 (the compute die grid, as in release 1.1) and `signoff-planner 2` (the
 `lane_ft`).
