@@ -25,6 +25,7 @@ if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
   set dbu [$block getDbUnitsPerMicron]
   set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
   set buffered 0
+  set ends {}
   foreach inst [$block getInsts] {
     if {![regexp {^u_ft_[0-9]+$} [$inst getName]]} continue
     foreach pin {A Y} {
@@ -35,8 +36,27 @@ if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -location [list $x $y] \
         -buffer_name [$inst getName]_$pin
+      dict incr ends [$inst getName]
       incr buffered
     }
   }
   puts "free_feedthroughs: $buffered feedthrough ports buffered"
+
+  # A u_ft_N buffer that now stands between two port buffers is a third cell
+  # on a pass-through that the plan costs as one buffer stage. In the 6b0208c
+  # planner run such a lane_ft pass-through took 61.1 ps against its 57 ps
+  # window, and a hold window leaves no room to remove a stage later. It is
+  # taken out, and the two port buffers with the wire between them remain, for
+  # repair_design to size and buffer.
+  set between [lsort [dict keys [dict filter $ends value 2]]]
+  # remove_buffers with no instance strips every buffer of the block.
+  if {[llength $between]} {
+    remove_buffers [get_cells $between]
+  }
+  set left {}
+  foreach name $between {
+    if {[$block findInst $name] ne "NULL"} { lappend left $name }
+  }
+  if {[llength $left]} { error "free_feedthroughs: feedthrough buffers between port buffers not removed: $left" }
+  puts "free_feedthroughs: [llength $between] feedthrough buffers between port buffers removed"
 }

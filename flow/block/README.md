@@ -159,8 +159,13 @@ hold repair stops with RSZ-3009 when the only load of a net it must buffer is
 dont_touch. The stock port buffering skipped the ports next to a kept buffer,
 so the same script puts a BUFx2 at each such pin. Without them a `u_ft_N`
 buffer drove the die-top hop and the next lane's input wire, and 34 of those
-pins broke the slew limit in flat timing of the d35569b planner run. The lane
-then runs with `SKIP_BUFFER_REMOVAL = 1`, so later repair takes no buffer out.
+pins broke the slew limit in flat timing of the d35569b planner run. A
+`u_ft_N` buffer that then stands between two port buffers is removed, so that
+a pass-through between two ports has the two port buffers and the wire
+between them, which repair sizes and buffers. Kept as a third cell, it took a
+short `lane_ft` pass-through of the 6b0208c planner run to 61.1 ps against
+its 57 ps window. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later
+repair takes no buffer out.
 
 Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
@@ -211,6 +216,9 @@ buffers are tested on a small placed design with area pins
 (`tests/cases/feedthrough_ports`). Exactly the ports straight on a `u_ft_N`
 pin must get one BUFx2_ASAP7_75t_L each, placed within a row of the pin and
 between the port and that pin, and the script must print their number. A
+`u_ft_N` whose two pins both got a port buffer must be gone, with the two port
+buffers on one net between them, and the script must print how many it
+removed. A
 port behind a repair buffer, a port net with a second load and a buffer named
 close to `u_ft_N` must get none, and with `DONT_BUFFER_PORTS` set to 1 or
 unset no buffer is added. The hold ECO
