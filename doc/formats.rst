@@ -331,6 +331,19 @@ key of ``clock_trees.json``     meaning
 Each object and the file carry a ``source`` line saying where the figures
 come from.
 
+``make tree-figures STACK=S RUN=R TREE_SOURCE=TEXT`` measures the tree
+figures again on the routed blocks of a run (``R/blocks``, one hardened block
+for each master as ``R/plan/harden.txt`` lists them). For each block and
+corner, ``flow/sta/tree_insertion.tcl`` gives the mean register arrival from
+the clock port at every ramp of ``root_ramp.transition_ps``, which must start
+at 0. ``flow/sta/tree_figures.py`` then writes ``R/trees/clock_trees.json``,
+a copy of the stack's file in which each master's ``insertion_ps`` is its
+block's arrival at 0 ps (rounded to 0.1 ps) and ``root_ramp.added_ps`` at
+each ramp is the mean over the blocks of the arrival there less the arrival
+at 0 ps. Every other figure is carried over. It stops with an error when a
+master has no hardened block, a log is missing, a log names another block or
+corner, a ramp has no figure or a block has no register on its clock.
+
 Decision file
 -------------
 

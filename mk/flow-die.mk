@@ -25,7 +25,7 @@ hardened_masters = $(shell awk '{ print $$2 }' $(RUN)/plan/harden.txt 2>/dev/nul
 die_masters = $(shell $(DIE_PYTHON) -c 'import json,sys; print(" ".join(sorted({i["master"] for i in json.load(open(sys.argv[1]))["instances"]})))' $(STACK_DIR)/$(1).placement.json)
 hardened_as = $(shell awk '$$1 == "$(1)" { print $$2 }' $(RUN)/plan/harden.txt)
 
-.PHONY: baseline-a sta-a length-a clock-check-a baseline baseline-plan baseline-blocks die-tops sta length clock-check die-test
+.PHONY: baseline-a sta-a length-a clock-check-a baseline baseline-plan baseline-blocks die-tops sta length clock-check tree-figures die-test
 
 baseline-a:
 	$(MAKE) --no-print-directory baseline STACK=stack_a
@@ -144,6 +144,28 @@ sta:
 clock-check:
 	$(DIE_PYTHON) flow/sta/check_clock.py --bumpplan $(STACK_DIR)/bumpplan.json --plan $(RUN)/plan \
 	  --sta $(RUN)/sta --estimate $(RUN)/plan/clocks.json --out $(RUN)/sta/clocks.routed.json
+
+# Tree insertion of each master on the run's routed blocks, at every root
+# ramp of the stack's clock tree file, written as a new tree file:
+#   make tree-figures STACK=stack_a TREE_SOURCE="baseline run of commit ..."
+TREE_SOURCE ?= $(RUN)
+
+tree-figures:
+	mkdir -p $(RUN)/trees
+	transitions="$$($(DIE_PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["root_ramp"]["transition_ps"])' $(STACK_DIR)/clock_trees.json)"; \
+	while read master hardened wrapper; do \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(DIE_PLATFORM) TREE_CORNER=$$corner TREE_DESIGN=$$hardened TREE_TRANSITIONS="$$transitions" \
+	    TREE_NETLIST=$(RUN)/blocks/$(STACK)/$$hardened/results/asap7/$$hardened/hard/6_final.v \
+	    TREE_SPEF=$(RUN)/blocks/$(STACK)/$$hardened/results/asap7/$$hardened/hard/6_final.spef \
+	    TREE_CLOCK_PORT=$$(for entry in $(foreach m,$(STACK_MASTERS),$(m)=$($(m)_CLOCK_PORT)); do \
+	      [ "$${entry%%=*}" = "$$master" ] && echo $${entry#*=}; done) \
+	    sta -no_init -no_splash -exit flow/sta/tree_insertion.tcl > $(RUN)/trees/$${hardened}_$$corner.log 2>&1 \
+	      || { echo "tree insertion of $$hardened at $$corner failed, see $(RUN)/trees/$${hardened}_$$corner.log" >&2; exit 1; }; \
+	  done; \
+	done < $(RUN)/plan/harden.txt
+	$(DIE_PYTHON) flow/sta/tree_figures.py --trees $(STACK_DIR)/clock_trees.json --harden $(RUN)/plan/harden.txt \
+	  --logs $(RUN)/trees --source "$(TREE_SOURCE)" --out $(RUN)/trees/clock_trees.json
 
 length:
 	total=0; \
