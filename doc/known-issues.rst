@@ -32,9 +32,10 @@ The pitch rule of the specification asks for the largest multiple of 320 nm at
 which the busiest bond region holds its links with check bits and 20% spare.
 It gives 2880 nm with 80640 nm tiles, and stack A is now frozen at that pitch,
 with 454 clear sites under its SRAM slots for the 308 that region needs.
-The release 1.1 run rebuilt the baseline and the planner at that pitch, but
-the tree insertion in ``clock_trees.json``, the baseline's router seeds and
-the power figure behind the grid design still come from the 1920 nm freeze.
+The release runs of 1.1 and 1.2 rebuilt the baseline and the planner at that
+pitch, but the tree insertion in ``clock_trees.json``, the baseline's router
+seeds and the power figure behind the grid design still come from the
+1920 nm freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
 Synthesized cell counts differ from the request's sizes. With the stock
@@ -65,9 +66,12 @@ die's clock bump with one pin rather than the whole top-die clock net, and
 gives the top die's entry no corner dependence. The tree insertion of each
 master is measured on the baseline blocks of c76779a at 1920 nm and used for
 the planner's blocks too, and the 10 ps uncertainty that covers the rest
-rests on one re-routed planner run. In the release 1.1 run the routed lanes
-came 12 to 17 ps before the estimate and the ``lsu`` 6 ps after it, and the
-tightest transfer kept 1.0 ps of its allowance. The CI stack's tree figures are assumed, not measured.
+rests on one re-routed planner run. In the release 1.2 run the routed lanes
+came 15 to 18 ps before the estimate at the slow corner (178.4 against
+193.2 ps on ``u_lane0``), and the routed clock check failed on 162 of 952
+transfers by at most 0.2 ps (bank 3 to lane 3, 96 ps allowed). The tree
+insertion of the 2880 nm blocks is measured by ``make tree-figures``, but
+that measurement has not yet been put into the stack's file. The CI stack's tree figures are assumed, not measured.
 ``flow/sta/check_clock.py`` compares the routed arrivals with the budgets and
 is the check of record. An instance named twice under one die in the clock
 file is not refused, because the JSON reader keeps the last entry.
@@ -222,59 +226,50 @@ stack's die tops.
 Stack A runs
 ------------
 
-Figures below come from the release 1.1 run of commit c99e90b at 2880 nm
-("Release 1.1 run of stack A at 2880 nm") unless another run is named.
+Figures below come from the release 1.2 run of commit 6b0208c at 2880 nm
+("Release 1.2 run of stack A") unless another run is named.
 
-The planner's blocks miss hold at block level, while flat STA of both dies
-meets every bond port at both corners. The final ORFS reports give the
-``lsu`` -3.3 ps, the ``lane_ft`` -11.1 ps (TNS -72.5 ps) and the ``bank``
--8.3 ps (TNS -49.7 ps), and ``signoff`` fails slack on all three. Each miss
-is a bond port whose window is narrower than one hold buffer costs. On the
-``bank``'s ``cmd_flit[26]`` the budget asks 1 ps of the block, but the
-capture register is clocked 19 ps after the registers' mean at the fast
-corner and the block adds its 10 ps hold uncertainty and the library's 10 ps
-hold time, so the port needs about 40 ps of data path and has 33, while a
-BUFx2 adds 11 ps at the fast corner and takes 26 ps of its 43 ps setup slack
-at the slow one. ``repair_timing -hold`` then makes no partial step
-(RSZ-0064), with a setup margin of 15 ps or of 0. The allowances are 87 to
-99 ps, because most of the skew between the dies is the trees' own difference
-between a slow and a fast die, and the planner does not see the block's
-clock spread around the mean, its hold uncertainty or the granularity of a
-hold buffer. A post-route hold ECO (``insert_buffer -load_pins`` on the
-stuck endpoints, as one BUFx2 took ``cmd_flit[26]`` from -12.1 to -0.8 ps
-by hand) is not built. This is the third attempt at the timing bar: the
-release of f648954 planned from a low clock estimate, its second pass planned
-with the routed arrivals and then missed setup and hold in the blocks, and
-this run meets the die-level bar but not block-level hold.
+The planner's ``lane_ft`` fails block sign-off on slack, with setup -4.1 ps
+on 2 of 375 endpoints. The path is a short pass-through from
+``ft_bank_lsu_ready_w0[0]`` to ``ft_bank_lsu_ready_b[0]`` with a
+``set_max_delay`` of 57 ps and a hold share of 22 ps. It passed three cells
+(a port buffer, ``u_ft_37`` and a port buffer), 61.1 ps at the slow corner
+after sizing to SLVT, while the planner costs a pass-through as one buffer
+stage. The baseline's ``lane_ft`` setup WNS fell from +27.4 to +7.1 ps for
+the same reason on its own budgets. The block flow now removes a ``u_ft_N``
+that stands between two port buffers, which has not yet been run at full
+size. The planner's ``lsu`` and ``bank`` pass every check that ``signoff``
+runs, the ``bank`` with 1.9 ps of hold. This is the fourth attempt at the
+timing bar: 1.0 planned from a low clock estimate, its second pass missed
+setup and hold in the blocks, and 1.1 met the die-level bar but missed
+block-level hold by 3 to 11 ps.
 
-In the planner's ``lane_ft`` one feedthrough bit (``ft_bank_rsp_flit_b[13]``
-to ``ft_bank_rsp_flit_w0[13]``) lost its port buffers to timing repair, so
-the two ports meet with no cell between them. ``signoff`` fails electrical on
-it, and its minimum delay misses by 11.1 ps. Keeping the port buffers
-(``SKIP_BUFFER_REMOVAL`` or ``set_dont_touch`` on them) is the fix, not yet
-made.
+The routed clock check of the planner run fails by 0.2 ps, as described
+under "Specification". Flat STA meets every bond port on both dies at both
+corners, since it times each port against its own copy's registers.
 
-The planner's compute die internal setup WNS is 31.4 ps below the
-baseline's (+252.6 against +284.0 ps). The worst path runs in ``u_lane0``
-from a register-file SRAM read through the lane core. The memory die is
-16.7 ps better (+434.0 against +417.3 ps), and both fast hold figures are
-within 1.3 ps. The two runs at 2880 nm (ba854fa and c99e90b, with the block
-flow's hold margin changed between them) moved the baseline's compute figure
-by 1.1 ps and the planner's by 4.5 ps, so the gap is larger than that noise.
-The baseline's router seeds were not run at 2880 nm, and noise from placement
-is not measured.
+Internal setup WNS is behind the baseline on both dies: compute +225.6
+against +238.4 ps (-12.8 ps), memory +381.9 against +420.1 ps (-38.2 ps).
+Fast hold is within 1.0 ps and every TNS is 0. The compute gap fell from
+31.4 ps in release 1.1 once both flows hardened the lane from the same
+netlist. The memory die's worst path runs from the register ``cmd_addr[5]``
+through a hold buffer that repair put on its output (39.6 ps) to an SRAM
+address, with the SRAM clocked 32 ps before the register, and the bank's
+netlist is the same in both flows. The baseline's rerun noise was not
+measured at this commit (a routing seed 2 run was stopped to free the cores),
+so whether these gaps exceed it is open. In release 1.1 the memory die was
+16.7 ps ahead.
 
-The block flow's margins were set again in this release. A hold margin of
-10 ps with a 15 ps setup margin (ba854fa) met setup in every block but left
-the baseline ``lsu`` at -1.8 ps hold after routing, because hold came out up
-to 12 ps worse after detailed routing than at global route. The release
-repairs hold to 20 ps and keeps the 15 ps setup margin.
+The block flow's margins were set in release 1.1. A hold margin of 10 ps
+with a 15 ps setup margin (ba854fa) met setup in every block but left the
+baseline ``lsu`` at -1.8 ps hold after routing, because hold came out up to
+12 ps worse after detailed routing than at global route. The flow repairs
+hold to 20 ps and keeps the 15 ps setup margin.
 
 The die tops have no cells, so their long nets are not buffered. At the die
-level 17 pins of the planner's compute die exceed the 120 ps slew limit at
-the slow corner (4 at the fast), mostly the reset and its input buffers in
-each partition and hold buffers; the baseline's compute die has 1672, mostly
-on its die-top feedthrough hops, and one capacitance violation. The die
+level 8 pins of the planner's compute die exceed the 120 ps slew limit at
+the slow corner (4 at the fast); the baseline's compute die has 1095 (100 at
+the fast), mostly on its die-top feedthrough hops, and its memory die 42. The die
 clocks no longer exceed the limit, since they run 440 nm wide.
 
 The wide die clock's area capacitance is not extracted. The ASAP7 extraction
@@ -285,9 +280,10 @@ by an amount we have not measured.
 
 The compute die grid misses its 10 mV share at the design figure of
 3.6 W/mm2 in both runs (17.0 mV on VDD, 19.7 mV on VSS), while every path
-meets 35 mV (at most 23.6 mV). With OpenSTA's power, which puts more than the
-design figure on the ``lane_ft``, the VSS path through the ``lane_ft``
-reaches 36.0 mV in the planner's run and 43.0 mV in the baseline's. The
+meets 35 mV at that figure. With OpenSTA's power, which puts more than the
+design figure on the ``lane_ft``, the compute die grid drops 21.0 / 24.3 mV
+(baseline) and 21.1 / 24.4 mV (planner), and the VSS path through the
+``lane_ft`` reaches 36.0 mV in both runs. The
 memory die grid (0.12 mV), the bond estimate (0.34 mV) and the partition
 grids (at most 5.0 mV at the design figure) pass.
 
@@ -298,8 +294,8 @@ die-top nets and the electrical limits in flat STA, and no DRC deck runs on
 them.
 
 Block sign-off and the bank's point proof of the release ran by hand in the
-release clone before ``make release-a`` reached them, and the target was then
-stopped, so its status file ends at ``equiv-planner``.
+release clone as soon as each flow's blocks were done, and ``make release-a``
+then ran them again into the same folders, with the same verdicts.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper

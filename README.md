@@ -65,49 +65,52 @@ power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make equi
 SIGNOFF_RUN=baseline|planner|edge`, `make release-a`, and `make rebuild-all`, which
 rebuilds every result of stack A from the committed files.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the planner on the nine-instance stack A, frozen again at the
-2880 nm pitch that the specification's rule gives. Its figures come from one
-run of `make release-a` at commit c99e90b from a clean clone with an empty
-build folder (run record "Release 1.1 run of stack A at 2880 nm"), in which
-the baseline was rebuilt with the same floorplans, die tops, die clock and
-block flow as the planner's stack. Block sign-off and the bank's point proof
-ran by hand in the same clone on the same blocks, in fresh processes, before
-the release target reached them. Later commits change documents and run
-records only.
+Release 1.2 is the planner on the nine-instance stack A at the 2880 nm pitch.
+Its figures come from one run of `make release-a` at commit 6b0208c from a
+clean clone with an empty build folder (run record "Release 1.2 run of stack
+A"), in which the baseline was rebuilt with the same floorplans, die tops,
+die clock and block flow as the planner's stack. Block sign-off and the
+bank's point proof ran by hand in the same clone, in fresh processes, and the
+release target ran them again into the same folders. Later commits change
+documents, run records and the flow for the next run only, and are named
+where they matter.
 
 ### Bars of the request
 
-| bar | baseline (c99e90b) | planner (c99e90b) | state |
+| bar | baseline (6b0208c) | planner (6b0208c) | state |
 |---|---|---|---|
-| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, 3476 positions agree, `check_3dblox` 0 markers | met |
-| bump over pin on the routed blocks and dies | not measured | 3641 of 3641 | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 199 bond ports fail, setup -611.4 ps; compute fast: 6 fail, setup -86.4 ps; memory met | per-die flat STA: every bond port met on both dies at both corners (worst: memory slow setup +42.2 ps, memory fast hold +5.5 ps); routed clock skew within every transfer's allowance (`check_clock`, worst margin 1.0 ps of 96) | met at the die level; the planner's blocks miss hold at block sign-off (below) |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +284.0, fast hold +21.5; memory: setup +417.3, fast hold +25.3; every TNS 0 | compute: setup +252.6 (-31.4), fast hold +21.1 (-0.4); memory: setup +434.0, fast hold +24.0 (-1.3); every TNS 0 | not met on compute setup |
+| no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, `check_3dblox` 0 markers | met |
+| bump over pin on the routed blocks and dies | not measured | 3641 of 3641 before and after routing | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 201 bond ports fail, setup -652.9 ps; compute fast: 4 fail, -99.5 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +32.8 ps, memory fast hold +12.0 ps) | met at the die level; the planner's `lane_ft` misses setup by 4.1 ps at block sign-off and the routed clock check misses by 0.2 ps (below) |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +238.4, fast hold +24.1; memory: setup +420.1, fast hold +22.9; every TNS 0 | compute: setup +225.6 (-12.8), fast hold +23.1 (-1.0); memory: setup +381.9 (-38.2), fast hold +23.9; every TNS 0 | not met on setup of either die; rerun noise not measured at this commit |
 | no new DRC violation | 0 on every block and both die tops | 0 on every block and both die tops (router; antenna check of the die tops) | met |
-| interface routed length at least 15% below the baseline | 237,064 um | 82,189 um, 65.3% below | met |
+| interface routed length at least 15% below the baseline | 235,489 um | 82,254.6 um, 65.1% below | met |
 
 Blocks, from the final ORFS reports (setup at slow, hold at fast): baseline
-`lsu` +136.7 / +9.3 ps, `lane_ft` +27.4 / +13.9, `bank` +143.5 / +10.6;
-planner `lsu` +12.0 / -3.3, `lane_ft` +20.5 / -11.1 (TNS -72.5), `bank`
-+23.4 / -8.3 (TNS -49.7).
+`lsu` +140.1 / +8.5 ps, `lane_ft` +7.1 / +13.8, `bank` +148.9 / +7.0;
+planner `lsu` +18.2 / +9.4, `lane_ft` -4.1 / +5.3, `bank` +13.2 / +0.6.
+`signoff` passes every check that it can run on every baseline block and on
+the planner's `lsu` and `bank`. The planner's `lane_ft` fails slack only, on
+a short pass-through from `ft_bank_lsu_ready_w0[0]` to
+`ft_bank_lsu_ready_b[0]` whose 57 ps window held three cells (61.1 ps): a
+port buffer, the wrapper's `u_ft_37` and a second port buffer.
 
-The die-level timing bar is met for the first time with a plan whose skew
-the routed dies stay within. The die clocks now run 440 nm wide, the
-floorplan estimate models the package driver, the wire and the ramp at each
-clock root, and the plan adds a 10 ps uncertainty. The allowances grew to 87
-to 99 ps, because most of the skew between the dies is their trees' own
-difference between a slow and a fast die. Two things stay open. The
-planner's blocks miss hold by 3 to 11 ps on a few bond ports, where the
-budget leaves the block a window narrower than one hold buffer costs at the
-two corners, or, on one `lane_ft` feedthrough, where timing repair took out
-the port buffers. The repair then makes no partial step (RSZ-0064). A
-post-route hold ECO is not built. And the compute die's internal setup WNS
-is 31.4 ps below the baseline's, on a `lane_ft` path from a register-file
-SRAM. The two runs of this pitch (ba854fa and c99e90b) moved the baseline's
-figure by 1.1 ps and the planner's by 4.5 ps, with one block flow setting
-changed between them, so the gap is more than that noise.
+The planner's blocks now meet hold at block level, which release 1.1 missed
+on all three. Three changes did it: a bond input's minimum delay no longer
+counts the capture register's hold time twice, a hold ECO of the block flow
+buffers or swaps to RVT the cells of endpoints that repair leaves short, and
+the wrapper's feedthrough buffers survive the stock buffer removal. The
+routed clock check fails by 0.2 ps on 162 of 952 transfers (bank 3 to lane 3,
+96 ps allowed, 96.2 routed), because the routed lanes clock 15 to 18 ps
+before the floorplan estimate, whose tree insertion figures still come from
+the 1920 nm blocks. Flat STA, which times each bond port against its own
+copy's registers, meets every bond port. With the same lane netlist in both
+flows the compute die's internal setup gap fell from 31.4 to 12.8 ps. The
+memory die is now 38.2 ps behind, on a path from `cmd_addr[5]` through a
+39.6 ps hold buffer to an SRAM address, with the SRAM clocked 32 ps before
+the register.
 
 ### Other figures of the release run
 
@@ -115,43 +118,49 @@ changed between them, so the gap is more than that noise.
 |---|---|---|
 | die tops: unrouted nets, DRC, antenna | 0, 0, 0 on both dies | 0, 0, 0 on both dies |
 | undriven partition inputs of the routed dies (`check_driven`) | 0 | 0 |
-| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 10.3 ps (its single 99 ps allowance) | pass, worst margin 1.0 ps |
-| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1672 / 294, 42 / 0 | 17 / 4, 0 / 0 |
+| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 5.1 ps | fails, 162 transfers over, worst -0.2 ps |
+| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1095 / 100, 42 / 0 | 8 / 4, 0 / 0 |
 | each die's netlist against its RTL (`make equiv`) | both equal | both equal |
-| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), partition grids at most 5.0 of 20, memory die grid 0.12 of 4, bond 0.34 of 1 (estimate), every path at most 23.6 of 35; with OpenSTA power the `lane_ft` path reaches 43.0 mV | the same at the design figure, which puts one density on every tile; with OpenSTA power the `lane_ft` path reaches 36.0 mV |
-| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | every block fails slack (hold: `lsu` -2.8 ps, 1 endpoint; `lane_ft` -11.1 ps, 38 endpoints; `bank` -9.1 ps, 11); `lane_ft` also fails electrical (2 ports with no buffer between them); every other check passes |
+| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.0 / 24.3; the `lane_ft` VSS path with OpenSTA power 36.0 mV of 35; every other figure passes | the same, with OpenSTA power 21.1 / 24.4 mV on the compute die grid |
+| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lsu` and `bank` pass their 19 checks (hold +14.5 and +1.9 ps); `lane_ft` fails slack, setup -4.1 ps on 2 of 375 endpoints |
 | the bank's last two equivalence points (`decide_points.py`) | proved | proved |
+
+`release-status.txt` of the run ends with `planner-a 2` (the clock check),
+`ir-baseline 2` and `ir-planner 2` (the compute die grid) and
+`signoff-planner 2` (the `lane_ft`); every other stage exits 0.
 
 The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
 2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of
 stack A at full traffic", measured on 76.8 um tiles). The compute die grid
-now has north-south M9 straps, 1600 nm wide at 2880 nm, and still misses its
-10 mV share because the package feeds the die at its north and south edges
-only (run record "Compute die grid at the design figure").
+has north-south M9 straps, 1600 nm wide at 2880 nm, and misses its 10 mV
+share because the package feeds the die at its north and south edges only
+(run record "Compute die grid at the design figure").
 
-Release 1.0 (commit f648954, 1920 nm pitch) is recorded in the run record
-"Release 1.0 run of stack A". Its figures do not carry over to the 2880 nm
-floorplans.
+Releases 1.0 (f648954, 1920 nm) and 1.1 (c99e90b, 2880 nm) are recorded in
+the run records "Release 1.0 run of stack A" and "Release 1.1 run of stack A
+at 2880 nm".
 
-### What release 1.1 contains
+### What release 1.2 contains
 
-- `d2dplan` 1.1: bump and pin planning, feedthroughs, budgets per transfer
+- `d2dplan` 1.2: bump and pin planning, feedthroughs, budgets per transfer
   with each transfer's skew from a clock arrival file (`--clocks`) plus the
-  file's uncertainty, budget lines for package ports, resets and the clock
-  pin, tie-low outputs beside unused channel inputs, the 3Dblox assembly and
+  file's uncertainty, a bond input's minimum delay of the hold margin less
+  its hold share, budget lines for package ports, resets and the clock pin,
+  tie-low outputs beside unused channel inputs, the 3Dblox assembly and
   reasons; `d2dplan --version`.
-- The Tcl package `d2d` 1.1 and the mating checker `d2dcheck`.
+- The Tcl package `d2d` 1.2 and the mating checker `d2dcheck`.
 - A user guide (`doc/user-guide.rst`), tried on the reduced stack.
-- Stack A at 2880 nm with 80640 nm tiles, the pitch that the specification's
-  rule gives. The CI stack stays at 1920 nm.
-- Flows: a 440 nm die clock wire on M8 and M9 in both flows and a floorplan
-  clock estimate with driver, ramp and uncertainty, M9 supply straps by
-  default, the routed clock check, the check of undriven partition inputs,
-  die-level electrical and antenna checks, drop analysis at the measured
-  design figure, and `make release-a`.
-- Changes from 1.0 in the block flow, which the baseline shares: hold
-  repaired to 20 ps with a 15 ps setup margin, and the baseline's pin slots
-  1920 nm apart where a tile has fewer bump sites than a master has ports.
+- Stack A at 2880 nm with 80640 nm tiles. The CI stack stays at 1920 nm.
+- Block flow, shared by the baseline: hold repaired to 20 ps with a 15 ps
+  setup margin, slew repaired to 70% of the limit, a hold ECO after the tree
+  and after global routing (`hold_eco.tcl`), the wrapper's feedthrough
+  buffers kept through global placement and given port buffers, and the
+  lane hardened from its own synthesized netlist and a gate-level wrapper in
+  both flows.
+- Flows: a 440 nm die clock on M8 and M9, the floorplan clock estimate, M9
+  supply straps, the routed clock check, the check of undriven partition
+  inputs, die-level electrical and antenna checks, drop analysis at the
+  measured design figure, and `make release-a`.
 - Planted bugs in the planner's planning steps and its SDC writer, caught in
   CI.
 
@@ -178,7 +187,7 @@ The testbench plants five more bugs in the RTL, all caught.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
-| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the die-level timing bar is met, the planner's blocks miss hold at block sign-off, compute die internal setup and the compute die grid are missed |
+| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the die-level timing bar is met, the planner's `lane_ft` misses setup by 4.1 ps at block sign-off, the routed clock check misses by 0.2 ps, and internal setup on both dies and the compute die grid are missed |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
 | stack B and the netlist drop | not started; there is no stack B case |
 
