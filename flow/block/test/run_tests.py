@@ -435,6 +435,8 @@ PORT_CELL = "BUFx2_ASAP7_75t_L"
 # Port, feedthrough buffer and its pin on the port's net
 FEEDTHROUGH_PORTS = {"a_in": ("u_ft_0", "A"), "b_out": ("u_ft_1", "Y"), "f_in": ("u_ft_14", "A"),
                      "f_out": ("u_ft_14", "Y")}
+# Feedthrough buffers with a port buffer on both pins, and the two ports of each
+PASS_THROUGHS = {"u_ft_14": ("f_in", "f_out")}
 ROW_UM = 0.27
 
 
@@ -449,8 +451,9 @@ def port_buffer_run(env, unset=()):
     for stage, name, net, x, y in re.findall(r"^(before|after) port (\S+) (\S+) (\S+) (\S+)$", output, re.M):
         ports[stage][name] = {"net": net, "at": (float(x), float(y))}
     count = re.search(r"^free_feedthroughs: (\d+) feedthrough ports buffered$", output, re.M)
+    removed = re.search(r"^free_feedthroughs: (\d+) feedthrough buffers between port buffers removed$", output, re.M)
     return {"code": code, "output": output, "insts": insts, "ports": ports,
-            "count": int(count.group(1)) if count else None}
+            "count": int(count.group(1)) if count else None, "removed": int(removed.group(1)) if removed else None}
 
 
 def net_pins(insts, net):
@@ -521,11 +524,36 @@ def test_port_buffers():
             far.append(f"{name} {new[name]['status']} at ({x}, {y}), {ports[0]} at ({px}, {py})")
     record(f"every port buffer is placed within a row ({ROW_UM} um) of its port pin", new and not far, "; ".join(far))
 
+    gone = sorted(set(before) - set(after))
+    lost = sorted(name for name in feedthroughs - set(PASS_THROUGHS)
+                  if after.get(name, {}).get("master") != before[name]["master"])
+    record("the u_ft_N with a port buffer on both pins (u_ft_14) is removed, and every other cell stays",
+           gone == sorted(PASS_THROUGHS) and not lost, f"removed {gone}, u_ft_N lost or changed {lost}")
+
+    # Port, port buffer, one net, port buffer, port
+    broken = []
+    for feedthrough, (input_port, output_port) in PASS_THROUGHS.items():
+        input_net, output_net = ports_after[input_port]["net"], ports_after[output_port]["net"]
+        loads, drivers = net_pins(after, input_net), net_pins(after, output_net)
+        first = loads[0][0] if len(loads) == 1 and loads[0][1] == "A" and loads[0][0] in new else None
+        last = drivers[0][0] if len(drivers) == 1 and drivers[0][1] == "Y" and drivers[0][0] in new else None
+        middle = new[first]["pins"].get("Y") if first else None
+        if (first is None or last is None or first == last or middle is None
+                or net_ports(ports_after, input_net) != [input_port]
+                or net_ports(ports_after, output_net) != [output_port]
+                or net_pins(after, middle) != sorted([(first, "Y"), (last, "A")]) or net_ports(ports_after, middle)):
+            broken.append(f"{feedthrough}: {loads} on {input_net}, {drivers} on {output_net}, "
+                          f"{net_pins(after, middle) if middle else None} on {middle}")
+    record("f_in reaches f_out through its two port buffers and the one net between them", not broken,
+           "; ".join(broken))
+
     # Port, then the new buffer, then the u_ft_N pin
     broken = []
     for port, (feedthrough, pin) in FEEDTHROUGH_PORTS.items():
+        if feedthrough in PASS_THROUGHS:
+            continue
         port_net = ports_after[port]["net"]
-        inner = after[feedthrough]["pins"].get(pin)
+        inner = after.get(feedthrough, {"pins": {}})["pins"].get(pin)
         buffers = [name for name in new if port_net in new[name]["pins"].values()]
         if len(buffers) != 1:
             broken.append(f"{port}: buffers {buffers}")
@@ -537,21 +565,25 @@ def test_port_buffers():
                 or net_pins(after, inner) != sorted([(buffer, inner_pin), (feedthrough, pin)])
                 or net_ports(ports_after, inner)):
             broken.append(f"{port}: {net_pins(after, port_net)} on {port_net}, {net_pins(after, inner)} on {inner}")
-    record("each buffered port reaches its u_ft_N pin through the new buffer alone", not broken, "; ".join(broken))
+    record("each port of a kept u_ft_N (a_in, b_out) reaches its pin through the new buffer alone", not broken,
+           "; ".join(broken))
 
-    changed = sorted(f"{name}/{pin}" for name, inst in before.items() for pin, net in inst["pins"].items()
-                     if after.get(name, {"pins": {}})["pins"].get(pin) != net)
+    changed = sorted(f"{name}/{pin}" for name, inst in before.items() if name in after
+                     for pin, net in inst["pins"].items() if after[name]["pins"].get(pin) != net)
     moved = sorted(port for port in ports_before if port not in FEEDTHROUGH_PORTS
                    and ports_after.get(port, {}).get("net") != ports_before[port]["net"])
     record("no buffer behind the repair buffer output7, on d_in with its second load or around u_ft_5a, "
            "and no other pin changes net",
-           changed == sorted(f"{feedthrough}/{pin}" for feedthrough, pin in FEEDTHROUGH_PORTS.values()) and not moved
+           changed == sorted(f"{feedthrough}/{pin}" for feedthrough, pin in FEEDTHROUGH_PORTS.values()
+                             if feedthrough not in PASS_THROUGHS) and not moved
            and all(net_pins(after, ports_after[port]["net"]) == net_pins(before, ports_before[port]["net"])
                    for port in ("c_out", "d_in", "e_in", "e_out")),
            f"changed {changed}, ports on other nets {moved}")
 
     record("free_feedthroughs prints the number of port buffers it added",
            result["count"] == len(new) == len(FEEDTHROUGH_PORTS), f"printed {result['count']}, {len(new)} added")
+    record("free_feedthroughs prints the number of feedthrough buffers it removed",
+           result["removed"] == len(gone) == len(PASS_THROUGHS), f"printed {result['removed']}, {len(gone)} removed")
 
 # Hold ECO on a small placed design
 

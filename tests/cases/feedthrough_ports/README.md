@@ -7,11 +7,16 @@ buffers with `keep_feedthroughs.tcl`, places every port as an M7 area pin and
 every cell in its row of a 10.8 um square, and then runs
 `free_feedthroughs.tcl` as after global placement.
 
-| row | ports | cells | port buffers wanted |
-|---|---|---|---|
-| a | `a_in`, `a_y` | `a_in` straight on `u_ft_0/A`, an inverter to `a_y` | `a_in` |
-| b | `b_a`, `b_out` | an inverter, then `u_ft_1/Y` straight on `b_out` | `b_out` |
-| c | `c_a`, `c_out` | an inverter, `u_ft_2`, then the repair-style buffer `output7` before `c_out` | none |
-| d | `d_in`, `d_y`, `d_side` | `d_in` on `u_ft_3/A` and on the inverter `u_d_side` | none |
-| e | `e_in`, `e_out` | `u_ft_5a`, a buffer whose name is close to `u_ft_N`, between the two ports | none |
-| f | `f_in`, `f_out` | `u_ft_14` between the two ports, as in a feedthrough wrapper | `f_in` and `f_out` |
+| row | ports | cells | port buffers wanted | feedthrough buffer after the step |
+|---|---|---|---|---|
+| a | `a_in`, `a_y` | `a_in` straight on `u_ft_0/A`, an inverter to `a_y` | `a_in` | `u_ft_0` kept |
+| b | `b_a`, `b_out` | an inverter, then `u_ft_1/Y` straight on `b_out` | `b_out` | `u_ft_1` kept |
+| c | `c_a`, `c_out` | an inverter, `u_ft_2`, then the repair-style buffer `output7` before `c_out` | none | `u_ft_2` kept |
+| d | `d_in`, `d_y`, `d_side` | `d_in` on `u_ft_3/A` and on the inverter `u_d_side` | none | `u_ft_3` kept |
+| e | `e_in`, `e_out` | `u_ft_5a`, a buffer whose name is close to `u_ft_N`, between the two ports | none | `u_ft_5a` kept |
+| f | `f_in`, `f_out` | `u_ft_14` between the two ports, as in a feedthrough wrapper | `f_in` and `f_out` | `u_ft_14` removed |
+
+Only `u_ft_14` gets a port buffer on both pins, so it is the one feedthrough
+buffer that comes out. Row f then runs from `f_in` through its port buffer,
+one net and the second port buffer to `f_out`, and the step reports one
+feedthrough buffer removed.
