@@ -51,7 +51,7 @@ if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
   set between [lsort [dict keys [dict filter $ends value 2]]]
   # remove_buffers with no instance strips every buffer of the block.
   if {[llength $between]} {
-    remove_buffers [get_cells $between]
+    remove_buffers {*}$between
   }
   set left {}
   foreach name $between {

@@ -9,7 +9,7 @@ read_verilog $case/ports.v
 link_design ports
 source $flow/keep_feedthroughs.tcl
 
-initialize_floorplan -die_area {0 0 10.8 10.8} -core_area {1.08 1.08 9.72 9.72} -site asap7sc7p5t
+initialize_floorplan -die_area {0 0 10.8 12.15} -core_area {1.08 1.08 9.72 11.07} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # One case a row, inputs on the left and outputs on the right, as area pins
@@ -21,6 +21,7 @@ set rows {
   {d_in d_y {u_ft_3 u_d_out u_d_side}}
   {e_in e_out {u_ft_5a}}
   {f_in f_out {u_ft_14}}
+  {g_in g_out {u_ft_20}}
 }
 set y 1.89
 foreach row $rows {

@@ -434,9 +434,9 @@ PORT_BUFFERS = ROOT / "flow/block/test/port_buffers.tcl"
 PORT_CELL = "BUFx2_ASAP7_75t_L"
 # Port, feedthrough buffer and its pin on the port's net
 FEEDTHROUGH_PORTS = {"a_in": ("u_ft_0", "A"), "b_out": ("u_ft_1", "Y"), "f_in": ("u_ft_14", "A"),
-                     "f_out": ("u_ft_14", "Y")}
+                     "f_out": ("u_ft_14", "Y"), "g_in": ("u_ft_20", "A"), "g_out": ("u_ft_20", "Y")}
 # Feedthrough buffers with a port buffer on both pins, and the two ports of each
-PASS_THROUGHS = {"u_ft_14": ("f_in", "f_out")}
+PASS_THROUGHS = {"u_ft_14": ("f_in", "f_out"), "u_ft_20": ("g_in", "g_out")}
 ROW_UM = 0.27
 
 
@@ -475,8 +475,8 @@ def test_port_buffers():
         done = dict(zip(runs, pool.map(lambda item: port_buffer_run(*item), runs.values())))
     complete = {}
     for name, result in done.items():
-        complete[name] = bool(result["code"] == 0 and len(result["insts"]["before"]) == 12
-                              and result["insts"]["after"] and len(result["ports"]["after"]) == 13)
+        complete[name] = bool(result["code"] == 0 and len(result["insts"]["before"]) == 13
+                              and result["insts"]["after"] and len(result["ports"]["after"]) == 15)
         record(f"port buffer run with DONT_BUFFER_PORTS {name} completes", complete[name], result["output"][-1500:])
 
     for name in ("1", "unset"):
@@ -498,11 +498,11 @@ def test_port_buffers():
     before, after = result["insts"]["before"], result["insts"]["after"]
     ports_before, ports_after = result["ports"]["before"], result["ports"]["after"]
     feedthroughs = {name for name in before if re.fullmatch(r"u_ft_\d+", name)}
-    record("port buffer case: the five u_ft_N buffers are dont_touch as after global placement, the others not, "
+    record("port buffer case: the six u_ft_N buffers are dont_touch as after global placement, the others not, "
            "and every cell and port is placed",
-           {name for name, inst in before.items() if inst["dont_touch"]} == feedthroughs and len(feedthroughs) == 5
+           {name for name, inst in before.items() if inst["dont_touch"]} == feedthroughs and len(feedthroughs) == 6
            and all(inst["status"] == "PLACED" for inst in before.values())
-           and all(0 < x < 10.8 and 0 < y < 10.8 for port in ports_before.values() for x, y in [port["at"]]),
+           and all(0 < x < 10.8 and 0 < y < 12.15 for port in ports_before.values() for x, y in [port["at"]]),
            str(before))
 
     # Each new instance, with the ports its nets reach
@@ -527,7 +527,7 @@ def test_port_buffers():
     gone = sorted(set(before) - set(after))
     lost = sorted(name for name in feedthroughs - set(PASS_THROUGHS)
                   if after.get(name, {}).get("master") != before[name]["master"])
-    record("the u_ft_N with a port buffer on both pins (u_ft_14) is removed, and every other cell stays",
+    record("the u_ft_N with a port buffer on both pins (u_ft_14, u_ft_20) are removed, and every other cell stays",
            gone == sorted(PASS_THROUGHS) and not lost, f"removed {gone}, u_ft_N lost or changed {lost}")
 
     # Port, port buffer, one net, port buffer, port
@@ -544,7 +544,7 @@ def test_port_buffers():
                 or net_pins(after, middle) != sorted([(first, "Y"), (last, "A")]) or net_ports(ports_after, middle)):
             broken.append(f"{feedthrough}: {loads} on {input_net}, {drivers} on {output_net}, "
                           f"{net_pins(after, middle) if middle else None} on {middle}")
-    record("f_in reaches f_out through its two port buffers and the one net between them", not broken,
+    record("f_in reaches f_out and g_in reaches g_out through two port buffers and the one net between them", not broken,
            "; ".join(broken))
 
     # Port, then the new buffer, then the u_ft_N pin

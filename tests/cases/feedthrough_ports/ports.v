@@ -3,7 +3,7 @@
 // load, and a buffer named close to u_ft_N
 module ports (input a_in, output a_y, input b_a, output b_out, input c_a, output c_out,
               input d_in, output d_y, output d_side, input e_in, output e_out,
-              input f_in, output f_out);
+              input f_in, output f_out, input g_in, output g_out);
   wire a_n, b_n, c_n, c_repair, d_n;
 
   BUFx2_ASAP7_75t_R u_ft_0 (.A(a_in), .Y(a_n));
@@ -23,4 +23,6 @@ module ports (input a_in, output a_y, input b_a, output b_out, input c_a, output
   BUFx2_ASAP7_75t_R u_ft_5a (.A(e_in), .Y(e_out));
 
   BUFx2_ASAP7_75t_R u_ft_14 (.A(f_in), .Y(f_out));
+
+  BUFx2_ASAP7_75t_R u_ft_20 (.A(g_in), .Y(g_out));
 endmodule
