@@ -48,15 +48,25 @@ if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
   # window, and a hold window leaves no room to remove a stage later. It is
   # taken out, and the two port buffers with the wire between them remain, for
   # repair_design to size and buffer.
+  # Joined by hand, because remove_buffers with a list of instances removed
+  # thousands of other buffers of the lane_ft as well.
   set between [lsort [dict keys [dict filter $ends value 2]]]
-  # remove_buffers with no instance strips every buffer of the block.
-  if {[llength $between]} {
-    remove_buffers {*}$between
-  }
-  set left {}
+  set cells_before [llength [$block getInsts]]
   foreach name $between {
-    if {[$block findInst $name] ne "NULL"} { lappend left $name }
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
   }
-  if {[llength $left]} { error "free_feedthroughs: feedthrough buffers between port buffers not removed: $left" }
+  set removed [expr {$cells_before - [llength [$block getInsts]]}]
+  if {$removed != [llength $between]} {
+    error "free_feedthroughs: $removed cells removed for [llength $between] feedthrough buffers"
+  }
   puts "free_feedthroughs: [llength $between] feedthrough buffers between port buffers removed"
 }
