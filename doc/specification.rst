@@ -1037,8 +1037,11 @@ For stack A the estimate gives the arrivals below, as the clock arrival file
 holds them: each die's entry from the common source, and each instance's
 registers from its own die's entry. The tree insertion of each master was
 measured on the baseline blocks of the 1920 nm freeze and is recorded in
-``tests/cases/stack_a/clock_trees.json``. It has not been measured on the
-80640 nm tiles yet. The lanes nearest the middle of the
+``tests/cases/stack_a/clock_trees.json``. On the 2880 nm baseline blocks
+``make tree-figures`` gave the ``lsu`` 6 ps more at the slow corner, the lane
+1.4 ps more and the bank 14.6 ps less, but the routed planner dies at 2880 nm
+came within 6 ps of the older figures on the bank and the ``lsu``, so the
+file keeps them for the planner's blocks. The lanes nearest the middle of the
 compute die see the least die-top wire, but with the 440 nm wire the
 die-level part differs by less than 5 ps between partitions. Most of it is
 the package driver's delay on about 90 fF and the tree's growth with the
@@ -1046,7 +1049,8 @@ ramp, both larger at the slow corner, and the ``lsu`` arrives last because
 its own tree is the slowest. The memory die's entry lies 17.3 ps (slow) and
 14.5 ps (fast) behind the compute die's, which is the feed from the compute
 die's entry to the bond site plus the 10 ps bond. The file's uncertainty is
-10 ps.
+20 ps, the worst error of one instance's estimate against the routed planner
+dies at 2880 nm (lanes 12 to 18 ps early) rounded up.
 
 .. table:: Clock arrival estimate
 
@@ -1069,7 +1073,7 @@ die's entry to the bond site plus the 10 ps bond. The file's uncertainty is
 As an example, the LSU link to bank 3 is launched at 130.0 ps with the compute
 die fast and captured at 14.5 + 192.2 = 206.7 ps with the memory die slow.
 That pair of corners is the worst of the four, so the transfer's allowance is
-76.7 + 10 ps rounded up to 87 ps. The allowance of every link follows. An LSU link
+76.7 + 20 ps rounded up to 97 ps. The allowance of every link follows. An LSU link
 is counted from ``u_lsu`` to the bank and a lane link from the bank to its
 lane.
 
@@ -1078,16 +1082,16 @@ lane.
    ============== ====== ====== ====== ====== ======
    link           bank 0 bank 1 bank 2 bank 3 bank 4
    ============== ====== ====== ====== ====== ======
-   A, LSU link    87     86     86     87     --
-   A, lane link   97     99     96     96     --
-   B, LSU link    89     89     92     89     89
-   B, lane link   99     101    98     97     97
+   A, LSU link    97     96     96     97     --
+   A, lane link   107    109    106    106    --
+   B, LSU link    99     99     102    99     99
+   B, lane link   109    111    108    107    107
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
 
 Every allowance of stack A is set by a fast compute die against a slow memory
-die. The largest is on the lane link of bank 1 (99 ps), because lane 1 sits
+die. The largest is on the lane link of bank 1 (109 ps), because lane 1 sits
 at the compute die's clock entry and clocks earliest, while its bank waits
 for the feed through the bond. Most of each allowance is the trees' own
 difference between the corners (bank slow 155.3 ps against lane fast 92.5
@@ -1102,8 +1106,8 @@ stack A lane's tree, also unmeasured for that stack. ``make spec-check`` runs
 the estimate on the committed files and compares both tables above.
 
 The split of one period (1250 ps) for typical paths follows, with the bond
-delay and the path's own skew allowance taken off first (A = 1250 - 10 - 87 =
-1153 ps for the far LSU link of stack A). Lengths are estimated from tile
+delay and the path's own skew allowance taken off first (A = 1250 - 10 - 97 =
+1143 ps for the far LSU link of stack A). Lengths are estimated from tile
 centres. The far LSU link of stack A runs from the ``lsu`` centre (40.32 um)
 across three lanes (241.92 um) to the middle of lane 3 (40.32 um), plus a
 quarter tile (20.16 um) across the row, 343 um in all. With three lanes
@@ -1113,7 +1117,7 @@ less than the 600 ps first estimated with a port buffer at every boundary.
 In stack B the bond strip of bank 4 is the east 23.04 um of lane 3, and its
 middle lies 69.12 um into the lane, which makes the path 372 um and 592 ps.
 On both far links the capture side's data-path estimate is its 40 ps of wire,
-so it takes 7 ps of the hold need in stack A and 6 ps in stack B, and the
+so it takes 7 ps of the hold need in both stacks, and the
 launch side's register and long route cover the rest without buffers.
 
 A lane link is shown at the bank with the largest allowance in its stack. On
@@ -1129,10 +1133,10 @@ all lane links had these estimates.
    =========================== =========== =========== ====== ============= ============== ============ =============
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
-   A, LSU to bank 3            563         140         87     923           230            100          7
-   B, LSU to bank 4            592         140         89     930           221            103          6
-   A, bank 1 to lane 1         140         140         99     570           571            93           26
-   B, bank 1 to lane 1         140         140         101    569           570            95           26
+   A, LSU to bank 3            563         140         97     915           228            110          7
+   B, LSU to bank 4            592         140         99     922           219            112          7
+   A, bank 1 to lane 1         140         140         109    565           566            101          28
+   B, bank 1 to lane 1         140         140         111    564           565            102          29
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface
