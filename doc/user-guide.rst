@@ -16,7 +16,7 @@ its bump in every copy. A lane placed MX therefore gets the same pin file as a
 lane placed R0. The rules behind each decision are in the specification, and
 the layout of every file is in "Data formats".
 
-This release is 1.2. ``d2dplan --version`` prints it, and ``package require
+This release is 1.3. ``d2dplan --version`` prints it, and ``package require
 d2d`` returns it in ``openroad``.
 
 The flow

@@ -1,5 +1,5 @@
 cmake_minimum_required(VERSION 3.20)
-project(d2dplan VERSION 1.2 LANGUAGES CXX)
+project(d2dplan VERSION 1.3 LANGUAGES CXX)
 
 set(CMAKE_CXX_STANDARD 20)
 set(CMAKE_CXX_STANDARD_REQUIRED ON)

@@ -204,4 +204,4 @@ source [file join $d2d::package_dir floorplan.tcl]
 source [file join $d2d::package_dir quick_place.tcl]
 source [file join $d2d::package_dir apply_changes.tcl]
 
-package provide d2d 1.2
+package provide d2d 1.3

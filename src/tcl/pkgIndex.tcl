@@ -1,1 +1,1 @@
-package ifneeded d2d 1.2 [list source [file join $dir d2d.tcl]]
+package ifneeded d2d 1.3 [list source [file join $dir d2d.tcl]]

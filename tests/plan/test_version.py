@@ -1,6 +1,6 @@
 import subprocess
 
-RELEASE = "1.2"
+RELEASE = "1.3"
 
 
 def test_version_prints_the_release(planner):

@@ -1,6 +1,6 @@
 # Release number of the d2d package
 
-set release 1.2
+set release 1.3
 
 test package_version {
   expect_equal "provided version" [package present d2d] $release
