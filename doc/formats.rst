@@ -342,7 +342,8 @@ block's arrival at 0 ps (rounded to 0.1 ps) and ``root_ramp.added_ps`` at
 each ramp is the mean over the blocks of the arrival there less the arrival
 at 0 ps. Every other figure is carried over. It stops with an error when a
 master has no hardened block, a log is missing, a log names another block or
-corner, a ramp has no figure or a block has no register on its clock.
+corner, a measurement line cannot be read, a ramp has no figure or two, or a
+block has no register on its clock.
 
 Decision file
 -------------

@@ -21,12 +21,16 @@ def read_log(path, design, corner):
     for line in path.read_text().splitlines():
         match = LINE.match(line.strip())
         if not match:
+            if line.startswith("tree_insertion"):
+                sys.exit(f"tree_figures: {path}: cannot read '{line}'")
             continue
         name, seen_corner, mean, registers, transition = match.groups()
         if name != design or seen_corner != corner:
             sys.exit(f"tree_figures: {path} measures {name} at {seen_corner}, not {design} at {corner}")
         if int(registers) == 0:
             sys.exit(f"tree_figures: {path} found no register at {transition} ps")
+        if float(transition) in figures:
+            sys.exit(f"tree_figures: {path} measures {transition} ps twice")
         figures[float(transition)] = float(mean)
     return figures
 

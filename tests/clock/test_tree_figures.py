@@ -144,6 +144,11 @@ REFUSALS = [
      lambda case: rewrite(case / "logs" / "bank_fast.log", r"^(tree_insertion bank fast \S+) 301 ", r"\1 0 "),
      ["bank"]),
     ("ramp_table_from_five", ramp_from_five, ["transition_ps", "ramp"]),
+    ("garbled_figure_line",
+     lambda case: rewrite(case / "logs" / "lsu_slow.log", r"^tree_insertion lsu slow (\S+) ", r"tree_insertion lsu slow x\1 "),
+     ["lsu_slow", "cannot read"]),
+    ("ramp_measured_twice",
+     lambda case: rewrite(case / "logs" / "lsu_fast.log", r"^(tree_insertion lsu fast .* 20)$", r"\1\n\1"), ["twice"]),
 ]
 
 
