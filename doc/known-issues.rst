@@ -65,13 +65,18 @@ the free site the block flow picks, loads the bottom die's feed to the top
 die's clock bump with one pin rather than the whole top-die clock net, and
 gives the top die's entry no corner dependence. The tree insertion of each
 master is measured on the baseline blocks of c76779a at 1920 nm and used for
-the planner's blocks too, and the 10 ps uncertainty that covers the rest
-rests on one re-routed planner run. In the release 1.2 run the routed lanes
-came 15 to 18 ps before the estimate at the slow corner (178.4 against
-193.2 ps on ``u_lane0``), and the routed clock check failed on 162 of 952
-transfers by at most 0.2 ps (bank 3 to lane 3, 96 ps allowed). The tree
-insertion of the 2880 nm blocks is measured by ``make tree-figures``, but
-that measurement has not yet been put into the stack's file. The CI stack's tree figures are assumed, not measured.
+the planner's blocks too. The estimate does not model how a block's own tree
+changes with its pins. In the release 1.1 and 1.2 runs the routed planner
+lanes came 12 to 18 ps before the estimate at the slow corner (178.4 against
+193.2 ps on ``u_lane0`` in 1.2), and the 1.2 routed clock check failed on 162
+of 952 transfers by at most 0.2 ps (bank 3 to lane 3, 96 ps allowed), so the
+uncertainty was raised from 10 to 20 ps. That is the worst error of one
+instance seen, not a bound. ``make tree-figures`` measured the 2880 nm
+baseline blocks (a6fe9e2), where the bank's tree came out 14.6 ps shorter
+than the 1920 nm figure, while the planner's routed banks had matched that
+figure within 6 ps. The file therefore keeps the 1920 nm figures, and the
+baseline, whose blocks clock differently, is budgeted with the same estimate.
+The CI stack's tree figures are assumed, not measured.
 ``flow/sta/check_clock.py`` compares the routed arrivals with the budgets and
 is the check of record. An instance named twice under one die in the clock
 file is not refused, because the JSON reader keeps the last entry.
@@ -214,6 +219,13 @@ slack to spend, so such an endpoint gets no buffer. OpenSTA's
 ECO never sees a pass-through's ``set_min_delay`` endpoint; those rest on
 ``repair_timing`` alone (the 6b0208c planner ``lane_ft`` left one at +8.0 ps
 at the tree).
+
+OpenROAD's ``remove_buffers`` given the 302 feedthrough buffers of the
+``lane_ft`` by name removed 2495 cells at global placement (a1dd049), and given
+them as one nested list it removed every buffer (4198). On the small test
+case it removed exactly the two named. The cause was not found. The flow no
+longer calls it there: ``free_feedthroughs.tcl`` joins the two port buffers by
+odb edits and stops unless exactly the intended cells are gone.
 
 A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
