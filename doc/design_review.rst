@@ -98,7 +98,7 @@ every one with no failure.
        and every registered signal's pin lay under its bump on the routed
        blocks: passing in the recorded run. Bump over pin on the routed
        blocks and routed die tops of stack A at 2880 nm, 3641 of 3641:
-       passing in the recorded run ("Release 1.2 run of stack A").
+       passing in the recorded run ("Release 1.3 run of stack A").
    * - 4
      - The site budget removed only the lane's SRAMs. A bank's four
        fakeram7_256x32 block about 263 signal sites of a 58 um tile. With the
@@ -128,15 +128,15 @@ every one with no failure.
        ``tests/plan/test_budgets.py`` (``test_budgets_fit_one_period``,
        ``test_far_link_takes_more_on_compute``): passing. Flat STA of the
        planner's stack A at 2880 nm: setup passing at both corners on both
-       dies (compute slow +172.5 ps, memory slow +32.8 ps) ("Release 1.2 run
+       dies (compute slow +163.8 ps, memory slow +33.0 ps) ("Release 1.3 run
        of stack A"). The block flow does give pass-through ports port
        buffers, because without them the wrapper's buffer drove the die-top
        hop and the next lane's wire, and flat timing counted 34 such pins
        over the slew limit (d35569b). A short ``lane_ft`` pass-through with
        both port buffers and the wrapper's buffer then missed its 57 ps
        window by 4.1 ps at block sign-off (6b0208c); the wrapper's buffer is
-       now removed where both ports have one, which is not yet run at full
-       size.
+       now removed where both ports have one, and the path took 42.4 ps of
+       its 57 (f0b8701).
    * - 6
      - The stock pin placer puts pins on the block edge on M4 and M5, under the
        hardened abstract's M1 to M7 blockage, so the baseline die top cannot
@@ -203,15 +203,15 @@ every one with no failure.
        ``tests/plan/test_clock_skew.py`` and ``make clock-test``, with the
        clock file's uncertainty: passing. Routed clock check
        (``flow/sta/check_clock.py``) of the planner's stack A at 2880 nm, 952
-       transfers with the 440 nm die clock: failing in the recorded run on
-       162 transfers, worst -0.2 ps, because the tree insertion figures come
-       from the 1920 nm blocks; flat STA hold at both corners, every bond
-       port timed against its own copy's registers: passing on both dies
-       (compute fast +30.3 ps, memory fast +12.0 ps) ("Release 1.2 run of
-       stack A"). Block-level hold of the planner's blocks against those
-       budgets: passing (final reports ``lsu`` +9.4, ``lane_ft`` +5.3,
-       ``bank`` +0.6 ps; ``signoff`` passes the ``lsu`` and ``bank``), see
-       the known issues for the ``lane_ft``'s setup miss.
+       transfers with the 440 nm die clock and a 20 ps uncertainty: passing
+       in the recorded run, worst margin 8.6 ps; flat STA hold at both
+       corners, every bond port timed against its own copy's registers:
+       passing on both dies (compute fast +30.2 ps, memory fast +5.7 ps)
+       ("Release 1.3 run of stack A"). Block-level hold of the planner's
+       blocks against those budgets: failing at sign-off on the ``bank``
+       (-4.6 ps) and the ``lane_ft`` (-2.2 ps), passing on the ``lsu``. With a
+       10 ps uncertainty (release 1.2) block hold passed and the clock check
+       failed by 0.2 ps; see the known issues.
    * - 10
      - With straight feedthroughs a channel keeps its number through every
        lane. The LSU link to bank 2 enters lane 0 on channel 2, so lane 2

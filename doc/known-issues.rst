@@ -238,39 +238,49 @@ stack's die tops.
 Stack A runs
 ------------
 
-Figures below come from the release 1.2 run of commit 6b0208c at 2880 nm
-("Release 1.2 run of stack A") unless another run is named.
+Figures below come from the release 1.3 run of commit f0b8701 at 2880 nm
+("Release 1.3 run of stack A") unless another run is named.
 
-The planner's ``lane_ft`` fails block sign-off on slack, with setup -4.1 ps
-on 2 of 375 endpoints. The path is a short pass-through from
-``ft_bank_lsu_ready_w0[0]`` to ``ft_bank_lsu_ready_b[0]`` with a
-``set_max_delay`` of 57 ps and a hold share of 22 ps. It passed three cells
-(a port buffer, ``u_ft_37`` and a port buffer), 61.1 ps at the slow corner
-after sizing to SLVT, while the planner costs a pass-through as one buffer
-stage. The baseline's ``lane_ft`` setup WNS fell from +27.4 to +7.1 ps for
-the same reason on its own budgets. The block flow now removes a ``u_ft_N``
-that stands between two port buffers, which has not yet been run at full
-size. The planner's ``lsu`` and ``bank`` pass every check that ``signoff``
-runs, the ``bank`` with 1.9 ps of hold. This is the fourth attempt at the
+The planner's ``bank`` and ``lane_ft`` fail block sign-off on output hold,
+while flat STA of both dies meets every bond port at both corners and the
+routed clock check passes. The ``bank`` misses by 4.6 ps on 16 of 129
+endpoints (``rsp_flit[9]``, -9.0 ps and TNS -124.1 ps in the final ORFS
+report). Its output minimum delay is 62 ps, the path already holds two hold
+buffers, and the hold ECO found no buffer that its 45 ps of setup slack
+could pay for within the 15 ps setup margin. The ``lane_ft`` misses by
+2.2 ps on 3 of 375 endpoints, on the pass-through from
+``ft_bank_cmd_flit_w0[13]`` to ``ft_bank_cmd_flit_b[13]``, whose two port
+buffers are faster at the fast corner than its 15 ps minimum delay with
+sign-off's pessimism; the hold ECO does not see ``set_min_delay`` endpoints.
+Both misses follow from the clock estimate's uncertainty, which went from 10
+to 20 ps in this release and widened every transfer's skew allowance and hold
+need by 10 ps. Release 1.2, with 10 ps, met block-level hold on all three
+blocks but missed the routed clock check by 0.2 ps. The cause of the
+estimate's error is now measured: the planner's ``lane_ft`` tree is 128.1 ps
+at the slow corner (84.7 at the fast), against 142.2 ps in the clock file and
+143.6 ps on the baseline's ``lane_ft``, because its pins and registers sit
+differently. The fix not yet run is an estimate with the planner's own tree
+figures and the uncertainty back at 10 ps. This is the fifth attempt at the
 timing bar: 1.0 planned from a low clock estimate, its second pass missed
-setup and hold in the blocks, and 1.1 met the die-level bar but missed
-block-level hold by 3 to 11 ps.
+setup and hold in the blocks, 1.1 met the die-level bar but missed block
+hold by 3 to 11 ps, and 1.2 met block hold but missed the clock check by
+0.2 ps and one pass-through's setup by 4.1 ps.
 
-The routed clock check of the planner run fails by 0.2 ps, as described
-under "Specification". Flat STA meets every bond port on both dies at both
-corners, since it times each port against its own copy's registers.
+The ``lane_ft`` pass-through that missed setup in release 1.2 now passes two
+port buffers, 42.4 ps against its 57 ps window (the block flow removes a
+``u_ft_N`` between two port buffers). A pass-through that short has a
+window of 15 to 57 ps here, so two SLVT buffers sit near its fast end.
 
-Internal setup WNS is behind the baseline on both dies: compute +225.6
-against +238.4 ps (-12.8 ps), memory +381.9 against +420.1 ps (-38.2 ps).
-Fast hold is within 1.0 ps and every TNS is 0. The compute gap fell from
-31.4 ps in release 1.1 once both flows hardened the lane from the same
-netlist. The memory die's worst path runs from the register ``cmd_addr[5]``
-through a hold buffer that repair put on its output (39.6 ps) to an SRAM
-address, with the SRAM clocked 32 ps before the register, and the bank's
-netlist is the same in both flows. The baseline's rerun noise was not
-measured at this commit (a routing seed 2 run was stopped to free the cores),
-so whether these gaps exceed it is open. In release 1.1 the memory die was
-16.7 ps ahead.
+Internal setup WNS of the compute die is 27.3 ps behind the baseline's
+(+225.1 against +252.4 ps at the slow corner). The planner's worst internal
+path there is the recovery path from the lane's reset synchronizer to its
+accumulators in ``u_lane0``, and the baseline's is the ``lsu``'s reset
+synchronizer to its receive counters. The memory die is 2.5 ps ahead
+(+399.7 against +397.2 ps), and fast hold is within 0.3 ps on both dies.
+Every TNS is 0. The baseline's rerun noise was not measured, so whether the
+compute gap exceeds it is open. In release 1.2 the gaps were 12.8 ps
+(compute) and 38.2 ps (memory), with both dies' blocks built to other
+budgets.
 
 The block flow's margins were set in release 1.1. A hold margin of 10 ps
 with a 15 ps setup margin (ba854fa) met setup in every block but left the
@@ -295,7 +305,8 @@ The compute die grid misses its 10 mV share at the design figure of
 meets 35 mV at that figure. With OpenSTA's power, which puts more than the
 design figure on the ``lane_ft``, the compute die grid drops 21.0 / 24.3 mV
 (baseline) and 21.1 / 24.4 mV (planner), and the VSS path through the
-``lane_ft`` reaches 36.0 mV in both runs. The
+``lane_ft`` reaches 37.0 mV (baseline) and 35.7 mV (planner) in the release
+1.3 run. The
 memory die grid (0.12 mV), the bond estimate (0.34 mV) and the partition
 grids (at most 5.0 mV at the design figure) pass.
 
@@ -305,9 +316,13 @@ RTL to its GDS. They are judged by the router's DRC, ``check_antennas`` on the
 die-top nets and the electrical limits in flat STA, and no DRC deck runs on
 them.
 
-Block sign-off and the bank's point proof of the release ran by hand in the
-release clone as soon as each flow's blocks were done, and ``make release-a``
-then ran them again into the same folders, with the same verdicts.
+Block sign-off and the planner's die equivalence of release 1.3 ran by hand
+in the release clone as soon as each flow's blocks were done. ``make
+release-a`` ran through its drop analysis and die equivalence and was stopped
+before its own sign-off and point-proof stages, so the bank's point proofs
+were not run at f0b8701 (they were proved in release 1.2). The baseline's
+rerun noise was not measured either: a routing seed 2 baseline was started in
+the same clone and stopped with its blocks in detailed routing to free the cores.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper

@@ -65,52 +65,57 @@ power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make equi
 SIGNOFF_RUN=baseline|planner|edge`, `make release-a`, and `make rebuild-all`, which
 rebuilds every result of stack A from the committed files.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the planner on the nine-instance stack A at the 2880 nm pitch.
-Its figures come from one run of `make release-a` at commit 6b0208c from a
-clean clone with an empty build folder (run record "Release 1.2 run of stack
-A"), in which the baseline was rebuilt with the same floorplans, die tops,
-die clock and block flow as the planner's stack. Block sign-off and the
-bank's point proof ran by hand in the same clone, in fresh processes, and the
-release target ran them again into the same folders. Later commits change
-documents, run records and the flow for the next run only, and are named
-where they matter.
+Release 1.3 is the planner on the nine-instance stack A at the 2880 nm pitch.
+Its figures come from `make release-a` at commit f0b8701 from a clean clone
+with an empty build folder (run record "Release 1.3 run of stack A"), in
+which the baseline was rebuilt with the same floorplans, die tops, die clock,
+clock estimate and block flow as the planner's stack. Block sign-off and the
+planner's die equivalence ran by hand in the same clone, in fresh processes,
+as soon as their blocks were done. The release target ran through its drop
+analysis and die equivalence and was stopped before its own sign-off and
+point-proof stages, so block verdicts come from the hand runs and the bank's
+point proof was not run at this commit. `release-status.txt` ends with
+`planner-a 2` (its first pass compared before the baseline was done; the
+second pass, `planner-a-compare`, exits 0), `ir-baseline 2` and
+`ir-planner 2` (the compute die grid and the `lane_ft` VSS path). Later commits change documents and run records only.
 
 ### Bars of the request
 
-| bar | baseline (6b0208c) | planner (6b0208c) | state |
+| bar | baseline (f0b8701) | planner (f0b8701) | state |
 |---|---|---|---|
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 before and after routing | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 201 bond ports fail, setup -652.9 ps; compute fast: 4 fail, -99.5 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +32.8 ps, memory fast hold +12.0 ps) | met at the die level; the planner's `lane_ft` misses setup by 4.1 ps at block sign-off and the routed clock check misses by 0.2 ps (below) |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +238.4, fast hold +24.1; memory: setup +420.1, fast hold +22.9; every TNS 0 | compute: setup +225.6 (-12.8), fast hold +23.1 (-1.0); memory: setup +381.9 (-38.2), fast hold +23.9; every TNS 0 | not met on setup of either die; rerun noise not measured at this commit |
-| no new DRC violation | 0 on every block and both die tops | 0 on every block and both die tops (router; antenna check of the die tops) | met |
-| interface routed length at least 15% below the baseline | 235,489 um | 82,254.6 um, 65.1% below | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 195 bond ports fail, setup -595.1 ps; compute fast: 2 fail, -73.3 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +33.0 ps, memory fast hold +5.7 ps); routed clock check passes, worst margin 8.6 ps | met at the die level; the planner's `bank` and `lane_ft` miss output hold at block sign-off (below) |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +252.4, fast hold +23.1; memory: setup +397.2, fast hold +23.7; every TNS 0 | compute: setup +225.1, fast hold +25.3; memory: setup +399.7, fast hold +23.4; every TNS 0 | not met on compute setup (-27.3 ps); memory setup +2.5 ps and compute hold +2.2 ps ahead, memory hold 0.3 ps behind; rerun noise not measured |
+| no new DRC violation | 0 on every block; die tops 0, 0 (router; antenna check) | 0 on every block and both die tops (router; antenna check of the die tops) | met |
+| interface routed length at least 15% below the baseline | 236,035 um | 82,500.9 um, 65.0% below | met |
 
 Blocks, from the final ORFS reports (setup at slow, hold at fast): baseline
-`lsu` +140.1 / +8.5 ps, `lane_ft` +7.1 / +13.8, `bank` +148.9 / +7.0;
-planner `lsu` +18.2 / +9.4, `lane_ft` -4.1 / +5.3, `bank` +13.2 / +0.6.
-`signoff` passes every check that it can run on every baseline block and on
-the planner's `lsu` and `bank`. The planner's `lane_ft` fails slack only, on
-a short pass-through from `ft_bank_lsu_ready_w0[0]` to
-`ft_bank_lsu_ready_b[0]` whose 57 ps window held three cells (61.1 ps): a
-port buffer, the wrapper's `u_ft_37` and a second port buffer.
+`lsu` +101.6 / +11.6 ps, `lane_ft` +15.5 / +15.2, `bank` +112.9 / +11.3;
+planner `lsu` +16.4 / +3.0, `lane_ft` +14.6 / -2.5, `bank` +18.2 / -9.0
+(TNS -124.1). `signoff` passes every check it ran on the planner's `lsu`. The
+planner's `lane_ft` fails slack only, with output hold -2.2 ps on 3 of 375
+endpoints, on the pass-through from `ft_bank_cmd_flit_w0[13]` to
+`ft_bank_cmd_flit_b[13]`. The planner's `bank` fails slack only, with output
+hold -4.6 ps on 16 of 129 endpoints (`rsp_flit[9]`).
+Every baseline block passes the 19 checks that `signoff` ran; power and ir
+stay open without a block bench.
 
-The planner's blocks now meet hold at block level, which release 1.1 missed
-on all three. Three changes did it: a bond input's minimum delay no longer
-counts the capture register's hold time twice, a hold ECO of the block flow
-buffers or swaps to RVT the cells of endpoints that repair leaves short, and
-the wrapper's feedthrough buffers survive the stock buffer removal. The
-routed clock check fails by 0.2 ps on 162 of 952 transfers (bank 3 to lane 3,
-96 ps allowed, 96.2 routed), because the routed lanes clock 15 to 18 ps
-before the floorplan estimate, whose tree insertion figures still come from
-the 1920 nm blocks. Flat STA, which times each bond port against its own
-copy's registers, meets every bond port. With the same lane netlist in both
-flows the compute die's internal setup gap fell from 31.4 to 12.8 ps. The
-memory die is now 38.2 ps behind, on a path from `cmd_addr[5]` through a
-39.6 ps hold buffer to an SRAM address, with the SRAM clocked 32 ps before
-the register.
+Two changes went into this release. The block flow removes a wrapper
+feedthrough buffer that stands between two port buffers, which took the short
+`lane_ft` pass-through that missed setup in release 1.2 from 61.1 to 42.4 ps
+against its 57 ps window. And the clock estimate's uncertainty went from 10
+to 20 ps, because the routed planner lanes had clocked 12 to 18 ps before
+the estimate. The routed clock check now passes, but every transfer's skew
+allowance grew by 10 ps and its hold need with it, and the planner's `bank`
+outputs and a fast `lane_ft` pass-through came out short of hold at block
+level, where release 1.2 met it. Flat STA of both dies, which times each
+bond port against its real capture registers, still meets every bond port.
+The planner's own blocks measured afterwards show the cause of the lanes'
+error: the planner's `lane_ft` tree is 128.1 ps at the slow corner against
+142.2 ps in the clock file and 143.6 ps in the baseline's `lane_ft`.
 
 ### Other figures of the release run
 
@@ -118,16 +123,12 @@ the register.
 |---|---|---|
 | die tops: unrouted nets, DRC, antenna | 0, 0, 0 on both dies | 0, 0, 0 on both dies |
 | undriven partition inputs of the routed dies (`check_driven`) | 0 | 0 |
-| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 5.1 ps | fails, 162 transfers over, worst -0.2 ps |
-| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1095 / 100, 42 / 0 | 8 / 4, 0 / 0 |
-| each die's netlist against its RTL (`make equiv`) | both equal | both equal |
-| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.0 / 24.3; the `lane_ft` VSS path with OpenSTA power 36.0 mV of 35; every other figure passes | the same, with OpenSTA power 21.1 / 24.4 mV on the compute die grid |
-| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lsu` and `bank` pass their 19 checks (hold +14.5 and +1.9 ps); `lane_ft` fails slack, setup -4.1 ps on 2 of 375 endpoints |
-| the bank's last two equivalence points (`decide_points.py`) | proved | proved |
-
-`release-status.txt` of the run ends with `planner-a 2` (the clock check),
-`ir-baseline 2` and `ir-planner 2` (the compute die grid) and
-`signoff-planner 2` (the `lane_ft`); every other stage exits 0.
+| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 17.8 ps (its single 109 ps allowance) | pass, worst margin 8.6 ps (bank 3 to lane 3, 106 allowed, 97.4 routed) |
+| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1116 / 100, 42 / 0 | 9 / 4, 0 / 0 |
+| each die's netlist against its RTL (`make equiv`) | both equal | both equal, and the planted swap and drop refused on each die |
+| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.0 / 24.3; the `lane_ft` VSS path with OpenSTA power 37.0 mV of 35; partition grids, memory die grid, bond estimate and every other path pass | compute die grid as the baseline, with OpenSTA power 21.1 / 24.4 mV; the `lane_ft` VSS path with OpenSTA power 35.7 mV of 35; the rest pass |
+| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lsu` passes every check that ran; `lane_ft` and `bank` fail slack only (output hold -2.2 and -4.6 ps) |
+| the bank's last two equivalence points (`decide_points.py`) | not run at this commit (proved in release 1.2) | not run at this commit; the `rtl` check leaves the same 2 of 6986 points to random cycles |
 
 The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
 2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of
@@ -136,27 +137,31 @@ has north-south M9 straps, 1600 nm wide at 2880 nm, and misses its 10 mV
 share because the package feeds the die at its north and south edges only
 (run record "Compute die grid at the design figure").
 
-Releases 1.0 (f648954, 1920 nm) and 1.1 (c99e90b, 2880 nm) are recorded in
-the run records "Release 1.0 run of stack A" and "Release 1.1 run of stack A
-at 2880 nm".
+Releases 1.0 (f648954, 1920 nm), 1.1 (c99e90b, 2880 nm) and 1.2 (6b0208c)
+are recorded in the run records "Release 1.0 run of stack A", "Release 1.1
+run of stack A at 2880 nm" and "Release 1.2 run of stack A". Release 1.2 met
+block-level hold on all three planner blocks, missed setup by 4.1 ps on one
+`lane_ft` pass-through, and missed the routed clock check by 0.2 ps.
 
-### What release 1.2 contains
+### What release 1.3 contains
 
-- `d2dplan` 1.2: bump and pin planning, feedthroughs, budgets per transfer
+- `d2dplan` 1.3: bump and pin planning, feedthroughs, budgets per transfer
   with each transfer's skew from a clock arrival file (`--clocks`) plus the
   file's uncertainty, a bond input's minimum delay of the hold margin less
   its hold share, budget lines for package ports, resets and the clock pin,
   tie-low outputs beside unused channel inputs, the 3Dblox assembly and
   reasons; `d2dplan --version`.
-- The Tcl package `d2d` 1.2 and the mating checker `d2dcheck`.
+- The Tcl package `d2d` 1.3 and the mating checker `d2dcheck`.
 - A user guide (`doc/user-guide.rst`), tried on the reduced stack.
 - Stack A at 2880 nm with 80640 nm tiles. The CI stack stays at 1920 nm.
 - Block flow, shared by the baseline: hold repaired to 20 ps with a 15 ps
   setup margin, slew repaired to 70% of the limit, a hold ECO after the tree
   and after global routing (`hold_eco.tcl`), the wrapper's feedthrough
-  buffers kept through global placement and given port buffers, and the
-  lane hardened from its own synthesized netlist and a gate-level wrapper in
-  both flows.
+  buffers kept through global placement and given port buffers, a wrapper
+  buffer between two port buffers removed, and the lane hardened from its
+  own synthesized netlist and a gate-level wrapper in both flows.
+- Stack A's clock estimate with a 20 ps uncertainty, and `make
+  tree-figures`, which measures each master's tree on a run's routed blocks.
 - Flows: a 440 nm die clock on M8 and M9, the floorplan clock estimate, M9
   supply straps, the routed clock check, the check of undriven partition
   inputs, die-level electrical and antenna checks, drop analysis at the
@@ -170,15 +175,16 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 5b98394 with an empty HOME:
-14 of 14 targets in 17 minutes 43 seconds. `make ci-stack` (19 steps,
-1057 s, beside the other targets) routes both die tops of the reduced stack
-at 1920 nm with the M9 straps and the 440 nm die clock, requires them clean
-and checks that every partition input is driven. The planted-bug table has
-10 rows (one equivalent, nine caught), five of them in the planner's
-planning steps and its budget SDC writer, and `make mutants` caught all nine
-in that run (610 s). Later commits change documents and run records only.
-The testbench plants five more bugs in the RTL, all caught.
+`bash .ci/run` passed on a clean clone of commit f0b8701 with an empty HOME:
+14 of 14 targets. That run shared the machine with the release run and took
+about 40 minutes, `make ci-stack` (19 steps) 1986 s of it; alone, CI took
+17 minutes 43 seconds at 5b98394. `make ci-stack` routes both die tops of
+the reduced stack at 1920 nm with the M9 straps and the 440 nm die clock,
+requires them clean and checks that every partition input is driven. The
+planted-bug table has 10 rows (one equivalent, nine caught), five of them in
+the planner's planning steps and its budget SDC writer, and `make mutants`
+caught all nine. The testbench plants five more bugs in the RTL, all caught.
+CI_LATER
 
 ### Parts
 
@@ -187,7 +193,7 @@ The testbench plants five more bugs in the RTL, all caught.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
-| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the die-level timing bar is met, the planner's `lane_ft` misses setup by 4.1 ps at block sign-off, the routed clock check misses by 0.2 ps, and internal setup on both dies and the compute die grid are missed |
+| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the die-level timing bar, mating and length are met, the planner's `bank` and `lane_ft` miss output hold at block sign-off by 4.6 and 2.2 ps, compute die internal setup is 27.3 ps behind the baseline, and the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
 | stack B and the netlist drop | not started; there is no stack B case |
 
