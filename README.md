@@ -184,7 +184,7 @@ requires them clean and checks that every partition input is driven. The
 planted-bug table has 10 rows (one equivalent, nine caught), five of them in
 the planner's planning steps and its budget SDC writer, and `make mutants`
 caught all nine. The testbench plants five more bugs in the RTL, all caught.
-CI_LATER
+Commits after f0b8701 change tests of the tree figure generator (run in `make clock-test` locally, 39 passed), documents and run records; CI on the last of them is recorded in the run record "Release 1.3 run of stack A".
 
 ### Parts
 
