@@ -231,9 +231,11 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI took 17 minutes 43 seconds at commit 5b98394. ``make ci-stack`` is most
-of it (1057 s) and runs beside the other targets, and it routes the reduced
-stack's die tops.
+CI took 17 minutes 43 seconds at commit 5b98394 and about 36 minutes at
+77ba057 on an otherwise idle machine, over the 20 minutes aimed at. ``make
+ci-stack`` is most of it (1057 s, then 1922 s) and runs beside the other
+targets, and it routes the reduced stack's die tops. Why it grew was not
+analysed.
 
 Stack A runs
 ------------

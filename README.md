@@ -184,7 +184,11 @@ requires them clean and checks that every partition input is driven. The
 planted-bug table has 10 rows (one equivalent, nine caught), five of them in
 the planner's planning steps and its budget SDC writer, and `make mutants`
 caught all nine. The testbench plants five more bugs in the RTL, all caught.
-Commits after f0b8701 change tests of the tree figure generator (run in `make clock-test` locally, 39 passed), documents and run records; CI on the last of them is recorded in the run record "Release 1.3 run of stack A".
+`bash .ci/run` passed again on a clean clone of 77ba057 with an empty HOME,
+14 of 14 targets in about 36 minutes with the machine otherwise idle, of
+which `make ci-stack` took 1922 s. That is over the 20 minutes aimed at;
+`ci-stack` has grown from 1057 s at 5b98394 and its cause was not analysed.
+Later commits change documents only.
 
 ### Parts
 

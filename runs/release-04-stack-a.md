@@ -139,3 +139,7 @@ sta-a SEED=2`) was started in the release clone and stopped with its blocks
 in detailed routing. The planner's own tree figures were not tried in a run.
 The compute die's internal gap (-27.3 ps, the lane's reset recovery path) was
 not analysed further.
+
+CI (`bash .ci/run`, clean clone, empty HOME) passed 14 of 14 targets at
+f0b8701 (about 40 minutes beside the release run) and at 77ba057 (about
+36 minutes alone, `ci-stack` 1922 s).
