@@ -382,8 +382,11 @@ The uncertainty covers the estimate's error against the routed dies,
 including the tree insertion of blocks that are hardened again after the
 plan. After routing, ``flow/sta/check_clock.py`` rebuilds the file from flat
 STA of both dies and fails when any transfer sees more skew than its budget
-allowed. The baseline takes its single skew allowance as the worst of the
-same estimate over all its bonded instance pairs, with the uncertainty added.
+allowed. The baseline takes its single skew allowance as the worst of its
+own estimate over all its bonded instance pairs, with the uncertainty added.
+Its estimate is made the same way from the tree insertion of the baseline's
+own blocks, since the two flows place a master's pins differently and its
+tree differs with them.
 
 Ports outside the plan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,22 +1038,28 @@ alone gives 45.8 ps of hold at the fast corner.
 
 For stack A the estimate gives the arrivals below, as the clock arrival file
 holds them: each die's entry from the common source, and each instance's
-registers from its own die's entry. The tree insertion of each master was
-measured on the baseline blocks of the 1920 nm freeze and is recorded in
-``tests/cases/stack_a/clock_trees.json``. On the 2880 nm baseline blocks
-``make tree-figures`` gave the ``lsu`` 6 ps more at the slow corner, the lane
-1.4 ps more and the bank 14.6 ps less, but the routed planner dies at 2880 nm
-came within 6 ps of the older figures on the bank and the ``lsu``, so the
-file keeps them for the planner's blocks. The lanes nearest the middle of the
-compute die see the least die-top wire, but with the 440 nm wire the
-die-level part differs by less than 5 ps between partitions. Most of it is
-the package driver's delay on about 90 fF and the tree's growth with the
-ramp, both larger at the slow corner, and the ``lsu`` arrives last because
-its own tree is the slowest. The memory die's entry lies 17.3 ps (slow) and
-14.5 ps (fast) behind the compute die's, which is the feed from the compute
-die's entry to the bond site plus the 10 ps bond. The file's uncertainty is
-20 ps, the worst error of one instance's estimate against the routed planner
-dies at 2880 nm (lanes 12 to 18 ps early) rounded up.
+registers from its own die's entry. Each flow's estimate takes the tree
+insertion of its own blocks, measured by ``make tree-figures`` on the routed
+blocks of the release 1.3 run of stack A: the planner's in
+``tests/cases/stack_a/clock_trees.json`` and the baseline's in
+``clock_trees.baseline.json`` beside it. The two differ most on the lane
+(128.1 ps for the planner's ``lane_ft`` against 143.8 ps at the slow corner),
+whose pins stand under their bumps over the whole tile in the planner's
+block and in edge columns in the baseline's. The baseline bank's tree
+measured 140.7 ps in one run and 155.1 ps in the next, so a master's tree
+moves by up to 15 ps when its block is hardened again. The lanes nearest the
+middle of the compute die see the least die-top wire, but with the 440 nm
+wire the die-level part differs by less than 5 ps between partitions. Most
+of it is the package driver's delay on about 90 fF and the tree's growth
+with the ramp, both larger at the slow corner, and the ``lsu`` arrives last
+because its own tree is the slowest. The memory die's entry lies 17.3 ps
+(slow) and 14.5 ps (fast) behind the compute die's, which is the feed from
+the compute die's entry to the bond site plus the 10 ps bond. Each file's
+uncertainty is 10 ps: with its own flow's figures, the worst error of a
+transfer's estimated skew against that flow's routed dies of the same run was
+8.7 ps for the planner (bank 3 to lane 3) and 8.4 ps for the baseline (``lsu``
+to bank 1). Both errors are measured on the run that gave the figures, so the
+routed clock check of each later run is what bounds them.
 
 .. table:: Clock arrival estimate
 
@@ -1058,16 +1067,16 @@ dies at 2880 nm (lanes 12 to 18 ps early) rounded up.
    stack A          slow (ps)  fast (ps)
    ================ ========== ==========
    compute entry    0.0        0.0
-   u_lsu            207.7      130.0
-   u_lane0          193.2      120.1
-   u_lane1          190.0      116.8
-   u_lane2          193.2      120.1
-   u_lane3          194.7      121.6
+   u_lsu            214.3      136.0
+   u_lane0          177.8      111.7
+   u_lane1          174.6      108.4
+   u_lane2          177.8      111.7
+   u_lane3          179.3      113.1
    memory entry     17.3       14.5
-   u_bank0          192.2      119.8
-   u_bank1          190.7      118.3
-   u_bank2          190.7      118.3
-   u_bank3          192.2      119.8
+   u_bank0          187.3      118.2
+   u_bank1          185.8      116.7
+   u_bank2          185.8      116.7
+   u_bank3          187.3      118.2
    ================ ========== ==========
 
 As an example, the LSU link to bank 3 is launched at 130.0 ps with the compute
@@ -1082,19 +1091,19 @@ lane.
    ============== ====== ====== ====== ====== ======
    link           bank 0 bank 1 bank 2 bank 3 bank 4
    ============== ====== ====== ====== ====== ======
-   A, LSU link    97     96     96     97     --
-   A, lane link   107    109    106    106    --
-   B, LSU link    99     99     102    99     99
-   B, lane link   109    111    108    107    107
+   A, LSU link    89     91     91     89     --
+   A, lane link   101    102    99     99     --
+   B, LSU link    96     97     101    97     96
+   B, lane link   102    104    101    101    101
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
 
 Every allowance of stack A is set by a fast compute die against a slow memory
-die. The largest is on the lane link of bank 1 (109 ps), because lane 1 sits
+die. The largest is on the lane link of bank 1 (102 ps), because lane 1 sits
 at the compute die's clock entry and clocks earliest, while its bank waits
 for the feed through the bond. Most of each allowance is the trees' own
-difference between the corners (bank slow 155.3 ps against lane fast 92.5
+difference between the corners (bank slow 151.5 ps against lane fast 84.7
 ps), which the die clock cannot change.
 
 Stack B has no committed placements, so its figures are estimated on a layout
@@ -1106,8 +1115,8 @@ stack A lane's tree, also unmeasured for that stack. ``make spec-check`` runs
 the estimate on the committed files and compares both tables above.
 
 The split of one period (1250 ps) for typical paths follows, with the bond
-delay and the path's own skew allowance taken off first (A = 1250 - 10 - 97 =
-1143 ps for the far LSU link of stack A). Lengths are estimated from tile
+delay and the path's own skew allowance taken off first (A = 1250 - 10 - 89 =
+1151 ps for the far LSU link of stack A). Lengths are estimated from tile
 centres. The far LSU link of stack A runs from the ``lsu`` centre (40.32 um)
 across three lanes (241.92 um) to the middle of lane 3 (40.32 um), plus a
 quarter tile (20.16 um) across the row, 343 um in all. With three lanes
@@ -1133,10 +1142,10 @@ all lane links had these estimates.
    =========================== =========== =========== ====== ============= ============== ============ =============
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
-   A, LSU to bank 3            563         140         97     915           228            110          7
-   B, LSU to bank 4            592         140         99     922           219            112          7
-   A, bank 1 to lane 1         140         140         109    565           566            101          28
-   B, bank 1 to lane 1         140         140         111    564           565            102          29
+   A, LSU to bank 3            563         140         89     921           230            102          7
+   B, LSU to bank 4            592         140         96     925           219            109          7
+   A, bank 1 to lane 1         140         140         102    569           569            95           27
+   B, bank 1 to lane 1         140         140         104    568           568            97           27
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface

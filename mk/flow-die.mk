@@ -41,6 +41,11 @@ clock-check-a:
 
 baseline: baseline-plan baseline-blocks die-tops
 
+# Each flow's clock estimate takes the tree insertion of its own blocks: the
+# baseline's from clock_trees.baseline.json where the stack has one, else from
+# the stack's clock_trees.json, which the planner reads.
+BASELINE_TREES = $(firstword $(wildcard $(STACK_DIR)/clock_trees.baseline.json) $(STACK_DIR)/clock_trees.json)
+
 # Bump assignment in signal order, the lane wrapper and the rewritten die tops
 baseline-plan:
 	test -n "$(STACK_RTL)" || { echo "baseline: STACK_RTL is not set for $(STACK)" >&2; exit 2; }
@@ -54,7 +59,7 @@ baseline-plan:
 	done
 	$(DIE_PYTHON) flow/stack/clock_estimate.py --bumpplan $(STACK_DIR)/bumpplan.json \
 	  --placements $(foreach die,$(DIES),$(STACK_DIR)/$(die).placement.json) \
-	  --trees $(STACK_DIR)/clock_trees.json --out $(RUN)/plan/clocks.json
+	  --trees $(BASELINE_TREES) --out $(RUN)/plan/clocks.json
 	$(DIE_PYTHON) flow/baseline/baseline_plan.py --bumpplan $(STACK_DIR)/bumpplan.json --clocks $(RUN)/plan/clocks.json \
 	  $(foreach die,$(DIES),--placement $(die)=$(STACK_DIR)/$(die).placement.json \
 	    --netlist $(die)=$(RUN)/plan/$(die)_die.json) \
@@ -145,26 +150,34 @@ clock-check:
 	$(DIE_PYTHON) flow/sta/check_clock.py --bumpplan $(STACK_DIR)/bumpplan.json --plan $(RUN)/plan \
 	  --sta $(RUN)/sta --estimate $(RUN)/plan/clocks.json --out $(RUN)/sta/clocks.routed.json
 
-# Tree insertion of each master on the run's routed blocks, at every root
-# ramp of the stack's clock tree file, written as a new tree file:
+# Tree insertion of each master on a run's routed blocks, at every root ramp
+# of the stack's clock tree file, written as a new tree file that keeps the
+# starting file's uncertainty, die wire and driver:
 #   make tree-figures STACK=stack_a TREE_SOURCE="baseline run of commit ..."
+# The planner's chain keeps its blocks elsewhere:
+#   make tree-figures STACK=stack_a RUN=build/stack/stack_a/trees-run \
+#     TREE_HARDEN=build/stack/stack_a/harden.txt TREE_BLOCKS=build/stack/stack_a/blocks/stack_a
 TREE_SOURCE ?= $(RUN)
+TREE_START ?= $(STACK_DIR)/clock_trees.json
+TREE_HARDEN ?= $(RUN)/plan/harden.txt
+TREE_BLOCKS ?= $(RUN)/blocks/$(STACK)
 
 tree-figures:
+	test -f $(TREE_HARDEN) || { echo "tree-figures: no $(TREE_HARDEN)" >&2; exit 2; }
 	mkdir -p $(RUN)/trees
-	transitions="$$($(DIE_PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["root_ramp"]["transition_ps"])' $(STACK_DIR)/clock_trees.json)"; \
+	transitions="$$($(DIE_PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["root_ramp"]["transition_ps"])' $(TREE_START))"; \
 	while read master hardened wrapper; do \
 	  for corner in slow fast; do \
 	    PLATFORM_DIR=$(DIE_PLATFORM) TREE_CORNER=$$corner TREE_DESIGN=$$hardened TREE_TRANSITIONS="$$transitions" \
-	    TREE_NETLIST=$(RUN)/blocks/$(STACK)/$$hardened/results/asap7/$$hardened/hard/6_final.v \
-	    TREE_SPEF=$(RUN)/blocks/$(STACK)/$$hardened/results/asap7/$$hardened/hard/6_final.spef \
+	    TREE_NETLIST=$(TREE_BLOCKS)/$$hardened/results/asap7/$$hardened/hard/6_final.v \
+	    TREE_SPEF=$(TREE_BLOCKS)/$$hardened/results/asap7/$$hardened/hard/6_final.spef \
 	    TREE_CLOCK_PORT=$$(for entry in $(foreach m,$(STACK_MASTERS),$(m)=$($(m)_CLOCK_PORT)); do \
 	      [ "$${entry%%=*}" = "$$master" ] && echo $${entry#*=}; done) \
 	    sta -no_init -no_splash -exit flow/sta/tree_insertion.tcl > $(RUN)/trees/$${hardened}_$$corner.log 2>&1 \
 	      || { echo "tree insertion of $$hardened at $$corner failed, see $(RUN)/trees/$${hardened}_$$corner.log" >&2; exit 1; }; \
 	  done; \
-	done < $(RUN)/plan/harden.txt
-	$(DIE_PYTHON) flow/sta/tree_figures.py --trees $(STACK_DIR)/clock_trees.json --harden $(RUN)/plan/harden.txt \
+	done < $(TREE_HARDEN)
+	$(DIE_PYTHON) flow/sta/tree_figures.py --trees $(TREE_START) --harden $(TREE_HARDEN) \
 	  --logs $(RUN)/trees --source "$(TREE_SOURCE)" --out $(RUN)/trees/clock_trees.json
 
 length:

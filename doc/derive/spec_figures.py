@@ -846,14 +846,22 @@ def check_cases(root, f, checker, spec_path):
                          "present, but the test stacks take their skew from clock_trees.json")
         else:
             checker.expect("%s timing.die_skew_ps absent" % stack, 1, 1)
-        try:
-            with open(os.path.join(folder, "clock_trees.json")) as handle:
-                trees = json.load(handle)
-            for master, entry in trees["masters"].items():
-                size = [lsu_width, side] if master == "lsu" else [side, side]
-                checker.same("%s clock_trees %s tile_nm" % (stack, master), entry["tile_nm"], size)
-        except (OSError, ValueError, KeyError) as error:
-            checker.fail("%s clock_trees.json" % stack, error)
+        # The planner's tree file, and the baseline's where the stack has one
+        tree_files = ["clock_trees.json"]
+        if os.path.exists(os.path.join(folder, "clock_trees.baseline.json")):
+            tree_files.append("clock_trees.baseline.json")
+        for tree_file in tree_files:
+            label = tree_file[:-len(".json")]
+            try:
+                with open(os.path.join(folder, tree_file)) as handle:
+                    trees = json.load(handle)
+                if trees.get("format") != "d2d-trees-1":
+                    raise ValueError("format is %r" % trees.get("format"))
+                for master, entry in trees["masters"].items():
+                    size = [lsu_width, side] if master == "lsu" else [side, side]
+                    checker.same("%s %s %s tile_nm" % (stack, label, master), entry["tile_nm"], size)
+            except (OSError, ValueError, KeyError) as error:
+                checker.fail("%s %s" % (stack, tree_file), error)
         package = timing_block.get("package", {})
         wanted = f["package"]
         for key, value in (("input_delay_ps", {"max": wanted["input max"], "min": wanted["input min"]}),
