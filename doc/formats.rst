@@ -303,7 +303,10 @@ must be named once. Times are finite and not negative. Unknown keys are
 refused.
 
 The estimate is made from figures that the flows keep beside each stack's
-placements (``clock_trees.json``, format ``d2d-trees-1``). The clock arrival
+placements (``clock_trees.json``, format ``d2d-trees-1``). The planner's
+estimate reads that file. A stack may keep a second file in the same format,
+``clock_trees.baseline.json``, with the trees of the baseline's blocks, and
+``make baseline-plan`` then reads it in place of the first. The clock arrival
 file that ``check_clock`` writes from the routed dies has no
 ``uncertainty_ps``, because its arrivals are measured.
 
@@ -332,12 +335,16 @@ Each object and the file carry a ``source`` line saying where the figures
 come from.
 
 ``make tree-figures STACK=S RUN=R TREE_SOURCE=TEXT`` measures the tree
-figures again on the routed blocks of a run (``R/blocks``, one hardened block
-for each master as ``R/plan/harden.txt`` lists them). For each block and
+figures again on the routed blocks of a run (``R/blocks/S``, one hardened
+block for each master as ``R/plan/harden.txt`` lists them). The planner's
+chain keeps these elsewhere, so ``TREE_BLOCKS`` and ``TREE_HARDEN`` name the
+blocks folder and the list (``build/stack/S/blocks/S`` and
+``build/stack/S/harden.txt``), and ``TREE_START`` the tree file to start from
+(the stack's ``clock_trees.json`` unless given). For each block and
 corner, ``flow/sta/tree_insertion.tcl`` gives the mean register arrival from
 the clock port at every ramp of ``root_ramp.transition_ps``, which must start
 at 0. ``flow/sta/tree_figures.py`` then writes ``R/trees/clock_trees.json``,
-a copy of the stack's file in which each master's ``insertion_ps`` is its
+a copy of the starting file in which each master's ``insertion_ps`` is its
 block's arrival at 0 ps (rounded to 0.1 ps) and ``root_ramp.added_ps`` at
 each ramp is the mean over the blocks of the arrival there less the arrival
 at 0 ps. Every other figure is carried over. It stops with an error when a
