@@ -3,10 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The reduced stack runs beside the others, because it is mostly waiting on
-# single-threaded routing. Its output is shown when it ends.
-background=(${BACKGROUND_TARGETS:-ci-stack})
-targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test clock-test flow-block-test ir-test power-test equiv-test rtl-test spec-check mutants})
+# The reduced stack and the planted bugs run beside the others, because the
+# first mostly waits on single-threaded routing and the second on two jobs.
+# Their output is shown when they end.
+background=(${BACKGROUND_TARGETS:-ci-stack mutants})
+targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test clock-test flow-block-test ir-test power-test equiv-test rtl-test spec-check})
 logs=build/logs/tests
 mkdir -p "$logs"
 passed=0
@@ -14,10 +15,16 @@ failed=0
 failures=()
 
 declare -A pids starts
+# each background target writes its own end time, so that its duration is
+# not the time the foreground targets took
 for target in "${background[@]}"; do
   echo "=== make $target started in the background"
   starts[$target]=$(date +%s)
-  make --no-print-directory "$target" > "$logs/$target.log" 2>&1 &
+  rm -f "$logs/$target.end"
+  ( make --no-print-directory "$target" > "$logs/$target.log" 2>&1
+    status=$?
+    date +%s > "$logs/$target.end"
+    exit $status ) &
   pids[$target]=$!
 done
 
@@ -39,13 +46,14 @@ for target in "${background[@]}"; do
   status=$?
   echo "=== make $target (background)"
   cat "$logs/$target.log"
+  end=$(cat "$logs/$target.end" 2>/dev/null || date +%s)
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== $target passed in $(( $(date +%s) - ${starts[$target]} )) s"
+    echo "=== $target passed in $(( end - ${starts[$target]} )) s"
   else
     failed=$((failed + 1))
     failures+=("$target")
-    echo "=== $target FAILED in $(( $(date +%s) - ${starts[$target]} )) s"
+    echo "=== $target FAILED in $(( end - ${starts[$target]} )) s"
   fi
 done
 
