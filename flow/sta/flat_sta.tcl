@@ -227,8 +227,9 @@ report_checks -through [concat $bond_inputs $bond_outputs] -path_delay min -grou
 # to register and register to SRAM inside the partitions and across the die top.
 set_false_path -from [concat $bond_inputs $package_inputs]
 set_false_path -to [concat $bond_outputs $package_outputs]
-report_checks -path_delay max -group_path_count 5 -digits 1 > $out/internal_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $out/internal_hold.rpt
+# worst first over every group, since the asynchronous group would otherwise lead
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $out/internal_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $out/internal_hold.rpt
 set internal_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set internal_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set internal_hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
