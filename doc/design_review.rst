@@ -25,11 +25,12 @@ not yet built                  no such test or run exists in the repository
 ============================== ==================================================
 
 The tests marked passing were run by ``bash .ci/run`` on a clean clone of
-commit 5b98394: ``make d2dplan-test``, ``make plan-test`` (207 passed, one
+commit 995ba94: ``make d2dplan-test``, ``make plan-test`` (208 passed, one
 listed expected failure), ``make d2dcheck-test``, ``make tcl-test``, ``make
-spec-check`` (269 passed), ``make die-test``, ``make clock-test``, ``make
-flow-block-test``, ``make ir-test``, ``make rtl-test`` and ``make ci-stack``,
-every one with no failure.
+spec-check`` (272 passed), ``make die-test``, ``make clock-test``, ``make
+flow-block-test``, ``make ir-test``, ``make power-test``, ``make equiv-test``,
+``make rtl-test``, ``make mutants`` and ``make ci-stack``, every one with no
+failure.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +99,8 @@ every one with no failure.
        and every registered signal's pin lay under its bump on the routed
        blocks: passing in the recorded run. Bump over pin on the routed
        blocks and routed die tops of stack A at 2880 nm, 3641 of 3641:
-       passing in the recorded run ("Release 1.3 run of stack A").
+       passing in the recorded run ("Stack A with each flow's own clock
+       trees").
    * - 4
      - The site budget removed only the lane's SRAMs. A bank's four
        fakeram7_256x32 block about 263 signal sites of a 58 um tile. With the
@@ -128,8 +130,8 @@ every one with no failure.
        ``tests/plan/test_budgets.py`` (``test_budgets_fit_one_period``,
        ``test_far_link_takes_more_on_compute``): passing. Flat STA of the
        planner's stack A at 2880 nm: setup passing at both corners on both
-       dies (compute slow +163.8 ps, memory slow +33.0 ps) ("Release 1.3 run
-       of stack A"). The block flow does give pass-through ports port
+       dies (compute slow +178.9 ps, memory slow +37.6 ps) ("Stack A with
+       each flow's own clock trees"). The block flow does give pass-through ports port
        buffers, because without them the wrapper's buffer drove the die-top
        hop and the next lane's wire, and flat timing counted 34 such pins
        over the slew limit (d35569b). A short ``lane_ft`` pass-through with
@@ -203,15 +205,14 @@ every one with no failure.
        ``tests/plan/test_clock_skew.py`` and ``make clock-test``, with the
        clock file's uncertainty: passing. Routed clock check
        (``flow/sta/check_clock.py``) of the planner's stack A at 2880 nm, 952
-       transfers with the 440 nm die clock and a 20 ps uncertainty: passing
-       in the recorded run, worst margin 8.6 ps; flat STA hold at both
-       corners, every bond port timed against its own copy's registers:
-       passing on both dies (compute fast +30.2 ps, memory fast +5.7 ps)
-       ("Release 1.3 run of stack A"). Block-level hold of the planner's
-       blocks against those budgets: failing at sign-off on the ``bank``
-       (-4.6 ps) and the ``lane_ft`` (-2.2 ps), passing on the ``lsu``. With a
-       10 ps uncertainty (release 1.2) block hold passed and the clock check
-       failed by 0.2 ps; see the known issues.
+       transfers with the 440 nm die clock, each flow's own tree figures and
+       a 10 ps uncertainty: passing in the recorded run, worst margin 2.7 ps;
+       flat STA hold at both corners, every bond port timed against its own
+       copy's registers: passing on both dies (compute fast +30.7 ps, memory
+       fast +10.9 ps); block-level hold of the planner's blocks against those
+       budgets at sign-off: passing on all three (worst +0.7 ps on the
+       ``bank``'s ``rsp_flit[9]``) ("Stack A with each flow's own clock
+       trees"). The margins are thin; see the known issues.
    * - 10
      - With straight feedthroughs a channel keeps its number through every
        lane. The LSU link to bank 2 enters lane 0 on channel 2, so lane 2
@@ -261,8 +262,8 @@ every one with no failure.
      - IR share derivation, ``make spec-check``: passing. ``make ir`` judges
        each level and the sum along each path at the measured design figure
        of 3.6 W/mm2, on both runs of stack A at 2880 nm with M9 straps
-       ("Release 1.2 run of stack A", the same figures as release 1.1):
-       partition grids (at most 5.0 mV of 20), memory die grid (0.12 of 4),
+       ("Stack A with each flow's own clock trees"):
+       partition grids (at most 4.9 mV of 20), memory die grid (0.12 of 4),
        bond estimate (0.34 of 1) and every path passing at the design
        figure; compute die grid failing
        at 17.0 (VDD) and 19.7 mV (VSS) of 10 on both runs, the cause and the

@@ -63,19 +63,17 @@ instance's clock arrival ("Clock arrival and skew" in the specification). The
 estimate takes each partition's clock pin at its tile centre rather than on
 the free site the block flow picks, loads the bottom die's feed to the top
 die's clock bump with one pin rather than the whole top-die clock net, and
-gives the top die's entry no corner dependence. The tree insertion of each
-master is measured on the baseline blocks of c76779a at 1920 nm and used for
-the planner's blocks too. The estimate does not model how a block's own tree
-changes with its pins. In the release 1.1 and 1.2 runs the routed planner
-lanes came 12 to 18 ps before the estimate at the slow corner (178.4 against
-193.2 ps on ``u_lane0`` in 1.2), and the 1.2 routed clock check failed on 162
-of 952 transfers by at most 0.2 ps (bank 3 to lane 3, 96 ps allowed), so the
-uncertainty was raised from 10 to 20 ps. That is the worst error of one
-instance seen, not a bound. ``make tree-figures`` measured the 2880 nm
-baseline blocks (a6fe9e2), where the bank's tree came out 14.6 ps shorter
-than the 1920 nm figure, while the planner's routed banks had matched that
-figure within 6 ps. The file therefore keeps the 1920 nm figures, and the
-baseline, whose blocks clock differently, is budgeted with the same estimate.
+gives the top die's entry no corner dependence. Each flow's tree insertion
+figures were measured on its own routed blocks of the 1.3 run (f0b8701) and
+are used for the next build of those blocks, whose trees move with their new
+budgets. The baseline bank's tree measured 140.7 ps (a6fe9e2) and 155.1 ps
+(f0b8701) at the slow corner, so a master's tree can move by 15 ps between
+builds, more than the 10 ps uncertainty. The 10 ps is the worst error of a
+transfer's estimated skew against the routed dies of the run that gave the
+figures (8.7 ps planner, 8.4 ps baseline), not a bound. In the 5518ed9 run
+the planner's routed clock check passed with 2.7 ps to spare (bank 3 to lane
+3, 99 ps allowed, 96.3 ps routed); the banks came 4 to 7 ps after the
+estimate at the slow corner.
 The CI stack's tree figures are assumed, not measured.
 ``flow/sta/check_clock.py`` compares the routed arrivals with the budgets and
 is the check of record. An instance named twice under one die in the clock
@@ -231,58 +229,62 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI took 17 minutes 43 seconds at commit 5b98394 and about 36 minutes at
-77ba057 on an otherwise idle machine, over the 20 minutes aimed at. ``make
-ci-stack`` is most of it (1057 s, then 1922 s) and runs beside the other
-targets, and it routes the reduced stack's die tops. Why it grew was not
-analysed.
+CI is over the 20 minutes aimed at. At 995ba94 it took 26 minutes 23
+seconds while a stack A run shared the machine. ``make ci-stack`` sets the
+pace (1566 s of its own), with ``make mutants`` (1023 s) beside it. The
+1922 s reported for ``ci-stack`` at 77ba057 was the foreground's time, since
+the runner took a background target's end when it waited for it; its own
+log had closed after 1539 s, against 1057 s at 5b98394. No commit between
+those explains the growth. Every OpenROAD step of the reduced stack now
+spends 19 to 22 s reading its Liberty files, against about 12 s recorded
+earlier, which points to a slower machine but was not proven. Steps that
+would shorten it and were not tried: cores split by block load in place of
+an even split, both die tops routed at once, and the block run started from
+the floorplan stage's database.
 
 Stack A runs
 ------------
 
-Figures below come from the release 1.3 run of commit f0b8701 at 2880 nm
-("Release 1.3 run of stack A") unless another run is named.
+Figures below come from the release run of commit 5518ed9 at 2880 nm
+("Stack A with each flow's own clock trees") unless another run is named.
 
-The planner's ``bank`` and ``lane_ft`` fail block sign-off on output hold,
-while flat STA of both dies meets every bond port at both corners and the
-routed clock check passes. The ``bank`` misses by 4.6 ps on 16 of 129
-endpoints (``rsp_flit[9]``, -9.0 ps and TNS -124.1 ps in the final ORFS
-report). Its output minimum delay is 62 ps, the path already holds two hold
-buffers, and the hold ECO found no buffer that its 45 ps of setup slack
-could pay for within the 15 ps setup margin. The ``lane_ft`` misses by
-2.2 ps on 3 of 375 endpoints, on the pass-through from
-``ft_bank_cmd_flit_w0[13]`` to ``ft_bank_cmd_flit_b[13]``, whose two port
-buffers are faster at the fast corner than its 15 ps minimum delay with
-sign-off's pessimism; the hold ECO does not see ``set_min_delay`` endpoints.
-Both misses follow from the clock estimate's uncertainty, which went from 10
-to 20 ps in this release and widened every transfer's skew allowance and hold
-need by 10 ps. Release 1.2, with 10 ps, met block-level hold on all three
-blocks but missed the routed clock check by 0.2 ps. The cause of the
-estimate's error is now measured: the planner's ``lane_ft`` tree is 128.1 ps
-at the slow corner (84.7 at the fast), against 142.2 ps in the clock file and
-143.6 ps on the baseline's ``lane_ft``, because its pins and registers sit
-differently. The fix not yet run is an estimate with the planner's own tree
-figures and the uncertainty back at 10 ps. This is the fifth attempt at the
+The planner's blocks pass block sign-off's timing with little hold to spare
+on their interface ports. In the 5518ed9 run the ``bank``'s worst is output
+hold on ``rsp_flit[9]`` at +0.7 ps (output minimum delay 57 ps), and the
+``lane_ft``'s is +1.4 ps on the pass-through to ``ft_bank_cmd_flit_b[3]``.
+The final ORFS report of the same ``bank`` reads -1.2 ps on ``rsp_flit[9]``
+(TNS -2.5 ps), so the flow's hold repair stops within about 2 ps of the
+budget on these ports, and the hold ECO finds no buffer that fits within
+the 15 ps setup margin. A change of a few ps in a port's minimum delay
+decides the verdict: with the 20 ps uncertainty of the f0b8701 run the same
+ports failed sign-off by 4.6 and 2.2 ps. This was the sixth attempt at the
 timing bar: 1.0 planned from a low clock estimate, its second pass missed
 setup and hold in the blocks, 1.1 met the die-level bar but missed block
-hold by 3 to 11 ps, and 1.2 met block hold but missed the clock check by
-0.2 ps and one pass-through's setup by 4.1 ps.
+hold by 3 to 11 ps, 1.2 met block hold but missed the clock check by 0.2 ps
+and one pass-through's setup by 4.1 ps, and 1.3 met the clock check but
+missed block hold by 2.2 and 4.6 ps.
 
 The ``lane_ft`` pass-through that missed setup in release 1.2 now passes two
 port buffers, 42.4 ps against its 57 ps window (the block flow removes a
 ``u_ft_N`` between two port buffers). A pass-through that short has a
 window of 15 to 57 ps here, so two SLVT buffers sit near its fast end.
 
-Internal setup WNS of the compute die is 27.3 ps behind the baseline's
-(+225.1 against +252.4 ps at the slow corner). The planner's worst internal
-path there is the recovery path from the lane's reset synchronizer to its
-accumulators in ``u_lane0``, and the baseline's is the ``lsu``'s reset
-synchronizer to its receive counters. The memory die is 2.5 ps ahead
-(+399.7 against +397.2 ps), and fast hold is within 0.3 ps on both dies.
-Every TNS is 0. The baseline's rerun noise was not measured, so whether the
-compute gap exceeds it is open. In release 1.2 the gaps were 12.8 ps
-(compute) and 38.2 ps (memory), with both dies' blocks built to other
-budgets.
+Internal setup WNS of the compute die is 13.7 ps behind the baseline's
+(+227.2 against +240.9 ps at the slow corner), and the memory die is level
+(+360.6 ps in both). In both flows the compute die's worst internal path is
+a lane's register-file read into a product register, where the planner's
+lane has buffers from timing-driven global placement that the baseline's
+has not; no pin, port buffer or budget of the plan is on that path. The
+routing seed does not change this OpenROAD's result (a seed-2 baseline gave
+byte-identical blocks), so the rerun noise is taken from the baseline's
+rebuilds, which differ only in their budget SDC. Over three of them the
+baseline lane's internal WNS spread by 15.9 ps, its ``lsu``'s by 45.6 ps and
+its bank's by 59.3 ps at block level, and the compute die's by 11.5 ps over
+two die-level runs. The compute gap lies inside the first and just beyond
+the last, and three rebuilds are a small sample, so whether the bar is met
+stays open. The planner's ``lsu`` came out 55.4 ps below the baseline's at
+block level in this run (307.9 against 363.3 ps), which does not set the
+die's figure and was not looked into.
 
 The block flow's margins were set in release 1.1. A hold margin of 10 ps
 with a 15 ps setup margin (ba854fa) met setup in every block but left the
@@ -291,8 +293,8 @@ baseline ``lsu`` at -1.8 ps hold after routing, because hold came out up to
 hold to 20 ps and keeps the 15 ps setup margin.
 
 The die tops have no cells, so their long nets are not buffered. At the die
-level 8 pins of the planner's compute die exceed the 120 ps slew limit at
-the slow corner (4 at the fast); the baseline's compute die has 1095 (100 at
+level 9 pins of the planner's compute die exceed the 120 ps slew limit at
+the slow corner (4 at the fast); the baseline's compute die has 1119 (101 at
 the fast), mostly on its die-top feedthrough hops, and its memory die 42. The die
 clocks no longer exceed the limit, since they run 440 nm wide.
 
@@ -305,12 +307,11 @@ by an amount we have not measured.
 The compute die grid misses its 10 mV share at the design figure of
 3.6 W/mm2 in both runs (17.0 mV on VDD, 19.7 mV on VSS), while every path
 meets 35 mV at that figure. With OpenSTA's power, which puts more than the
-design figure on the ``lane_ft``, the compute die grid drops 21.0 / 24.3 mV
+design figure on the ``lane_ft``, the compute die grid drops 20.9 / 24.3 mV
 (baseline) and 21.1 / 24.4 mV (planner), and the VSS path through the
-``lane_ft`` reaches 37.0 mV (baseline) and 35.7 mV (planner) in the release
-1.3 run. The
-memory die grid (0.12 mV), the bond estimate (0.34 mV) and the partition
-grids (at most 5.0 mV at the design figure) pass.
+``lane_ft`` reaches 35.9 mV (baseline) and 35.3 mV (planner). The memory die
+grid (0.12 mV), the bond estimate (0.34 mV) and the partition grids (at most
+4.9 mV at the design figure) pass.
 
 The die tops are not given to ``signoff``: the die-top flow writes no GDS,
 because the partitions are abstracts, and ``signoff`` judges a block from its
@@ -318,13 +319,11 @@ RTL to its GDS. They are judged by the router's DRC, ``check_antennas`` on the
 die-top nets and the electrical limits in flat STA, and no DRC deck runs on
 them.
 
-Block sign-off and the planner's die equivalence of release 1.3 ran by hand
-in the release clone as soon as each flow's blocks were done. ``make
-release-a`` ran through its drop analysis and die equivalence and was stopped
-before its own sign-off and point-proof stages, so the bank's point proofs
-were not run at f0b8701 (they were proved in release 1.2). The baseline's
-rerun noise was not measured either: a routing seed 2 baseline was started in
-the same clone and stopped with its blocks in detailed routing to free the cores.
+Block sign-off, the bank's point proofs, and the planner's drop analysis
+and die equivalence ran by hand in the release clone of 5518ed9 as soon as
+their inputs were done, because ``make release-a`` runs them only after both
+flows have finished. ``make release-seeds-a`` measures no noise, because the
+routing seed leaves the result unchanged.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper

@@ -68,54 +68,45 @@ rebuilds every result of stack A from the committed files.
 ## Release 1.3
 
 Release 1.3 is the planner on the nine-instance stack A at the 2880 nm pitch.
-Its figures come from `make release-a` at commit f0b8701 from a clean clone
-with an empty build folder (run record "Release 1.3 run of stack A"), in
-which the baseline was rebuilt with the same floorplans, die tops, die clock,
-clock estimate and block flow as the planner's stack. Block sign-off and the
-planner's die equivalence ran by hand in the same clone, in fresh processes,
-as soon as their blocks were done. The release target ran through its drop
-analysis and die equivalence and was stopped before its own sign-off and
-point-proof stages, so block verdicts come from the hand runs and the bank's
-point proof was not run at this commit. `release-status.txt` ends with
-`planner-a 2` (its first pass compared before the baseline was done; the
-second pass, `planner-a-compare`, exits 0), `ir-baseline 2` and
-`ir-planner 2` (the compute die grid and the `lane_ft` VSS path). Later commits change documents and run records only.
+Its stack A figures come from `make release-a` at commit 5518ed9 from a clean
+clone with an empty build folder (run record "Stack A with each flow's own
+clock trees"), in which the baseline was rebuilt with the same floorplans,
+die tops, die clock and block flow as the planner's stack, and each flow's
+clock estimate took the tree insertion of its own blocks. Block sign-off,
+the bank's point proofs and the planner's drop analysis and die equivalence
+ran by hand in the same clone, in fresh processes, as soon as their inputs
+were done. `make release-a` itself ran through both flows, its comparison
+and the baseline's drop analysis (exit 2 on the drop misses below), and was
+still repeating the later stages when these figures were written.
 
 ### Bars of the request
 
-| bar | baseline (f0b8701) | planner (f0b8701) | state |
+| bar | baseline (5518ed9) | planner (5518ed9) | state |
 |---|---|---|---|
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 before and after routing | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 195 bond ports fail, setup -595.1 ps; compute fast: 2 fail, -73.3 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +33.0 ps, memory fast hold +5.7 ps); routed clock check passes, worst margin 8.6 ps | met at the die level; the planner's `bank` and `lane_ft` miss output hold at block sign-off (below) |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +252.4, fast hold +23.1; memory: setup +397.2, fast hold +23.7; every TNS 0 | compute: setup +225.1, fast hold +25.3; memory: setup +399.7, fast hold +23.4; every TNS 0 | not met on compute setup (-27.3 ps); memory setup +2.5 ps and compute hold +2.2 ps ahead, memory hold 0.3 ps behind; rerun noise not measured |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 177 bond ports fail, setup -574.3 ps; compute fast: 2 fail, -61.3 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +37.6 ps, memory fast hold +10.9 ps); routed clock check passes, worst margin 2.7 ps; every block passes sign-off's timing (worst hold +0.7 ps on the `bank`'s `rsp_flit[9]`) | met |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +240.9, fast hold +22.2; memory: setup +360.6, fast hold +25.9; every TNS 0 | compute: setup +227.2, fast hold +22.2; memory: setup +360.6, fast hold +24.5; every TNS 0 | compute setup 13.7 ps behind, inside the baseline lane's 15.9 ps spread over three block rebuilds but beyond the 11.5 ps between its two die-level rebuilds; memory level; memory hold 1.4 ps behind. Open: the noise rests on three rebuilds |
 | no new DRC violation | 0 on every block; die tops 0, 0 (router; antenna check) | 0 on every block and both die tops (router; antenna check of the die tops) | met |
-| interface routed length at least 15% below the baseline | 236,035 um | 82,500.9 um, 65.0% below | met |
+| interface routed length at least 15% below the baseline | 235,043 um | 82,136.4 um, 65.1% below | met |
 
 Blocks, from the final ORFS reports (setup at slow, hold at fast): baseline
-`lsu` +101.6 / +11.6 ps, `lane_ft` +15.5 / +15.2, `bank` +112.9 / +11.3;
-planner `lsu` +16.4 / +3.0, `lane_ft` +14.6 / -2.5, `bank` +18.2 / -9.0
-(TNS -124.1). `signoff` passes every check it ran on the planner's `lsu`. The
-planner's `lane_ft` fails slack only, with output hold -2.2 ps on 3 of 375
-endpoints, on the pass-through from `ft_bank_cmd_flit_w0[13]` to
-`ft_bank_cmd_flit_b[13]`. The planner's `bank` fails slack only, with output
-hold -4.6 ps on 16 of 129 endpoints (`rsp_flit[9]`).
-Every baseline block passes the 19 checks that `signoff` ran; power and ir
-stay open without a block bench.
+`lsu` +142.6 / +10.5 ps, `lane_ft` +14.4 / +13.5, `bank` +147.1 / +10.0;
+planner `lsu` +12.3 / +6.8, `lane_ft` +15.1 / +1.1, `bank` +19.1 / -1.2
+(TNS -2.5). `signoff` passes all 19 checks it ran on each of the six
+blocks; power and ir stay open without a block bench. Its worst planner
+slacks are setup +15.8 (`lsu`), +15.1 (`lane_ft`) and +17.9 ps (`bank`), and
+hold +12.4, +1.4 and +0.7 ps, the last two on interface ports.
 
-Two changes went into this release. The block flow removes a wrapper
-feedthrough buffer that stands between two port buffers, which took the short
-`lane_ft` pass-through that missed setup in release 1.2 from 61.1 to 42.4 ps
-against its 57 ps window. And the clock estimate's uncertainty went from 10
-to 20 ps, because the routed planner lanes had clocked 12 to 18 ps before
-the estimate. The routed clock check now passes, but every transfer's skew
-allowance grew by 10 ps and its hold need with it, and the planner's `bank`
-outputs and a fast `lane_ft` pass-through came out short of hold at block
-level, where release 1.2 met it. Flat STA of both dies, which times each
-bond port against its real capture registers, still meets every bond port.
-The planner's own blocks measured afterwards show the cause of the lanes'
-error: the planner's `lane_ft` tree is 128.1 ps at the slow corner against
-142.2 ps in the clock file and 143.6 ps in the baseline's `lane_ft`.
+One change went into this run. Each flow's clock estimate takes the tree
+insertion measured on its own routed blocks of the previous release run
+(the planner's `lane_ft` tree is 128.1 ps at the slow corner, the
+baseline's 143.8 ps), and the estimate's uncertainty is back at 10 ps. That
+narrowed the planner's skew allowances by 5 to 8 ps (the baseline's single one
+from 109 to 97 ps), and the planner's
+`bank` and `lane_ft`, which missed output hold at sign-off by 4.6 and 2.2 ps
+with the 20 ps uncertainty of f0b8701, now pass it, while the routed clock
+check still passes. The rebuilt trees came within 1.8 ps of the figures.
 
 ### Other figures of the release run
 
@@ -123,12 +114,12 @@ error: the planner's `lane_ft` tree is 128.1 ps at the slow corner against
 |---|---|---|
 | die tops: unrouted nets, DRC, antenna | 0, 0, 0 on both dies | 0, 0, 0 on both dies |
 | undriven partition inputs of the routed dies (`check_driven`) | 0 | 0 |
-| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 17.8 ps (its single 109 ps allowance) | pass, worst margin 8.6 ps (bank 3 to lane 3, 106 allowed, 97.4 routed) |
-| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1116 / 100, 42 / 0 | 9 / 4, 0 / 0 |
-| each die's netlist against its RTL (`make equiv`) | both equal | both equal, and the planted swap and drop refused on each die |
-| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.0 / 24.3; the `lane_ft` VSS path with OpenSTA power 37.0 mV of 35; partition grids, memory die grid, bond estimate and every other path pass | compute die grid as the baseline, with OpenSTA power 21.1 / 24.4 mV; the `lane_ft` VSS path with OpenSTA power 35.7 mV of 35; the rest pass |
-| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks; power and ir stay open without a block bench | `lsu` passes every check that ran; `lane_ft` and `bank` fail slack only (output hold -2.2 and -4.6 ps) |
-| the bank's last two equivalence points (`decide_points.py`) | not run at this commit (proved in release 1.2) | not run at this commit; the `rtl` check leaves the same 2 of 6986 points to random cycles |
+| routed clock check (`check_clock`, 952 transfers) | pass, worst margin 6.1 ps (its single 97 ps allowance) | pass, worst margin 2.7 ps (bank 3 to lane 3, 99 allowed, 96.3 routed) |
+| pins over 120 ps slew at die level (compute slow / fast, memory slow / fast) | 1119 / 101, 42 / 0 | 9 / 4, 0 / 0 |
+| each die's netlist against its RTL (`make equiv`) | both equal, and the planted swap and drop refused on each die | both equal, and the planted swap and drop refused on each die |
+| static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 20.9 / 24.3 mV; the `lane_ft` VSS path with OpenSTA power 35.9 mV of 35; partition grids, memory die grid, bond estimate and every other path pass | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.1 / 24.4 mV; the `lane_ft` VSS path with OpenSTA power 35.3 mV of 35; partition grids, memory die grid, bond estimate and every other path pass |
+| block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks | every block passes its 19 checks |
+| the bank's last two equivalence points (`make equiv-points`) | 2 of 2 proved | 2 of 2 proved |
 
 The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
 2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of
@@ -137,11 +128,12 @@ has north-south M9 straps, 1600 nm wide at 2880 nm, and misses its 10 mV
 share because the package feeds the die at its north and south edges only
 (run record "Compute die grid at the design figure").
 
-Releases 1.0 (f648954, 1920 nm), 1.1 (c99e90b, 2880 nm) and 1.2 (6b0208c)
-are recorded in the run records "Release 1.0 run of stack A", "Release 1.1
-run of stack A at 2880 nm" and "Release 1.2 run of stack A". Release 1.2 met
-block-level hold on all three planner blocks, missed setup by 4.1 ps on one
-`lane_ft` pass-through, and missed the routed clock check by 0.2 ps.
+Earlier runs are recorded in the run records "Release 1.0 run of stack A"
+(f648954, 1920 nm), "Release 1.1 run of stack A at 2880 nm" (c99e90b),
+"Release 1.2 run of stack A" (6b0208c) and "Release 1.3 run of stack A"
+(f0b8701). The f0b8701 run met the routed clock check with a 20 ps
+uncertainty and missed output hold at block sign-off on the planner's
+`bank` (-4.6 ps) and `lane_ft` (-2.2 ps).
 
 ### What release 1.3 contains
 
@@ -160,8 +152,9 @@ block-level hold on all three planner blocks, missed setup by 4.1 ps on one
   buffers kept through global placement and given port buffers, a wrapper
   buffer between two port buffers removed, and the lane hardened from its
   own synthesized netlist and a gate-level wrapper in both flows.
-- Stack A's clock estimate with a 20 ps uncertainty, and `make
-  tree-figures`, which measures each master's tree on a run's routed blocks.
+- Stack A's clock estimate from each flow's own measured trees with a 10 ps
+  uncertainty, and `make tree-figures`, which measures each master's tree
+  on a run's routed blocks, the planner's chain included.
 - Flows: a 440 nm die clock on M8 and M9, the floorplan clock estimate, M9
   supply straps, the routed clock check, the check of undriven partition
   inputs, die-level electrical and antenna checks, drop analysis at the
@@ -175,20 +168,17 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit f0b8701 with an empty HOME:
-14 of 14 targets. That run shared the machine with the release run and took
-about 40 minutes, `make ci-stack` (19 steps) 1986 s of it; alone, CI took
-17 minutes 43 seconds at 5b98394. `make ci-stack` routes both die tops of
-the reduced stack at 1920 nm with the M9 straps and the 440 nm die clock,
-requires them clean and checks that every partition input is driven. The
-planted-bug table has 10 rows (one equivalent, nine caught), five of them in
-the planner's planning steps and its budget SDC writer, and `make mutants`
-caught all nine. The testbench plants five more bugs in the RTL, all caught.
-`bash .ci/run` passed again on a clean clone of 77ba057 with an empty HOME,
-14 of 14 targets in about 36 minutes with the machine otherwise idle, of
-which `make ci-stack` took 1922 s. That is over the 20 minutes aimed at;
-`ci-stack` has grown from 1057 s at 5b98394 and its cause was not analysed.
-Later commits change documents only.
+`bash .ci/run` passed on a clean clone of commit 995ba94 with an empty HOME:
+14 of 14 targets in 26 minutes 23 seconds, while the release run of stack A
+shared the machine. `make ci-stack` (1566 s) and `make mutants` (1023 s)
+run beside the other targets, and each background target is timed to its
+own end. That is over the 20 minutes aimed at (see the known issues). `make
+ci-stack` routes both die tops of the reduced stack at 1920 nm with the M9
+straps and the 440 nm die clock, requires them clean and checks that every
+partition input is driven. The planted-bug table has 10 rows (one
+equivalent, nine caught), five of them in the planner's planning steps and
+its budget SDC writer, and `make mutants` caught all nine. The testbench
+plants five more bugs in the RTL, all caught.
 
 ### Parts
 
@@ -197,7 +187,7 @@ Later commits change documents only.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
-| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the die-level timing bar, mating and length are met, the planner's `bank` and `lane_ft` miss output hold at block sign-off by 4.6 and 2.2 ps, compute die internal setup is 27.3 ps behind the baseline, and the compute die grid misses its share |
+| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the timing bar at die and block level, mating and length are met, with little hold margin on the planner's interface ports; compute die internal setup is 13.7 ps behind the baseline, and whether that is within rerun noise is open; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
 | stack B and the netlist drop | not started; there is no stack B case |
 
