@@ -284,7 +284,9 @@ two die-level runs. The compute gap lies inside the first and just beyond
 the last, and three rebuilds are a small sample, so whether the bar is met
 stays open. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the
-die's figure and was not looked into.
+die's figure. About 46 ps of it are two hold buffers that the hold repair
+after the tree put on its worst setup path, for an internal hold path into
+the same register that the baseline's block met without them.
 
 The block flow's margins were set in release 1.1. A hold margin of 10 ps
 with a 15 ps setup margin (ba854fa) met setup in every block but left the

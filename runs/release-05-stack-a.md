@@ -132,7 +132,15 @@ compute die and 1.4 ps behind on the memory die, and every TNS is 0.
 The planner's `lsu` came out 55.4 ps below the baseline's at block level
 (307.9 against 363.3 ps), beyond the `lsu`'s 45.6 ps spread. It does not
 set either die's figure, since the lanes' worst paths have about 70 ps less
-slack, and its cause was not looked into.
+slack. Its worst path, `entry_abort[47]` to `host_rsp_data[22]`, carries two
+hold buffers (61.5 ps at the slow corner) that the hold repair after the
+tree put in for an internal hold path into the same register; the
+baseline's copy of that hold path needed none and holds +27.1 ps after
+routing. The same pair had 499.5 ps in the planner's f0b8701 block. Without
+those buffers the next endpoint would stand about 9 ps behind the baseline
+(arithmetic, not re-timed). No pin, port buffer or budget of the plan is on
+the path: the pin file and the package budget lines are the same as at
+f0b8701, and only bond-port budgets moved by a few ps.
 
 ## Drop
 
@@ -153,8 +161,8 @@ emptied the same folder; the figures above are the release's.
 - The noise estimate rests on three baseline rebuilds at block level and
   two at die level. A larger sample needs rebuilds with a perturbation the
   flow honours, since the routing seed is ignored.
-- The planner's `lsu` internal WNS (55.4 ps below the baseline's at block
-  level) was not analysed.
+- The hold repair that cost the planner's `lsu` 46 ps of internal setup
+  was not traced back to the hold slack that set it off.
 - The hold margins on the planner's `bank` outputs (+0.7 ps) and `lane_ft`
   pass-throughs (+1.4 ps) are thin, and the flow's final report of the
   `bank` reads -1.2 ps.
