@@ -72,12 +72,15 @@ Its stack A figures come from `make release-a` at commit 5518ed9 from a clean
 clone with an empty build folder (run record "Stack A with each flow's own
 clock trees"), in which the baseline was rebuilt with the same floorplans,
 die tops, die clock and block flow as the planner's stack, and each flow's
-clock estimate took the tree insertion of its own blocks. Block sign-off,
-the bank's point proofs and the planner's drop analysis and die equivalence
-ran by hand in the same clone, in fresh processes, as soon as their inputs
-were done. `make release-a` itself ran through both flows, its comparison
-and the baseline's drop analysis (exit 2 on the drop misses below), and was
-still repeating the later stages when these figures were written.
+clock estimate took the tree insertion of its own blocks. Every stage of the
+release target ran. `release-status.txt` ends with `planner-a 2` (its first
+pass compared before the baseline was done; the second pass,
+`planner-a-compare`, exits 0), `ir-baseline 2` and `ir-planner 2` (the
+compute die grid and the `lane_ft` VSS path), and 0 for every other stage:
+both flows, STA, clock check, length, driven inputs, die equivalence, block
+sign-off and the bank's point proofs. Block sign-off and point proofs also
+ran by hand in the same clone as soon as their blocks were done, with the
+same verdicts.
 
 ### Bars of the request
 
@@ -178,7 +181,9 @@ straps and the 440 nm die clock, requires them clean and checks that every
 partition input is driven. The planted-bug table has 10 rows (one
 equivalent, nine caught), five of them in the planner's planning steps and
 its budget SDC writer, and `make mutants` caught all nine. The testbench
-plants five more bugs in the RTL, all caught.
+plants five more bugs in the RTL, all caught. It passed again at 74a954b,
+14 of 14 in 25 minutes 25 seconds (`ci-stack` 1511 s); later commits change
+documents and run records only.
 
 ### Parts
 

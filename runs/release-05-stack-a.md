@@ -156,6 +156,20 @@ A hand run of the baseline's drop analysis, started while the release was
 on its comparison pass, was cut short when the release's own `ir-baseline`
 emptied the same folder; the figures above are the release's.
 
+## Release target and CI
+
+`release-status.txt` of the release target ends with every stage run:
+`planner-a 2` (its first comparison ran before the baseline was done),
+`ir-baseline 2` and `ir-planner 2` (the drop misses above), and 0 for
+`baseline-a`, `sta-a`, `clock-check-a`, `length-a`, `check-driven-a`,
+`planner-a-compare`, both die equivalences, both block sign-offs and both
+point proofs, which repeat the verdicts of the hand runs above.
+
+CI (`bash .ci/run`, clean clone, empty HOME) passed 14 of 14 targets at
+995ba94 (26 minutes 23 seconds) and 74a954b (25 minutes 25 seconds), both
+beside this run, with `make mutants` now in the background beside `make
+ci-stack` (1566 and 1511 s).
+
 ## Not done
 
 - The noise estimate rests on three baseline rebuilds at block level and
@@ -168,9 +182,3 @@ emptied the same folder; the figures above are the release's.
   `bank` reads -1.2 ps.
 - The compute die grid still misses its share, and the `lane_ft` VSS path
   misses 35 mV with OpenSTA power in both runs.
-- `release-status.txt` of the release target, when this was written:
-  `planner-a 2` (its first comparison ran before the baseline was done),
-  `baseline-a`, `sta-a`, `clock-check-a`, `length-a`, `check-driven-a` and
-  `planner-a-compare` 0, `ir-baseline 2`. Its later stages (the planner's
-  drop, die equivalence, sign-off and point proofs) repeat the hand runs
-  above and were still running.
