@@ -72,7 +72,11 @@ baseline-plan:
 # by side, each with the even-split budget of its die. A master with a
 # feedthrough wrapper is hardened from its own synthesized netlist followed by
 # the wrapper's gate-level form, as the planner's flow hardens its wrapper, so
-# that both flows time the same logic.
+# that both flows time the same logic. BASELINE_MASTERS, when set, hardens
+# only the masters it names (the rerun-noise rebuilds).
+BASELINE_MASTERS ?=
+baseline_selected = $(if $(BASELINE_MASTERS),case " $(BASELINE_MASTERS) " in *" $$master "*) ;; *) continue ;; esac;)
+
 baseline-blocks:
 	mkdir -p $(RUN)/budgets
 	while read master hardened wrapper; do \
@@ -85,6 +89,7 @@ baseline-blocks:
 	mkdir -p $(RUN)/netlists
 	pids=""; \
 	while read master hardened wrapper; do \
+	  $(baseline_selected) \
 	  ( set -e; \
 	    netlist=; \
 	    if [ "$$wrapper" != - ]; then \

@@ -8,7 +8,7 @@ RELEASE_PLANNER_CORES ?= 9
 RELEASE_STATUS = $(abspath $(BUILD))/release-status.txt
 release_step = { $(MAKE) --no-print-directory $(2); status=$$?; echo "$(1) $$status" >> $(RELEASE_STATUS); }
 
-.PHONY: release-a release-baseline-a release-planner-a release-checks-a release-seeds-a
+.PHONY: release-a release-baseline-a release-planner-a release-checks-a
 
 release-a:
 	mkdir -p $(abspath $(BUILD))
@@ -41,8 +41,57 @@ release-checks-a:
 	$(call release_step,equiv-points-baseline,equiv-points SIGNOFF_RUN=baseline)
 	$(call release_step,equiv-points-planner,equiv-points SIGNOFF_RUN=planner)
 
-# Rerun noise of the baseline: detailed-routing seeds 2 and 3
-release-seeds-a:
-	for seed in 2 3; do \
-	  $(call release_step,baseline-a-seed$$seed,baseline-a sta-a clock-check-a length-a SEED=$$seed DIE_CORES=$(RELEASE_BASELINE_CORES)); \
-	done
+# Rerun noise of the baseline. The routing seed leaves this OpenROAD's
+# result unchanged, so each rebuild moves the clock estimate's uncertainty by
+# a few ps instead: that moves the skew allowance and so every port budget by
+# up to 2 ps, and leaves the logic, the pins and the die tops as they are.
+# Only the masters that set the dies' internal figures are hardened again
+# (NOISE_MASTERS); the rest and the routed die tops are the reference run's,
+# and a rebuilt block whose pins differ from the reference's stops the run.
+# Flat STA then times each rebuild at both corners:
+#   make noise-a    (after make baseline-a; NOISE_REF names another run)
+NOISE_UNCERTAINTIES ?= 8 9 11 12
+NOISE_MASTERS ?= lane
+NOISE_DIES ?= compute
+NOISE_CORES ?= 3
+NOISE_REF ?= $(abspath $(BUILD))/die/stack_a/baseline
+noise_run = $(abspath $(BUILD))/die/stack_a/noise_u$(1)
+lef_pins = awk '/^ *OBS/ { exit } /^ *PIN / { on = 1 } on' $(1)
+
+.PHONY: noise-a noise-summary-a
+
+noise-a:
+	$(MAKE) --no-print-directory -j$(words $(NOISE_UNCERTAINTIES)) $(addprefix noise-a-u,$(NOISE_UNCERTAINTIES))
+	$(MAKE) --no-print-directory noise-summary-a
+
+noise-a-u%:
+	test -f $(NOISE_REF)/plan/harden.txt -a -d $(NOISE_REF)/die || { echo "noise: no routed baseline at $(NOISE_REF)" >&2; exit 2; }
+	mkdir -p $(call noise_run,$*)/blocks/stack_a
+	python3 -c 'import json, sys; t = json.load(open(sys.argv[1])); t["uncertainty_ps"] = float(sys.argv[2]); \
+	  t["source"] = "rerun-noise copy of " + sys.argv[1] + " with uncertainty_ps " + sys.argv[2]; \
+	  json.dump(t, open(sys.argv[3], "w"), indent=2)' \
+	  $(CURDIR)/tests/cases/stack_a/clock_trees.baseline.json $* $(call noise_run,$*)/clock_trees.json
+	$(MAKE) --no-print-directory baseline-plan STACK=stack_a RUN=$(call noise_run,$*) BASELINE_TREES=$(call noise_run,$*)/clock_trees.json
+	while read master hardened wrapper; do \
+	  case " $(NOISE_MASTERS) " in *" $$master "*) continue ;; esac; \
+	  ln -sfn $(NOISE_REF)/blocks/stack_a/$$hardened $(call noise_run,$*)/blocks/stack_a/$$hardened; \
+	done < $(call noise_run,$*)/plan/harden.txt
+	$(MAKE) --no-print-directory baseline-blocks STACK=stack_a RUN=$(call noise_run,$*) \
+	  BASELINE_MASTERS="$(NOISE_MASTERS)" DIE_CORES=$(NOISE_CORES)
+	while read master hardened wrapper; do \
+	  case " $(NOISE_MASTERS) " in *" $$master "*) ;; *) continue ;; esac; \
+	  lef=results/asap7/$$hardened/hard/$$hardened.lef; \
+	  $(call lef_pins,$(NOISE_REF)/blocks/stack_a/$$hardened/$$lef) > $(call noise_run,$*)/$$hardened.ref_pins; \
+	  $(call lef_pins,$(call noise_run,$*)/blocks/stack_a/$$hardened/$$lef) > $(call noise_run,$*)/$$hardened.pins; \
+	  [ -s $(call noise_run,$*)/$$hardened.ref_pins ] && cmp -s $(call noise_run,$*)/$$hardened.ref_pins $(call noise_run,$*)/$$hardened.pins \
+	    || { echo "noise: the pins of $$hardened differ from $(NOISE_REF), so its routed die tops do not apply" >&2; exit 1; }; \
+	done < $(call noise_run,$*)/plan/harden.txt
+	ln -sfn $(NOISE_REF)/die $(call noise_run,$*)/die
+	$(MAKE) --no-print-directory sta STACK=stack_a RUN=$(call noise_run,$*)
+
+# Internal setup and hold of the dies whose masters were rebuilt, in the
+# reference run and every rebuild, and the spread of each figure over them
+noise-summary-a:
+	python3 flow/sta/noise_summary.py --run reference=$(NOISE_REF) \
+	  $(foreach u,$(NOISE_UNCERTAINTIES),--run u$(u)=$(call noise_run,$(u))) $(addprefix --die ,$(NOISE_DIES)) \
+	  --out $(abspath $(BUILD))/die/stack_a/noise.txt
