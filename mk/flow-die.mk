@@ -75,7 +75,7 @@ baseline-plan:
 # that both flows time the same logic. BASELINE_MASTERS, when set, hardens
 # only the masters it names (the rerun-noise rebuilds).
 BASELINE_MASTERS ?=
-baseline_selected = $(if $(BASELINE_MASTERS),case " $(BASELINE_MASTERS) " in *" $$master "*) ;; *) continue ;; esac;)
+baseline_selected = [ -z "$(BASELINE_MASTERS)" ] || echo " $(BASELINE_MASTERS) " | grep -q " $$master " || continue;
 
 baseline-blocks:
 	mkdir -p $(RUN)/budgets
