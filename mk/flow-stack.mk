@@ -44,7 +44,7 @@ check-driven:
 # baseline's rerun noise
 rebuild-all:
 	$(MAKE) --no-print-directory release-a; status=$$?; \
-	$(MAKE) --no-print-directory noise-a && exit $$status
+	$(MAKE) --no-print-directory noise-a && $(MAKE) --no-print-directory noise-planner-a && exit $$status
 
 # Clock estimate and routed clock check on the hand-worked cases of tests/cases/clock
 CLOCKTESTS_BUILD = $(BUILD)/clocktests

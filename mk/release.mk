@@ -89,6 +89,63 @@ noise-a-u%:
 	ln -sfn $(NOISE_REF)/die $(call noise_run,$*)/die
 	$(MAKE) --no-print-directory sta STACK=stack_a RUN=$(call noise_run,$*)
 
+# The planner's blocks at the same uncertainties, against the planner's run:
+# the plan is made again from the new clock estimate, and must leave the
+# change list (and so every pin) as the reference's; only the budgets move.
+#   make noise-planner-a    (after make planner-a)
+NOISE_PLANNER_REF ?= $(abspath $(BUILD))/stack/stack_a
+noise_planner = $(abspath $(BUILD))/stack/stack_a/noise_u$(1)
+noise_stack_a = $(CURDIR)/tests/cases/stack_a
+
+.PHONY: noise-planner-a noise-planner-summary-a
+
+noise-planner-a:
+	$(MAKE) --no-print-directory -j$(words $(NOISE_UNCERTAINTIES)) $(addprefix noise-planner-a-u,$(NOISE_UNCERTAINTIES))
+	$(MAKE) --no-print-directory noise-planner-summary-a
+
+noise-planner-a-u%:
+	test -f $(NOISE_PLANNER_REF)/harden.txt -a -d $(NOISE_PLANNER_REF)/run/die -a -x $(STACK_PLANNER_BUILD)/d2dplan \
+	  || { echo "noise: no routed planner run at $(NOISE_PLANNER_REF), or no d2dplan" >&2; exit 2; }
+	rm -rf $(call noise_planner,$*)
+	mkdir -p $(call noise_planner,$*)/blocks/stack_a $(call noise_planner,$*)/run
+	python3 -c 'import json, sys; t = json.load(open(sys.argv[1])); t["uncertainty_ps"] = float(sys.argv[2]); \
+	  t["source"] = "rerun-noise copy of " + sys.argv[1] + " with uncertainty_ps " + sys.argv[2]; \
+	  json.dump(t, open(sys.argv[3], "w"), indent=2)' \
+	  $(noise_stack_a)/clock_trees.json $* $(call noise_planner,$*)/clock_trees.json
+	python3 flow/stack/clock_estimate.py --bumpplan $(noise_stack_a)/bumpplan.json \
+	  --placements $(noise_stack_a)/compute.placement.json $(noise_stack_a)/memory.placement.json \
+	  --trees $(call noise_planner,$*)/clock_trees.json --out $(call noise_planner,$*)/clocks.json
+	$(STACK_PLANNER_BUILD)/d2dplan plan --bumpplan $(NOISE_PLANNER_REF)/floorplan/bumpplan.json \
+	  --clocks $(call noise_planner,$*)/clocks.json --out $(call noise_planner,$*)/plan > $(call noise_planner,$*)/plan.log 2>&1
+	cmp -s $(call noise_planner,$*)/plan/changes.json $(NOISE_PLANNER_REF)/run/plan/changes.json \
+	  || { echo "noise: the plan at uncertainty $* changes pins or bumps, so the reference's die tops do not apply" >&2; exit 1; }
+	while read master hardened wrapper; do \
+	  case " $(NOISE_MASTERS) " in *" $$master "*) ;; *) \
+	    ln -sfn $(NOISE_PLANNER_REF)/blocks/stack_a/$$hardened $(call noise_planner,$*)/blocks/stack_a/$$hardened; continue ;; esac; \
+	  netlist=$(NOISE_PLANNER_REF)/blocks/stack_a/$$master/results/asap7/$$master/floorplan/1_2_yosys.v; \
+	  [ "$$wrapper" = - ] || netlist=$(NOISE_PLANNER_REF)/netlists/$$hardened.netlist.v; \
+	  $(MAKE) --no-print-directory block-harden STACK=stack_a MASTER=$$master HARDENED=$$hardened \
+	    PINS=$(NOISE_PLANNER_REF)/pins/$$hardened.pins.tcl BUDGET=$(call noise_planner,$*)/plan/sdc/$$hardened.budget.sdc \
+	    FLOW_BLOCK_BUILD=$(call noise_planner,$*)/blocks FLOW_BLOCK_CORES=$(NOISE_CORES) floorplan_netlist=$$netlist \
+	    < /dev/null > $(call noise_planner,$*)/harden_$$hardened.log 2>&1 \
+	    || { echo "noise: $$hardened failed, see $(call noise_planner,$*)/harden_$$hardened.log" >&2; exit 1; }; \
+	  lef=results/asap7/$$hardened/hard/$$hardened.lef; \
+	  $(call lef_pins,$(NOISE_PLANNER_REF)/blocks/stack_a/$$hardened/$$lef) > $(call noise_planner,$*)/$$hardened.ref_pins; \
+	  $(call lef_pins,$(call noise_planner,$*)/blocks/stack_a/$$hardened/$$lef) > $(call noise_planner,$*)/$$hardened.pins; \
+	  [ -s $(call noise_planner,$*)/$$hardened.ref_pins ] && cmp -s $(call noise_planner,$*)/$$hardened.ref_pins $(call noise_planner,$*)/$$hardened.pins \
+	    || { echo "noise: the pins of $$hardened differ from $(NOISE_PLANNER_REF)" >&2; exit 1; }; \
+	done < $(NOISE_PLANNER_REF)/harden.txt
+	cp -r $(NOISE_PLANNER_REF)/run/plan $(call noise_planner,$*)/run/plan
+	cp $(call noise_planner,$*)/plan/decisions.json $(call noise_planner,$*)/run/plan/decisions.json
+	ln -sfn ../blocks $(call noise_planner,$*)/run/blocks
+	ln -sfn $(NOISE_PLANNER_REF)/run/die $(call noise_planner,$*)/run/die
+	$(MAKE) --no-print-directory sta STACK=stack_a RUN=$(call noise_planner,$*)/run
+
+noise-planner-summary-a:
+	python3 flow/sta/noise_summary.py --run reference=$(NOISE_PLANNER_REF)/run \
+	  $(foreach u,$(NOISE_UNCERTAINTIES),--run u$(u)=$(call noise_planner,$(u))/run) $(addprefix --die ,$(NOISE_DIES)) \
+	  --out $(abspath $(BUILD))/stack/stack_a/noise.txt
+
 # Internal setup and hold of the dies whose masters were rebuilt, in the
 # reference run and every rebuild, and the spread of each figure over them
 noise-summary-a:
