@@ -9,6 +9,8 @@ of each figure over all the runs. A missing summary or figure stops it.
 """
 
 import argparse
+import math
+import os
 import sys
 
 DIES = ("compute", "memory")
@@ -34,6 +36,8 @@ def read_summary(path):
     for line in lines:
         words = line.split()
         if len(words) >= 2:
+            if words[0] in figures:
+                raise SummaryError(f"{path}: {words[0]} is given twice")
             figures[words[0]] = " ".join(words[1:])
     return figures
 
@@ -45,8 +49,8 @@ def figure(path, figures, name):
         value = float(figures[name])
     except ValueError:
         raise SummaryError(f"{path}: {name} is not a number: {figures[name]!r}") from None
-    if value != value:
-        raise SummaryError(f"{path}: {name} is not a number")
+    if not math.isfinite(value):
+        raise SummaryError(f"{path}: {name} is not a finite number")
     return value
 
 
@@ -69,7 +73,17 @@ def main(argv=None):
     if len(runs) < 2:
         parser.error("give the reference run and at least one rebuild")
 
-    dies = args.die or list(DIES)
+    dies = [die for die in DIES if not args.die or die in args.die]
+
+    # a failed run must not leave an earlier table behind
+    try:
+        os.remove(args.out)
+    except FileNotFoundError:
+        pass
+    except OSError as error:
+        print(f"noise_summary: {args.out}: {error.strerror}", file=sys.stderr)
+        return 1
+
     try:
         table = {}
         for label, folder in runs:
@@ -91,8 +105,12 @@ def main(argv=None):
             lines.append(f"{die} {name} " + " ".join(f"{v:.1f}" for v in values)
                          + f" {max(values) - min(values):.1f}")
     text = "\n".join(lines) + "\n"
-    with open(args.out, "w") as handle:
-        handle.write(text)
+    try:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+    except OSError as error:
+        print(f"noise_summary: {args.out}: {error.strerror}", file=sys.stderr)
+        return 1
     sys.stdout.write(text)
     return 0
 
