@@ -56,7 +56,6 @@ NOISE_DIES ?= compute
 NOISE_CORES ?= 3
 NOISE_REF ?= $(abspath $(BUILD))/die/stack_a/baseline
 noise_run = $(abspath $(BUILD))/die/stack_a/noise_u$(1)
-lef_pins = awk '/^ *OBS/ { exit } /^ *PIN / { on = 1 } on' $(1)
 
 .PHONY: noise-a noise-summary-a
 
@@ -81,9 +80,7 @@ noise-a-u%:
 	while read master hardened wrapper; do \
 	  case " $(NOISE_MASTERS) " in *" $$master "*) ;; *) continue ;; esac; \
 	  lef=results/asap7/$$hardened/hard/$$hardened.lef; \
-	  $(call lef_pins,$(NOISE_REF)/blocks/stack_a/$$hardened/$$lef) > $(call noise_run,$*)/$$hardened.ref_pins; \
-	  $(call lef_pins,$(call noise_run,$*)/blocks/stack_a/$$hardened/$$lef) > $(call noise_run,$*)/$$hardened.pins; \
-	  [ -s $(call noise_run,$*)/$$hardened.ref_pins ] && cmp -s $(call noise_run,$*)/$$hardened.ref_pins $(call noise_run,$*)/$$hardened.pins \
+	  python3 flow/sta/same_pins.py $(NOISE_REF)/blocks/stack_a/$$hardened/$$lef $(call noise_run,$*)/blocks/stack_a/$$hardened/$$lef \
 	    || { echo "noise: the pins of $$hardened differ from $(NOISE_REF), so its routed die tops do not apply" >&2; exit 1; }; \
 	done < $(call noise_run,$*)/plan/harden.txt
 	ln -sfn $(NOISE_REF)/die $(call noise_run,$*)/die
@@ -130,9 +127,7 @@ noise-planner-a-u%:
 	    < /dev/null > $(call noise_planner,$*)/harden_$$hardened.log 2>&1 \
 	    || { echo "noise: $$hardened failed, see $(call noise_planner,$*)/harden_$$hardened.log" >&2; exit 1; }; \
 	  lef=results/asap7/$$hardened/hard/$$hardened.lef; \
-	  $(call lef_pins,$(NOISE_PLANNER_REF)/blocks/stack_a/$$hardened/$$lef) > $(call noise_planner,$*)/$$hardened.ref_pins; \
-	  $(call lef_pins,$(call noise_planner,$*)/blocks/stack_a/$$hardened/$$lef) > $(call noise_planner,$*)/$$hardened.pins; \
-	  [ -s $(call noise_planner,$*)/$$hardened.ref_pins ] && cmp -s $(call noise_planner,$*)/$$hardened.ref_pins $(call noise_planner,$*)/$$hardened.pins \
+	  python3 flow/sta/same_pins.py $(NOISE_PLANNER_REF)/blocks/stack_a/$$hardened/$$lef $(call noise_planner,$*)/blocks/stack_a/$$hardened/$$lef \
 	    || { echo "noise: the pins of $$hardened differ from $(NOISE_PLANNER_REF)" >&2; exit 1; }; \
 	done < $(NOISE_PLANNER_REF)/harden.txt
 	cp -r $(NOISE_PLANNER_REF)/run/plan $(call noise_planner,$*)/run/plan
