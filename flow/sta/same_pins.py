@@ -12,19 +12,27 @@ import sys
 
 
 def pins(path):
-    with open(path) as handle:
-        lines = handle.read().splitlines()
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+    except UnicodeDecodeError:
+        raise ValueError(f"{path}: not a text file") from None
     blocks = {}
+    macro = None
     name = None
     body = []
-    for line in lines:
+    for number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
             continue
-        if words[0] == "OBS" or (words[0] == "END" and len(words) > 1 and name is None and blocks):
-            break
         if name is None:
-            if words[0] == "PIN" and len(words) == 2:
+            if words[0] == "MACRO" and len(words) == 2:
+                macro = words[1]
+            elif words[0] == "OBS" or words == ["END", macro]:
+                break
+            elif words[0] == "PIN":
+                if len(words) != 2:
+                    raise ValueError(f"{path}:{number}: unreadable PIN line")
                 name = words[1]
                 body = []
             continue
