@@ -7,7 +7,7 @@ source $::env(STA_BUDGET)
 source [expr {[info exists ::env(SIGNOFF_SDC)] ? $::env(SIGNOFF_SDC) : "/opt/signoff/sdc.tcl"}]
 
 # Libraries
-set flavour [dict get {slow SS fast FF} $corner]
+set flavour [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {R L SL} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${flavour}_*.lib*] {
     if {[string match *FAKE* $lib]} continue
