@@ -63,13 +63,17 @@ set options [list -output_drc $out/drc.rpt -verbose 1]
 if {$seed} { lappend options -or_seed $seed }
 detailed_route {*}$options
 
-write_db $out/2_route.odb
-
 # Antenna check of the die-top wires
 # The partitions' abstracts carry no antenna figures, so only the die-top
 # nets and pad pins are judged here.
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 if {![string is integer -strict $antenna_nets]} { error "check_antennas returned $antenna_nets" }
+
+# The pad master was a BLOCK only for the routers (floorplan.tcl). The routed
+# database keeps the class of the committed LEF, so that no reader takes the
+# pads for macros that overlap the partitions.
+$bump_master setType COVER_BUMP
+write_db $out/2_route.odb
 
 # Route summary
 set open 0
