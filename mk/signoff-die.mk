@@ -1,69 +1,87 @@
-# signoff on the planner's compute die top, with its partitions as hardened blocks
-#   make signoff-die                 inputs, then the timing, logic and layout groups
-#   make signoff-die-inputs          GDS, typical views, typical flat STA and database copies only
-# The die top's inputs come from a planner run of stack A under build/stack/stack_a
-# (a link to another clone serves too). No deck runs on the die GDS.
+# signoff on the die tops of one stack A run, with their partitions as hardened blocks, outside CI
+#   make signoff-dies SIGNOFF_RUN=planner
+#   make signoff-dies SIGNOFF_RUN=baseline
+# Each die's inputs go to build/dietop/RUN/DIE, and each group runs in its own
+# folder, build/signoff/RUN-DIE_die-GROUP. The blocks' own runs
+# (make signoff-blocks) must be in build/signoff. No deck runs on the die GDS.
 
-SIGNOFF_DIE_STACK = build/stack/stack_a
-SIGNOFF_DIE_OUT = build/dietop
-SIGNOFF_DIE_CONFIG = signoff/stack_a_compute_die.toml
-signoff_die_run = $(SIGNOFF_DIE_STACK)/run
-signoff_die_blocks = $(SIGNOFF_DIE_STACK)/blocks/stack_a
-signoff_die_masters = lsu lane_ft
-signoff_die_hard = $(signoff_die_blocks)/$(1)/results/asap7/$(1)/hard
-SIGNOFF_DIE_GROUPS = timing logic layout
+SIGNOFF_DIES ?= compute memory
+SIGNOFF_DIE_GROUPS ?= timing logic layout
+SIGNOFF_DIE_JOBS ?= 3
+signoff_die_folder_planner = build/stack/stack_a/run
+signoff_die_folder_baseline = build/die/stack_a/baseline
+signoff_die_budgets_planner = build/stack/stack_a/run/plan/sdc
+signoff_die_budgets_baseline = build/die/stack_a/baseline/budgets
+signoff_die_folder = $(signoff_die_folder_$(SIGNOFF_RUN))
+signoff_die_inputs = build/dietop/$(SIGNOFF_RUN)/$(1)
+signoff_die_masters_compute = lsu lane_ft
+signoff_die_masters_memory = bank
+signoff_die_clock_compute = clk_core
+signoff_die_clock_memory = clk_mem
+signoff_die_hard = $(signoff_die_folder)/blocks/stack_a/$(1)/results/asap7/$(1)/hard
+signoff_die_routed = $(signoff_die_folder)/die/$(1)/2_route.odb
 
-.PHONY: signoff-die signoff-die-inputs
+signoff_die_input_targets = $(addprefix signoff-die-inputs-,$(SIGNOFF_DIES))
+signoff_die_group_targets = $(foreach die,$(SIGNOFF_DIES),$(addprefix signoff-die-$(die)-,$(SIGNOFF_DIE_GROUPS)))
 
-signoff-die-inputs:
-	mkdir -p $(SIGNOFF_DIE_OUT)/gds $(SIGNOFF_DIE_OUT)/views $(SIGNOFF_DIE_OUT)/compute $(SIGNOFF_DIE_OUT)/sta/compute
-	DIE_ODB=$(signoff_die_run)/die/compute/2_route.odb DIE_DEF=$(SIGNOFF_DIE_OUT)/gds/compute_die.def \
-	  openroad -no_init -exit flow/die/write_def.tcl > $(SIGNOFF_DIE_OUT)/gds/def.log 2>&1
-	$(PYTHON_EXE) flow/die/stream.py --def $(SIGNOFF_DIE_OUT)/gds/compute_die.def --top compute_die \
+.PHONY: signoff-dies $(signoff_die_input_targets) $(signoff_die_group_targets)
+
+signoff-dies:
+	test -n "$(signoff_die_folder)" || { echo "signoff-dies: SIGNOFF_RUN is planner or baseline, not $(SIGNOFF_RUN)" >&2; exit 2; }
+	$(MAKE) --no-print-directory -j$(SIGNOFF_DIE_JOBS) $(signoff_die_input_targets)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_DIE_JOBS) $(signoff_die_group_targets)
+
+# GDS, typical views, typical clock arrival, database copies and grid feeds
+$(signoff_die_input_targets): signoff-die-inputs-%:
+	test -f $(call signoff_die_routed,$*) || { echo "signoff-dies: no routed $* die at $(signoff_die_folder)" >&2; exit 2; }
+	rm -rf $(call signoff_die_inputs,$*)
+	mkdir -p $(call signoff_die_inputs,$*)/sta
+	DIE_ODB=$(call signoff_die_routed,$*) DIE_DEF=$(call signoff_die_inputs,$*)/$*_die.def \
+	  nice openroad -no_init -exit flow/die/write_def.tcl > $(call signoff_die_inputs,$*)/def.log 2>&1
+	nice $(DIE_PYTHON) flow/die/stream.py --def $(call signoff_die_inputs,$*)/$*_die.def --top $*_die \
 	  --tech $(DIE_PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(DIE_PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(DIE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  $(foreach m,$(signoff_die_masters),--lef $(call signoff_die_hard,$(m))/$(m).lef --gds $(call signoff_die_hard,$(m))/6_final.gds) \
-	  --lef $(signoff_die_run)/die/compute/d2d_bump.lef \
-	  --out $(SIGNOFF_DIE_OUT)/gds/compute_die.gds --bump-out $(SIGNOFF_DIE_OUT)/gds/d2d_bump.gds
-	for master in $(signoff_die_masters); do \
-	  VIEW_RESULTS=$(signoff_die_blocks)/$$master/results/asap7/$$master/hard VIEW_DESIGN=$$master \
-	  VIEW_SRAMS=fakeram7_256x32 VIEW_OUT=$(SIGNOFF_DIE_OUT)/views PLATFORM_DIR=$(DIE_PLATFORM) \
-	  BLOCK_SDC=flow/block/block.sdc BLOCK_CLOCK=clk_core BLOCK_CLOCK_PORT=clk BLOCK_PERIOD_PS=1250 \
-	  BLOCK_BUDGET=$(SIGNOFF_DIE_STACK)/plan/sdc/$$master.budget.sdc \
-	  openroad -no_init -exit flow/die/typical_view.tcl > $(SIGNOFF_DIE_OUT)/views/$$master.log 2>&1 \
-	    || { echo "typical view of $$master failed, see $(SIGNOFF_DIE_OUT)/views/$$master.log" >&2; exit 1; }; \
+	  $(foreach m,$(signoff_die_masters_$*),--lef $(call signoff_die_hard,$(m))/$(m).lef --gds $(call signoff_die_hard,$(m))/6_final.gds) \
+	  --lef $(BUMP_LEF) --out $(call signoff_die_inputs,$*)/$*_die.gds --bump-out $(call signoff_die_inputs,$*)/d2d_bump.gds \
+	  > $(call signoff_die_inputs,$*)/stream.log 2>&1 || { cat $(call signoff_die_inputs,$*)/stream.log >&2; exit 1; }
+	for master in $(signoff_die_masters_$*); do \
+	  VIEW_RESULTS=$(signoff_die_folder)/blocks/stack_a/$$master/results/asap7/$$master/hard VIEW_DESIGN=$$master \
+	  VIEW_SRAMS=fakeram7_256x32 VIEW_OUT=$(call signoff_die_inputs,$*) PLATFORM_DIR=$(DIE_PLATFORM) \
+	  BLOCK_SDC=flow/block/block.sdc BLOCK_CLOCK=$(signoff_die_clock_$*) BLOCK_CLOCK_PORT=clk BLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  BLOCK_BUDGET=$(signoff_die_budgets_$(SIGNOFF_RUN))/$$master.budget.sdc \
+	  nice openroad -no_init -exit flow/die/typical_view.tcl > $(call signoff_die_inputs,$*)/view_$$master.log 2>&1 \
+	    || { echo "typical view of $$master failed, see $(call signoff_die_inputs,$*)/view_$$master.log" >&2; exit 1; }; \
 	done
-	PLATFORM_DIR=$(DIE_PLATFORM) STA_CORNER=typical STA_OUT=$(SIGNOFF_DIE_OUT)/sta/compute/typical \
-	  STA_BUDGET=$(signoff_die_run)/sta/compute/budget.tcl STA_DESIGN=compute_die \
-	  STA_TOP_NETLIST=$(signoff_die_run)/plan/verilog/compute_die.v STA_TOP_SPEF=$(signoff_die_run)/die/compute/slow.spef \
-	  STA_BLOCKS="$(foreach m,$(signoff_die_masters),$(m) $(call signoff_die_hard,$(m))/6_final.v $(call signoff_die_hard,$(m))/6_final.spef)" \
-	  sta -no_init -no_splash -exit flow/sta/flat_sta.tcl > $(SIGNOFF_DIE_OUT)/sta/compute/typical.log 2>&1
-	DIE_ODB=$(signoff_die_run)/die/compute/2_route.odb DIE_BUMP_CELL=d2d_bump DIE_DETACH=1 DIE_BUMP_CLASS= \
-	  DIE_OUT_ODB=$(SIGNOFF_DIE_OUT)/compute/2_route_detached.odb \
-	  openroad -no_init -exit flow/die/signoff_odb.tcl > $(SIGNOFF_DIE_OUT)/compute/detached.log 2>&1
-	DIE_ODB=$(signoff_die_run)/die/compute/2_route.odb DIE_BUMP_CELL=d2d_bump DIE_DETACH=0 DIE_BUMP_CLASS=COVER_BUMP \
-	  DIE_OUT_ODB=$(SIGNOFF_DIE_OUT)/compute/2_route_cover.odb \
-	  openroad -no_init -exit flow/die/signoff_odb.tcl > $(SIGNOFF_DIE_OUT)/compute/cover.log 2>&1
-	DIE_ODB=$(signoff_die_run)/die/compute/2_route.odb SOURCES_OUT=$(SIGNOFF_DIE_OUT)/compute/power_sources.toml \
-	  openroad -python -exit flow/die/strap_sources.py > $(SIGNOFF_DIE_OUT)/compute/sources.log 2>&1
+	PLATFORM_DIR=$(DIE_PLATFORM) STA_CORNER=typical STA_OUT=$(call signoff_die_inputs,$*)/sta \
+	  STA_BUDGET=$(signoff_die_folder)/sta/$*/budget.tcl STA_DESIGN=$*_die \
+	  STA_TOP_NETLIST=$(signoff_die_folder)/plan/verilog/$*_die.v STA_TOP_SPEF=$(signoff_die_folder)/die/$*/slow.spef \
+	  STA_BLOCKS="$(foreach m,$(signoff_die_masters_$*),$(m) $(call signoff_die_hard,$(m))/6_final.v $(call signoff_die_hard,$(m))/6_final.spef)" \
+	  nice sta -no_init -no_splash -exit flow/sta/flat_sta.tcl > $(call signoff_die_inputs,$*)/sta.log 2>&1 \
+	    || { echo "typical flat sta of $* failed, see $(call signoff_die_inputs,$*)/sta.log" >&2; exit 1; }
+	for copy in bare cover; do \
+	  DIE_ODB=$(call signoff_die_routed,$*) DIE_BUMP_CELL=d2d_bump DIE_COPY=$$copy \
+	  DIE_OUT_ODB=$(call signoff_die_inputs,$*)/$$copy.odb \
+	  nice openroad -no_init -exit flow/die/signoff_odb.tcl > $(call signoff_die_inputs,$*)/$$copy.log 2>&1 \
+	    || { echo "$$copy copy of the $* die failed, see $(call signoff_die_inputs,$*)/$$copy.log" >&2; exit 1; }; \
+	done
+	DIE_ODB=$(call signoff_die_routed,$*) SOURCES_OUT=$(call signoff_die_inputs,$*)/power_sources.toml \
+	  nice openroad -python -exit flow/die/strap_sources.py > $(call signoff_die_inputs,$*)/sources.log 2>&1
 
-# Each group reads the database it can: timing the copy with the signal pads
-# off their nets (ODB-0420), layout the copy with the pad master as COVER BUMP,
-# logic the routed database itself.
-signoff_die_args_timing = -D odb=$(SIGNOFF_DIE_OUT)/compute/2_route_detached.odb
-signoff_die_args_layout = -D odb=$(SIGNOFF_DIE_OUT)/compute/2_route_cover.odb -D bump_lef=flow/common/d2d_bump.lef
-signoff_die_args_logic =
+# The extractor stops on a port pin inside a pad pin (ODB-0420), so timing reads a copy without the pads.
+signoff_die_odb_timing = $(call signoff_die_inputs,$(1))/bare.odb
+# signoff takes each pad, which has a signal pin, for a macro that no netlist of the die holds, so logic reads that copy too.
+signoff_die_odb_logic = $(call signoff_die_inputs,$(1))/bare.odb
+# A die routed before route.tcl kept the pad master's class is read from a copy with COVER BUMP set back.
+signoff_die_odb_layout = $(firstword $(wildcard $(call signoff_die_inputs,$(1))/cover.odb) $(call signoff_die_routed,$(1)))
 
-signoff-die: signoff-die-inputs
-	status=0; \
-	for group in $(SIGNOFF_DIE_GROUPS); do \
-	  case $$group in \
-	    timing) args="$(signoff_die_args_timing)";; \
-	    layout) args="$(signoff_die_args_layout)";; \
-	    *) args="";; \
-	  esac; \
-	  signoff run $(SIGNOFF_DIE_CONFIG) -j 3 --only $$group $$args --out build/signoff/compute_die-$$group \
-	    > $(SIGNOFF_DIE_OUT)/signoff-$$group.log 2>&1 || status=1; \
-	  tail -n 1 $(SIGNOFF_DIE_OUT)/signoff-$$group.log; \
-	done; \
-	exit $$status
+signoff_die_die = $(word 3,$(subst -, ,$(1)))
+signoff_die_group = $(word 4,$(subst -, ,$(1)))
+
+$(signoff_die_group_targets):
+	nice signoff run signoff/stack_a_$(call signoff_die_die,$@)_die.toml -j 1 --only $(call signoff_die_group,$@) \
+	  -D run=$(SIGNOFF_RUN) -D folder=$(signoff_die_folder) \
+	  -D odb=$(call signoff_die_odb_$(call signoff_die_group,$@),$(call signoff_die_die,$@)) \
+	  --out build/signoff/$(SIGNOFF_RUN)-$(call signoff_die_die,$@)_die-$(call signoff_die_group,$@) \
+	  > $(call signoff_die_inputs,$(call signoff_die_die,$@))/signoff-$(call signoff_die_group,$@).log 2>&1; \
+	  status=$$?; echo "$(SIGNOFF_RUN) $(call signoff_die_die,$@) $(call signoff_die_group,$@): \
+	  $$(tail -n 1 $(call signoff_die_inputs,$(call signoff_die_die,$@))/signoff-$(call signoff_die_group,$@).log)"; exit $$status

@@ -1,27 +1,25 @@
 # compute die top of stack_a, with its partitions as hardened blocks
-name = "stack_a-compute_die"
+name = "stack_a_die-compute-$run"
 kind = "block"
 kit = "asap7"
 cells = 0
-design = "$design"
+design = "signoff/designs/stack_a_${run}_compute_die.json"
 # feed points at both ends of every M9 strap, from flow/die/strap_sources.py
-include = ["build/dietop/compute/power_sources.toml"]
+include = ["$inputs/power_sources.toml"]
 
 [vars]
-design = "signoff/designs/stack_a_compute_die.json"
-run = "build/stack/stack_a/run"
-blocks = "build/stack/stack_a/blocks/stack_a"
-die = "build/dietop/gds"
+run = "planner"
+folder = "build/stack/stack_a/run"
+inputs = "build/dietop/$run/compute"
+blocks = "$folder/blocks/stack_a"
 reports = "build/signoff"
-views = "build/dietop/views"
-arrival = "build/dietop/sta/compute"
-odb = "build/stack/stack_a/run/die/compute/2_route.odb"
-bump_lef = "build/stack/stack_a/run/die/compute/d2d_bump.lef"
+odb = "$folder/die/compute/2_route.odb"
+bump_lef = "flow/common/d2d_bump.lef"
 
 [files]
-synth = "$run/plan/verilog/compute_die.v"
+synth = "$folder/plan/verilog/compute_die.v"
 odb = "$odb"
-gds = "$die/compute_die.gds"
+gds = "$inputs/compute_die.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -35,22 +33,22 @@ name = "fakeram7_64x21"
 name = "lsu"
 lef = "$blocks/lsu/results/asap7/lsu/hard/lsu.lef"
 gds = "$blocks/lsu/results/asap7/lsu/hard/6_final.gds"
-lib = { slow = "$blocks/lsu/results/asap7/lsu/hard/lsu_slow.lib", typical = "$views/lsu_typical.lib", fast = "$blocks/lsu/results/asap7/lsu/hard/lsu_fast.lib" }
-report = "$reports/planner-lsu/report.json"
+lib = { slow = "$blocks/lsu/results/asap7/lsu/hard/lsu_slow.lib", typical = "$inputs/lsu_typical.lib", fast = "$blocks/lsu/results/asap7/lsu/hard/lsu_fast.lib" }
+report = "$reports/$run-lsu/report.json"
 
 [[macro]]
 name = "lane_ft"
 lef = "$blocks/lane_ft/results/asap7/lane_ft/hard/lane_ft.lef"
 gds = "$blocks/lane_ft/results/asap7/lane_ft/hard/6_final.gds"
-lib = { slow = "$blocks/lane_ft/results/asap7/lane_ft/hard/lane_ft_slow.lib", typical = "$views/lane_ft_typical.lib", fast = "$blocks/lane_ft/results/asap7/lane_ft/hard/lane_ft_fast.lib" }
-report = "$reports/planner-lane_ft/report.json"
+lib = { slow = "$blocks/lane_ft/results/asap7/lane_ft/hard/lane_ft_slow.lib", typical = "$inputs/lane_ft_typical.lib", fast = "$blocks/lane_ft/results/asap7/lane_ft/hard/lane_ft_fast.lib" }
+report = "$reports/$run-lane_ft/report.json"
 
 # The bond pad is metal only. Its layout is drawn from its LEF pin when the
 # die top is streamed, and its Liberty and model are a bare pin.
 [[macro]]
 name = "d2d_bump"
 lef = "$bump_lef"
-gds = "$die/d2d_bump.gds"
+gds = "$inputs/d2d_bump.gds"
 lib = { slow = "flow/common/d2d_bump.lib", typical = "flow/common/d2d_bump.lib", fast = "flow/common/d2d_bump.lib" }
 model = ["flow/common/d2d_bump.v"]
 
@@ -59,7 +57,7 @@ model = ["flow/common/d2d_bump.v"]
 [[mode]]
 name = "func"
 sdc = ["flow/die/die.sdc"]
-vars = { DIE_BUDGET = "$run/sta/compute/budget.tcl", DIE_CLOCK_PORT = "clk_core", DIE_FEEDS = "clk_mem d2d_clk_mem rst_mem_n d2d_rst_mem_n", DIE_ARRIVAL = "slow $run/sta/compute/slow/clock_arrival.tsv typical $arrival/typical/clock_arrival.tsv fast $run/sta/compute/fast/clock_arrival.tsv" }
+vars = { DIE_BUDGET = "$folder/sta/compute/budget.tcl", DIE_CLOCK_PORT = "clk_core", DIE_FEEDS = "clk_mem d2d_clk_mem rst_mem_n d2d_rst_mem_n", DIE_ARRIVAL = "slow $folder/sta/compute/slow/clock_arrival.tsv typical $inputs/sta/clock_arrival.tsv fast $folder/sta/compute/fast/clock_arrival.tsv" }
 
 [timing]
 max_slew_ns = 0.12

@@ -32,6 +32,7 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   if {[string match $bond_pattern $name]} {
+    if {[regsub {\[.*} $name ""] in $unregistered} continue
     if {$direction eq "input"} { lappend bond_inputs $port } else { lappend bond_outputs $port }
   } elseif {$direction eq "input"} {
     lappend package_inputs $port
@@ -98,17 +99,27 @@ foreach port $bond_outputs {
 # Package ports
 # These count from the mean arrival over every register of the die.
 set die_mean [expr {$register_sum / $register_count}]
-set_input_delay {*}$outside -max [expr {$die_mean + [dict get $package_input max]}] $package_inputs
-set_input_delay {*}$outside -min [expr {$die_mean + [dict get $package_input min]}] $package_inputs
-set_output_delay {*}$outside -max [expr {[dict get $package_output max] - $die_mean}] $package_outputs
-set_output_delay {*}$outside -min [expr {[dict get $package_output min] - $die_mean}] $package_outputs
+if {[llength $package_inputs]} {
+  set_input_delay {*}$outside -max [expr {$die_mean + [dict get $package_input max]}] $package_inputs
+  set_input_delay {*}$outside -min [expr {$die_mean + [dict get $package_input min]}] $package_inputs
+}
+if {[llength $package_outputs]} {
+  set_output_delay {*}$outside -max [expr {[dict get $package_output max] - $die_mean}] $package_outputs
+  set_output_delay {*}$outside -min [expr {[dict get $package_output min] - $die_mean}] $package_outputs
+}
 
 # Resets
 # Every partition releases its reset through its own synchronizer, which
-# block.sdc checks, so the die top bounds the reset wire alone.
+# block.sdc checks, so the die top bounds the reset wire alone. A reset that
+# comes over the bond is the other die's feed, driven like the clock beside it.
 foreach name $reset_ports {
   set port [get_ports -quiet $name]
-  if {![llength $port] || $port in $feed_inputs || $port ni $package_inputs} continue
+  if {![llength $port] || [get_property $port direction] ne "input" || $port in $feed_inputs} continue
+  if {$port ni $package_inputs} {
+    set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y $port
+    set_input_delay {*}$outside -max [expr {$die_mean + [dict get $package_input max]}] $port
+    set_input_delay {*}$outside -min [expr {$die_mean + [dict get $package_input min]}] $port
+  }
   set_max_delay -ignore_clock_latency $reset_max_delay -from $port
   set_false_path -hold -from $port
 }
