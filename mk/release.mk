@@ -38,6 +38,8 @@ release-checks-a:
 	$(call release_step,equiv-planner,equiv RUN=$(BUILD)/stack/stack_a/run)
 	$(call release_step,signoff-baseline,signoff-blocks SIGNOFF_RUN=baseline)
 	$(call release_step,signoff-planner,signoff-blocks SIGNOFF_RUN=planner)
+	$(call release_step,signoff-dies-baseline,signoff-dies SIGNOFF_RUN=baseline)
+	$(call release_step,signoff-dies-planner,signoff-dies SIGNOFF_RUN=planner)
 	$(call release_step,equiv-points-baseline,equiv-points SIGNOFF_RUN=baseline)
 	$(call release_step,equiv-points-planner,equiv-points SIGNOFF_RUN=planner)
 
