@@ -32,10 +32,10 @@ The pitch rule of the specification asks for the largest multiple of 320 nm at
 which the busiest bond region holds its links with check bits and 20% spare.
 It gives 2880 nm with 80640 nm tiles, and stack A is now frozen at that pitch,
 with 454 clear sites under its SRAM slots for the 308 that region needs.
-The release runs of 1.1 and 1.2 rebuilt the baseline and the planner at that
-pitch, but the tree insertion in ``clock_trees.json``, the baseline's router
-seeds and the power figure behind the grid design still come from the
-1920 nm freeze.
+The release runs since 1.1 rebuilt the baseline and the planner at that
+pitch, and the clock estimate takes its tree figures from blocks routed at
+it, but the power figure behind the grid design still comes from the 1920 nm
+freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
 Synthesized cell counts differ from the request's sizes. With the stock
@@ -315,11 +315,29 @@ design figure on the ``lane_ft``, the compute die grid drops 20.9 / 24.3 mV
 grid (0.12 mV), the bond estimate (0.34 mV) and the partition grids (at most
 4.9 mV at the design figure) pass.
 
-The die tops are not given to ``signoff``: the die-top flow writes no GDS,
-because the partitions are abstracts, and ``signoff`` judges a block from its
-RTL to its GDS. They are judged by the router's DRC, ``check_antennas`` on the
-die-top nets and the electrical limits in flat STA, and no DRC deck runs on
-them.
+``make signoff-dies SIGNOFF_RUN=planner|baseline`` gives each die top to
+``signoff`` with its partitions as hardened blocks, for the timing, logic and
+layout groups. Its GDS is streamed from the routed die top with the
+partitions' own layouts, and no DRC or LVS deck runs on it, so the die tops'
+layout is judged by the router's DRC and ``check_antennas`` on the die-top
+nets. On every die of the 5518ed9 release run, logic passes (equivalence and
+RTL 3 of 3, the reset taken as scheme "other" and not verified) on a copy of
+the routed database without the pads, and layout passes placement, macros,
+grid and routing. Timing stays open, and flat STA (``make sta``) remains its
+judge. ``signoff`` extracts the 440 nm die clock wires with the resistance of
+a minimum-width wire (``clk_core`` 4362.8 ohm against 396.6 ohm in the die
+flow's SPEF), which costs the planner's compute die 20.7 ps of hold at the
+fast corner and its memory die 18.7 ps of output setup at the slow corner.
+It also cannot count port budgets from the partitions' clock arrival, has no
+place for the port buffers inside the partitions, and its extractor stops on
+a port pin inside a pad pin (ODB-0420), which is why timing reads the copy
+without pads. These are ``tool:`` rows in ``signoff/pending``. The compute
+die's reset ``rst_core_n`` misses the 120 ps slew limit at every partition
+(285.5 ps at ``u_lane3/rst_n``), as flat STA also reports, and the package
+clock and reset feeds are taken as driven by a BUFx24, an assumption above
+the BUFx4 that the port bar allows. The ``levels`` check was tried once and
+fails, because the blocks' own runs use ``--only`` and so say PARTIAL, never
+PASS.
 
 Block sign-off, the bank's point proofs, and the planner's drop analysis
 and die equivalence ran by hand in the release clone of 5518ed9 as soon as
@@ -348,5 +366,5 @@ match its master and wrapper, and it is run with the check bits off.
 ``signoff`` cannot judge power or static drop of a block, because no bench
 drives a single block (``signoff/pending``). The function and project groups
 were not run. DRC of a block is a sample of 36 of its 64 windows, and LVS
-traces metal and vias only, because ASAP7 has no LVS deck. The die tops are
-not judged by ``signoff``.
+traces metal and vias only, because ASAP7 has no LVS deck. No bench drives a
+die top alone either, so the die tops' power and ir are open too.

@@ -851,12 +851,13 @@ plan"). At 2880 nm its tiles would grow to 46080 nm, because 34560 nm leaves
 95 clear sites for the 105 needed, and the CI stack would get 2.25 times the
 area per tile within the same time budget.
 
-The re-freeze invalidates every stack A figure that was measured on hardened
+The re-freeze invalidated every stack A figure that was measured on hardened
 blocks or routed dies at 1920 nm: the baseline and its three seeds, the
 planner runs, block sign-off, die equivalence, the drop analysis and the tree
-insertion of each master, which the clock arrival estimate below still takes
-from the 76800 nm blocks. These runs have to be made again on the new
-floorplans before the planner is tuned. The transfer budgets and the edge
+insertion of each master. All of them were made again on the new floorplans,
+and the clock arrival estimate below takes each master's tree from routed
+blocks with 80640 nm tiles. The power figure behind the grid design is still
+the one measured on the 76800 nm blocks. The transfer budgets and the edge
 capacity in "Pins", which the script recomputes, have moved with the tile.
 
 Supply pattern and IR drop

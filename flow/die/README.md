@@ -125,7 +125,9 @@ when the supply pattern would put a column of the other net east of a strap.
 
 Two OpenROAD habits shape the flow. The pad master is read from a run-time copy
 as `CLASS BLOCK`, because the routers leave pins of COVER cells out of their
-guides. And the extraction session takes the signal pads off their nets in
+guides, and the routed database is written with the class set back to
+`COVER BUMP`, so that no later reader takes the pads for macros over the
+partitions. And the extraction session takes the signal pads off their nets in
 memory, because the extractor stops on a port pin that lies inside an instance
 pin (ODB-0420). The run record "Die top: stand-in bring-up on the CI geometry" has both cases.
 
@@ -240,8 +242,10 @@ routing stops the measurement.
 | `make baseline-a [SEED=n]` | plan, hardening of each master with baseline pins, both die tops, in `build/die/stack_a/baseline[_seedN]` |
 | `make sta-a` | flat STA of both dies at both corners |
 | `make length-a` | interface length per die and in total |
+| `make signoff-dies SIGNOFF_RUN=planner\|baseline` | `signoff` on both die tops of a run (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` |
+| `make noise-a`, `make noise-planner-a` | the baseline's and the planner's lane rebuilt at clock uncertainties of 8, 9, 11 and 12 ps, each timed flat in the reference run's die tops, and the spread of internal timing over them |
 | `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
 
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every
-block and die top.
+block and die top, which leaves this OpenROAD's result unchanged.
