@@ -26,7 +26,7 @@ reduced two-lane stack for CI.
 | `flow/stack/` | the planner chain from RTL to routed blocks and dies |
 | `flow/ir/` | static IR drop of every supply level, supply reach and the sum along each path |
 | `flow/equiv/` | die netlists against their RTL, and sign-off of a run's blocks |
-| `signoff/` | `signoff` configurations of the stack A and CI blocks |
+| `signoff/` | `signoff` configurations of the stack A and CI blocks and of the stack A die tops |
 | `tests/cases/stack/` | test stack RTL, die tops, testbench and reference model |
 | `tests/cases/stack_a/`, `tests/cases/stack_ci/` | placements, bump plans and flow settings of each stack |
 | `tests/plan/`, `tests/tcl/`, `tests/threedblox/` | behaviour tests of the planner, the Tcl layer and the 3Dblox convention |
