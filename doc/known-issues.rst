@@ -272,17 +272,22 @@ window of 15 to 57 ps here, so two SLVT buffers sit near its fast end.
 Internal setup WNS of the compute die is 13.7 ps behind the baseline's
 (+227.2 against +240.9 ps at the slow corner), and the memory die is level
 (+360.6 ps in both). In both flows the compute die's worst internal path is
-a lane's register-file read into a product register, where the planner's
-lane has buffers from timing-driven global placement that the baseline's
-has not; no pin, port buffer or budget of the plan is on that path. The
-routing seed does not change this OpenROAD's result (a seed-2 baseline gave
-byte-identical blocks), so the rerun noise is taken from the baseline's
-rebuilds, which differ only in their budget SDC. Over three of them the
-baseline lane's internal WNS spread by 15.9 ps, its ``lsu``'s by 45.6 ps and
-its bank's by 59.3 ps at block level, and the compute die's by 11.5 ps over
-two die-level runs. The compute gap lies inside the first and just beyond
-the last, and three rebuilds are a small sample, so whether the bar is met
-stays open. The planner's ``lsu`` came out 55.4 ps below the baseline's at
+a lane's register-file read through the multiplier into a product register;
+no pin, port buffer or budget of the plan is on that path. The routing seed
+does not change this OpenROAD's result, so ``make noise-a`` and ``make
+noise-planner-a`` rebuild each flow's lane with the clock estimate's
+uncertainty moved by 1 to 2 ps (run record "Rerun noise of the compute
+die's internal setup"). Over its five runs the baseline's figure spreads by
+20.6 ps (236.6 to 257.2 ps), so the gap to the reference run lies inside
+its rerun noise and the bar as written holds. The planner's five runs stay
+within 3.6 ps (225.4 to 229.0 ps), all below the baseline's lowest, 19.2 ps
+under its mean. That is a steady cost of the planner's lane, not noise. On
+the release's lanes the product registers are on average 10 ps worse in
+the planner's (85 of 128 endpoints), the clock skew from the register-file
+SRAMs to those registers is the same in both, and the planner's worst path
+is geometrically shorter, so the cost lies in buffering and sizing that
+neither flow repairs at over 200 ps of slack. Its cause in the plan is not
+found. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the
 die's figure. About 46 ps of it are two hold buffers that the hold repair
 after the tree put on its worst setup path, for an internal hold path into
@@ -342,8 +347,14 @@ PASS.
 Block sign-off, the bank's point proofs, and the planner's drop analysis
 and die equivalence ran by hand in the release clone of 5518ed9 as soon as
 their inputs were done, because ``make release-a`` runs them only after both
-flows have finished. ``make release-seeds-a`` measures no noise, because the
-routing seed leaves the result unchanged.
+flows have finished. The die tops' sign-off (``make signoff-dies``, fe2502c)
+and the rerun-noise rebuilds (``make noise-a`` at 74c2130, ``make
+noise-planner-a`` at 0c0af36) ran later in the same clone on its 5518ed9
+results, since the block and die flows are unchanged between those commits.
+``make release-a`` now runs the die sign-off and ``make rebuild-all`` the
+noise rebuilds, but no release run has gone through them yet. The die route now keeps the pads' COVER BUMP
+class, which only the reduced stack in CI and one memory die rerouted by
+hand have been through.
 
 The stage digests of the planner chain include ``build/stack/STACK/netlists``,
 where the hardening step also writes each wrapper's netlist. After a wrapper
