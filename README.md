@@ -61,9 +61,12 @@ installed on this machine.
 
 Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make
 length-a`, `make planner-a`, `make ir RUN=...`, `make equiv RUN=...`, `make
-power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make equiv-points
-SIGNOFF_RUN=baseline|planner|edge`, `make release-a`, and `make rebuild-all`, which
-rebuilds every result of stack A from the committed files.
+power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make
+signoff-dies SIGNOFF_RUN=baseline|planner`, `make equiv-points
+SIGNOFF_RUN=baseline|planner|edge`, `make noise-a` and `make noise-planner-a`
+(each flow's lane rebuilt at four clock uncertainties), `make release-a`, and
+`make rebuild-all`, which rebuilds every result of stack A from the committed
+files.
 
 ## Release 1.3
 
@@ -89,7 +92,7 @@ same verdicts.
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 before and after routing | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 177 bond ports fail, setup -574.3 ps; compute fast: 2 fail, -61.3 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +37.6 ps, memory fast hold +10.9 ps); routed clock check passes, worst margin 2.7 ps; every block passes sign-off's timing (worst hold +0.7 ps on the `bank`'s `rsp_flit[9]`) | met |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +240.9, fast hold +22.2; memory: setup +360.6, fast hold +25.9; every TNS 0 | compute: setup +227.2, fast hold +22.2; memory: setup +360.6, fast hold +24.5; every TNS 0 | compute setup 13.7 ps behind, inside the baseline lane's 15.9 ps spread over three block rebuilds but beyond the 11.5 ps between its two die-level rebuilds; memory level; memory hold 1.4 ps behind. Open: the noise rests on three rebuilds |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +240.9, fast hold +22.2; memory: setup +360.6, fast hold +25.9; every TNS 0 | compute: setup +227.2, fast hold +22.2; memory: setup +360.6, fast hold +24.5; every TNS 0 | met as written: compute setup 13.7 ps behind, inside the 20.6 ps that the baseline's figure spreads over its five runs (`make noise-a`); memory level, its hold 1.4 ps behind. Weak: the planner's five runs (225.4 to 229.0 ps) all lie below the baseline's (236.6 to 257.2 ps), 19.2 ps between the means, a steady cost whose cause is not found |
 | no new DRC violation | 0 on every block; die tops 0, 0 (router; antenna check) | 0 on every block and both die tops (router; antenna check of the die tops) | met |
 | interface routed length at least 15% below the baseline | 235,043 um | 82,136.4 um, 65.1% below | met |
 
@@ -122,7 +125,16 @@ check still passes. The rebuilt trees came within 1.8 ps of the figures.
 | each die's netlist against its RTL (`make equiv`) | both equal, and the planted swap and drop refused on each die | both equal, and the planted swap and drop refused on each die |
 | static drop at 3.6 W/mm2 | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 20.9 / 24.3 mV; the `lane_ft` VSS path with OpenSTA power 35.9 mV of 35; partition grids, memory die grid, bond estimate and every other path pass | compute die grid 17.0 / 19.7 mV of 10 (VDD / VSS), with OpenSTA power 21.1 / 24.4 mV; the `lane_ft` VSS path with OpenSTA power 35.3 mV of 35; partition grids, memory die grid, bond estimate and every other path pass |
 | block sign-off (timing, layout, decks, logic; fresh process) | every block passes its 19 checks | every block passes its 19 checks |
+| die-top sign-off (`make signoff-dies` at fe2502c; no deck) | logic and layout pass on both dies; timing open: setup -391.8 ps and 1072 slew pins (compute), 41 slew pins (memory), and the `tool:` rows | logic and layout pass on both dies; timing open: the `tool:` rows (unscaled die clock wire, bare-wire ports, budgets from the partitions' arrival) and the reset slew, 285.5 ps at `u_lane3/rst_n` |
 | the bank's last two equivalence points (`make equiv-points`) | 2 of 2 proved | 2 of 2 proved |
+
+Two later runs used the 5518ed9 results in the same clone, with the block
+and die flows unchanged: the die tops' sign-off (run record "Sign-off of the
+stack A die tops", fe2502c) and four rebuilds of each flow's lane with the
+clock estimate's uncertainty at 8, 9, 11 and 12 ps (run record "Rerun noise
+of the compute die's internal setup", 74c2130 for the baseline and 0c0af36
+for the planner). Since then the die route writes its database with the
+pads' COVER BUMP class, which `make release-a` has not yet been through.
 
 The power density that the grids are designed for, 3.6 W/mm2, is the `lsu`'s
 2.83 W/mm2 at full testbench traffic plus 27% margin (run record "Power of
@@ -192,7 +204,7 @@ documents and run records only.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
-| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the timing bar at die and block level, mating and length are met, with little hold margin on the planner's interface ports; compute die internal setup is 13.7 ps behind the baseline, and whether that is within rerun noise is open; the compute die grid misses its share |
+| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the timing bar at die and block level, mating and length are met, with little hold margin on the planner's interface ports; compute die internal setup is 13.7 ps behind the baseline, inside its 20.6 ps rerun noise but below all five of its runs; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
 | stack B and the netlist drop | not started; there is no stack B case |
 
