@@ -60,5 +60,17 @@ in both lanes (planner 131.5 to 134.5 ps against 138.8 ps on average,
 baseline 147.2 to 150.2 against 155.0 ps). The planner's worst path is also
 geometrically shorter (61.2 um between its cells against 75.5 um), so the
 cost lies in buffering and sizing on the multiplier paths, which both flows
-leave alone at over 200 ps of slack. We have not found why the planner's
-pins or budgets lead to it.
+leave alone at over 200 ps of slack.
+
+## Budgets ruled out
+
+To tell the budgets from the pins, the planner's lane was hardened once
+more at 64c7e0d with its own pins and netlist and no budget file at all,
+so that every port took the block SDC's default of half a period each way
+(`make block-harden ... BUDGET=`, 6 cores, 54 minutes). Its internal setup
+WNS at block level is +233.0 ps, on the same two endpoints
+(`g_elem[0].product[31]` +233.0, `[30]` +236.7 ps), and its 128 product
+endpoints are within 1.3 ps on average of the planner's release lane,
+against 11.2 ps worse than the baseline's. The planner's budgets are
+therefore not the cause; what the planner's lane has and the baseline's has
+not is its pin placement under the bumps and its own feedthrough wrapper.
