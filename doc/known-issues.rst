@@ -286,11 +286,12 @@ the release's lanes the product registers are on average 10 ps worse in
 the planner's (85 of 128 endpoints), the clock skew from the register-file
 SRAMs to those registers is the same in both, and the planner's worst path
 is geometrically shorter, so the cost lies in buffering and sizing that
-neither flow repairs at over 200 ps of slack. The planner's lane hardened
-with no budget file at all came out at +233.0 ps on the same endpoints, so
-the budgets are not the cause, and what remains is the pin placement under
-the bumps and the planner's feedthrough wrapper; which of the two it is has
-not been measured. The planner's ``lsu`` came out 55.4 ps below the baseline's at
+neither flow repairs at over 200 ps of slack. Hardened with no budget file
+at all, the planner's lane came out at +233.0 ps on the same two endpoints
+of element 0 and the baseline's at +264.6 ps, while their product endpoints
+differed by only 2.7 ps on average. The budgets are therefore not the cause,
+and what remains is the pin placement under the bumps and the planner's
+feedthrough wrapper; which of the two it is has not been measured. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the
 die's figure. About 46 ps of it are two hold buffers that the hold repair
 after the tree put on its worst setup path, for an internal hold path into

@@ -71,6 +71,13 @@ so that every port took the block SDC's default of half a period each way
 WNS at block level is +233.0 ps, on the same two endpoints
 (`g_elem[0].product[31]` +233.0, `[30]` +236.7 ps), and its 128 product
 endpoints are within 1.3 ps on average of the planner's release lane,
-against 11.2 ps worse than the baseline's. The planner's budgets are
-therefore not the cause; what the planner's lane has and the baseline's has
-not is its pin placement under the bumps and its own feedthrough wrapper.
+against 11.2 ps worse than the baseline's. The baseline's lane hardened the
+same way (its own pins, which came out equal to the reference's, 1 h 33 min
+beside CI) gave +264.6 ps, 13.9 ps above its release lane, while its product
+endpoints came out 8.5 ps worse on average. With the same default budgets
+the two lanes' product endpoints differ by 2.7 ps on average (the planner's
+worse on 76 of 128), but their worst endpoints by 31.6 ps. The planner's
+budgets are therefore not the cause of its low figure, which sits on one
+pair of outlying endpoints of element 0; what its lane has and the
+baseline's has not is the pin placement under the bumps and its own
+feedthrough wrapper, and which of the two it is was not measured.
