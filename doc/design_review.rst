@@ -25,7 +25,7 @@ not yet built                  no such test or run exists in the repository
 ============================== ==================================================
 
 The tests marked passing were run by ``bash .ci/run`` on a clean clone of
-commit 995ba94: ``make d2dplan-test``, ``make plan-test`` (208 passed, one
+commit 51f6163: ``make d2dplan-test``, ``make plan-test`` (208 passed, one
 listed expected failure), ``make d2dcheck-test``, ``make tcl-test``, ``make
 spec-check`` (272 passed), ``make die-test``, ``make clock-test``, ``make
 flow-block-test``, ``make ir-test``, ``make power-test``, ``make equiv-test``,

@@ -229,9 +229,11 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI is over the 20 minutes aimed at. At 995ba94 it took 26 minutes 23
-seconds while a stack A run shared the machine. ``make ci-stack`` sets the
-pace (1566 s of its own), with ``make mutants`` (1023 s) beside it. The
+CI is over the 20 minutes aimed at whenever other runs share the machine.
+At 995ba94 it took 26 minutes 23 seconds beside a stack A run, and at
+51f6163 31 minutes beside two block runs. ``make ci-stack`` sets the pace
+(1566 s and 1837 s of its own), with ``make mutants`` (1023 s and 1227 s)
+beside it. The
 1922 s reported for ``ci-stack`` at 77ba057 was the foreground's time, since
 the runner took a background target's end when it waited for it; its own
 log had closed after 1539 s, against 1057 s at 5b98394. No commit between

@@ -183,19 +183,20 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 995ba94 with an empty HOME:
-14 of 14 targets in 26 minutes 23 seconds, while the release run of stack A
-shared the machine. `make ci-stack` (1566 s) and `make mutants` (1023 s)
-run beside the other targets, and each background target is timed to its
-own end. That is over the 20 minutes aimed at (see the known issues). `make
-ci-stack` routes both die tops of the reduced stack at 1920 nm with the M9
-straps and the 440 nm die clock, requires them clean and checks that every
-partition input is driven. The planted-bug table has 10 rows (one
-equivalent, nine caught), five of them in the planner's planning steps and
-its budget SDC writer, and `make mutants` caught all nine. The testbench
-plants five more bugs in the RTL, all caught. It passed again at 74a954b,
-14 of 14 in 25 minutes 25 seconds (`ci-stack` 1511 s); later commits change
-documents and run records only.
+`bash .ci/run` passed on a clean clone of commit 51f6163 with an empty HOME:
+14 of 14 targets in 31 minutes, while two block runs of the lane shared the
+machine. `make ci-stack` (1837 s) and `make mutants` (1227 s) run beside the
+other targets, and each background target is timed to its own end. That is
+over the 20 minutes aimed at (see the known issues). `make ci-stack` routes
+both die tops of the reduced stack at 1920 nm with the M9 straps and the
+440 nm die clock, requires them clean and checks that every partition input
+is driven; its die route now keeps the pads' COVER BUMP class. The
+planted-bug table has 10 rows (one equivalent, nine caught), five of them in
+the planner's planning steps and its budget SDC writer, and `make mutants`
+caught all nine. The testbench plants five more bugs in the RTL, all caught.
+It also passed at fe2502c, the last commit that changed code before 51f6163
+(14 of 14, 37 minutes beside the planner's noise rebuilds); later commits
+change documents and run records only.
 
 ### Parts
 

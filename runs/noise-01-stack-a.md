@@ -72,7 +72,7 @@ WNS at block level is +233.0 ps, on the same two endpoints
 (`g_elem[0].product[31]` +233.0, `[30]` +236.7 ps), and its 128 product
 endpoints are within 1.3 ps on average of the planner's release lane,
 against 11.2 ps worse than the baseline's. The baseline's lane hardened the
-same way (its own pins, which came out equal to the reference's, 1 h 33 min
+same way (its own pins, which came out equal to the reference's, 1 h 32 min
 beside CI) gave +264.6 ps, 13.9 ps above its release lane, while its product
 endpoints came out 8.5 ps worse on average. With the same default budgets
 the two lanes' product endpoints differ by 2.7 ps on average (the planner's
