@@ -13,6 +13,7 @@ DIES ?= compute memory
 
 # Die tops come from the stack generator; the lane count follows the stack.
 DIE_TOPS_stack_a = $(CURDIR)/tests/cases/stack/tops/lanes4
+DIE_TOPS_stack_b = $(CURDIR)/tests/cases/stack/tops/lanes5
 DIE_TOPS_stack_ci = $(CURDIR)/tests/cases/stack/tops/lanes2
 DIE_TOPS ?= $(DIE_TOPS_$(STACK))
 DIE_PARAMS ?= $(lane_PARAMS)
@@ -25,7 +26,7 @@ hardened_masters = $(shell awk '{ print $$2 }' $(RUN)/plan/harden.txt 2>/dev/nul
 die_masters = $(shell $(DIE_PYTHON) -c 'import json,sys; print(" ".join(sorted({i["master"] for i in json.load(open(sys.argv[1]))["instances"]})))' $(STACK_DIR)/$(1).placement.json)
 hardened_as = $(shell awk '$$1 == "$(1)" { print $$2 }' $(RUN)/plan/harden.txt)
 
-.PHONY: baseline-a sta-a length-a clock-check-a baseline baseline-plan baseline-blocks die-tops sta length clock-check tree-figures die-test
+.PHONY: baseline-a sta-a length-a clock-check-a baseline-b sta-b length-b clock-check-b baseline baseline-plan baseline-blocks die-tops sta length clock-check tree-figures die-test
 
 baseline-a:
 	$(MAKE) --no-print-directory baseline STACK=stack_a
@@ -38,6 +39,18 @@ length-a:
 
 clock-check-a:
 	$(MAKE) --no-print-directory clock-check STACK=stack_a
+
+baseline-b:
+	$(MAKE) --no-print-directory baseline STACK=stack_b
+
+sta-b:
+	$(MAKE) --no-print-directory sta STACK=stack_b
+
+length-b:
+	$(MAKE) --no-print-directory length STACK=stack_b
+
+clock-check-b:
+	$(MAKE) --no-print-directory clock-check STACK=stack_b
 
 baseline: baseline-plan baseline-blocks die-tops
 

@@ -10,13 +10,16 @@ stack_run = STACK=$(STACK) STACK_DIR=$(STACK_DIR) STACK_WORK=$(abspath $(BUILD))
   STACK_BASELINE=$(DIE_BUILD)/$(STACK)/baseline \
   flow/stack/run_stack.sh
 
-.PHONY: ci-stack planner-a stack-run rebuild-all check-driven
+.PHONY: ci-stack planner-a planner-b stack-run rebuild-all check-driven
 
 ci-stack:
 	$(MAKE) --no-print-directory stack-run STACK=stack_ci STACK_MODE=ci
 
 planner-a:
 	$(MAKE) --no-print-directory stack-run STACK=stack_a STACK_MODE=full
+
+planner-b:
+	$(MAKE) --no-print-directory stack-run STACK=stack_b STACK_MODE=full
 
 stack-run:
 	test -n "$(STACK_RTL)" || { echo "stack-run: STACK_RTL is not set for $(STACK)" >&2; exit 2; }

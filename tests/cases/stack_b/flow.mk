@@ -1,0 +1,45 @@
+# Block flow settings of stack B
+
+CLOCK_PERIOD_PS = 1250
+BLOCK_CORE_MARGIN_UM = 0.54
+STACK_RTL = $(addprefix $(CURDIR)/tests/cases/stack/rtl/, \
+  stack_pkg.sv reset_sync.sv fifo.sv secded.sv sram_1rw.sv ram_queue.sv lane.sv bank.sv lsu.sv)
+STACK_MASTERS = lsu lane bank
+
+lsu_PARAMS = NUM_LANES 5 REDUCED 0
+lsu_TILE_UM = 80.64 80.64
+lsu_SRAMS = fakeram7_256x32
+lsu_MACROS = tests/cases/stack_b/lsu.macros
+lsu_CLOCK = clk_core
+lsu_CLOCK_PORT = clk
+lsu_VDD_COLUMN = 0
+lsu_VSS_COLUMN = 2
+
+# The lane's multiply stage is mapped by ABC's delay script, because the
+# area script left it 230 ps short after placement.
+lane_PARAMS = REDUCED 0 CHECK_BITS 0
+# Repair removes no buffer in the lane, so its wrapper's feedthrough
+# buffers stay once they are freed after global placement.
+lane_FLOW_VARS = ABC_AREA=1 SKIP_BUFFER_REMOVAL=1
+lane_TILE_UM = 80.64 80.64
+lane_SRAMS = fakeram7_256x32
+lane_MACROS = tests/cases/stack_b/lane.macros
+lane_CLOCK = clk_core
+lane_CLOCK_PORT = clk
+lane_VDD_COLUMN = 0
+lane_VSS_COLUMN = 2
+
+# The die flip moves the memory die's supply columns to 3 and 1 mod 4.
+bank_PARAMS = REDUCED 0 CHECK_BITS 0
+bank_TILE_UM = 80.64 80.64
+bank_SRAMS = fakeram7_256x32
+bank_MACROS = tests/cases/stack_b/bank.macros
+bank_CLOCK = clk_mem
+bank_CLOCK_PORT = clk
+bank_VDD_COLUMN = 3
+bank_VSS_COLUMN = 1
+
+# The baseline's lane_ft has 1000 ports and a tile 784 bump sites, so its
+# pin slots stand in columns 1920 nm apart (30 M7 tracks) under each bump row,
+# 1176 slots a tile.
+BASELINE_SLOT_COLUMN_NM = 1920
