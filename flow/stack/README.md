@@ -107,6 +107,57 @@ Unregistered signals (`d2d_clk_mem`, `d2d_rst_mem_n`) are counted but not
 held to bump over pin, because the planner gives them no partition pin and
 the die top routes them to every partition that uses them.
 
+## Kept signals across a netlist drop
+
+A netlist drop must leave every signal that survives it on its old bump and
+pin. `kept_signals.py` holds a plan and its pin files after the drop to those
+from before.
+
+```
+python3 flow/stack/kept_signals.py --before-plan DIR --after-plan DIR \
+    --before-pins DIR --after-pins DIR [--out FILE]
+```
+
+A plan folder is a `d2dplan` output folder, and the bump maps are read from
+its `bumpmaps/`. A pins folder holds the `MASTER.pins.tcl` files of the
+hardened masters. A signal bump is matched by die and net, and it has moved
+when its x, y or bump cell changed. A pin is matched by master and pin name,
+and it has moved when its layer, location or size changed. Coordinates are
+compared in whole nanometres, so `1.44` and `1.440` are the same place. The
+port field of a bump map line is not compared.
+
+Supply bumps have no signal to follow. The supply sites of each die (x, y and
+net) must be the same before and after, and every site found on one side only
+counts as a moved bump. Supply sites do not enter the kept count. A bump map
+or pins file that exists before and is missing after counts every one of its
+entries as moved, and the report names the missing file. A file that appears
+only after counts its entries as added.
+
+The report has one line for each moved, added and removed entry, for example
+
+```
+moved pin lsu cmd_credit[1]: M7 80.592 21.504 0.032 0.192 -> M7 80.592 24.384 0.032 0.192
+kept_signals: 3644 kept, 1 moved, 0 added, 0 removed
+```
+
+and ends with the count line, taken over bumps and pins together. It goes to
+standard output and, with `--out`, to a file as well. Added and removed
+signals are normal in a drop and do not fail the check.
+
+| exit status | meaning |
+|---|---|
+| 0 | no bump or pin moved |
+| 1 | at least one bump or pin moved, or a file of the earlier side is missing |
+| 2 | an input cannot be read: a missing folder, a folder without bump maps or pins files, a line that does not parse, or a net, supply site or pin that appears twice in one file |
+
+With status 2 the check prints one line `kept_signals: error: FILE:LINE: reason`
+on standard error, with line 0 when the fault is in a folder or a whole file.
+
+The stack A plan and pins of the 5518ed9 run compared with themselves give
+3645 kept (1908 signal bumps and 1737 pins) and status 0. A copy with one pin
+of `lsu` moved up one pitch gives the report above and status 1. The check is
+run by hand and is not yet part of the stack chain or CI.
+
 ## Make targets
 
 | target | what it runs |
