@@ -145,7 +145,13 @@ struct Resources {
   bool add(int linkIndex, const RouteUse& use, int region) {
     for (const PortUse& port : use.ports) {
       int master = p.insts[port.inst].master;
-      auto key = std::make_pair(master, port.bus);
+      // Only added ports belong to one link. An original bus such as the
+      // LSU's packed cmd_flit carries several links on separate bits, so its
+      // side, direction and width are taken per bit range, and copies of one
+      // range share pins. In stack B bank 0's range of cmd_flit bonds in the
+      // lsu while the other banks' ranges leave by its east edge.
+      const std::string slot = port.added ? port.bus : port.bus + "#" + firstPin(linkIndex, port.inst);
+      auto key = std::make_pair(master, slot);
       auto value = std::make_pair(port.side, port.direction);
       auto it = kind.find(key);
       if (it != kind.end() && it->second != value) {
@@ -153,10 +159,6 @@ struct Resources {
         return false;
       }
       kind[key] = value;
-      // Only added ports belong to one link. An original bus such as the
-      // LSU's packed cmd_flit carries several links on separate bits, so its
-      // width is counted per bit range, and copies of one range share pins.
-      const std::string slot = port.added ? port.bus : port.bus + "#" + firstPin(linkIndex, port.inst);
       if (port.added) {
         auto u = users.find({port.inst, port.bus});
         if (u != users.end() && u->second != linkIndex) {
