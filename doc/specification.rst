@@ -841,8 +841,8 @@ before. The columns stand at the tile ends with their pins facing the core or
 a 4 um channel, and the bank's columns are stacked over the lane's under the
 bond map (W - u, v). Of the positions that keep the columns at the ends, the
 committed slots (x = 2.538 and 69.714 um, y = 23.76 um) leave the most clear
-sites, 454. The lane's east column still lies in stack B's LSU link strip (see
-"Stack B offset"). Stack B keeps an offset of eight pitches (23040 nm), the
+sites, 454. Stack B has slots of its own, because the lane's east column
+lies in B's LSU link strip (see "Stack B offset"). Stack B keeps an offset of eight pitches (23040 nm), the
 largest of the 5 to 8 pitches that fit at this tile. The flows and their tests
 take the pitch from each stack's bump plan.
 
@@ -985,9 +985,9 @@ W - d wide, and the LSU link to bank k bonds one lane earlier, in the strip d
 wide over lane k - 1 (for bank 0, over the ``lsu``). Each strip must hold its
 bits with 20% spare. The SRAM columns of lane and bank must therefore be placed
 in the lane link strip, clear of the d strip at the east end of each lane
-(lane frame x from W - d to W). The stack A slots do not allow this yet,
-because the lane's east column at x = 69.714 um lies in the strip from 57.6
-to 80.64 um. An 80640 nm tile has 28 sites in a column. A supply column
+(lane frame x from W - d to W). The stack A slots do not allow this, because
+the lane's east column at x = 69.714 um lies in the strip from 57.6 to
+80.64 um, so stack B has slots of its own. An 80640 nm tile has 28 sites in a column. A supply column
 (0 or 2 mod 4) has 14 signal sites and every other column 28, and the strips
 are counted in whole columns from the ends:
 
@@ -1007,6 +1007,25 @@ are counted in whole columns from the ends:
 
 We take d = 23040 nm for stack B. It is a whole number of supply periods, so
 the bank keeps the supply strap columns it has in stack A.
+
+Under the offset a lane point (u, v) meets the bank point (W - d - u, v), so
+the lane link strip is x = 0 to 57.6 um in both the lane frame and the bank
+frame. Stack B's SRAM columns all stand west of 55.1 um in their own frames:
+the lane's at x = 2.538 and 46.71 um, and the bank's and the ``lsu``'s at
+2.538, 14.904, 34.344 and 46.71 um, all at y = 23.76 um. The lane's two
+columns lie under two of the bank's, 8 nm apart because both keep to the
+54 nm site grid. Counted as for stack A, the committed slots leave the strips
+the clear sites below, and the ``lsu``'s east strip, which carries bank 0's
+LSU link, stays clear as well.
+
+.. table:: Stack B strips
+
+   ============== ======= ====== ===== ======
+   strip          signal  lost   clear needed
+   ============== ======= ====== ===== ======
+   lane link      420     134    286   216
+   LSU link       168     0      168   92
+   ============== ======= ====== ===== ======
 
 Transfer and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

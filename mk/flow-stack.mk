@@ -2,12 +2,17 @@
 
 STACK_PLANNER_BUILD = $(abspath $(BUILD))/stack/d2dplan
 STACK_FLOW_CORES ?= $(NUM_CORES)
+STACK_BASELINE_RUN ?= $(DIE_BUILD)/$(STACK)/baseline
 
-stack_run = STACK=$(STACK) STACK_DIR=$(STACK_DIR) STACK_WORK=$(abspath $(BUILD))/stack/$(STACK) \
+STACK_RUN_NAME ?= $(STACK)
+
+stack_run = STACK=$(STACK) STACK_DIR=$(STACK_DIR) STACK_WORK=$(abspath $(BUILD))/stack/$(STACK_RUN_NAME) \
+  STACK_PARAMS="$(foreach m,$(STACK_MASTERS),$(m): $($(m)_PARAMS))" CHECK_BITS=$(CHECK_BITS) \
+  STACK_PREVIOUS_WORK=$(STACK_PREVIOUS_WORK) STACK_FULL_REPLAN=$(STACK_FULL_REPLAN) \
   STACK_CORES=$(STACK_FLOW_CORES) STACK_PLANNER_BUILD=$(STACK_PLANNER_BUILD) \
   STACK_MASTERS="$(STACK_MASTERS)" STACK_RTL="$(STACK_RTL)" STACK_DIE_TOPS=$(DIE_TOPS) \
   STACK_SLANG_PARAMS="$(slang_params)" STACK_SRAM_MODELS="$(DIE_SRAM_MODELS)" \
-  STACK_BASELINE=$(DIE_BUILD)/$(STACK)/baseline \
+  STACK_BASELINE=$(STACK_BASELINE_RUN) \
   flow/stack/run_stack.sh
 
 .PHONY: ci-stack planner-a planner-b stack-run rebuild-all check-driven
@@ -20,6 +25,31 @@ planner-a:
 
 planner-b:
 	$(MAKE) --no-print-directory stack-run STACK=stack_b STACK_MODE=full
+
+# The netlist drop: check bits on every lane link. The planner replays the
+# decision file of the run before the drop (STACK_FULL_REPLAN=1 plans from
+# scratch instead), and the baseline is rebuilt from its own script on the
+# new netlist, each in a folder of its own beside the run before the drop.
+#   make drop-a    (after make baseline-a planner-a)
+.PHONY: drop-a drop-b drop-planner-a drop-planner-b drop-baseline-a drop-baseline-b drop-planner drop-baseline
+drop-a: drop-baseline-a drop-planner-a
+drop-b: drop-baseline-b drop-planner-b
+
+drop-baseline-a drop-baseline-b:
+	$(MAKE) --no-print-directory drop-baseline STACK=stack_$(lastword $(subst -, ,$@))
+
+drop-planner-a drop-planner-b:
+	$(MAKE) --no-print-directory drop-planner STACK=stack_$(lastword $(subst -, ,$@))
+
+drop-baseline:
+	$(MAKE) --no-print-directory baseline STACK=$(STACK) CHECK_BITS=1 RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
+
+drop-planner:
+	test -s $(abspath $(BUILD))/stack/$(STACK)/plan/decisions.json \
+	  || { echo "drop: no planner run of $(STACK) before the drop to replay" >&2; exit 2; }
+	$(MAKE) --no-print-directory stack-run STACK=$(STACK) STACK_MODE=full CHECK_BITS=1 \
+	  STACK_RUN_NAME=$(STACK)_drop STACK_PREVIOUS_WORK=$(abspath $(BUILD))/stack/$(STACK) \
+	  STACK_BASELINE_RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
 
 stack-run:
 	test -n "$(STACK_RTL)" || { echo "stack-run: STACK_RTL is not set for $(STACK)" >&2; exit 2; }

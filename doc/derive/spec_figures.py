@@ -169,6 +169,50 @@ def slot_signal_sites(folder, side, pitch):
     return lost
 
 
+def read_slots(folder, master):
+    rects = []
+    with open(os.path.join(folder, master + ".macros")) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                x, y = (round(float(v) * 1000) for v in line.split()[:2])
+                rects.append((x, y))
+    return rects
+
+
+def strip_sites_b(folder, side, pitch, offset_nm):
+    # Stack B strips in the lane frame. Bank k brings its slots over lane k by
+    # u = W - d - p and bank k + 1 over lane k's east strip by u = 2W - d - p.
+    # The lsu's east strip takes bank 0's LSU strip the same way.
+    width, height = SRAM_NM["fakeram7_256x32"]
+    half = PAD_NM // 2
+    n = side // pitch
+    east = offset_nm // pitch
+    bank = read_slots(folder, "bank")
+    lane = [(x, y, x + width, y + height) for x, y in read_slots(folder, "lane")]
+    lsu = [(x, y, x + width, y + height) for x, y in read_slots(folder, "lsu")]
+    over = [(shift - x - width, y, shift - x, y + height)
+            for shift in (side - offset_nm, 2 * side - offset_nm) for x, y in bank]
+
+    def count(rects, columns):
+        signal = lost = 0
+        for i in columns:
+            for j in range(n):
+                if (i % SUPPLY_PERIOD, j % SUPPLY_PERIOD) in SUPPLY_SITES:
+                    continue
+                signal += 1
+                cx = pitch // 2 + i * pitch
+                cy = pitch // 2 + j * pitch
+                if any(cx + half > r[0] and cx - half < r[2] and cy + half > r[1] and cy - half < r[3]
+                       for r in rects):
+                    lost += 1
+        return signal, lost
+
+    lane_strip = count(lane + over, range(0, n - east))
+    lsu_strip = count(lane + over, range(n - east, n))
+    lsu_east = count(lsu + over, range(n - east, n))
+    return {"lane link": lane_strip, "LSU link": (lsu_strip[0], max(lsu_strip[1], lsu_east[1]))}
+
+
 def bits_needed(config, with_check=True):
     total = UNREGISTERED_BITS
     for link in CONFIGS[config]["links"].values():
@@ -809,10 +853,27 @@ def check_cases(root, f, checker, spec_path):
     except (OSError, KeyError, ValueError) as error:
         checker.fail(label, error)
 
-    for stack, config, lanes in (("stack_a", "full", 4), ("stack_ci", "reduced", 2)):
+    links = CONFIGS["full"]["links"]
+    needs = {"lane link": math.ceil((links["lane link"]["bits"] + links["lane link"]["check"]
+                                     + UNREGISTERED_BITS) * (1 + SPARE)),
+             "LSU link": math.ceil((links["LSU link"]["bits"] + links["LSU link"]["check"]) * (1 + SPARE))}
+    try:
+        strips = strip_sites_b(os.path.join(root, "stack_b"), tiles["full"]["side"], WORKING_PITCH_NM,
+                               f["offset_nm"])
+        for strip, (signal, lost) in strips.items():
+            for column, value in (("signal", signal), ("lost", lost), ("clear", signal - lost),
+                                  ("needed", needs[strip])):
+                label = "Stack B strips / %s / %s" % (strip, column)
+                checker.expect(label, cell(tables, "Stack B strips", strip, column), value)
+            checker.expect("stack B %s strip holds its bits" % strip, signal - lost >= needs[strip], True)
+    except (OSError, KeyError, ValueError, NameError) as error:
+        checker.fail("Stack B strips", error)
+
+    for stack, config, lanes in (("stack_a", "full", 4), ("stack_b", "full", 5), ("stack_ci", "reduced", 2)):
         side = tiles[config]["side"]
         lsu_width = tiles[config]["lsu_width"]
         sizes = {"compute": [lsu_width + lanes * side, side], "memory": [lanes * side, side]}
+        loc = [lsu_width - (f["offset_nm"] if stack == "stack_b" else 0), 0]
         folder = os.path.join(root, stack)
         try:
             with open(os.path.join(folder, "bumpplan.json")) as handle:
@@ -822,8 +883,7 @@ def check_cases(root, f, checker, spec_path):
             continue
         pitch = plan.get("pitch_nm")
         top = [d for d in plan.get("dies", []) if d.get("role") == "top"]
-        checker.same("%s memory die loc" % stack, top[0].get("loc_nm") if top else None,
-                     [lsu_width, 0])
+        checker.same("%s memory die loc" % stack, top[0].get("loc_nm") if top else None, loc)
         checker.expect("%s pitch_nm" % stack, pitch, PITCHES[config])
         checker.same("%s lattice_origin_nm" % stack, plan.get("lattice_origin_nm"),
                      [PITCHES[config] // 2] * 2)

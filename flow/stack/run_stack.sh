@@ -95,7 +95,7 @@ build_planner() {
 # Synthesis and floorplan of every master, side by side
 floorplan_masters() {
   local key
-  key=$(digest $STACK_RTL "$root/flow/block" "$STACK_DIR/flow.mk" "$STACK_DIR"/*.macros)
+  key=$(digest $STACK_RTL "$root/flow/block" "$STACK_DIR/flow.mk" "$STACK_DIR"/*.macros "params $STACK_PARAMS")
   if current floorplan "$key"; then
     echo "master floorplans are current"
     return 0
@@ -169,7 +169,7 @@ plan() {
   local key
   key=$(digest "$STACK_DIR/bumpplan.json" "$work/floorplan/compute.fp.json" "$work/floorplan/memory.fp.json" \
     "$STACK_PLANNER_BUILD/d2dplan" "$work/netlists" "$STACK_DIR"/*.placement.json "$STACK_DIR/clock_trees.json" \
-    "$here/clock_estimate.py" ${STACK_CLOCKS:+"$STACK_CLOCKS"})
+    "$here/clock_estimate.py" ${STACK_CLOCKS:+"$STACK_CLOCKS"} ${previous:+"$previous"} "replan ${STACK_FULL_REPLAN:-}")
   current plan "$key" && { echo "plan is current"; return 0; }
   rm -f "$work/stamps/plan"
   $tools bumpplan --bumpplan "$STACK_DIR/bumpplan.json" --out "$work/floorplan/bumpplan.json" \
@@ -183,11 +183,19 @@ plan() {
       --placements "$STACK_DIR/compute.placement.json" "$STACK_DIR/memory.placement.json" \
       --trees "$STACK_DIR/clock_trees.json" --out "$work/floorplan/clocks.json" || return 1
   fi
+  rm -rf "$work/plan"
   "$STACK_PLANNER_BUILD/d2dplan" plan --bumpplan "$work/floorplan/bumpplan.json" --clocks "$work/floorplan/clocks.json" \
-    --out "$work/plan" || return 1
+    ${previous:+--previous "$previous"} ${STACK_FULL_REPLAN:+--full-replan} --out "$work/plan" || return 1
   $tools harden-list --changes "$work/plan/changes.json" --out "$work/harden.txt" || return 1
   sed -n '/^Summary/,/^$/p' "$work/plan/report.txt"
   echo "$key" > "$work/stamps/plan"
+}
+
+# After a netlist drop, every signal kept from the earlier run must keep its
+# bump and its pins.
+kept_signals() {
+  python3 "$here/kept_signals.py" --before-plan "$STACK_PREVIOUS_WORK/plan" --before-pins "$STACK_PREVIOUS_WORK/pins" \
+    --after-plan "$work/plan" --after-pins "$work/pins" --out "$work/checks/kept_signals.txt"
 }
 
 # Change list onto the floorplans, then pins for the ports the plan leaves free
@@ -367,15 +375,25 @@ compare() {
   python3 "$here/compare.py" --planner "$run" --baseline "$STACK_BASELINE" --out "$work/compare.md"
 }
 
-echo "stack $stack, $mode run in $work on $cores cores"
+# A replay after a netlist drop reads the earlier run's decision file.
+previous=
+if [ -n "${STACK_PREVIOUS_WORK:-}" ]; then
+  previous=$STACK_PREVIOUS_WORK/plan/decisions.json
+  [ -s "$previous" ] || { echo "no decision file at $previous to replay"; exit 2; }
+fi
+
+echo "stack $stack, $mode run in $work on $cores cores${previous:+, replaying $previous}"
 step planner-build build_planner
 step floorplan-masters floorplan_masters
 step die-netlists die_netlists
 step die-floorplans die_floorplans
 step plan plan
 step apply-changes apply_plan
-step harden-blocks harden
 mkdir -p "$work/checks"
+if [ -n "$previous" ]; then
+  step kept-signals kept_signals
+fi
+step harden-blocks harden
 step d2dcheck mating "$work/plan" d2dcheck
 step check-3dblox structure "$work/plan"
 step bump-over-pin check_pins "$work/plan"
@@ -401,8 +419,8 @@ if [ "$mode" = full ]; then
   step baseline-compare compare
 fi
 
-for name in d2dcheck check-3dblox bump-over-pin bump-over-pin-routed flat-sta clock-check interface-length; do
-  [ -f "$work/logs/$name.log" ] && grep -h "check_pins:\|check_3dblox:\|check_clock:\|matched of\|^read_3dbx\|^compute \|^memory \|^total" \
+for name in kept-signals d2dcheck check-3dblox bump-over-pin bump-over-pin-routed flat-sta clock-check interface-length; do
+  [ -f "$work/logs/$name.log" ] && grep -h "kept_signals:\|check_pins:\|check_3dblox:\|check_clock:\|matched of\|^read_3dbx\|^compute \|^memory \|^total" \
     "$work/logs/$name.log" | sed "s/^/$name: /"
 done
 for name in die-tops-clean driven-inputs; do

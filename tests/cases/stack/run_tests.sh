@@ -110,6 +110,7 @@ if [[ $mode != quick ]]; then
   verilator_run stack_a "$here/rtl" 4 0 0 3000 pass
   verilator_run stack_a_check "$here/rtl" 4 0 1 3000 pass
   verilator_run stack_b "$here/rtl" 5 0 0 3000 pass
+  verilator_run stack_b_check "$here/rtl" 5 0 1 3000 pass
 fi
 
 # planted bugs

@@ -6,6 +6,9 @@ STACK_RTL = $(addprefix $(CURDIR)/tests/cases/stack/rtl/, \
   stack_pkg.sv reset_sync.sv fifo.sv secded.sv sram_1rw.sv ram_queue.sv lane.sv bank.sv lsu.sv)
 STACK_MASTERS = lsu lane bank
 
+# The netlist drop sets CHECK_BITS=1 on every lane link (make drop-a, drop-b).
+CHECK_BITS ?= 0
+
 lsu_PARAMS = NUM_LANES 2 REDUCED 1
 lsu_TILE_UM = 30.72 30.72
 lsu_SRAMS = fakeram7_64x21
@@ -15,7 +18,7 @@ lsu_CLOCK_PORT = clk
 lsu_VDD_COLUMN = 0
 lsu_VSS_COLUMN = 2
 
-lane_PARAMS = REDUCED 1 CHECK_BITS 0
+lane_PARAMS = REDUCED 1 CHECK_BITS $(CHECK_BITS)
 # Repair removes no buffer in the lane, so its wrapper's feedthrough
 # buffers stay once they are freed after global placement.
 lane_FLOW_VARS = ABC_AREA=1 SKIP_BUFFER_REMOVAL=1
@@ -28,7 +31,7 @@ lane_VDD_COLUMN = 0
 lane_VSS_COLUMN = 2
 
 # The die flip moves the memory die's supply columns to 3 and 1 mod 4.
-bank_PARAMS = REDUCED 1 CHECK_BITS 0
+bank_PARAMS = REDUCED 1 CHECK_BITS $(CHECK_BITS)
 bank_TILE_UM = 30.72 30.72
 bank_SRAMS = fakeram7_64x21
 bank_MACROS = tests/cases/stack_ci/bank.macros

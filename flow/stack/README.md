@@ -155,8 +155,10 @@ on standard error, with line 0 when the fault is in a folder or a whole file.
 
 The stack A plan and pins of the 5518ed9 run compared with themselves give
 3645 kept (1908 signal bumps and 1737 pins) and status 0. A copy with one pin
-of `lsu` moved up one pitch gives the report above and status 1. The check is
-run by hand and is not yet part of the stack chain or CI.
+of `lsu` moved up one pitch gives the report above and status 1. The chain
+runs it as step `kept-signals` when it replays an earlier run
+(`STACK_PREVIOUS_WORK`, set by `make drop-a` and `make drop-b`), right after
+the change list is applied and before any block is hardened again.
 
 ## Make targets
 
