@@ -14,7 +14,7 @@ equiv_out = $(EQUIV_BUILD)/$(subst /,_,$(patsubst $(abspath $(BUILD))/%,%,$(absp
 #   make equiv RUN=build/die/stack_a/baseline
 equiv:
 	test -n "$(RUN)" || { echo "equiv: RUN is not set" >&2; exit 2; }
-	test -n "$(equiv_stack)" || { echo "equiv: no stack name in $(RUN); give EQUIV_STACK" >&2; exit 2; }
+	test -n "$(or $(EQUIV_STACK),$(equiv_stack))" || { echo "equiv: no stack name in $(RUN); give EQUIV_STACK" >&2; exit 2; }
 	$(MAKE) --no-print-directory equiv-run STACK=$(or $(EQUIV_STACK),$(equiv_stack)) RUN=$(abspath $(RUN))
 
 # STACK is set on this level, so the stack's RTL, die tops and parameters are its own.
@@ -32,19 +32,41 @@ equiv-test:
 # Sign-off of one run's blocks, side by side, one core each, outside CI:
 #   make signoff-blocks SIGNOFF_RUN=baseline
 #   make signoff-blocks SIGNOFF_RUN=planner
+#   make signoff-blocks SIGNOFF_RUN=planner STACK=stack_b
 SIGNOFF_RUN ?= baseline
 SIGNOFF_GROUPS ?= timing,layout,decks,logic
-signoff_blocks_baseline = build/die/stack_a/baseline/blocks
-signoff_budgets_baseline = build/die/stack_a/baseline/budgets
-signoff_blocks_planner = build/stack/stack_a/blocks
-signoff_budgets_planner = build/stack/stack_a/plan/sdc
-signoff_blocks_edge = build/stack/stack_a_edge/blocks
-signoff_budgets_edge = build/stack/stack_a_edge/plan/sdc
+
+# Sign-off takes stack A unless STACK is given on the command line or in the
+# environment, because the default STACK of the other targets is the CI stack.
+signoff_stack := $(if $(filter command environment,$(firstword $(origin STACK))),$(STACK),stack_a)
+
+# Stack A's folders and logs keep their names, and other stacks' begin with the stack.
+signoff_tag = $(if $(filter stack_a,$(signoff_stack)),,$(signoff_stack)-)
+
+signoff_blocks_baseline = build/die/$(signoff_stack)/baseline/blocks
+signoff_budgets_baseline = build/die/$(signoff_stack)/baseline/budgets
+signoff_blocks_planner = build/stack/$(signoff_stack)/blocks
+signoff_budgets_planner = build/stack/$(signoff_stack)/plan/sdc
+signoff_blocks_edge = build/stack/$(signoff_stack)_edge/blocks
+signoff_budgets_edge = build/stack/$(signoff_stack)_edge/plan/sdc
 
 # Each run's lane_ft is the lane inside that run's own wrapper.
-signoff_config_baseline_lane_ft = signoff/stack_a_lane.toml -D rtl=stack_a_baseline_lane_ft
-signoff_config_planner_lane_ft = signoff/stack_a_lane.toml -D rtl=stack_a_lane_ft
-signoff_config = $(or $(signoff_config_$(SIGNOFF_RUN)_$(1)),signoff/stack_a_$(1).toml)
+signoff_config_baseline_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_baseline_lane_ft
+signoff_config_planner_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_lane_ft
+signoff_config = $(or $(signoff_config_$(SIGNOFF_RUN)_$(1)),signoff/$(signoff_stack)_$(1).toml)
+
+# signoff elaborates a block with the defaults of its RTL, and a design file
+# cannot override them. Stack B's lsu has five lanes where lsu.sv has four, so
+# the design files of its lsu and compute die read a copy with that default.
+signoff_rtl_stack_b = build/signoff/stack_b-rtl/lsu.sv
+signoff_rtl = $(signoff_rtl_$(signoff_stack))
+
+build/signoff/stack_b-rtl/lsu.sv: tests/cases/stack/rtl/lsu.sv
+	mkdir -p $(@D)
+	sed 's/^\(  parameter int NUM_LANES = \)[0-9]*,$$/\15,/' $< > $@.new
+	test "$$(grep -c '^  parameter int NUM_LANES = 5,$$' $@.new)" = 1 \
+	  || { echo "$@: no default of NUM_LANES to set in $<" >&2; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 signoff_blocks = $(addprefix signoff-block-,lsu lane_ft bank)
 
@@ -52,13 +74,13 @@ signoff_blocks = $(addprefix signoff-block-,lsu lane_ft bank)
 signoff-blocks:
 	$(MAKE) --no-print-directory -j3 $(signoff_blocks)
 
-$(signoff_blocks): signoff-block-%:
+$(signoff_blocks): signoff-block-%: $(signoff_rtl)
 	mkdir -p $(EQUIV_BUILD)/logs
 	signoff run $(call signoff_config,$*) -j 1 --only $(SIGNOFF_GROUPS) \
 	  -D blocks=$(signoff_blocks_$(SIGNOFF_RUN)) -D hardened=$* \
 	  -D budget=$(signoff_budgets_$(SIGNOFF_RUN))/$*.budget.sdc \
-	  --out build/signoff/$(SIGNOFF_RUN)-$* > $(EQUIV_BUILD)/logs/signoff-$(SIGNOFF_RUN)-$*.log 2>&1; \
-	  status=$$?; tail -n 1 $(EQUIV_BUILD)/logs/signoff-$(SIGNOFF_RUN)-$*.log; exit $$status
+	  --out build/signoff/$(signoff_tag)$(SIGNOFF_RUN)-$* > $(EQUIV_BUILD)/logs/signoff-$(signoff_tag)$(SIGNOFF_RUN)-$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(EQUIV_BUILD)/logs/signoff-$(signoff_tag)$(SIGNOFF_RUN)-$*.log; exit $$status
 
 # Points that a block's rtl check left to random cycles, decided without the
 # check's conflict limit, outside CI:
@@ -66,10 +88,10 @@ $(signoff_blocks): signoff-block-%:
 #   make equiv-points SIGNOFF_RUN=baseline POINTS_BLOCKS=/elsewhere/blocks
 POINTS_BLOCK ?= bank
 POINTS_BLOCKS ?= $(signoff_blocks_$(SIGNOFF_RUN))
-points_name = $(SIGNOFF_RUN)-$(POINTS_BLOCK)-points
+points_name = $(signoff_tag)$(SIGNOFF_RUN)-$(POINTS_BLOCK)-points
 
 .PHONY: equiv-points
-equiv-points:
+equiv-points: $(signoff_rtl)
 	mkdir -p $(EQUIV_BUILD)/logs
 	signoff run $(call signoff_config,$(POINTS_BLOCK)) -j 1 --only rtl \
 	  -D blocks=$(POINTS_BLOCKS) -D hardened=$(POINTS_BLOCK) \

@@ -1,24 +1,27 @@
-# signoff on the die tops of one stack A run, with their partitions as hardened blocks, outside CI
+# signoff on the die tops of one run, with their partitions as hardened blocks, outside CI
 #   make signoff-dies SIGNOFF_RUN=planner
 #   make signoff-dies SIGNOFF_RUN=baseline
+#   make signoff-dies SIGNOFF_RUN=planner STACK=stack_b
 # Each die's inputs go to build/dietop/RUN/DIE, and each group runs in its own
-# folder, build/signoff/RUN-DIE_die-GROUP. The blocks' own runs
-# (make signoff-blocks) must be in build/signoff. No deck runs on the die GDS.
+# folder, build/signoff/RUN-DIE_die-GROUP, both with the stack in front of RUN
+# for a stack other than stack A (stack_b-planner). The blocks' own runs
+# (make signoff-blocks with the same STACK) must be in build/signoff. No deck
+# runs on the die GDS.
 
 SIGNOFF_DIES ?= compute memory
 SIGNOFF_DIE_GROUPS ?= timing logic layout
 SIGNOFF_DIE_JOBS ?= 3
-signoff_die_folder_planner = build/stack/stack_a/run
-signoff_die_folder_baseline = build/die/stack_a/baseline
-signoff_die_budgets_planner = build/stack/stack_a/run/plan/sdc
-signoff_die_budgets_baseline = build/die/stack_a/baseline/budgets
+signoff_die_folder_planner = build/stack/$(signoff_stack)/run
+signoff_die_folder_baseline = build/die/$(signoff_stack)/baseline
+signoff_die_budgets_planner = build/stack/$(signoff_stack)/run/plan/sdc
+signoff_die_budgets_baseline = build/die/$(signoff_stack)/baseline/budgets
 signoff_die_folder = $(signoff_die_folder_$(SIGNOFF_RUN))
-signoff_die_inputs = build/dietop/$(SIGNOFF_RUN)/$(1)
+signoff_die_inputs = build/dietop/$(signoff_tag)$(SIGNOFF_RUN)/$(1)
 signoff_die_masters_compute = lsu lane_ft
 signoff_die_masters_memory = bank
 signoff_die_clock_compute = clk_core
 signoff_die_clock_memory = clk_mem
-signoff_die_hard = $(signoff_die_folder)/blocks/stack_a/$(1)/results/asap7/$(1)/hard
+signoff_die_hard = $(signoff_die_folder)/blocks/$(signoff_stack)/$(1)/results/asap7/$(1)/hard
 signoff_die_routed = $(signoff_die_folder)/die/$(1)/2_route.odb
 
 signoff_die_input_targets = $(addprefix signoff-die-inputs-,$(SIGNOFF_DIES))
@@ -45,7 +48,7 @@ $(signoff_die_input_targets): signoff-die-inputs-%:
 	  --lef $(BUMP_LEF) --out $(call signoff_die_inputs,$*)/$*_die.gds --bump-out $(call signoff_die_inputs,$*)/d2d_bump.gds \
 	  > $(call signoff_die_inputs,$*)/stream.log 2>&1 || { cat $(call signoff_die_inputs,$*)/stream.log >&2; exit 1; }
 	for master in $(signoff_die_masters_$*); do \
-	  VIEW_RESULTS=$(signoff_die_folder)/blocks/stack_a/$$master/results/asap7/$$master/hard VIEW_DESIGN=$$master \
+	  VIEW_RESULTS=$(signoff_die_folder)/blocks/$(signoff_stack)/$$master/results/asap7/$$master/hard VIEW_DESIGN=$$master \
 	  VIEW_SRAMS=fakeram7_256x32 VIEW_OUT=$(call signoff_die_inputs,$*) PLATFORM_DIR=$(DIE_PLATFORM) \
 	  BLOCK_SDC=flow/block/block.sdc BLOCK_CLOCK=$(signoff_die_clock_$*) BLOCK_CLOCK_PORT=clk BLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  BLOCK_BUDGET=$(signoff_die_budgets_$(SIGNOFF_RUN))/$$master.budget.sdc \
@@ -77,11 +80,11 @@ signoff_die_odb_layout = $(firstword $(wildcard $(call signoff_die_inputs,$(1))/
 signoff_die_die = $(word 3,$(subst -, ,$(1)))
 signoff_die_group = $(word 4,$(subst -, ,$(1)))
 
-$(signoff_die_group_targets):
-	nice signoff run signoff/stack_a_$(call signoff_die_die,$@)_die.toml -j 1 --only $(call signoff_die_group,$@) \
+$(signoff_die_group_targets): $(signoff_rtl)
+	nice signoff run signoff/$(signoff_stack)_$(call signoff_die_die,$@)_die.toml -j 1 --only $(call signoff_die_group,$@) \
 	  -D run=$(SIGNOFF_RUN) -D folder=$(signoff_die_folder) \
 	  -D odb=$(call signoff_die_odb_$(call signoff_die_group,$@),$(call signoff_die_die,$@)) \
-	  --out build/signoff/$(SIGNOFF_RUN)-$(call signoff_die_die,$@)_die-$(call signoff_die_group,$@) \
+	  --out build/signoff/$(signoff_tag)$(SIGNOFF_RUN)-$(call signoff_die_die,$@)_die-$(call signoff_die_group,$@) \
 	  > $(call signoff_die_inputs,$(call signoff_die_die,$@))/signoff-$(call signoff_die_group,$@).log 2>&1; \
-	  status=$$?; echo "$(SIGNOFF_RUN) $(call signoff_die_die,$@) $(call signoff_die_group,$@): \
+	  status=$$?; echo "$(signoff_tag)$(SIGNOFF_RUN) $(call signoff_die_die,$@) $(call signoff_die_group,$@): \
 	  $$(tail -n 1 $(call signoff_die_inputs,$(call signoff_die_die,$@))/signoff-$(call signoff_die_group,$@).log)"; exit $$status

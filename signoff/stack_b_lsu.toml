@@ -1,0 +1,64 @@
+# lsu of stack_b, hardened by the block flow
+name = "stack_b-$hardened"
+kind = "block"
+kit = "asap7"
+cells = 21400
+# The design file reads a copy of lsu.sv with five lanes as its default, which
+# the sign-off targets of make write first (build/signoff/stack_b-rtl).
+design = "signoff/designs/stack_b_lsu.json"
+
+[vars]
+blocks = "build/flow"
+hardened = "lsu"
+budget = ""
+
+[files]
+synth = "$blocks/stack_b/$hardened/results/asap7/$hardened/hard/1_2_yosys.v"
+odb = "$blocks/stack_b/$hardened/results/asap7/$hardened/hard/6_final.odb"
+gds = "$blocks/stack_b/$hardened/results/asap7/$hardened/hard/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["flow/block/block.sdc"]
+vars = { BLOCK_CLOCK = "clk_core", BLOCK_CLOCK_PORT = "clk", BLOCK_PERIOD_PS = "1250", BLOCK_BUDGET = "$budget" }
+
+[timing]
+max_slew_ns = 0.12
+max_fanout = 32
+
+[[timing.clock]]
+name = "*"
+period_ns = 1.25
+uncertainty_ns = [0.01, 0.02]
+
+# Port budgets come from the planner, so the bar is only the smallest outside
+# delay any transfer split leaves (70 ps). A bond input's minimum is the hold
+# margin less its hold share, so it can reach the 20 ps margin.
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.05]
+output_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# Host inputs come from the package, whose figures give a minimum of 0.
+[[timing.port]]
+name = "host_*"
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# The block's reset is asynchronous at its pin, and its budget takes the hold
+# check off it, because it reaches only the clears of its reset_sync pair.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "partition reset, released through the reset_sync pair that block.sdc checks"

@@ -63,7 +63,8 @@ Full-size runs are outside CI: `make baseline-a`, `make sta-a`, `make
 length-a`, `make planner-a`, `make ir RUN=...`, `make equiv RUN=...`, `make
 power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make
 signoff-dies SIGNOFF_RUN=baseline|planner`, `make equiv-points
-SIGNOFF_RUN=baseline|planner|edge`, `make noise-a` and `make noise-planner-a`
+SIGNOFF_RUN=baseline|planner|edge` (the three sign-off targets take stack A
+unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
 (each flow's lane rebuilt at four clock uncertainties), `make release-a`, and
 `make rebuild-all`, which rebuilds every result of stack A from the committed
 files.

@@ -242,7 +242,7 @@ routing stops the measurement.
 | `make baseline-a [SEED=n]` | plan, hardening of each master with baseline pins, both die tops, in `build/die/stack_a/baseline[_seedN]` |
 | `make sta-a` | flat STA of both dies at both corners |
 | `make length-a` | interface length per die and in total |
-| `make signoff-dies SIGNOFF_RUN=planner\|baseline` | `signoff` on both die tops of a run (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` |
+| `make signoff-dies SIGNOFF_RUN=planner\|baseline [STACK=stack_b]` | `signoff` on both die tops of a run of stack A, or of stack B with `STACK=stack_b` (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` (`build/signoff/stack_b-RUN-DIE_die-GROUP` for stack B) |
 | `make noise-a`, `make noise-planner-a` | the baseline's and the planner's lane rebuilt at clock uncertainties of 8, 9, 11 and 12 ps, each timed flat in the reference run's die tops, and the spread of internal timing over them |
 | `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
 

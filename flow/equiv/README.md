@@ -48,12 +48,21 @@ wires, both sides give the net {`u_lsu/cmd_flit[40]`, `d2d_lsu1_cmd_flit[5]`}.
 |---|---|
 | `make equiv RUN=build/die/stack_a/baseline` | the check on both dies of a run folder, then on two planted copies of each routed die |
 | `make equiv-test` | the check on a small die in `tests/cases/equiv`, good and broken |
-| `make signoff-blocks SIGNOFF_RUN=baseline` | `signoff` on the run's three hardened blocks, side by side, one core each (`planner` for the planner run) |
+| `make signoff-blocks SIGNOFF_RUN=baseline` | `signoff` on the run's three hardened blocks, side by side, one core each (`planner` for the planner run), of stack A unless `STACK=stack_b` is given |
 | `make equiv-points SIGNOFF_RUN=edge` | `signoff`'s check `rtl` on one block (`POINTS_BLOCK`, the `bank` by default), then `decide_points.py` on the points it left undecided |
 
 The stack is taken from the run folder's path (`stack_a` in both examples),
 and `EQUIV_STACK` overrides it. Results go to `build/equiv/`, one folder a run,
 with each die's report in `DIE.report.txt`.
+
+The sign-off targets take stack A by default, because `STACK` of the other
+targets defaults to the CI stack. With `STACK=stack_b` they read stack B's
+runs and configurations (`signoff/stack_b_*.toml`), and every output folder
+and log name begins with `stack_b-` (`build/signoff/stack_b-planner-lsu`).
+signoff elaborates a block with its RTL defaults, and a design file cannot
+set a parameter, so stack B's `lsu` and compute die read a copy of `lsu.sv`
+with five lanes as its default, which these targets write to
+`build/signoff/stack_b-rtl` first.
 
 `die_equiv.py` exits with 0 when the die is equal, 1 on a difference and 2
 when it cannot compare (an unreadable file, a cell it does not know, logic in
