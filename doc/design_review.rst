@@ -9,6 +9,18 @@ and fixed in the plan before design work, and the fixes are written into the
 specification. Some failing cases use the tile sizes of the time, and row 13
 uses the current ones.
 
+Rows 14 to 18 come from a third review, of the stack B plan alone (floorplan,
+strips, offset, site budget, far-link budgets and the replay of the drop),
+with the stack B case as committed in 4d8d0af. The first block run of
+stack B was started beside it, and the faults it found needed no change to
+the case files. Rows 14 and 15 describe what the planner already did in
+its units and tie outputs but the specification did not state, and rows 16
+to 18 are faults of the documents. The review also reproduced the strip
+counts (286 clear sites for 216 needed in the lane link strip, 168 for 92 in
+each LSU link strip), the far link to bank 4 (372 um, 592 ps, setup split
+925 / 219 ps, hold 109 / 7 ps), the supply phase of every bank under the
+offset and stack A's skew allowances, and found no fault in them.
+
 The last column gives the tests and runs that cover each fault, with a status:
 
 ============================== ==================================================
@@ -283,3 +295,67 @@ failure.
        ``offset_memory_die_mates``, and ``tests/plan/test_mating.py``
        (``test_offset_is_not_whole_tile``): passing. Full-size run B: not yet
        built.
+   * - 14
+     - Every bank's LSU link ports share one bank-frame site in the LSU link
+       strip. Over bank 0 it lies in the ``lsu`` (map (138240 - u, v)) and
+       over bank k in lane k - 1 (map (138240 - u, 80640 - v)). Two regions
+       with different compute masters hold one bank port, and the plan did
+       not say how one pin serves both. Matched separately, the ``lsu``
+       region's best bank rows (2 to 13 in a worked case) and the lanes'
+       (14 to 25) do not overlap, so bank 0's bump or banks 1 to 4's would
+       leave the pin. Moving all LSU links to the lane link strip instead
+       needs 5 x 76 = 380 pins on the ``lsu``'s east edge, which holds 378.
+     - high
+     - Every master port a bit bonds through is tied to its partners by the
+       pairs' maps, and the tied ports form one unit whose site is chosen
+       once over all pairs ("Sites and bond regions"). A loop of ties with
+       two different maps is refused.
+     - Stack B plan of the planner's chain (``make planner-b``) with
+       ``d2dcheck`` and ``read_3dbx`` on its written assembly: running, not
+       yet measured.
+   * - 15
+     - Lane 4's east strip has no bank above it (the memory die ends at
+       x = 460.8 um, the compute die at 483.84 um), but lane 4 shares the
+       lane master's bond pins of that strip. Its 38 bond inputs of bank 5's
+       would-be LSU link feed pass-through buffers and float. The tie rule
+       covered channel inputs on edges only.
+     - high
+     - A bond input that some copy leaves without a mate gets a tie-low
+       output beside it, two M7 tracks east inside the same pad square, and
+       the die top joins the pair in that copy ("Routes and feedthroughs").
+     - ``make check-driven`` on the routed die tops of ``make planner-b``:
+       running, not yet measured.
+   * - 16
+     - The worked skew example gave 130.0 ps against 14.5 + 192.2 ps and a
+       20 ps uncertainty, 97 ps, while the allowance table gives 89 ps for
+       the LSU link to bank 3, and it said that every stack A allowance is set
+       by a fast compute die against a slow memory die, which holds for the
+       lane links only.
+     - low
+     - The example is recomputed from the arrival table (214.3 - 135.5 + 10,
+       rounded up to 89 ps), and the text says which corner pair sets each
+       kind of link. Stack B's LSU allowances rest on the ``lsu``'s slow
+       tree, which is measured on B's own routed blocks before B is frozen.
+     - ``make spec-check`` recomputes every allowance in the table (the
+       example's figures are typed from it): passing. B's tree figures:
+       ``make tree-figures`` on B's routed blocks, recorded in the stack B
+       run record.
+   * - 17
+     - The tile table gave B's ``lsu`` stack A's area (3625.1 um2, 69.2 um).
+       B's ``lsu`` takes 4160.5 um2 at LEF footprint, 79.4 um, 64% of its
+       tile.
+     - low
+     - B's ``lsu`` has its own row of the tile table, from its block flow
+       synthesis (4132.0 um2 with the macros at Liberty area).
+     - ``make spec-check`` (``Tile sizes / B, lsu width``): passing.
+   * - 18
+     - Edge pins were set back "at least half a pitch inside the tile". Read
+       as half a bump pitch, the outer east track would be x = 79.184 um, the
+       track of the last bump column's bond pins, and a bond pin 672 nm long
+       would short two edge pins in every row.
+     - low
+     - The set-back is half an M7 track pitch (32 nm), and the spec gives the
+       east tracks of an 80640 nm tile (80.528 and 80.592 um).
+     - ``tests/plan/test_pins.py`` (bond pins inside their pads) and
+       ``tests/plan/test_edges.py``: passing at fe82bb0 in CI. No short on
+       the routed blocks: block DRC of ``make planner-b``, running.

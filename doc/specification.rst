@@ -115,6 +115,19 @@ instance pairs. A link whose instance pairs fall in different regions is
 refused, and the message names two of the pairs and the residue between their
 maps, the difference (tx, ty) of the second map from the first.
 
+A master port can bond through pairs of different regions. In stack B every
+bank's LSU link ports sit at one site of the bank frame in the LSU link
+strip. Over bank 0 that site lies in the ``lsu`` (pair ``u_lsu``/``u_bank0``,
+map (138240 - u, v)), and over bank k it lies in lane k - 1 (the pair of
+lane k - 1 and bank k, map (138240 - u, 80640 - v)), where the
+link enters by the lane's feedthrough bond port. The pin of a bit is placed
+once per master, so every master port that a bit bonds through is tied to its
+partner ports by the pairs' maps, and the tied ports form one unit whose site
+is chosen once: a site of the first port is a candidate only when its image
+under every tie is a valid, non-supply site of that master, and the cost sums
+over every pair. A unit whose ties close a loop with two different maps
+cannot have one plan and is refused with the residue between the maps.
+
 Two arrangements show the rule. In stack A, lane k and bank k take the same
 orientation, and every (lane k, bank k) pair has the map (W - u, v), so the
 four pairs form one region. If the memory die were moved by dy along y instead,
@@ -161,14 +174,23 @@ lane 3 three of each (228), while lane 0 uses every channel. One tie-low output
 per copy was tried before and dropped, because its nets had up to 229 pins
 along the lane edges.
 
+A bond input is tied the same way when some copy leaves it without a mate.
+In stack B the LSU link of bank k + 1 bonds over the east strip of lane k,
+and lane 4's strip has no bank above it, so lane 4's bond inputs of that
+strip (38 per lane master) would float. The wrapper drives a tie-low output
+beside each of them, whose pin lies two M7 tracks east of the bond pin inside
+the same pad square, and in lane 4 the die top joins each pair.
+
 Pins
 ----
 
 A bond pin is an M7 pin on the M7 track nearest the bump centre, inside the
 pad square. Edge pins of two abutted partitions face each other across the
 shared edge at the same height in the die. They are set back from the edge
-onto the two M7 tracks nearest it that lie at least half a pitch inside the
-tile, and the die top joins each facing pair by a short M8 bridge, which is
+onto the two M7 tracks nearest it whose pins lie at least half an M7 track
+pitch (32 nm) inside the tile, at x = 80.528 and 80.592 um on the east side of
+an 80640 nm tile, well clear of the bond pins of the last bump column (79.184
+um), and the die top joins each facing pair by a short M8 bridge, which is
 the only die-top signal wire allowed between neighbours. A pass-through port
 gets no port buffer, and the block's repair step buffers the wire as its
 length needs.
@@ -710,7 +732,8 @@ the same height and the width its area needs. The tile must also hold the busies
 The areas come from the block flow's synthesis at 1250 ps, with the lane
 mapped by ABC's delay script, as recorded in "Stack A", section "Tile sizes"
 (lane 3249.4, bank 2991.1 and ``lsu`` 3596.6 um2) and in "CI stack" (lane
-320.4, bank 301.3 and ``lsu`` 512.1 um2). Those figures hold the macros at
+320.4, bank 301.3 and ``lsu`` 512.1 um2). Stack B's ``lsu`` serves five banks and
+takes 4132.0 um2, as recorded in the stack B case. Those figures hold the macros at
 their Liberty area, and we swap in the LEF footprint (351.1 um2 for
 fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
 
@@ -722,7 +745,8 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
    A and B, lane and bank 80640   lane 3263.7 um2 (bank 3019.6) / 0.65 = 5021 um2,
                                   side 70.9 um, and 69120 holds only 252 clear
                                   sites of 308 needed
-   A and B, lsu width     80640   3625.1 um2 / 0.65 / 80.64 um = 69.2 um
+   A, lsu width           80640   3625.1 um2 / 0.65 / 80.64 um = 69.2 um
+   B, lsu width           80640   4160.5 um2 / 0.65 / 80.64 um = 79.4 um
    CI, lane and bank      30720   area gives 23040 (lane 325.7 um2, side 22.4 um),
                                   but 23040 holds only 87 clear sites of 105
                                   needed
@@ -1099,10 +1123,10 @@ routed clock check of each later run is what bounds them.
    u_bank3          187.3      118.2
    ================ ========== ==========
 
-As an example, the LSU link to bank 3 is launched at 130.0 ps with the compute
-die fast and captured at 14.5 + 192.2 = 206.7 ps with the memory die slow.
+As an example, the LSU link to bank 3 is launched at 214.3 ps with the compute
+die slow and captured at 17.3 + 118.2 = 135.5 ps with the memory die fast.
 That pair of corners is the worst of the four, so the transfer's allowance is
-76.7 + 20 ps rounded up to 97 ps. The allowance of every link follows. An LSU link
+78.8 + 10 ps rounded up to 89 ps. The allowance of every link follows. An LSU link
 is counted from ``u_lsu`` to the bank and a lane link from the bank to its
 lane.
 
@@ -1119,8 +1143,9 @@ lane.
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
 
-Every allowance of stack A is set by a fast compute die against a slow memory
-die. The largest is on the lane link of bank 1 (102 ps), because lane 1 sits
+Every lane link allowance of stack A is set by a fast compute die against a
+slow memory die, and every LSU link allowance by a slow compute die against a
+fast memory die, because the ``lsu``'s tree is the slowest. The largest is on the lane link of bank 1 (102 ps), because lane 1 sits
 at the compute die's clock entry and clocks earliest, while its bank waits
 for the feed through the bond. Most of each allowance is the trees' own
 difference between the corners (bank slow 151.5 ps against lane fast 84.7

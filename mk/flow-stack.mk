@@ -8,7 +8,7 @@ STACK_RUN_NAME ?= $(STACK)
 
 stack_run = STACK=$(STACK) STACK_DIR=$(STACK_DIR) STACK_WORK=$(abspath $(BUILD))/stack/$(STACK_RUN_NAME) \
   STACK_PARAMS="$(foreach m,$(STACK_MASTERS),$(m): $($(m)_PARAMS))" CHECK_BITS=$(CHECK_BITS) \
-  STACK_PREVIOUS_WORK=$(STACK_PREVIOUS_WORK) STACK_FULL_REPLAN=$(STACK_FULL_REPLAN) \
+  STACK_PREVIOUS_WORK=$(STACK_PREVIOUS_WORK) STACK_FULL_REPLAN=$(STACK_FULL_REPLAN) STACK_PLAN_ONLY=$(STACK_PLAN_ONLY) \
   STACK_CORES=$(STACK_FLOW_CORES) STACK_PLANNER_BUILD=$(STACK_PLANNER_BUILD) \
   STACK_MASTERS="$(STACK_MASTERS)" STACK_RTL="$(STACK_RTL)" STACK_DIE_TOPS=$(DIE_TOPS) \
   STACK_SLANG_PARAMS="$(slang_params)" STACK_SRAM_MODELS="$(DIE_SRAM_MODELS)" \
@@ -31,7 +31,7 @@ planner-b:
 # scratch instead), and the baseline is rebuilt from its own script on the
 # new netlist, each in a folder of its own beside the run before the drop.
 #   make drop-a    (after make baseline-a planner-a)
-.PHONY: drop-a drop-b drop-planner-a drop-planner-b drop-baseline-a drop-baseline-b drop-planner drop-baseline
+.PHONY: drop-plan-a drop-plan-b drop-a drop-b drop-planner-a drop-planner-b drop-baseline-a drop-baseline-b drop-planner drop-baseline
 drop-a: drop-baseline-a drop-planner-a
 drop-b: drop-baseline-b drop-planner-b
 
@@ -41,14 +41,20 @@ drop-baseline-a drop-baseline-b:
 drop-planner-a drop-planner-b:
 	$(MAKE) --no-print-directory drop-planner STACK=stack_$(lastword $(subst -, ,$@))
 
+# The replay alone, up to the kept-signal check, without hardening
+drop-plan-a drop-plan-b:
+	$(MAKE) --no-print-directory drop-planner STACK=stack_$(lastword $(subst -, ,$@)) STACK_PLAN_ONLY=1
+
 drop-baseline:
 	$(MAKE) --no-print-directory baseline STACK=$(STACK) CHECK_BITS=1 RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
 
+DROP_PREVIOUS ?= $(abspath $(BUILD))/stack/$(STACK)
+
 drop-planner:
-	test -s $(abspath $(BUILD))/stack/$(STACK)/plan/decisions.json \
-	  || { echo "drop: no planner run of $(STACK) before the drop to replay" >&2; exit 2; }
+	test -s $(DROP_PREVIOUS)/plan/decisions.json \
+	  || { echo "drop: no planner run of $(STACK) before the drop to replay at $(DROP_PREVIOUS)" >&2; exit 2; }
 	$(MAKE) --no-print-directory stack-run STACK=$(STACK) STACK_MODE=full CHECK_BITS=1 \
-	  STACK_RUN_NAME=$(STACK)_drop STACK_PREVIOUS_WORK=$(abspath $(BUILD))/stack/$(STACK) \
+	  STACK_RUN_NAME=$(STACK)_drop STACK_PREVIOUS_WORK=$(DROP_PREVIOUS) \
 	  STACK_BASELINE_RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
 
 stack-run:

@@ -86,6 +86,8 @@ CONFIGS = {
                   "LSU link": {"bits": 76, "check": 0}},
         "lanes": {"A": 4, "B": 5},
         "lsu_cells_b": 20432,
+        # block flow synthesis of stack B's lsu (NUM_LANES 5), macros at Liberty area
+        "lsu_chip_um2_b": 4132.0,
     },
     "reduced": {
         "masters": {
@@ -235,8 +237,15 @@ def tile_sizes(config, pitch):
         by_sites += step
     side = max(by_area, by_sites)
     lsu_width = round_up(areas["lsu"] / UTILIZATION / (side / 1000) * 1000, step)
-    return {"areas": areas, "by_area": by_area, "by_sites": by_sites, "side": side,
-            "lsu_width": lsu_width, "need": need}
+    sizes = {"areas": areas, "by_area": by_area, "by_sites": by_sites, "side": side,
+             "lsu_width": lsu_width, "need": need}
+    if "lsu_chip_um2_b" in CONFIGS[config]:
+        srams = CONFIGS[config]["masters"]["lsu"]["srams"]
+        area_b = CONFIGS[config]["lsu_chip_um2_b"] + sum(SRAM_NM[r][0] * SRAM_NM[r][1] / 1e6 - MACRO_LIB_UM2[r]
+                                                          for r in srams)
+        sizes["lsu_area_b"] = area_b
+        sizes["lsu_width_b"] = round_up(area_b / UTILIZATION / (side / 1000) * 1000, step)
+    return sizes
 
 
 def strip_signal_sites(rows, columns):
@@ -697,7 +706,8 @@ def check_document(path, f, checker):
         ("Pitch", "sites needed with spare", "value",
          math.ceil(f["bits_with_check"] * (1 + SPARE)), 0),
         ("Tile sizes", "A and B, lane and bank", "nm", f["tiles"]["full"]["side"], 0),
-        ("Tile sizes", "A and B, lsu width", "nm", f["tiles"]["full"]["lsu_width"], 0),
+        ("Tile sizes", "A, lsu width", "nm", f["tiles"]["full"]["lsu_width"], 0),
+        ("Tile sizes", "B, lsu width", "nm", f["tiles"]["full"]["lsu_width_b"], 0),
         ("Tile sizes", "CI, lane and bank", "nm", f["tiles"]["reduced"]["side"], 0),
         ("Tile sizes", "CI, lsu width", "nm", f["tiles"]["reduced"]["lsu_width"], 0),
         ("IR drop shares", "limit", "share (mV)", f["ir_limit_mv"], 0),

@@ -393,6 +393,14 @@ mkdir -p "$work/checks"
 if [ -n "$previous" ]; then
   step kept-signals kept_signals
 fi
+
+# STACK_PLAN_ONLY=1 stops before hardening, to judge a replay on its own.
+if [ "${STACK_PLAN_ONLY:-}" = 1 ]; then
+  grep -h "kept_signals:" "$work/logs/kept-signals.log" 2>/dev/null | tail -1
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
 step harden-blocks harden
 step d2dcheck mating "$work/plan" d2dcheck
 step check-3dblox structure "$work/plan"
