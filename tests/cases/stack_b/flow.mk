@@ -42,7 +42,7 @@ bank_CLOCK_PORT = clk
 bank_VDD_COLUMN = 3
 bank_VSS_COLUMN = 1
 
-# The baseline's lane_ft has 1000 ports and a tile 784 bump sites, so its
-# pin slots stand in columns 1920 nm apart (30 M7 tracks) under each bump row,
-# 1176 slots a tile.
-BASELINE_SLOT_COLUMN_NM = 1920
+# The baseline's lane_ft has 1304 pins with its tie outputs, more than the
+# 1148 slots of 1920 nm columns, so its pin slots stand in columns 1280 nm
+# apart (20 M7 tracks) under each bump row, about 1700 slots a tile.
+BASELINE_SLOT_COLUMN_NM = 1280
