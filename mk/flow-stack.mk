@@ -47,6 +47,11 @@ drop-plan-a drop-plan-b:
 
 drop-baseline:
 	$(MAKE) --no-print-directory baseline STACK=$(STACK) CHECK_BITS=1 RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
+	status=0; \
+	for target in sta clock-check length check-driven; do \
+	  $(MAKE) --no-print-directory $$target STACK=$(STACK) RUN=$(DIE_BUILD)/$(STACK)/baseline_drop || status=1; \
+	done; \
+	exit $$status
 
 DROP_PREVIOUS ?= $(abspath $(BUILD))/stack/$(STACK)
 
@@ -79,11 +84,15 @@ check-driven:
 	done; \
 	exit $$status
 
-# Every result of stack A from the committed files: the release run, then the
-# baseline's rerun noise
+# Every result from the committed files: each stack's release run and rerun
+# noise, then the netlist drop on both stacks. Every part runs even when an
+# earlier one fails, and the target fails when any did.
 rebuild-all:
-	$(MAKE) --no-print-directory release-a; status=$$?; \
-	$(MAKE) --no-print-directory noise-a && $(MAKE) --no-print-directory noise-planner-a && exit $$status
+	status=0; \
+	for target in release-a noise-a noise-planner-a release-b noise-b drop-a drop-b; do \
+	  $(MAKE) --no-print-directory $$target || { echo "rebuild-all: $$target failed" >&2; status=1; }; \
+	done; \
+	exit $$status
 
 # Clock estimate and routed clock check on the hand-worked cases of tests/cases/clock
 CLOCKTESTS_BUILD = $(BUILD)/clocktests

@@ -17,10 +17,39 @@ struct Stage {
   bool holdsRegister = false;
 };
 
+struct Transfer {
+  Budget budget;
+  std::vector<Stage> stages[2];
+  double estimate[2];
+  double dataPath[2];
+  int period;
+};
+
+// Setup and hold share of every stage of one die, in path order: setup by
+// estimate, hold by data path, the last stage taking what is left.
+std::vector<std::pair<int, int>> splitStages(const Transfer& t, int d) {
+  std::vector<std::pair<int, int>> shares;
+  int left = t.budget.dieShare[d];
+  int holdLeft = t.budget.holdMin[d];
+  for (size_t k = 0; k < t.stages[d].size(); ++k) {
+    const Stage& stage = t.stages[d][k];
+    bool lastStage = k + 1 == t.stages[d].size();
+    int share = lastStage ? left : int(std::floor(double(t.budget.dieShare[d]) * stage.estimate / t.estimate[d]));
+    left -= share;
+    int holdShare = lastStage || t.dataPath[d] <= 0
+                        ? holdLeft
+                        : int(std::floor(double(t.budget.holdMin[d]) * stage.dataPath / t.dataPath[d]));
+    holdLeft -= holdShare;
+    shares.push_back({share, holdShare});
+  }
+  return shares;
+}
+
 }  // namespace
 
 void Planner::computeBudgets() {
   const Timing& timing = plan.timing;
+  std::vector<Transfer> transfers;
   std::map<std::pair<int, std::string>, Point> pinCentre;
   for (const Pin& pin : pins) pinCentre[{pin.master, pin.port}] = pin.rect.centre();
   auto centreOf = [&](int inst, const std::string& port) {
@@ -104,22 +133,56 @@ void Planner::computeBudgets() {
       double pathTotal = dataPath[a] + dataPath[b];
       budget.holdMin[a] = pathTotal > 0 ? int(std::ceil(double(holdTotal) * dataPath[a] / pathTotal)) : holdTotal;
       budget.holdMin[b] = holdTotal - budget.holdMin[a];
-      budgets.push_back(budget);
+      transfers.push_back({budget, {stages[0], stages[1]}, {estimate[0], estimate[1]}, {dataPath[0], dataPath[1]}, period});
+    }
+  }
 
-      // Share per partition
-      for (int d = 0; d < 2; ++d) {
-        int left = budget.dieShare[d];
-        int holdLeft = budget.holdMin[d];
-        for (size_t k = 0; k < stages[d].size(); ++k) {
-          const Stage& stage = stages[d][k];
-          bool lastStage = k + 1 == stages[d].size();
-          int share = lastStage ? left : int(std::floor(double(budget.dieShare[d]) * stage.estimate / estimate[d]));
-          left -= share;
-          int holdShare = lastStage || dataPath[d] <= 0
-                              ? holdLeft
-                              : int(std::floor(double(budget.holdMin[d]) * stage.dataPath / dataPath[d]));
-          holdLeft -= holdShare;
-          int master = insts[stage.inst].master;
+  // A register port of a shared master gets the smallest setup share and the
+  // largest hold share of its copies. Where those come from different copies
+  // (in stack B bank 0 bonds over the lsu and bank 4 four lanes away), the
+  // window between them can close, so a copy's hold share at a register port
+  // is held to one register delay below the port's smallest setup share, and
+  // the rest of its hold need goes to the other die.
+  std::map<std::pair<int, std::string>, int> smallestSetup;
+  auto registerPort = [](const Stage& stage) { return stage.from.empty() ? stage.to : stage.from; };
+  for (const Transfer& t : transfers) {
+    for (int d = 0; d < 2; ++d) {
+      auto shares = splitStages(t, d);
+      for (size_t k = 0; k < t.stages[d].size(); ++k) {
+        const Stage& stage = t.stages[d][k];
+        if (!stage.holdsRegister) continue;
+        auto key = std::make_pair(insts[stage.inst].master, registerPort(stage));
+        auto it = smallestSetup.find(key);
+        if (it == smallestSetup.end() || shares[k].first < it->second) smallestSetup[key] = shares[k].first;
+      }
+    }
+  }
+  for (Transfer& t : transfers) {
+    for (int d = 0; d < 2; ++d) {
+      for (size_t k = 0; k < t.stages[d].size(); ++k) {
+        const Stage& stage = t.stages[d][k];
+        if (!stage.holdsRegister) continue;
+        int cap = smallestSetup[{insts[stage.inst].master, registerPort(stage)}] - plan.timing.registerDelayPs;
+        while (t.budget.holdMin[d] > 0 && splitStages(t, d)[k].second > std::max(cap, 0)) {
+          --t.budget.holdMin[d];
+          ++t.budget.holdMin[1 - d];
+        }
+      }
+    }
+  }
+
+  // Share per partition
+  for (const Transfer& t : transfers) {
+    const Budget& budget = t.budget;
+    budgets.push_back(budget);
+    for (int d = 0; d < 2; ++d) {
+      auto shares = splitStages(t, d);
+      for (size_t k = 0; k < t.stages[d].size(); ++k) {
+        const Stage& stage = t.stages[d][k];
+        const int period = t.period;
+        int share = shares[k].first;
+        int holdShare = shares[k].second;
+        int master = insts[stage.inst].master;
           if (stage.from.empty() || stage.to.empty()) {
             const std::string& port = stage.from.empty() ? stage.to : stage.from;
             PortBudget& pb2 = portBudgets[master][port];
@@ -152,7 +215,6 @@ void Planner::computeBudgets() {
               it->minPs = std::max(it->minPs, holdShare);
             }
           }
-        }
       }
     }
   }
