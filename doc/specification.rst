@@ -310,8 +310,25 @@ with the register could not be met there: a far link leaves that partition a
 setup share of about 200 ps, and the hold buffers for 60 ps at the fast corner
 take more than that at the slow one. A master that carries the same port path
 in several instances takes the smallest setup share and the largest hold share
-of any of them. The shares are written per port in
-``sdc/MASTER.budget.sdc``:
+of any of them.
+
+Those two can come from different copies, and then the window between them
+can close. In stack B the bank's ``rsp_flit`` outputs of bank 0 bond over
+the ``lsu``, right beside its registers, so bank 0 takes almost the whole
+hold need (115 ps), while bank 4's copy of the same port sends its data four
+lanes west and keeps a setup share of 157 ps. No block can be padded to
+115 ps of hold inside 157 ps of setup once the uncertainties and the repair
+margins are taken off. So, once every transfer is split, the hold share of a
+copy at a register port is held to one ``register_delay`` below the smallest
+setup share of that port over its master's copies: the die's hold share is
+lowered one picosecond at a time, and given to the other die, until the
+register's part is within that bound or the die's share is zero. Bank 0's
+``rsp_flit[11]`` then keeps 57 ps (157 - 100), and the ``lsu`` takes the
+other 59 ps on its input, whose own setup share is 556 ps. The rule binds
+nowhere in stack A or the CI stack, and for every transfer
+``hL + hC = s + hold_margin`` still holds.
+
+The shares are written per port in ``sdc/MASTER.budget.sdc``:
 
 =================== ======================================================
 port                SDC
