@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # first mostly waits on single-threaded routing and the second on two jobs.
 # Their output is shown when they end.
 background=(${BACKGROUND_TARGETS:-ci-stack mutants})
-targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test clock-test flow-block-test ir-test power-test equiv-test rtl-test spec-check})
+targets=(${TEST_TARGETS:-d2dplan-test d2dcheck-test tcl-test plan-test die-test clock-test drop-test flow-block-test ir-test power-test equiv-test rtl-test spec-check})
 logs=build/logs/tests
 mkdir -p "$logs"
 passed=0

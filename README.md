@@ -54,6 +54,7 @@ installed on this machine.
 | `make rtl-lint`, `make rtl-test` | lint of every die top, and the self-checking stack testbench |
 | `make flow-block-test`, `make die-test` | stack rules, block checks, block SDC, baseline plan |
 | `make clock-test` | the floorplan clock estimate, the routed clock check and the tree figures written from `tree_insertion.tcl` logs, on small hand-worked cases |
+| `make drop-test` | the kept-signal check of the netlist drop on the hand-made cases of `tests/cases/drop` |
 | `make ir-test`, `make equiv-test`, `make power-test` | the drop analysis, the die equivalence check, the decision of a block's undecided points and the power summary, on small committed cases |
 | `make spec-check` | recomputes the specification's derived figures |
 | `make ci-stack` | the reduced stack from RTL through the planner to routed blocks and die tops, with mating and driven-input checks |

@@ -11,6 +11,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | file | behaviour |
 |---|---|
 | `test_refusals.py` | every refusal exits 2 with one `d2dplan: error:` line worded as in the specification's refusal table, leaves no output or scratch folder, and leaves every input byte-identical |
+| `test_stack_b_refusals.py` | on stack B's own geometry, made from `tests/cases/stack_b`, an MY lane is refused for its supply sites with residue (3, 0), the memory die moved north by one supply period for its pair maps with residue (0, 23040) nm, by one pitch for the supply sites of an MX bank with residue (0, 3), and 1000 nm east for its lattice with residue (1880, 0) nm, each as `test_refusals.py` requires. The unchanged stack plans, every bump mates, and each lane link bonds over its own lane and each LSU link over the lane before (bank 0's over the `lsu`) |
 | `test_mating.py` | every bump of one die meets a bump of the other at the same assembly point with the same net and cell, on the lattice, on the right kind of site, and inside the instances where its route crosses the bond |
 | `test_edges.py` | no route crosses an edge where a master faces itself, and a channel fed through three R0/MX lanes has facing pins on every shared edge |
 | `test_pins.py` | every bond pin is on the pin layer's tracks and inside its bump's pad in every instance of its master |
@@ -41,6 +42,8 @@ Partitions are taken in signal order: on the launch die from the register's part
 The planner writes the lines of the ports outside the plan after the bond and pass-through lines, under a `# package ports`, `# reset PORT` or `# clock at the partition pin` header. The budget split tests read every line from the first such header on as an outside port's line, which must still have one of the five outside forms, and `test_package.py` checks their figures.
 
 A channel port is used in a copy when some bond port of the die reaches it through die-top nets and the pass-through buffers of the wrappers. Every other channel port must be unconnected, which the tests accept in three forms: the port is missing from the instance's port list, its connection is empty, or its bit is on a net that reaches no other pin and no die port. A used port on such a net counts as unconnected too, and a pass-through whose input is connected in some copy must have its `set_max_delay` and `set_min_delay` lines. A bond port must reach exactly the instance pins that the export joins it to, and cross a pass-through in exactly the copies whose route role is `feedthrough` or `bond` on that die.
+
+A supply phase residue is the difference of the lattice indices that one master site takes in the instance and in the first instance of its master, reduced by the period, taken at the first site whose class differs, counting from the master origin. For a mirrored copy the difference changes from site to site, so the site has to be fixed. An off-lattice residue is given in the instance's own die frame, as the offset of its origin from the nearest lattice cell corner below and west of it in that frame. On a top die placed MZ_MY this is the pitch less the offset seen in the assembly frame, so a memory die moved 1000 nm east gives 1880 nm.
 
 The specification words no refusal for a plan with neither `--clocks` nor `timing.die_skew_ps`, nor for a clock file that leaves out an instance or names one on neither die or on both. Those tests require exit 2 and one error line, which for a clock file must start with the file's path and name the instance. Wrong format, missing die or corner, negative time and unknown key follow the generic rows of the refusal table. JSON has no form for an infinite or undefined number, so a non-finite time can only reach the planner as an overflowing literal (`1e999`) or a bare `NaN`, and either refusal, unparsed file or bad value, is accepted.
 

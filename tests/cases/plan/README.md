@@ -40,3 +40,15 @@ In `channels_all_used` each wrapped master has a single copy, so every channel p
 The R0 and MY cases use an M7 track offset of 32 nm. On the ASAP7 offset of 16 nm an MY copy of a tile whose width is a multiple of 64 nm lands 32 nm off the tracks of its R0 neighbour, and the planner refuses the stack for that before it looks at edge capacity (case `selfface_tracks`).
 
 The shifted stacks use supply patterns made of whole rows (`offset_x`) or whole columns (`pair_maps_differ`). Such a pattern is unchanged by the shift, so these cases plan or fail on the map rule alone and never on the supply phase.
+
+## Stack B
+
+`stackb.py` generates planner inputs of stack B's shape from the committed files of `tests/cases/stack_b`: its bump plan, both die placements and the SRAM slots of each master (at the 8360 x 42000 nm footprint of fakeram7_256x32). Every lane link carries 2 read and 2 write bits, every LSU link 2 command bits and 1 response bit, and the memory die's clock and reset cross as the two unregistered signals. The generated bump plan leaves out `assembly_lef` and gives `timing.die_skew_ps` of 60 ps instead of a clock arrival file. Like the small stacks, these inputs are written at run time and never committed.
+
+| case | change from stack B | expected |
+|---|---|---|
+| `stack_b` | none | plans, every bump mates |
+| `stack_b_lane2_my` | `u_lane2` MY instead of R0 | refused, supply residue (3, 0) sites |
+| `stack_b_memory_north` | memory die loc (57600, 11520), one supply period north | refused, map residue (0, 23040) nm |
+| `stack_b_memory_north` with loc (57600, 2880) | memory die one pitch north | refused, supply residue (0, 3) sites on an MX bank |
+| `stack_b_memory_off_lattice` | memory die loc (58600, 0) | refused, lattice residue (1880, 0) nm |
