@@ -63,3 +63,30 @@ libraries, 1250 ps, area script) gives it 21,324 cells and 4132.0 um2 with
 the macros at their Liberty area, 4160.5 um2 at their LEF footprint, and
 4160.5 / 0.65 / 80.64 = 79.4 um, so it keeps the 80640 nm tile (64%
 utilization). The lane and bank are the masters of stack A.
+
+## Size
+
+The stock synthesis of each master on its own (the specification's cell
+counts) gives 20,432 + 5 x 14,150 + 5 x 12,228 = 152,322 cells. The block
+flow maps the lane for delay, and its synthesis gives 21,324 (`lsu`),
+23,195 (`lane`) and 12,424 (`bank`) cells, 199,419 for the stack as
+hardened, before placement and repair add buffers.
+
+## Freeze
+
+Stack B is frozen at commit e79ecd4: the RTL in `tests/cases/stack/rtl`,
+the placements, bump plan, `flow.mk`, SRAM slots and tree files in this
+folder, and the block and die flows in `flow/`. Its tree files hold the
+insertion measured on B's own routed blocks of the first run (run record
+"First run of stack B"), which was planned with stack A's figures. The
+floorplans built from these files (slow corner, 1250 ps, ideal clocks, no
+wires) read:
+
+| master | utilization of the core | slack at floorplan (ps) |
+|---|---|---|
+| `lsu` | 67% | +103.1 |
+| `lane` | 52% | +391.2 |
+| `bank` | 48% | +472.6 |
+
+The `lsu` is 64% of its 80640 nm tile and 67% of its core, inside the
+0.54 um margin.
