@@ -10,8 +10,9 @@ reason for every signal left on a poor site. `d2dcheck` is a separate mating
 checker that reads the written assembly back.
 
 The test stack is our own RTL: a compute die with one load-store unit and four
-vector lanes under a flipped memory die with four banks (stack A), and a
-reduced two-lane stack for CI.
+vector lanes under a flipped memory die with four banks (stack A), the same
+with five lanes and five banks and the memory die offset by eight pitches
+(stack B), and a reduced two-lane stack for CI.
 
 ## Layout
 
@@ -28,7 +29,7 @@ reduced two-lane stack for CI.
 | `flow/equiv/` | die netlists against their RTL, and sign-off of a run's blocks |
 | `signoff/` | `signoff` configurations of the stack A and CI blocks and of the stack A die tops |
 | `tests/cases/stack/` | test stack RTL, die tops, testbench and reference model |
-| `tests/cases/stack_a/`, `tests/cases/stack_ci/` | placements, bump plans and flow settings of each stack |
+| `tests/cases/stack_a/`, `tests/cases/stack_b/`, `tests/cases/stack_ci/` | placements, bump plans and flow settings of each stack |
 | `tests/plan/`, `tests/tcl/`, `tests/threedblox/` | behaviour tests of the planner, the Tcl layer and the 3Dblox convention |
 | `tests/mutants/` | planted-bug table and runner |
 | `doc/` | specification, data formats, test stack, design review table, known issues |
@@ -66,9 +67,13 @@ power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make
 signoff-dies SIGNOFF_RUN=baseline|planner`, `make equiv-points
 SIGNOFF_RUN=baseline|planner|edge` (the three sign-off targets take stack A
 unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
-(each flow's lane rebuilt at four clock uncertainties), `make release-a`, and
-`make rebuild-all`, which rebuilds every result of stack A from the committed
-files.
+(each flow's lane rebuilt at four clock uncertainties), `make release-a`,
+the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
+`make length-b`, `make clock-check-b`, `make noise-b`, `make release-b`,
+and `STACK=stack_b` for the sign-off targets), the netlist drop (`make
+drop-plan-a` and `make drop-plan-b` replay the plan alone, `make drop-a` and
+`make drop-b` rebuild both flows after the drop), and `make rebuild-all`,
+which rebuilds every result of both stacks from the committed files.
 
 ## Release 1.3
 
