@@ -90,6 +90,25 @@ baseline-plan:
 BASELINE_MASTERS ?=
 baseline_selected = [ -z "$(BASELINE_MASTERS)" ] || echo " $(BASELINE_MASTERS) " | grep -q " $$master " || continue;
 
+# After a netlist drop, a master that BASELINE_KEEP names and whose budget file
+# equals the one of BASELINE_PREVIOUS is taken from that run (a copy).
+BASELINE_PREVIOUS ?=
+BASELINE_KEEP ?=
+baseline_kept = \
+  if [ -n "$(BASELINE_PREVIOUS)" ] && echo " $(BASELINE_KEEP) " | grep -q " $$master " \
+     && [ -s $(BASELINE_PREVIOUS)/blocks/$(STACK)/$$hardened/results/asap7/$$hardened/hard/6_final.odb ] \
+     && cmp -s $(RUN)/budgets/$$hardened.budget.sdc $(BASELINE_PREVIOUS)/budgets/$$hardened.budget.sdc; then \
+    for folder in results logs objects reports; do \
+      rm -rf $(RUN)/blocks/$(STACK)/$$hardened/$$folder/asap7/$$hardened/hard; \
+      [ ! -d $(BASELINE_PREVIOUS)/blocks/$(STACK)/$$hardened/$$folder/asap7/$$hardened/hard ] || { \
+        mkdir -p $(RUN)/blocks/$(STACK)/$$hardened/$$folder/asap7/$$hardened; \
+        cp -a $(BASELINE_PREVIOUS)/blocks/$(STACK)/$$hardened/$$folder/asap7/$$hardened/hard \
+          $(RUN)/blocks/$(STACK)/$$hardened/$$folder/asap7/$$hardened/hard; }; \
+    done; \
+    echo "$$hardened is kept from $(BASELINE_PREVIOUS), its parameters and budget unchanged" > $(RUN)/block_$$hardened.log; \
+    continue; \
+  fi;
+
 baseline-blocks:
 	mkdir -p $(RUN)/budgets
 	while read master hardened wrapper; do \
@@ -103,6 +122,7 @@ baseline-blocks:
 	pids=""; \
 	while read master hardened wrapper; do \
 	  $(baseline_selected) \
+	  $(baseline_kept) \
 	  ( set -e; \
 	    netlist=; \
 	    if [ "$$wrapper" != - ]; then \

@@ -45,8 +45,14 @@ drop-planner-a drop-planner-b:
 drop-plan-a drop-plan-b:
 	$(MAKE) --no-print-directory drop-planner STACK=stack_$(lastword $(subst -, ,$@)) STACK_PLAN_ONLY=1
 
+# Masters whose parameters the drop leaves alone are taken from the baseline
+# run before the drop when their budgets are unchanged too.
+DROP_BASELINE_PREVIOUS ?= $(DIE_BUILD)/$(STACK)/baseline
+drop_unchanged = $(foreach m,$(STACK_MASTERS),$(if $(findstring CHECK_BITS,$($(m)_PARAMS)),,$(m)))
+
 drop-baseline:
-	$(MAKE) --no-print-directory baseline STACK=$(STACK) CHECK_BITS=1 RUN=$(DIE_BUILD)/$(STACK)/baseline_drop
+	$(MAKE) --no-print-directory baseline STACK=$(STACK) CHECK_BITS=1 RUN=$(DIE_BUILD)/$(STACK)/baseline_drop \
+	  $(if $(wildcard $(DROP_BASELINE_PREVIOUS)/plan/harden.txt),BASELINE_PREVIOUS=$(DROP_BASELINE_PREVIOUS) BASELINE_KEEP="$(drop_unchanged)")
 	status=0; \
 	for target in sta clock-check length check-driven; do \
 	  $(MAKE) --no-print-directory $$target STACK=$(STACK) RUN=$(DIE_BUILD)/$(STACK)/baseline_drop || status=1; \

@@ -236,11 +236,34 @@ harden_one() {
     FLOW_BLOCK_BUILD="$work/blocks" FLOW_BLOCK_CORES="$4" floorplan_netlist="$netlist"
 }
 
+# After a netlist drop, a block whose pins, budget, wrapper and synthesized
+# netlist all equal those of the run before the drop is taken from that run
+# (a copy) instead of being hardened again. The block flow's own files
+# are not compared, so the run before the drop must come from a checkout with
+# the same flow/block and stack settings.
+keep_previous() {
+  local master=$1 hardened=$2 wrapper=$3 old=$STACK_PREVIOUS_WORK file
+  [ -n "$old" ] && [ -f "$old/stamps/harden_$hardened" ] && [ -s "$old/blocks/$stack/$hardened/results/asap7/$hardened/hard/6_final.odb" ] \
+    || return 1
+  for file in "pins/$hardened.pins.tcl" "plan/sdc/$hardened.budget.sdc" \
+      "blocks/$stack/$master/results/asap7/$master/floorplan/1_2_yosys.v"; do
+    cmp -s "$work/$file" "$old/$file" || return 1
+  done
+  if [ "$wrapper" != - ]; then
+    cmp -s "$work/plan/wrappers/$wrapper" "$old/plan/wrappers/$wrapper" || return 1
+  fi
+  for folder in results logs objects reports; do
+    rm -rf "$work/blocks/$stack/$hardened/$folder/asap7/$hardened/hard"
+    if [ -d "$old/blocks/$stack/$hardened/$folder/asap7/$hardened/hard" ]; then
+      mkdir -p "$work/blocks/$stack/$hardened/$folder/asap7/$hardened"
+      cp -a "$old/blocks/$stack/$hardened/$folder/asap7/$hardened/hard" "$work/blocks/$stack/$hardened/$folder/asap7/$hardened/hard"
+    fi
+  done
+}
+
 harden() {
-  local rows share pids=() names=() keys=() status=0 recipe
+  local share pids=() names=() keys=() status=0 recipe rows=() row
   recipe=$(declare -f harden_one)
-  rows=$(wc -l < "$work/harden.txt")
-  share=$(( cores / rows > 0 ? cores / rows : 1 ))
   while read -r master hardened wrapper; do
     local key
     key=$(digest "$recipe" "$work/pins/$hardened.pins.tcl" "$work/plan/sdc/$hardened.budget.sdc" \
@@ -251,6 +274,17 @@ harden() {
       continue
     fi
     rm -f "$work/stamps/harden_$hardened"
+    if keep_previous "$master" "$hardened" "$wrapper"; then
+      echo "$key" > "$work/stamps/harden_$hardened"
+      echo "$hardened is kept from $STACK_PREVIOUS_WORK, its inputs unchanged"
+      continue
+    fi
+    rows+=("$master $hardened $wrapper $key")
+  done < "$work/harden.txt"
+  [ ${#rows[@]} -gt 0 ] || return 0
+  share=$(( cores / ${#rows[@]} > 0 ? cores / ${#rows[@]} : 1 ))
+  for row in "${rows[@]}"; do
+    read -r master hardened wrapper key <<< "$row"
     for folder in results logs objects reports; do
       rm -rf "$work/blocks/$stack/$hardened/$folder/asap7/$hardened/hard"
     done
@@ -259,7 +293,7 @@ harden() {
     pids+=($!)
     names+=("$hardened")
     keys+=("$key")
-  done < "$work/harden.txt"
+  done
   for k in "${!pids[@]}"; do
     if wait "${pids[$k]}"; then
       echo "${keys[$k]}" > "$work/stamps/harden_${names[$k]}"
