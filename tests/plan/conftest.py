@@ -11,6 +11,7 @@ REPO = HERE.parents[1]
 sys.path.insert(0, str(REPO / "tests" / "cases" / "plan"))
 sys.path.insert(0, str(HERE))
 
+import packedgen  # noqa: E402
 import planlib  # noqa: E402
 import stackgen  # noqa: E402
 
@@ -162,6 +163,21 @@ def planned(make_case, plan_case):
     def get(name):
         if name not in cache:
             cache[name] = plan_case(make_case(name))
+        return cache[name]
+    return get
+
+
+@pytest.fixture(scope="session")
+def planned_packed(case_root, plan_case):
+    """Planner run of a named case of packedgen.py, made once per session."""
+    cache = {}
+
+    def get(name):
+        if name not in cache:
+            _counter[0] += 1
+            folder = case_root / f"{name}_{_counter[0]}" / "inputs"
+            stackgen.write(folder, packedgen.case(name))
+            cache[name] = plan_case(folder)
         return cache[name]
     return get
 

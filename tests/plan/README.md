@@ -12,6 +12,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 |---|---|
 | `test_refusals.py` | every refusal exits 2 with one `d2dplan: error:` line worded as in the specification's refusal table, leaves no output or scratch folder, and leaves every input byte-identical |
 | `test_stack_b_refusals.py` | on stack B's own geometry, made from `tests/cases/stack_b`, an MY lane is refused for its supply sites with residue (3, 0), the memory die moved north by one supply period for its pair maps with residue (0, 23040) nm, by one pitch for the supply sites of an MX bank with residue (0, 3), and 1000 nm east for its lattice with residue (1880, 0) nm, each as `test_refusals.py` requires. The unchanged stack plans, every bump mates, and each lane link bonds over its own lane and each LSU link over the lane before (bank 0's over the `lsu`) |
+| `test_packed.py` | on the packed-bus stacks of `packedgen.py`, the `lsu`'s `cmd_flit` and `rsp_flit` take a side per bank's bit range: bank 0's range gets bond pins inside the `lsu` under its own bumps, and every other range gets edge pins on the east side that face lane 0's, on a route through lane 0. In `packed_wide` the east side's edge positions, counted by the rules of "Pins" from the written supply bumps, hold three ranges and not four, and the stack still plans without an edge refusal. Every bump mates and the budgets match the recomputed split |
 | `test_mating.py` | every bump of one die meets a bump of the other at the same assembly point with the same net and cell, on the lattice, on the right kind of site, and inside the instances where its route crosses the bond |
 | `test_edges.py` | no route crosses an edge where a master faces itself, and a channel fed through three R0/MX lanes has facing pins on every shared edge |
 | `test_pins.py` | every bond pin is on the pin layer's tracks and inside its bump's pad in every instance of its master |
@@ -32,6 +33,8 @@ Edge pins of two abutted instances face each other when they have the same layer
 A bond pin belongs to a bump when its instance port is on that bump's net. Such a port must meet the bond in that instance, because a shared plan cannot be a bond pin in one copy and an edge pin in another. A feedthrough bond pin must lie under a lattice pad in every instance and under a signal bump in at least one.
 
 The hold shares must add up to exactly the skew allowance plus the hold margin, and the setup shares with bond delay and skew to exactly one period, as the specification's budget rules state.
+
+A link is the bits of one die-top bus, and a master bus such as the `lsu`'s `cmd_flit` can carry several links on separate bit ranges. The documents tie no master bus to one side or one kind of pin, so the tests take each range's pins from its own link's route, as they do for a bus that carries one link.
 
 A refused replay must name, as its first signal, one whose kept site has become a supply site, and must count at least one kept decision.
 

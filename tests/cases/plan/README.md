@@ -52,3 +52,13 @@ The shifted stacks use supply patterns made of whole rows (`offset_x`) or whole 
 | `stack_b_memory_north` | memory die loc (57600, 11520), one supply period north | refused, map residue (0, 23040) nm |
 | `stack_b_memory_north` with loc (57600, 2880) | memory die one pitch north | refused, supply residue (0, 3) sites on an MX bank |
 | `stack_b_memory_off_lattice` | memory die loc (58600, 0) | refused, lattice residue (1880, 0) nm |
+
+## Packed LSU buses
+
+`packedgen.py` builds small stacks of stack B's shape in which the `lsu` carries every LSU link on two packed buses, `cmd_flit` and `rsp_flit`, with one bit range per bank (bank k's range starts at k times its width), as the stack's own `lsu` does. The compute die holds the `lsu` and four lanes, alternating R0 and MX, on the 1920 nm lattice with stack B's supply pattern. The memory die is moved four pitches west, so bank 0 straddles the `lsu` and lane 0 and bank k straddles lanes k - 1 and k. The registers of bank 0's range sit in the middle of the strip where the `lsu` and bank 0 overlap, on both dies, and those of the other ranges at the `lsu`'s west end.
+
+| case | change | expected |
+|---|---|---|
+| `packed` | 3 command and 2 response bits a range | plans, bank 0's range bonds inside the `lsu` and the other ranges leave by its east edge |
+| `packed_wide` | 11 command and 11 response bits a range | the same. The `lsu`'s east side has 68 edge positions, enough for three ranges (66 pins) and not for four (88), so the stack plans only when each range takes its own side |
+| `hold_window` | as `packed` with a skew allowance of 200 ps | plans, and bank 0's hold share on `rsp_flit` is held below the smallest setup share of the port over the bank copies |
