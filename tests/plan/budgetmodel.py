@@ -181,6 +181,17 @@ class Transfer:
     def sides(self):
         return (self.launch, self.capture)
 
+    def hold_of(self, side):
+        return self.hold_launch if side is self.launch else self.hold_capture
+
+    def give_hold(self, side):
+        """Move one ps of hold share from side's die to the other die and split both again."""
+        step = -1 if side is self.launch else 1
+        self.hold_launch += step
+        self.hold_capture -= step
+        self.launch.split(self.setup_launch, self.hold_launch)
+        self.capture.split(self.setup_capture, self.hold_capture)
+
     def share(self, die):
         side = self.launch if self.launch.die == die else self.capture
         if side is self.launch:
@@ -228,6 +239,41 @@ class BudgetModel:
             capture = next(side for side in sides.values() if not side.launch)
             skew = skews[signal] if skews is not None else timing["die_skew_ps"]
             self.transfers[signal] = Transfer(signal, launch, capture, timing, self.period, skew)
+        self.moves = self.hold_below_setup()
+
+    def register_slot(self, side):
+        """(hardened master, budget key) and part of the register end of one side."""
+        part = next(p for p in side.parts if p["far"] is None)
+        key = ("delay", "output" if side.launch else "input", part["near"])
+        return (self.tops[side.die].cells[part["instance"]], key), part
+
+    def hold_below_setup(self):
+        """Hold each copy's register part to one register_delay below the port's smallest setup share.
+
+        Returns the moves as {signal: [(instance, port, die hold share before, after)]}.
+        """
+        register_delay = self.timing["register_delay_ps"]
+        bounds = {slot: min(copy[1] for copy in copies) - register_delay
+                  for slot, copies in self.shares().items() if slot[1][0] == "delay"}
+        moves = {}
+        for signal, transfer in self.transfers.items():
+            for side in transfer.sides():
+                slot, part = self.register_slot(side)
+                before = transfer.hold_of(side)
+                while part["hold"] > bounds[slot] and transfer.hold_of(side) > 0:
+                    transfer.give_hold(side)
+                if transfer.hold_of(side) != before:
+                    moves.setdefault(signal, []).append((part["instance"], part["near"], before,
+                                                         transfer.hold_of(side)))
+
+            # Two ends over their bounds leave the order of the moves open, so
+            # such a plan is not judged.
+            for side in transfer.sides():
+                slot, part = self.register_slot(side)
+                if part["hold"] > bounds[slot] and transfer.hold_of(side) > 0:
+                    raise CheckError(f"{signal}: hold share {part['hold']} of {part['instance']}.{part['near']} "
+                                     f"stays above {bounds[slot]} ps after the other end was held")
+        return moves
 
     def shares(self):
         """Setup and hold shares of every copy, by hardened master and budgeted port or path."""

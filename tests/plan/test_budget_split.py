@@ -89,6 +89,26 @@ def hold_sum_problems(plan):
     return problems
 
 
+def hold_bound_problems(plan):
+    """Register ports whose hold share is above zero and above their setup share less register_delay."""
+    timing = plan.bumpplan["timing"]
+    period = next(iter(timing["clocks"].values()))["period_ps"]
+    problems = []
+    for cell, (lines, _) in written_sdc(plan).items():
+        for key, value in sorted(lines.items()):
+            if key[0] != "delay" or key[2] != "max":
+                continue
+            low = lines.get(("delay", key[1], "min", key[3]))
+            if low is None:
+                problems.append(f"{cell}: no minimum for {key[3]}")
+                continue
+            setup = period - value
+            hold = timing["hold_margin_ps"] - low if key[1] == "input" else -low
+            if hold > max(setup - timing["register_delay_ps"], 0):
+                problems.append(f"{cell}: {key[3]} holds {hold} ps within a setup share of {setup} ps")
+    return problems
+
+
 def far_link_problems(plan, link):
     problems = []
     signals = [b for b in plan.decisions["budgets"] if b["signal"].startswith(link + "[")]
@@ -262,6 +282,75 @@ def test_pass_throughs_have_min_delay(planned, name):
     plan = planned(name)
     problems = pass_through_problems(plan)
     assert not problems, "\n".join(problems)
+
+
+@pytest.mark.parametrize("name", SPLIT_CASES)
+def test_register_hold_below_setup(planned, name):
+    plan = planned(name)
+    problems = hold_bound_problems(plan)
+    assert not problems, "\n".join(problems)
+
+
+def test_hold_share_held_below_smallest_setup_share(planned_packed):
+    """Bank 0's rsp_flit bonds beside the lsu's registers and bank 3's copy of the port sends its data three
+    lanes west, so bank 0's hold share must give way to the lsu."""
+    plan = planned_packed("hold_window")
+    timing = plan.bumpplan["timing"]
+    period = timing["clocks"]["memory"]["period_ps"]
+    budgets = {b["signal"]: b for b in plan.decisions["budgets"]}
+    bank = written_sdc(plan)["bank"][0]
+    model = model_of(plan)
+
+    moved = {signal: moves for signal, moves in model.moves.items() if signal.startswith("d2d_lsu0_rsp_flit[")}
+    assert moved, f"the rule moved no hold share of bank 0's rsp_flit, only {sorted(model.moves)}"
+    for signal, moves in sorted(moved.items()):
+        port = signal.replace("d2d_lsu0_", "")
+        assert [(instance, near) for instance, near, _, _ in moves] == [("u_bank0", port)], f"{signal}: {moves}"
+        copies = model.shares()[("bank", ("delay", "output", port))]
+        assert min(copies, key=lambda copy: copy[1])[0] == "u_bank3", f"smallest setup share of {port}: {copies}"
+
+        # Bank 0 is the whole of its die's part, so its die share is the port's.
+        held = period - bank[("delay", "output", "max", port)] - timing["register_delay_ps"]
+        hold = budgets[signal]["hold_min_ps"]
+        assert hold["memory"] == held, f"{signal}: bank 0 keeps {hold['memory']} ps, {held} ps expected"
+        assert hold["compute"] == timing["die_skew_ps"] + timing["hold_margin_ps"] - held, f"{signal}: {hold}"
+        assert bank[("delay", "output", "min", port)] == -held, f"bank: {port} minimum is not {-held}"
+
+    problems = (die_share_problems(plan, model) + sdc_problems(plan, model) + hold_sum_problems(plan)
+                + hold_bound_problems(plan) + pass_through_problems(plan) + channel_problems(plan))
+    assert not problems, "\n".join(problems)
+
+
+def unheld_sdc(out, plan):
+    """Write bank 0's rsp_flit[0] hold share as the split gave it before the rule."""
+    (instance, port, before, _), = model_of(plan).moves["d2d_lsu0_rsp_flit[0]"]
+    set_sdc_value(out / "sdc" / "bank.budget.sdc", lambda key: key == ("delay", "output", "min", port),
+                  lambda value: -before)
+
+
+def unheld_decision(out, plan):
+    (_, _, before, after), = model_of(plan).moves["d2d_lsu0_rsp_flit[0]"]
+    shift_hold(out, "d2d_lsu0_rsp_flit[0]", after - before, before - after)
+
+
+HOLD_SPOILERS = {
+    "bank 0's hold share unheld in the budget SDC": (sdc_problems, unheld_sdc),
+    "bank 0's hold share unheld against its setup share": (hold_bound_problems, unheld_sdc),
+    "bank 0's hold share unheld in the decision file": (die_share_problems, unheld_decision),
+}
+
+
+@pytest.mark.parametrize("spoiler", sorted(HOLD_SPOILERS))
+def test_hold_checks_catch_spoiled_output(planned_packed, tmp_path, spoiler):
+    check, change = HOLD_SPOILERS[spoiler]
+    plan = planned_packed("hold_window")
+    assert not check(plan), f"{spoiler}: the check fails on the unspoiled plan"
+
+    copy = tmp_path / "result"
+    shutil.copytree(plan.out, copy)
+    change(copy, plan)
+    problems = check(Plan(plan.case_dir, copy, plan.result))
+    assert problems, f"{spoiler}: the check passes spoiled output"
 
 
 @pytest.mark.parametrize("name", sorted(CHANNEL_CASES))

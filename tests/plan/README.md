@@ -18,7 +18,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_pins.py` | every bond pin is on the pin layer's tracks and inside its bump's pad in every instance of its master |
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
-| `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. A bond input's `set_input_delay -min` is the hold margin less its hold share, while an output's `set_output_delay -min` is its hold share negated and a pass-through's `set_min_delay` is its hold share. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
+| `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. A bond input's `set_input_delay -min` is the hold margin less its hold share, while an output's `set_output_delay -min` is its hold share negated and a pass-through's `set_min_delay` is its hold share. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, no register port's hold share lies above zero and above its smallest setup share less `register_delay`, and on `hold_window` bank 0's `rsp_flit` keeps exactly that bound while the `lsu` takes the rest of the hold need, and every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
 | `test_clock_skew.py` | with `--clocks`, every budget's `skew_ps` is the worst difference of the two instances' arrivals over the four corner pairs, with the top die's entry taken at the bottom die's corner, rounded up, and that skew sets both the setup split and the hold need. A master's budget lines take the worst of its copies, `inputs.clocks` is the file's SHA-256, the file wins over `timing.die_skew_ps`, and without it every transfer takes `timing.die_skew_ps`. A plan with neither is refused, and so is a clock file with a wrong format, a missing die, instance or corner, an instance on neither die or on both, a negative or non-finite time, or an unknown key. The file's `uncertainty_ps` is added to every transfer's worst difference before it is rounded up, a whole value (0 or 12) moves every skew by exactly that much, a decimal sum of exactly 1 ps stays 1 ps, and a negative, non-finite or quoted uncertainty is refused |
 | `test_package.py` | on a stack with host ports and resets, every master port on a package port has the bump plan's package delays in its master's budget SDC, every reset port its input delays, its `set_max_delay -ignore_clock_latency` bound and its hold false path, the bank's reset through the unregistered bond included, every budget SDC the clock transition and source latency lines, and no other port a false path or the clock port a delay. Five spoiled copies (a changed figure, an output written as an input, a dropped hold cut, a hold cut on a data port, a dropped latency line) must each be reported |
 | `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, and each `replay` reason names the previous decision file and the saving of the best free site. A kept decision that would have to move is refused unless `--full-replan` is given, and the refusal gives the cause for a site that became a supply site and for a point off the lattice. Repeated runs give identical files |
@@ -33,6 +33,8 @@ Edge pins of two abutted instances face each other when they have the same layer
 A bond pin belongs to a bump when its instance port is on that bump's net. Such a port must meet the bond in that instance, because a shared plan cannot be a bond pin in one copy and an edge pin in another. A feedthrough bond pin must lie under a lattice pad in every instance and under a signal bump in at least one.
 
 The hold shares must add up to exactly the skew allowance plus the hold margin, and the setup shares with bond delay and skew to exactly one period, as the specification's budget rules state.
+
+Once every transfer is split, the model holds a copy's hold share at a register port to the smallest setup share of that port over the copies of its hardened master, less `register_delay`. It takes the launch end of a transfer first, lowers that die's hold share one picosecond at a time and splits both dies' shares between their partitions again after each step. The documents give no order for a transfer whose two ends both exceed their bounds, or whose other end is pushed over its own bound by a move, so the model reports such a plan as one it cannot judge. None of the stacks that the split tests run has one.
 
 A link is the bits of one die-top bus, and a master bus such as the `lsu`'s `cmd_flit` can carry several links on separate bit ranges. The documents tie no master bus to one side or one kind of pin, so the tests take each range's pins from its own link's route, as they do for a bus that carries one link.
 
