@@ -21,6 +21,23 @@ each LSU link strip), the far link to bank 4 (372 um, 592 ps, setup split
 925 / 219 ps, hold 109 / 7 ps), the supply phase of every bank under the
 offset and stack A's skew allowances, and found no fault in them.
 
+Rows 19 to 21 come from a review of the hold bound at register ports in
+"Budgets", which holds a copy's hold share one ``register_delay`` below the
+smallest setup share of that port over its master's copies. The planner of
+0916587 was run on the stack A and stack B floorplan exports and clock
+estimates that the stack flow made at that commit, and on small stacks of the
+planner test generator at shorter periods or larger skews. On stack A the
+bound changes none of the 2664 stage shares of 952 transfers. On stack B it
+changes 86 stage shares of 43 transfers, all at the bank's LSU link outputs.
+Bank 0's ``rsp_flit[11]`` drops from 118 to 57 ps against the 157 ps setup
+share of bank 4's copy, and the ``lsu`` input, whose setup share is 554 ps,
+takes 62 ps. Every transfer of both stacks still has
+``hL + hC = s + hold_margin``, and the narrowest window written on stack B is
+100 ps at a bank output and 85 ps on a lane pass-through. The three faults need a shorter period or a larger skew
+than either stack has. The CI stack was not planned, and whether a bank
+block meets 57 ps of hold inside 157 ps of setup was not judged, because no
+block of stack B has been hardened with the bound yet.
+
 The last column gives the tests and runs that cover each fault, with a status:
 
 ============================== ==================================================
@@ -34,6 +51,8 @@ written, not run here          the test is in the repository but was not run
 running, not yet measured      the full-size stack A run that gives the figure
                                was still running when this table was updated
 not yet built                  no such test or run exists in the repository
+open                           the fault stands, and neither its fix nor its
+                               test is in the repository
 ============================== ==================================================
 
 The tests marked passing were run by ``bash .ci/run`` on a clean clone of
@@ -359,3 +378,76 @@ failure.
      - ``tests/plan/test_pins.py`` (bond pins inside their pads) and
        ``tests/plan/test_edges.py``: passing at fe82bb0 in CI. No short on
        the routed blocks: block DRC of ``make planner-b``, running.
+   * - 19
+     - The bound sends a bank's excess hold to the compute die, where the hold
+       split by data path puts most of it on a lane pass-through that nothing
+       checks. Case ``row`` of ``tests/cases/plan/stackgen.py`` with both
+       periods at 480 ps and ``die_skew_ps`` 100: the bank's ``resp[1]`` has a
+       smallest setup share of 105 ps (bank 2), so its bound is 45 ps, and
+       bank 0's copy gives 37 of its 82 ps to the compute die. Lane 0's
+       pass-through (``ft_bank_resp_b[1]`` to ``ft_bank_resp_w0[1]``, data path
+       26.1 ps against 6.2 ps at the ``lsu`` input) takes 30 of them and the
+       ``lsu`` input 7, although its own bound left it 78 ps. The lane's
+       budget then asks for ``set_min_delay 60`` and ``set_max_delay 39`` on
+       one path (30 and 39 without the bound), and lane 0's own copy has 60 ps
+       of hold in 59 ps of setup. The planner exits 0. On stack B the same
+       move put all 7 ps of bank 1's excess at ``rsp_flit[12]`` on lane 0's
+       pass-through (60 to 67 ps) and none on the ``lsu``.
+     - medium
+     - The excess goes first to the other die's register stage, up to that
+       stage's own bound. A pass-through takes the rest only while its
+       master's largest hold share stays below the smallest setup share of
+       its copies by a margin that the specification states beside the
+       register bound. Hold that finds no room refuses the plan with the port
+       named and the budget reason.
+     - A test in ``tests/plan/test_budget_split.py`` on ``row`` at 480 ps and
+       100 ps skew: every written pass-through has its ``set_min_delay`` below
+       its ``set_max_delay``, and every register port's hold share is within
+       its bound. ``tests/plan/budgetmodel.py`` has no bound yet, so the split
+       tests pass only on cases where it binds nowhere: open.
+   * - 20
+     - The bound is applied once per die, compute die first, and lowers the
+       whole die's hold share, so a register that the memory die hands hold
+       back to is never checked again. Case ``chain`` at 380 ps (generated
+       ``die_skew_ps`` 60 and ``register_delay_ps`` 60): the ``lsu``'s
+       ``cmd3[0]`` has a setup share of 81 ps and a bound of 21 ps, and holds
+       26 of the 80 ps hold need, with 54 ps on the four lane pass-throughs
+       and none on bank 3. Bringing the ``lsu`` to 21 ps also strips the
+       pass-throughs and hands bank 3 15 ps against its 5 ps bound (setup
+       share 65 ps), and the memory die's pass hands 10 ps back. The ``lsu``
+       budget gets ``set_output_delay -min -25`` on ``cmd3[0]``, 4 ps over
+       the bound, with no message. A split of 21 ps on the ``lsu``, 5 ps on
+       bank 3 and the 54 ps the pass-throughs already had meets both bounds.
+     - low
+     - The excess is taken off the register stage alone, and the pass is
+       repeated over both dies until no register exceeds its bound. A hold
+       need larger than the room of every stage of the transfer refuses the
+       plan with the port named.
+     - A test in ``tests/plan/test_budget_split.py`` on ``chain`` at 380 ps:
+       every register port's hold share is within its bound, or the plan is
+       refused naming the port: open.
+   * - 21
+     - A register port whose smallest setup share is below
+       ``register_delay`` gets a negative bound, which the planner takes as
+       zero, so the hold of every copy at that port leaves its die. Such a
+       share gets through because the route check counts one pass-through
+       fewer than the estimate of "Budgets", leaving out the one from the bond
+       pin to the edge of the partition where the link crosses. Case ``row``
+       at 350 ps with ``die_skew_ps`` 100: bank 2's response route passes
+       the check at 332 ps of 350, but its stage estimates add up to 246.1 ps
+       against A = 240 ps, with three pass-throughs of 25 ps and not two.
+       Bank 2's ``resp[0]`` gets 59 ps of setup, the bank's bound is -1 ps,
+       and the memory die's hold of all three copies goes to the compute die
+       (bank 0's 71 ps to 0, the compute die's 49 to 120 ps). Lane 0's
+       pass-through then asks for ``set_min_delay 98`` against
+       ``set_max_delay 34`` (40 without the bound), and no message names the
+       setup shortfall.
+     - low
+     - The route check counts every pass-through that the estimate counts. A
+       register stage whose setup share is below its estimate refuses the
+       plan with the port named, and the bound is never clamped to zero.
+     - A test that the route check's delay equals ``eL + eC + b + s`` for an
+       LSU link fed through three lanes, and a test in
+       ``tests/plan/test_budget_split.py`` that ``row`` at 350 ps and 100 ps
+       skew is refused with the budget reason or plans every register stage
+       within its estimate: open.
