@@ -5,8 +5,10 @@ EQUIV_BUILD := $(abspath $(BUILD))/equiv
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_*_TT_nldm_*.lib.gz $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_*_TT_nldm_*.lib.gz))
 
-# The stack follows from the run folder (build/die/stack_a/baseline, build/stack/stack_a/run).
-equiv_stack = $(firstword $(filter stack_%,$(subst /, ,$(RUN))))
+# The stack follows from the run folder (build/die/stack_a/baseline,
+# build/stack/stack_a/run), where a run of its own may add a suffix (stack_a_drop).
+equiv_folder = $(firstword $(filter stack_%,$(subst /, ,$(RUN))))
+equiv_stack = $(addprefix stack_,$(word 2,$(subst _, ,$(equiv_folder))))
 equiv_out = $(EQUIV_BUILD)/$(subst /,_,$(patsubst $(abspath $(BUILD))/%,%,$(abspath $(RUN))))
 
 .PHONY: equiv equiv-run equiv-test
@@ -33,6 +35,7 @@ equiv-test:
 #   make signoff-blocks SIGNOFF_RUN=baseline
 #   make signoff-blocks SIGNOFF_RUN=planner
 #   make signoff-blocks SIGNOFF_RUN=planner STACK=stack_b
+#   make signoff-blocks SIGNOFF_RUN=planner_drop STACK=stack_b    (after make drop-b)
 SIGNOFF_RUN ?= baseline
 SIGNOFF_GROUPS ?= timing,layout,decks,logic
 
@@ -49,17 +52,28 @@ signoff_blocks_planner = build/stack/$(signoff_stack)/blocks
 signoff_budgets_planner = build/stack/$(signoff_stack)/plan/sdc
 signoff_blocks_edge = build/stack/$(signoff_stack)_edge/blocks
 signoff_budgets_edge = build/stack/$(signoff_stack)_edge/plan/sdc
+signoff_blocks_baseline_drop = build/die/$(signoff_stack)/baseline_drop/blocks
+signoff_budgets_baseline_drop = build/die/$(signoff_stack)/baseline_drop/budgets
+signoff_blocks_planner_drop = build/stack/$(signoff_stack)_drop/blocks
+signoff_budgets_planner_drop = build/stack/$(signoff_stack)_drop/plan/sdc
 
 # Each run's lane_ft is the lane inside that run's own wrapper.
 signoff_config_baseline_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_baseline_lane_ft
 signoff_config_planner_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_lane_ft
+signoff_config_baseline_drop_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_baseline_drop_lane_ft
+signoff_config_planner_drop_lane_ft = signoff/$(signoff_stack)_lane.toml -D rtl=$(signoff_stack)_planner_drop_lane_ft
+signoff_config_baseline_drop_bank = signoff/$(signoff_stack)_bank.toml -D rtl=$(signoff_stack)_drop_bank
+signoff_config_planner_drop_bank = $(signoff_config_baseline_drop_bank)
 signoff_config = $(or $(signoff_config_$(SIGNOFF_RUN)_$(1)),signoff/$(signoff_stack)_$(1).toml)
 
 # signoff elaborates a block with the defaults of its RTL, and a design file
 # cannot override them. Stack B's lsu has five lanes where lsu.sv has four, so
 # the design files of its lsu and compute die read a copy with that default.
+# After the netlist drop every lane link has check bits, so the drop runs'
+# design files read copies of lane.sv and bank.sv with CHECK_BITS=1.
 signoff_rtl_stack_b = build/signoff/stack_b-rtl/lsu.sv
-signoff_rtl = $(signoff_rtl_$(signoff_stack))
+signoff_rtl_drop = build/signoff/drop-rtl/lane.sv build/signoff/drop-rtl/bank.sv
+signoff_rtl = $(signoff_rtl_$(signoff_stack)) $(if $(filter %_drop,$(SIGNOFF_RUN)),$(signoff_rtl_drop))
 
 build/signoff/stack_b-rtl/lsu.sv: tests/cases/stack/rtl/lsu.sv
 	mkdir -p $(@D)
@@ -68,10 +82,19 @@ build/signoff/stack_b-rtl/lsu.sv: tests/cases/stack/rtl/lsu.sv
 	  || { echo "$@: no default of NUM_LANES to set in $<" >&2; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
+$(signoff_rtl_drop): build/signoff/drop-rtl/%.sv: tests/cases/stack/rtl/%.sv
+	mkdir -p $(@D)
+	sed 's/^\(  parameter int CHECK_BITS = \)[0-9]*,$$/\11,/' $< > $@.new
+	test "$$(grep -c '^  parameter int CHECK_BITS = 1,$$' $@.new)" = 1 \
+	  || { echo "$@: not exactly one default of CHECK_BITS to set in $<" >&2; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 signoff_blocks = $(addprefix signoff-block-,lsu lane_ft bank)
 
 .PHONY: signoff-blocks $(signoff_blocks)
 signoff-blocks:
+	test -n "$(signoff_blocks_$(SIGNOFF_RUN))" \
+	  || { echo "signoff-blocks: SIGNOFF_RUN is baseline, planner, baseline_drop or planner_drop, not $(SIGNOFF_RUN)" >&2; exit 2; }
 	$(MAKE) --no-print-directory -j3 $(signoff_blocks)
 
 $(signoff_blocks): signoff-block-%: $(signoff_rtl)
@@ -86,12 +109,14 @@ $(signoff_blocks): signoff-block-%: $(signoff_rtl)
 # check's conflict limit, outside CI:
 #   make equiv-points SIGNOFF_RUN=edge
 #   make equiv-points SIGNOFF_RUN=baseline POINTS_BLOCKS=/elsewhere/blocks
+#   make equiv-points SIGNOFF_RUN=planner_drop STACK=stack_b
 POINTS_BLOCK ?= bank
 POINTS_BLOCKS ?= $(signoff_blocks_$(SIGNOFF_RUN))
 points_name = $(signoff_tag)$(SIGNOFF_RUN)-$(POINTS_BLOCK)-points
 
 .PHONY: equiv-points
 equiv-points: $(signoff_rtl)
+	test -n "$(POINTS_BLOCKS)" || { echo "equiv-points: no blocks of a run named $(SIGNOFF_RUN); give POINTS_BLOCKS" >&2; exit 2; }
 	mkdir -p $(EQUIV_BUILD)/logs
 	signoff run $(call signoff_config,$(POINTS_BLOCK)) -j 1 --only rtl \
 	  -D blocks=$(POINTS_BLOCKS) -D hardened=$(POINTS_BLOCK) \

@@ -3,11 +3,14 @@ name = "stack_b-$hardened"
 kind = "block"
 kit = "asap7"
 cells = 12500
-design = "signoff/designs/stack_b_bank.json"
+# The drop runs' design file (stack_b_drop_bank) reads a copy of bank.sv
+# with check bits as its default, which make writes to build/signoff/drop-rtl.
+design = "signoff/designs/$rtl.json"
 
 [vars]
 blocks = "build/flow"
 hardened = "bank"
+rtl = "stack_b_bank"
 budget = ""
 
 [files]

@@ -3,6 +3,8 @@ name = "stack_b-$hardened"
 kind = "block"
 kit = "asap7"
 cells = 23400
+# The drop runs' design files read a copy of lane.sv with check bits as its
+# default, which make writes to build/signoff/drop-rtl.
 design = "signoff/designs/$rtl.json"
 
 [vars]
