@@ -2,6 +2,7 @@
 #   make signoff-dies SIGNOFF_RUN=planner
 #   make signoff-dies SIGNOFF_RUN=baseline
 #   make signoff-dies SIGNOFF_RUN=planner STACK=stack_b
+#   make signoff-dies SIGNOFF_RUN=planner_drop STACK=stack_b    (after make drop-b)
 # Each die's inputs go to build/dietop/RUN/DIE, and each group runs in its own
 # folder, build/signoff/RUN-DIE_die-GROUP, both with the stack in front of RUN
 # for a stack other than stack A (stack_b-planner). The blocks' own runs
@@ -15,6 +16,10 @@ signoff_die_folder_planner = build/stack/$(signoff_stack)/run
 signoff_die_folder_baseline = build/die/$(signoff_stack)/baseline
 signoff_die_budgets_planner = build/stack/$(signoff_stack)/run/plan/sdc
 signoff_die_budgets_baseline = build/die/$(signoff_stack)/baseline/budgets
+signoff_die_folder_planner_drop = build/stack/$(signoff_stack)_drop/run
+signoff_die_folder_baseline_drop = build/die/$(signoff_stack)/baseline_drop
+signoff_die_budgets_planner_drop = build/stack/$(signoff_stack)_drop/run/plan/sdc
+signoff_die_budgets_baseline_drop = build/die/$(signoff_stack)/baseline_drop/budgets
 signoff_die_folder = $(signoff_die_folder_$(SIGNOFF_RUN))
 signoff_die_inputs = build/dietop/$(signoff_tag)$(SIGNOFF_RUN)/$(1)
 signoff_die_masters_compute = lsu lane_ft
@@ -30,7 +35,7 @@ signoff_die_group_targets = $(foreach die,$(SIGNOFF_DIES),$(addprefix signoff-di
 .PHONY: signoff-dies $(signoff_die_input_targets) $(signoff_die_group_targets)
 
 signoff-dies:
-	test -n "$(signoff_die_folder)" || { echo "signoff-dies: SIGNOFF_RUN is planner or baseline, not $(SIGNOFF_RUN)" >&2; exit 2; }
+	test -n "$(signoff_die_folder)" || { echo "signoff-dies: SIGNOFF_RUN is planner, baseline, planner_drop or baseline_drop, not $(SIGNOFF_RUN)" >&2; exit 2; }
 	$(MAKE) --no-print-directory -j$(SIGNOFF_DIE_JOBS) $(signoff_die_input_targets)
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_DIE_JOBS) $(signoff_die_group_targets)
 

@@ -3,6 +3,8 @@ name = "stack_a_die-memory-$run"
 kind = "block"
 kit = "asap7"
 cells = 0
+# The drop runs' design files read copies of lane.sv and bank.sv with check
+# bits as their default, which make writes first (build/signoff/drop-rtl).
 design = "signoff/designs/stack_a_${run}_memory_die.json"
 # feed points at both ends of every M9 strap, from flow/die/strap_sources.py
 include = ["$inputs/power_sources.toml"]

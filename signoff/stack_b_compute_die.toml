@@ -3,8 +3,9 @@ name = "stack_b_die-compute-$run"
 kind = "block"
 kit = "asap7"
 cells = 0
-# The design file reads a copy of lsu.sv with five lanes as its default, which
-# the sign-off targets of make write first (build/signoff/stack_b-rtl).
+# The design file reads a copy of lsu.sv with five lanes as its default, and
+# the drop runs' also copies of lane.sv and bank.sv with check bits, which the
+# sign-off targets of make write first (build/signoff/stack_b-rtl, drop-rtl).
 design = "signoff/designs/stack_b_${run}_compute_die.json"
 # feed points at both ends of every M9 strap, from flow/die/strap_sources.py
 include = ["$inputs/power_sources.toml"]
