@@ -91,11 +91,11 @@ check-driven:
 	exit $$status
 
 # Every result from the committed files: each stack's release run and rerun
-# noise, then the netlist drop on both stacks. Every part runs even when an
-# earlier one fails, and the target fails when any did.
+# noise, then the release run of the netlist drop on both stacks. Every part
+# runs even when an earlier one fails, and the target fails when any did.
 rebuild-all:
 	status=0; \
-	for target in release-a noise-a noise-planner-a release-b noise-b drop-a drop-b; do \
+	for target in release-a noise-a noise-planner-a release-b noise-b release-drop-a release-drop-b; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rebuild-all: $$target failed" >&2; status=1; }; \
 	done; \
 	exit $$status

@@ -79,6 +79,37 @@ release-checks-b:
 	$(call release_step_b,signoff-dies-baseline,signoff-dies STACK=stack_b SIGNOFF_RUN=baseline)
 	$(call release_step_b,signoff-dies-planner,signoff-dies STACK=stack_b SIGNOFF_RUN=planner)
 
+# Release run of the netlist drop on one stack, after that stack's release
+# run, the same way into release-status-drop-a.txt or -drop-b.txt. Die-top
+# sign-off is left to make signoff-dies SIGNOFF_RUN=planner_drop|baseline_drop.
+#   make release-drop-b
+release_status_drop = $(abspath $(BUILD))/release-status-drop-$(1).txt
+release_step_drop = { $(MAKE) --no-print-directory $(3); status=$$?; echo "$(2) $$status" >> $(call release_status_drop,$(1)); }
+
+.PHONY: release-drop-a release-drop-b release-drop-baseline-a release-drop-baseline-b \
+  release-drop-planner-a release-drop-planner-b release-drop-checks-a release-drop-checks-b
+
+release-drop-a release-drop-b: release-drop-%:
+	mkdir -p $(abspath $(BUILD))
+	echo "# stage exit_status, commit $$(git rev-parse --short HEAD)" > $(call release_status_drop,$*)
+	$(MAKE) --no-print-directory -j2 release-drop-baseline-$* release-drop-planner-$*
+	$(MAKE) --no-print-directory release-drop-checks-$*
+	cat $(call release_status_drop,$*)
+	! grep -qv -e '^#' -e ' 0$$' $(call release_status_drop,$*)
+
+release-drop-baseline-a release-drop-baseline-b: release-drop-baseline-%:
+	$(call release_step_drop,$*,drop-baseline-$*,drop-baseline-$* DIE_CORES=$(RELEASE_BASELINE_CORES))
+
+release-drop-planner-a release-drop-planner-b: release-drop-planner-%:
+	$(call release_step_drop,$*,drop-planner-$*,drop-planner-$* NUM_CORES=$(RELEASE_PLANNER_CORES))
+
+release-drop-checks-a release-drop-checks-b: release-drop-checks-%:
+	$(call release_step_drop,$*,drop-planner-$*-compare,drop-planner-$* NUM_CORES=$(NUM_CORES))
+	$(call release_step_drop,$*,equiv-baseline,equiv STACK=stack_$* RUN=$(BUILD)/die/stack_$*/baseline_drop CHECK_BITS=1)
+	$(call release_step_drop,$*,equiv-planner,equiv STACK=stack_$* RUN=$(BUILD)/stack/stack_$*_drop/run CHECK_BITS=1)
+	$(call release_step_drop,$*,signoff-baseline,signoff-blocks STACK=stack_$* SIGNOFF_RUN=baseline_drop)
+	$(call release_step_drop,$*,signoff-planner,signoff-blocks STACK=stack_$* SIGNOFF_RUN=planner_drop)
+
 # Rerun noise of the baseline. The routing seed leaves this OpenROAD's
 # result unchanged, so each rebuild moves the clock estimate's uncertainty by
 # a few ps instead: that moves the skew allowance and so every port budget by
