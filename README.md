@@ -72,8 +72,14 @@ the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
 `make length-b`, `make clock-check-b`, `make noise-b`, `make release-b`,
 and `STACK=stack_b` for the sign-off targets), the netlist drop (`make
 drop-plan-a` and `make drop-plan-b` replay the plan alone, `make drop-a` and
-`make drop-b` rebuild both flows after the drop), and `make rebuild-all`,
-which rebuilds every result of both stacks from the committed files.
+`make drop-b` rebuild both flows after the drop, `make equiv RUN=...
+CHECK_BITS=1` and the three sign-off targets with
+`SIGNOFF_RUN=baseline_drop|planner_drop` judge the drop runs, and `make
+release-drop-a` and `make release-drop-b` run both drop flows, their
+equivalence and their block sign-off in one go after the stack's release
+run, with each stage's exit status in `build/release-status-drop-a.txt` or
+`-drop-b.txt`), and `make rebuild-all`, which rebuilds every result of both
+stacks from the committed files.
 
 ## Release 1.3
 

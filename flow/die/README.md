@@ -242,10 +242,16 @@ routing stops the measurement.
 | `make baseline-a [SEED=n]` | plan, hardening of each master with baseline pins, both die tops, in `build/die/stack_a/baseline[_seedN]` |
 | `make sta-a` | flat STA of both dies at both corners |
 | `make length-a` | interface length per die and in total |
-| `make signoff-dies SIGNOFF_RUN=planner\|baseline [STACK=stack_b]` | `signoff` on both die tops of a run of stack A, or of stack B with `STACK=stack_b` (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` (`build/signoff/stack_b-RUN-DIE_die-GROUP` for stack B) |
+| `make signoff-dies SIGNOFF_RUN=planner\|baseline [STACK=stack_b]` | `signoff` on both die tops of a run of stack A, or of stack B with `STACK=stack_b` (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` (`build/signoff/stack_b-RUN-DIE_die-GROUP` for stack B). `SIGNOFF_RUN=planner_drop\|baseline_drop` takes the runs after the netlist drop |
 | `make noise-a`, `make noise-planner-a` | the baseline's and the planner's lane rebuilt at clock uncertainties of 8, 9, 11 and 12 ps, each timed flat in the reference run's die tops, and the spread of internal timing over them |
 | `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
 
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every
 block and die top, which leaves this OpenROAD's result unchanged.
+
+The die-top sign-off of a drop run reads the rows of `signoff/pending` that
+match its name (`stack_b_die-compute-planner_drop`). Rows written for one
+run, such as `stack_a_die-compute-planner`, do not cover it, so a finding
+that is open on the run before the drop fails on the drop run until its own
+row is written from a run. No drop run has been through it yet.

@@ -47,13 +47,18 @@ wires, both sides give the net {`u_lsu/cmd_flit[40]`, `d2d_lsu1_cmd_flit[5]`}.
 | target | what it runs |
 |---|---|
 | `make equiv RUN=build/die/stack_a/baseline` | the check on both dies of a run folder, then on two planted copies of each routed die |
+| `make equiv RUN=build/stack/stack_b_drop/run CHECK_BITS=1` | the same on a run after the netlist drop, whose RTL die tops are elaborated with `-G CHECK_BITS=1` |
 | `make equiv-test` | the check on a small die in `tests/cases/equiv`, good and broken |
-| `make signoff-blocks SIGNOFF_RUN=baseline` | `signoff` on the run's three hardened blocks, side by side, one core each (`planner` for the planner run), of stack A unless `STACK=stack_b` is given |
+| `make signoff-blocks SIGNOFF_RUN=baseline` | `signoff` on the run's three hardened blocks, side by side, one core each (`planner` for the planner run, `baseline_drop` and `planner_drop` for the runs after the netlist drop), of stack A unless `STACK=stack_b` is given |
 | `make equiv-points SIGNOFF_RUN=edge` | `signoff`'s check `rtl` on one block (`POINTS_BLOCK`, the `bank` by default), then `decide_points.py` on the points it left undecided |
 
-The stack is taken from the run folder's path (`stack_a` in both examples),
-and `EQUIV_STACK` overrides it. Results go to `build/equiv/`, one folder a run,
-with each die's report in `DIE.report.txt`.
+The stack is taken from the run folder's path (`stack_a` in the first
+example, `stack_b` from `stack_b_drop` in the second), and `EQUIV_STACK`
+overrides it. The die tops take their parameters from the stack's
+`lane_PARAMS`, so a run after the drop needs `CHECK_BITS=1` on the command
+line, as `make release-drop-a` and `make release-drop-b` give it. Results go
+to `build/equiv/`, one folder a run, with each die's report in
+`DIE.report.txt`.
 
 The sign-off targets take stack A by default, because `STACK` of the other
 targets defaults to the CI stack. With `STACK=stack_b` they read stack B's
@@ -62,7 +67,11 @@ and log name begins with `stack_b-` (`build/signoff/stack_b-planner-lsu`).
 signoff elaborates a block with its RTL defaults, and a design file cannot
 set a parameter, so stack B's `lsu` and compute die read a copy of `lsu.sv`
 with five lanes as its default, which these targets write to
-`build/signoff/stack_b-rtl` first.
+`build/signoff/stack_b-rtl` first. In the same way the drop runs' `lane_ft`,
+`bank` and die tops read copies of `lane.sv` and `bank.sv` with
+`CHECK_BITS=1`, written to `build/signoff/drop-rtl`, and each drop run's own
+wrapper and die netlists (`signoff/designs/*_drop_*.json`). Each copy rule
+stops when its source does not hold the default line exactly once.
 
 `die_equiv.py` exits with 0 when the die is equal, 1 on a difference and 2
 when it cannot compare (an unreadable file, a cell it does not know, logic in

@@ -167,7 +167,7 @@ the change list is applied and before any block is hardened again.
 | `make ci-stack` | the chain on stack CI, up to the routed die tops and their driven-input check |
 | `make check-driven RUN=DIR [DRIVEN_OUT=DIR]` | the driven-input check on the routed die tops of a run folder |
 | `make planner-a` | the chain on stack A, then die tops, flat STA at both corners, interface length and the comparison with `build/die/stack_a/baseline` |
-| `make rebuild-all` | baseline A with its STA and length, then planner A |
+| `make rebuild-all` | the release runs of stacks A and B with their rerun noise, then the release runs of the netlist drop (`make release-drop-a`, `make release-drop-b`) |
 
 The core count is `NUM_CORES`, split evenly between the masters of a
 side-by-side step.
