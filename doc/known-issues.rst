@@ -44,8 +44,11 @@ synthesis the stacks have 122,093 (A) and 152,322 (B) cells against about
 23,195 cells, so stack A as hardened has about 159,700. Nothing was padded or
 cut to reach a size.
 
-There is no stack B case yet. Its lane SRAM slots must move, because the
-lane's east SRAM column lies in the strip that stack B's LSU links need.
+Stack B's ``lsu`` keeps the 80640 nm tile. With five bank links it
+synthesizes to 4132.0 um2 (4160.5 um2 with the SRAM LEFs), 64% of the tile
+and 67% of its core, against the 65% the request names for the whole stack.
+Its floorplan slack is +103.1 ps, and the tile was kept so that the bump
+lattice and the lane strips stay those of stack A.
 
 The compute die grid misses its 10 mV share at the 3.6 W/mm2 design figure
 (see "Stack A runs"). The die-top flow draws north-south M9 straps by
@@ -108,6 +111,24 @@ The stripe width and the M8 bridge width and spacing of the edge pin rules
 are typed into the planner, so a change in the die-top flow has to be copied
 there by hand.
 
+A refusal names the deepest state that failed in the route search, which is
+not always the one to change. Before packed buses were taken per bit range,
+stack B was refused with "east edge of master lsu holds 378 edge pins, 403
+needed", while the cause was bank 0's range, which bonds in the ``lsu``'s own
+tile. With other range widths the same fault named the lane's west edge or
+"no route".
+
+The hold bound at register ports (see "Budgets" in the specification) moves
+a copy's excess hold share to the other die without checking that die's
+windows again. On small stacks at short periods or large skews it writes a
+pass-through with ``set_min_delay`` above its ``set_max_delay``, leaves a
+register port a few ps over its bound, or clamps a negative bound to zero,
+and the planner exits 0 in each case (design review rows 19 to 21). The route
+check counts one pass-through fewer than the budget estimate, which lets the
+last case through. On stack A the bound changes no share, and on stack B it
+changes 86 shares, all on the bank's LSU link outputs, with no window
+inverted.
+
 Tcl layer
 ---------
 
@@ -137,6 +158,11 @@ The baseline's pin slots take the pitch of the stack's bump plan and the M7
 track nearest each bump centre, and package pins go on the west die edge only.
 At 2880 nm the stack A compute die has 308 west-edge slots for its 193
 package ports.
+
+Stack B's baseline ``lane_ft`` has 1304 pins, more than the 1148 slots of
+columns 1920 nm apart, so stack B's baseline takes its slots in columns
+1280 nm apart (``BASELINE_SLOT_COLUMN_NM``), which the pin placer accepts.
+Stack A keeps 1920 nm.
 
 ``make block-grid-pins``, which puts every port of a master on a free site
 for a run without a plan, cannot place the stack A ``lsu`` at 2880 nm. Its
@@ -243,6 +269,16 @@ earlier, which points to a slower machine but was not proven. Steps that
 would shorten it and were not tried: cores split by block load in place of
 an even split, both die tops routed at once, and the block run started from
 the floorplan stage's database.
+
+The planted-bug area of the budget SDC writer cannot plant a wrong figure.
+The lines that print a budget figure offer no target to any operator, so a
+fault in a figure, a sign or min for max can only come from ``budget.cpp``
+in the ``core`` area. Row 13 swaps the input and output form of the package
+ports' lines and is caught, and row 12 only rewords a comment and is listed
+as equivalent. Of the lines left in the area, two would not build and one
+more is a comment. ``tests/mutants/run.py`` does not pass
+``PLANTESTS_PYTHON`` to make, so outside CI the Python with pytest must come
+first on PATH.
 
 Stack A runs
 ------------
