@@ -569,6 +569,80 @@ them. ``d2dcheck`` matches 300 of 300 bumps on each die, and
 ``d2d::apply_changes`` accepts the new change list with the new exports.
 The first change list is refused against the new exports as stale.
 
+Full-size stacks
+----------------
+
+Stacks A and B run the whole chain with ``make planner-a`` and ``make
+planner-b``, and ``make baseline-a`` and ``make baseline-b`` build the stock
+flow on the same floorplans for comparison. Each takes a few hours on the
+whole machine, so both are meant for a release, not for every change.
+
+Stack B
+~~~~~~~
+
+Stack B has the ``lsu`` and five lanes on the compute die, alternating R0
+and MX from the west, and five banks on the flipped memory die. The memory
+die is placed 23040 nm west of stack A's position (eight pitches, two supply
+periods), so bank k lies over the east part of lane k and the west part of
+lane k + 1, and bank 0 reaches over the ``lsu``'s east edge. The offset
+must be a whole number of supply periods, along the row only, because every
+copy of a master has to see the same supply sites and the same lane-to-bank
+map.
+
+Under the offset the bits of bank k bond in two strips. The lane link of
+bank k bonds over lane k, in the strip from the lane's west edge to 57.6 um,
+and the LSU link of bank k bonds one lane earlier, in the 23.04 um strip at
+the east end of lane k - 1 (of the ``lsu`` for bank 0). Each strip needs its
+bits with check bits and 20% spare on sites clear on both dies, so stack B's
+lane, bank and ``lsu`` keep their SRAMs west of 55.1 um in their own frames.
+Stack A's lane has a column at 69.714 um, which is why stack B has slot files
+of its own. The specification's "Stack B offset" section gives the counts.
+
+Stack B's refusals show what goes wrong when the arrangement breaks one of
+these rules. Each leaves no output folder:
+
+================================================ ============================================================================
+change to stack B                                refusal
+================================================ ============================================================================
+lane 2 turned to MY                              ``instance u_lane2 on die compute: supply sites differ from u_lane0,
+                                                 residue (3, 0) sites``
+memory die moved north by one pitch              ``instance u_bankK on die memory: supply sites differ ..., residue (0, 3)
+                                                 sites``
+memory die moved north by one supply period      ``link ...: pairs ... map differently, residue (0, 23040) nm``
+memory die moved east by 1000 nm                 ``instance u_bankK on die memory: off the bump lattice, residue (1880, 0) nm``
+================================================ ============================================================================
+
+A move across the row by a whole supply period keeps every supply site, but
+the R0 and MX pairs of a lane link then map by different translations, twice
+the move apart. The off-lattice residue is given in the die's own frame, which is mirrored
+for the memory die, so 1000 nm east reads as 1880 nm (2880 less 1000).
+``tests/plan/test_stack_b_refusals.py`` runs all four.
+
+The netlist drop at full size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make drop-a`` and ``make drop-b`` repeat the reduced stack's drop on a
+full-size stack. They need the stack's run before the drop in the same build
+folder (``make planner-b`` and ``make baseline-b``, say). The planner's flow
+replays that run's ``decisions.json`` with ``CHECK_BITS=1`` into
+``build/stack/stack_b_drop``, and the ``kept-signals`` step compares the pin
+and bump files before and after and fails if any kept signal moved:
+
+::
+
+   make drop-plan-b    # the replay and the kept-signal check, no hardening
+   make drop-b         # both flows after the drop, hardened and judged
+
+Only the masters whose ports change are hardened again. A block whose pins,
+budget, wrapper and synthesized netlist all equal those of the run before the
+drop is copied from that run, and the baseline does the same for a master
+whose parameters do not name ``CHECK_BITS`` and whose budget is unchanged.
+In our stacks that is the ``lsu``. The baseline is otherwise rebuilt from its
+own script on the new netlist. ``make release-drop-a`` and ``make
+release-drop-b`` add the comparison, the die equivalence with the check bits
+on and block sign-off. When the replay is refused, ``STACK_FULL_REPLAN=1``
+plans from scratch and the report lists every moved signal.
+
 Limits
 ------
 
