@@ -351,10 +351,13 @@ void Planner::routeLinks() {
             route.length[a] = lenA;
             route.length[b] = lenB;
             route.feedthroughs = int(pathA.size() + route.pathSink.size()) - 2;
-            int crossed = int(std::max<size_t>(pathA.size(), 2) - 2 + std::max<size_t>(route.pathSink.size(), 2) - 2);
+            // The delay counts every pass-through, as the budget estimate does,
+            // the one from the bond pin to the partition edge included.
             route.delayPs = timing.registerDelayPs * 2 + timing.bondDelayPs + skewPs(pathA.front(), route.pathSink.back()) +
                             int(std::lround(timing.wireDelayPsPerUm * double(lenA + lenB) / 1000.0)) +
-                            timing.feedthroughDelayPs * crossed;
+                            timing.feedthroughDelayPs * route.feedthroughs;
+            // The cost term counts only the partitions crossed edge to edge.
+            int crossed = int(std::max<size_t>(pathA.size(), 2) - 2 + std::max<size_t>(route.pathSink.size(), 2) - 2);
             Coord cost = lenA + lenB;
             for (size_t j = 1; j < pathA.size(); ++j) {
               cost += ftWeight * Coord(masters[insts[pathA[j]].master].instances.size());
@@ -375,9 +378,15 @@ void Planner::routeLinks() {
         "link " + link.name + ": no route from " + insts[link.srcInst].name + " to " + insts[link.sinkInst].name;
     if (raw.empty()) throw PlanError(noRoute);
     std::vector<Route> fit;
+    const Route* fastest = nullptr;
     for (const Route& route : raw) {
       bool hasSites = clearSites(*this, route.region) > 0;
+      if (hasSites && (!fastest || route.delayPs < fastest->delayPs)) fastest = &route;
       if (route.delayPs <= period && hasSites) fit.push_back(route);
+    }
+    if (fit.empty() && fastest) {
+      throw PlanError(noRoute + " fits the transfer period, the fastest needs " + std::to_string(fastest->delayPs) +
+                      " of " + std::to_string(period) + " ps");
     }
     if (fit.empty()) throw PlanError(noRoute);
     std::sort(fit.begin(), fit.end(), [](const Route& x, const Route& y) {
