@@ -1,5 +1,7 @@
 #include <algorithm>
 #include <cmath>
+#include <sstream>
+#include <tuple>
 
 #include "routing.h"
 
@@ -20,29 +22,62 @@ struct Stage {
 struct Transfer {
   Budget budget;
   std::vector<Stage> stages[2];
-  double estimate[2];
-  double dataPath[2];
-  int period;
+  double estimate[2] = {0, 0};
+  double dataPath[2] = {0, 0};
+  int period = 0;
+  int launchDie = 0;
+  std::vector<int> setup[2];
+  std::vector<int> hold[2];
 };
 
-// Setup and hold share of every stage of one die, in path order: setup by
-// estimate, hold by data path, the last stage taking what is left.
-std::vector<std::pair<int, int>> splitStages(const Transfer& t, int d) {
-  std::vector<std::pair<int, int>> shares;
+// Setup share of every stage of one die, in path order, by estimate, the
+// last stage taking what is left.
+std::vector<int> splitSetup(const Transfer& t, int d) {
+  std::vector<int> shares;
   int left = t.budget.dieShare[d];
-  int holdLeft = t.budget.holdMin[d];
   for (size_t k = 0; k < t.stages[d].size(); ++k) {
     const Stage& stage = t.stages[d][k];
     bool lastStage = k + 1 == t.stages[d].size();
     int share = lastStage ? left : int(std::floor(double(t.budget.dieShare[d]) * stage.estimate / t.estimate[d]));
     left -= share;
-    int holdShare = lastStage || t.dataPath[d] <= 0
-                        ? holdLeft
-                        : int(std::floor(double(t.budget.holdMin[d]) * stage.dataPath / t.dataPath[d]));
-    holdLeft -= holdShare;
-    shares.push_back({share, holdShare});
+    shares.push_back(share);
   }
   return shares;
+}
+
+// Hold share of every stage of one die, by data path, the last stage taking
+// what is left. A stage that would go over its bound takes the bound, and the
+// rest is split again over the other stages. The die's hold share must not
+// exceed the sum of the bounds.
+std::vector<int> splitHold(const Transfer& t, int d, const std::vector<int>& bound) {
+  const std::vector<Stage>& stages = t.stages[d];
+  std::vector<int> shares(stages.size(), 0);
+  std::vector<bool> held(stages.size(), false);
+  int total = t.budget.holdMin[d];
+  for (;;) {
+    double weight = 0;
+    size_t last = stages.size();
+    for (size_t k = 0; k < stages.size(); ++k) {
+      if (held[k]) continue;
+      weight += stages[k].dataPath;
+      last = k;
+    }
+    int left = total;
+    for (size_t k = 0; k < stages.size(); ++k) {
+      if (held[k]) continue;
+      shares[k] = k == last || weight <= 0 ? left : int(std::floor(double(total) * stages[k].dataPath / weight));
+      left -= shares[k];
+    }
+    bool over = false;
+    for (size_t k = 0; k < stages.size(); ++k) {
+      if (held[k] || shares[k] <= bound[k]) continue;
+      shares[k] = bound[k];
+      held[k] = true;
+      total -= bound[k];
+      over = true;
+    }
+    if (!over) return shares;
+  }
 }
 
 }  // namespace
@@ -133,42 +168,97 @@ void Planner::computeBudgets() {
       double pathTotal = dataPath[a] + dataPath[b];
       budget.holdMin[a] = pathTotal > 0 ? int(std::ceil(double(holdTotal) * dataPath[a] / pathTotal)) : holdTotal;
       budget.holdMin[b] = holdTotal - budget.holdMin[a];
-      transfers.push_back({budget, {stages[0], stages[1]}, {estimate[0], estimate[1]}, {dataPath[0], dataPath[1]}, period});
+      Transfer transfer;
+      transfer.budget = budget;
+      transfer.period = period;
+      transfer.launchDie = a;
+      for (int d = 0; d < 2; ++d) {
+        transfer.stages[d] = stages[d];
+        transfer.estimate[d] = estimate[d];
+        transfer.dataPath[d] = dataPath[d];
+      }
+      for (int d = 0; d < 2; ++d) transfer.setup[d] = splitSetup(transfer, d);
+      transfers.push_back(transfer);
     }
   }
 
-  // A register port of a shared master gets the smallest setup share and the
+  // A port or path of a shared master gets the smallest setup share and the
   // largest hold share of its copies. Where those come from different copies
   // (in stack B bank 0 bonds over the lsu and bank 4 four lanes away), the
-  // window between them can close, so a copy's hold share at a register port
-  // is held to one register delay below the port's smallest setup share, and
-  // the rest of its hold need goes to the other die.
-  std::map<std::pair<int, std::string>, int> smallestSetup;
-  auto registerPort = [](const Stage& stage) { return stage.from.empty() ? stage.to : stage.from; };
+  // window between them can close, so each copy's hold share is bounded by
+  // the smallest setup share less the stage's own fixed delay.
+  struct Smallest {
+    int share = 0;
+    int inst = 0;
+  };
+  using StageKey = std::tuple<int, std::string, std::string>;
+  std::map<StageKey, Smallest> smallestSetup;
+  auto keyOf = [&](const Stage& stage) { return StageKey{insts[stage.inst].master, stage.from, stage.to}; };
   for (const Transfer& t : transfers) {
     for (int d = 0; d < 2; ++d) {
-      auto shares = splitStages(t, d);
       for (size_t k = 0; k < t.stages[d].size(); ++k) {
-        const Stage& stage = t.stages[d][k];
-        if (!stage.holdsRegister) continue;
-        auto key = std::make_pair(insts[stage.inst].master, registerPort(stage));
+        auto key = keyOf(t.stages[d][k]);
         auto it = smallestSetup.find(key);
-        if (it == smallestSetup.end() || shares[k].first < it->second) smallestSetup[key] = shares[k].first;
-      }
-    }
-  }
-  for (Transfer& t : transfers) {
-    for (int d = 0; d < 2; ++d) {
-      for (size_t k = 0; k < t.stages[d].size(); ++k) {
-        const Stage& stage = t.stages[d][k];
-        if (!stage.holdsRegister) continue;
-        int cap = smallestSetup[{insts[stage.inst].master, registerPort(stage)}] - plan.timing.registerDelayPs;
-        while (t.budget.holdMin[d] > 0 && splitStages(t, d)[k].second > std::max(cap, 0)) {
-          --t.budget.holdMin[d];
-          ++t.budget.holdMin[1 - d];
+        if (it == smallestSetup.end() || t.setup[d][k] < it->second.share) {
+          smallestSetup[key] = {t.setup[d][k], t.stages[d][k].inst};
         }
       }
     }
+  }
+  auto portName = [&](const Stage& stage) {
+    const std::string& master = masters[insts[stage.inst].master].hardenedAs;
+    if (stage.from.empty()) return master + "." + stage.to;
+    if (stage.to.empty()) return master + "." + stage.from;
+    return master + "." + stage.from + " to " + stage.to;
+  };
+
+  // Setup shares below the fixed delay
+  auto fixedDelay = [&](const Stage& stage) {
+    return stage.holdsRegister ? timing.registerDelayPs : timing.feedthroughDelayPs;
+  };
+  for (const Transfer& t : transfers) {
+    for (int d = 0; d < 2; ++d) {
+      for (const Stage& stage : t.stages[d]) {
+        const Smallest& smallest = smallestSetup[keyOf(stage)];
+        if (smallest.share >= fixedDelay(stage)) continue;
+        std::ostringstream msg;
+        msg << (stage.holdsRegister ? "port " : "path ") << portName(stage) << ": setup share " << smallest.share
+            << " ps in " << insts[smallest.inst].name << " is below "
+            << (stage.holdsRegister ? "register_delay" : "feedthrough_delay") << " (" << fixedDelay(stage)
+            << " ps), so no hold share fits";
+        throw PlanError(msg.str());
+      }
+    }
+  }
+
+  // Bounded hold split
+  for (Transfer& t : transfers) {
+    std::vector<int> bound[2];
+    int room[2] = {0, 0};
+    for (int d = 0; d < 2; ++d) {
+      for (const Stage& stage : t.stages[d]) {
+        bound[d].push_back(smallestSetup[keyOf(stage)].share - fixedDelay(stage));
+        room[d] += bound[d].back();
+      }
+    }
+    // A die's hold share beyond its room goes to the other die.
+    for (int d = 0; d < 2; ++d) {
+      int excess = t.budget.holdMin[d] - room[d];
+      if (excess <= 0) continue;
+      t.budget.holdMin[d] -= excess;
+      t.budget.holdMin[1 - d] += excess;
+    }
+    if (t.budget.holdMin[0] > room[0] || t.budget.holdMin[1] > room[1]) {
+      const Stage& launch = t.stages[t.launchDie].front();
+      const Stage& capture = t.stages[1 - t.launchDie].back();
+      std::ostringstream msg;
+      msg << "signal " << signals[t.budget.signal].name << ": hold need "
+          << t.budget.holdMin[0] + t.budget.holdMin[1] << " ps exceeds the " << room[0] + room[1]
+          << " ps that its stages can take within their bounds, from " << portName(launch) << " in "
+          << insts[launch.inst].name << " to " << portName(capture) << " in " << insts[capture.inst].name;
+      throw PlanError(msg.str());
+    }
+    for (int d = 0; d < 2; ++d) t.hold[d] = splitHold(t, d, bound[d]);
   }
 
   // Share per partition
@@ -176,12 +266,11 @@ void Planner::computeBudgets() {
     const Budget& budget = t.budget;
     budgets.push_back(budget);
     for (int d = 0; d < 2; ++d) {
-      auto shares = splitStages(t, d);
       for (size_t k = 0; k < t.stages[d].size(); ++k) {
         const Stage& stage = t.stages[d][k];
         const int period = t.period;
-        int share = shares[k].first;
-        int holdShare = shares[k].second;
+        int share = t.setup[d][k];
+        int holdShare = t.hold[d][k];
         int master = insts[stage.inst].master;
           if (stage.from.empty() || stage.to.empty()) {
             const std::string& port = stage.from.empty() ? stage.to : stage.from;
