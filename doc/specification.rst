@@ -315,18 +315,37 @@ of any of them.
 Those two can come from different copies, and then the window between them
 can close. In stack B the bank's ``rsp_flit`` outputs of bank 0 bond over
 the ``lsu``, right beside its registers, so bank 0 takes almost the whole
-hold need (115 ps), while bank 4's copy of the same port sends its data four
+hold need (118 ps), while bank 4's copy of the same port sends its data four
 lanes west and keeps a setup share of 157 ps. No block can be padded to
-115 ps of hold inside 157 ps of setup once the uncertainties and the repair
-margins are taken off. So, once every transfer is split, the hold share of a
-copy at a register port is held to one ``register_delay`` below the smallest
-setup share of that port over its master's copies: the die's hold share is
-lowered one picosecond at a time, and given to the other die, until the
-register's part is within that bound or the die's share is zero. Bank 0's
+118 ps of hold inside 157 ps of setup once the uncertainties and the repair
+margins are taken off. So, once every transfer is split, each copy's hold
+share is bounded by the smallest setup share of the same port or path over
+its master's copies, less the fixed part of the stage's estimate:
+
+=================== ==============================================
+stage               hold share at most
+=================== ==============================================
+register port       smallest setup share less ``register_delay``
+pass-through        smallest setup share less ``feedthrough_delay``
+=================== ==============================================
+
+Every written window is then at least ``register_delay`` wide at a register
+port and ``feedthrough_delay`` wide on a pass-through. The sum of the bounds
+of a die's stages on the path is that die's room. A die whose hold share is
+more than its room gives the excess to the other die. Each die's share is
+then split between its stages by data path as above, except that a stage
+whose part would go over its bound takes the bound, and the rest is split
+again over the die's other stages in the same way. Bank 0's
 ``rsp_flit[11]`` then keeps 57 ps (157 - 100), and the ``lsu`` takes the
-other 59 ps on its input, whose own setup share is 556 ps. The rule binds
-nowhere in stack A or the CI stack, and for every transfer
-``hL + hC = s + hold_margin`` still holds.
+other 62 ps on its input, whose own setup share is 554 ps. The plan is
+refused, with the port and the figures named, when a smallest setup share is
+below the fixed delay of its stage, or when a transfer's hold need is more
+than the room of both dies together (see "Refusals"). Neither happens in
+stack A or stack B. In stack A the bounds change no written figure, and the
+narrowest pass-through window is 41 ps. In stack B they move hold on 43
+transfers, all from the response outputs of banks 0 and 1 (``rsp_flit`` and
+``rsp_valid``) to the compute die, and the narrowest windows are 100 ps at a register port and 85 ps on a
+pass-through. For every transfer ``hL + hC = s + hold_margin`` still holds.
 
 The shares are written per port in ``sdc/MASTER.budget.sdc``:
 
@@ -575,9 +594,13 @@ bond port is inout                      ``bond port <port> is inout``
 instance pairs in different regions     ``link <link>: pairs <a>/<b> and <c>/<d> map differently, residue (<du>, <dv>) nm``
 edge too full for a route               ``link <link>: the <side> edge of master <m> holds <n> edge pins, <k> needed``
 no candidate route                      ``link <link>: no route from <source> to <sink>``
+every route misses the period           ``link <link>: no route from <source> to <sink> fits the transfer period, the fastest needs <d> of <t> ps``
 too few sites in the region             ``link <link>: <n> of <w> bits find no site in region <m1>/<m2>``
 no edge position faces every copy       ``master <m>: no free <side> edge position lets port <p> face its neighbours in every instance, <t> of <n> positions taken``
 kept decision would move                ``replay: <n> kept decisions would move, first <signal>: <why>; use --full-replan``
+register setup share below its delay    ``port <m>.<port>: setup share <s> ps in <inst> is below register_delay (<r> ps), so no hold share fits``
+pass-through share below its delay      ``path <m>.<in> to <out>: setup share <s> ps in <inst> is below feedthrough_delay (<f> ps), so no hold share fits``
+hold need beyond the bounds             ``signal <signal>: hold need <h> ps exceeds the <r> ps that its stages can take within their bounds, from <m>.<port> in <inst> to <m>.<port> in <inst>``
 ======================================= =========================================================================
 
 The checks run in the order of the table, and only the first failure is
