@@ -38,6 +38,15 @@ than either stack has. The CI stack was not planned, and whether a bank
 block meets 57 ps of hold inside 157 ps of setup was not judged, because no
 block of stack B has been hardened with the bound yet.
 
+The fixes of rows 19 to 21 bound the hold share of every stage, pass-throughs
+included, and refuse a plan that does not fit. We reran the fixed planner
+with the stack flow's arguments on the exports and clock files of the
+0916587 runs of stack A, of stack A after the drop (replayed from the stack A
+decisions) and of stack B. All three wrote ``decisions.json`` and every
+``sdc/*.budget.sdc`` byte for byte as those runs did. Only the route delay
+estimates in ``report.txt`` moved, by one ``feedthrough_delay`` on each route
+that bonds in a partition it passes through.
+
 The last column gives the tests and runs that cover each fault, with a status:
 
 ============================== ==================================================
@@ -53,6 +62,8 @@ running, not yet measured      the full-size stack A run that gives the figure
 not yet built                  no such test or run exists in the repository
 open                           the fault stands, and neither its fix nor its
                                test is in the repository
+fixed, tests to be written     the fix is in the repository, and the tests
+                               named are not yet written
 ============================== ==================================================
 
 The tests marked passing were run by ``bash .ci/run`` on a clean clone of
@@ -394,17 +405,28 @@ failure.
        move put all 7 ps of bank 1's excess at ``rsp_flit[12]`` on lane 0's
        pass-through (60 to 67 ps) and none on the ``lsu``.
      - medium
-     - The excess goes first to the other die's register stage, up to that
-       stage's own bound. A pass-through takes the rest only while its
-       master's largest hold share stays below the smallest setup share of
-       its copies by a margin that the specification states beside the
-       register bound. Hold that finds no room refuses the plan with the port
-       named and the budget reason.
-     - A test in ``tests/plan/test_budget_split.py`` on ``row`` at 480 ps and
-       100 ps skew: every written pass-through has its ``set_min_delay`` below
-       its ``set_max_delay``, and every register port's hold share is within
-       its bound. ``tests/plan/budgetmodel.py`` has no bound yet, so the split
-       tests pass only on cases where it binds nowhere: open.
+     - A pass-through copy's hold share is bounded by the smallest setup
+       share of its path less ``feedthrough_delay``, as a register port's is
+       by ``register_delay``. A die whose hold share is more than the sum of
+       its stages' bounds gives the excess to the other die, which splits it
+       by data path as before, and a stage that would go over its bound takes
+       the bound and leaves the rest to the die's other stages. Hold that no
+       stage has room for refuses the plan, naming the signal and both register
+       ports. The review's order (the other die's register first) was not
+       taken, because splitting by data path wherever no bound binds keeps
+       the stack A and B plans as they were. Case ``row`` at 480 ps now plans
+       with bank 0's ``resp[1]`` at 45 ps, lane 0's pass-through at 14 ps
+       (bound 39 - 25) and the ``lsu`` input at 61 ps. Lane 0's budget asks
+       for ``set_min_delay 14`` within ``set_max_delay 39``, and no window of
+       the plan is narrower than 25 ps on a pass-through or 60 ps at a
+       register port.
+     - Tests to be written: in ``tests/plan/test_budget_split.py``, ``row``
+       at 480 ps and 100 ps skew plans with every pass-through window at
+       least ``feedthrough_delay`` wide and every register port within its
+       bound. ``tests/plan/budgetmodel.py`` still follows the earlier rule
+       and needs the bounded split first. It agrees with the planner on every
+       existing split case, where no bound binds: fixed, tests to be
+       written.
    * - 20
      - The bound is applied once per die, compute die first, and lowers the
        whole die's hold share, so a register that the memory die hands hold
@@ -419,13 +441,24 @@ failure.
        the bound, with no message. A split of 21 ps on the ``lsu``, 5 ps on
        bank 3 and the 54 ps the pass-throughs already had meets both bounds.
      - low
-     - The excess is taken off the register stage alone, and the pass is
-       repeated over both dies until no register exceeds its bound. A hold
-       need larger than the room of every stage of the transfer refuses the
-       plan with the port named.
-     - A test in ``tests/plan/test_budget_split.py`` on ``chain`` at 380 ps:
-       every register port's hold share is within its bound, or the plan is
-       refused naming the port: open.
+     - The bounds depend on setup shares alone, so they are known before any
+       hold moves, and each transfer is settled in one step over both dies,
+       with no order between them and nothing to check again. A register
+       stage at its bound leaves its excess to the other stages of its own
+       die, and only what the die cannot hold goes to the other die. A hold
+       need larger than the bounds of all the transfer's stages refuses the
+       plan with the signal and both register ports named. Case ``chain`` at
+       380 ps now plans with ``cmd3[0]`` at 21 ps on the ``lsu``, 15, 16, 17
+       and 11 ps on lanes 0 to 3 and none on bank 3, and the ``lsu`` budget
+       writes ``set_output_delay -min -21``. Case ``row`` at 380 ps and
+       100 ps skew is refused with ``signal d2d_lsu0_cmd[0]: hold need 120
+       ps exceeds the 82 ps that its stages can take within their bounds,
+       from lsu.cmd0[0] in u_lsu to bank.cmd[0] in u_bank0``.
+     - Tests to be written: in ``tests/plan/test_budget_split.py``,
+       ``chain`` at 380 ps plans with every register port within its bound,
+       and in ``tests/plan/test_refusals.py``, ``row`` at 380 ps and 100 ps
+       skew is refused with the hold need message: fixed, tests to be
+       written.
    * - 21
      - A register port whose smallest setup share is below
        ``register_delay`` gets a negative bound, which the planner takes as
@@ -443,11 +476,23 @@ failure.
        ``set_max_delay 34`` (40 without the bound), and no message names the
        setup shortfall.
      - low
-     - The route check counts every pass-through that the estimate counts. A
-       register stage whose setup share is below its estimate refuses the
-       plan with the port named, and the bound is never clamped to zero.
-     - A test that the route check's delay equals ``eL + eC + b + s`` for an
-       LSU link fed through three lanes, and a test in
-       ``tests/plan/test_budget_split.py`` that ``row`` at 350 ps and 100 ps
-       skew is refused with the budget reason or plans every register stage
-       within its estimate: open.
+     - The route check counts every pass-through that the estimate counts,
+       and a link whose routes all miss the period is refused with the
+       fastest estimate. Case ``row`` at 350 ps is now refused with ``link
+       d2d_lsu2_cmd: no route from u_lsu to u_bank2 fits the transfer period,
+       the fastest needs 353 of 350 ps``. A smallest setup share below
+       ``register_delay`` (or ``feedthrough_delay`` on a pass-through) refuses
+       the plan, and no bound is clamped. Built with the route check as it
+       was, the planner gives on the same case ``port bank.resp[0]: setup
+       share 59 ps in u_bank2 is below register_delay (60 ps), so no hold
+       share fits``. The refusal is set at the fixed delay rather than at the
+       stage's estimate, because only a negative bound breaks the hold split,
+       and a share between the two is a setup shortfall, which is the route
+       check's to catch. None of 175 generator cases tried (five cases,
+       periods of 300 to 700 ps, skews of 40 to 200 ps) reached it.
+     - Tests to be written: an engine test that the route check of the LSU
+       link fed through three lanes to bank 3 (case ``chain``) counts four
+       pass-throughs, a refusal case in ``tests/plan/test_refusals.py`` for
+       ``row`` at 350 ps and 100 ps skew, and an engine test that reaches the
+       setup share refusal with a route that passed the check: fixed, tests
+       to be written.
