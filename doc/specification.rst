@@ -1177,8 +1177,8 @@ lane.
    ============== ====== ====== ====== ====== ======
    A, LSU link    89     91     91     89     --
    A, lane link   101    102    99     99     --
-   B, LSU link    96     97     101    97     96
-   B, lane link   102    104    101    101    101
+   B, LSU link    99     100    103    100    99
+   B, lane link   90     92     89     89     89
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
@@ -1191,13 +1191,14 @@ for the feed through the bond. Most of each allowance is the trees' own
 difference between the corners (bank slow 151.5 ps against lane fast 84.7
 ps), which the die clock cannot change.
 
-Stack B has no committed placements, so its figures are estimated on a layout
-derived like its floorplan above: the ``lsu`` and five lanes alternating R0
-and MX from the west, and bank k over lane k moved west by d. Its masters take
-stack A's tree insertion, although B's ``lsu`` is larger and its tree has not
-been measured. The CI stack's ``clock_trees.json`` gives every master the
-stack A lane's tree, also unmeasured for that stack. ``make spec-check`` runs
-the estimate on the committed files and compares both tables above.
+Stack B's figures come from its committed placements and from the tree
+insertion of its own first routed blocks (``lsu`` 166.3 ps, lane 149.7 ps and
+bank 153.0 ps at the slow corner), so its LSU link allowances are 2 to 3 ps
+wider than with stack A's trees and its lane link allowances 12 ps narrower, because
+its lane and bank trees are closer to each other. The CI stack's
+``clock_trees.json`` gives every master the stack A lane's tree, which is not
+measured for that stack. ``make spec-check`` runs the estimate on the
+committed files and compares both tables above.
 
 The split of one period (1250 ps) for typical paths follows, with the bond
 delay and the path's own skew allowance taken off first (A = 1250 - 10 - 89 =
@@ -1228,9 +1229,9 @@ all lane links had these estimates.
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
    A, LSU to bank 3            563         140         89     921           230            102          7
-   B, LSU to bank 4            592         140         96     925           219            109          7
+   B, LSU to bank 4            592         140         99     922           219            112          7
    A, bank 1 to lane 1         140         140         102    569           569            95           27
-   B, bank 1 to lane 1         140         140         104    568           568            97           27
+   B, bank 1 to lane 1         140         140         92     574           574            88           24
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface

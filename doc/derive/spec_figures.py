@@ -447,13 +447,10 @@ def clock_figures(cases, tiles, offset_nm):
                                        os.path.join(base, "memory.placement.json"),
                                        os.path.join(base, "clock_trees.json"))
 
-    # Stack B has no placements of its own, and its trees are taken from stack A.
-    full = tiles["full"]
-    with tempfile.TemporaryDirectory() as folder:
-        plan, bottom, top = stack_b_inputs(folder, cases, full["side"], full["lsu_width"],
-                                           offset_nm, CONFIGS["full"]["lanes"]["B"])
-        arrivals["B"] = run_estimate(plan, bottom, top,
-                                     os.path.join(cases, "stack_a", "clock_trees.json"))
+    arrivals["B"] = run_estimate(os.path.join(cases, "stack_b", "bumpplan.json"),
+                                 os.path.join(cases, "stack_b", "compute.placement.json"),
+                                 os.path.join(cases, "stack_b", "memory.placement.json"),
+                                 os.path.join(cases, "stack_b", "clock_trees.json"))
 
     lanes = dict(CONFIGS["full"]["lanes"], **CONFIGS["reduced"]["lanes"])
     skews = {}
