@@ -245,10 +245,14 @@ keep_previous() {
   local master=$1 hardened=$2 wrapper=$3 old=$STACK_PREVIOUS_WORK file
   [ -n "$old" ] && [ -f "$old/stamps/harden_$hardened" ] && [ -s "$old/blocks/$stack/$hardened/results/asap7/$hardened/hard/6_final.odb" ] \
     || return 1
-  for file in "pins/$hardened.pins.tcl" "plan/sdc/$hardened.budget.sdc" \
-      "blocks/$stack/$master/results/asap7/$master/floorplan/1_2_yosys.v"; do
+  for file in "pins/$hardened.pins.tcl" "plan/sdc/$hardened.budget.sdc"; do
     cmp -s "$work/$file" "$old/$file" || return 1
   done
+
+  # Yosys writes the source path of every cell, which differs between checkouts
+  file=blocks/$stack/$master/results/asap7/$master/floorplan/1_2_yosys.v
+  [ -s "$work/$file" ] && [ -s "$old/$file" ] || return 1
+  cmp -s <(grep -v '^ *(\* src = ' "$work/$file") <(grep -v '^ *(\* src = ' "$old/$file") || return 1
   if [ "$wrapper" != - ]; then
     cmp -s "$work/plan/wrappers/$wrapper" "$old/plan/wrappers/$wrapper" || return 1
   fi
