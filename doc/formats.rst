@@ -128,6 +128,9 @@ lattice origin and supply pattern are inputs, never outputs.
 
 Every key shown is required except ``unregistered`` (default: none),
 ``poor_site_margin_nm`` (default: twice the pitch) and ``assembly_lef``. The
+optional ``timing.hold_corner_ratio`` (above 0, at most 1, default 1) is the
+fast corner's delay over the slow corner's, which scales the hold bound of
+"Budgets" in the specification. The test stacks give 0.43. The
 optional ``timing.die_skew_ps`` is one skew allowance for every transfer, used
 only when the planner is given no clock arrival file. The test stacks give the
 file and leave the key out, as in the stack A bump plan above. Without ``assembly_lef`` the chiplet definitions name no LEF and

@@ -322,21 +322,34 @@ margins are taken off. So, once every transfer is split, each copy's hold
 share is bounded by the smallest setup share of the same port or path over
 its master's copies, less the fixed part of the stage's estimate:
 
-=================== ==============================================
+=================== ==========================================================
 stage               hold share at most
-=================== ==============================================
-register port       smallest setup share less ``register_delay``
-pass-through        smallest setup share less ``feedthrough_delay``
-=================== ==============================================
+=================== ==========================================================
+register port       ``hold_corner_ratio`` x (smallest setup share less ``register_delay``)
+pass-through        ``hold_corner_ratio`` x (smallest setup share less ``feedthrough_delay``)
+=================== ==========================================================
 
-Every written window is then at least ``register_delay`` wide at a register
-port and ``feedthrough_delay`` wide on a pass-through. The sum of the bounds
+The ratio is there because setup is met at the slow corner and hold at the
+fast one. A hold buffer that adds d at the fast corner adds about
+d / ``hold_corner_ratio`` at the slow one, so a window of S less the fixed
+delay at the slow corner holds only that much times the ratio of fast-corner
+hold. The test stacks take 0.43, the ratio of the DFFHQNx1 clock-to-output
+delays (45.8 ps fast, 95.8 ps slow) times that of the derates (0.95 / 1.05).
+Without the key the ratio is 1. The first stack B run planned with ratio 1
+gave bank 0's ``rsp_flit`` 85 to 91 ps of hold under a smallest setup share of
+185 ps (bank 4's copy), and the hardened bank missed hold on those outputs by
+up to 43.6 ps at the fast corner while bank 4's copy had 48.4 ps of setup
+slack at the slow corner; the path's fast delay was 0.45 of its slow delay,
+so no hold buffer fitted.
+
+Every written window is then at least the fixed delay wide at a register
+port or on a pass-through. The sum of the bounds
 of a die's stages on the path is that die's room. A die whose hold share is
 more than its room gives the excess to the other die. Each die's share is
 then split between its stages by data path as above, except that a stage
 whose part would go over its bound takes the bound, and the rest is split
-again over the die's other stages in the same way. Bank 0's
-``rsp_flit[11]`` then keeps 57 ps (157 - 100), and the ``lsu`` takes the
+again over the die's other stages in the same way. With ratio 1, bank 0's
+``rsp_flit[11]`` keeps 57 ps (157 - 100), and the ``lsu`` takes the
 other 62 ps on its input, whose own setup share is 554 ps. The plan is
 refused, with the port and the figures named, when a smallest setup share is
 below the fixed delay of its stage, or when a transfer's hold need is more
@@ -1108,6 +1121,8 @@ conservative ones.
                                    signal wire RC, 0.87 ps/um, x 1.05 = 0.91,
                                    rounded up for detours
    register_delay_ps       100     DFFHQNx1 clock to output 95.8 ps, rounded up
+   hold_corner_ratio       0.43    DFFHQNx1 clock to output 45.8 / 95.8 ps,
+                                   x 0.95 / 1.05 for the derates, rounded down
    feedthrough_delay_ps    30      one BUFx4 stage, 27.5 ps, rounded up
    bond_delay_ps           10      two pads of about 2 fF on a 1.66 kohm driver
    hold_margin_ps          20      flop hold 12.3 ps at the fast corner x 1.05

@@ -186,7 +186,9 @@ void Planner::computeBudgets() {
   // largest hold share of its copies. Where those come from different copies
   // (in stack B bank 0 bonds over the lsu and bank 4 four lanes away), the
   // window between them can close, so each copy's hold share is bounded by
-  // the smallest setup share less the stage's own fixed delay.
+  // the smallest setup share less the stage's own fixed delay. Setup is met at
+  // the slow corner and hold at the fast one, where every delay the block adds
+  // is shorter by hold_corner_ratio, so the bound is scaled by that ratio.
   struct Smallest {
     int share = 0;
     int inst = 0;
@@ -237,7 +239,7 @@ void Planner::computeBudgets() {
     int room[2] = {0, 0};
     for (int d = 0; d < 2; ++d) {
       for (const Stage& stage : t.stages[d]) {
-        bound[d].push_back(smallestSetup[keyOf(stage)].share - fixedDelay(stage));
+        bound[d].push_back(int(std::floor(timing.holdCornerRatio * (smallestSetup[keyOf(stage)].share - fixedDelay(stage)))));
         room[d] += bound[d].back();
       }
     }

@@ -249,6 +249,12 @@ BumpPlan readBumpPlan(const std::string& path) {
       int(asInt(timing.req("feedthrough_delay_ps"), path, "timing.feedthrough_delay_ps"));
   plan.timing.registerDelayPs =
       int(asInt(timing.req("register_delay_ps"), path, "timing.register_delay_ps"));
+  if (const json* ratio = timing.opt("hold_corner_ratio")) {
+    plan.timing.holdCornerRatio = asNumber(*ratio, path, "timing.hold_corner_ratio");
+    if (!(plan.timing.holdCornerRatio > 0 && plan.timing.holdCornerRatio <= 1)) {
+      bad(path, "timing.hold_corner_ratio", "must be above 0 and at most 1");
+    }
+  }
 
   // Package ports, resets and clock pin
   Obj package(timing.req("package"), path, "timing.package");

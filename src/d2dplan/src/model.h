@@ -59,6 +59,7 @@ struct Timing {
   double wireDelayPsPerUm = 0;
   int feedthroughDelayPs = 0;
   int registerDelayPs = 0;
+  double holdCornerRatio = 1.0;
   PackageTiming package;
 };
 
