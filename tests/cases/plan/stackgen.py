@@ -2,6 +2,7 @@
 """Small synthetic two-die stacks for the d2dplan behaviour tests."""
 
 import argparse
+import copy
 import json
 import pathlib
 
@@ -119,6 +120,9 @@ def build(name,
           memory_track_offset=16,
           with_sram=True,
           register_shift=(0, 0),
+          corner_registers=False,
+          period_ps=1000,
+          die_skew_ps=60,
           package=False):
     """Return (bumpplan, compute export, memory export) as dictionaries.
 
@@ -127,6 +131,8 @@ def build(name,
     bank's orientation in the memory die frame.  bank_masters and lane_masters
     rename the master of single tiles.  package gives the LSU host ports and
     every partition a reset, the memory die's through an unregistered bond.
+    corner_registers puts the read bus registers of lane and bank at two
+    opposite tile corners, even bits at the south-west one.
     """
     lane_count = len(lanes)
     if banks is None:
@@ -159,6 +165,11 @@ def build(name,
         lsu_ports += bus_ports(f"cmd{k}", cmd, "output") + bus_ports(f"resp{k}", resp, "input")
     lsu = master((TILE, height), lsu_ports + reset + host, [], register_shift)
 
+    if corner_registers:
+        corners = ([PITCH // 2, PITCH // 2], [height - PITCH // 2, height - PITCH // 2])
+        for b in range(rd_width):
+            lane["registers"][f"rd_data[{b}]"] = list(corners[b % 2])
+
     # Stacked SRAM columns: the bank copy sits where the lane's column lands.
     if top_orient == "MZ_MY":
         bank_sram_x = (TILE - 3 * PITCH, TILE - PITCH)
@@ -173,6 +184,9 @@ def build(name,
     for k in banks:
         name_k = bank_masters.get(k, "bank")
         memory_masters[name_k] = master((TILE, height), bank_ports, bank_sram, register_shift)
+        if corner_registers:
+            for b in range(rd_width):
+                memory_masters[name_k]["registers"][f"rd_data[{b}]"] = list(corners[b % 2])
 
     # Compute die
     lane_x0 = TILE * (1 + lsu_gap_tiles)
@@ -280,6 +294,11 @@ def build(name,
         "ports": memory_ports,
         "nets": memory_nets,
     }
+    timing = copy.deepcopy(TIMING)
+    for clock in timing["clocks"].values():
+        clock["period_ps"] = period_ps
+    timing["die_skew_ps"] = die_skew_ps
+
     bumpplan = {
         "format": "d2d-bumpplan-1",
         "name": name,
@@ -296,7 +315,7 @@ def build(name,
             {"name": "memory", "floorplan": "memory.fp.json", "role": "top",
              "orient": top_orient, "loc_nm": [lx, ly], "z_um": 50.0, "thickness_um": 50.0},
         ],
-        "timing": TIMING,
+        "timing": timing,
         "poor_site_margin_nm": 3840,
     }
     return bumpplan, compute, memory
@@ -360,6 +379,16 @@ CASES = {
     # so every copy of a wrapped master uses all its channel ports
     "channels_all_used": {"lanes": ("R0", "MX"), "lane_masters": {0: "lane_west"}, "banks": {1: "MX"},
                           "lane_links": [1], "lsu_links": {1: (3, 2)}},
+    # short periods and large skews, where the hold bounds bind or refuse
+    "row_480ps": {"period_ps": 480, "die_skew_ps": 100},
+    "chain_380ps": {"lanes": ("R0", "MX", "R0", "MX"), "banks": {3: "MX"},
+                    "lane_links": [], "lsu_links": {3: (3, 2)}, "period_ps": 380},
+    "row_380ps": {"period_ps": 380, "die_skew_ps": 100},
+    "row_350ps": {"period_ps": 350, "die_skew_ps": 100},
+    # one lane with its read bus alone, whose register centroid lies over the
+    # middle of the bond, at the period the route check asks for
+    "lane_corners": {"lanes": ("R0",), "lane_bits": (4, 0), "lsu_links": {}, "corner_registers": True,
+                     "period_ps": 150, "die_skew_ps": 20},
 }
 
 
