@@ -40,7 +40,7 @@ Every lane link has a 4-bit read bus (bank to lane) and a 4-bit write bus, and t
 | `row_350ps` | both periods 350 ps, `die_skew_ps` 100 | refused, no route of the LSU link to bank 2 fits the period |
 | `lane_corners` | one R0 lane, the read bus alone, its registers at opposite tile corners on both dies, period 150 ps, `die_skew_ps` 20 | refused, a read port's setup share is below `register_delay` |
 
-The timing figures of every case are those of the base stack (bond 10 ps, hold margin 20 ps, 1 ps per um of wire, 25 ps a pass-through and 60 ps a register), and only the period and the skew allowance change. In `lane_corners` the even read bits have their registers at the south-west corner of both masters (960, 960) nm and the odd bits at the north-east corner, so the centroid of the bus lies over the middle of the bond overlap. The route check therefore sees no wire at all and asks for 2 x 60 + 10 + 20 = 150 ps, while each bit runs corner to corner.
+The timing figures of every case are those of the base stack (bond 10 ps, hold margin 20 ps, 1 ps per um of wire, 25 ps a pass-through and 60 ps a register), and only the period and the skew allowance change. In `lane_corners` the even read bits have their registers at the south-west corner of both masters (960, 960) nm and the odd bits at the north-east corner, so the mean register location of the bus lies over the middle of the bond overlap. The route check, made before the bits have sites, passes the link at 150 ps (2 x 60 + 10 + 20, with no wire) and refuses it at 149 ps, while each bit runs corner to corner on the two dies.
 
 In `channels_all_used` each wrapped master has a single copy, so every channel port it gains carries a link. In `chain`, `row`, `offset_x` and `selfface_detour` some copies leave channel ports unused, and these must be unconnected at the die top.
 
