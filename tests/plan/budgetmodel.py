@@ -145,9 +145,8 @@ class Side:
                 part["data"] -= register_delay
         self.data = sum(p["data"] for p in parts)
 
-    def split(self, setup, hold):
-        split_share(self.parts, "estimate", "setup", setup)
-        split_share(self.parts, "data", "hold", hold)
+    def room(self):
+        return sum(p["bound"] for p in self.parts)
 
 
 def split_share(parts, weight, key, total):
@@ -157,6 +156,30 @@ def split_share(parts, weight, key, total):
         part[key] = math.floor(total * part[weight] / whole) if whole else 0
         given += part[key]
     parts[-1][key] = total - given
+
+
+def split_bounded(parts, total):
+    """Split a die's hold share by data path, each stage at most its bound.
+
+    Stages that the split puts over their bound take the bound, and the rest
+    is split again over the others. Returns the stages held at their bound.
+    """
+    free = list(parts)
+    held = []
+    left = total
+    while free:
+        split_share(free, "data", "hold", left)
+        over = [p for p in free if p["hold"] > p["bound"]]
+        if not over:
+            return held
+        for part in over:
+            part["hold"] = part["bound"]
+            left -= part["bound"]
+        held += over
+        free = [p for p in free if p not in over]
+    if left:
+        raise CheckError(f"{left} ps of hold left over once every stage took its bound")
+    return held
 
 
 class Transfer:
@@ -171,12 +194,13 @@ class Transfer:
         total = launch.estimate + capture.estimate
         self.setup_launch = math.floor(self.available * launch.estimate / total)
         self.setup_capture = self.available - self.setup_launch
+        split_share(launch.parts, "estimate", "setup", self.setup_launch)
+        split_share(capture.parts, "estimate", "setup", self.setup_capture)
+
+        # Hold by data path, before the bounds
         data = launch.data + capture.data
         self.hold_launch = math.ceil(self.hold * launch.data / data) if data else self.hold
         self.hold_capture = self.hold - self.hold_launch
-
-        launch.split(self.setup_launch, self.hold_launch)
-        capture.split(self.setup_capture, self.hold_capture)
 
     def sides(self):
         return (self.launch, self.capture)
@@ -184,13 +208,26 @@ class Transfer:
     def hold_of(self, side):
         return self.hold_launch if side is self.launch else self.hold_capture
 
-    def give_hold(self, side):
-        """Move one ps of hold share from side's die to the other die and split both again."""
-        step = -1 if side is self.launch else 1
-        self.hold_launch += step
-        self.hold_capture -= step
-        self.launch.split(self.setup_launch, self.hold_launch)
-        self.capture.split(self.setup_capture, self.hold_capture)
+    def settle_hold(self):
+        """Hand a die's hold beyond its room to the other die, then split each die's share within the bounds.
+
+        Returns the die that gave hold away with its share before and after,
+        or None, and the stages held at their bound.
+        """
+        if self.hold > self.launch.room() + self.capture.room():
+            raise CheckError(f"{self.signal}: hold need {self.hold} ps is beyond the "
+                             f"{self.launch.room() + self.capture.room()} ps of its stages' bounds, "
+                             f"and the plan was not refused")
+        move = None
+        for side, other in ((self.launch, self.capture), (self.capture, self.launch)):
+            excess = self.hold_of(side) - side.room()
+            if excess > 0:
+                move = (side, self.hold_of(side), side.room())
+                self.hold_launch += -excess if side is self.launch else excess
+                self.hold_capture += excess if side is self.launch else -excess
+        held = split_bounded(self.launch.parts, self.hold_launch)
+        held += split_bounded(self.capture.parts, self.hold_capture)
+        return move, held
 
     def share(self, die):
         side = self.launch if self.launch.die == die else self.capture
@@ -239,57 +276,66 @@ class BudgetModel:
             capture = next(side for side in sides.values() if not side.launch)
             skew = skews[signal] if skews is not None else timing["die_skew_ps"]
             self.transfers[signal] = Transfer(signal, launch, capture, timing, self.period, skew)
-        self.moves = self.hold_below_setup()
+        self.moves, self.held = self.hold_within_bounds()
 
-    def register_slot(self, side):
-        """(hardened master, budget key) and part of the register end of one side."""
-        part = next(p for p in side.parts if p["far"] is None)
-        key = ("delay", "output" if side.launch else "input", part["near"])
-        return (self.tops[side.die].cells[part["instance"]], key), part
+    def slot(self, side, part):
+        """(hardened master, budget key) of one stage."""
+        if part["far"] is None:
+            key = ("delay", "output" if side.launch else "input", part["near"])
+        elif side.launch:
+            key = ("path", part["far"], part["near"])
+        else:
+            key = ("path", part["near"], part["far"])
+        return self.tops[side.die].cells[part["instance"]], key
 
-    def hold_below_setup(self):
-        """Hold each copy's register part to one register_delay below the port's smallest setup share.
+    def bound_stages(self):
+        """Give every stage its hold bound, the smallest setup share of its slot less the stage's fixed delay."""
+        fixed = {"delay": self.timing["register_delay_ps"], "path": self.timing["feedthrough_delay_ps"]}
+        smallest = {}
+        for transfer in self.transfers.values():
+            for side in transfer.sides():
+                for part in side.parts:
+                    slot = self.slot(side, part)
+                    if slot not in smallest or part["setup"] < smallest[slot][0]:
+                        smallest[slot] = (part["setup"], part["instance"])
+        for transfer in self.transfers.values():
+            for side in transfer.sides():
+                for part in side.parts:
+                    (cell, key) = slot = self.slot(side, part)
+                    setup, instance = smallest[slot]
+                    part["bound"] = setup - fixed[key[0]]
+                    if part["bound"] < 0:
+                        raise CheckError(f"{cell} {key}: setup share {setup} ps in {instance} is below its "
+                                         f"fixed delay of {fixed[key[0]]} ps, and the plan was not refused")
 
-        Returns the moves as {signal: [(instance, port, die hold share before, after)]}.
+    def hold_within_bounds(self):
+        """Settle every transfer's hold within the bounds of its stages.
+
+        Returns the moves between dies as {signal: [(register instance, port,
+        die hold share before, after)]}, naming the register of the die that
+        gave hold away, and the stages held at their bound as {signal:
+        [(instance, near port, far port or None)]}.
         """
-        register_delay = self.timing["register_delay_ps"]
-        bounds = {slot: min(copy[1] for copy in copies) - register_delay
-                  for slot, copies in self.shares().items() if slot[1][0] == "delay"}
-        moves = {}
+        self.bound_stages()
+        moves, held = {}, {}
         for signal, transfer in self.transfers.items():
-            for side in transfer.sides():
-                slot, part = self.register_slot(side)
-                before = transfer.hold_of(side)
-                while part["hold"] > bounds[slot] and transfer.hold_of(side) > 0:
-                    transfer.give_hold(side)
-                if transfer.hold_of(side) != before:
-                    moves.setdefault(signal, []).append((part["instance"], part["near"], before,
-                                                         transfer.hold_of(side)))
-
-            # Two ends over their bounds leave the order of the moves open, so
-            # such a plan is not judged.
-            for side in transfer.sides():
-                slot, part = self.register_slot(side)
-                if part["hold"] > bounds[slot] and transfer.hold_of(side) > 0:
-                    raise CheckError(f"{signal}: hold share {part['hold']} of {part['instance']}.{part['near']} "
-                                     f"stays above {bounds[slot]} ps after the other end was held")
-        return moves
+            move, stages = transfer.settle_hold()
+            if move is not None:
+                side, before, after = move
+                part = next(p for p in side.parts if p["far"] is None)
+                moves[signal] = [(part["instance"], part["near"], before, after)]
+            if stages:
+                held[signal] = [(p["instance"], p["near"], p["far"]) for p in stages]
+        return moves, held
 
     def shares(self):
         """Setup and hold shares of every copy, by hardened master and budgeted port or path."""
         found = {}
         for transfer in self.transfers.values():
             for side in transfer.sides():
-                top = self.tops[side.die]
                 for part in side.parts:
-                    if part["far"] is None:
-                        key = ("delay", "output" if side.launch else "input", part["near"])
-                    elif side.launch:
-                        key = ("path", part["far"], part["near"])
-                    else:
-                        key = ("path", part["near"], part["far"])
-                    cell = top.cells[part["instance"]]
-                    found.setdefault((cell, key), []).append((part["instance"], part["setup"], part["hold"]))
+                    found.setdefault(self.slot(side, part), []).append(
+                        (part["instance"], part["setup"], part["hold"]))
         return found
 
     def sdc_line(self, key, bound, share):
