@@ -33,6 +33,7 @@ set(engine_names
   offset_along_the_row_shares_one_map_per_link
   offset_across_the_row_is_refused_with_the_residue
   budgets_add_up_to_one_period
+  route_check_counts_every_pass_through_of_the_estimate
   package_figures_are_read_as_given
   bond_pins_sit_on_track_inside_their_pads
   edge_pins_of_one_side_never_share_a_height

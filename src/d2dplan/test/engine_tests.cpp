@@ -1,4 +1,5 @@
 #include <chrono>
+#include <cmath>
 #include <memory>
 #include <set>
 
@@ -341,6 +342,36 @@ TEST(budgets_add_up_to_one_period) {
   for (auto& [master, list] : p->pathBudgets) {
     for (const PathBudget& path : list) CHECK(path.maxPs > 0 && path.maxPs < 1000);
   }
+}
+
+// Every candidate of the LSU link to bank 3 is checked against the period with
+// the pass-throughs its budget estimate counts, the bond partition's included.
+TEST(route_check_counts_every_pass_through_of_the_estimate) {
+  stack::Options o;
+  o.lanes = {"R0", "MX", "R0", "MX"};
+  o.lsuTo = {3};
+  cases::Case c = stack::build(o);
+  auto p = stages(c, "route_passes", Until::Routes);
+  const Timing& t = p->plan.timing;
+  const Link& link = linkNamed(*p, "d2d_lsu3_cmd");
+  CHECK(!link.candidates.empty());
+
+  bool throughLanes = false;
+  for (const Route& route : link.candidates) {
+    RouteUse use = describeRoute(*p, link, route);
+    int passes = int(route.pathSrc.size() + route.pathSink.size()) - 2;
+    CHECK_EQ(int(use.passes.size()), passes);
+    int wire = int(std::lround(t.wireDelayPsPerUm * double(route.length[0] + route.length[1]) / 1000.0));
+    int estimate = 2 * t.registerDelayPs + wire + t.feedthroughDelayPs * passes;
+    CHECK_EQ(route.delayPs, estimate + t.bondDelayPs + p->skewPs(route.pathSrc.front(), route.pathSink.back()));
+
+    // Through lanes 0 to 3 and bonding over lane 3
+    if (route.pathSrc.size() == 5 && route.pathSink.size() == 1) {
+      CHECK_EQ(passes, 4);
+      throughLanes = true;
+    }
+  }
+  CHECK(throughLanes);
 }
 
 // Pins
