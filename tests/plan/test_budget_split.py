@@ -8,7 +8,7 @@ import budgetmodel
 import netlist
 from conftest import Plan
 
-SPLIT_CASES = ["chain", "row", "selfface_detour", "offset_x", "channels_all_used"]
+SPLIT_CASES = ["chain", "row", "selfface_detour", "offset_x", "channels_all_used", "row_480ps", "chain_380ps"]
 # Whether some copy of a wrapped master leaves a channel port unused
 CHANNEL_CASES = {"chain": True, "row": True, "selfface_detour": True, "offset_x": True,
                  "channels_all_used": False}
@@ -89,23 +89,48 @@ def hold_sum_problems(plan):
     return problems
 
 
-def hold_bound_problems(plan):
-    """Register ports whose hold share is above zero and above their setup share less register_delay."""
+def window_problems(plan, kinds=("delay", "path")):
+    """Written windows narrower than the fixed delay of their stage.
+
+    A register port's hold share must lie at least register_delay below its
+    setup share, and a pass-through's set_min_delay at least feedthrough_delay
+    below its set_max_delay. kinds picks register ports ("delay"),
+    pass-throughs ("path") or both.
+    """
     timing = plan.bumpplan["timing"]
     period = next(iter(timing["clocks"].values()))["period_ps"]
     problems = []
     for cell, (lines, _) in written_sdc(plan).items():
         for key, value in sorted(lines.items()):
-            if key[0] != "delay" or key[2] != "max":
+            if key[0] not in kinds:
                 continue
-            low = lines.get(("delay", key[1], "min", key[3]))
-            if low is None:
-                problems.append(f"{cell}: no minimum for {key[3]}")
-                continue
-            setup = period - value
-            hold = timing["hold_margin_ps"] - low if key[1] == "input" else -low
-            if hold > max(setup - timing["register_delay_ps"], 0):
-                problems.append(f"{cell}: {key[3]} holds {hold} ps within a setup share of {setup} ps")
+            if key[0] == "delay" and key[2] == "max":
+                low = lines.get(("delay", key[1], "min", key[3]))
+                if low is None:
+                    problems.append(f"{cell}: no minimum for {key[3]}")
+                    continue
+                setup = period - value
+                hold = timing["hold_margin_ps"] - low if key[1] == "input" else -low
+                if hold > setup - timing["register_delay_ps"]:
+                    problems.append(f"{cell}: {key[3]} holds {hold} ps within a setup share of {setup} ps")
+            elif key[:2] == ("path", "max"):
+                low = lines.get(("path", "min") + key[2:])
+                if low is None:
+                    problems.append(f"{cell}: no set_min_delay from {key[2]} to {key[3]}")
+                elif low > value - timing["feedthrough_delay_ps"]:
+                    problems.append(f"{cell}: set_min_delay {low} within set_max_delay {value} "
+                                    f"from {key[2]} to {key[3]}")
+    return problems
+
+
+def fit_problems(plan, model=None):
+    """Transfers whose stage estimates on both dies add up to more than the time left after bond and skew."""
+    model = model or model_of(plan)
+    problems = []
+    for signal, transfer in sorted(model.transfers.items()):
+        need = transfer.launch.estimate + transfer.capture.estimate
+        if need > transfer.available:
+            problems.append(f"{signal}: estimates add up to {float(need):.1f} ps of {transfer.available} ps")
     return problems
 
 
@@ -287,7 +312,64 @@ def test_pass_throughs_have_min_delay(planned, name):
 @pytest.mark.parametrize("name", SPLIT_CASES)
 def test_register_hold_below_setup(planned, name):
     plan = planned(name)
-    problems = hold_bound_problems(plan)
+    problems = window_problems(plan, ("delay",))
+    assert not problems, "\n".join(problems)
+
+
+@pytest.mark.parametrize("name", SPLIT_CASES)
+def test_pass_through_windows(planned, name):
+    plan = planned(name)
+    problems = window_problems(plan, ("path",))
+    assert not problems, "\n".join(problems)
+
+
+@pytest.mark.parametrize("name", SPLIT_CASES)
+def test_transfers_fit_the_period(planned, name):
+    plan = planned(name)
+    problems = fit_problems(plan)
+    assert not problems, "\n".join(problems)
+
+
+@pytest.mark.xfail(strict=True, reason="the planner passes the route of the LSU response link from bank 2 at 257 ps, "
+                   "while the stage estimates of its bit 1 add up to 252.6 ps of the 247 ps left")
+def test_transfers_fit_at_the_route_limit(make_case, plan_case):
+    plan = plan_case(make_case("selfface_detour", period_ps=257, die_skew_ps=0))
+    plan.check_ok()
+    problems = fit_problems(plan)
+    assert not problems, "\n".join(problems)
+
+
+def held_stages(model, signal):
+    return [(instance, far is None) for instance, near, far in model.held.get(signal, [])]
+
+
+def test_bank_excess_held_on_the_lane_pass_through(planned):
+    """Bank 0's resp[1] hands hold to the compute die, where lane 0's pass-through would take most of it."""
+    plan = planned("row_480ps")
+    model = model_of(plan)
+    moved = model.moves.get("d2d_lsu0_resp[1]")
+    assert moved and moved[0][:2] == ("u_bank0", "resp[1]"), f"bank 0's resp[1] gave no hold away: {moved}"
+    held = held_stages(model, "d2d_lsu0_resp[1]")
+    assert ("u_lane0", False) in held, f"lane 0's pass-through is not at its bound, only {held}"
+
+    problems = (window_problems(plan) + die_share_problems(plan, model) + sdc_problems(plan, model)
+                + hold_sum_problems(plan))
+    assert not problems, "\n".join(problems)
+
+
+def test_register_excess_stays_on_its_die(planned):
+    """The lsu's cmd3 ports are held at their bound and the lanes take the rest, with nothing moved to bank 3."""
+    plan = planned("chain_380ps")
+    model = model_of(plan)
+    for bit in range(3):
+        signal = f"d2d_lsu3_cmd[{bit}]"
+        assert signal not in model.moves, f"{signal}: hold moved between dies {model.moves[signal]}"
+        assert ("u_lsu", True) in held_stages(model, signal), f"{signal}: the lsu is not at its bound"
+        transfer = model.transfers[signal]
+        assert transfer.hold_launch > transfer.launch.parts[0]["hold"], f"{signal}: the lanes take no hold"
+
+    problems = (window_problems(plan, ("delay",)) + die_share_problems(plan, model) + sdc_problems(plan, model)
+                + hold_sum_problems(plan))
     assert not problems, "\n".join(problems)
 
 
@@ -317,7 +399,7 @@ def test_hold_share_held_below_smallest_setup_share(planned_packed):
         assert bank[("delay", "output", "min", port)] == -held, f"bank: {port} minimum is not {-held}"
 
     problems = (die_share_problems(plan, model) + sdc_problems(plan, model) + hold_sum_problems(plan)
-                + hold_bound_problems(plan) + pass_through_problems(plan) + channel_problems(plan))
+                + window_problems(plan) + pass_through_problems(plan) + channel_problems(plan))
     assert not problems, "\n".join(problems)
 
 
@@ -335,7 +417,7 @@ def unheld_decision(out, plan):
 
 HOLD_SPOILERS = {
     "bank 0's hold share unheld in the budget SDC": (sdc_problems, unheld_sdc),
-    "bank 0's hold share unheld against its setup share": (hold_bound_problems, unheld_sdc),
+    "bank 0's hold share unheld against its setup share": (window_problems, unheld_sdc),
     "bank 0's hold share unheld in the decision file": (die_share_problems, unheld_decision),
 }
 
@@ -483,6 +565,15 @@ def drop_tie_cell(out, plan):
     drop_line(path, rf"^\s*{TIE_CELL} ")
 
 
+def narrow_pass_through(out, plan):
+    """Write the first pass-through's set_min_delay one ps inside its window."""
+    path = out / "sdc" / "lane_ft.budget.sdc"
+    lines, _ = budgetmodel.read_sdc(path)
+    key = next(key for key in lines if key[:2] == ("path", "max"))
+    wide = lines[key] - plan.bumpplan["timing"]["feedthrough_delay_ps"] + 1
+    set_sdc_value(path, lambda found: found == ("path", "min") + key[2:], lambda value: wide)
+
+
 def is_path(bound):
     return lambda key: key[0] == "path" and key[1] == bound
 
@@ -520,6 +611,7 @@ SPOILERS = {
     "far link hold swapped": (
         "chain", lambda plan: far_link_problems(plan, "d2d_lsu3_cmd"),
         lambda out, plan: shift_hold(out, "d2d_lsu3_cmd[0]", -80, 80)),
+    "pass-through window narrower than feedthrough_delay": ("row_480ps", window_problems, narrow_pass_through),
     "set_max_delay dropped": (
         "chain", pass_through_problems,
         lambda out, plan: drop_line(out / "sdc" / "lane_ft.budget.sdc", r"^set_max_delay")),

@@ -95,6 +95,61 @@ def test_clock_periods_differ(planner, make_case):
                         r"|clk_mem and clk_core have different periods \(800 and 1000 ps\))", text)
 
 
+# Refusals of the transfer budget
+
+def test_every_route_misses_the_period(planner, make_case):
+    text = message(refusal(planner, make_case("row_350ps")))
+    found = re.fullmatch(r"link d2d_lsu2_(cmd|resp): no route from (\w+) to (\w+) fits the transfer period, "
+                         r"the fastest needs (\d+) of 350 ps", text)
+    assert found, f"message differs from the specification:\n  {text}"
+    ends = ("u_lsu", "u_bank2") if found[1] == "cmd" else ("u_bank2", "u_lsu")
+    assert found.group(2, 3) == ends, text
+    assert int(found[4]) > 350, text
+
+
+def register_ports(folder, signal):
+    """(master, port, instance) of a bond signal's register on the launch die and on the capture die."""
+    ends = {}
+    for die in ("compute", "memory"):
+        export = json.loads((folder / f"{die}.fp.json").read_text())
+        pin, = next(net["pins"] for net in export["nets"] if net["port"] == signal)
+        master = next(i["master"] for i in export["instances"] if i["name"] == pin["instance"])
+        direction = next(p["direction"] for p in export["ports"] if p["name"] == signal)
+        ends[direction] = (master, pin["pin"], pin["instance"])
+    return ends["output"], ends["input"]
+
+
+def test_hold_need_beyond_the_bounds(planner, make_case):
+    folder = make_case("row_380ps")
+    timing = json.loads((folder / "bumpplan.json").read_text())["timing"]
+    text = message(refusal(planner, folder))
+    found = re.fullmatch(r"signal (d2d_\w+\[\d+\]): hold need (\d+) ps exceeds the (\d+) ps that its stages can "
+                         r"take within their bounds, from (\w+)\.(\S+) in (\w+) to (\w+)\.(\S+) in (\w+)", text)
+    assert found, f"message differs from the specification:\n  {text}"
+    assert int(found[2]) == timing["die_skew_ps"] + timing["hold_margin_ps"], text
+    assert int(found[3]) < int(found[2]), text
+    launch, capture = register_ports(folder, found[1])
+    assert found.group(4, 5, 6) == launch and found.group(7, 8, 9) == capture, (text, launch, capture)
+
+
+def test_setup_share_below_register_delay(planner, make_case):
+    """A read bus whose registers sit at opposite corners passes the route check at the period it asks
+    for, and its bits' own estimates leave a register port less than register_delay."""
+    text = message(refusal(planner, make_case("lane_corners", period_ps=149)))
+    found = re.fullmatch(r"link d2d_lane0_rd_data: no route from u_bank0 to u_lane0 fits the transfer period, "
+                         r"the fastest needs (\d+) of 149 ps", text)
+    assert found, f"message differs from the specification:\n  {text}"
+    fastest = int(found[1])
+
+    folder = make_case("lane_corners", period_ps=fastest)
+    register_delay = json.loads((folder / "bumpplan.json").read_text())["timing"]["register_delay_ps"]
+    text = message(refusal(planner, folder))
+    found = re.fullmatch(r"port (lane|bank)\.rd_data\[\d\]: setup share (\d+) ps in u_(lane|bank)0 is below "
+                         rf"register_delay \({register_delay} ps\), so no hold share fits", text)
+    assert found, f"message differs from the specification at {fastest} ps:\n  {text}"
+    assert found[1] == found[3] and int(found[2]) < register_delay, text
+
+
 def test_unknown_key_refused(planner, make_case):
     folder = make_case("row")
     path = folder / "compute.fp.json"
