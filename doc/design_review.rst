@@ -74,6 +74,11 @@ flow-block-test``, ``make ir-test``, ``make power-test``, ``make equiv-test``,
 ``make rtl-test``, ``make mutants`` and ``make ci-stack``, every one with no
 failure.
 
+The tests of rows 19 to 21 were run with ``make d2dplan-test`` (47 tests)
+and ``make plan-test`` (264 passed, two listed expected failures) on the
+tree of commit 59e601c, not by ``.ci/run``. Each new test was also run
+against the planner of 19d70a9, before the fix, and failed as its row says.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -420,13 +425,16 @@ failure.
        for ``set_min_delay 14`` within ``set_max_delay 39``, and no window of
        the plan is narrower than 25 ps on a pass-through or 60 ps at a
        register port.
-     - Tests to be written: in ``tests/plan/test_budget_split.py``, ``row``
-       at 480 ps and 100 ps skew plans with every pass-through window at
-       least ``feedthrough_delay`` wide and every register port within its
-       bound. ``tests/plan/budgetmodel.py`` still follows the earlier rule
-       and needs the bounded split first. It agrees with the planner on every
-       existing split case, where no bound binds: fixed, tests to be
-       written.
+     - ``tests/plan/test_budget_split.py`` on ``row_480ps`` (``row`` at
+       480 ps and 100 ps skew): ``test_bank_excess_held_on_the_lane_pass_through``,
+       ``test_pass_through_windows``, ``test_register_hold_below_setup``,
+       ``test_die_shares_follow_estimates`` and
+       ``test_partition_shares_in_sdc``, the last two against the bounded
+       split of ``tests/plan/budgetmodel.py``, which agrees with the planner
+       on every earlier split case: passing. On the planner of 19d70a9 all but
+       ``test_register_hold_below_setup`` fail, with lane 0's
+       ``ft_bank_resp_b[1]`` at ``set_min_delay 60`` within
+       ``set_max_delay 39``.
    * - 20
      - The bound is applied once per die, compute die first, and lowers the
        whole die's hold share, so a register that the memory die hands hold
@@ -454,11 +462,13 @@ failure.
        100 ps skew is refused with ``signal d2d_lsu0_cmd[0]: hold need 120
        ps exceeds the 82 ps that its stages can take within their bounds,
        from lsu.cmd0[0] in u_lsu to bank.cmd[0] in u_bank0``.
-     - Tests to be written: in ``tests/plan/test_budget_split.py``,
-       ``chain`` at 380 ps plans with every register port within its bound,
-       and in ``tests/plan/test_refusals.py``, ``row`` at 380 ps and 100 ps
-       skew is refused with the hold need message: fixed, tests to be
-       written.
+     - ``tests/plan/test_budget_split.py`` on ``chain_380ps``:
+       ``test_register_excess_stays_on_its_die``,
+       ``test_register_hold_below_setup`` and the split tests named in row 19.
+       ``tests/plan/test_refusals.py`` on ``row_380ps``:
+       ``test_hold_need_beyond_the_bounds``. All passing. On the planner of
+       19d70a9 the ``lsu``'s ``cmd3[0]`` holds 25 ps within 81 ps of setup,
+       and ``row_380ps`` plans.
    * - 21
      - A register port whose smallest setup share is below
        ``register_delay`` gets a negative bound, which the planner takes as
@@ -490,9 +500,19 @@ failure.
        and a share between the two is a setup shortfall, which is the route
        check's to catch. None of 175 generator cases tried (five cases,
        periods of 300 to 700 ps, skews of 40 to 200 ps) reached it.
-     - Tests to be written: an engine test that the route check of the LSU
-       link fed through three lanes to bank 3 (case ``chain``) counts four
-       pass-throughs, a refusal case in ``tests/plan/test_refusals.py`` for
-       ``row`` at 350 ps and 100 ps skew, and an engine test that reaches the
-       setup share refusal with a route that passed the check: fixed, tests
-       to be written.
+     - Engine test ``route_check_counts_every_pass_through_of_the_estimate``
+       (``src/d2dplan/test``), and in ``tests/plan/test_refusals.py``
+       ``test_every_route_misses_the_period`` on ``row_350ps`` and
+       ``test_setup_share_below_register_delay`` on ``lane_corners``:
+       passing. ``lane_corners`` is one lane with its read bus alone, the
+       registers of its even and odd bits at opposite tile corners on both
+       dies. Its route check refuses it at 149 ps and passes it at 150 ps,
+       where ``bank.rd_data[1]`` gets 59 ps of setup in ``u_bank0`` and the
+       plan is refused. On the planner of 19d70a9 the engine test finds a
+       route of 311 ps where the estimate gives 361 ps, and ``row_350ps`` and
+       ``lane_corners`` at 150 ps both plan. No test reaches the pass-through
+       form of the setup share refusal. The route check judges a link as a
+       whole, so one bit's own estimates can still miss the period by a few
+       ps with no refusal, which the expected failure
+       ``test_transfers_fit_at_the_route_limit`` lists (see the known
+       issues).
