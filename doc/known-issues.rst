@@ -118,16 +118,17 @@ needed", while the cause was bank 0's range, which bonds in the ``lsu``'s own
 tile. With other range widths the same fault named the lane's west edge or
 "no route".
 
-The hold bound at register ports (see "Budgets" in the specification) moves
-a copy's excess hold share to the other die without checking that die's
-windows again. On small stacks at short periods or large skews it writes a
-pass-through with ``set_min_delay`` above its ``set_max_delay``, leaves a
-register port a few ps over its bound, or clamps a negative bound to zero,
-and the planner exits 0 in each case (design review rows 19 to 21). The route
-check counts one pass-through fewer than the budget estimate, which lets the
-last case through. On stack A the bound changes no share, and on stack B it
-changes 86 shares, all on the bank's LSU link outputs, with no window
-inverted.
+The route check judges each link as a whole, before its bits have sites
+and pins, while "Budgets" makes a route a candidate only when the stage
+estimates of every transfer fit the time left after bond and skew. Case
+``selfface_detour`` at 257 ps with no skew plans with a route of 255 ps for
+the LSU response link from bank 2, but the estimates of its bit 1 add up to
+252.6 ps of the 247 ps left, and its stages are budgeted below their
+estimates with no message. The behaviour test
+``test_transfers_fit_at_the_route_limit`` is kept as an expected failure for
+it. A shortfall that takes a setup share below its stage's fixed delay is
+refused (case ``lane_corners``). The stack A and stack B plans have not been
+checked for such a shortfall.
 
 Tcl layer
 ---------
