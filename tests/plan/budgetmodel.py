@@ -72,6 +72,20 @@ def read_sdc(path):
     return lines, clocks
 
 
+def corner_ratio(timing):
+    """The bump plan's hold_corner_ratio as an exact decimal, 1 without the key."""
+    value = timing.get("hold_corner_ratio", 1)
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise CheckError(f"timing.hold_corner_ratio {value!r} is not a number")
+
+    # Take the decimal written in the file, not the nearest binary double,
+    # so that a product such as 0.58 x 50 ps stays exactly 29 ps.
+    ratio = Fraction(repr(value))
+    if not 0 < ratio <= 1:
+        raise CheckError(f"timing.hold_corner_ratio {value} is not above 0 and at most 1")
+    return ratio
+
+
 class Geometry:
     """Die-frame points of the planned pins and of the registers of one die."""
 
@@ -252,6 +266,7 @@ class BudgetModel:
         if len(periods) != 1:
             raise CheckError(f"clock periods differ: {periods}")
         self.period = periods.pop()
+        self.ratio = corner_ratio(timing)
         self.tops = {die: netlist.DieTop(plan, die) for die in plan.exports}
         geometry = {die: Geometry(plan, die) for die in plan.exports}
         links = {link["name"]: link for link in plan.decisions["links"]}
@@ -289,7 +304,8 @@ class BudgetModel:
         return self.tops[side.die].cells[part["instance"]], key
 
     def bound_stages(self):
-        """Give every stage its hold bound, the smallest setup share of its slot less the stage's fixed delay."""
+        """Give every stage its hold bound, the smallest setup share of its slot less the stage's fixed delay,
+        times the hold corner ratio and rounded down."""
         fixed = {"delay": self.timing["register_delay_ps"], "path": self.timing["feedthrough_delay_ps"]}
         smallest = {}
         for transfer in self.transfers.values():
@@ -303,7 +319,7 @@ class BudgetModel:
                 for part in side.parts:
                     (cell, key) = slot = self.slot(side, part)
                     setup, instance = smallest[slot]
-                    part["bound"] = setup - fixed[key[0]]
+                    part["bound"] = math.floor(self.ratio * (setup - fixed[key[0]]))
                     if part["bound"] < 0:
                         raise CheckError(f"{cell} {key}: setup share {setup} ps in {instance} is below its "
                                          f"fixed delay of {fixed[key[0]]} ps, and the plan was not refused")

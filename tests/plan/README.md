@@ -34,7 +34,7 @@ A bond pin belongs to a bump when its instance port is on that bump's net. Such 
 
 The hold shares must add up to exactly the skew allowance plus the hold margin, and the setup shares with bond delay and skew to exactly one period, as the specification's budget rules state.
 
-Once the setup shares of every transfer are split, the model gives every stage a hold bound: the smallest setup share of its port, or of its pass-through path, over the copies of its hardened master, less `register_delay` at a register port and `feedthrough_delay` on a pass-through. The sum of the bounds of a die's stages on the path is that die's room. The model splits the hold need between the dies by data path as before, hands whatever a die's share has beyond its room to the other die, and then splits each die's share by data path. Every stage that this split puts over its bound takes the bound, and the rest is split again over the die's other stages, the last of them in path order taking what rounding leaves. The documents do not say whether the stages over their bound are settled together or one by one, and the model settles all of them in one step. A finished plan in which some stage has a negative bound, or some transfer needs more hold than the room of both dies, is reported as a fault, because the planner must refuse such a plan.
+Once the setup shares of every transfer are split, the model gives every stage a hold bound: the smallest setup share of its port, or of its pass-through path, over the copies of its hardened master, less `register_delay` at a register port and `feedthrough_delay` on a pass-through, times the bump plan's `timing.hold_corner_ratio` (1 when the key is left out) and rounded down to a whole ps. The model reads the ratio as the decimal the file gives and multiplies in exact fractions, so with a ratio of 0.58 a pass-through whose smallest setup share is 75 ps is bounded at exactly 29 ps. The sum of the bounds of a die's stages on the path is that die's room. The model splits the hold need between the dies by data path as before, hands whatever a die's share has beyond its room to the other die, and then splits each die's share by data path. Every stage that this split puts over its bound takes the bound, and the rest is split again over the die's other stages, the last of them in path order taking what rounding leaves. The documents do not say whether the stages over their bound are settled together or one by one, and the model settles all of them in one step. A finished plan in which some stage has a negative bound, or some transfer needs more hold than the room of both dies, is reported as a fault, because the planner must refuse such a plan.
 
 A link is the bits of one die-top bus, and a master bus such as the `lsu`'s `cmd_flit` can carry several links on separate bit ranges. The documents tie no master bus to one side or one kind of pin, so the tests take each range's pins from its own link's route, as they do for a bus that carries one link.
 
