@@ -123,6 +123,7 @@ def build(name,
           corner_registers=False,
           period_ps=1000,
           die_skew_ps=60,
+          hold_corner_ratio=None,
           package=False):
     """Return (bumpplan, compute export, memory export) as dictionaries.
 
@@ -132,7 +133,8 @@ def build(name,
     rename the master of single tiles.  package gives the LSU host ports and
     every partition a reset, the memory die's through an unregistered bond.
     corner_registers puts the read bus registers of lane and bank at two
-    opposite tile corners, even bits at the south-west one.
+    opposite tile corners, even bits at the south-west one.  hold_corner_ratio
+    is written into the timing block when given, and left out otherwise.
     """
     lane_count = len(lanes)
     if banks is None:
@@ -298,6 +300,8 @@ def build(name,
     for clock in timing["clocks"].values():
         clock["period_ps"] = period_ps
     timing["die_skew_ps"] = die_skew_ps
+    if hold_corner_ratio is not None:
+        timing["hold_corner_ratio"] = hold_corner_ratio
 
     bumpplan = {
         "format": "d2d-bumpplan-1",
@@ -385,6 +389,9 @@ CASES = {
                     "lane_links": [], "lsu_links": {3: (3, 2)}, "period_ps": 380},
     "row_380ps": {"period_ps": 380, "die_skew_ps": 100},
     "row_350ps": {"period_ps": 350, "die_skew_ps": 100},
+    # hold bounds scaled by the corner ratio, which bind only once scaled
+    "row_700ps_ratio": {"period_ps": 700, "die_skew_ps": 100, "hold_corner_ratio": 0.43},
+    "row_800ps_ratio": {"period_ps": 800, "die_skew_ps": 100, "hold_corner_ratio": 0.58},
     # one lane with its read bus alone, whose register centroid lies over the
     # middle of the bond, at the period the route check asks for
     "lane_corners": {"lanes": ("R0",), "lane_bits": (4, 0), "lsu_links": {}, "corner_registers": True,
