@@ -150,6 +150,16 @@ def test_setup_share_below_register_delay(planner, make_case):
     assert found[1] == found[3] and int(found[2]) < register_delay, text
 
 
+RATIOS = [(0, "zero"), (0.0, "zero_decimal"), (-0.43, "negative"), (1.01, "above_one"), ("0.43", "string"),
+          (True, "boolean")]
+
+
+@pytest.mark.parametrize("value", [r[0] for r in RATIOS], ids=[r[1] for r in RATIOS])
+def test_hold_corner_ratio_refused(planner, make_case, value):
+    text = message(refusal(planner, make_case("row", hold_corner_ratio=value)))
+    assert re.fullmatch(r'\S*bumpplan\.json: key "timing\.hold_corner_ratio": .+', text), text
+
+
 def test_unknown_key_refused(planner, make_case):
     folder = make_case("row")
     path = folder / "compute.fp.json"
