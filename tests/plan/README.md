@@ -10,7 +10,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 
 | file | behaviour |
 |---|---|
-| `test_refusals.py` | every refusal exits 2 with one `d2dplan: error:` line worded as in the specification's refusal table, leaves no output or scratch folder, and leaves every input byte-identical. Of the budget refusals, `row_350ps` is refused because no route of the LSU link to bank 2 fits 350 ps, `row_380ps` because an LSU bit needs 120 ps of hold (100 ps skew and 20 ps margin) that the bounds of its stages cannot take, with its launch and capture register ports named, and `lane_corners` at the period its route check asks for because a read port's setup share is below `register_delay` |
+| `test_refusals.py` | every refusal exits 2 with one `d2dplan: error:` line worded as in the specification's refusal table, leaves no output or scratch folder, and leaves every input byte-identical. Of the budget refusals, `row_350ps` is refused because no route of the LSU link to bank 2 fits 350 ps, `row_380ps` because an LSU bit needs 120 ps of hold (100 ps skew and 20 ps margin) that the bounds of its stages cannot take, with its launch and capture register ports named, and `lane_corners` at the period its route check asks for because a read port's setup share is below `register_delay`. A `timing.hold_corner_ratio` of 0, 0.0, -0.43, 1.01, `"0.43"` or `true` is refused with the wrong-value message that names `timing.hold_corner_ratio` |
 | `test_stack_b_refusals.py` | on stack B's own geometry, made from `tests/cases/stack_b`, an MY lane is refused for its supply sites with residue (3, 0), the memory die moved north by one supply period for its pair maps with residue (0, 23040) nm, by one pitch for the supply sites of an MX bank with residue (0, 3), and 1000 nm east for its lattice with residue (1880, 0) nm, each as `test_refusals.py` requires. The unchanged stack plans, every bump mates, and each lane link bonds over its own lane and each LSU link over the lane before (bank 0's over the `lsu`) |
 | `test_packed.py` | on the packed-bus stacks of `packedgen.py`, the `lsu`'s `cmd_flit` and `rsp_flit` take a side per bank's bit range: bank 0's range gets bond pins inside the `lsu` under its own bumps, and every other range gets edge pins on the east side that face lane 0's, on a route through lane 0. In `packed_wide` the east side's edge positions, counted by the rules of "Pins" from the written supply bumps, hold three ranges and not four, and the stack still plans without an edge refusal. Every bump mates and the budgets match the recomputed split |
 | `test_mating.py` | every bump of one die meets a bump of the other at the same assembly point with the same net and cell, on the lattice, on the right kind of site, and inside the instances where its route crosses the bond |
@@ -19,6 +19,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | `test_budgets.py` | setup shares, bond delay and skew add up to the period, hold shares add up to skew plus hold margin, a far link gets the larger compute share, and a budget SDC exists for every master with a bond port |
 | `test_outputs.py` | the output folder is complete, input hashes are recorded, the change list agrees with the bump maps and the decision file, routes are legal, the report prints frame and tolerance, and every fed-through or poor signal has a reason |
 | `test_budget_split.py` | every die share in the decision file and every line of each budget SDC equal the figures recomputed from the stage estimates, with the bond pass-through counted and hold split by data-path estimate. A bond input's `set_input_delay -min` is the hold margin less its hold share, while an output's `set_output_delay -min` is its hold share negated and a pass-through's `set_min_delay` is its hold share. Hold shares add up to skew plus margin, a far link leaves the capture die the smaller hold share, every written window is at least `register_delay` wide at a register port and `feedthrough_delay` wide on a pass-through, and every transfer's stage estimates fit the time left after bond and skew. On `hold_window` bank 0's `rsp_flit` keeps exactly its bound while the `lsu` takes the rest of the hold need, on `row_480ps` bank 0's `resp[1]` hands hold to the compute die, where lane 0's pass-through is held at its bound, and on `chain_380ps` the `lsu`'s `cmd3` ports are held at their bound with the lanes taking the rest and nothing handed to bank 3. Every pass-through has a `set_min_delay` of at least 0. Every bond port reaches the pins the export joins it to through exactly the copies its route passes, no wrapper has a port beyond the master's and its pass-throughs (so no `d2d_tie_lo`) or a cell beyond its buffers (so no tie cell), every channel port a copy does not use is unconnected in that copy, and no die-top netlist holds a constant |
+| `test_corner_ratio.py` | on `row_700ps_ratio` (ratio 0.43), every register port's hold share and every pass-through's `set_min_delay` in the written SDC is at most floor(0.43 x (setup share less the stage's fixed delay)), and both kinds of stage reach that bound, while at ratio 1 no bound binds. The model agrees with every written die share and SDC line. Every transfer that the scaled bounds move keeps exactly the giving die's room there and puts the rest of the hold need on the other die, where the unscaled run kept the larger share by data path, and each lane read bit leaves its bank exactly floor(0.43 x (setup share less `register_delay`)). The figures written with the key left out or set to 1 are identical, and, read against the ratio case's inputs, they fail every one of these checks |
 | `test_clock_skew.py` | with `--clocks`, every budget's `skew_ps` is the worst difference of the two instances' arrivals over the four corner pairs, with the top die's entry taken at the bottom die's corner, rounded up, and that skew sets both the setup split and the hold need. A master's budget lines take the worst of its copies, `inputs.clocks` is the file's SHA-256, the file wins over `timing.die_skew_ps`, and without it every transfer takes `timing.die_skew_ps`. A plan with neither is refused, and so is a clock file with a wrong format, a missing die, instance or corner, an instance on neither die or on both, a negative or non-finite time, or an unknown key. The file's `uncertainty_ps` is added to every transfer's worst difference before it is rounded up, a whole value (0 or 12) moves every skew by exactly that much, a decimal sum of exactly 1 ps stays 1 ps, and a negative, non-finite or quoted uncertainty is refused |
 | `test_package.py` | on a stack with host ports and resets, every master port on a package port has the bump plan's package delays in its master's budget SDC, every reset port its input delays, its `set_max_delay -ignore_clock_latency` bound and its hold false path, the bank's reset through the unregistered bond included, every budget SDC the clock transition and source latency lines, and no other port a false path or the clock port a delay. Five spoiled copies (a changed figure, an output written as an input, a dropped hold cut, a hold cut on a data port, a dropped latency line) must each be reported |
 | `test_replay.py` | a replay after adding check bits keeps every earlier site, pin and route, and each `replay` reason names the previous decision file and the saving of the best free site. A kept decision that would have to move is refused unless `--full-replan` is given, and the refusal gives the cause for a site that became a supply site and for a point off the lattice. Repeated runs give identical files |
@@ -52,4 +53,4 @@ A supply phase residue is the difference of the lattice indices that one master 
 
 The specification words no refusal for a plan with neither `--clocks` nor `timing.die_skew_ps`, nor for a clock file that leaves out an instance or names one on neither die or on both. Those tests require exit 2 and one error line, which for a clock file must start with the file's path and name the instance. Wrong format, missing die or corner, negative time and unknown key follow the generic rows of the refusal table. JSON has no form for an infinite or undefined number, so a non-finite time can only reach the planner as an overflowing literal (`1e999`) or a bare `NaN`, and either refusal, unparsed file or bad value, is accepted.
 
-Two tests are marked as expected failures, because the planner disagrees with our reading of the documents. An instance named twice in one die's object is planned with one of its entries (the JSON reader keeps the last), although every instance must be named once. And "Budgets" makes a route a candidate only when the stage estimates of each transfer fit the time left, but `selfface_detour` at 257 ps with no skew plans with `d2d_lsu2_resp[1]` at 252.6 ps of estimates against 247 ps. The planner's report gives that link's route 255 ps, so its route check judges the link as a whole, before its bits have sites and pins. The marks are strict, so a fix in the planner shows up as a failure until the mark is removed. An instance given under the other die's key and a whole-ps difference summed in binary floating point were two more such cases, and the planner now refuses the first and rounds the second to the whole ps.
+Three tests are marked as expected failures, because the planner disagrees with our reading of the documents. An instance named twice in one die's object is planned with one of its entries (the JSON reader keeps the last), although every instance must be named once. And "Budgets" makes a route a candidate only when the stage estimates of each transfer fit the time left, but `selfface_detour` at 257 ps with no skew plans with `d2d_lsu2_resp[1]` at 252.6 ps of estimates against 247 ps. The planner's report gives that link's route 255 ps, so its route check judges the link as a whole, before its bits have sites and pins. Finally, at a ratio of 0.58 in `row_800ps_ratio` the bound of the `lane_ft` pass-throughs from `ft_bank_cmd_w0[0]` and `[1]` is exactly 29 ps (0.58 x (75 - 25)), but the planner writes 28 ps, because it multiplies in binary floating point and 0.58 x 50 comes out just below 29. The marks are strict, so a fix in the planner shows up as a failure until the mark is removed. An instance given under the other die's key and a whole-ps difference summed in binary floating point were two more such cases, and the planner now refuses the first and rounds the second to the whole ps.
