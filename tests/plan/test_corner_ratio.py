@@ -56,7 +56,7 @@ def bound_report(plan, ratio):
                 continue
             bound = math.floor(ratio * (setup - fixed))
             if hold > bound:
-                problems.append(f"{cell}: {name} holds {hold} ps, above floor({ratio} x ({setup} - {fixed})) "
+                problems.append(f"{cell}: {name} holds {hold} ps, above floor({float(ratio):g} x ({setup} - {fixed})) "
                                 f"= {bound} ps")
             elif hold == bound:
                 at_bound.append((cell, key[0], name))
