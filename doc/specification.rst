@@ -354,11 +354,12 @@ other 62 ps on its input, whose own setup share is 554 ps. The plan is
 refused, with the port and the figures named, when a smallest setup share is
 below the fixed delay of its stage, or when a transfer's hold need is more
 than the room of both dies together (see "Refusals"). Neither happens in
-stack A or stack B. In stack A the bounds change no written figure, and the
-narrowest pass-through window is 41 ps. In stack B they move hold on 43
-transfers, all from the response outputs of banks 0 and 1 (``rsp_flit`` and
-``rsp_valid``) to the compute die, and the narrowest windows are 100 ps at a register port and 85 ps on a
-pass-through. For every transfer ``hL + hC = s + hold_margin`` still holds.
+stack A or stack B. With ratio 1 the bounds changed no figure of stack A and
+moved hold on 43 transfers of stack B, all from the response outputs of
+banks 0 and 1 (``rsp_flit`` and ``rsp_valid``) to the compute die. With the
+ratio of 0.43 the hold split differs from ratio 1 on 37 of stack A's 952
+transfers and on 125 of stack B's 1190 (planner rerun on the floorplan
+exports of the 0916587 runs). For every transfer ``hL + hC = s + hold_margin`` still holds.
 
 The shares are written per port in ``sdc/MASTER.budget.sdc``:
 

@@ -188,9 +188,6 @@ def test_ratio_one_is_the_default(unscaled):
         assert (one.out / "sdc" / name).read_bytes() == (absent.out / "sdc" / name).read_bytes(), name
 
 
-@pytest.mark.xfail(strict=True, reason="the planner multiplies the ratio in binary floating point, so 0.58 x 50 ps "
-                   "gives a 28 ps bound on lane_ft's pass-throughs from ft_bank_cmd_w0[0] and [1], 1 ps below "
-                   "the exact product")
 def test_whole_product_keeps_its_bound(planned):
     plan = planned("row_800ps_ratio")
     plan.check_ok()

@@ -189,6 +189,7 @@ void Planner::computeBudgets() {
   // the smallest setup share less the stage's own fixed delay. Setup is met at
   // the slow corner and hold at the fast one, where every delay the block adds
   // is shorter by hold_corner_ratio, so the bound is scaled by that ratio.
+  // The small term keeps a product such as 0.58 x 50 from rounding down to 28.
   struct Smallest {
     int share = 0;
     int inst = 0;
@@ -239,7 +240,7 @@ void Planner::computeBudgets() {
     int room[2] = {0, 0};
     for (int d = 0; d < 2; ++d) {
       for (const Stage& stage : t.stages[d]) {
-        bound[d].push_back(int(std::floor(timing.holdCornerRatio * (smallestSetup[keyOf(stage)].share - fixedDelay(stage)))));
+        bound[d].push_back(int(std::floor(timing.holdCornerRatio * (smallestSetup[keyOf(stage)].share - fixedDelay(stage)) + 1e-9)));
         room[d] += bound[d].back();
       }
     }
