@@ -328,8 +328,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - Engine tests ``offset_along_the_row_shares_one_map_per_link`` and
        ``stack_b_size_plans_with_straddling_banks``, e2e test
        ``offset_memory_die_mates``, and ``tests/plan/test_mating.py``
-       (``test_offset_is_not_whole_tile``): passing. Full-size run B: not yet
-       built.
+       (``test_offset_is_not_whole_tile``): passing. Full-size run B: passing
+       in the recorded run "Second run of stack B" (0916587), which planned
+       2172 bumps a die, all matched.
    * - 14
      - Every bank's LSU link ports share one bank-frame site in the LSU link
        strip. Over bank 0 it lies in the ``lsu`` (map (138240 - u, v)) and
@@ -346,8 +347,10 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        once over all pairs ("Sites and bond regions"). A loop of ties with
        two different maps is refused.
      - Stack B plan of the planner's chain (``make planner-b``) with
-       ``d2dcheck`` and ``read_3dbx`` on its written assembly: running, not
-       yet measured.
+       ``d2dcheck`` and ``read_3dbx`` on its written assembly: passing in the
+       recorded run "Second run of stack B" (2172 of 2172 matched, 4344
+       compared and 0 differing, bump over pin 4269 of 4269 before and after
+       routing).
    * - 15
      - Lane 4's east strip has no bank above it (the memory die ends at
        x = 460.8 um, the compute die at 483.84 um), but lane 4 shares the
@@ -358,8 +361,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - A bond input that some copy leaves without a mate gets a tie-low
        output beside it, two M7 tracks east inside the same pad square, and
        the die top joins the pair in that copy ("Routes and feedthroughs").
-     - ``make check-driven`` on the routed die tops of ``make planner-b``:
-       running, not yet measured.
+     - The driven-inputs check on the routed die tops of ``make planner-b``:
+       passing in the recorded run "Second run of stack B" (0 undriven inputs
+       on both dies, lane 4's tied bond inputs included).
    * - 16
      - The worked skew example gave 130.0 ps against 14.5 + 192.2 ps and a
        20 ps uncertainty, 97 ps, while the allowance table gives 89 ps for
