@@ -637,7 +637,10 @@ Only the masters whose ports change are hardened again. A block whose pins,
 budget, wrapper and synthesized netlist all equal those of the run before the
 drop is copied from that run, and the baseline does the same for a master
 whose parameters do not name ``CHECK_BITS`` and whose budget is unchanged.
-In our stacks that is the ``lsu``. The baseline is otherwise rebuilt from its
+In our stacks the baseline keeps its ``lsu``. The planner's ``lsu`` is
+hardened again, because the check logic lengthens the bank's estimate behind
+the LSU link ports, which moves the split of those links (``cmd_flit[0]``
+of stack B from 706 / 435 to 695 / 446 ps). The baseline is otherwise rebuilt from its
 own script on the new netlist. ``make release-drop-a`` and ``make
 release-drop-b`` add the comparison, the die equivalence with the check bits
 on and block sign-off. When the replay is refused, ``STACK_FULL_REPLAN=1``
