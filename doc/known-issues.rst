@@ -281,6 +281,30 @@ more is a comment. ``tests/mutants/run.py`` does not pass
 ``PLANTESTS_PYTHON`` to make, so outside CI the Python with pytest must come
 first on PATH.
 
+Stack B and the netlist drop
+----------------------------
+
+Stack B's rerun noise was not measured. ``make noise-b`` rebuilds the
+baseline's lane four times, which did not fit beside the release runs, so
+B's internal bar is judged against stack A's measured spread (20.6 ps over
+five baseline runs), a stand-in and not B's own figure.
+
+Stack A after the drop comes from the 0916587 run, which planned with a hold
+bound of ratio 1. The run with the corner-scaled bound (ab47e0a) was stopped
+in detailed route, because nine block routers and three die routes had
+pushed the machine 15 GB into swap. On the 0916587 exports the scaled bound
+changes the hold split of 37 of stack A's 952 transfers, so the release's
+planner would write a different stack A plan from the one that was judged.
+Stack A before the drop has not been rerun with any 2.0 planner; its figures
+are release 1.3's.
+
+Three routers of one run at a time is what this 47 GB machine holds with
+room to spare. One block's detailed router peaks at 6 to 7.4 GB, and nine of
+them beside two die routes made the kernel kill the baseline's ``lane_ft``
+of stack B in detailed route (0916587). Its rerun started again from
+synthesis, because the ORFS steps before the kill were redone by date. A
+24 GB swap file was added by hand; it is not part of the machine's setup.
+
 Stack A runs
 ------------
 
