@@ -284,6 +284,47 @@ first on PATH.
 Stack B and the netlist drop
 ----------------------------
 
+The routed clock check misses on stack B after three attempts. The first
+run, planned with stack A's trees, passed it. With B's own trees (lane link
+allowances 89 to 92 ps, 12 ps narrower) the second and third runs missed by
+2.7 and 2.6 ps on ``d2d_lane2_bank_ready`` (89 ps allowed, 91.6 routed), and
+324 of 1190 transfers exceed their allowance. The banks arrive 7.8 to
+13.1 ps later than the floorplan estimate at the slow corner (bank 2: 194.0
+estimated, 207.1 routed), more than the 10 ps uncertainty, while the lanes
+and the ``lsu`` are within 3 ps. The bank trees of the budgets these runs gave
+are longer than the 153.0 ps measured on the first run's banks. The fix that
+follows from the rule of the uncertainty (the worst estimate error against
+the routed dies of the run that gave the figures) is to take stack B's trees
+and uncertainty from the third run's routed blocks; it was not run.
+
+The planner's stack B ``lsu`` misses setup at block level by 13.1 ps (TNS
+-15.7 ps, two endpoints) on ``cmd_flit[116]``, whose budget asks 42 ps of
+hold within a 340 ps setup share. The block's hold repair, working to its
+20 ps hold margin, put two BUFx2 hold buffers on the flop's long output
+wire, which cost 71.5 and 52.9 ps at the slow corner against the 30 ps the
+hold ECO assumes. At die level the same port meets setup (flat STA of the
+compute die, +63.4 ps worst interface setup at slow). The second attempt's
+``lsu`` missed by 8.2 ps on ``cmd_flit[115]`` with the same budget.
+
+The planner's bank of stack A after the drop (0916587, before the corner
+ratio) misses output hold at block sign-off by 2.8 ps on ``rsp_flit[18]``
+(5 of 137 endpoints), and its final ORFS report reads -2.0 ps. Its
+``lane_ft`` has one pin over the slew limit at sign-off
+(``ft_bank_cmd_flit_e2[19]``, 120.9 of 120 ps). Flat STA of both dies
+meets every bond port. The corner ratio moves hold off the bank's response
+outputs in stack A too, but that run did not finish.
+
+Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
+29 M7 shorts between VSS and tie-low pins (``west2_fwd_tie[32]`` at 52.752,
+1.440 um and others). Its 1280 nm slot columns put pins on the M7 tracks of
+the supply straps, which the router then shorts. The baseline's ``lsu`` and
+``bank`` pass.
+
+The baselines' compute die tops of stack B, before and after the drop, did
+not finish routing within the session: the detailed router was past its
+40th pass with 85 and over 500 violations left. Stack B's length, internal
+and DRC bars and the baseline's timing figures are therefore not judged.
+
 Stack B's rerun noise was not measured. ``make noise-b`` rebuilds the
 baseline's lane four times, which did not fit beside the release runs, so
 B's internal bar is judged against stack A's measured spread (20.6 ps over

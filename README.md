@@ -81,7 +81,87 @@ run, with each stage's exit status in `build/release-status-drop-a.txt` or
 `-drop-b.txt`), and `make rebuild-all`, which rebuilds every result of both
 stacks from the committed files.
 
-## Release 1.3
+## Release 2.0
+
+Release 2.0 adds stack B (eleven instances, the memory die eight pitches
+west) and the netlist drop that adds SECDED check bits to every lane link,
+with replay of the earlier plan. It is not met on every bar. The planner
+meets the timing bar at die level on all three arrangements, and every
+bump mates, but the routed clock check misses on stack B by 2.6 ps, the
+planner's stack B `lsu` misses setup at block level, stack A after the drop
+misses output hold at block sign-off by 2.8 ps, and the baselines of stack B
+were still routing their die tops when these figures were taken, so the
+length and internal bars of stack B are not judged. Each miss is in
+`doc/known-issues.rst` with its cause.
+
+### Runs behind the figures
+
+| arrangement | planner | baseline |
+|---|---|---|
+| stack B | `make planner-b` at ab47e0a, the third attempt (run record "Second run of stack B" for the second) | `make release-b` at 0916587, its `lane_ft` rerun after an out-of-memory kill |
+| stack B after the drop | `make drop-planner-b` at ab47e0a, replaying the ab47e0a plan | `make release-drop-baseline-b` at 19d70a9, keeping the 0916587 `lsu` |
+| stack A after the drop | `make drop-planner-a` at 0916587, replaying a plan-only run of the same commit | `make drop-baseline-a` at 0916587 |
+
+All runs started from clean clones with empty build folders. Stack A after
+the drop was planned before the hold bound was scaled by the corner ratio;
+its rerun at ab47e0a was stopped in detailed route for memory (run record
+"Netlist drop at full size on stacks A and B"). The later commits change
+documents and run records only, apart from ac97f0c, which rounds the scaled
+bound and writes the same figures for stacks A and B.
+
+### Bars of the request
+
+| bar | arrangement | baseline | planner | state |
+|---|---|---|---|---|
+| every bump mates (`d2dcheck` on the written assembly, `read_3dbx`) | B | mates by construction | 2172 of 2172 matched, 4344 compared, 0 differing, `check_3dblox` 0 markers | met |
+| | B after the drop | mates by construction | 2252 of 2252, 4504 compared, 0 differing | met |
+| | A after the drop | mates by construction | 1802 of 1802, 3604 compared, 0 differing | met |
+| bump over pin on the routed blocks and dies | B | not measured | 4269 of 4269 before and after routing | met |
+| | B after the drop | not measured | 4461 of 4461 | met |
+| | A after the drop | not measured | 3801 of 3801 | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | die tops not routed in time | flat STA: 0 of 1190 bond ports fail on either die at either corner (worst memory slow setup +36.3, memory fast hold +16.4 ps) | met at die level |
+| | B after the drop | die tops not routed in time | flat STA: 0 of 1270 fail (worst memory slow setup +36.0, memory fast hold +19.3 ps) | met at die level |
+| | A after the drop | flat STA: compute slow 185 bond ports fail (setup -621 ps), compute fast 4 fail (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.5, memory fast hold +7.4 ps) | met at die level |
+| routed clock check | B | not measured | fails: 324 of 1190 transfers over their allowance, worst -2.6 ps (`d2d_lane2_bank_ready`, 89 allowed, 91.6 routed) | missed |
+| | B after the drop | not measured | fails: 356 of 1270 over their allowance, worst -2.1 ps (`d2d_lane2_bank_ready`) | missed |
+| | A after the drop | fails, 660 transfers over their allowance | pass, worst margin 1.5 ps | met |
+| every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | SIGNOFF_B | SIGNOFF_B_STATE |
+| | A after the drop | SIGNOFF_BASE_A | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
+| both dies equal their RTL, no undriven partition input | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
+| | B after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
+| | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | die tops not routed in time | compute +236.9 / +21.0, memory +315.9 / +18.2 (setup slow / hold fast), TNS 0; die tops 0 DRC | not judged |
+| | B after the drop | die tops not routed in time | compute +248.8 / +21.3, memory +337.9 / +20.2, TNS 0; die tops 0 DRC | not judged |
+| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +247.2 / +21.4, memory +375.7 / +24.5, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 34.3 ps behind, with no die-level rerun noise of the memory die measured: not judged |
+| interface routed length at least 15% below the baseline | B | die tops not routed in time | 108,341 um | not judged |
+| | B after the drop | die tops not routed in time | 113,133 um | not judged |
+| | A after the drop | 250,256 um | 79,949.3 um, 68.1% below | met |
+| replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
+| | A after the drop | not applicable | 3645 kept, 0 moved, 160 added; no check bit on a poor site | met |
+
+Blocks, from the final ORFS reports (setup at slow, hold at fast): stack B
+planner `lsu` -13.1 ps setup (TNS -15.7, on `cmd_flit[116]` behind two hold
+buffers that cost 124 ps at the slow corner), `lane_ft` +11.1, `bank` +19.3
+with hold met (+2.2); the second attempt's `bank` had missed hold by
+43.6 ps. Stack B baseline `lsu` +136.8, `lane_ft` +6.0, `bank` +145.4.
+
+### Changes since 1.3
+
+- Stack B: placements, bump plan, SRAM slots clear of the LSU link strips,
+  its own clock trees, flow settings, refusal tests on its own inputs.
+- Packed buses take their side and direction per bit range.
+- The hold share of every stage is bounded by the smallest setup share of
+  its copies less its fixed delay, scaled by the fast corner's delay over the
+  slow corner's (`timing.hold_corner_ratio`); a plan that cannot fit is
+  refused, and the route check counts every pass-through.
+- The netlist drop at full size (`make drop-a`, `make drop-b`,
+  `make release-drop-a`, `make release-drop-b`), the kept-signal check, and
+  blocks of the run before the drop kept when their inputs are unchanged.
+- Sign-off and die equivalence of the drop runs with the check bits on.
+- One more planted bug in the budget SDC writer, caught by the behaviour
+  tests.
+
+## Release 1.3: stack A before the drop
 
 Release 1.3 is the planner on the nine-instance stack A at the 2880 nm pitch.
 Its stack A figures come from `make release-a` at commit 5518ed9 from a clean

@@ -81,3 +81,46 @@ planned again with it. The clock check's miss is separate: the banks came
 8 to 13 ps later than the estimate at the slow corner, against a 10 ps
 uncertainty, with B's lane link allowances 12 ps narrower than with stack A's
 trees.
+
+## Third run (ab47e0a)
+
+`make planner-b` at ab47e0a, in a clean clone, with the corner-scaled bound.
+The bank's `rsp_flit[0]` budget went from `set_output_delay -min -91` to
+`-39`, and the `lsu`'s inputs took the rest.
+
+| check | second run (0916587) | third run (ab47e0a) |
+|---|---|---|
+| memory die, fast, bond ports failing | 72 of 1190, hold -33.1 ps | 0 of 1190, hold +16.4 ps |
+| memory die, slow, interface setup / hold | +36.2 / +17.6 | +36.3 / +29.5 |
+| compute die, slow, interface setup / hold | +144.1 / +64.2 | +63.4 / +64.2 |
+| `bank` block, final ORFS report | hold -43.6 ps, 38 violations | hold +2.2 ps, setup +19.3 ps |
+| `lsu` block, final ORFS report | setup -8.2 ps (`cmd_flit[115]`) | setup -13.1 ps (`cmd_flit[116]`), TNS -15.7 |
+| routed clock check | -2.7 ps, 324 transfers | -2.6 ps, 324 transfers |
+| interface routed length | not run (the chain stops at the clock check) | 108,341 um |
+
+Every bond port of both dies now meets setup and hold at both corners. The
+`lsu`'s budget at `cmd_flit[116]` did not change between the runs (42 ps of
+hold in 340 ps of setup), and its miss comes from the block's hold repair,
+which put two BUFx2 on the flop's long output wire:
+
+```
+ 93.58  316.48 ^ cmd_flit[116]$_DFFE_PP_/QN (DFFHQNx1_ASAP7_75t_L)
+ 71.49  390.53 ^ hold6946/Y (BUFx2_ASAP7_75t_R)
+ 52.93  488.31 v hold6947/Y (BUFx2_ASAP7_75t_R)
+-910.00  526.83   output external delay
+ -13.10   slack (VIOLATED)
+```
+
+The clock check's miss did not move, because the budgets and the estimate
+of the banks' trees are the same in both runs: the banks arrive 7.8 to
+13.1 ps after the estimate at the slow corner. The same replay after the
+drop (`make drop-planner-b` in the same clone) gave the same picture: every
+bond port met, the clock check at -2.1 ps, length 113,133 um.
+
+Pictures of the third run's dies: `img/stack_b_planner_compute_die.png`
+and `img/stack_b_planner_memory_die.png` (partition outlines and bump
+pads).
+
+The baselines' compute die tops of stack B, before and after the drop, were
+still in detailed routing when this record was written (past the 57th and
+the 40th pass), so no baseline figure of stack B at die level is recorded.
