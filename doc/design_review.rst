@@ -67,12 +67,12 @@ fixed, tests to be written     the fix is in the repository, and the tests
 ============================== ==================================================
 
 The tests marked passing were run by ``bash .ci/run`` on a clean clone of
-commit 51f6163: ``make d2dplan-test``, ``make plan-test`` (208 passed, one
-listed expected failure), ``make d2dcheck-test``, ``make tcl-test``, ``make
-spec-check`` (272 passed), ``make die-test``, ``make clock-test``, ``make
-flow-block-test``, ``make ir-test``, ``make power-test``, ``make equiv-test``,
-``make rtl-test``, ``make mutants`` and ``make ci-stack``, every one with no
-failure.
+commit ac97f0c: ``make d2dplan-test``, ``make plan-test`` (279 passed, two
+listed expected failures), ``make d2dcheck-test``, ``make tcl-test``, ``make
+spec-check`` (312 passed), ``make die-test``, ``make clock-test``, ``make
+drop-test``, ``make flow-block-test``, ``make ir-test``, ``make power-test``,
+``make equiv-test``, ``make rtl-test``, ``make mutants`` and ``make
+ci-stack``, every one with no failure.
 
 The tests of rows 19 to 21 were run with ``make d2dplan-test`` (47 tests)
 and ``make plan-test`` (264 passed, two listed expected failures) on the

@@ -126,7 +126,7 @@ bound and writes the same figures for stacks A and B.
 | | B after the drop | not measured | fails: 356 of 1270 over their allowance, worst -2.1 ps (`d2d_lane2_bank_ready`) | missed |
 | | A after the drop | fails, 660 transfers over their allowance | pass, worst margin 1.5 ps | met |
 | every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | SIGNOFF_B | SIGNOFF_B_STATE |
-| | A after the drop | SIGNOFF_BASE_A | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
+| | A after the drop | every block passes its 19 checks | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
 | both dies equal their RTL, no undriven partition input | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
 | | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
@@ -276,20 +276,12 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 51f6163 with an empty HOME:
-14 of 14 targets in 31 minutes, while two block runs of the lane shared the
-machine. `make ci-stack` (1837 s) and `make mutants` (1227 s) run beside the
-other targets, and each background target is timed to its own end. That is
-over the 20 minutes aimed at (see the known issues). `make ci-stack` routes
-both die tops of the reduced stack at 1920 nm with the M9 straps and the
-440 nm die clock, requires them clean and checks that every partition input
-is driven; its die route now keeps the pads' COVER BUMP class. The
-planted-bug table has 10 rows (one equivalent, nine caught), five of them in
-the planner's planning steps and its budget SDC writer, and `make mutants`
-caught all nine. The testbench plants five more bugs in the RTL, all caught.
-It also passed at fe2502c, the last commit that changed code before 51f6163
-(14 of 14, 37 minutes beside the planner's noise rebuilds); later commits
-change documents and run records only.
+`bash .ci/run` passed on a clean clone of commit ac97f0c with an empty HOME:
+15 of 15 targets in 44 minutes 46 seconds, while three full-size runs and
+their sign-off shared the machine. `make ci-stack` (2648 s) set the pace,
+with `make mutants` (906 s, 10 rows judged and all caught) beside it, so CI
+is over the 20 minutes aimed at (see the known issues). Later commits change
+documents, run records, pictures and the die snapshot script only.
 
 ### Parts
 
@@ -297,10 +289,10 @@ change documents and run records only.
 |---|---|
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
-| planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stack A |
+| planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
 | stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the timing bar at die and block level, mating and length are met, with little hold margin on the planner's interface ports; compute die internal setup is 13.7 ps behind the baseline, inside its 20.6 ps rerun noise but below all five of its runs; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
-| stack B and the netlist drop | not started; there is no stack B case |
+| stack B and the netlist drop | stack B frozen and run three times; the planner meets the timing bar at die level and mates every bump on B, B after the drop and A after the drop; the routed clock check misses on B by 2.6 ps, B's baseline die tops were not routed in time, so B's length and internal bars are not judged; B's rerun noise not measured |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.
