@@ -76,7 +76,7 @@ ci-stack``, every one with no failure.
 
 The tests of rows 19 to 21 were run with ``make d2dplan-test`` (47 tests)
 and ``make plan-test`` (264 passed, two listed expected failures) on the
-tree of commit 59e601c, not by ``.ci/run``. Each new test was also run
+tree of commit 59e601c, and again by ``.ci/run`` at ac97f0c. Each new test was also run
 against the planner of 19d70a9, before the fix, and failed as its row says.
 
 .. list-table::
