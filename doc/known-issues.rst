@@ -306,6 +306,16 @@ hold ECO assumes. At die level the same port meets setup (flat STA of the
 compute die, +63.4 ps worst interface setup at slow). The second attempt's
 ``lsu`` missed by 8.2 ps on ``cmd_flit[115]`` with the same budget.
 
+At block sign-off the same ``lsu`` misses output setup by 8.1 ps on
+``cmd_flit[116]``, and the planner's stack B ``lane_ft`` misses output hold
+by 7.9 ps on the pass-through to ``ft_bank_rsp_flit_w0[27]`` (15 of 375
+endpoints, 47.5 ps in all), while its final ORFS report shows no hold
+below +10.4 ps on its worst three paths. The corner-scaled bound moved
+bank 0's response hold to the compute die, and the split by data path put
+most of it on lane 0's pass-through, as design review row 19 describes for
+the unscaled bound. The two timers' disagreement on the lane's pass-through
+hold was not traced.
+
 The planner's bank of stack A after the drop (0916587, before the corner
 ratio) misses output hold at block sign-off by 2.8 ps on ``rsp_flit[18]``
 (5 of 137 endpoints), and its final ORFS report reads -2.0 ps. Its

@@ -88,7 +88,7 @@ west) and the netlist drop that adds SECDED check bits to every lane link,
 with replay of the earlier plan. It is not met on every bar. The planner
 meets the timing bar at die level on all three arrangements, and every
 bump mates, but the routed clock check misses on stack B by 2.6 ps, the
-planner's stack B `lsu` misses setup at block level, stack A after the drop
+planner's stack B `lsu` misses setup at block level and its `lane_ft` misses hold at sign-off, stack A after the drop
 misses output hold at block sign-off by 2.8 ps, and the baselines of stack B
 were still routing their die tops when these figures were taken, so the
 length and internal bars of stack B are not judged. Each miss is in
@@ -125,7 +125,7 @@ bound and writes the same figures for stacks A and B.
 | routed clock check | B | not measured | fails: 324 of 1190 transfers over their allowance, worst -2.6 ps (`d2d_lane2_bank_ready`, 89 allowed, 91.6 routed) | missed |
 | | B after the drop | not measured | fails: 356 of 1270 over their allowance, worst -2.1 ps (`d2d_lane2_bank_ready`) | missed |
 | | A after the drop | fails, 660 transfers over their allowance | pass, worst margin 1.5 ps | met |
-| every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | SIGNOFF_B | SIGNOFF_B_STATE |
+| every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | `bank` passes 19 checks; `lsu` fails output setup, -8.1 ps on `cmd_flit[116]` (1 endpoint); `lane_ft` fails output hold, -7.9 ps on the pass-through to `ft_bank_rsp_flit_w0[27]` (15 of 375 endpoints) | missed |
 | | A after the drop | every block passes its 19 checks | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
 | both dies equal their RTL, no undriven partition input | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
