@@ -102,7 +102,13 @@ length and internal bars of stack B are not judged. Each miss is in
 | stack B after the drop | `make drop-planner-b` at ab47e0a, replaying the ab47e0a plan | `make release-drop-baseline-b` at 19d70a9, keeping the 0916587 `lsu` |
 | stack A after the drop | `make drop-planner-a` at 0916587, replaying a plan-only run of the same commit | `make drop-baseline-a` at 0916587 |
 
-All runs started from clean clones with empty build folders. Stack A after
+Each run started in a clean clone of its commit with an empty build folder.
+The ab47e0a clone linked the baseline runs of the other two clones for its
+comparisons, and block sign-off and die equivalence of every run were run
+from it. No release target ran from start to end: `make release-b` was
+stopped before its last sign-off stages, and `make rebuild-all` was not run.
+Stack A before the drop was not rerun and keeps release 1.3's figures.
+Stack A after
 the drop was planned before the hold bound was scaled by the corner ratio;
 its rerun at ab47e0a was stopped in detailed route for memory (run record
 "Netlist drop at full size on stacks A and B"). The later commits change
