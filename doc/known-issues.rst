@@ -330,10 +330,14 @@ Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
 the supply straps, which the router then shorts. The baseline's ``lsu`` and
 ``bank`` pass.
 
-The baselines' compute die tops of stack B, before and after the drop, did
-not finish routing within the session: the detailed router was past its
-40th pass with 85 and over 500 violations left. Stack B's length, internal
-and DRC bars and the baseline's timing figures are therefore not judged.
+The baselines' die tops of stack B did not finish routing within the
+session. Before the drop the compute die finished with 85 DRC violations
+after 64 passes and the memory die was still routing; after the drop the
+compute die was past its 40th pass with over 500 violations. Stack B's
+internal and DRC bars and the baseline's die-level timing are therefore not
+judged. The length bar of stack B is judged against the baseline's compute
+die alone (240,219 um against the planner's 108,341 um on both dies), which
+understates the baseline.
 
 Stack B's rerun noise was not measured. ``make noise-b`` rebuilds the
 baseline's lane four times, which did not fit beside the release runs, so

@@ -91,7 +91,8 @@ bump mates, but the routed clock check misses on stack B by 2.6 ps, the
 planner's stack B `lsu` misses setup at block level and its `lane_ft` misses hold at sign-off, stack A after the drop
 misses output hold at block sign-off by 2.8 ps, and the baselines of stack B
 were still routing their die tops when these figures were taken, so the
-length and internal bars of stack B are not judged. Each miss is in
+internal bars of stack B are not judged, and its length bar is judged
+against the baseline's compute die alone. Each miss is in
 `doc/known-issues.rst` with its cause.
 
 ### Runs behind the figures
@@ -139,7 +140,7 @@ bound and writes the same figures for stacks A and B.
 | internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | die tops not routed in time | compute +236.9 / +21.0, memory +315.9 / +18.2 (setup slow / hold fast), TNS 0; die tops 0 DRC | not judged |
 | | B after the drop | die tops not routed in time | compute +248.8 / +21.3, memory +337.9 / +20.2, TNS 0; die tops 0 DRC | not judged |
 | | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +247.2 / +21.4, memory +375.7 / +24.5, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 34.3 ps behind, with no die-level rerun noise of the memory die measured: not judged |
-| interface routed length at least 15% below the baseline | B | die tops not routed in time | 108,341 um | not judged |
+| interface routed length at least 15% below the baseline | B | compute die alone 240,219 um (0916587; its memory die was still routing) | 108,341 um, both dies | met: at least 54.9% below, counting none of the baseline's memory die |
 | | B after the drop | die tops not routed in time | 113,133 um | not judged |
 | | A after the drop | 250,256 um | 79,949.3 um, 68.1% below | met |
 | replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
