@@ -124,3 +124,7 @@ pads).
 The baselines' compute die tops of stack B, before and after the drop, were
 still in detailed routing when this record was written (past the 57th and
 the 40th pass), so no baseline figure of stack B at die level is recorded.
+
+At 22:32 the baseline's compute die of stack B had finished routing with 85
+DRC violations after 64 passes, and `make length DIES=compute` on it gave
+240,219 um of interface wire against the planner's 108,341 um on both dies.
