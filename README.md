@@ -91,7 +91,7 @@ bump mates, but the routed clock check misses on stack B by 2.6 ps, the
 planner's stack B `lsu` misses setup at block level and its `lane_ft` misses hold at sign-off, stack A after the drop
 misses output hold at block sign-off by 2.8 ps, and the baselines of stack B
 were still routing their die tops when these figures were taken, so the
-internal bars of stack B are not judged, and its length bar is judged
+memory die's internal bar of stack B is not judged, and its length bar is judged
 against the baseline's compute die alone. Each miss is in
 `doc/known-issues.rst` with its cause.
 
@@ -126,18 +126,19 @@ bound and writes the same figures for stacks A and B.
 | bump over pin on the routed blocks and dies | B | not measured | 4269 of 4269 before and after routing | met |
 | | B after the drop | not measured | 4461 of 4461 | met |
 | | A after the drop | not measured | 3801 of 3801 | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | die tops not routed in time | flat STA: 0 of 1190 bond ports fail on either die at either corner (worst memory slow setup +36.3, memory fast hold +16.4 ps) | met at die level |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute die: 265 bond ports fail at slow (setup -619.5 ps), 4 at fast (-65.2 ps); memory die not routed in time | flat STA: 0 of 1190 bond ports fail on either die at either corner (worst memory slow setup +36.3, memory fast hold +16.4 ps) | met at die level |
 | | B after the drop | die tops not routed in time | flat STA: 0 of 1270 fail (worst memory slow setup +36.0, memory fast hold +19.3 ps) | met at die level |
 | | A after the drop | flat STA: compute slow 185 bond ports fail (setup -621 ps), compute fast 4 fail (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.5, memory fast hold +7.4 ps) | met at die level |
 | routed clock check | B | not measured | fails: 324 of 1190 transfers over their allowance, worst -2.6 ps (`d2d_lane2_bank_ready`, 89 allowed, 91.6 routed) | missed |
 | | B after the drop | not measured | fails: 356 of 1270 over their allowance, worst -2.1 ps (`d2d_lane2_bank_ready`) | missed |
 | | A after the drop | fails, 660 transfers over their allowance | pass, worst margin 1.5 ps | met |
 | every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | `bank` passes 19 checks; `lsu` fails output setup, -8.1 ps on `cmd_flit[116]` (1 endpoint); `lane_ft` fails output hold, -7.9 ps on the pass-through to `ft_bank_rsp_flit_w0[27]` (15 of 375 endpoints) | missed |
+| | B after the drop | not run | `bank` passes 19 checks; `lsu` fails output setup by 0.4 ps on `cmd_flit[111]`; `lane_ft` fails output hold, -8.3 ps on pass-throughs (26 of 383 endpoints) | missed |
 | | A after the drop | every block passes its 19 checks | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
 | both dies equal their RTL, no undriven partition input | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
 | | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
-| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | die tops not routed in time | compute +236.9 / +21.0, memory +315.9 / +18.2 (setup slow / hold fast), TNS 0; die tops 0 DRC | not judged |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, TNS 0, compute die top 85 DRC; memory die not routed in time | compute +236.9 / +21.0, memory +315.9 / +18.2 (setup slow / hold fast), TNS 0; die tops 0 DRC | compute setup 11.9 ps behind, inside stack A's 20.6 ps rerun spread (B's own not measured), hold and DRC met; memory not judged |
 | | B after the drop | die tops not routed in time | compute +248.8 / +21.3, memory +337.9 / +20.2, TNS 0; die tops 0 DRC | not judged |
 | | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +247.2 / +21.4, memory +375.7 / +24.5, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 34.3 ps behind, with no die-level rerun noise of the memory die measured: not judged |
 | interface routed length at least 15% below the baseline | B | compute die alone 240,219 um (0916587; its memory die was still routing) | 108,341 um, both dies | met: at least 54.9% below, counting none of the baseline's memory die |
