@@ -1193,8 +1193,8 @@ lane.
    ============== ====== ====== ====== ====== ======
    A, LSU link    89     91     91     89     --
    A, lane link   101    102    99     99     --
-   B, LSU link    99     100    103    100    99
-   B, lane link   90     92     89     89     89
+   B, LSU link    104    105    108    105    104
+   B, lane link   95     97     94     94     94
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
@@ -1211,7 +1211,13 @@ Stack B's figures come from its committed placements and from the tree
 insertion of its own first routed blocks (``lsu`` 166.3 ps, lane 149.7 ps and
 bank 153.0 ps at the slow corner), so its LSU link allowances are 2 to 3 ps
 wider than with stack A's trees and its lane link allowances 12 ps narrower, because
-its lane and bank trees are closer to each other. The CI stack's
+its lane and bank trees are closer to each other. Stack B's uncertainty is
+15 ps, not 10: in its third planner run (ab47e0a) the banks arrived 7.8 to
+13.1 ps after this estimate at the slow corner, and the worst transfer
+(``d2d_lane2_bank_ready``, 89 ps allowed) saw 91.6 ps, 12.6 to 13.6 ps
+over its estimated skew. That error and the 14.4 ps by which stack A's baseline bank
+tree moved between two builds are both above 10 ps, and 15 ps covers both.
+The baseline's file of stack B keeps 10 ps, as frozen. The CI stack's
 ``clock_trees.json`` gives every master the stack A lane's tree, which is not
 measured for that stack. ``make spec-check`` runs the estimate on the
 committed files and compares both tables above.
@@ -1245,9 +1251,9 @@ all lane links had these estimates.
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
    A, LSU to bank 3            563         140         89     921           230            102          7
-   B, LSU to bank 4            592         140         99     922           219            112          7
+   B, LSU to bank 4            592         140         104    918           218            117          7
    A, bank 1 to lane 1         140         140         102    569           569            95           27
-   B, bank 1 to lane 1         140         140         92     574           574            88           24
+   B, bank 1 to lane 1         140         140         97     571           572            91           26
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface

@@ -53,6 +53,8 @@ clock-check-b:
 	$(MAKE) --no-print-directory clock-check STACK=stack_b
 
 baseline: baseline-plan baseline-blocks die-tops
+# A stack may stop the baseline's die-top router early (BASELINE_DIE_DROUTE_END_ITER in its flow.mk).
+baseline: DIE_DROUTE_END_ITER = $(BASELINE_DIE_DROUTE_END_ITER)
 
 # Each flow's clock estimate takes the tree insertion of its own blocks: the
 # baseline's from clock_trees.baseline.json where the stack has one, else from
@@ -146,12 +148,18 @@ baseline-blocks:
 	done; \
 	exit $$status
 
-# Partitions, bumps and the supply grid, then routing and extraction of each die top
+# Partitions, bumps and the supply grid, then routing and extraction of each
+# die top. The dies run side by side, DIE_CORES threads each. A die top whose
+# detailed router has not converged by DIE_DROUTE_END_ITER passes (empty: the
+# router's own limit) stops there with its markers counted in route.summary.
+DIE_DROUTE_END_ITER ?=
 die-tops:
+	pids=""; \
 	for die in $(DIES); do \
 	  mkdir -p $(RUN)/die/$$die; \
-	  for step in floorplan route extract; do \
+	  ( for step in floorplan route extract; do \
 	    PLATFORM_DIR=$(DIE_PLATFORM) DIE_OUT=$(RUN)/die/$$die OR_SEED=$(SEED) \
+	    DIE_DROUTE_END_ITER=$(DIE_DROUTE_END_ITER) \
 	    DIE_DESIGN=$${die}_die DIE_NETLIST=$(RUN)/plan/verilog/$${die}_die.v \
 	    DIE_PLACEMENT=$(STACK_DIR)/$$die.placement.json DIE_BUMPPLAN=$(STACK_DIR)/bumpplan.json \
 	    DIE_BUMPMAP=$(RUN)/plan/bumpmaps/$$die.bmap DIE_BUMP_LEF=$(BUMP_LEF) \
@@ -159,9 +167,15 @@ die-tops:
 	    openroad -exit -no_init -threads $(DIE_CORES) $(DIE_FLOW)/$$step.tcl \
 	      > $(RUN)/die/$$die/$$step.log 2>&1 \
 	      || { echo "die top $$die: $$step failed, see $(RUN)/die/$$die/$$step.log" >&2; exit 1; }; \
-	  done; \
-	  cat $(RUN)/die/$$die/route.summary; \
-	done
+	  done ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for die in $(DIES); do \
+	  echo "$$die:"; cat $(RUN)/die/$$die/route.summary 2>/dev/null || status=1; \
+	done; \
+	exit $$status
 
 # Flat STA, one session a die and corner
 STA_BUDGET_SOURCE = $(if $(wildcard $(RUN)/plan/baseline.json),--baseline $(RUN)/plan/baseline.json,--decisions $(RUN)/plan/decisions.json)

@@ -75,6 +75,9 @@ export HOLD_ECO_ROUNDS = 4
 # no new routing, so the swaps run once more on global-route parasitics.
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/post_grt.tcl
 
+# Final report
+export POST_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_report.tcl
+
 # Slew is repaired against estimated parasitics and never after detailed
 # routing, where long nets came out slower: 15% on a stack A lsu net, and 30%
 # on three lane_ft channel outputs of the d35569b planner run (125.6 ps).

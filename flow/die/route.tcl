@@ -61,6 +61,14 @@ write_db $out/2_1_groute.odb
 set seed [expr {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" ? $::env(OR_SEED) : 0}]
 set options [list -output_drc $out/drc.rpt -verbose 1]
 if {$seed} { lappend options -or_seed $seed }
+# A run may stop the router after a given number of passes; its markers are
+# then counted in route.summary like any others.
+if {[info exists ::env(DIE_DROUTE_END_ITER)] && $::env(DIE_DROUTE_END_ITER) ne ""} {
+  if {![string is integer -strict $::env(DIE_DROUTE_END_ITER)] || $::env(DIE_DROUTE_END_ITER) < 1} {
+    error "DIE_DROUTE_END_ITER must be a whole number of passes, not '$::env(DIE_DROUTE_END_ITER)'"
+  }
+  lappend options -droute_end_iter $::env(DIE_DROUTE_END_ITER)
+}
 detailed_route {*}$options
 
 # Antenna check of the die-top wires

@@ -46,3 +46,10 @@ bank_VSS_COLUMN = 1
 # 1148 slots of 1920 nm columns, so its pin slots stand in columns 1280 nm
 # apart (20 M7 tracks) under each bump row, about 1700 slots a tile.
 BASELINE_SLOT_COLUMN_NM = 1280
+
+# The baseline's die tops of stack B ran past 64 detailed-route passes
+# (compute die, 85 markers left after about six hours; memory die not done)
+# in the 0916587 run, so the baseline's detailed router of stack B stops after
+# 20 passes and its markers are counted as the baseline's. The planner's die
+# tops keep the router's own limit.
+BASELINE_DIE_DROUTE_END_ITER = 20
