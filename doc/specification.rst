@@ -303,9 +303,9 @@ capture hold share   ``hC = h - hL``
 
 A route is a candidate only when ``eL + eC <= A``. Each die's setup share is
 then split between the partitions on that die's part of the path in
-proportion to their part of the estimate, and its hold share in proportion to
-their part of the data-path estimate, the last partition in path order taking
-what rounding leaves of each. A hold share that went whole to the partition
+proportion to their part of the estimate, the last partition in path order
+taking what rounding leaves. Its hold share is split between the same
+partitions by the bounds given below. A hold share that went whole to the partition
 with the register could not be met there: a far link leaves that partition a
 setup share of about 200 ps, and the hold buffers for 60 ps at the fast corner
 take more than that at the slow one. A master that carries the same port path
@@ -346,9 +346,17 @@ Every written window is then at least the fixed delay wide at a register
 port or on a pass-through. The sum of the bounds
 of a die's stages on the path is that die's room. A die whose hold share is
 more than its room gives the excess to the other die. Each die's share is
-then split between its stages by data path as above, except that a stage
-whose part would go over its bound takes the bound, and the rest is split
-again over the die's other stages in the same way. With ratio 1, bank 0's
+then split between its stages in proportion to their bounds, the last stage
+in path order taking what rounding leaves. A stage that would go over its
+bound takes the bound, and the rest is split again over the die's other
+stages in the same way. A stage's bound is the hold that its setup window can
+pay for, so a pass-through with a narrow window takes little of the need and
+a register port with setup to spare takes most of it. Split by data path, as
+up to release 2.0's third stack B run, lane 0's long pass-through of bank
+0's response took most of the compute die's part inside a window that its
+hold buffers did not fit, and the ``lane_ft`` missed output hold at sign-off
+by 7.9 ps on ``ft_bank_rsp_flit_w0[27]`` while the ``lsu`` input behind it
+had over 400 ps of setup share. With ratio 1, bank 0's
 ``rsp_flit[11]`` keeps 57 ps (157 - 100), and the ``lsu`` takes the
 other 62 ps on its input, whose own setup share is 554 ps. The plan is
 refused, with the port and the figures named, when a smallest setup share is

@@ -45,10 +45,16 @@ std::vector<int> splitSetup(const Transfer& t, int d) {
   return shares;
 }
 
-// Hold share of every stage of one die, by data path, the last stage taking
-// what is left. A stage that would go over its bound takes the bound, and the
-// rest is split again over the other stages. The die's hold share must not
-// exceed the sum of the bounds.
+// Hold share of every stage of one die, in proportion to the stages' bounds,
+// the last stage taking what is left. A stage that rounding would take over
+// its bound takes the bound, and the rest is split again over the other
+// stages. The die's hold share must not exceed the sum of the bounds.
+//
+// The bound is what a stage's setup window can pay for in hold buffers, so a
+// pass-through with a narrow window takes little of the hold need and a
+// register port with setup to spare takes most of it. Split by data path, a
+// long pass-through of stack B's lane 0 took most of bank 0's response hold
+// inside a window too narrow for its buffers and missed hold at sign-off.
 std::vector<int> splitHold(const Transfer& t, int d, const std::vector<int>& bound) {
   const std::vector<Stage>& stages = t.stages[d];
   std::vector<int> shares(stages.size(), 0);
@@ -59,13 +65,13 @@ std::vector<int> splitHold(const Transfer& t, int d, const std::vector<int>& bou
     size_t last = stages.size();
     for (size_t k = 0; k < stages.size(); ++k) {
       if (held[k]) continue;
-      weight += stages[k].dataPath;
+      weight += bound[k];
       last = k;
     }
     int left = total;
     for (size_t k = 0; k < stages.size(); ++k) {
       if (held[k]) continue;
-      shares[k] = k == last || weight <= 0 ? left : int(std::floor(double(total) * stages[k].dataPath / weight));
+      shares[k] = k == last || weight <= 0 ? left : int(std::floor(double(total) * bound[k] / weight));
       left -= shares[k];
     }
     bool over = false;
