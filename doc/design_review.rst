@@ -430,7 +430,7 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        the plan is narrower than 25 ps on a pass-through or 60 ps at a
        register port.
      - ``tests/plan/test_budget_split.py`` on ``row_480ps`` (``row`` at
-       480 ps and 100 ps skew): ``test_bank_excess_held_on_the_lane_pass_through``,
+       480 ps and 100 ps skew): ``test_bank_excess_split_by_bounds_on_the_compute_die``,
        ``test_pass_through_windows``, ``test_register_hold_below_setup``,
        ``test_die_shares_follow_estimates`` and
        ``test_partition_shares_in_sdc``, the last two against the bounded

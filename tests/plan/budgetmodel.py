@@ -173,7 +173,7 @@ def split_share(parts, weight, key, total):
 
 
 def split_bounded(parts, total):
-    """Split a die's hold share by data path, each stage at most its bound.
+    """Split a die's hold share in proportion to its stages' bounds, each stage at most its bound.
 
     Stages that the split puts over their bound take the bound, and the rest
     is split again over the others. Returns the stages held at their bound.
@@ -182,7 +182,7 @@ def split_bounded(parts, total):
     held = []
     left = total
     while free:
-        split_share(free, "data", "hold", left)
+        split_share(free, "bound", "hold", left)
         over = [p for p in free if p["hold"] > p["bound"]]
         if not over:
             return held
@@ -254,10 +254,11 @@ class BudgetModel:
     """Every registered transfer of a finished plan, split by the budget rules.
 
     skews gives each signal's skew allowance, and without it every transfer
-    takes the bump plan's die_skew_ps.
+    takes the bump plan's die_skew_ps. ratio, when given, replaces the bump
+    plan's hold_corner_ratio.
     """
 
-    def __init__(self, plan, skews=None):
+    def __init__(self, plan, skews=None, ratio=None):
         self.plan = plan
         timing = plan.bumpplan["timing"]
         self.timing = timing
@@ -266,7 +267,7 @@ class BudgetModel:
         if len(periods) != 1:
             raise CheckError(f"clock periods differ: {periods}")
         self.period = periods.pop()
-        self.ratio = corner_ratio(timing)
+        self.ratio = corner_ratio(timing) if ratio is None else ratio
         self.tops = {die: netlist.DieTop(plan, die) for die in plan.exports}
         geometry = {die: Geometry(plan, die) for die in plan.exports}
         links = {link["name"]: link for link in plan.decisions["links"]}

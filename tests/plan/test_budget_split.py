@@ -1,4 +1,5 @@
 import json
+import math
 import re
 import shutil
 
@@ -339,18 +340,62 @@ def test_transfers_fit_at_the_route_limit(make_case, plan_case):
     assert not problems, "\n".join(problems)
 
 
-def held_stages(model, signal):
-    return [(instance, far is None) for instance, near, far in model.held.get(signal, [])]
+def written_stage(plan, model, side, part):
+    """Bound and hold share of one stage as its master's budget SDC writes them.
+
+    The bound comes from the written setup share, which is the smallest over
+    the master's copies, less the stage's fixed delay, times the corner ratio
+    and rounded down. The hold share is the largest over the copies, so it is
+    the stage's own only when no other copy or transfer uses the same line.
+    """
+    timing = plan.bumpplan["timing"]
+    cell, key = model.slot(side, part)
+    lines = written_sdc(plan)[cell][0]
+    if key[0] == "delay":
+        kind, port = key[1], key[2]
+        setup = model.period - lines[("delay", kind, "max", port)]
+        low = lines[("delay", kind, "min", port)]
+        hold = timing["hold_margin_ps"] - low if kind == "input" else -low
+        fixed = timing["register_delay_ps"]
+    else:
+        setup = lines[("path", "max") + key[1:]]
+        hold = lines[("path", "min") + key[1:]]
+        fixed = timing["feedthrough_delay_ps"]
+    return math.floor(budgetmodel.corner_ratio(timing) * (setup - fixed)), hold
 
 
-def test_bank_excess_held_on_the_lane_pass_through(planned):
-    """Bank 0's resp[1] hands hold to the compute die, where lane 0's pass-through would take most of it."""
+def own_line(model, side, part):
+    return len(model.shares()[model.slot(side, part)]) == 1
+
+
+def test_bank_excess_split_by_bounds_on_the_compute_die(planned):
+    """Bank 0's resp[1] hands hold to the compute die, which splits its share between lane 0's pass-through and
+    the lsu's input by their bounds. The lsu's input has the wider window and takes most of the share, although
+    the pass-through has the longer data path."""
     plan = planned("row_480ps")
     model = model_of(plan)
-    moved = model.moves.get("d2d_lsu0_resp[1]")
+    signal = "d2d_lsu0_resp[1]"
+    moved = model.moves.get(signal)
     assert moved and moved[0][:2] == ("u_bank0", "resp[1]"), f"bank 0's resp[1] gave no hold away: {moved}"
-    held = held_stages(model, "d2d_lsu0_resp[1]")
-    assert ("u_lane0", False) in held, f"lane 0's pass-through is not at its bound, only {held}"
+
+    side = model.transfers[signal].capture
+    lane, lsu = side.parts
+    assert side.die == "compute" and (lane["instance"], lsu["instance"]) == ("u_lane0", "u_lsu"), side.parts
+    assert lane["far"] is not None and lsu["far"] is None and own_line(model, side, lsu)
+
+    # Lane 0 comes first in path order, so its part is rounded down and the lsu takes the rest.
+    budget, = [b for b in plan.decisions["budgets"] if b["signal"] == signal]
+    share = budget["hold_min_ps"]["compute"]
+    lane_bound, _ = written_stage(plan, model, side, lane)
+    lsu_bound, lsu_hold = written_stage(plan, model, side, lsu)
+    lane_hold = share - lsu_hold
+    figures = f"die share {share} ps, lane 0 {lane_hold} of {lane_bound} ps, lsu {lsu_hold} of {lsu_bound} ps"
+    assert lane_hold == share * lane_bound // (lane_bound + lsu_bound), figures
+    assert 0 <= lane_hold <= lane_bound and lsu_hold <= lsu_bound, figures
+    assert lsu_bound > lane_bound and lsu_hold > lane_hold, figures
+
+    # By data path the pass-through would have gone over its bound, so the case tells the two rules apart.
+    assert lane["data"] > lsu["data"] and share * lane["data"] / side.data > lane_bound, figures
 
     problems = (window_problems(plan) + die_share_problems(plan, model) + sdc_problems(plan, model)
                 + hold_sum_problems(plan))
@@ -358,15 +403,37 @@ def test_bank_excess_held_on_the_lane_pass_through(planned):
 
 
 def test_register_excess_stays_on_its_die(planned):
-    """The lsu's cmd3 ports are held at their bound and the lanes take the rest, with nothing moved to bank 3."""
+    """The compute die's hold share of the lsu's cmd3 bits fits its room, so nothing is moved to bank 3. The
+    share is split over the lsu's port and the four lanes' pass-throughs by their bounds: the lsu's port, with
+    the widest window, takes the largest part but stays below its bound, the lanes take the rest, and no stage
+    goes over its bound."""
     plan = planned("chain_380ps")
     model = model_of(plan)
+    budgets = {b["signal"]: b for b in plan.decisions["budgets"]}
     for bit in range(3):
         signal = f"d2d_lsu3_cmd[{bit}]"
         assert signal not in model.moves, f"{signal}: hold moved between dies {model.moves[signal]}"
-        assert ("u_lsu", True) in held_stages(model, signal), f"{signal}: the lsu is not at its bound"
-        transfer = model.transfers[signal]
-        assert transfer.hold_launch > transfer.launch.parts[0]["hold"], f"{signal}: the lanes take no hold"
+        side = model.transfers[signal].launch
+        assert side.die == "compute"
+        assert [p["instance"] for p in side.parts] == ["u_lsu", "u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+        assert all(own_line(model, side, part) for part in side.parts), f"{signal}: a stage shares its line"
+
+        share = budgets[signal]["hold_min_ps"]["compute"]
+        stages = [written_stage(plan, model, side, part) for part in side.parts]
+        holds = [hold for _, hold in stages]
+        figures = f"{signal}: die share {share} ps, (bound, hold) of each stage {stages}"
+        assert sum(holds) == share, figures
+        assert all(0 <= hold <= bound for bound, hold in stages), figures
+        lsu_bound, lsu_hold = stages[0]
+        assert lsu_bound == max(bound for bound, _ in stages) and lsu_hold == max(holds), figures
+        assert all(hold > 0 for hold in holds[1:]), figures
+
+        # The share is below the die's room, and the lsu's port is never last in path order, so its part
+        # rounds down below its bound.
+        assert share < sum(bound for bound, _ in stages) and lsu_hold < lsu_bound, figures
+
+        # By data path the lsu's port would have gone over its bound.
+        assert share * side.parts[0]["data"] / side.data > lsu_bound, figures
 
     problems = (window_problems(plan, ("delay",)) + die_share_problems(plan, model) + sdc_problems(plan, model)
                 + hold_sum_problems(plan))
@@ -499,6 +566,37 @@ def largest_setup_share(out, plan):
     set_sdc_value(out / "sdc" / f"{cell}.budget.sdc", lambda found: found == line, lambda value: spoiled)
 
 
+def write_stage_holds(out, model, side, holds):
+    """Write other hold shares for the stages of one die's part of a transfer, each stage on a line of its own."""
+    changed = 0
+    for part, hold in zip(side.parts, holds):
+        cell, key = model.slot(side, part)
+        assert len(model.shares()[(cell, key)]) == 1, f"{cell} {key} is shared, so a change may not show"
+        if hold == part["hold"]:
+            continue
+        line, value = model.sdc_line(key, "min", hold)
+        set_sdc_value(out / "sdc" / f"{cell}.budget.sdc", lambda found: found == line, lambda old: value)
+        changed += 1
+    assert changed, "the spoiled shares are those of the plan"
+
+
+def hold_split_by_data_path(out, plan):
+    """Split the compute die's hold share of the lsu's cmd3[0] between its stages by data path."""
+    side = model_of(plan).transfers["d2d_lsu3_cmd[0]"].launch
+    parts = [dict(part) for part in side.parts]
+    budgetmodel.split_share(parts, "data", "hold", sum(p["hold"] for p in parts))
+    write_stage_holds(out, model_of(plan), side, [p["hold"] for p in parts])
+
+
+def hold_moved_to_a_pass_through(out, plan):
+    """Move 3 ps of the lsu's cmd3[1] hold share from its port to lane 0's pass-through."""
+    side = model_of(plan).transfers["d2d_lsu3_cmd[1]"].launch
+    holds = [p["hold"] for p in side.parts]
+    holds[0] -= 3
+    holds[1] += 3
+    write_stage_holds(out, model_of(plan), side, holds)
+
+
 # One tie-low output for the whole wrapper, as tried under an earlier rule
 TIE_CELL, TIE_OUT, TIE_PORT = "TIELOx1_ASAP7_75t_R", "L", "d2d_tie_lo"
 
@@ -606,6 +704,8 @@ SPOILERS = {
                                "\nset_output_delay 5 [get_ports {cmd3[0]}]\nset_output_delay")),
     "hold moved between dies": (
         "chain", die_share_problems, lambda out, plan: shift_hold(out, "d2d_lsu3_cmd[1]", -1, 1)),
+    "within-die hold split by data path": ("chain_380ps", sdc_problems, hold_split_by_data_path),
+    "hold moved from a register port to a pass-through": ("chain_380ps", sdc_problems, hold_moved_to_a_pass_through),
     "hold sum off": (
         "chain", hold_sum_problems, lambda out, plan: shift_hold(out, "d2d_lsu3_resp[0]", 1, 0)),
     "far link hold swapped": (

@@ -189,13 +189,24 @@ def test_ratio_one_is_the_default(unscaled):
 
 
 def test_whole_product_keeps_its_bound(planned):
+    """lane_ft's pass-throughs from ft_bank_cmd_w0[0] and [1] have a smallest setup share of 75 ps, so their bound
+    is exactly 29 ps (0.58 x 50). The compute die's share of each LSU command bit that crosses them is split by
+    that bound, and the 28 ps that 0.58 x 50 gives in binary floating point would split some bits otherwise."""
     plan = planned("row_800ps_ratio")
     plan.check_ok()
     lines, _ = written_sdc(plan)["lane_ft"]
-    for bit in (0, 1):
-        key = (f"ft_bank_cmd_w0[{bit}]", f"ft_bank_cmd_b[{bit}]")
+    keys = [(f"ft_bank_cmd_w0[{bit}]", f"ft_bank_cmd_b[{bit}]") for bit in (0, 1)]
+    for key in keys:
         assert lines[("path", "max") + key] == 75, key
-        assert lines[("path", "min") + key] == 29, f"{key}: set_min_delay {lines[('path', 'min') + key]}"
     model = model_of(plan)
     problems = die_share_problems(plan, model) + sdc_problems(plan, model)
     assert not problems, "\n".join(problems)
+
+    binary = budgetmodel.BudgetModel(plan, ratio=Fraction(0.58))
+    slots = {("lane_ft", ("path",) + key) for key in keys}
+    for found, bound in ((model, 29), (binary, 28)):
+        bounds = {part["bound"] for transfer in found.transfers.values() for side in transfer.sides()
+                  for part in side.parts if found.slot(side, part) in slots}
+        assert bounds == {bound}, f"ratio {float(found.ratio)!r}: bounds {bounds}"
+    assert die_share_problems(plan, binary) + sdc_problems(plan, binary), \
+        "the written figures agree with 28 ps bounds as well, so the case shows nothing"

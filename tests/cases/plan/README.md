@@ -34,12 +34,12 @@ Every lane link has a 4-bit read bus (bank to lane) and a 4-bit write bus, and t
 | `no_site_supply` | one lane, every site a VDD site | refused, no site |
 | `no_site_outside` | one empty tile between `lsu` and lane 0 | refused, no route for the LSU link |
 | `channels_all_used` | two lanes, lane 0 of its own master `lane_west`, one bank over lane 1 | LSU link fed through lane 0, and every copy uses every channel port it has |
-| `row_480ps` | both periods 480 ps, `die_skew_ps` 100 | plans, with hold held at its bound on bank 0's `resp` and on lane 0's response pass-through |
-| `chain_380ps` | as `chain` with both periods 380 ps | plans, with the `lsu`'s `cmd3` hold held at its bound and the rest on the lanes |
+| `row_480ps` | both periods 480 ps, `die_skew_ps` 100 | plans, with bank 0's `resp` at its bound and the rest of the hold need split between lane 0's response pass-through and the `lsu` by their bounds |
+| `chain_380ps` | as `chain` with both periods 380 ps | plans, with the compute die's hold share of the `lsu`'s `cmd3` split over the `lsu` and the four lanes by their bounds, and nothing handed to bank 3 |
 | `row_380ps` | both periods 380 ps, `die_skew_ps` 100 | refused, the hold need of an LSU command bit is beyond the bounds of its stages |
 | `row_350ps` | both periods 350 ps, `die_skew_ps` 100 | refused, no route of the LSU link to bank 2 fits the period |
 | `row_700ps_ratio` | both periods 700 ps, `die_skew_ps` 100, `hold_corner_ratio` 0.43 | plans, with hold handed from every lane bit's launch register and from most LSU bits to the other die, and lane pass-throughs and `lsu` command ports held at their bound |
-| `row_800ps_ratio` | both periods 800 ps, `die_skew_ps` 100, `hold_corner_ratio` 0.58 | plans, and lane 0 takes exactly the bound of 29 ps (0.58 x (75 - 25), where 75 ps is lane 2's setup share) on the `lane_ft` pass-throughs from `ft_bank_cmd_w0[0]` and `[1]` to its bond |
+| `row_800ps_ratio` | both periods 800 ps, `die_skew_ps` 100, `hold_corner_ratio` 0.58 | plans, and the `lane_ft` pass-throughs from `ft_bank_cmd_w0[0]` and `[1]` to the bond have a bound of exactly 29 ps (0.58 x (75 - 25), where 75 ps is lane 2's setup share), which enters the split of every LSU command bit that crosses them |
 | `lane_corners` | one R0 lane, the read bus alone, its registers at opposite tile corners on both dies, period 150 ps, `die_skew_ps` 20 | refused, a read port's setup share is below `register_delay` |
 
 The timing figures of every case are those of the base stack (bond 10 ps, hold margin 20 ps, 1 ps per um of wire, 25 ps a pass-through and 60 ps a register), and only the period, the skew allowance and the hold corner ratio change. The bump plans leave `hold_corner_ratio` out, so its default of 1 applies, except in the two `_ratio` cases. At a ratio of 1 neither of them has a bound that binds. In `lane_corners` the even read bits have their registers at the south-west corner of both masters (960, 960) nm and the odd bits at the north-east corner, so the mean register location of the bus lies over the middle of the bond overlap. The route check, made before the bits have sites, passes the link at 150 ps (2 x 60 + 10 + 20, with no wire) and refuses it at 149 ps, while each bit runs corner to corner on the two dies.
