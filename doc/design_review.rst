@@ -428,7 +428,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        (bound 39 - 25) and the ``lsu`` input at 61 ps. Lane 0's budget asks
        for ``set_min_delay 14`` within ``set_max_delay 39``, and no window of
        the plan is narrower than 25 ps on a pass-through or 60 ps at a
-       register port.
+       register port. Since fd36ac7 a die's share is split between its stages
+       by their bounds (row 22), and the same case gives lane 0's pass-through
+       9 ps (bound 14) and the ``lsu`` input 66 ps (bound 93).
      - ``tests/plan/test_budget_split.py`` on ``row_480ps`` (``row`` at
        480 ps and 100 ps skew): ``test_bank_excess_split_by_bounds_on_the_compute_die``,
        ``test_pass_through_windows``, ``test_register_hold_below_setup``,
@@ -462,7 +464,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        plan with the signal and both register ports named. Case ``chain`` at
        380 ps now plans with ``cmd3[0]`` at 21 ps on the ``lsu``, 15, 16, 17
        and 11 ps on lanes 0 to 3 and none on bank 3, and the ``lsu`` budget
-       writes ``set_output_delay -min -21``. Case ``row`` at 380 ps and
+       writes ``set_output_delay -min -21``. With the split by bounds of
+       fd36ac7 (row 22) the figures are 19, 15, 17, 18 and 11 ps, and
+       ``-19``. Case ``row`` at 380 ps and
        100 ps skew is refused with ``signal d2d_lsu0_cmd[0]: hold need 120
        ps exceeds the 82 ps that its stages can take within their bounds,
        from lsu.cmd0[0] in u_lsu to bank.cmd[0] in u_bank0``.

@@ -367,7 +367,14 @@ moved hold on 43 transfers of stack B, all from the response outputs of
 banks 0 and 1 (``rsp_flit`` and ``rsp_valid``) to the compute die. With the
 ratio of 0.43 the hold split differs from ratio 1 on 37 of stack A's 952
 transfers and on 125 of stack B's 1190 (planner rerun on the floorplan
-exports of the 0916587 runs). For every transfer ``hL + hC = s + hold_margin`` still holds.
+exports of the 0916587 runs, with the split by data path of that time). On
+the exports of stack B's fd36ac7 run, the split by bounds changes 302
+lines of the ``lsu`` budget and 278 of the ``lane_ft`` budget against the
+split by data path, and none of the ``bank``'s. The ``lane_ft``
+pass-throughs' minimum delays fall from 33.5 ps on average (59 ps at most,
+139 of 304 at 30 ps or more) to 24.9 ps (35 ps at most, 17 at 30 ps or
+more), and the ``lsu`` outputs' hold shares rise from 64.5 to 67.6 ps on
+average. For every transfer ``hL + hC = s + hold_margin`` still holds.
 
 The shares are written per port in ``sdc/MASTER.budget.sdc``:
 
