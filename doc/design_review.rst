@@ -38,6 +38,16 @@ than either stack has. The CI stack was not planned, and whether a bank
 block meets 57 ps of hold inside 157 ps of setup was not judged, because no
 block of stack B has been hardened with the bound yet.
 
+Row 22 comes from block sign-off of the third stack B run (ab47e0a), not from
+a review, and changed the hold split of "Budgets". Rows 23 to 26 come from a
+review of that change, which modelled the split from the specification
+alone, reproduced every hold window that the planner wrote on the stack A and
+stack B exports of the fd36ac7 runs (1202 and 1278 windows) and on eleven
+generator cases, and worked the far LSU link of stack B, a bank response
+through one pass-through, a single-stage bond and a master whose copies see
+very different setup shares. It found no fault in the sums, the bounds, the
+clamping or the refusals.
+
 The fixes of rows 19 to 21 bound the hold share of every stage, pass-throughs
 included, and refuse a plan that does not fit. We reran the fixed planner
 with the stack flow's arguments on the exports and clock files of the
@@ -524,3 +534,81 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ps with no refusal, which the expected failure
        ``test_transfers_fit_at_the_route_limit`` lists (see the known
        issues).
+   * - 22
+     - Inside one die the hold share went to the stages by data path, so a
+       long pass-through took most of it whatever its window. Third stack B
+       run (ab47e0a): bank 0's response hold, moved to the compute die by the
+       bound, went mostly to lane 0's pass-through (``set_min_delay 50``
+       within ``set_max_delay 147`` on ``ft_bank_rsp_flit_b[27]`` to
+       ``ft_bank_rsp_flit_w0[27]`` when the fd36ac7 exports are planned with
+       the split by data path), while the
+       ``lsu`` input behind it had 400 to 700 ps of setup share. The
+       ``lane_ft`` missed output hold at sign-off by 7.9 ps on that path
+       (15 of 375 endpoints).
+     - medium
+     - Each die's share is split between its stages in proportion to their
+       bounds, the last in path order taking the rounding, a stage over its
+       bound clamped and the rest split again. The same path now gets
+       ``set_min_delay 22``; the ``lane_ft`` pass-throughs' minimum delays
+       fall from 33.5 to 24.9 ps on average and from 59 to 35 ps at most, and
+       the ``lsu`` outputs' hold shares rise from 64.5 to 67.6 ps on average.
+     - ``tests/plan/test_budget_split.py``:
+       ``test_bank_excess_split_by_bounds_on_the_compute_die`` (lane 0 9 of
+       its 14 ps bound, the ``lsu`` input 66 of 93) and
+       ``test_register_excess_stays_on_its_die``, against the split of
+       ``tests/plan/budgetmodel.py``, with two planted splits by data path
+       that the model refuses: passing; both fail on the planner of
+       c1a625d. Block sign-off of the fourth stack B run: see row 23.
+   * - 23
+     - A pass-through at its bound cannot reach the block flow's hold target.
+       The block can give a path at most ``r (S - 15)`` of hold inside its
+       15 ps setup margin, and repairs hold to 20 ps over the budget, while
+       the bound is ``floor(r (S - 30))``, so a pass-through at its bound
+       keeps about 6.5 ps at repair, less than the 12 ps that routing has
+       taken. A register port at its bound keeps about 18 ps, because the
+       flop's own clock-to-output covers the ``register_delay`` the bound
+       takes off. Case ``row`` at 700 ps with the ratio: ``lane_ft``
+       ``ft_bank_cmd_w1[0]`` to ``e0[0]`` is written ``set_max_delay 98``,
+       ``set_min_delay 31``, its bound, against at most 35.7 ps that the
+       block can give. On stack A (fd36ac7 exports) lane 3's
+       ``ft_bank_lsu_ready_w0`` takes 6 of its 11 ps bound inside 57 ps,
+       12.1 ps to spare at repair, while the ``lsu`` port of the same
+       transfer has about 64 ps. Stack B's narrowest pass-through keeps 24 ps.
+     - medium
+     - None in release 2.0. The fix (a pass-through bound of
+       ``floor(r (S - 15)) - 20``, never below 0) needs the block flow's
+       margins as inputs of the plan, which the bump plan does not carry, and
+       it moves every split with a pass-through. Listed in the known issues.
+     - Block sign-off of the ``lane_ft`` of the fourth stack B run and of
+       stack A after the drop (fd36ac7): see the known issues.
+   * - 24
+     - ``hold_corner_ratio`` is the flop's fast-over-slow delay (0.43), but
+       the bound argues from hold buffers, whose ratio is 0.38 on the
+       installed libraries with the derates (BUFx2 10.62 / 27.84 ps, HB1xp67
+       and BUFx4 0.38 as well, OpenSTA on the SS and FF Liberty). The bound
+       overstates what padding gives by ``0.05 (S - fixed)``, 2.5 to 7 ps on
+       stack B's bank outputs at their bound.
+     - low
+     - None in release 2.0. With 0.38 every window of stack B still keeps at
+       least 15.8 ps over what its block can give, by the same model. The
+       ratio's derivation in "Budgets" names the flop.
+     - Not covered by a test; the figures come from the review's own model.
+   * - 25
+     - The rounding of a die's hold split lands on the last stage in path
+       order, which on the launch die is the pass-through at the bond,
+       usually the narrowest window. Stack A ``d2d_lsu3_cmd_flit[0]``: 101 ps
+       over bounds 47, 79, 79, 73 and 12 ps is 16.4, 27.5, 27.5, 25.4 and
+       4.2 ps exactly, and is written 16, 27, 27, 25 and 6 ps, so lane 3
+       takes 1.8 ps more than its part.
+     - low
+     - None in release 2.0; largest-remainder rounding would fix it and
+       changes every split again.
+     - Not covered by a test.
+   * - 26
+     - The specification's example of the bound (bank 0's ``rsp_flit[11]``
+       keeps 57 ps, the ``lsu`` 62 ps) sums to 119 ps, while the skew table
+       gives 104 ps on that link, so ``hL + hC`` would be 124 ps. The example
+       was worked on the 0916587 exports, with 99 ps of skew.
+     - low
+     - The example names the exports and the skew it was worked with.
+     - Not recomputed by ``make spec-check``.

@@ -313,7 +313,8 @@ in several instances takes the smallest setup share and the largest hold share
 of any of them.
 
 Those two can come from different copies, and then the window between them
-can close. In stack B the bank's ``rsp_flit`` outputs of bank 0 bond over
+can close. In stack B (exports of the 0916587 run, 99 ps of skew on this
+link with the 10 ps uncertainty of that time) the bank's ``rsp_flit`` outputs of bank 0 bond over
 the ``lsu``, right beside its registers, so bank 0 takes almost the whole
 hold need (118 ps), while bank 4's copy of the same port sends its data four
 lanes west and keeps a setup share of 157 ps. No block can be padded to
@@ -356,7 +357,7 @@ up to release 2.0's third stack B run, lane 0's long pass-through of bank
 0's response took most of the compute die's part inside a window that its
 hold buffers did not fit, and the ``lane_ft`` missed output hold at sign-off
 by 7.9 ps on ``ft_bank_rsp_flit_w0[27]`` while the ``lsu`` input behind it
-had over 400 ps of setup share. With ratio 1, bank 0's
+had over 400 ps of setup share. With ratio 1 and the 0916587 exports, bank 0's
 ``rsp_flit[11]`` keeps 57 ps (157 - 100), and the ``lsu`` takes the
 other 62 ps on its input, whose own setup share is 554 ps. The plan is
 refused, with the port and the figures named, when a smallest setup share is
