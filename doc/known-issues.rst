@@ -256,20 +256,21 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI is over the 20 minutes aimed at whenever other runs share the machine.
-At 995ba94 it took 26 minutes 23 seconds beside a stack A run, and at
-51f6163 31 minutes beside two block runs. ``make ci-stack`` sets the pace
-(1566 s and 1837 s of its own), with ``make mutants`` (1023 s and 1227 s)
-beside it. The
-1922 s reported for ``ci-stack`` at 77ba057 was the foreground's time, since
-the runner took a background target's end when it waited for it; its own
-log had closed after 1539 s, against 1057 s at 5b98394. No commit between
-those explains the growth. Every OpenROAD step of the reduced stack now
-spends 19 to 22 s reading its Liberty files, against about 12 s recorded
-earlier, which points to a slower machine but was not proven. Steps that
-would shorten it and were not tried: cores split by block load in place of
-an even split, both die tops routed at once, and the block run started from
-the floorplan stage's database.
+CI runs under the 20 minutes aimed at only on an otherwise idle machine. At
+af9103b it took 15 minutes 9 seconds from a clean clone with an empty HOME,
+with nothing but two short timing reads beside it: ``make ci-stack`` set the
+pace at 894 s (591 s hardening the three CI blocks side by side, 111 s for
+their floorplans, 110 s for the two die tops one after the other), with
+``make mutants`` (670 s) beside it and the foreground targets done after
+about 9 minutes. Beside full-size runs it takes longer: 26 minutes 23
+seconds at 995ba94, 31 minutes at 51f6163 and 44 minutes 46 seconds at
+ac97f0c. The gain from 26 minutes came from running the planted bugs beside
+the reduced stack instead of after it. The die tops of a run are now routed
+side by side. Not tried: cores split by block load in place of an even
+split, one Liberty read per process, and starting the block run from the
+floorplan stage's database. When last measured, before this run, every
+OpenROAD step of the reduced stack spent 19 to 22 s reading its Liberty
+files; that was not measured again.
 
 The planted-bug area of the budget SDC writer cannot plant a wrong figure.
 The lines that print a budget figure offer no target to any operator, so a
@@ -284,37 +285,40 @@ first on PATH.
 Stack B and the netlist drop
 ----------------------------
 
-The routed clock check misses on stack B after three attempts. The first
-run, planned with stack A's trees, passed it. With B's own trees (lane link
-allowances 89 to 92 ps, 12 ps narrower) the second and third runs missed by
-2.7 and 2.6 ps on ``d2d_lane2_bank_ready`` (89 ps allowed, 91.6 routed), and
-324 of 1190 transfers exceed their allowance. The banks arrive 7.8 to
-13.1 ps later than the floorplan estimate at the slow corner (bank 2: 194.0
-estimated, 207.1 routed), more than the 10 ps uncertainty, while the lanes
-and the ``lsu`` are within 3 ps. The bank trees of the budgets these runs gave
-are longer than the 153.0 ps measured on the first run's banks. The fix that
-follows from the rule of the uncertainty (the worst estimate error against
-the routed dies of the run that gave the figures) is to take stack B's trees
-and uncertainty from the third run's routed blocks; it was not run.
+The routed clock check of stack B passes in the fourth run (fd36ac7), with
+5.5 ps to spare on ``d2d_lane2_bank_ready`` (94 ps allowed, 88.5 routed).
+The second and third runs had missed it by 2.7 and 2.6 ps with a 10 ps
+uncertainty, because the banks arrived 7.8 to 13.1 ps after the floorplan
+estimate. The fourth run takes 15 ps, and its banks still arrive 3.7 to
+8.9 ps late at the slow corner. ``make tree-figures`` on the fourth run's
+routed blocks gives trees within 1.4 ps of the file's figures (``lsu``
+164.9, lane 148.7, bank 151.9 ps at the slow corner, against 166.3, 149.7
+and 153.0), so the banks' lateness lies in the die-level part of the
+estimate (the memory die's entry, its clock wire and the ramp at the bank
+clock pins), which was not traced further. The margin rests on the
+uncertainty.
 
-The planner's stack B ``lsu`` misses setup at block level by 13.1 ps (TNS
--15.7 ps, two endpoints) on ``cmd_flit[116]``, whose budget asks 42 ps of
-hold within a 340 ps setup share. The block's hold repair, working to its
-20 ps hold margin, put two BUFx2 hold buffers on the flop's long output
-wire, which cost 71.5 and 52.9 ps at the slow corner against the 30 ps the
-hold ECO assumes. At die level the same port meets setup (flat STA of the
-compute die, +63.4 ps worst interface setup at slow). The second attempt's
-``lsu`` missed by 8.2 ps on ``cmd_flit[115]`` with the same budget.
-
-At block sign-off the same ``lsu`` misses output setup by 8.1 ps on
-``cmd_flit[116]``, and the planner's stack B ``lane_ft`` misses output hold
-by 7.9 ps on the pass-through to ``ft_bank_rsp_flit_w0[27]`` (15 of 375
-endpoints, 47.5 ps in all), while its final ORFS report shows no hold
-below +10.4 ps on its worst three paths. The corner-scaled bound moved
-bank 0's response hold to the compute die, and the split by data path put
-most of it on lane 0's pass-through, as design review row 19 describes for
-the unscaled bound. The two timers' disagreement on the lane's pass-through
-hold was not traced.
+Block sign-off of stack B misses after three attempts, by small amounts on
+one endpoint each. In the fourth run (fd36ac7) the ``lane_ft`` passes
+timing, the ``lsu`` misses output setup by 0.4 ps on ``cmd_flit[41]`` (1 of
+266 endpoints) and the ``bank`` misses hold by 1.5 ps on the bond input
+``cmd_valid`` (1 of 2352). The second run's ``bank`` had missed hold by
+43.6 ps, fixed by the corner ratio; the third run's ``lane_ft`` had missed
+output hold by 7.9 ps on a pass-through, fixed by splitting a die's hold
+between its stages by their bounds (design review row 22), and its ``lsu``
+setup by 8.1 ps. The ``lsu``'s miss comes from its hold repair: the split by
+bounds gives ``cmd_flit[41]`` 85 ps of hold (68 ps split by data path)
+inside 458 ps of setup, and six BUFx2 hold buffers cost 252 ps at the slow
+corner, a fast-to-slow ratio well under the 0.43 the bound assumes (row
+24). The ``bank``'s miss is a bond input whose capture flop clocks 17 ps
+after the reference register, where routing took the 20 ps hold margin that
+repair had left. Both would need a hold and setup ECO after detailed
+routing on extracted parasitics. One was written and tried on a copy of the
+``bank`` in a session of its own, where the incremental detailed route
+stopped with guide errors on untouched nets, and it did not go into the
+flow. A split that counts each stage's own delay towards its hold share
+before dividing the rest by bounds would also ease the ``lsu``'s outputs;
+it was not built.
 
 The planner's bank of stack A after the drop (0916587, before the corner
 ratio) misses output hold at block sign-off by 2.8 ps on ``rsp_flit[18]``
@@ -370,8 +374,14 @@ The planner's blocks pass block sign-off's timing with little hold to spare
 on their interface ports. In the 5518ed9 run the ``bank``'s worst is output
 hold on ``rsp_flit[9]`` at +0.7 ps (output minimum delay 57 ps), and the
 ``lane_ft``'s is +1.4 ps on the pass-through to ``ft_bank_cmd_flit_b[3]``.
-The final ORFS report of the same ``bank`` reads -1.2 ps on ``rsp_flit[9]``
-(TNS -2.5 ps), so the flow's hold repair stops within about 2 ps of the
+The final ORFS report of the same ``bank`` read -1.2 ps on ``rsp_flit[9]``
+(TNS -2.5 ps). The stock final report reads the block's SPEF once without a
+corner, which leaves the fast corner on other parasitics. Read once for each
+corner, the same SPEF gives sign-off's figures exactly on the CI ``bank``
+(18.46 ps worst hold, against 16.04 ps with one read; run record "Block
+flow: the final report's parasitics"), and the block flow now writes its
+final report that way. The 5518ed9 ``bank`` was not read again. The flow's
+hold repair stops within about 2 ps of the
 budget on these ports, and the hold ECO finds no buffer that fits within
 the 15 ps setup margin. A change of a few ps in a port's minimum delay
 decides the verdict: with the 20 ps uncertainty of the f0b8701 run the same
