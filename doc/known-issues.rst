@@ -419,7 +419,15 @@ at all, the planner's lane came out at +233.0 ps on the same two endpoints
 of element 0 and the baseline's at +264.6 ps, while their product endpoints
 differed by only 2.7 ps on average. The budgets are therefore not the cause,
 and what remains is the pin placement under the bumps and the planner's
-feedthrough wrapper; which of the two it is has not been measured. The planner's ``lsu`` came out 55.4 ps below the baseline's at
+feedthrough wrapper. Hardened from one netlist and wrapper at c1a625d with no
+budget, the planner's lane gave +196.0 ps with its own pins and +226.3 ps
+with the stock pin placer, and element 0's product path 51 ps more, in its
+data path, with the same clock skew (run record "The planner lane's
+internal cost: pins or wrapper"). The cost therefore lies in the pins under
+the bumps, which the request asks for, and not in the wrapper. A choice of
+bump sites that keeps a lane's pins off its multiply stage was not built.
+Each figure is one run, and the same hardening with the planner's pins gave
++233.0 ps at 64c7e0d, 37 ps from this run's, which is not explained. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the
 die's figure. About 46 ps of it are two hold buffers that the hold repair
 after the tree put on its worst setup path, for an internal hold path into

@@ -178,6 +178,14 @@ outputs of the d35569b planner run came out 30% slower and ended at up to
 
 Routing uses M2 to M7 only. M8 and M9 belong to the die top.
 
+The final report is written a second time by `final_report.tcl`
+(`POST_FINAL_REPORT_TCL`), after the block's SPEF is read once for each
+corner. The stock report reads it once without a corner, and its fast corner
+then times the ports on other parasitics than sign-off's (run record "Block
+flow: the final report's parasitics"). Repair itself still works on
+placement and global-route estimates, so the report shows what routing took
+and nothing mends it.
+
 ## Views
 
 `write_views.tcl` writes `NAME_slow.lib` and `NAME_fast.lib` in two separate

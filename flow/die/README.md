@@ -246,6 +246,13 @@ routing stops the measurement.
 | `make noise-a`, `make noise-planner-a` | the baseline's and the planner's lane rebuilt at clock uncertainties of 8, 9, 11 and 12 ps, each timed flat in the reference run's die tops, and the spread of internal timing over them |
 | `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
 
+`make die-tops` routes the dies of a run side by side, each on `DIE_CORES`
+threads. `DIE_DROUTE_END_ITER` stops the detailed router after that many
+passes and leaves the rest of its markers in `route.summary`. A stack sets
+it for its baseline with `BASELINE_DIE_DROUTE_END_ITER` in its `flow.mk`;
+stack B does, at 20 passes, because its baseline's die tops had not
+converged after 64 passes and about six hours.
+
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every
 block and die top, which leaves this OpenROAD's result unchanged.
