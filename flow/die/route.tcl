@@ -1,4 +1,8 @@
 # Die-top signal routing on M8 and M9
+set pass_limit [expr {[info exists ::env(DIE_DROUTE_END_ITER)] ? $::env(DIE_DROUTE_END_ITER) : ""}]
+if {$pass_limit ne "" && (![string is integer -strict $pass_limit] || $pass_limit < 1)} {
+  error "DIE_DROUTE_END_ITER must be a whole number of passes, not '$pass_limit'"
+}
 set platform $::env(PLATFORM_DIR)
 set out $::env(DIE_OUT)
 read_db $out/1_floorplan.odb
@@ -63,12 +67,7 @@ set options [list -output_drc $out/drc.rpt -verbose 1]
 if {$seed} { lappend options -or_seed $seed }
 # A run may stop the router after a given number of passes; its markers are
 # then counted in route.summary like any others.
-if {[info exists ::env(DIE_DROUTE_END_ITER)] && $::env(DIE_DROUTE_END_ITER) ne ""} {
-  if {![string is integer -strict $::env(DIE_DROUTE_END_ITER)] || $::env(DIE_DROUTE_END_ITER) < 1} {
-    error "DIE_DROUTE_END_ITER must be a whole number of passes, not '$::env(DIE_DROUTE_END_ITER)'"
-  }
-  lappend options -droute_end_iter $::env(DIE_DROUTE_END_ITER)
-}
+if {$pass_limit ne ""} { lappend options -droute_end_iter $pass_limit }
 detailed_route {*}$options
 
 # Antenna check of the die-top wires

@@ -382,6 +382,16 @@ def test_swapped_channel_is_caught(work, out):
     assert gold != rewritten_connectivity(work, out, broken), "a swapped channel passed the connectivity check"
 
 
+def test_route_pass_limit_is_refused(work, out):
+    route = os.path.join(ROOT, "flow", "die", "route.tcl")
+    for limit in ("twenty", "0", "-3"):
+        env = dict(os.environ, DIE_DROUTE_END_ITER=limit, DIE_OUT=work, PLATFORM_DIR=work)
+        result = run(["openroad", "-exit", "-no_init", route], env=env)
+        message = f"DIE_DROUTE_END_ITER must be a whole number of passes, not '{limit}'"
+        assert result.returncode != 0 and message in result.stdout + result.stderr, \
+            f"route.tcl took a pass limit of {limit!r}: exit {result.returncode}"
+
+
 def test_swapped_bumps_are_caught(work, out):
     broken = os.path.join(work, "swapped")
     shutil.copytree(out, broken)
