@@ -313,49 +313,51 @@ corner, a fast-to-slow ratio well under the 0.43 the bound assumes (row
 24). The ``bank``'s miss is a bond input whose capture flop clocks 17 ps
 after the reference register, where routing took the 20 ps hold margin that
 repair had left. Both would need a hold and setup ECO after detailed
-routing on extracted parasitics. One was written and tried on a copy of the
-``bank`` in a session of its own, where the incremental detailed route
-stopped with guide errors on untouched nets, and it did not go into the
+routing on extracted parasitics. One was written and tried twice on the
+fourth run's ``bank``: on a copy of the routed database in a session of its
+own, where the incremental detailed route stopped with guide errors on
+untouched nets, and as the flow's ``POST_DETAIL_ROUTE_TCL`` on a fresh
+hardening of the same block, where its one buffer left the worst hold at
+-0.2 ps and the flow then stopped with unrouted nets. It did not go into the
 flow. A split that counts each stage's own delay towards its hold share
 before dividing the rest by bounds would also ease the ``lsu``'s outputs;
 it was not built.
 
-The planner's bank of stack A after the drop (0916587, before the corner
-ratio) misses output hold at block sign-off by 2.8 ps on ``rsp_flit[18]``
-(5 of 137 endpoints), and its final ORFS report reads -2.0 ps. Its
-``lane_ft`` has one pin over the slew limit at sign-off
-(``ft_bank_cmd_flit_e2[19]``, 120.9 of 120 ps). Flat STA of both dies
-meets every bond port. The corner ratio moves hold off the bank's response
-outputs in stack A too, but that run did not finish.
+Stack A after the drop was planned again at fd36ac7 (the corner ratio, the
+split by bounds) by replaying a plan-only run of that commit. Every bond
+port meets both corners and the clock check passes (1.7 ps to spare). Its
+blocks meet setup and hold in their own final reports (``lsu`` +15.4 /
++6.3, ``lane_ft`` +12.6 / +10.8, ``bank`` +15.5 / +10.6 ps). Its baseline
+was not rebuilt: the figures it is judged against are those of the
+0916587 drop baseline, from the same baseline flow. The memory die's
+internal setup is 35.5 ps behind that baseline's (+374.5 against
++410.0 ps), with no die-level rerun noise of the memory die measured, so
+that bar is not judged.
 
 Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
 29 M7 shorts between VSS and tie-low pins (``west2_fwd_tie[32]`` at 52.752,
-1.440 um and others). Its 1280 nm slot columns put pins on the M7 tracks of
-the supply straps, which the router then shorts. The baseline's ``lsu`` and
-``bank`` pass.
+1.440 um and others), at 0916587. Its 1280 nm slot columns put pins on the
+M7 tracks of the supply straps, which the router then shorts. The
+baseline's ``lsu`` and ``bank`` pass. The c1a625d rebuild gave the same
+block figures and was not judged again.
 
-The baselines' die tops of stack B did not finish routing within the
-session. Before the drop the compute die finished with 85 DRC violations
-after 64 passes and the memory die was still routing; after the drop the
-compute die was past its 40th pass with over 500 violations. Stack B's
-internal and DRC bars and the baseline's die-level timing are therefore not
-judged. The length bar of stack B is judged against the baseline's compute
-die alone (240,219 um against the planner's 108,341 um on both dies), which
-understates the baseline.
+Stack B's baseline die tops do not converge. At 0916587 the compute die
+had 85 markers after 64 passes (about six hours) and the memory die had not
+finished. The baseline of c1a625d stops the router after 20 passes and
+leaves 108 markers on the compute die and 7 on the memory die, which count
+as the baseline's and are no bar of the planner's. The baseline of stack B
+after the drop was not rebuilt in this release, so stack B after the drop
+has no baseline figure at die level and its internal, DRC and length bars
+are not judged.
 
 Stack B's rerun noise was not measured. ``make noise-b`` rebuilds the
 baseline's lane four times, which did not fit beside the release runs, so
 B's internal bar is judged against stack A's measured spread (20.6 ps over
 five baseline runs), a stand-in and not B's own figure.
 
-Stack A after the drop comes from the 0916587 run, which planned with a hold
-bound of ratio 1. The run with the corner-scaled bound (ab47e0a) was stopped
-in detailed route, because nine block routers and three die routes had
-pushed the machine 15 GB into swap. On the 0916587 exports the scaled bound
-changes the hold split of 37 of stack A's 952 transfers, so the release's
-planner would write a different stack A plan from the one that was judged.
-Stack A before the drop has not been rerun with any 2.0 planner; its figures
-are release 1.3's.
+Stack A before the drop has not been rerun with any 2.0 planner. Its
+figures are release 1.3's, and the 2.0 planner writes a different stack A
+plan (the corner ratio and the split by bounds move its hold shares).
 
 Three routers of one run at a time is what this 47 GB machine holds with
 room to spare. One block's detailed router peaks at 6 to 7.4 GB, and nine of
