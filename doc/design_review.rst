@@ -558,7 +558,8 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ``test_register_excess_stays_on_its_die``, against the split of
        ``tests/plan/budgetmodel.py``, with two planted splits by data path
        that the model refuses: passing; both fail on the planner of
-       c1a625d. Block sign-off of the fourth stack B run: see row 23.
+       c1a625d. Block sign-off of the fourth stack B run (fd36ac7): the
+       ``lane_ft`` passes its 19 checks.
    * - 23
      - A pass-through at its bound cannot reach the block flow's hold target.
        The block can give a path at most ``r (S - 15)`` of hold inside its
@@ -579,8 +580,10 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ``floor(r (S - 15)) - 20``, never below 0) needs the block flow's
        margins as inputs of the plan, which the bump plan does not carry, and
        it moves every split with a pass-through. Listed in the known issues.
-     - Block sign-off of the ``lane_ft`` of the fourth stack B run and of
-       stack A after the drop (fd36ac7): see the known issues.
+     - Block sign-off of the ``lane_ft`` (fd36ac7): the fourth stack B run's
+       passes its 19 checks, and those of stacks A and B after the drop meet
+       hold and miss one slew pin each (120.2 and 124.2 ps against 120). Not
+       covered by a test.
    * - 24
      - ``hold_corner_ratio`` is the flop's fast-over-slow delay (0.43), but
        the bound argues from hold buffers, whose ratio is 0.38 on the
