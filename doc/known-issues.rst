@@ -323,6 +323,18 @@ flow. A split that counts each stage's own delay towards its hold share
 before dividing the rest by bounds would also ease the ``lsu``'s outputs;
 it was not built.
 
+After the drop (fd36ac7) block sign-off misses on both stacks. Each
+``lane_ft`` has one pin over the 120 ps slew limit (stack A
+``ft_bank_cmd_flit_e2[19]`` at 120.2 ps, the same pin as at 0916587; stack B
+``ft_bank_rsp_flit_w3[27]`` at 124.2 ps), because slew is repaired with a
+30% margin before detailed routing and never after it. Stack B's ``lsu``
+misses output setup by 7.2 ps on ``cmd_flit[48]`` (2 of 266 endpoints) and
+setup by 4.4 ps on the input path ``rsp_flit[4]``, and its own final report
+reads -9.9 ps setup and -1.5 ps hold. Stack A's ``lsu`` and ``bank`` and
+stack B's ``bank`` pass. So the planner's blocks do not yet meet hold in
+their own final reports everywhere: the stack B ``bank`` (-0.2 ps) and the
+stack B ``lsu`` after the drop (-1.5 ps) miss, the rest meet it.
+
 Stack A after the drop was planned again at fd36ac7 (the corner ratio, the
 split by bounds) by replaying a plan-only run of that commit. Every bond
 port meets both corners and the clock check passes (1.7 ps to spare). Its
