@@ -85,86 +85,91 @@ stacks from the committed files.
 
 Release 2.0 adds stack B (eleven instances, the memory die eight pitches
 west) and the netlist drop that adds SECDED check bits to every lane link,
-with replay of the earlier plan. It is not met on every bar. The planner
-meets the timing bar at die level on all three arrangements, and every
-bump mates, but the routed clock check misses on stack B by 2.6 ps, the
-planner's stack B `lsu` misses setup at block level and its `lane_ft` misses hold at sign-off, stack A after the drop
-misses output hold at block sign-off by 2.8 ps, and the baselines of stack B
-were still routing their die tops when these figures were taken, so the
-memory die's internal bar of stack B is not judged, and its length bar is judged
-against the baseline's compute die alone. Each miss is in
-`doc/known-issues.rst` with its cause.
+with replay of the earlier plan. It is not met on every bar. On stack B,
+stack B after the drop and stack A after the drop every bump mates, every
+bond port meets setup and hold at both corners on both dies, the routed
+clock check passes, the die tops route clean and both dies equal their RTL.
+Block sign-off misses on stack B by 0.4 ps (the `lsu`'s setup on one
+output) and 1.5 ps (the `bank`'s hold on one bond input) after three
+attempts, and after the drop it misses on the `lsu` of stack B (setup, 7.2 ps) and on one `lane_ft` slew pin of each stack (124.2 and 120.2 ps against 120). Stack B's internal setup is @@NOISE@@. Stack B after
+the drop has no rebuilt baseline, so its internal and length bars are not
+judged. Each miss is in `doc/known-issues.rst` with its cause.
 
 ### Runs behind the figures
 
 | arrangement | planner | baseline |
 |---|---|---|
-| stack B | `make planner-b` at ab47e0a, the third attempt (run record "Second run of stack B" for the second) | `make release-b` at 0916587, its `lane_ft` rerun after an out-of-memory kill |
-| stack B after the drop | `make drop-planner-b` at ab47e0a, replaying the ab47e0a plan | `make release-drop-baseline-b` at 19d70a9, keeping the 0916587 `lsu` |
-| stack A after the drop | `make drop-planner-a` at 0916587, replaying a plan-only run of the same commit | `make drop-baseline-a` at 0916587 |
+| stack B | `make planner-b` at fd36ac7, the fourth attempt (run record "Fourth run of stack B") | `make release-baseline-b` at c1a625d (run record "Stack B's baseline at c1a625d"), and `make noise-b` in the same clone |
+| stack B after the drop | `make drop-planner-b` at fd36ac7, replaying the fd36ac7 plan | not rebuilt |
+| stack A after the drop | `make drop-planner-a` at fd36ac7, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-a` at 0916587, the same baseline flow |
 
 Each run started in a clean clone of its commit with an empty build folder.
-The ab47e0a clone linked the baseline runs of the other two clones for its
-comparisons, and block sign-off and die equivalence of every run were run
-from it. No release target ran from start to end: `make release-b` was
-stopped before its last sign-off stages, and `make rebuild-all` was not run.
-Stack A before the drop was not rerun and keeps release 1.3's figures.
-Stack A after
-the drop was planned before the hold bound was scaled by the corner ratio;
-its rerun at ab47e0a was stopped in detailed route for memory (run record
-"Netlist drop at full size on stacks A and B"). The later commits change
-documents and run records only, apart from ac97f0c, which rounds the scaled
-bound and writes the same figures for stacks A and B.
+The fd36ac7 stack B clone linked the c1a625d baseline for its comparisons.
+Block sign-off and die equivalence of each planner run ran in its own
+clone. The commits between c1a625d and fd36ac7 change only the planner's
+hold split and documents, so the baseline is the same at both. No release
+target ran from start to end: `make release-b` was stopped after a few
+minutes and its two halves were run apart, and `make rebuild-all` was not
+run. Stack A before the drop was not rerun and keeps release 1.3's figures.
+Later commits change documents, run records, pictures, a die-route input
+check and its test.
 
 ### Bars of the request
 
 | bar | arrangement | baseline | planner | state |
 |---|---|---|---|---|
 | every bump mates (`d2dcheck` on the written assembly, `read_3dbx`) | B | mates by construction | 2172 of 2172 matched, 4344 compared, 0 differing, `check_3dblox` 0 markers | met |
-| | B after the drop | mates by construction | 2252 of 2252, 4504 compared, 0 differing | met |
-| | A after the drop | mates by construction | 1802 of 1802, 3604 compared, 0 differing | met |
+| | B after the drop | mates by construction | 2252 of 2252, 4504 compared, 0 differing, 0 markers | met |
+| | A after the drop | mates by construction | 1802 of 1802, 3604 compared, 0 differing, 0 markers | met |
 | bump over pin on the routed blocks and dies | B | not measured | 4269 of 4269 before and after routing | met |
-| | B after the drop | not measured | 4461 of 4461 | met |
+| | B after the drop | not measured | 4461 of 4461 before and after routing | met |
 | | A after the drop | not measured | 3801 of 3801 | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute die: 265 bond ports fail at slow (setup -619.5 ps), 4 at fast (-65.2 ps); memory die not routed in time | flat STA: 0 of 1190 bond ports fail on either die at either corner (worst memory slow setup +36.3, memory fast hold +16.4 ps) | met at die level |
-| | B after the drop | die tops not routed in time | flat STA: 0 of 1270 fail (worst memory slow setup +36.0, memory fast hold +19.3 ps) | met at die level |
-| | A after the drop | flat STA: compute slow 185 bond ports fail (setup -621 ps), compute fast 4 fail (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.5, memory fast hold +7.4 ps) | met at die level |
-| routed clock check | B | not measured | fails: 324 of 1190 transfers over their allowance, worst -2.6 ps (`d2d_lane2_bank_ready`, 89 allowed, 91.6 routed) | missed |
-| | B after the drop | not measured | fails: 356 of 1270 over their allowance, worst -2.1 ps (`d2d_lane2_bank_ready`) | missed |
-| | A after the drop | fails, 660 transfers over their allowance | pass, worst margin 1.5 ps | met |
-| every block judged by `signoff` in a fresh process | B | `lsu` and `bank` pass 19 checks; `lane_ft` fails routing and LVS (29 M7 shorts of tie pins to VSS in its 1280 nm slot columns) | `bank` passes 19 checks; `lsu` fails output setup, -8.1 ps on `cmd_flit[116]` (1 endpoint); `lane_ft` fails output hold, -7.9 ps on the pass-through to `ft_bank_rsp_flit_w0[27]` (15 of 375 endpoints) | missed |
-| | B after the drop | not run | `bank` passes 19 checks; `lsu` fails output setup by 0.4 ps on `cmd_flit[111]`; `lane_ft` fails output hold, -8.3 ps on pass-throughs (26 of 383 endpoints) | missed |
-| | A after the drop | every block passes its 19 checks | `lsu` passes 19 checks; `bank` fails output hold, -2.8 ps on `rsp_flit[18]` (5 endpoints); `lane_ft` fails one slew pin, 120.9 of 120 ps | missed |
-| both dies equal their RTL, no undriven partition input | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
-| | B after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
-| | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted faults refused; 0 undriven | met |
-| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, TNS 0, compute die top 85 DRC; memory die not routed in time | compute +236.9 / +21.0, memory +315.9 / +18.2 (setup slow / hold fast), TNS 0; die tops 0 DRC | compute setup 11.9 ps behind, inside stack A's 20.6 ps rerun spread (B's own not measured), hold and DRC met; memory not judged |
-| | B after the drop | die tops not routed in time | compute +248.8 / +21.3, memory +337.9 / +20.2, TNS 0; die tops 0 DRC | not judged |
-| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +247.2 / +21.4, memory +375.7 / +24.5, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 34.3 ps behind, with no die-level rerun noise of the memory die measured: not judged |
-| interface routed length at least 15% below the baseline | B | compute die alone 240,219 um (0916587; its memory die was still routing) | 108,341 um, both dies | met: at least 54.9% below, counting none of the baseline's memory die |
-| | B after the drop | die tops not routed in time | 113,133 um | not judged |
-| | A after the drop | 250,256 um | 79,949.3 um, 68.1% below | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -619.4 ps), compute fast: 4 (-65.1 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst compute slow setup +24.8, memory fast hold +16.5 ps) | met at die level |
+| | B after the drop | not rebuilt | flat STA: 0 of 1270 fail (worst compute slow setup +11.4, memory fast hold +19.8 ps) | met at die level |
+| | A after the drop | compute slow: 185 fail (setup -621 ps), compute fast: 4 (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.1, memory fast hold +20.0 ps) | met at die level |
+| routed clock check | B | pass, single allowance, 2.1 ps to spare | pass, 5.5 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 88.5 routed) | met |
+| | B after the drop | not rebuilt | pass, 2.8 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 91.2 routed) | met |
+| | A after the drop | fails, 660 transfers over their allowance | pass, 1.7 ps to spare | met |
+| every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | `lane_ft` passes its 19 checks; `lsu` fails output setup by 0.4 ps on `cmd_flit[41]` (1 of 266 endpoints); `bank` fails hold by 1.5 ps on `cmd_valid` (1 of 2352) | missed after three attempts |
+| | B after the drop | not run | `bank` passes its 19 checks; `lsu` fails output setup by 7.2 ps on `cmd_flit[48]` (2 of 266 endpoints) and setup by 4.4 ps on `rsp_flit[4]` to `rsp_flit_q[4]`; `lane_ft` fails one slew pin, `ft_bank_rsp_flit_w3[27]` at 124.2 of 120 ps | missed |
+| | A after the drop | every block passes (0916587) | `lsu` and `bank` pass their 19 checks; `lane_ft` fails one slew pin, `ft_bank_cmd_flit_e2[19]` at 120.2 of 120 ps | missed |
+| both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
+| | B after the drop | not rebuilt | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
+| | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +240.8 / +22.0, memory +340.5 / +23.6, TNS 0; die tops 0 DRC | @@NOISESTATE@@ |
+| | B after the drop | not rebuilt | compute +228.9 / +20.6, memory +315.8 / +21.5, TNS 0; die tops 0 DRC | not judged |
+| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +248.1 / +21.7, memory +374.5 / +24.8, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 35.5 ps behind with no rerun noise of the memory die measured: not judged |
+| interface routed length at least 15% below the baseline | B | 309,907 um | 113,846 um, 63.3% below | met |
+| | B after the drop | not rebuilt | 119,464 um | not judged |
+| | A after the drop | 250,256 um | 81,822 um, 67.3% below | met |
 | replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
 | | A after the drop | not applicable | 3645 kept, 0 moved, 160 added; no check bit on a poor site | met |
 
-Blocks, from the final ORFS reports (setup at slow, hold at fast): stack B
-planner `lsu` -13.1 ps setup (TNS -15.7, on `cmd_flit[116]` behind two hold
-buffers that cost 124 ps at the slow corner), `lane_ft` +11.1, `bank` +19.3
-with hold met (+2.2); the second attempt's `bank` had missed hold by
-43.6 ps. Stack B baseline `lsu` +136.8, `lane_ft` +6.0, `bank` +145.4.
+Blocks, from their own final reports (SPEF read for each corner; setup at
+slow, hold at fast): stack B planner `lsu` -6.5 / +4.4 ps (TNS -11.2),
+`lane_ft` +12.4 / +11.0, `bank` +18.6 / -0.2; stack B baseline `lsu`
++136.8 / +15.1, `lane_ft` +6.0 / +12.2, `bank` +145.4 / +9.9; stack B after
+the drop `lsu` -9.9 / -1.5 (TNS -20.5), `lane_ft` +6.6 / +12.0, `bank`
++14.9 / +4.3; stack A after the drop `lsu` +15.4 / +6.3, `lane_ft` +12.6 /
++10.8, `bank` +15.5 / +10.6.
 
 ### Changes since 1.3
 
 - Stack B: placements, bump plan, SRAM slots clear of the LSU link strips,
-  its own clock trees, flow settings, refusal tests on its own inputs.
+  its own clock trees with 15 ps of uncertainty for the planner, flow
+  settings, refusal tests on its own inputs.
 - Packed buses take their side and direction per bit range.
 - The hold share of every stage is bounded by the smallest setup share of
   its copies less its fixed delay, scaled by the fast corner's delay over the
   slow corner's (`timing.hold_corner_ratio`); a plan that cannot fit is
-  refused, and the route check counts every pass-through.
+  refused, and the route check counts every pass-through. A die's hold share
+  goes to its stages in proportion to those bounds.
 - The netlist drop at full size (`make drop-a`, `make drop-b`,
   `make release-drop-a`, `make release-drop-b`), the kept-signal check, and
   blocks of the run before the drop kept when their inputs are unchanged.
+- The block flow writes its final report with the SPEF read for each
+  corner, so its hold figures follow sign-off's; die tops of a run route
+  side by side, and a stack can stop its baseline's die-top router early.
 - Sign-off and die equivalence of the drop runs with the check bits on.
 - One more planted bug in the budget SDC writer, caught by the behaviour
   tests.
@@ -296,11 +301,12 @@ documents, run records, pictures and the die snapshot script only.
 | part | state |
 |---|---|
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
-| test stack RTL, testbench with reference model | written; A, B and CI configurations pass |
+| test stack RTL, testbench with reference model | written; A, B and CI configurations pass, with and without check bits |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
-| stack A baseline and planner run | rebuilt together at 2880 nm in the release run; the timing bar at die and block level, mating and length are met, with little hold margin on the planner's interface ports; compute die internal setup is 13.7 ps behind the baseline, inside its 20.6 ps rerun noise but below all five of its runs; the compute die grid misses its share |
+| stack A baseline and planner run | release 1.3: the timing bar at die and block level, mating and length met; compute die internal setup 13.7 ps behind the baseline, inside its rerun noise but below all five of its runs, a cost traced to the lane's pins under the bumps; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
-| stack B and the netlist drop | stack B frozen and run three times; the planner meets the timing bar at die level and mates every bump on B, B after the drop and A after the drop; the routed clock check misses on B by 2.6 ps, B's baseline die tops were not routed in time, so B's length and internal bars are not judged; B's rerun noise not measured |
+| stack B | frozen, baseline rebuilt at c1a625d, planner run four times; the fourth meets every die-level bar, the clock check, mating, length and equivalence, and misses block sign-off by 0.4 and 1.5 ps on one endpoint each |
+| netlist drop | replay keeps every earlier signal on both stacks; every die-level bar met on both; block sign-off misses on a slew pin of each `lane_ft` and on stack B's `lsu`; stack B's drop baseline not rebuilt |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.
