@@ -362,10 +362,16 @@ after the drop was not rebuilt in this release, so stack B after the drop
 has no baseline figure at die level and its internal, DRC and length bars
 are not judged.
 
-Stack B's rerun noise was not measured. ``make noise-b`` rebuilds the
-baseline's lane four times, which did not fit beside the release runs, so
-B's internal bar is judged against stack A's measured spread (20.6 ps over
-five baseline runs), a stand-in and not B's own figure.
+Stack B's compute die misses the internal bar. Its internal setup is
++240.8 ps in the fourth planner run against +248.8 ps for the baseline of
+c1a625d, whose five runs (``make noise-b``, the lane rebuilt at 8, 9, 11 and
+12 ps of uncertainty) spread over only 2.5 ps (246.3 to 248.8 ps). Both
+worst paths are a lane's register-file read into a product register, and
+the lane's pins under the bumps are the cause found on stack A (see "Stack A
+runs"); no fix was built. The memory die's internal setup is 1.9 ps behind
+(+340.5 against +342.4 ps), and its spread was not measured, because the
+noise runs rebuild the lane only. Internal hold is better than the
+baseline's on both dies.
 
 Stack A before the drop has not been rerun with any 2.0 planner. Its
 figures are release 1.3's, and the 2.0 planner writes a different stack A

@@ -91,7 +91,7 @@ bond port meets setup and hold at both corners on both dies, the routed
 clock check passes, the die tops route clean and both dies equal their RTL.
 Block sign-off misses on stack B by 0.4 ps (the `lsu`'s setup on one
 output) and 1.5 ps (the `bank`'s hold on one bond input) after three
-attempts, and after the drop it misses on the `lsu` of stack B (setup, 7.2 ps) and on one `lane_ft` slew pin of each stack (124.2 and 120.2 ps against 120). Stack B's internal setup is @@NOISE@@. Stack B after
+attempts, and after the drop it misses on the `lsu` of stack B (setup, 7.2 ps) and on one `lane_ft` slew pin of each stack (124.2 and 120.2 ps against 120). Stack B's compute die misses the internal bar: its setup is 8.0 ps behind the baseline's, beyond the baseline's 2.5 ps rerun spread, on a lane's multiply path, a cost traced to the lane's pins under the bumps. Stack B after
 the drop has no rebuilt baseline, so its internal and length bars are not
 judged. Each miss is in `doc/known-issues.rst` with its cause.
 
@@ -136,7 +136,7 @@ check and its test.
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | not rebuilt | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
 | | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
-| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +240.8 / +22.0, memory +340.5 / +23.6, TNS 0; die tops 0 DRC | @@NOISESTATE@@ |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +240.8 / +22.0, memory +340.5 / +23.6, TNS 0; die tops 0 DRC | compute setup 8.0 ps behind, outside the baseline's rerun spread (246.3 to 248.8 ps over five runs, `make noise-b`): missed; memory setup 1.9 ps behind with its rerun noise not measured: not judged; hold and DRC met |
 | | B after the drop | not rebuilt | compute +228.9 / +20.6, memory +315.8 / +21.5, TNS 0; die tops 0 DRC | not judged |
 | | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +248.1 / +21.7, memory +374.5 / +24.8, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 35.5 ps behind with no rerun noise of the memory die measured: not judged |
 | interface routed length at least 15% below the baseline | B | 309,907 um | 113,846 um, 63.3% below | met |

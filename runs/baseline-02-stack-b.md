@@ -44,7 +44,28 @@ those of the 0916587 compute die, which had routed to 85 markers after
 
 | bar | baseline | planner | state |
 |---|---|---|---|
-| internal compute setup / hold | +248.8 / +18.1 | +240.8 / +22.0 | setup 8.0 ps behind, see the rerun noise |
-| internal memory setup / hold | +342.4 / +16.6 | +340.5 / +23.6 | setup 1.9 ps behind, see the rerun noise |
+| internal compute setup / hold | +248.8 / +18.1 | +240.8 / +22.0 | setup 8.0 ps behind, outside the 2.5 ps rerun spread: missed |
+| internal memory setup / hold | +342.4 / +16.6 | +340.5 / +23.6 | setup 1.9 ps behind, memory die noise not measured |
 | die-top DRC | 108, 7 | 0, 0 | no new violation |
 | interface length | 309,907 um | 113,846 um | 63.3% below |
+
+## Rerun noise
+
+`make noise-b NOISE_CORES=2` in the same clone rebuilt the baseline's lane
+at clock uncertainties of 8, 9, 11 and 12 ps against the reference's 10 ps,
+each timed flat in the reference run's die tops, as stack A's noise was
+measured (`noise.txt`):
+
+```
+# die figure (ps) reference u8 u9 u11 u12 spread
+compute internal_setup_wns_ps 248.8 247.9 246.3 248.7 248.4 2.5
+compute internal_hold_wns_ps 18.1 18.8 18.9 19.6 19.7 1.6
+```
+
+The spread is 2.5 ps, against 20.6 ps on stack A. The planner's +240.8 ps
+lies 5.5 ps below the lowest of the five runs. Both worst paths run in
+`u_lane0` from a register-file SRAM to a product register (baseline
+`g_elem[0].product[31]`, planner `g_elem[2].product[27]`), where the
+planner's pins under the bumps cost internal setup (run record "The planner
+lane's internal cost: pins or wrapper"). The memory die was not rebuilt by
+the noise runs, so its spread is not measured.
