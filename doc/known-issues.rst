@@ -263,10 +263,12 @@ pace at 894 s (591 s hardening the three CI blocks side by side, 111 s for
 their floorplans, 110 s for the two die tops one after the other), with
 ``make mutants`` (670 s) beside it and the foreground targets done after
 about 9 minutes. Beside full-size runs it takes longer: 26 minutes 23
-seconds at 995ba94, 31 minutes at 51f6163 and 44 minutes 46 seconds at
-ac97f0c. The gain from 26 minutes came from running the planted bugs beside
-the reduced stack instead of after it. The die tops of a run are now routed
-side by side. Not tried: cores split by block load in place of an even
+seconds at 995ba94, 31 minutes at 51f6163, 44 minutes 46 seconds at
+ac97f0c and 46 minutes 46 seconds at 2d66938. The gain from 26 minutes came
+from running the planted bugs beside the reduced stack instead of after it.
+The die tops of a run are now routed side by side, which took the reduced
+stack's from 110 to 67 s, and CI at 11eb2cb took 14 minutes 36 seconds on
+an idle machine. Not tried: cores split by block load in place of an even
 split, one Liberty read per process, and starting the block run from the
 floorplan stage's database. When last measured, before this run, every
 OpenROAD step of the reduced stack spent 19 to 22 s reading its Liberty

@@ -289,12 +289,14 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit ac97f0c with an empty HOME:
-15 of 15 targets in 44 minutes 46 seconds, while three full-size runs and
-their sign-off shared the machine. `make ci-stack` (2648 s) set the pace,
-with `make mutants` (906 s, 10 rows judged and all caught) beside it, so CI
-is over the 20 minutes aimed at (see the known issues). Later commits change
-documents, run records, pictures and the die snapshot script only.
+`bash .ci/run` passed on a clean clone of commit 11eb2cb with an empty HOME
+on an otherwise idle machine: 15 of 15 targets in 14 minutes 36 seconds.
+`make ci-stack` (867 s, of which 618 s hardening the three CI blocks and
+67 s for the two die tops side by side, 110 s one after the other at
+af9103b) set the pace, with `make mutants` (594 s, every row judged caught
+or listed as equivalent) beside it. At af9103b the same took 15 minutes 9
+seconds. Beside full-size runs CI takes up to three times as long (46
+minutes 46 seconds at 2d66938). Later commits change documents only.
 
 ### Parts
 
