@@ -293,8 +293,8 @@ Figures name the run that made them. Run records are in `runs/`.
 on an otherwise idle machine: 15 of 15 targets in 14 minutes 36 seconds.
 `make ci-stack` (867 s, of which 618 s hardening the three CI blocks and
 67 s for the two die tops side by side, 110 s one after the other at
-af9103b) set the pace, with `make mutants` (594 s, every row judged caught
-or listed as equivalent) beside it. At af9103b the same took 15 minutes 9
+af9103b) set the pace, with `make mutants` (594 s, 10 rows judged and all
+caught) beside it. At af9103b the same took 15 minutes 9
 seconds. Beside full-size runs CI takes up to three times as long (46
 minutes 46 seconds at 2d66938). Later commits change documents only.
 
