@@ -36,6 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # step and of global placement, and freed before repair
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/keep_feedthroughs.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/free_feedthroughs.tcl
+# A port whose only cell is a buffer more than 20 um from its pin after
+# global placement gets a buffer at the pin (free_feedthroughs.tcl).
+export PORT_BUFFER_REACH_UM ?= 20
 
 # Floorplan
 export DIE_AREA = 0 0 $(BLOCK_TILE_UM)
@@ -71,6 +74,11 @@ export TNS_END_PERCENT = 100
 export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
 export HOLD_ECO_COST_PS = 30
 export HOLD_ECO_ROUNDS = 4
+# Before the ECO, hold buffers that repair left beyond the margin on paths
+# within 100 ps of setup are taken out where their paths keep the margin
+# plus 10 ps without them (hold_eco.tcl, d2d_hold_trim).
+export HOLD_TRIM_GUARD_PS ?= 10
+export HOLD_TRIM_SETUP_BELOW_PS ?= 100
 # Hold degrades by a few ps between the tree and routing, and a Vt swap needs
 # no new routing, so the swaps run once more on global-route parasitics.
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/post_grt.tcl

@@ -70,3 +70,39 @@ if {[info exists ::env(DONT_BUFFER_PORTS)] && !$::env(DONT_BUFFER_PORTS)} {
   }
   puts "free_feedthroughs: [llength $between] feedthrough buffers between port buffers removed"
 }
+
+# A port whose only cell is a buffer far from its pin gets a buffer at the pin.
+# Timing-driven global placement of the fd36ac7 stack B lane_ft put the
+# buffer of the pass-through output ft_bank_rsp_flit_w3[27] (place1628) by its
+# input, 79 um from the output pin, so the free_feedthroughs buffer above was
+# never added and that one cell drove the whole wire. repair_design found the
+# net over the slew limit and left it (it repairs no net whose load is a
+# port: 102 such nets found, 0 buffered, on that block's global-route
+# database), and it was 124.2 ps at sign-off against 120. With a buffer at the
+# pin, the long wire lies between two cells, where repair can buffer it.
+if {[info exists ::env(PORT_BUFFER_REACH_UM)] && $::env(PORT_BUFFER_REACH_UM) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(PORT_BUFFER_REACH_UM) * $dbu}]
+  set port_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+  set clock_port $::env(BLOCK_CLOCK_PORT)
+  set far 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    # Only a buffer's port: a register or gate at a port is left to the stock
+    # port buffering, so bond ports get no second buffer.
+    set lib_cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {![llength $lib_cell] || ![get_property [lindex $lib_cell 0] is_buffer]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) + abs($iy - $y) <= $reach} continue
+    incr far
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_reach_$far
+  }
+  puts "free_feedthroughs: $far ports with their buffer over $::env(PORT_BUFFER_REACH_UM) um from the pin buffered at the pin"
+}

@@ -209,3 +209,82 @@ proc d2d_hold_eco_swap {endpoint hold_margin setup_margin} {
   }
   return $swapped
 }
+
+# Hold buffers beyond the margin, on paths short of setup
+#
+# After the tree, repair_timing -hold strung up to six BUFx2 on bond outputs
+# of stack B's lsu whose routed hold slack then stood 93 to 104 ps above the
+# need at the fast corner, while their setup slack went to -0.4 and -7.2 ps
+# at the slow one. Repair run again on the same database with those buffers
+# taken out put in four and left hold at 24.9 ps (run record "Hold buffers
+# beyond the need"). This pass walks the hold buffers whose setup slack is
+# under setup_below, the worst first, and takes out each one whose paths keep
+# the hold margin plus guard without it. Every removal is timed at once, and
+# one that leaves a load under the margin is undone by a buffer of the same
+# cell in its place. Placement parasitics only: it runs before the buffers are
+# legalized and routed.
+proc d2d_hold_trim {hold_margin guard setup_below} {
+  estimate_parasitics -placement
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    set lib_cell [get_lib_cells -quiet -of_objects $inst]
+    if {![llength $lib_cell] || ![get_property $lib_cell is_buffer]} continue
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $out slack_max]
+    if {$setup eq "" || $setup eq "INF" || $setup >= $setup_below} continue
+    lappend candidates [list $setup [get_full_name $inst]]
+  }
+  set removed 0
+  set undone 0
+  set shown 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [get_cells -quiet $name]
+    if {![llength $inst]} continue
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set hold [get_property $out slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold < $hold_margin + $guard} continue
+    set setup_before [get_property $out slack_max]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      lappend loads [get_full_name $pin]
+    }
+    # A buffer that drives a port stays: the port's net keeps its name.
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $out]]]} continue
+    if {![llength $loads]} continue
+    set master [get_lib_cells -of_objects $inst]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$db_inst getLocation] x y
+    remove_buffers $name
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    set worst ""
+    set worst_setup ""
+    foreach load $loads {
+      set pin [get_pins $load]
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && ($worst_setup eq "" || $slack < $worst_setup)} { set worst_setup $slack }
+    }
+    if {$worst ne "" && $worst < $hold_margin} {
+      set pins {}
+      foreach load $loads { lappend pins [get_pins $load] }
+      incr undone
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_trim_back_$undone -net_name hold_trim_back_net_$undone
+      foreach net [get_nets -quiet -of_objects [get_cells hold_trim_back_$undone]] { est::estimate_parasitic_net $net }
+      continue
+    }
+    incr removed
+    if {$shown < 10} {
+      incr shown
+      puts [format "hold trim: %s out, hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" $name $hold $worst \
+              $setup_before $worst_setup]
+    }
+  }
+  estimate_parasitics -placement
+  puts "hold trim: [llength $candidates] hold buffers under $setup_below ps of setup, $removed taken out, $undone put back"
+  return $removed
+}

@@ -6,6 +6,7 @@ estimate_parasitics -placement
 # (RSZ-0060) once its host ports had a hold budget, so allow twice that.
 repair_timing_helper -max_buffer_percent 40
 source $::env(BLOCK_FLOW)/hold_eco.tcl
+d2d_hold_trim $::env(HOLD_SLACK_MARGIN) $::env(HOLD_TRIM_GUARD_PS) $::env(HOLD_TRIM_SETUP_BELOW_PS)
 d2d_hold_eco $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_ECO_CELL) \
   $::env(HOLD_ECO_COST_PS) $::env(HOLD_ECO_ROUNDS)
 detailed_placement

@@ -126,6 +126,24 @@ path. In the release run of f648954, with no setup margin, hold repair put
 eight BUFx2 on the `lsu`'s `rsp_flit[66]`, whose setup then missed by 7.7 ps
 after routing.
 
+Repair after the tree can leave more hold buffers than the margin needs. On
+the stack B `lsu` of fd36ac7 it strung six BUFx2 on the bond outputs
+`cmd_flit[41]` and `cmd_flit[48]`, whose routed hold then stood 98.5 and
+93.2 ps above the need at the fast corner while their setup missed by 0.4
+and 7.2 ps at sign-off; read back at the tree in a fresh session, that
+database's worst setup was -212.2 ps. With those six taken out, repair run
+again on the same database put in four and left hold at 24.9 ps. So
+`d2d_hold_trim` runs after repair and before the ECO: it walks every hold
+buffer whose setup slack is under 100 ps (`HOLD_TRIM_SETUP_BELOW_PS`), the
+worst setup first, and takes out each one whose paths keep the hold margin
+plus 10 ps (`HOLD_TRIM_GUARD_PS`) with it in place. Each removal is timed at
+once on the merged net, and one that leaves a load under the hold margin is
+undone by a buffer of the same cell at the same place. A buffer that drives
+a port is left, so that the port's net keeps its name. On that `lsu`'s
+database at the tree it took out 611 of 1783 candidates and put back 226 in
+11 s; worst setup went from -212.2 to +8.5 ps and worst hold stayed at 13.9
+ps (run record "Hold buffers beyond the need").
+
 Where repair cannot reach the hold margin without breaking the setup margin,
 it leaves the endpoint as it is (RSZ-0064). `hold_eco.tcl` then walks each
 endpoint still under the margin and puts one BUFx2 in front of the data pin
