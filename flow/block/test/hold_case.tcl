@@ -51,16 +51,31 @@ proc slacks {stage} {
       puts "$stage slack $inst/D [get_property $pin slack_min] [get_property $pin slack_max]"
     }
   }
+  foreach port [lsort [lmap port [get_ports -quiet q_*] {get_name $port}]] {
+    set port [get_ports $port]
+    puts "$stage slack [get_name $port] [get_property $port slack_min] [get_property $port slack_max]"
+  }
 }
 
 proc dump {stage} {
   slacks $stage
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} { lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName] }
     }
     puts "$stage inst [$inst getName] [[$inst getMaster] getName] [join $pins]"
+    lassign [$inst getLocation] x y
+    puts [format "%s at %s %.3f %.3f" $stage [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set out [get_pins -quiet [$inst getName]/Y]
+    if {[llength $out]} {
+      puts "$stage output [$inst getName] [get_property $out slack_min] [get_property $out slack_max]"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    puts "$stage port [$bterm getName] [[$bterm getNet] getName]"
   }
 }
 
@@ -98,9 +113,18 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]] 
 dump before
 source $flow/hold_eco.tcl
 # The flow's settings (block config.mk), with the buffers and the swaps after
-# them as after the clock tree, or the swaps alone as after global routing
-if {[info exists ::env(HOLD_PASS)] && $::env(HOLD_PASS) eq "swaps"} {
+# them as after the clock tree, the swaps alone as after global routing, or
+# the hold trim with the margin, guard and setup bound of HOLD_TRIM.
+# HOLD_PASS=remove takes out the buffers of HOLD_REMOVE by hand, for the
+# premises of a trim case.
+set pass [expr {[info exists ::env(HOLD_PASS)] ? $::env(HOLD_PASS) : ""}]
+if {$pass eq "swaps"} {
   puts "swaps [d2d_hold_eco_swaps 20 15 [expr {[info exists ::env(HOLD_ENDPOINTS)] ? $::env(HOLD_ENDPOINTS) : ""}]]"
+} elseif {$pass eq "remove"} {
+  foreach name $::env(HOLD_REMOVE) { remove_buffers $name }
+  estimate_parasitics $parasitics
+} elseif {$pass eq "trim"} {
+  puts "trimmed [d2d_hold_trim {*}[expr {[info exists ::env(HOLD_TRIM)] ? $::env(HOLD_TRIM) : {20 10 100}}]]"
 } else {
   puts "buffers [d2d_hold_eco 20 15 BUFx2_ASAP7_75t_R 30 4]"
 }

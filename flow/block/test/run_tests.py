@@ -35,6 +35,8 @@ def run(command, env=None, timeout=600, unset=()):
         done = subprocess.run(command, cwd=ROOT, env=merged, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return 124, "time-out"
+    except FileNotFoundError as error:
+        return 127, str(error)
     return done.returncode, done.stdout + done.stderr
 
 
@@ -441,7 +443,8 @@ ROW_UM = 0.27
 
 
 def port_buffer_run(env, unset=()):
-    code, output = run(["openroad", "-exit", "-no_init", str(PORT_BUFFERS)], env=env, unset=unset, timeout=120)
+    code, output = run(["openroad", "-exit", "-no_init", str(PORT_BUFFERS)], env=env,
+                       unset=tuple(unset) + ("PORT_BUFFER_REACH_UM",), timeout=120)
     insts = {"before": {}, "after": {}}
     for stage, name, master, status, mark, x, y, pins in re.findall(
             r"^(before|after) inst (\S+) (\S+) (\S+) ([01]) (\S+) (\S+) ?(.*)$", output, re.M):
@@ -584,6 +587,137 @@ def test_port_buffers():
            result["count"] == len(new) == len(FEEDTHROUGH_PORTS), f"printed {result['count']}, {len(new)} added")
     record("free_feedthroughs prints the number of feedthrough buffers it removed",
            result["removed"] == len(gone) == len(PASS_THROUGHS), f"printed {result['removed']}, {len(gone)} removed")
+
+
+# Buffers at the pins of port cells far from them, after global placement
+
+PORT_REACH = ROOT / "flow/block/test/port_reach.tcl"
+# Ports whose only cell is a buffer more than 20 um from the pin, with that cell
+REACH_FAR = {"far_in": "u_far_in", "diag_in": "u_diag_in", "pass_out": "u_pass", "far_out": "u_far_out",
+             "diag_out": "u_diag_out", "hb_out": "u_hb_out"}
+# Of those, the ones more than 28 um away
+REACH_FARTHEST = {"far_in", "far_out", "hb_out"}
+# Ports that keep their net: the clock, buffers within the reach, a flop, gates, an inverter, two loads
+REACH_BARE = {"clk", "near_in", "short_in", "pass_in", "flop_in", "gate_in", "two_in", "inv_out", "gate_out"}
+
+
+def reach_run(env, unset=()):
+    code, output = run(["openroad", "-exit", "-no_init", str(PORT_REACH)],
+                       env=dict(env, BLOCK_CLOCK_PORT="clk"), unset=tuple(unset) + ("DONT_BUFFER_PORTS",), timeout=120)
+    insts = {"before": {}, "after": {}}
+    for stage, name, master, status, x, y, pins in re.findall(
+            r"^(before|after) inst (\S+) (\S+) (\S+) (\S+) (\S+) ?(.*)$", output, re.M):
+        insts[stage][name] = {"master": master, "status": status, "at": (float(x), float(y)),
+                              "pins": dict(pin.split("=", 1) for pin in pins.split())}
+    ports = {"before": {}, "after": {}}
+    for stage, name, net, x, y in re.findall(r"^(before|after) port (\S+) (\S+) (\S+) (\S+)$", output, re.M):
+        ports[stage][name] = {"net": net, "at": (float(x), float(y))}
+    count = re.search(r"^free_feedthroughs: (\d+) ports with their buffer over (\S+) um from the pin buffered at the pin$",
+                      output, re.M)
+    return {"code": code, "output": output, "insts": insts, "ports": ports,
+            "count": (int(count.group(1)), count.group(2)) if count else None}
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def reach_distances(result):
+    """Each port's cells on its net, with their distance from origin to the pin centre."""
+    before, ports = result["insts"]["before"], result["ports"]["before"]
+    return {port: {name: manhattan(before[name]["at"], data["at"]) for name, pin in net_pins(before, data["net"])}
+            for port, data in ports.items()}
+
+
+def reach_problems(result, wanted):
+    """Where the buffers added differ from one BUFx2_ASAP7_75t_L at the pin of each wanted port."""
+    before, after = result["insts"]["before"], result["insts"]["after"]
+    ports_before, ports_after = result["ports"]["before"], result["ports"]["after"]
+    new = {name: inst for name, inst in after.items() if name not in before}
+    problems = []
+    claimed = set()
+    for port in sorted(wanted):
+        net = ports_after[port]["net"]
+        on_net = net_pins(after, net)
+        cell = REACH_FAR[port]
+        if len(on_net) != 1 or on_net[0][0] not in new or net_ports(ports_after, net) != [port]:
+            problems.append(f"{port}: {on_net} on its net {net}")
+            continue
+        buffer, outer = on_net[0]
+        claimed.add(buffer)
+        inner_pin = "Y" if outer == "A" else "A"
+        cell_pin = "A" if port.endswith("_in") else "Y"
+        inner = new[buffer]["pins"].get(inner_pin)
+        if (new[buffer]["master"] != PORT_CELL or new[buffer]["status"] != "PLACED"
+                or (outer, inner_pin) != (("A", "Y") if port.endswith("_in") else ("Y", "A"))
+                or net_pins(after, inner) != sorted([(buffer, inner_pin), (cell, cell_pin)]) or net_ports(ports_after, inner)):
+            problems.append(f"{port}: {buffer} {new[buffer]['master']} {new[buffer]['status']}, "
+                            f"{net_pins(after, inner)} on {inner}")
+        (x, y), (px, py) = new[buffer]["at"], ports_after[port]["at"]
+        if abs(x - px) > ROW_UM or abs(y - py) > ROW_UM:
+            problems.append(f"{port}: {buffer} at ({x}, {y}), the pin at ({px}, {py})")
+    extra = sorted(set(new) - claimed)
+    if extra:
+        problems.append(f"buffers on no wanted port: {extra}")
+    buffered_cells = {(REACH_FAR[port], "A" if port.endswith("_in") else "Y") for port in wanted}
+    for name, inst in before.items():
+        for pin, net in inst["pins"].items():
+            if (name, pin) not in buffered_cells and after.get(name, {"pins": {}})["pins"].get(pin) != net:
+                problems.append(f"{name}/{pin} moved from {net}")
+    for port, data in ports_before.items():
+        if port not in wanted and (ports_after.get(port, {}).get("net") != data["net"]
+                                   or net_pins(after, data["net"]) != net_pins(before, data["net"])):
+            problems.append(f"{port} changed")
+    return problems
+
+
+def test_port_reach():
+    runs = {"20": ({"PORT_BUFFER_REACH_UM": "20"}, ()), "28": ({"PORT_BUFFER_REACH_UM": "28"}, ()),
+            "empty": ({"PORT_BUFFER_REACH_UM": ""}, ()), "unset": ({}, ("PORT_BUFFER_REACH_UM",))}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        done = dict(zip(runs, pool.map(lambda item: reach_run(*item), runs.values())))
+    for name, result in done.items():
+        if not (result["code"] == 0 and len(result["insts"]["before"]) == 16 and result["insts"]["after"]
+                and len(result["ports"]["after"]) == 15):
+            record(f"port reach run with PORT_BUFFER_REACH_UM {name} completes", False, result["output"][-1500:])
+            return
+
+    result = done["20"]
+    distance = reach_distances(result)
+    single = {port: next(iter(cells.values())) for port, cells in distance.items() if len(cells) == 1}
+    far = lambda port: single.get(port, math.nan)
+    straight = {port: math.dist(result["insts"]["before"][REACH_FAR[port]]["at"], result["ports"]["before"][port]["at"])
+                for port in ("diag_in", "diag_out")}
+    record("port reach case: one cell on each port net but two_in's, over 28 um, 20 to 28 um (the diagonal ports "
+           "under 20 um straight) or under 20 um from the pin as the reach.v table gives them",
+           set(single) == (set(REACH_FAR) | REACH_BARE) - {"two_in"}
+           and len(distance["two_in"]) == 2 and min(distance["two_in"].values()) > 29
+           and all(far(port) > 29 for port in REACH_FARTHEST | {"clk", "flop_in", "gate_in", "inv_out", "gate_out"})
+           and all(20.5 < far(port) < 27.5 for port in ("pass_out", "diag_in", "diag_out"))
+           and all(value < 19 for value in straight.values())
+           and all(far(port) < 19 for port in ("near_in", "short_in", "pass_in")), f"{distance}")
+
+    problems = reach_problems(result, REACH_FAR)
+    record(f"every port whose only cell is a buffer over 20 um from its pin gets one {PORT_CELL} at the pin, "
+           "and no other port or net changes", not problems, "; ".join(problems[:6]))
+    new = len(result["insts"]["after"]) - len(result["insts"]["before"])
+    record("free_feedthroughs prints the number of ports buffered at the pin and the reach",
+           result["count"] == (new, "20") and new == len(REACH_FAR), f"printed {result['count']}, {new} added")
+
+    result = done["28"]
+    problems = reach_problems(result, REACH_FARTHEST)
+    new = len(result["insts"]["after"]) - len(result["insts"]["before"])
+    record("with a reach of 28 um only the ports over 28 um from their buffer get one",
+           not problems and result["count"] == (new, "28") and new == len(REACH_FARTHEST),
+           f"printed {result['count']}, {new} added; " + "; ".join(problems[:6]))
+
+    for name in ("empty", "unset"):
+        other = done[name]
+        record(f"PORT_BUFFER_REACH_UM {name} adds no buffer and changes no net",
+               placement(other["insts"]["after"]) == placement(other["insts"]["before"])
+               and other["ports"]["after"] == other["ports"]["before"],
+               f"new {sorted(set(other['insts']['after']) - set(other['insts']['before']))}")
+
 
 # Hold ECO on a small placed design
 
@@ -820,12 +954,237 @@ def test_vt_swaps():
            apart and apart[-1][0] < 0.05, f"largest differences {apart[-3:]}")
 
 
+# Hold buffers beyond the need taken out after repair, on the same kind of design
+
+TRIM_SUMMARY = r"^hold trim: (\d+) hold buffers under (\S+) ps of setup, (\d+) taken out, (\d+) put back$"
+TRIM_CHAIN = [f"hold{number}" for number in range(1, 7)]
+
+
+def is_buffer(master):
+    return re.fullmatch(r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_\w+", master) is not None
+
+
+def trim_run(design, sdc, env):
+    code, output, slacks, insts, _ = hold_eco(sdc, design, env)
+    result = {"code": code, "output": output, "slacks": slacks, "insts": insts,
+              "at": {"before": {}, "after": {}}, "outputs": {"before": {}, "after": {}}, "ports": {"before": {}, "after": {}}}
+    for stage, name, x, y in re.findall(r"^(before|after) at (\S+) (\S+) (\S+)$", output, re.M):
+        result["at"][stage][name] = (float(x), float(y))
+    for stage, name, hold, setup in re.findall(r"^(before|after) output (\S+) (\S+) (\S+)$", output, re.M):
+        result["outputs"][stage][name] = (float(hold), float(setup))
+    for stage, name, net in re.findall(r"^(before|after) port (\S+) (\S+)$", output, re.M):
+        result["ports"][stage][name] = net
+    summary = re.search(TRIM_SUMMARY, output, re.M)
+    result["summary"] = (int(summary.group(1)), float(summary.group(2)), int(summary.group(3)),
+                         int(summary.group(4))) if summary else None
+    trimmed = re.search(r"^trimmed (\d+)$", output, re.M)
+    result["trimmed"] = int(trimmed.group(1)) if trimmed else None
+    return result
+
+
+def loads(run, stage, name):
+    """The input pins and ports on a cell's output net."""
+    insts = run["insts"][stage]
+    net = insts[name][1].get("Y")
+    pins = [f"{other}/{pin}" for other, (master, nets) in insts.items()
+            for pin, on in nets.items() if on == net and pin not in ("Y", "QN")]
+    return sorted(pins + [port for port, on in run["ports"][stage].items() if on == net])
+
+
+def trace(run, stage, endpoint):
+    """The cells from an endpoint back to its launching cell, through buffers and inverters."""
+    insts = run["insts"][stage]
+    drivers = {net: name for name, (master, nets) in insts.items() for pin, net in nets.items() if pin in ("Y", "QN")}
+    if "/" in endpoint:
+        name, pin = endpoint.split("/")
+        net = insts.get(name, (None, {}))[1].get(pin)
+    else:
+        net = run["ports"][stage].get(endpoint)
+    passed = []
+    while net in drivers and len(passed) < len(insts):
+        name = drivers[net]
+        passed.append(name)
+        if not (is_buffer(insts[name][0]) or insts[name][0].startswith("INVx")):
+            break
+        net = insts[name][1].get("A")
+    return passed
+
+
+def logic(run, stage, endpoint):
+    """An endpoint's trace without its hold buffers."""
+    insts = run["insts"][stage]
+    return [name for name in trace(run, stage, endpoint) if not (name.startswith("hold") and is_buffer(insts[name][0]))]
+
+
+def endpoints(run):
+    return sorted(pin for (stage, pin), (hold, setup) in run["slacks"].items() if stage == "before" and math.isfinite(hold))
+
+
+def put_back_problems(run):
+    """Each hold_trim_back_N at the place of a buffer taken out, with its cell and in front of its loads."""
+    before, after = run["insts"]["before"], run["insts"]["after"]
+    gone = set(before) - set(after)
+    new = sorted(set(after) - set(before))
+    twins = {name: [old for old in gone if before[old][0] == after[name][0]
+                    and math.dist(run["at"]["before"][old], run["at"]["after"][name]) < 0.06] for name in new}
+    back = {olds[0]: name for name, olds in twins.items() if len(olds) == 1}
+
+    # A former load on a buffer put back is now on its twin, and one on a
+    # buffer taken out is on that buffer's own loads
+    def expected(old):
+        pins = []
+        for pin in loads(run, "before", old):
+            cell = pin.split("/")[0]
+            if cell in back:
+                pins.append(back[cell] + pin[len(cell):])
+            elif cell in gone:
+                pins.extend(expected(cell))
+            else:
+                pins.append(pin)
+        return sorted(pins)
+
+    problems = []
+    for name in new:
+        if (not re.fullmatch(r"hold_trim_back_\d+", name) or len(twins[name]) != 1
+                or loads(run, "after", name) != expected(twins[name][0])):
+            problems.append(f"{name} {after[name][0]} at {run['at']['after'][name]} before "
+                            f"{loads(run, 'after', name)}, in place of {twins[name]}")
+    return problems
+
+
+def trim_checks(run, where):
+    """Logic, hold and parasitics as the trim leaves them, on any run."""
+    changed = [f"{end}: {trace(run, 'before', end)} -> {trace(run, 'after', end)}" for end in endpoints(run)
+               if logic(run, "before", end) != logic(run, "after", end)]
+    record(f"hold trim{where} keeps every endpoint on its launching cell and its other cells, with only hold "
+           "buffers taken out or put back", not changed, "; ".join(changed[:4]))
+    slack = lambda stage, end, index: run["slacks"].get((stage, end), (math.nan, math.nan))[index]
+    lost = [f"{end} {slack('before', end, 0):.1f} -> {slack('after', end, 0):.1f}"
+            for end in endpoints(run) if slack("before", end, 0) >= 20 and not slack("after", end, 0) >= 20]
+    record(f"hold trim{where} takes no endpoint under the 20 ps hold margin", not lost, "; ".join(lost))
+    apart = [(abs(slack("left", end, index) - slack("after", end, index)), end)
+             for end in endpoints(run) for index in (0, 1) if slack("left", end, index) != slack("after", end, index)]
+    record(f"hold trim{where} leaves every slack as freshly estimated parasitics give it (0.05 ps)",
+           endpoints(run) and all(difference < 0.05 for difference, end in apart),
+           f"differences {sorted(apart, key=str)[-3:]}")
+
+
+def test_hold_trim():
+    trim = {"HOLD_PASS": "trim", "HOLD_TRIM": "20 10 100"}
+    runs = {
+        "flow": ("trim", "trim.sdc", trim),
+        "bound": ("trim", "trim.sdc", dict(trim, HOLD_TRIM="20 10 55")),
+        "none": ("trim_none", "trim_none.sdc", trim),
+    }
+    for removed in ("hold7", "hold8", "hold7 hold8", "hold10 hold11", "hold14", "hold15"):
+        runs[f"without {removed}"] = ("trim", "trim.sdc", {"HOLD_PASS": "remove", "HOLD_REMOVE": removed})
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        done = dict(zip(runs, pool.map(lambda item: trim_run(*item), runs.values())))
+    for name, run in done.items():
+        trimmed = run["summary"] is not None and run["trimmed"] is not None
+        if run["code"] or not run["insts"]["after"] or not (trimmed or name.startswith("without")):
+            record(f"hold trim run {name} completes", False, run["output"][-1500:])
+            return
+
+    flow = done["flow"]
+    out = flow["outputs"]["before"]
+    hold = lambda name: out.get(name, (math.nan,))[0]
+    setup = lambda name: out.get(name, (math.nan, math.nan))[1]
+    without = lambda removed, port: done[f"without {removed}"]["slacks"].get(("after", port), (math.nan,))[0]
+    record("hold trim case: the six chain buffers 40 ps over the hold margin plus the guard, under 100 ps of setup",
+           all(hold(name) >= 70 and setup(name) < 100 for name in TRIM_CHAIN), str({n: out.get(n) for n in TRIM_CHAIN}))
+    record("hold trim case: hold7 and hold8 each fit with the other taken out, and not both, and hold7 is worse "
+           "in setup", 30 <= min(hold("hold7"), hold("hold8")) and setup("hold7") < setup("hold8") < 100
+           and 20 <= without("hold7", "q_d") < 30 and 20 <= without("hold8", "q_d") < 30
+           and without("hold7 hold8", "q_d") < 20, f"{out.get('hold7')} {out.get('hold8')}")
+    record("hold trim case: hold9 between the margin and the margin plus the guard",
+           20 <= hold("hold9") < 30 and setup("hold9") < 100, str(out.get("hold9")))
+    record("hold trim case: q_h and q_n keep the margin without hold10 and hold11, and q_m without hold15, "
+           "so only their ports keep hold11 and hold15",
+           min(hold("hold10"), hold("hold11"), hold("hold15")) >= 30
+           and max(setup("hold10"), setup("hold11"), setup("hold15")) < 100
+           and min(without("hold10 hold11", "q_h"), without("hold10 hold11", "q_n"), without("hold15", "q_m")) >= 20,
+           f"{out.get('hold10')} {out.get('hold11')} {out.get('hold15')}")
+    record("hold trim case: the inverters hold12 and hold13 over the guard and under 100 ps of setup",
+           all(hold(name) >= 30 and setup(name) < 100 and not is_buffer(flow["insts"]["before"][name][0])
+               for name in ("hold12", "hold13")), f"{out.get('hold12')} {out.get('hold13')}")
+    record("hold trim case: hold14 over the guard, and q_k under the margin without it",
+           hold("hold14") >= 30 and setup("hold14") < 100 and without("hold14", "q_k") < 20,
+           f"{out.get('hold14')}, q_k without it {without('hold14', 'q_k')}")
+
+    before, after = flow["insts"]["before"], flow["insts"]["after"]
+    candidates = [name for name, (master, pins) in before.items()
+                  if name.startswith("hold") and is_buffer(master) and setup(name) < 100]
+    count, bound, taken, back = flow["summary"]
+    gone = sorted(set(before) - set(after))
+    new = sorted(set(after) - set(before))
+    record("hold trim counts the 13 hold buffers under 100 ps of setup slack and returns the number taken out",
+           count == len(candidates) == 13 and bound == 100 and flow["trimmed"] == taken,
+           f"printed {flow['summary']}, returned {flow['trimmed']}, candidates {sorted(candidates)}")
+    record("hold trim takes out hold buffers alone, as many as it prints, and puts back as many as it prints",
+           set(gone) <= set(candidates) and len(gone) == taken + back and len(new) == back,
+           f"printed {flow['summary']}, gone {gone}, new {new}")
+    problems = put_back_problems(flow)
+    record("each buffer put back is a hold_trim_back_N of the cell taken out, at its place and before its loads",
+           not problems, "; ".join(problems))
+
+    left = [name for name in TRIM_CHAIN if name in after]
+    chain_hold = flow["slacks"][("after", "ff_b/D")][0]
+    chain_left = [flow["outputs"]["after"].get(name, (math.nan,))[0] for name in left]
+    record("hold trim takes chain buffers out down to the margin plus the guard and leaves ff_b/D over the margin",
+           0 < len(left) < len(TRIM_CHAIN) and 20 <= chain_hold
+           and all(value < 30 for value in chain_left),
+           f"left {left}, ff_b/D at {chain_hold}")
+    record("hold trim takes the worse setup first: hold7 out, hold8 kept",
+           "hold7" in gone and "hold8" in after, f"gone {gone}")
+    record("hold trim keeps hold9, under the margin plus the guard, as it was",
+           after.get("hold9") == before["hold9"], str(after.get("hold9")))
+    record("hold trim keeps hold11 and hold15, which drive ports, and takes out hold10",
+           all(name in after and flow["ports"]["after"].get(port) == after[name][1].get("Y")
+               for name, port in (("hold11", "q_h"), ("hold15", "q_m"))) and "hold10" in gone,
+           f"gone {gone}, q_h on {flow['ports']['after'].get('q_h')}, q_m on {flow['ports']['after'].get('q_m')}")
+    record("hold trim keeps the inverters hold12 and hold13",
+           all(after.get(name) == before[name] for name in ("hold12", "hold13")), f"gone {gone}")
+    returned = [name for name in new if after[name][0] == before["hold14"][0]
+                and math.dist(flow["at"]["after"][name], flow["at"]["before"]["hold14"]) < 0.06
+                and loads(flow, "after", name) == loads(flow, "before", "hold14") == ["u_k/A"]]
+    record("hold trim puts hold14 back, as the load u_k/A went under the margin without it",
+           "hold14" in gone and len(returned) == 1 and back >= 1
+           and flow["slacks"].get(("after", "q_k"), (math.nan,))[0] >= 20,
+           f"gone {gone}, new {new}, matching {returned}")
+    trim_checks(flow, "")
+
+    run = done["bound"]
+    below = sorted(name for name in candidates if setup(name) < 55)
+    count, bound, taken, back = run["summary"]
+    kept = [name for name in TRIM_CHAIN + ["hold8", "hold9"]
+            if run["insts"]["after"].get(name, (None,))[0] != before[name][0]]
+    record("with a setup bound of 55 ps the chain, hold8 and hold9 are no candidates and stay",
+           below == ["hold10", "hold11", "hold14", "hold7"] and count == len(below) and bound == 55 and not kept
+           and run["trimmed"] == taken, f"printed {run['summary']}, changed {kept}")
+    trim_checks(run, " with a setup bound of 55 ps")
+
+    run = done["none"]
+    out = run["outputs"]["before"]
+    chain = [name for name, (master, pins) in run["insts"]["before"].items() if is_buffer(master) and name != "u_clk"]
+    record("hold trim case: six buffers without the hold prefix, 40 ps over the margin plus the guard and under "
+           "100 ps of setup", len(chain) == 6
+           and all(out.get(name, (math.nan,))[0] >= 70 and out.get(name, (0, math.nan))[1] < 100 for name in chain),
+           str({name: out.get(name) for name in chain}))
+    record("hold trim changes nothing on a design without hold buffers and returns 0",
+           run["summary"] == (0, 100, 0, 0) and run["trimmed"] == 0
+           and run["insts"]["after"] == run["insts"]["before"] and run["at"]["after"] == run["at"]["before"],
+           f"printed {run['summary']}, returned {run['trimmed']}")
+
+
 def main():
     test_stacks()
     test_keep_feedthroughs()
     test_port_buffers()
     test_hold_eco()
     test_vt_swaps()
+    test_hold_trim()
+    test_port_reach()
     if "--stacks-only" not in sys.argv:
         test_block()
         test_sdc()

@@ -28,7 +28,7 @@ Every stage's database is kept in `results/asap7/NAME/VARIANT/`.
 | `block-grid-pins` | `STACK` | pins on free sites and a `harden.txt`, for running the flow without a plan |
 | `block-check` | `STACK`, `MASTER`, optional `HARDENED`, `VARIANT` (`floorplan` or `hard`), `PINS` | the block check on one database |
 | `flow-block-a` | optional `PINS_DIR` and the rest of `block-harden-all` | every stack A master to its floorplan, then hardened when pins are given |
-| `flow-block-test` | | the stack and block checks, the SDC, the feedthrough keep and port buffers, and the hold ECO on good and bad inputs |
+| `flow-block-test` | | the stack and block checks, the SDC, the feedthrough keep and port buffers, the buffers at far port pins, and the hold trim and ECO on good and bad inputs |
 
 `FLOW_BLOCK_CORES` (default 5) is the core budget, split evenly between the
 masters of a side-by-side run, and `FLOW_BLOCK_BUILD` (default `build/flow`)
@@ -185,6 +185,16 @@ short `lane_ft` pass-through of the 6b0208c planner run to 61.1 ps against
 its 57 ps window. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later
 repair takes no buffer out.
 
+Timing-driven global placement can also put a port's only cell far from the
+pin. On the stack B `lane_ft` of fd36ac7 the buffer of a pass-through output
+stood 79 um from its pin, by the input, and drove the whole wire alone.
+`repair_design` repairs no net whose load is a port, and that pin was 124.2
+ps at sign-off against the 120 ps limit. So `free_feedthroughs.tcl` also puts
+a BUFx2_ASAP7_75t_L at the centre of the pin of every signal port other than
+the clock whose net has one port and one cell, when that cell is a buffer and
+its origin lies more than `PORT_BUFFER_REACH_UM` (20 um, Manhattan) from the
+pin centre. A flop or gate at a port is left to the stock port buffering.
+
 Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
 global routing, and never after detailed routing. On the stack A `lsu` a
@@ -247,7 +257,13 @@ buffers on one net between them, and the script must print how many it
 removed. A
 port behind a repair buffer, a port net with a second load and a buffer named
 close to `u_ft_N` must get none, and with `DONT_BUFFER_PORTS` set to 1 or
-unset no buffer is added. The hold ECO
+unset no buffer is added. For the far port cells, exactly the ports whose one
+cell is a buffer beyond the reach must get one BUFx2_ASAP7_75t_L within a row
+of the pin centre, between the pin and that buffer, at reaches of 20 and 28
+um, and the printed number must match. A buffer 21 um away across and up (15
+um straight) counts as far. The clock port, a flop, gates, an inverter, a net
+with two cells and a buffer within the reach get none, and with
+`PORT_BUFFER_REACH_UM` empty or unset nothing changes. The hold ECO
 is run with the flow's settings on small placed designs with a buffered,
 propagated clock (`tests/cases/hold_eco`). An endpoint under the hold margin
 must get one buffer a round in front of a data pin while its setup slack pays
@@ -260,3 +276,16 @@ the path alone. A swap that would take its cell under the setup margin, or
 that lowers the hold slack, must not be kept, and of two candidates the one
 with the larger gain must go first. Every slack the pass leaves must match
 a fresh parasitics estimate.
+
+The hold trim is run with the flow's settings on the same kind of design,
+with hold buffers of its own (`trim.v`). It must take out chain buffers while
+their hold stays over the margin plus the guard, take the worse setup first,
+keep a buffer under the margin plus the guard, a buffer that drives a port
+and the inverters, and put back, as `hold_trim_back_N` of the same cell at
+the same place, a buffer whose load went under the margin without it. Its
+printed and returned counts must match the cells taken out and put back.
+With a setup bound of 55 ps the chain is no candidate, and a design whose
+buffers do not begin with `hold` is left as it was. On every run, no
+endpoint may fall under the hold margin, each endpoint must keep its
+launching cell and every cell but hold buffers, and every slack must match a
+fresh parasitics estimate.

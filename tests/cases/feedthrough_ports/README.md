@@ -23,3 +23,21 @@ through its port buffer, one net and the second port buffer to the output
 port, and the step reports two feedthrough buffers removed. Two are needed
 because `remove_buffers` given several instances as one list finds none of
 them and removes every buffer of the design.
+
+`reach.v` is for the buffers at the pins of far port cells.
+`flow/block/test/port_reach.tcl` places it in a 40 by 20 um floorplan, each
+port an M7 area pin and each cell at a set distance from it, and runs
+`free_feedthroughs.tcl` with `PORT_BUFFER_REACH_UM` as given and
+`BLOCK_CLOCK_PORT=clk`. Distances are Manhattan, from the cell's origin to the
+centre of the pin.
+
+| port | cell on its net | distance (um) | buffer at the pin, reach 20 | reach 28 |
+|---|---|---|---|---|
+| `far_in`, `far_out` | BUFx2 | 30 | yes | yes |
+| `hb_out` | HB1xp67, a buffer | 30 | yes | yes |
+| `pass_out` | `u_pass`, a pass-through buffer beside `pass_in` | 27 | yes | no |
+| `diag_in`, `diag_out` | BUFx2, 12 um across and 9 um up | 21 (15 straight) | yes | no |
+| `near_in`, `short_in`, `pass_in` | BUFx2 | 10, 18 and 5 | no | no |
+| `clk` | the clock buffer | 30 | no | no |
+| `flop_in`, `gate_in`, `gate_out`, `inv_out` | a flop, AND gates and an inverter | 30 | no | no |
+| `two_in` | two BUFx2 | 30 | no | no |

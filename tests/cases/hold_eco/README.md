@@ -42,6 +42,32 @@ parasitics and put back, which gives the test its premises.
 | `swap_bond.sdc` | `swap.v` | `ff_c`, whose RVT twin needs more hold time |
 | `swap_met.sdc` | `swap.v` | none |
 
+`trim.v` and `trim_none.v` are for the hold trim (`HOLD_PASS=trim`, with the
+margin, guard and setup bound in `HOLD_TRIM`, 20 10 100 by default). Their
+buffers are named as `repair_timing` names hold buffers. With `trim.sdc`
+(320 ps period, 28 ps hold uncertainty and an output delay on each port) the
+cases are these, as hold and setup slack at the buffer's output:
+
+| buffers | path | hold, setup (ps) | wanted with 20 10 100 |
+|---|---|---|---|
+| `hold1` to `hold6` | `ff_a` to `ff_b/D` | 74, 62 | some out, `ff_b/D` left at 20 or more |
+| `hold7`, `hold8` | `ff_c` through `hold7` to `hold8` and `q_d`, and to `q_e` | 36, 54 and 36, 83 | `hold7` out, `hold8` kept |
+| `hold9` | `ff_f` to `q_g` | 25, 58 | kept, under the margin plus the guard |
+| `hold10`, `hold11` | `ff_h` to `q_h`, and on through `u_n` to `q_n` | 64, 30 | `hold10` out, `hold11` kept for its port |
+| `hold15` | `ff_h` to `q_m` alone | 46, 61 | kept for its port |
+| `hold12`, `hold13` | inverters from `ff_f` to `q_i` | 48, 69 | kept |
+| `hold14` | HB4xp67 from `ff_h` to `q_k` | 48, 13 | out, then put back, as `q_k` is under the margin without it |
+
+Either of `hold7` and `hold8` fits with the other taken out, and not both, so
+taking the worse setup first decides which one goes. `hold11` and `hold15`
+could go without taking their ports under the margin. With a setup bound of
+55 ps only `hold7`, `hold10`, `hold11` and `hold14` are candidates. In
+`trim_none.v` the chain has names that hold only in the middle or not at all
+(`u_hold1`, `xhold2`, `place3`), and `trim_none.sdc` gives it 102 ps of
+hold slack and leaves it 13 ps short of setup. `HOLD_PASS=remove` takes out the
+buffers of `HOLD_REMOVE` by hand, which gives the premises of the put-back,
+port and ordering cases.
+
 The test checks each premise from the slacks before the ECO and from the
 trials, so a library or placement change that moves an endpoint out of its
 row fails the test rather than passing it. Some windows are narrow. In
