@@ -257,6 +257,7 @@ proc d2d_hold_trim {hold_margin guard setup_below} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$db_inst getLocation] x y
     remove_buffers $name
+    if {[llength [get_cells -quiet $name]]} continue
     est::estimate_parasitic_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
     set worst ""
     set worst_setup ""
