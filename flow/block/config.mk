@@ -74,9 +74,9 @@ export TNS_END_PERCENT = 100
 export HOLD_ECO_CELL = BUFx2_ASAP7_75t_R
 export HOLD_ECO_COST_PS = 30
 export HOLD_ECO_ROUNDS = 4
-# Before the ECO, hold buffers that repair left beyond the margin on paths
-# within 100 ps of setup are taken out where their paths keep the margin
-# plus 10 ps without them (hold_eco.tcl, d2d_hold_trim).
+# Once repair's buffers are legalized, and before the ECO, hold buffers
+# beyond the margin on paths within 100 ps of setup are taken out where
+# their paths keep the margin plus 10 ps without them (d2d_hold_trim).
 export HOLD_TRIM_GUARD_PS ?= 10
 export HOLD_TRIM_SETUP_BELOW_PS ?= 100
 # Hold degrades by a few ps between the tree and routing, and a Vt swap needs

@@ -133,7 +133,10 @@ the stack B `lsu` of fd36ac7 it strung six BUFx2 on the bond outputs
 and 7.2 ps at sign-off; read back at the tree in a fresh session, that
 database's worst setup was -212.2 ps. With those six taken out, repair run
 again on the same database put in four and left hold at 24.9 ps. So
-`d2d_hold_trim` runs after repair and before the ECO: it walks every hold
+`d2d_hold_trim` runs after repair, once a placement pass has legalized the
+new buffers, and before the ECO. Run before that pass, on the flow's own
+databases of 032d395, it found no buffer to take out (0 of 1177 candidates
+on the stack B `lsu`). It walks every hold
 buffer whose setup slack is under 100 ps (`HOLD_TRIM_SETUP_BELOW_PS`), the
 worst setup first, and takes out each one whose paths keep the hold margin
 plus 10 ps (`HOLD_TRIM_GUARD_PS`) with it in place. Each removal is timed at
