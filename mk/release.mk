@@ -124,12 +124,19 @@ NOISE_MASTERS ?= lane
 NOISE_DIES ?= compute
 NOISE_CORES ?= 3
 NOISE_REF ?= $(abspath $(BUILD))/die/$(STACK)/baseline
-noise_run = $(abspath $(BUILD))/die/$(STACK)/noise_u$(1)
+# Rebuilds of masters other than the lane go to folders of their own
+noise_tag = $(if $(filter-out lane,$(NOISE_MASTERS)),_$(subst $(noise_space),_,$(strip $(NOISE_MASTERS))))
+noise_space := $(subst ,, )
+noise_run = $(abspath $(BUILD))/die/$(STACK)/noise$(noise_tag)_u$(1)
 
-.PHONY: noise-a noise-b noise noise-summary noise-summary-a noise-summary-b
+.PHONY: noise-a noise-b noise-memory-b noise noise-summary noise-summary-a noise-summary-b
 
 noise-a noise-b:
 	$(MAKE) --no-print-directory noise STACK=stack_$(lastword $(subst -, ,$@))
+
+# The memory die's internal timing: the bank rebuilt instead of the lane
+noise-memory-b:
+	$(MAKE) --no-print-directory noise STACK=stack_b NOISE_MASTERS=bank NOISE_DIES=memory
 
 noise:
 	$(MAKE) --no-print-directory -j$(words $(NOISE_UNCERTAINTIES)) $(addprefix noise-u,$(NOISE_UNCERTAINTIES))
@@ -220,4 +227,4 @@ noise-planner-summary:
 noise-summary:
 	python3 flow/sta/noise_summary.py --run reference=$(NOISE_REF) \
 	  $(foreach u,$(NOISE_UNCERTAINTIES),--run u$(u)=$(call noise_run,$(u))) $(addprefix --die ,$(NOISE_DIES)) \
-	  --out $(abspath $(BUILD))/die/$(STACK)/noise.txt
+	  --out $(abspath $(BUILD))/die/$(STACK)/noise$(noise_tag).txt

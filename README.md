@@ -69,7 +69,7 @@ SIGNOFF_RUN=baseline|planner|edge` (the three sign-off targets take stack A
 unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
 (each flow's lane rebuilt at four clock uncertainties), `make release-a`,
 the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
-`make length-b`, `make clock-check-b`, `make noise-b`, `make release-b`,
+`make length-b`, `make clock-check-b`, `make noise-b`, `make noise-memory-b` (the bank rebuilt at the same four uncertainties, for the memory die), `make release-b`,
 and `STACK=stack_b` for the sign-off targets), the netlist drop (`make
 drop-plan-a` and `make drop-plan-b` replay the plan alone, `make drop-a` and
 `make drop-b` rebuild both flows after the drop, `make equiv RUN=...
