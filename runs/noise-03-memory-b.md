@@ -24,8 +24,8 @@ planner's +340.5 ps lies inside them, and the memory die meets the internal
 bar on stack B. The lane's spread on the compute die is 2.5 ps, a thirteenth
 of the bank's, for reasons we did not look into.
 
-The four runs each had two cores beside the stack B drop baseline and, for
-the last hour, the planner runs of f0aeef6. The same target was first run
+The four runs each had two cores, beside the stack B drop baseline and the
+planner runs. The same target was first run
 with the lane's folders of `make noise-b` still in place, which it would
 have written over, so those were moved aside by hand before it started;
 the target now names its folders after the rebuilt master.
