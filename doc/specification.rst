@@ -1198,7 +1198,7 @@ routed clock check of each later run is what bounds them.
 As an example, the LSU link to bank 3 is launched at 214.3 ps with the compute
 die slow and captured at 17.3 + 118.2 = 135.5 ps with the memory die fast.
 That pair of corners is the worst of the four, so the transfer's allowance is
-78.8 + 10 ps rounded up to 89 ps. The allowance of every link follows. An LSU link
+78.8 + 15 ps rounded up to 94 ps. The allowance of every link follows. An LSU link
 is counted from ``u_lsu`` to the bank and a lane link from the bank to its
 lane.
 
@@ -1207,8 +1207,8 @@ lane.
    ============== ====== ====== ====== ====== ======
    link           bank 0 bank 1 bank 2 bank 3 bank 4
    ============== ====== ====== ====== ====== ======
-   A, LSU link    89     91     91     89     --
-   A, lane link   101    102    99     99     --
+   A, LSU link    94     96     96     94     --
+   A, lane link   106    107    104    104    --
    B, LSU link    104    105    108    105    104
    B, lane link   95     97     94     94     94
    CI, LSU link   77     77     --     --     --
@@ -1217,7 +1217,7 @@ lane.
 
 Every lane link allowance of stack A is set by a fast compute die against a
 slow memory die, and every LSU link allowance by a slow compute die against a
-fast memory die, because the ``lsu``'s tree is the slowest. The largest is on the lane link of bank 1 (102 ps), because lane 1 sits
+fast memory die, because the ``lsu``'s tree is the slowest. The largest is on the lane link of bank 1 (107 ps), because lane 1 sits
 at the compute die's clock entry and clocks earliest, while its bank waits
 for the feed through the bond. Most of each allowance is the trees' own
 difference between the corners (bank slow 151.5 ps against lane fast 84.7
@@ -1233,14 +1233,19 @@ its lane and bank trees are closer to each other. Stack B's uncertainty is
 (``d2d_lane2_bank_ready``, 89 ps allowed) saw 91.6 ps, 12.6 to 13.6 ps
 over its estimated skew. That error and the 14.4 ps by which stack A's baseline bank
 tree moved between two builds are both above 10 ps, and 15 ps covers both.
-The baseline's file of stack B keeps 10 ps, as frozen. The CI stack's
+Stack A's planner uncertainty is 15 ps too. After the drop its banks
+arrived 7.9 to 10.0 ps (fd36ac7) and 8.8 to 11.0 ps (f0aeef6) after the
+estimate at the slow corner, and at f0aeef6 the transfer
+``d2d_lane3_bank_ready`` saw 99.0 ps against the 99 ps that 10 ps of
+uncertainty allowed, so the clock check failed. The baselines' files keep
+10 ps, as frozen. The CI stack's
 ``clock_trees.json`` gives every master the stack A lane's tree, which is not
 measured for that stack. ``make spec-check`` runs the estimate on the
 committed files and compares both tables above.
 
 The split of one period (1250 ps) for typical paths follows, with the bond
-delay and the path's own skew allowance taken off first (A = 1250 - 10 - 89 =
-1151 ps for the far LSU link of stack A). Lengths are estimated from tile
+delay and the path's own skew allowance taken off first (A = 1250 - 10 - 94 =
+1146 ps for the far LSU link of stack A). Lengths are estimated from tile
 centres. The far LSU link of stack A runs from the ``lsu`` centre (40.32 um)
 across three lanes (241.92 um) to the middle of lane 3 (40.32 um), plus a
 quarter tile (20.16 um) across the row, 343 um in all. With three lanes
@@ -1266,9 +1271,9 @@ all lane links had these estimates.
    =========================== =========== =========== ====== ============= ============== ============ =============
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
-   A, LSU to bank 3            563         140         89     921           230            102          7
+   A, LSU to bank 3            563         140         94     917           229            107          7
    B, LSU to bank 4            592         140         104    918           218            117          7
-   A, bank 1 to lane 1         140         140         102    569           569            95           27
+   A, bank 1 to lane 1         140         140         107    566           567            99           28
    B, bank 1 to lane 1         140         140         97     571           572            91           26
    =========================== =========== =========== ====== ============= ============== ============ =============
 
