@@ -300,53 +300,68 @@ estimate (the memory die's entry, its clock wire and the ramp at the bank
 clock pins), which was not traced further. The margin rests on the
 uncertainty.
 
-Block sign-off of stack B misses after three attempts, by small amounts on
-one endpoint each. In the fourth run (fd36ac7) the ``lane_ft`` passes
-timing, the ``lsu`` misses output setup by 0.4 ps on ``cmd_flit[41]`` (1 of
-266 endpoints) and the ``bank`` misses hold by 1.5 ps on the bond input
-``cmd_valid`` (1 of 2352). The second run's ``bank`` had missed hold by
-43.6 ps, fixed by the corner ratio; the third run's ``lane_ft`` had missed
-output hold by 7.9 ps on a pass-through, fixed by splitting a die's hold
-between its stages by their bounds (design review row 22), and its ``lsu``
-setup by 8.1 ps. The ``lsu``'s miss comes from its hold repair: the split by
-bounds gives ``cmd_flit[41]`` 85 ps of hold (68 ps split by data path)
-inside 458 ps of setup, and six BUFx2 hold buffers cost 252 ps at the slow
-corner, a fast-to-slow ratio well under the 0.43 the bound assumes (row
-24). The ``bank``'s miss is a bond input whose capture flop clocks 17 ps
-after the reference register, where routing took the 20 ps hold margin that
-repair had left. Both would need a hold and setup ECO after detailed
-routing on extracted parasitics. One was written and tried twice on the
-fourth run's ``bank``: on a copy of the routed database in a session of its
-own, where the incremental detailed route stopped with guide errors on
-untouched nets, and as the flow's ``POST_DETAIL_ROUTE_TCL`` on a fresh
-hardening of the same block, where its one buffer left the worst hold at
--0.2 ps and the flow then stopped with unrouted nets. It did not go into the
-flow. A split that counts each stage's own delay towards its hold share
-before dividing the rest by bounds would also ease the ``lsu``'s outputs;
-it was not built.
+Block sign-off of stack B is met in the fifth run (f0aeef6), after four
+attempts: every block of stack B and of stack B after the drop passes its
+19 checks, and every block's own final report meets setup and hold. The
+second run's ``bank`` had missed hold by 43.6 ps (fixed by the corner
+ratio), the third run's ``lane_ft`` output hold by 7.9 ps (fixed by the
+split by bounds, design review row 22), and the fourth run's ``lsu`` output
+setup by 0.4 ps and its ``bank`` hold by 1.5 ps. The ``lsu``'s misses, and
+those of the drop at fd36ac7 (setup -7.2 ps on ``cmd_flit[48]`` and -4.4 ps
+on ``rsp_flit[4]``), came from hold buffers that repair after the tree left
+far beyond the need (+93 to +105 ps of hold at sign-off on those paths).
+The block flow now takes them out once they are legalized (run record "Hold
+buffers beyond the need"). Why the flow's repair over-buffers is not known:
+on the same database in a fresh session, repair of the same endpoints put
+in four buffers where the flow had put six, and after the flow's repair the
+fourth run's database read fresh had a worst setup of -212.2 ps at the
+tree, although repair keeps a 15 ps setup margin. The trim repairs the effect, not the
+cause. The ``bank`` passes with 2.1 ps of hold (1.2 ps after the drop), on
+the budgets of the fourth run. No change was aimed at it, so that margin is
+as thin as before, and a hold and setup ECO after detailed routing is still
+not part of the flow. One was tried twice at fd36ac7 on the ``bank`` and
+did not work (guide errors on untouched nets in a session of its own, and
+unrouted nets as the flow's ``POST_DETAIL_ROUTE_TCL``).
 
-After the drop (fd36ac7) block sign-off misses on both stacks. Each
-``lane_ft`` has one pin over the 120 ps slew limit (stack A
-``ft_bank_cmd_flit_e2[19]`` at 120.2 ps, the same pin as at 0916587; stack B
-``ft_bank_rsp_flit_w3[27]`` at 124.2 ps), because slew is repaired with a
-30% margin before detailed routing and never after it. Stack B's ``lsu``
-misses output setup by 7.2 ps on ``cmd_flit[48]`` (2 of 266 endpoints) and
-setup by 4.4 ps on the input path ``rsp_flit[4]``, and its own final report
-reads -9.9 ps setup and -1.5 ps hold. Stack A's ``lsu`` and ``bank`` and
-stack B's ``bank`` pass. So the planner's blocks do not yet meet hold in
-their own final reports everywhere: the stack B ``bank`` (-0.2 ps) and the
-stack B ``lsu`` after the drop (-1.5 ps) miss, the rest meet it.
+The hold trim does not check that a removed buffer's load pins still meet
+setup after the put-back buffer is legalized, since the put-back sits at
+the old buffer's place and the placement pass that follows moves it by a few
+sites only. Its put-back buffers and the port buffers at far pins take a
+name with a number that ``insert_buffer`` appends, not their own count. The
+port buffers are placed at the pin centre off the site grid and legalized
+by the next placement pass. The port buffer step stops with a Tcl error if
+``BLOCK_CLOCK_PORT`` is unset, which the flow always sets.
+
+The stack B lane's pass-through output that missed slew after the drop at
+fd36ac7 (``ft_bank_rsp_flit_w3[27]``, 124.2 ps) was driven over 79 um by one
+buffer, because global placement had put it beside the pass-through's
+input, and ``repair_design`` buffers no net whose load is a port (102 such
+nets found and none repaired on that block). The block flow now puts a
+buffer at the pin of such a port, and the stack B ``lane_ft`` after the
+drop passes sign-off's slew check at f0aeef6.
 
 Stack A after the drop was planned again at fd36ac7 (the corner ratio, the
 split by bounds) by replaying a plan-only run of that commit. Every bond
 port meets both corners and the clock check passes (1.7 ps to spare). Its
 blocks meet setup and hold in their own final reports (``lsu`` +15.4 /
-+6.3, ``lane_ft`` +12.6 / +10.8, ``bank`` +15.5 / +10.6 ps). Its baseline
-was not rebuilt: the figures it is judged against are those of the
-0916587 drop baseline, from the same baseline flow. The memory die's
-internal setup is 35.5 ps behind that baseline's (+374.5 against
-+410.0 ps), with no die-level rerun noise of the memory die measured, so
-that bar is not judged.
++6.3, ``lane_ft`` +12.6 / +10.8, ``bank`` +15.5 / +10.6 ps), and its
+``lane_ft`` fails sign-off's slew check on ``ft_bank_cmd_flit_e2[19]``
+(120.2 ps). Its baseline was not rebuilt: the figures it is judged against
+are those of the 0916587 drop baseline, from the block flow of that commit.
+The memory die's internal setup is 35.5 ps behind that baseline's (+374.5
+against +410.0 ps), with no die-level rerun noise of the memory die
+measured, so that bar is not judged.
+
+Stack A after the drop was run again at f0aeef6, with the hold trim and the
+port buffers at far pins. Its blocks met setup and hold in their own final
+reports (``lsu`` +12.8 / +9.3, ``lane_ft`` +13.2 / +10.6, ``bank`` +16.9 /
++9.5 ps) and the ``bank`` passed sign-off, but the routed clock check failed
+by 0.0 ps on ``d2d_lane3_bank_ready`` (99.0 ps routed, 99 allowed), with
+the banks' clock arriving 8.8 to 11.0 ps after the floorplan estimate. Stack
+A's planner clock uncertainty was raised from 10 to 15 ps, as stack B's had
+been for the same reason (f340e6b). The results of that run were lost with
+the machine it ran on before the rest of its checks were read, and so were
+those of the runs started at f340e6b.
 
 Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
 29 M7 shorts between VSS and tie-low pins (``west2_fwd_tie[32]`` at 52.752,
@@ -359,21 +374,37 @@ Stack B's baseline die tops do not converge. At 0916587 the compute die
 had 85 markers after 64 passes (about six hours) and the memory die had not
 finished. The baseline of c1a625d stops the router after 20 passes and
 leaves 108 markers on the compute die and 7 on the memory die, which count
-as the baseline's and are no bar of the planner's. The baseline of stack B
-after the drop was not rebuilt in this release, so stack B after the drop
-has no baseline figure at die level and its internal, DRC and length bars
-are not judged.
+as the baseline's and are no bar of the planner's. A rebuild of the baseline
+of stack B after the drop at c1a625d had routed its memory die and was in
+its compute die's detailed route when the machine it ran on was shut down,
+and its results were lost with that machine.
 
 Stack B's compute die misses the internal bar. Its internal setup is
-+240.8 ps in the fourth planner run against +248.8 ps for the baseline of
-c1a625d, whose five runs (``make noise-b``, the lane rebuilt at 8, 9, 11 and
-12 ps of uncertainty) spread over only 2.5 ps (246.3 to 248.8 ps). Both
-worst paths are a lane's register-file read into a product register, and
-the lane's pins under the bumps are the cause found on stack A (see "Stack A
-runs"); no fix was built. The memory die's internal setup is 1.9 ps behind
-(+340.5 against +342.4 ps), and its spread was not measured, because the
-noise runs rebuild the lane only. Internal hold is better than the
-baseline's on both dies.
++211.1 ps in the fifth planner run (f0aeef6) and was +240.8 ps in the
+fourth (fd36ac7), against +248.8 ps for the baseline of c1a625d, whose five
+runs (``make noise-b``, the lane rebuilt at 8, 9, 11 and 12 ps of
+uncertainty) spread over only 2.5 ps (246.3 to 248.8 ps). Every worst path
+is a lane's register-file read into a product register. Between the fourth
+and fifth runs the lane's budgets and pins were the same, and its register
+file's clock arrived 17.7 ps later and its data path took 12 ps longer, from
+a new placement and tree (the fifth run's flow puts 93 buffers at the
+lane's port pins). So the figure moves by 30 ps with the placement, while
+the baseline's rebuilds that changed only the uncertainty moved it by 2.5
+ps, and the bar as measured is missed. On stack A the pins under the bumps
+were found to cost the lane 30 to 51 ps (see "Stack A runs"); no fix was
+built. After the drop the compute die reads +250.1 ps (f0aeef6). The memory
+die meets the bar: +349.2 ps against +342.4 ps, and the baseline's bank
+rebuilt at the four uncertainties (``make noise-memory-b``) spreads its
+figure over 33.3 ps (331.8 to 365.1 ps). Internal hold is no worse than the
+baseline's on either die.
+
+The baseline of stack B was built at c1a625d, with the block flow before
+the hold trim and the port buffers at far pins, and the planner's runs at
+f0aeef6 with both. The comparisons of internal
+timing, DRC and length therefore cross that change. The trim only touches
+hold buffers on paths within 100 ps of setup, and the baseline's internal
+paths have over 240 ps. The port buffers change the placement of any block
+that has such ports, and the baseline's were not counted.
 
 Stack A before the drop has not been rerun with any 2.0 planner. Its
 figures are release 1.3's, and the 2.0 planner writes a different stack A

@@ -55,7 +55,7 @@ its budgets are those of the fourth run, so the 3.6 ps it gained on
 | routed clock check | pass, 5.5 ps to spare | pass, 5.4 ps to spare |
 | internal setup / hold, compute | +211.1 / +18.1 | +250.1 / +22.6 |
 | internal setup / hold, memory | +349.2 / +20.1 | +320.1 / +24.6 |
-| interface length | 110,925 um (64.2% below 309,906) | 117,346 um |
+| interface length | 110,925 um (64.2% below 309,907) | 117,346 um |
 | replay | | 4273 kept, 0 moved, 192 added |
 | both dies equal their RTL (`make equiv`) | pass, swap and drop refused | pass with `CHECK_BITS=1` |
 
