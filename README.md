@@ -85,34 +85,38 @@ stacks from the committed files.
 
 Release 2.0 adds stack B (eleven instances, the memory die eight pitches
 west) and the netlist drop that adds SECDED check bits to every lane link,
-with replay of the earlier plan. It is not met on every bar. On stack B,
-stack B after the drop and stack A after the drop every bump mates, every
-bond port meets setup and hold at both corners on both dies, the routed
-clock check passes, the die tops route clean and both dies equal their RTL.
-Block sign-off misses on stack B by 0.4 ps (the `lsu`'s setup on one
-output) and 1.5 ps (the `bank`'s hold on one bond input) after three
-attempts, and after the drop it misses on the `lsu` of stack B (setup, 7.2 ps) and on one `lane_ft` slew pin of each stack (124.2 and 120.2 ps against 120). Stack B's compute die misses the internal bar: its setup is 8.0 ps behind the baseline's, beyond the baseline's 2.5 ps rerun spread, on a lane's multiply path, a cost traced to the lane's pins under the bumps. Stack B after
-the drop has no rebuilt baseline, so its internal and length bars are not
-judged. Each miss is in `doc/known-issues.rst` with its cause.
+with replay of the earlier plan. It is not met on every bar. On stack B and
+stack B after the drop every bump mates, every bond port meets setup and
+hold at both corners on both dies, the routed clock check passes, the die
+tops route clean, both dies equal their RTL and every block passes
+`signoff` (f0aeef6). Stack B's compute die misses the internal bar: its
+setup is 37.7 ps behind the baseline's at f0aeef6 (8.0 ps at fd36ac7, its
+best), beyond the baseline's 2.5 ps rerun spread, on a lane's multiply
+path, a cost traced to the lane's pins under the bumps. Stack B after the
+drop has no rebuilt baseline, so its internal and length bars are not
+judged. Stack A after the drop is judged on its fd36ac7 run, in which the
+`lane_ft` misses sign-off's slew limit on one pin; its run at f0aeef6
+failed the routed clock check by 0.0 ps, which set stack A's planner clock
+uncertainty to 15 ps (f340e6b). Each miss is in `doc/known-issues.rst`
+with its cause.
 
 ### Runs behind the figures
 
 | arrangement | planner | baseline |
 |---|---|---|
-| stack B | `make planner-b` at fd36ac7, the fourth attempt (run record "Fourth run of stack B") | `make release-baseline-b` at c1a625d (run record "Stack B's baseline at c1a625d"), and `make noise-b` in the same clone |
-| stack B after the drop | `make drop-planner-b` at fd36ac7, replaying the fd36ac7 plan | not rebuilt |
-| stack A after the drop | `make drop-planner-a` at fd36ac7, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-a` at 0916587, the same baseline flow |
+| stack B | `make planner-b NUM_CORES=6` at f0aeef6 (run record "Fifth run of stack B, and stack B after the drop again") | `make release-baseline-b` at c1a625d (run record "Stack B's baseline at c1a625d"), `make noise-b` and the bank's rebuilds that `make noise-memory-b` runs, in the same clone |
+| stack B after the drop | `make drop-planner-b` at f0aeef6, replaying `make planner-b STACK_PLAN_ONLY=1` of the same commit | not rebuilt |
+| stack A after the drop | `make drop-planner-a` at fd36ac7, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-a` at 0916587 |
 
 Each run started in a clean clone of its commit with an empty build folder.
-The fd36ac7 stack B clone linked the c1a625d baseline for its comparisons.
-Block sign-off and die equivalence of each planner run ran in its own
-clone. The commits between c1a625d and fd36ac7 change only the planner's
-hold split and documents, so the baseline is the same at both. No release
-target ran from start to end: `make release-b` was stopped after a few
-minutes and its two halves were run apart, and `make rebuild-all` was not
-run. Stack A before the drop was not rerun and keeps release 1.3's figures.
-Later commits change documents, run records, pictures, a die-route input
-check and its test.
+The f0aeef6 clones linked the c1a625d baseline for their comparisons; the
+block flow of c1a625d has neither the hold trim nor the port buffers at far
+pins, so the comparisons of internal timing cross that change (known
+issues, "Stack B and the netlist drop"). Block sign-off and die
+equivalence of each planner run ran in its own clone. No release target
+ran from start to end and `make rebuild-all` was not run. Stack A before
+the drop was not rerun and keeps release 1.3's figures. Later commits
+change stack A's planner clock uncertainty, documents and run records.
 
 ### Bars of the request
 
@@ -124,40 +128,42 @@ check and its test.
 | bump over pin on the routed blocks and dies | B | not measured | 4269 of 4269 before and after routing | met |
 | | B after the drop | not measured | 4461 of 4461 before and after routing | met |
 | | A after the drop | not measured | 3801 of 3801 | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -619.4 ps), compute fast: 4 (-65.1 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst compute slow setup +24.8, memory fast hold +16.5 ps) | met at die level |
-| | B after the drop | not rebuilt | flat STA: 0 of 1270 fail (worst compute slow setup +11.4, memory fast hold +19.8 ps) | met at die level |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -619.4 ps), compute fast: 4 (-65.1 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst memory slow setup +37.7, memory fast hold +19.0 ps) | met at die level and at block sign-off |
+| | B after the drop | not rebuilt | flat STA: 0 of 1270 fail (worst memory slow setup +36.6, memory fast hold +19.4 ps) | met at die level and at block sign-off |
 | | A after the drop | compute slow: 185 fail (setup -621 ps), compute fast: 4 (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.1, memory fast hold +20.0 ps) | met at die level |
 | routed clock check | B | pass, single allowance, 2.1 ps to spare | pass, 5.5 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 88.5 routed) | met |
-| | B after the drop | not rebuilt | pass, 2.8 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 91.2 routed) | met |
-| | A after the drop | fails, 660 transfers over their allowance | pass, 1.7 ps to spare | met |
-| every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | `lane_ft` passes its 19 checks; `lsu` fails output setup by 0.4 ps on `cmd_flit[41]` (1 of 266 endpoints); `bank` fails hold by 1.5 ps on `cmd_valid` (1 of 2352) | missed after three attempts |
-| | B after the drop | not run | `bank` passes its 19 checks; `lsu` fails output setup by 7.2 ps on `cmd_flit[48]` (2 of 266 endpoints) and setup by 4.4 ps on `rsp_flit[4]` to `rsp_flit_q[4]`; `lane_ft` fails one slew pin, `ft_bank_rsp_flit_w3[27]` at 124.2 of 120 ps | missed |
-| | A after the drop | every block passes (0916587) | `lsu` and `bank` pass their 19 checks; `lane_ft` fails one slew pin, `ft_bank_cmd_flit_e2[19]` at 120.2 of 120 ps | missed |
+| | B after the drop | not rebuilt | pass, 5.4 ps to spare | met |
+| | A after the drop | fails, 660 transfers over their allowance | pass, 1.7 ps to spare (fd36ac7); fails by 0.0 ps at f0aeef6 | met at fd36ac7 |
+| every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
+| | B after the drop | not run | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
+| | A after the drop | every block passes (0916587) | `lsu` and `bank` pass their 19 checks; `lane_ft` fails one slew pin, `ft_bank_cmd_flit_e2[19]` at 120.2 of 120 ps (fd36ac7) | missed |
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | not rebuilt | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
 | | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
-| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +240.8 / +22.0, memory +340.5 / +23.6, TNS 0; die tops 0 DRC | compute setup 8.0 ps behind, outside the baseline's rerun spread (246.3 to 248.8 ps over five runs, `make noise-b`): missed; memory setup 1.9 ps behind with its rerun noise not measured: not judged; hold and DRC met |
-| | B after the drop | not rebuilt | compute +228.9 / +20.6, memory +315.8 / +21.5, TNS 0; die tops 0 DRC | not judged |
-| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +248.1 / +21.7, memory +374.5 / +24.8, TNS 0; die tops 0 DRC | compute and DRC met; memory setup 35.5 ps behind with no rerun noise of the memory die measured: not judged |
-| interface routed length at least 15% below the baseline | B | 309,907 um | 113,846 um, 63.3% below | met |
-| | B after the drop | not rebuilt | 119,464 um | not judged |
-| | A after the drop | 250,256 um | 81,822 um, 67.3% below | met |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +211.1 / +18.1, memory +349.2 / +20.1, TNS 0; die tops 0 DRC | compute setup 37.7 ps behind, outside the baseline's rerun spread (246.3 to 248.8 ps over five runs, `make noise-b`): missed; memory inside its rerun spread (331.8 to 365.1 ps over five runs of the bank) and ahead: met; hold and DRC met |
+| | B after the drop | not rebuilt | compute +250.1 / +22.6, memory +320.1 / +24.6, TNS 0; die tops 0 DRC | not judged |
+| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +248.1 / +21.7, memory +374.5 / +24.8, TNS 0; die tops 0 DRC (fd36ac7) | compute and DRC met; memory setup 35.5 ps behind with no rerun noise of the memory die measured: not judged |
+| interface routed length at least 15% below the baseline | B | 309,907 um | 110,925 um, 64.2% below | met |
+| | B after the drop | not rebuilt | 117,346 um | not judged |
+| | A after the drop | 250,256 um | 81,822 um, 67.3% below (fd36ac7) | met |
 | replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
 | | A after the drop | not applicable | 3645 kept, 0 moved, 160 added; no check bit on a poor site | met |
 
 Blocks, from their own final reports (SPEF read for each corner; setup at
-slow, hold at fast): stack B planner `lsu` -6.5 / +4.4 ps (TNS -11.2),
-`lane_ft` +12.4 / +11.0, `bank` +18.6 / -0.2; stack B baseline `lsu`
-+136.8 / +15.1, `lane_ft` +6.0 / +12.2, `bank` +145.4 / +9.9; stack B after
-the drop `lsu` -9.9 / -1.5 (TNS -20.5), `lane_ft` +6.6 / +12.0, `bank`
-+14.9 / +4.3; stack A after the drop `lsu` +15.4 / +6.3, `lane_ft` +12.6 /
-+10.8, `bank` +15.5 / +10.6.
+slow, hold at fast): stack B planner `lsu` +10.6 / +11.9 ps, `lane_ft`
++11.8 / +11.4, `bank` +17.7 / +1.9 (f0aeef6); stack B baseline `lsu`
++136.8 / +15.1, `lane_ft` +6.0 / +12.2, `bank` +145.4 / +9.9 (c1a625d);
+stack B after the drop `lsu` +11.2 / +9.4, `lane_ft` +9.1 / +12.1, `bank`
++18.6 / +1.1 (f0aeef6); stack A after the drop `lsu` +15.4 / +6.3,
+`lane_ft` +12.6 / +10.8, `bank` +15.5 / +10.6 (fd36ac7) and `lsu` +12.8 /
++9.3, `lane_ft` +13.2 / +10.6, `bank` +16.9 / +9.5 (f0aeef6).
 
 ### Changes since 1.3
 
 - Stack B: placements, bump plan, SRAM slots clear of the LSU link strips,
   its own clock trees with 15 ps of uncertainty for the planner, flow
-  settings, refusal tests on its own inputs.
+  settings, refusal tests on its own inputs. Stack A's planner uncertainty
+  is 15 ps too.
 - Packed buses take their side and direction per bit range.
 - The hold share of every stage is bounded by the smallest setup share of
   its copies less its fixed delay, scaled by the fast corner's delay over the
@@ -170,6 +176,10 @@ the drop `lsu` -9.9 / -1.5 (TNS -20.5), `lane_ft` +6.6 / +12.0, `bank`
 - The block flow writes its final report with the SPEF read for each
   corner, so its hold figures follow sign-off's; die tops of a run route
   side by side, and a stack can stop its baseline's die-top router early.
+- The block flow takes out hold buffers beyond the need once a placement
+  pass has legalized them (`d2d_hold_trim`), and puts a buffer at the pin of
+  a port whose only cell is a buffer more than 20 um away.
+- `make noise-memory-b`: the rerun noise of stack B's memory die.
 - Sign-off and die equivalence of the drop runs with the check bits on.
 - One more planted bug in the budget SDC writer, caught by the behaviour
   tests.
@@ -307,8 +317,8 @@ minutes 46 seconds at 2d66938). Later commits change documents only.
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
 | stack A baseline and planner run | release 1.3: the timing bar at die and block level, mating and length met; compute die internal setup 13.7 ps behind the baseline, inside its rerun noise but below all five of its runs, a cost traced to the lane's pins under the bumps; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
-| stack B | frozen, baseline rebuilt at c1a625d, planner run four times; the fourth meets every die-level bar, the clock check, mating, length and equivalence, and misses block sign-off by 0.4 and 1.5 ps on one endpoint each |
-| netlist drop | replay keeps every earlier signal on both stacks; every die-level bar met on both; block sign-off misses on a slew pin of each `lane_ft` and on stack B's `lsu`; stack B's drop baseline not rebuilt |
+| stack B | frozen, baseline rebuilt at c1a625d, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup (37.7 ps behind the baseline) |
+| netlist drop | replay keeps every earlier signal on both stacks; every die-level bar met on both; stack B's blocks pass sign-off (f0aeef6); stack A's `lane_ft` misses one slew pin (fd36ac7); stack B's drop baseline not rebuilt |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.
