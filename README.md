@@ -304,9 +304,13 @@ on an otherwise idle machine: 15 of 15 targets in 14 minutes 36 seconds.
 `make ci-stack` (867 s, of which 618 s hardening the three CI blocks and
 67 s for the two die tops side by side, 110 s one after the other at
 af9103b) set the pace, with `make mutants` (594 s, 10 rows judged and all
-caught) beside it. At af9103b the same took 15 minutes 9
-seconds. Beside full-size runs CI takes up to three times as long (46
-minutes 46 seconds at 2d66938). Later commits change documents only.
+caught) beside it. At af9103b the same took 15 minutes 9 seconds. At
+fd8bc77, which adds the hold trim, the port buffers at far pins and their
+30 checks in `make flow-block-test`, it passed 15 of 15 in 34 minutes
+4 seconds beside full-size runs that held the machine's 15 cores (`make
+ci-stack` 2037 s, `make mutants` 521 s, `make flow-block-test` 130 s); it
+was not timed on an idle machine at that commit. Later commits change
+documents and run records.
 
 ### Parts
 
