@@ -125,11 +125,11 @@ NOISE_DIES ?= compute
 NOISE_CORES ?= 3
 NOISE_REF ?= $(abspath $(BUILD))/die/$(STACK)/baseline
 # Rebuilds of masters other than the lane go to folders of their own
-noise_tag = $(if $(filter-out lane,$(NOISE_MASTERS)),_$(subst $(noise_space),_,$(strip $(NOISE_MASTERS))))
+noise_tag = $(if $(filter-out lane,$(NOISE_MASTERS)),_$(subst $(noise_space),_,$(strip $(NOISE_MASTERS))))$(NOISE_SUFFIX)
 noise_space := $(subst ,, )
 noise_run = $(abspath $(BUILD))/die/$(STACK)/noise$(noise_tag)_u$(1)
 
-.PHONY: noise-a noise-b noise-memory-b noise noise-summary noise-summary-a noise-summary-b
+.PHONY: noise-a noise-b noise-memory-b noise-memory-drop-a noise-memory-drop-b noise noise-summary noise-summary-a noise-summary-b
 
 noise-a noise-b:
 	$(MAKE) --no-print-directory noise STACK=stack_$(lastword $(subst -, ,$@))
@@ -137,6 +137,12 @@ noise-a noise-b:
 # The memory die's internal timing: the bank rebuilt instead of the lane
 noise-memory-b:
 	$(MAKE) --no-print-directory noise STACK=stack_b NOISE_MASTERS=bank NOISE_DIES=memory
+
+# The same after the drop, against the drop baseline (after make drop-baseline-a
+# or -b), with the check bits on; its folders end in _drop
+noise-memory-drop-a noise-memory-drop-b: noise-memory-drop-%:
+	$(MAKE) --no-print-directory noise STACK=stack_$* NOISE_MASTERS=bank NOISE_DIES=memory CHECK_BITS=1 \
+	  NOISE_REF=$(abspath $(BUILD))/die/stack_$*/baseline_drop NOISE_SUFFIX=_drop
 
 noise:
 	$(MAKE) --no-print-directory -j$(words $(NOISE_UNCERTAINTIES)) $(addprefix noise-u,$(NOISE_UNCERTAINTIES))

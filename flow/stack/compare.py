@@ -81,7 +81,9 @@ def main():
         if planner[(die, "", "unrouted_nets")] > 0:
             misses.append(f"{die}: unrouted nets at the die top")
 
-    text = "\n".join(rows) + "\n\n" + ("\n".join(f"* missed: {m}" for m in misses) or "* every bar met") + "\n"
+    text = "\n".join(rows) + "\n\n" + ("\n".join(f"* missed: {m}" for m in misses) or "* every bar that one run can judge met") + "\n"
+    text += ("* not judged here: internal WNS and TNS against the baseline's rerun noise "
+             "(run record of the noise runs)\n")
     with open(args.out, "w") as handle:
         handle.write(text)
     print(text)
