@@ -582,8 +582,10 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        it moves every split with a pass-through. Listed in the known issues.
      - Block sign-off of the ``lane_ft`` (fd36ac7): the fourth stack B run's
        passes its 19 checks, and those of stacks A and B after the drop meet
-       hold and miss one slew pin each (120.2 and 124.2 ps against 120). Not
-       covered by a test.
+       hold and miss one slew pin each (120.2 and 124.2 ps against 120).
+       With the port buffers at far pins, the ``lane_ft`` of stack B after
+       the drop (f0aeef6) and of stack A before and after the drop (8a1f18a)
+       pass all 19 checks. Not covered by a test.
    * - 24
      - ``hold_corner_ratio`` is the flop's fast-over-slow delay (0.43), but
        the bound argues from hold buffers, whose ratio is 0.38 on the
