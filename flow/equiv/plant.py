@@ -31,13 +31,25 @@ connected = {inst.getName(): sorted((iterm for iterm in inst.getITerms()
                                     key=lambda iterm: iterm.getMTerm().getName())
              for inst in partitions}
 
-# Two bits of one input bus on one partition trade nets, which keeps every net driven.
+def constant(net):
+    """A net driven by a tie: a partition's tie output (NAME_tie) or a tie cell.
+    Two such nets carry the same value, so trading them plants no fault."""
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getIoType() != "OUTPUT":
+            continue
+        if bus_of(iterm).endswith("_tie") or iterm.getInst().getMaster().getName().upper().startswith("TIE"):
+            return True
+    return False
+
+
+# Two bits of one input bus on one partition trade nets, which keeps every net
+# driven. Nets driven by a tie are left out.
 if args.fault == "swap":
     chosen = None
     for inst in partitions:
         by_bus = {}
         for iterm in connected[inst.getName()]:
-            if iterm.getMTerm().getIoType() == "INPUT":
+            if iterm.getMTerm().getIoType() == "INPUT" and not constant(iterm.getNet()):
                 by_bus.setdefault(bus_of(iterm), []).append(iterm)
         for bus, iterms in sorted(by_bus.items()):
             nets = {iterm.getNet().getName() for iterm in iterms}
