@@ -341,27 +341,35 @@ buffer at the pin of such a port, and the stack B ``lane_ft`` after the
 drop passes sign-off's slew check at f0aeef6.
 
 Stack A after the drop was planned again at fd36ac7 (the corner ratio, the
-split by bounds) by replaying a plan-only run of that commit. Every bond
-port meets both corners and the clock check passes (1.7 ps to spare). Its
-blocks meet setup and hold in their own final reports (``lsu`` +15.4 /
-+6.3, ``lane_ft`` +12.6 / +10.8, ``bank`` +15.5 / +10.6 ps), and its
-``lane_ft`` fails sign-off's slew check on ``ft_bank_cmd_flit_e2[19]``
-(120.2 ps). Its baseline was not rebuilt: the figures it is judged against
-are those of the 0916587 drop baseline, from the block flow of that commit.
-The memory die's internal setup is 35.5 ps behind that baseline's (+374.5
-against +410.0 ps), with no die-level rerun noise of the memory die
-measured, so that bar is not judged.
+split by bounds) by replaying a plan-only run of that commit. Its
+``lane_ft`` failed sign-off's slew check on ``ft_bank_cmd_flit_e2[19]``
+(120.2 ps), and its run at f0aeef6, with the hold trim and the port buffers
+at far pins, failed the routed clock check by 0.0 ps on
+``d2d_lane3_bank_ready`` (99.0 ps routed, 99 allowed), with the banks'
+clock arriving 8.8 to 11.0 ps after the floorplan estimate. Stack A's
+planner clock uncertainty was raised from 10 to 15 ps, as stack B's had
+been for the same reason (f340e6b). The results of the f0aeef6 run, and of
+a first run at fd8bc77, were lost with the machines they ran on.
 
-Stack A after the drop was run again at f0aeef6, with the hold trim and the
-port buffers at far pins. Its blocks met setup and hold in their own final
-reports (``lsu`` +12.8 / +9.3, ``lane_ft`` +13.2 / +10.6, ``bank`` +16.9 /
-+9.5 ps) and the ``bank`` passed sign-off, but the routed clock check failed
-by 0.0 ps on ``d2d_lane3_bank_ready`` (99.0 ps routed, 99 allowed), with
-the banks' clock arriving 8.8 to 11.0 ps after the floorplan estimate. Stack
-A's planner clock uncertainty was raised from 10 to 15 ps, as stack B's had
-been for the same reason (f340e6b). The results of that run were lost with
-the machine it ran on before the rest of its checks were read, and so were
-those of the runs started at f340e6b.
+``make release-drop-a`` at 8a1f18a (run record "Stack A after the drop with
+the hold trim, and its clock uncertainty") rebuilt both flows after the
+drop. Every bond port meets both corners, the clock check passes with 7.9 ps
+to spare, every block of both flows passes sign-off, and the length is
+66.9% below the baseline's. The memory die's internal setup is 64.3 ps
+behind the drop baseline's (+348.7 against +413.0 ps), on a ``u_bank3``
+path into a store SRAM in both flows, and its internal hold 1.2 ps behind
+(+24.7 against +25.9 ps). The drop baseline's ``bank`` rebuilt at four
+uncertainties spreads the memory die's figure over 43.0 ps (370.0 to 413.0
+ps; run record "Rerun noise of stack A's memory die after the drop"), and
+the planner's figure lies 21.3 ps below the lowest, so the memory die misses
+the internal setup bar after the drop. Its hold lies inside the baseline's
+spread (23.3 to 26.0 ps). About 18 ps of the gap is the ``bank`` tree's
+skew: the planner's SRAMs are clocked 29.2 ps before the launching register,
+the baseline's 10.8 ps, because the tree builder puts the SRAMs on a macro
+tree of their own that the block flow does not balance against the
+registers. The rest lies in the data path through the check-bit encoder and
+a net fanned out to all four stores. No change was built or run for it, so
+this is not the three attempts after which a target stays missed.
 
 Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
 29 M7 shorts between VSS and tie-low pins (``west2_fwd_tie[32]`` at 52.752,
@@ -372,12 +380,24 @@ block figures and was not judged again.
 
 Stack B's baseline die tops do not converge. At 0916587 the compute die
 had 85 markers after 64 passes (about six hours) and the memory die had not
-finished. The baseline of c1a625d stops the router after 20 passes and
-leaves 108 markers on the compute die and 7 on the memory die, which count
-as the baseline's and are no bar of the planner's. A rebuild of the baseline
-of stack B after the drop at c1a625d had routed its memory die and was in
-its compute die's detailed route when the machine it ran on was shut down,
-and its results were lost with that machine.
+finished. The baseline stops the router after 20 passes and leaves 108
+markers on the compute die and 7 on the memory die (c1a625d), and 89 and 0
+after the drop (8a1f18a), which count as the baseline's and are no bar of
+the planner's.
+
+Stack B's drop baseline was rebuilt at 8a1f18a (``make drop-baseline-b``,
+run record "Stack B's baseline after the drop"), with the block flow of the
+planner's drop run at f0aeef6. Against it the planner's compute die meets
+the internal bar after the drop (+250.1 against +241.1 ps setup) and the
+length is 63.5% below, but the memory die's internal setup is 92.4 ps
+behind (+320.1 against +412.5 ps). That baseline's bank was not rebuilt at
+other uncertainties; the gap is over twice the largest spread measured on a
+bank (43.0 ps, stack A after the drop), so the bar is taken as missed. The
+worst path is the same kind as stack A's after the drop (a write queue read
+pointer into a store SRAM). Before the drop the memory die met the bar on
+both stacks; after it the baseline's figure rose by 52 to 70 ps and the
+planner's fell by 12 to 29 ps. Why the drop moves the two flows' banks
+apart was not traced beyond the tree skew named above.
 
 Stack B's compute die misses the internal bar. Its internal setup is
 +211.1 ps in the fifth planner run (f0aeef6) and was +240.8 ps in the
@@ -392,8 +412,8 @@ lane's port pins). So the figure moves by 30 ps with the placement, while
 the baseline's rebuilds that changed only the uncertainty moved it by 2.5
 ps, and the bar as measured is missed. On stack A the pins under the bumps
 were found to cost the lane 30 to 51 ps (see "Stack A runs"); no fix was
-built. After the drop the compute die reads +250.1 ps (f0aeef6). The memory
-die meets the bar: +349.2 ps against +342.4 ps, and the baseline's bank
+built. After the drop the compute die reads +250.1 ps (f0aeef6), ahead of the drop baseline's +241.1 ps (8a1f18a). Before the drop
+the memory die meets the bar: +349.2 ps against +342.4 ps, and the baseline's bank
 rebuilt at the four uncertainties (``make noise-memory-b``) spreads its
 figure over 33.3 ps (331.8 to 365.1 ps). Internal hold is no worse than the
 baseline's on either die.
@@ -406,9 +426,20 @@ hold buffers on paths within 100 ps of setup, and the baseline's internal
 paths have over 240 ps. The port buffers change the placement of any block
 that has such ports, and the baseline's were not counted.
 
-Stack A before the drop has not been rerun with any 2.0 planner. Its
-figures are release 1.3's, and the 2.0 planner writes a different stack A
-plan (the corner ratio and the split by bounds move its hold shares).
+Stack A before the drop was rebuilt with the 2.0 planner and block flow
+at 8a1f18a (``make planner-a``; run record "Stack A before the drop with
+the 2.0 planner"), but its baseline was not: it is compared with release
+1.3's baseline (5518ed9), whose block flow had neither the hold trim nor
+the port buffers at far pins. Every bar that one run judges is met, and
+every block's own final report and sign-off meet setup and hold. The
+compute die's internal setup is 11.6 ps behind that baseline (+229.3 against
++240.9 ps), inside its 20.6 ps rerun spread. Its internal hold is 0.9 ps
+behind (+21.3 against +22.2 ps), where the baseline's five lane rebuilds
+gave the same hold figure each time (0.0 ps spread), so by the letter the
+internal bar is missed on the compute die's hold; the memory die's hold is
+1.3 ps behind (+24.6 against +25.9 ps), with no rerun noise of stack A's
+memory die measured before the drop. Release 1.3 judged its own 1.4 ps
+memory hold gap as met without that measurement.
 
 Three routers of one run at a time is what this 47 GB machine holds with
 room to spare. One block's detailed router peaks at 6 to 7.4 GB, and nine of
@@ -497,6 +528,11 @@ level 9 pins of the planner's compute die exceed the 120 ps slew limit at
 the slow corner (4 at the fast); the baseline's compute die has 1119 (101 at
 the fast), mostly on its die-top feedthrough hops, and its memory die 42. The die
 clocks no longer exceed the limit, since they run 440 nm wide.
+In the stack A runs of 8a1f18a the planner's compute die has 8 such pins at the
+slow corner and 4 at the fast, before and after the drop, and its memory die
+none; stack A's drop baseline has 1158 and 117 on the compute die and 115 at
+the slow corner on the memory die, stack B's drop baseline 1728, 159 and
+100. No bar asks for die-top slew, so no run was spent on it.
 
 The wide die clock's area capacitance is not extracted. The ASAP7 extraction
 rules hold one width a layer, so the die-top extraction scales the
@@ -565,7 +601,17 @@ undecided (bit 21 of the write data of two SRAMs, a SECDED parity bit) and
 passes them on random simulation. ``make equiv-points`` proves them without
 the check's conflict limit, but it runs outside CI and rests on the check's
 own pairing of registers. The die equivalence check trusts each block to
-match its master and wrapper, and it is run with the check bits off.
+match its master and wrapper. The drop runs are checked with the check bits
+on (``CHECK_BITS=1``).
+
+The die equivalence check plants a swap of two bits of a partition's input
+bus and requires it to be refused. On stack B's drop baseline (8a1f18a) the
+first such bus was the lane's ``bond_ret``, both of whose bits are driven by
+the wrapper's tie outputs, so the swap changed nothing and the planted
+check failed while both dies equalled their RTL. The planter now leaves out
+nets driven by a tie output or a tie cell; run again with it, the same die
+refused the swap of ``east0_ret[0]`` and ``[10]``. No small committed case
+has a tie-fed bus first, so ``make equiv-test`` does not cover the change.
 
 ``signoff`` cannot judge power or static drop of a block, because no bench
 drives a single block (``signoff/pending``). The function and project groups

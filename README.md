@@ -70,6 +70,7 @@ unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
 (each flow's lane rebuilt at four clock uncertainties), `make release-a`,
 the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
 `make length-b`, `make clock-check-b`, `make noise-b`, `make noise-memory-b` (the bank rebuilt at the same four uncertainties, for the memory die), `make release-b`,
+`make noise-memory-drop-a` and `make noise-memory-drop-b` (the same on the drop baseline),
 and `STACK=stack_b` for the sign-off targets), the netlist drop (`make
 drop-plan-a` and `make drop-plan-b` replay the plan alone, `make drop-a` and
 `make drop-b` rebuild both flows after the drop, `make equiv RUN=...
@@ -85,38 +86,44 @@ stacks from the committed files.
 
 Release 2.0 adds stack B (eleven instances, the memory die eight pitches
 west) and the netlist drop that adds SECDED check bits to every lane link,
-with replay of the earlier plan. It is not met on every bar. On stack B and
-stack B after the drop every bump mates, every bond port meets setup and
-hold at both corners on both dies, the routed clock check passes, the die
-tops route clean, both dies equal their RTL and every block passes
-`signoff` (f0aeef6). Stack B's compute die misses the internal bar: its
-setup is 37.7 ps behind the baseline's at f0aeef6 (8.0 ps at fd36ac7, its
-best), beyond the baseline's 2.5 ps rerun spread, on a lane's multiply
-path, a cost traced to the lane's pins under the bumps. Stack B after the
-drop has no rebuilt baseline, so its internal and length bars are not
-judged. Stack A after the drop is judged on its fd36ac7 run, in which the
-`lane_ft` misses sign-off's slew limit on one pin; its run at f0aeef6
-failed the routed clock check by 0.0 ps, which set stack A's planner clock
-uncertainty to 15 ps (f340e6b). Each miss is in `doc/known-issues.rst`
-with its cause.
+with replay of the earlier plan. It is not met on every bar. On stack B,
+on stack B after the drop and on stack A before and after the drop, every
+bump mates, every bond port meets setup and hold at both corners on both
+dies, the routed clock check passes, the die tops route clean, both dies
+equal their RTL, every block passes `signoff`, and the interface length is
+63.5 to 66.9% below the baseline's. The internal bar is missed in three
+places: stack B's compute die (setup 37.7 ps behind the baseline at
+f0aeef6, 8.0 ps at fd36ac7, on a lane's multiply path, a cost traced to the
+lane's pins under the bumps); the memory die after the drop on both stacks
+(setup 21.3 ps below the lowest of the drop baseline's five runs on stack
+A, 92.4 ps behind the baseline on stack B, on a bank's write path into its
+SRAMs, about 18 ps of it the bank tree's SRAM skew on stack A); and stack
+A's compute die before the drop, whose internal hold is 0.9 ps behind
+release 1.3's baseline, whose reruns all gave the same hold. Each miss is in
+`doc/known-issues.rst` with its cause; none has had three attempts aimed at
+it.
 
 ### Runs behind the figures
 
 | arrangement | planner | baseline |
 |---|---|---|
 | stack B | `make planner-b NUM_CORES=6` at f0aeef6 (run record "Fifth run of stack B, and stack B after the drop again") | `make release-baseline-b` at c1a625d (run record "Stack B's baseline at c1a625d"), `make noise-b` and the bank's rebuilds that `make noise-memory-b` runs, in the same clone |
-| stack B after the drop | `make drop-planner-b` at f0aeef6, replaying `make planner-b STACK_PLAN_ONLY=1` of the same commit | not rebuilt |
-| stack A after the drop | `make drop-planner-a` at fd36ac7, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-a` at 0916587 |
+| stack B after the drop | `make drop-planner-b` at f0aeef6, replaying `make planner-b STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-b` at 8a1f18a (run record "Stack B's baseline after the drop") |
+| stack A after the drop | `make release-drop-a` at 8a1f18a, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit (run record "Stack A after the drop with the hold trim, and its clock uncertainty") | the same target's drop baseline, and its `bank` rebuilt at four uncertainties, now `make noise-memory-drop-a` (run record "Rerun noise of stack A's memory die after the drop") |
+| stack A before the drop | `make planner-a NUM_CORES=6` at 8a1f18a (run record "Stack A before the drop with the 2.0 planner") | release 1.3's `make release-a` and `make noise-a` (5518ed9), not rebuilt |
 
 Each run started in a clean clone of its commit with an empty build folder.
-The f0aeef6 clones linked the c1a625d baseline for their comparisons; the
-block flow of c1a625d has neither the hold trim nor the port buffers at far
-pins, so the comparisons of internal timing cross that change (known
-issues, "Stack B and the netlist drop"). Block sign-off and die
-equivalence of each planner run ran in its own clone. No release target
-ran from start to end and `make rebuild-all` was not run. Stack A before
-the drop was not rerun and keeps release 1.3's figures. Later commits
-change stack A's planner clock uncertainty, documents and run records.
+8a1f18a has the planner and block flow of f0aeef6; the commits between set
+stack A's planner clock uncertainty to 15 ps (f340e6b) and change
+documents. Stack B's baseline before the drop (c1a625d) and stack A's
+(5518ed9) come from block flows without the hold trim and the port buffers
+at far pins, so those two comparisons of internal timing cross that change
+(known issues, "Stack B and the netlist drop"). `make release-drop-a` ran
+from start to end; block sign-off and die equivalence of the other planner
+runs ran in their own clones. `make rebuild-all` was not run. Later commits
+add `make noise-memory-drop-a` and `-b`, change the comparison's closing
+line, make the die equivalence check's planted swap leave out tie-driven
+nets, and change documents and run records.
 
 ### Bars of the request
 
@@ -125,38 +132,55 @@ change stack A's planner clock uncertainty, documents and run records.
 | every bump mates (`d2dcheck` on the written assembly, `read_3dbx`) | B | mates by construction | 2172 of 2172 matched, 4344 compared, 0 differing, `check_3dblox` 0 markers | met |
 | | B after the drop | mates by construction | 2252 of 2252, 4504 compared, 0 differing, 0 markers | met |
 | | A after the drop | mates by construction | 1802 of 1802, 3604 compared, 0 differing, 0 markers | met |
+| | A | mates by construction | 1738 of 1738, 3476 compared, 0 differing, 0 markers | met |
 | bump over pin on the routed blocks and dies | B | not measured | 4269 of 4269 before and after routing | met |
 | | B after the drop | not measured | 4461 of 4461 before and after routing | met |
-| | A after the drop | not measured | 3801 of 3801 | met |
+| | A after the drop | not measured | 3801 of 3801 before and after routing | met |
+| | A | not measured | 3641 of 3641 before and after routing | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -619.4 ps), compute fast: 4 (-65.1 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst memory slow setup +37.7, memory fast hold +19.0 ps) | met at die level and at block sign-off |
-| | B after the drop | not rebuilt | flat STA: 0 of 1270 fail (worst memory slow setup +36.6, memory fast hold +19.4 ps) | met at die level and at block sign-off |
-| | A after the drop | compute slow: 185 fail (setup -621 ps), compute fast: 4 (-77.2 ps) | flat STA: 0 of 1016 fail (worst memory slow setup +36.1, memory fast hold +20.0 ps) | met at die level |
+| | B after the drop | compute slow: 267 of 1270 fail (setup -568.7 ps), compute fast: 7 (-84.8 ps); memory met | flat STA: 0 of 1270 fail (worst memory slow setup +36.6, memory fast hold +19.4 ps) | met at die level and at block sign-off |
+| | A after the drop | compute slow: 185 of 1016 fail (setup -611.5 ps), compute fast: 4 (-70.5 ps); memory met | flat STA: 0 of 1016 fail (worst memory slow setup +36.0, memory fast hold +20.0 ps) | met at die level and at block sign-off |
+| | A | release 1.3: compute slow 177 of 952 fail, fast 2 | flat STA: 0 of 952 fail (worst memory slow setup +39.9, memory fast hold +19.8 ps) | met at die level and at block sign-off |
 | routed clock check | B | pass, single allowance, 2.1 ps to spare | pass, 5.5 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 88.5 routed) | met |
-| | B after the drop | not rebuilt | pass, 5.4 ps to spare | met |
-| | A after the drop | fails, 660 transfers over their allowance | pass, 1.7 ps to spare (fd36ac7); fails by 0.0 ps at f0aeef6 | met at fd36ac7 |
+| | B after the drop | fails, 736 transfers over the allowance | pass, 5.4 ps to spare | met |
+| | A after the drop | fails, 660 transfers over the allowance | pass, 7.9 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 96.1 routed) | met |
+| | A | release 1.3: pass, 6.1 ps to spare | pass, 9.0 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 95.0 routed) | met |
 | every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
-| | B after the drop | not run | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
-| | A after the drop | every block passes (0916587) | `lsu` and `bank` pass their 19 checks; `lane_ft` fails one slew pin, `ft_bank_cmd_flit_e2[19]` at 120.2 of 120 ps (fd36ac7) | missed |
+| | B after the drop | BDROP_SIGNOFF | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
+| | A after the drop | every block passes its 19 checks | every block passes its 19 checks (worst: `lane_ft` slow setup +9.6, `bank` fast hold +9.8 ps) | met |
+| | A | release 1.3: every block passes | every block passes its 19 checks (worst: `lane_ft` slow setup +12.6, `lsu` fast hold +6.2 ps) | met |
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
-| | B after the drop | not rebuilt | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
-| | A after the drop | not run | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
+| | B after the drop | both equal with `CHECK_BITS=1` (planted swap refused once the planter left out tie-fed nets, known issues); 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
+| | A after the drop | both equal with `CHECK_BITS=1`; 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
+| | A | release 1.3: both equal; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +211.1 / +18.1, memory +349.2 / +20.1, TNS 0; die tops 0 DRC | compute setup 37.7 ps behind, outside the baseline's rerun spread (246.3 to 248.8 ps over five runs, `make noise-b`): missed; memory inside its rerun spread (331.8 to 365.1 ps over five runs of the bank) and ahead: met; hold and DRC met |
-| | B after the drop | not rebuilt | compute +250.1 / +22.6, memory +320.1 / +24.6, TNS 0; die tops 0 DRC | not judged |
-| | A after the drop | compute +242.9 / +20.7, memory +410.0 / +25.8, TNS 0; compute die top 4 DRC | compute +248.1 / +21.7, memory +374.5 / +24.8, TNS 0; die tops 0 DRC (fd36ac7) | compute and DRC met; memory setup 35.5 ps behind with no rerun noise of the memory die measured: not judged |
+| | B after the drop | compute +241.1 / +16.2, memory +412.5 / +21.1, TNS 0; compute die top 89 markers after 20 passes | compute +250.1 / +22.6, memory +320.1 / +24.6, TNS 0; die tops 0 DRC | compute, hold and DRC met; memory setup 92.4 ps behind, with no rerun spread of this bank measured but over twice the largest of any bank (43.0 ps): missed |
+| | A after the drop | compute +242.1 / +17.9, memory +413.0 / +25.9, TNS 0; compute die top 4 markers | compute +241.5 / +19.8, memory +348.7 / +24.7, TNS 0; die tops 0 DRC | compute setup 0.6 ps behind, inside the compute die's spread before the drop (20.6 ps), hold ahead: met; memory setup 21.3 ps below the lowest of five drop baseline runs (370.0 to 413.0 ps): missed; memory hold inside its spread (23.3 to 26.0 ps) and DRC: met |
+| | A | release 1.3: compute +240.9 / +22.2, memory +360.6 / +25.9, TNS 0; die tops 0 DRC | compute +229.3 / +21.3, memory +361.1 / +24.6, TNS 0; die tops 0 DRC | compute setup 11.6 ps behind, inside the baseline's 20.6 ps spread: met as written; compute hold 0.9 ps behind, where the baseline's five runs gave the same hold: missed; memory setup ahead, memory hold 1.3 ps behind with no memory rerun noise measured before the drop: not judged; DRC met |
 | interface routed length at least 15% below the baseline | B | 309,907 um | 110,925 um, 64.2% below | met |
-| | B after the drop | not rebuilt | 117,346 um | not judged |
-| | A after the drop | 250,256 um | 81,822 um, 67.3% below (fd36ac7) | met |
+| | B after the drop | 321,371.7 um | 117,346 um, 63.5% below | met |
+| | A after the drop | 250,263 um | 82,862.1 um, 66.9% below | met |
+| | A | release 1.3: 235,043 um | 85,190.8 um, 63.8% below | met |
 | replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
-| | A after the drop | not applicable | 3645 kept, 0 moved, 160 added; no check bit on a poor site | met |
+| | A after the drop | not applicable | 3645 kept, 0 moved, 160 added, 0 removed; no check bit on a poor site | met |
 
 Blocks, from their own final reports (SPEF read for each corner; setup at
 slow, hold at fast): stack B planner `lsu` +10.6 / +11.9 ps, `lane_ft`
 +11.8 / +11.4, `bank` +17.7 / +1.9 (f0aeef6); stack B baseline `lsu`
 +136.8 / +15.1, `lane_ft` +6.0 / +12.2, `bank` +145.4 / +9.9 (c1a625d);
-stack B after the drop `lsu` +11.2 / +9.4, `lane_ft` +9.1 / +12.1, `bank`
-+18.6 / +1.1 (f0aeef6); stack A after the drop `lsu` +15.4 / +6.3,
-`lane_ft` +12.6 / +10.8, `bank` +15.5 / +10.6 (fd36ac7) and `lsu` +12.8 /
-+9.3, `lane_ft` +13.2 / +10.6, `bank` +16.9 / +9.5 (f0aeef6).
+stack B after the drop: planner `lsu` +11.2 / +9.4, `lane_ft` +9.1 /
++12.1, `bank` +18.6 / +1.1 (f0aeef6), baseline `lsu` +132.2 / +14.9,
+`lane_ft` +4.0 / +11.0, `bank` +174.9 / +13.3 (8a1f18a); stack A after the
+drop: planner `lsu` +15.5 / +10.6, `lane_ft` +9.6 / +11.5, `bank` +17.9 /
++8.4, baseline `lsu` +142.9 / +14.3, `lane_ft` +14.4 / +14.1, `bank` +157.5 /
++16.9 (8a1f18a); stack A planner `lsu` +17.2 / +7.3, `lane_ft` +12.6 /
++9.9, `bank` +20.0 / +10.2 (8a1f18a). Every planner block meets setup and
+hold in its own final report.
+
+Stack A after the drop was also run at fd36ac7, where its `lane_ft` failed
+sign-off's slew limit on one pin (120.2 ps), and at f0aeef6, where the
+routed clock check failed by 0.0 ps; that set stack A's planner clock
+uncertainty to 15 ps (f340e6b), with which both stack A runs above pass it.
 
 ### Changes since 1.3
 
@@ -179,7 +203,8 @@ stack B after the drop `lsu` +11.2 / +9.4, `lane_ft` +9.1 / +12.1, `bank`
 - The block flow takes out hold buffers beyond the need once a placement
   pass has legalized them (`d2d_hold_trim`), and puts a buffer at the pin of
   a port whose only cell is a buffer more than 20 um away.
-- `make noise-memory-b`: the rerun noise of stack B's memory die.
+- `make noise-memory-b`, `make noise-memory-drop-a` and `-b`: the rerun
+  noise of a memory die, before and after the drop.
 - Sign-off and die equivalence of the drop runs with the check bits on.
 - One more planted bug in the budget SDC writer, caught by the behaviour
   tests.
@@ -319,10 +344,10 @@ documents and run records.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass, with and without check bits |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
-| stack A baseline and planner run | release 1.3: the timing bar at die and block level, mating and length met; compute die internal setup 13.7 ps behind the baseline, inside its rerun noise but below all five of its runs, a cost traced to the lane's pins under the bumps; the compute die grid misses its share |
+| stack A baseline and planner run | release 1.3, and the 2.0 planner at 8a1f18a: every bar that one run judges met at die and block level; compute die internal setup inside the 1.3 baseline's rerun noise, its internal hold 0.9 ps behind; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
 | stack B | frozen, baseline rebuilt at c1a625d, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup (37.7 ps behind the baseline) |
-| netlist drop | replay keeps every earlier signal on both stacks; every die-level bar met on both; stack B's blocks pass sign-off (f0aeef6); stack A's `lane_ft` misses one slew pin (fd36ac7); stack B's drop baseline not rebuilt |
+| netlist drop | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B) |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.
