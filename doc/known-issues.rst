@@ -376,7 +376,9 @@ Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
 1.440 um and others), at 0916587. Its 1280 nm slot columns put pins on the
 M7 tracks of the supply straps, which the router then shorts. The
 baseline's ``lsu`` and ``bank`` pass. The c1a625d rebuild gave the same
-block figures and was not judged again.
+block figures and was not judged again. The drop baseline's ``lane_ft``
+(8a1f18a) fails the same two groups on two such shorts
+(``east0_ret_tie[0]`` and ``east3_ret_tie[16]``); its timing passes.
 
 Stack B's baseline die tops do not converge. At 0916587 the compute die
 had 85 markers after 64 passes (about six hours) and the memory die had not

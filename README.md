@@ -146,7 +146,7 @@ nets, and change documents and run records.
 | | A after the drop | fails, 660 transfers over the allowance | pass, 7.9 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 96.1 routed) | met |
 | | A | release 1.3: pass, 6.1 ps to spare | pass, 9.0 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 95.0 routed) | met |
 | every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
-| | B after the drop | BDROP_SIGNOFF | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
+| | B after the drop | `lsu`, `bank` pass their 19 checks; `lane_ft` fails routing and LVS on two M7 shorts between VSS and tie-low pins, as before the drop (8a1f18a) | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
 | | A after the drop | every block passes its 19 checks | every block passes its 19 checks (worst: `lane_ft` slow setup +9.6, `bank` fast hold +9.8 ps) | met |
 | | A | release 1.3: every block passes | every block passes its 19 checks (worst: `lane_ft` slow setup +12.6, `lsu` fast hold +6.2 ps) | met |
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |

@@ -56,7 +56,13 @@ block flow is the same.
 
 Blocks of the baseline, final ORFS report (setup slow / hold fast): `lsu`
 +132.2 / +14.9 ps, `lane_ft` +4.0 / +11.0, `bank` +174.9 / +13.3.
-SIGNOFF_LINE
+`signoff` (timing, layout, decks, logic; fresh process): `lsu` and `bank`
+pass their 19 checks (worst setup SS / hold FF +132.7 / +15.9 and +171.7 /
++13.3 ps); the `lane_ft` passes 17 and fails routing and LVS on two M7 shorts
+between VSS and its tie-low pins (`east0_ret_tie[0]` at 75.792, 38.850 um
+and `east3_ret_tie[16]` at 64.272, 44.653 um), the fault of stack B's baseline `lane_ft` before the drop
+(known issues, "Stack B and the netlist drop"). Its timing passes (+4.0 /
++11.0 ps).
 
 Worst internal setup paths of the baseline: compute, `u_lane0`'s register
 file into `g_elem[2].product[31]`; memory, `u_bank4`'s write queue read
