@@ -466,7 +466,11 @@ corner, which leaves the fast corner on other parasitics. Read once for each
 corner, the same SPEF gives sign-off's figures exactly on the CI ``bank``
 (18.46 ps worst hold, against 16.04 ps with one read; run record "Block
 flow: the final report's parasitics"), and the block flow now writes its
-final report that way. The 5518ed9 ``bank`` was not read again. The flow's
+final report that way. The 5518ed9 ``bank`` was not read again. In the
+runs of 8a1f18a every planner block of stack A, before and after the drop,
+meets hold in its own final report (worst +7.3 ps, the ``lsu`` before the
+drop) and at sign-off (worst +6.2 ps, the same ``lsu``); the two timers
+differ there by 0 to 1.4 ps on hold. The flow's
 hold repair stops within about 2 ps of the
 budget on these ports, and the hold ECO finds no buffer that fits within
 the 15 ps setup margin. A change of a few ps in a port's minimum delay

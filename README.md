@@ -324,18 +324,16 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 11eb2cb with an empty HOME
-on an otherwise idle machine: 15 of 15 targets in 14 minutes 36 seconds.
-`make ci-stack` (867 s, of which 618 s hardening the three CI blocks and
-67 s for the two die tops side by side, 110 s one after the other at
-af9103b) set the pace, with `make mutants` (594 s, 10 rows judged and all
-caught) beside it. At af9103b the same took 15 minutes 9 seconds. At
-fd8bc77, which adds the hold trim, the port buffers at far pins and their
-30 checks in `make flow-block-test`, it passed 15 of 15 in 34 minutes
-4 seconds beside full-size runs that held the machine's 15 cores (`make
-ci-stack` 2037 s, `make mutants` 521 s, `make flow-block-test` 130 s); it
-was not timed on an idle machine at that commit. Later commits change
-documents and run records.
+`bash .ci/run` passed on a clean clone of commit 2a9aed6 with an empty
+HOME: 15 of 15 targets in 15 minutes 38 seconds, with `make ci-stack`
+(930 s) setting the pace and `make mutants` (652 s, 10 rows judged and all
+caught) beside it. For its first ten minutes the machine also ran block
+sign-off of three blocks (three processes); it was otherwise idle. At
+55d0c6d, beside that sign-off and two die equivalence runs, it took 15 minutes 12 seconds
+(`make ci-stack` 902 s, `make mutants` 604 s). Earlier, on an idle machine,
+11eb2cb took 14 minutes 36 seconds and af9103b 15 minutes 9 seconds; fd8bc77
+took 34 minutes 4 seconds beside full-size runs that held all 15 cores.
+Later commits change documents and run records.
 
 ### Parts
 
