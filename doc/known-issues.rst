@@ -615,9 +615,13 @@ bus and requires it to be refused. On stack B's drop baseline (8a1f18a) the
 first such bus was the lane's ``bond_ret``, both of whose bits are driven by
 the wrapper's tie outputs, so the swap changed nothing and the planted
 check failed while both dies equalled their RTL. The planter now leaves out
-nets driven by a tie output or a tie cell; run again with it, the same die
-refused the swap of ``east0_ret[0]`` and ``[10]``. No small committed case
-has a tie-fed bus first, so ``make equiv-test`` does not cover the change.
+nets driven by a tie output (the baseline's ``NAME_tie``, the planner's
+``d2d_tie_lo``) or a tie cell; run again with it, the same die refused the
+swap of ``east0_ret[0]`` and ``[10]``. ``make equiv-test`` has a case whose
+first bus takes two tie outputs, which fails with a planter that misses the
+planner's tie name. A constant that reaches a bus through a pass-through of
+another partition is not recognized, and the planter would still swap two
+such bits.
 
 ``signoff`` cannot judge power or static drop of a block, because no bench
 drives a single block (``signoff/pending``). The function and project groups

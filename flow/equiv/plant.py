@@ -32,12 +32,14 @@ connected = {inst.getName(): sorted((iterm for iterm in inst.getITerms()
              for inst in partitions}
 
 def constant(net):
-    """A net driven by a tie: a partition's tie output (NAME_tie) or a tie cell.
+    """A net driven by a tie: a partition's tie output (the baseline's NAME_tie,
+    the planner's d2d_tie_lo) or a tie cell.
     Two such nets carry the same value, so trading them plants no fault."""
     for iterm in net.getITerms():
         if iterm.getMTerm().getIoType() != "OUTPUT":
             continue
-        if bus_of(iterm).endswith("_tie") or iterm.getInst().getMaster().getName().upper().startswith("TIE"):
+        if re.search(r"_tie$|(^|_)tie_(lo|hi)$", bus_of(iterm)) \
+                or iterm.getInst().getMaster().getName().upper().startswith("TIE"):
             return True
     return False
 

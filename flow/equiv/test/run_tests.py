@@ -149,6 +149,24 @@ def main():
     except RuntimeError as error:
         record("refusals", False, str(error))
 
+    # The planted swap must trade two nets that carry different values: with
+    # the first two bits of the hub's first input bus on the two tiles' tie
+    # outputs, it must pass those over and swap the bus's other two bits.
+    tied = edited(edited(edited(good_netlist, "  wire tie_lo_0;\n", "  wire tie_lo_0;\n  wire tie_lo_1;\n"),
+                         ".far_in(ret_hop0)", ".far_in({ret_hop0[3:2], tie_lo_1, tie_lo_0})"),
+                  ".ft1_e(), .d2d_tie_lo());", ".ft1_e(), .d2d_tie_lo(tie_lo_1));")
+    try:
+        folder = make_run("tie_fed_bus", netlist=tied)
+        status, output = run(["openroad", "-python", "-no_init", "-exit", str(ROOT / "flow/equiv/plant.py"),
+                              str(folder / "die/small/2_route.odb"), "--fault", "swap", "--bump-cell", "d2d_bump",
+                              "--out", str(folder / "swap.odb")])
+        line = next((text for text in output.splitlines() if text.startswith("plant: swapped")), "")
+        record("planted swap passes over tie-driven bits and swaps two live bits",
+               status == 0 and "tie_lo" not in line and "far_in[2]" in line and "far_in[3]" in line,
+               output[-400:])
+    except RuntimeError as error:
+        record("planted swap on a tie-fed bus", False, str(error))
+
     # A die-top RTL with logic of its own is outside the check.
     folder = build / "logic_in_top"
     folder.mkdir()

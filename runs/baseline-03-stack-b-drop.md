@@ -21,7 +21,7 @@ memory die refused its planted swap and drop, but the compute die's planted
 swap was not refused: the planter had swapped `u_lane0/bond_ret[0]` and
 `[10]`, both driven by the wrapper's tie outputs (`lane0_bond_ret_tie[0]`
 and `[10]`), which changes nothing, so that self-check failed (5 passed, 1
-failed). The planter was changed to leave out tie-driven nets, copied into
+failed). The planter was changed to leave out tie-driven nets (9c2fb54), copied into
 the clone, and the target run again: both dies equal, the compute die
 refused the swap of `u_lane0/east0_ret[0]` and `[10]` and the drop of
 `u_lsu/rsp_flit[124]`, and the memory die its swap and drop (6 passed, 0
