@@ -25,7 +25,8 @@ failed). The planter was changed to leave out tie-driven nets (9c2fb54), copied 
 the clone, and the target run again: both dies equal, the compute die
 refused the swap of `u_lane0/east0_ret[0]` and `[10]` and the drop of
 `u_lsu/rsp_flit[124]`, and the memory die its swap and drop (6 passed, 0
-failed).
+failed). A third run with the planter of eef3e86, which also knows the
+planner's tie name, gave the same plants and verdicts.
 
 The first started at 11:33 and ended at 14:58; its blocks were done by
 13:04 and its compute die top stopped after the 20 detailed routing passes
