@@ -368,7 +368,10 @@ skew: the planner's SRAMs are clocked 29.2 ps before the launching register,
 the baseline's 10.8 ps, because the tree builder puts the SRAMs on a macro
 tree of their own that the block flow does not balance against the
 registers. The rest lies in the data path through the check-bit encoder and
-a net fanned out to all four stores. No change was built or run for it, so
+a net fanned out to all four stores. Balanced to the baseline's skew, the
+planner's path would read about +367 ps, still under the baseline's lowest
+run, and the same tree change would move the baseline's bank too, so the
+tree alone does not close the gap. No change was built or run for it, so
 this is not the three attempts after which a target stays missed.
 
 Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
