@@ -51,3 +51,6 @@ skew, against 196.3 and 185.5 ps (10.8 ps) in the baseline's. So about
 its SRAMs, and the rest lies in the data path (58.7 ps more arrival). The
 tree builder puts the SRAMs on their own macro tree, which the block flow
 does not balance against the registers; no change for it was built or run.
+With the baseline's 10.8 ps of skew the planner's path would read about
++367.1 ps (348.7 + 29.2 - 10.8), still 2.9 ps under the baseline's lowest
+run, so balancing the tree alone would not meet the bar.
