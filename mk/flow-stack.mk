@@ -95,7 +95,8 @@ check-driven:
 # runs even when an earlier one fails, and the target fails when any did.
 rebuild-all:
 	status=0; \
-	for target in release-a noise-a noise-planner-a release-b noise-b noise-memory-b release-drop-a release-drop-b; do \
+	for target in release-a noise-a noise-memory-a noise-planner-a release-b noise-b noise-memory-b \
+	    release-drop-a noise-memory-drop-a release-drop-b noise-memory-drop-b; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rebuild-all: $$target failed" >&2; status=1; }; \
 	done; \
 	exit $$status

@@ -129,14 +129,14 @@ noise_tag = $(if $(filter-out lane,$(NOISE_MASTERS)),_$(subst $(noise_space),_,$
 noise_space := $(subst ,, )
 noise_run = $(abspath $(BUILD))/die/$(STACK)/noise$(noise_tag)_u$(1)
 
-.PHONY: noise-a noise-b noise-memory-b noise-memory-drop-a noise-memory-drop-b noise noise-summary noise-summary-a noise-summary-b
+.PHONY: noise-a noise-b noise-memory-a noise-memory-b noise-memory-drop-a noise-memory-drop-b noise noise-summary noise-summary-a noise-summary-b
 
 noise-a noise-b:
 	$(MAKE) --no-print-directory noise STACK=stack_$(lastword $(subst -, ,$@))
 
 # The memory die's internal timing: the bank rebuilt instead of the lane
-noise-memory-b:
-	$(MAKE) --no-print-directory noise STACK=stack_b NOISE_MASTERS=bank NOISE_DIES=memory
+noise-memory-a noise-memory-b: noise-memory-%:
+	$(MAKE) --no-print-directory noise STACK=stack_$* NOISE_MASTERS=bank NOISE_DIES=memory
 
 # The same after the drop, against the drop baseline (after make drop-baseline-a
 # or -b), with the check bits on; its folders end in _drop

@@ -67,7 +67,8 @@ power-a RUN=...`, `make signoff-blocks SIGNOFF_RUN=baseline|planner`, `make
 signoff-dies SIGNOFF_RUN=baseline|planner`, `make equiv-points
 SIGNOFF_RUN=baseline|planner|edge` (the three sign-off targets take stack A
 unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
-(each flow's lane rebuilt at four clock uncertainties), `make release-a`,
+(each flow's lane rebuilt at four clock uncertainties), `make noise-memory-a`
+(the baseline's bank rebuilt the same way, for the memory die), `make release-a`,
 the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
 `make length-b`, `make clock-check-b`, `make noise-b`, `make noise-memory-b` (the bank rebuilt at the same four uncertainties, for the memory die), `make release-b`,
 `make noise-memory-drop-a` and `make noise-memory-drop-b` (the same on the drop baseline),
