@@ -643,10 +643,11 @@ the LSU link ports, which moves the split of those links (``cmd_flit[0]``
 of stack B from 706 / 435 to 695 / 446 ps). The baseline is otherwise rebuilt from its
 own script on the new netlist. ``make release-drop-a`` and ``make
 release-drop-b`` add the comparison, the die equivalence with the check bits
-on and block sign-off. ``make noise-memory-drop-a`` and ``-b`` then rebuild
-the drop baseline's ``bank`` at four clock uncertainties and time the memory
-die each time, which gives the rerun spread that the memory die's internal
-timing is judged against. When the replay is refused, ``STACK_FULL_REPLAN=1``
+on and block sign-off. ``make noise-drop-a`` and ``-b`` then rebuild the
+drop baseline's ``lane_ft`` at four clock uncertainties and time the compute
+die each time, and ``make noise-memory-drop-a`` and ``-b`` do the same with
+its ``bank`` for the memory die, which gives the rerun spread that each
+die's internal timing is judged against. When the replay is refused, ``STACK_FULL_REPLAN=1``
 plans from scratch and the report lists every moved signal.
 
 Limits

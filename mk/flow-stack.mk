@@ -96,7 +96,7 @@ check-driven:
 rebuild-all:
 	status=0; \
 	for target in release-a noise-a noise-memory-a noise-planner-a release-b noise-b noise-memory-b \
-	    release-drop-a noise-memory-drop-a release-drop-b noise-memory-drop-b; do \
+	    release-drop-a noise-drop-a noise-memory-drop-a release-drop-b noise-drop-b noise-memory-drop-b; do \
 	  $(MAKE) --no-print-directory $$target || { echo "rebuild-all: $$target failed" >&2; status=1; }; \
 	done; \
 	exit $$status

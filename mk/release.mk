@@ -129,7 +129,7 @@ noise_tag = $(if $(filter-out lane,$(NOISE_MASTERS)),_$(subst $(noise_space),_,$
 noise_space := $(subst ,, )
 noise_run = $(abspath $(BUILD))/die/$(STACK)/noise$(noise_tag)_u$(1)
 
-.PHONY: noise-a noise-b noise-memory-a noise-memory-b noise-memory-drop-a noise-memory-drop-b noise noise-summary noise-summary-a noise-summary-b
+.PHONY: noise-a noise-b noise-memory-a noise-memory-b noise-drop-a noise-drop-b noise-memory-drop-a noise-memory-drop-b noise noise-summary noise-summary-a noise-summary-b
 
 noise-a noise-b:
 	$(MAKE) --no-print-directory noise STACK=stack_$(lastword $(subst -, ,$@))
@@ -139,7 +139,12 @@ noise-memory-a noise-memory-b: noise-memory-%:
 	$(MAKE) --no-print-directory noise STACK=stack_$* NOISE_MASTERS=bank NOISE_DIES=memory
 
 # The same after the drop, against the drop baseline (after make drop-baseline-a
-# or -b), with the check bits on; its folders end in _drop
+# or -b), with the check bits on; their folders end in _drop. noise-drop-a and
+# -b rebuild the lane for the compute die, noise-memory-drop-a and -b the bank.
+noise-drop-a noise-drop-b: noise-drop-%:
+	$(MAKE) --no-print-directory noise STACK=stack_$* CHECK_BITS=1 \
+	  NOISE_REF=$(abspath $(BUILD))/die/stack_$*/baseline_drop NOISE_SUFFIX=_drop
+
 noise-memory-drop-a noise-memory-drop-b: noise-memory-drop-%:
 	$(MAKE) --no-print-directory noise STACK=stack_$* NOISE_MASTERS=bank NOISE_DIES=memory CHECK_BITS=1 \
 	  NOISE_REF=$(abspath $(BUILD))/die/stack_$*/baseline_drop NOISE_SUFFIX=_drop

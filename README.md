@@ -71,7 +71,7 @@ unless `STACK=stack_b` is given), `make noise-a` and `make noise-planner-a`
 (the baseline's bank rebuilt the same way, for the memory die), `make release-a`,
 the same for stack B (`make baseline-b`, `make planner-b`, `make sta-b`,
 `make length-b`, `make clock-check-b`, `make noise-b`, `make noise-memory-b` (the bank rebuilt at the same four uncertainties, for the memory die), `make release-b`,
-`make noise-memory-drop-a` and `make noise-memory-drop-b` (the same on the drop baseline),
+`make noise-drop-a`, `make noise-drop-b`, `make noise-memory-drop-a` and `make noise-memory-drop-b` (the lane and the bank of the drop baseline, the same way),
 and `STACK=stack_b` for the sign-off targets), the netlist drop (`make
 drop-plan-a` and `make drop-plan-b` replay the plan alone, `make drop-a` and
 `make drop-b` rebuild both flows after the drop, `make equiv RUN=...
