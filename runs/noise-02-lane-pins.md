@@ -53,3 +53,45 @@ The wrapper was not varied on its own.
 
 Placements (left: planner's pins, right: stock pins):
 `img/stack_a_lane_pins_experiment.png`.
+
+## The cells outside the lane's core (8a1f18a and 894126e flows)
+
+With the 2.0 block flow the planner's lane still lies below the baseline's
+in all ten runs (run record "Stack A's baseline with the 2.0 block flow, and
+both flows' rerun noise"). We read the placed cells of four routed lanes
+(`6_final.odb` in OpenROAD, every instance that is not a tap, filler,
+decap or tie cell, grouped by its name's prefix, clock tree cells left out)
+and counted those outside the lane's core logic `u_core`, that is the
+wrapper's feedthroughs, the port buffers and the repeaters that repair puts
+on the port and pass-through nets:
+
+| lane | cells outside `u_core` | within 10.5 um of the west or east edge | wire repeaters | port buffers at far pins | placement buffers | wrapper buffers kept | hold buffers | cells in `u_core` |
+|---|---|---|---|---|---|---|---|---|
+| planner, stack A (8a1f18a) | 2036 | 689 | 350 | 130 | 119 | 121 | 666 | 23,927 |
+| baseline, stack A (894126e) | 1429 | 107 | 8 | 6 | 7 | 2 | 637 | 23,925 |
+| planner, stack A after the drop (8a1f18a) | 2120 | 708 | 345 | 128 | 118 | 121 | 742 | 24,757 |
+| baseline, stack A after the drop (8a1f18a) | 1524 | 157 | 29 | 10 | 14 | 6 | 684 | 24,795 |
+
+The core logic is the same size in both flows. The planner's lane carries
+about 600 more cells outside it, nearly all repeaters and buffers on its
+pass-throughs, and 689 of its 2036 such cells sit within 10.5 um of the
+west or east edge, all of them in the bands below and above the
+register-file SRAMs (y 0 to 30 and 60 to 80 um; the SRAMs span y 23.8 to
+about 57 um at both edges). The planner's pass-through pins are edge pins
+facing the next lane (715 of the 760 edge pins of the 8a1f18a lane lie at
+y 0 to 30 and 50 to 80 um, 41 between 30 and 50 um), so each pass-through
+crosses the 80.64 um tile and repair buffers it. The baseline places its
+pass-through ports by the stock pin placer next to each other and joins its
+hops on the die top, so its pass-throughs inside the lane are short. The
+product registers of the planner's lane sit in the same bands (most of
+them around (20, 10), (50, 10), (20, 60) and (50, 60) um).
+
+So the experiment above, which swapped all of the lane's pins for the stock
+placer's, moved the pass-through edge pins as well as the bond pins under
+the bumps, and does not separate the two. The likelier cause of the steady
+cost is the pass-throughs crossing the lane and their repeaters next to the
+multiply stages; this is a reading of cell counts and positions, and no run
+has changed the edge pins alone. A planner choice that would test it is to
+place the pass-through edge pins at the heights of the SRAMs, over which
+their wires can run on M5 to M7, away from the product registers. It was not
+built.
