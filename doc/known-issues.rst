@@ -404,47 +404,50 @@ both stacks; after it the baseline's figure rose by 52 to 70 ps and the
 planner's fell by 12 to 29 ps. Why the drop moves the two flows' banks
 apart was not traced beyond the tree skew named above.
 
-Stack B's compute die misses the internal bar. Its internal setup is
-+211.1 ps in the fifth planner run (f0aeef6) and was +240.8 ps in the
-fourth (fd36ac7), against +248.8 ps for the baseline of c1a625d, whose five
-runs (``make noise-b``, the lane rebuilt at 8, 9, 11 and 12 ps of
-uncertainty) spread over only 2.5 ps (246.3 to 248.8 ps). Every worst path
-is a lane's register-file read into a product register. Between the fourth
-and fifth runs the lane's budgets and pins were the same, and its register
-file's clock arrived 17.7 ps later and its data path took 12 ps longer, from
-a new placement and tree (the fifth run's flow puts 93 buffers at the
-lane's port pins). So the figure moves by 30 ps with the placement, while
-the baseline's rebuilds that changed only the uncertainty moved it by 2.5
-ps, and the bar as measured is missed. On stack A the pins under the bumps
-were found to cost the lane 30 to 51 ps (see "Stack A runs"); no fix was
-built. After the drop the compute die reads +250.1 ps (f0aeef6), ahead of the drop baseline's +241.1 ps (8a1f18a). Before the drop
-the memory die meets the bar: +349.2 ps against +342.4 ps, and the baseline's bank
-rebuilt at the four uncertainties (``make noise-memory-b``) spreads its
-figure over 33.3 ps (331.8 to 365.1 ps). Internal hold is no worse than the
-baseline's on either die.
+Internal timing is judged against the lowest of the baseline's runs: the
+reference run and its rebuilds at four clock uncertainties (``make
+noise-a``, ``noise-b``, ``noise-memory-a``, ``noise-memory-b``,
+``noise-drop-a``, ``noise-memory-drop-a``). The planner's figure meets the
+bar when it is at or above that lowest figure, or above the reference run
+where no rebuilds were made. Release 1.3 and the first 2.0 records also
+accepted a figure whose gap to the reference run lay inside the spread; that
+reading accepted planner figures below every baseline run and is no longer
+used.
 
-The baseline of stack B was built at c1a625d, with the block flow before
-the hold trim and the port buffers at far pins, and the planner's runs at
-f0aeef6 with both. The comparisons of internal
-timing, DRC and length therefore cross that change. The trim only touches
-hold buffers on paths within 100 ps of setup, and the baseline's internal
-paths have over 240 ps. The port buffers change the placement of any block
-that has such ports, and the baseline's were not counted.
+Both baselines before the drop were rebuilt with the 2.0 block flow at
+894126e (run records "Stack A's baseline with the 2.0 block flow, and both
+flows' rerun noise" and "Stack B's baseline with the 2.0 block flow"), so
+the comparisons before the drop no longer cross the block flow change.
 
-Stack A before the drop was rebuilt with the 2.0 planner and block flow
-at 8a1f18a (``make planner-a``; run record "Stack A before the drop with
-the 2.0 planner"), but its baseline was not: it is compared with release
-1.3's baseline (5518ed9), whose block flow had neither the hold trim nor
-the port buffers at far pins. Every bar that one run judges is met, and
-every block's own final report and sign-off meet setup and hold. The
-compute die's internal setup is 11.6 ps behind that baseline (+229.3 against
-+240.9 ps), inside its 20.6 ps rerun spread. Its internal hold is 0.9 ps
-behind (+21.3 against +22.2 ps), where the baseline's five lane rebuilds
-gave the same hold figure each time (0.0 ps spread), so by the letter the
-internal bar is missed on the compute die's hold; the memory die's hold is
-1.3 ps behind (+24.6 against +25.9 ps), with no rerun noise of stack A's
-memory die measured before the drop. Release 1.3 judged its own 1.4 ps
-memory hold gap as met without that measurement.
+Stack B's compute die misses the internal bar on setup and hold. The
+planner's run of f0aeef6 reads +211.1 ps setup and +18.1 ps hold; the
+rebuilt baseline's five runs read 249.3 to 251.8 ps and 20.5 to 21.0 ps, so
+the planner is 38.2 ps under the lowest on setup and 2.4 ps on hold. The
+c1a625d baseline had read the same +18.1 ps hold. Every worst path is a
+lane's register-file read into a product register. The planner's fourth run
+(fd36ac7) read +240.8 ps with the same budgets and pins: its register
+file's clock arrived 17.7 ps earlier and its data path took 12 ps less, from
+another placement and tree (the fifth run's flow puts 93 buffers at the
+lane's port pins). The planner's lane of stack B was not rebuilt at other
+uncertainties, so its own spread there is not known. The cause is taken up
+under "Stack A runs" (the pass-throughs crossing the lane). No change aimed
+at it was built or run. Stack B's memory die before the drop is ahead of
+the rebuilt baseline's reference run (+349.2 against +344.0 ps setup,
++20.1 against +19.4 ps hold): met. After the drop the compute die reads
++250.1 / +22.6 ps (f0aeef6), ahead of the drop baseline's one run (+241.1 /
++16.2 ps, 8a1f18a): met.
+
+Stack A's compute die before the drop misses the internal bar by 4.4 ps on
+setup and 0.8 ps on hold. The planner's run of 8a1f18a reads +229.3 /
++21.3 ps; the rebuilt baseline's five runs read 233.7 to 254.6 ps and 22.1
+to 23.4 ps. The planner's own lane rebuilt at the four uncertainties
+(``make noise-planner-a``) reads 209.6 to 229.3 ps, all five below all five
+of the baseline's, with the means 19.0 ps apart (223.8 against 242.8 ps),
+as at 5518ed9 (19.2 ps). The planner's hold runs (21.3 to 24.3 ps) overlap
+the baseline's, and only its reference run lies under the baseline's
+lowest. The memory die meets the bar: +361.1 / +24.6 ps against the rebuilt
+baseline's 357.5 to 420.1 / 22.9 to 25.8 ps, a setup spread of 62.6 ps, the
+largest measured on any die.
 
 Three routers of one run at a time is what this 47 GB machine holds with
 room to spare. One block's detailed router peaks at 6 to 7.4 GB, and nine of
@@ -516,9 +519,24 @@ feedthrough wrapper. Hardened from one netlist and wrapper at c1a625d with no
 budget, the planner's lane gave +196.0 ps with its own pins and +226.3 ps
 with the stock pin placer, and element 0's product path 51 ps more, in its
 data path, with the same clock skew (run record "The planner lane's
-internal cost: pins or wrapper"). The cost therefore lies in the pins under
-the bumps, which the request asks for, and not in the wrapper. A choice of
-bump sites that keeps a lane's pins off its multiply stage was not built.
+internal cost: pins or wrapper"). That swap moved every pin of the lane: the
+bond pins under the bumps and the pass-through edge pins too, so it rules
+out the wrapper but does not separate the two kinds of pin. A count of the
+routed lanes' cells (run record "The planner lane's internal cost: pins or
+wrapper", last section) finds the core logic of equal size in both flows
+and about 600 more cells outside it in the planner's lane (2036 against
+1429 at 8a1f18a and 894126e): 350 wire repeaters against 8, 130 port
+buffers at far pins against 6, and 689 of those cells within 10.5 um of the
+west and east edges against 107, all in the bands below and above the
+register-file SRAMs where the product registers sit. They repeat the
+pass-throughs, which enter and leave the planner's lane by edge pins facing
+the next lane and so cross the whole tile, while the baseline places its
+pass-through ports next to each other and runs its hops on the die top. The
+likelier cause is therefore the pass-throughs crossing the lane, a choice
+of the planner's feedthrough plan; this is read from cell counts, and no
+run has moved the edge pins alone. Placing the pass-through edge pins at the
+SRAMs' heights, where their wires can run over the SRAMs on M5 to M7, would
+test it; it was not built.
 Each figure is one run, and the same hardening with the planner's pins gave
 +233.0 ps at 64c7e0d, 37 ps from this run's, which is not explained. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the

@@ -92,39 +92,43 @@ on stack B after the drop and on stack A before and after the drop, every
 bump mates, every bond port meets setup and hold at both corners on both
 dies, the routed clock check passes, the die tops route clean, both dies
 equal their RTL, every block passes `signoff`, and the interface length is
-63.5 to 66.9% below the baseline's. The internal bar is missed in three
-places: stack B's compute die (setup 37.7 ps behind the baseline at
-f0aeef6, 8.0 ps at fd36ac7, on a lane's multiply path, a cost traced to the
-lane's pins under the bumps); the memory die after the drop on both stacks
-(setup 21.3 ps below the lowest of the drop baseline's five runs on stack
-A, 92.4 ps behind the baseline on stack B, on a bank's write path into its
-SRAMs, about 18 ps of it the bank tree's SRAM skew on stack A); and stack
-A's compute die before the drop, whose internal hold is 0.9 ps behind
-release 1.3's baseline, whose reruns all gave the same hold. Each miss is in
-`doc/known-issues.rst` with its cause; none has had three attempts aimed at
-it.
+63.5 to 66.9% below the baseline's. The internal bar, judged against the
+lowest of the baseline's runs, is missed in four places: stack B's compute
+die (setup 38.2 ps and hold 2.4 ps under the lowest of five baseline runs);
+stack A's compute die before the drop (setup 4.4 ps and hold 0.8 ps under,
+all five of the planner's lane runs below all five of the baseline's on
+setup); and the memory die after the drop on both stacks (setup 21.3 ps
+under the lowest of five runs on stack A, 92.4 ps behind the baseline's one
+run on stack B). Both compute die misses are a lane's multiply path, a cost
+traced to the pass-throughs that cross the planner's lane and their
+repeaters; the memory misses are a bank's write path into its SRAMs, about
+18 ps of it the bank tree's SRAM skew on stack A. Each miss is in
+`doc/known-issues.rst` with its cause; none has had three attempts aimed
+at it.
 
 ### Runs behind the figures
 
 | arrangement | planner | baseline |
 |---|---|---|
-| stack B | `make planner-b NUM_CORES=6` at f0aeef6 (run record "Fifth run of stack B, and stack B after the drop again") | `make release-baseline-b` at c1a625d (run record "Stack B's baseline at c1a625d"), `make noise-b` and the bank's rebuilds that `make noise-memory-b` runs, in the same clone |
+| stack B | `make planner-b NUM_CORES=6` at f0aeef6 (run record "Fifth run of stack B, and stack B after the drop again") | `make release-baseline-b`, `make noise-b` and `make signoff-blocks STACK=stack_b SIGNOFF_RUN=baseline` at 894126e (run record "Stack B's baseline with the 2.0 block flow") |
 | stack B after the drop | `make drop-planner-b` at f0aeef6, replaying `make planner-b STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-b` at 8a1f18a (run record "Stack B's baseline after the drop") |
 | stack A after the drop | `make release-drop-a` at 8a1f18a, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit (run record "Stack A after the drop with the hold trim, and its clock uncertainty") | the same target's drop baseline, and its `bank` rebuilt at four uncertainties, now `make noise-memory-drop-a` (run record "Rerun noise of stack A's memory die after the drop") |
-| stack A before the drop | `make planner-a NUM_CORES=6` at 8a1f18a (run record "Stack A before the drop with the 2.0 planner") | release 1.3's `make release-a` and `make noise-a` (5518ed9), not rebuilt |
+| stack A before the drop | `make planner-a NUM_CORES=6` at 8a1f18a (run record "Stack A before the drop with the 2.0 planner"), and `make noise-planner-a` in the same clone | `make release-baseline-a`, `make noise-a`, the bank's rebuilds that `make noise-memory-a` runs and `make signoff-blocks SIGNOFF_RUN=baseline` at 894126e (run record "Stack A's baseline with the 2.0 block flow, and both flows' rerun noise") |
 
 Each run started in a clean clone of its commit with an empty build folder.
 8a1f18a has the planner and block flow of f0aeef6; the commits between set
 stack A's planner clock uncertainty to 15 ps (f340e6b) and change
-documents. Stack B's baseline before the drop (c1a625d) and stack A's
-(5518ed9) come from block flows without the hold trim and the port buffers
-at far pins, so those two comparisons of internal timing cross that change
-(known issues, "Stack B and the netlist drop"). `make release-drop-a` ran
-from start to end; block sign-off and die equivalence of the other planner
-runs ran in their own clones. `make rebuild-all` was not run. Later commits
-add `make noise-memory-drop-a` and `-b`, change the comparison's closing
-line, make the die equivalence check's planted swap leave out tie-driven
-nets, and change documents and run records.
+documents. 894126e has the planner, block flow and die flow of 8a1f18a; the
+commits between change the die equivalence planter, make targets and
+documents, so every comparison in the table is between the same flows.
+The baselines before the drop were rebuilt at 894126e; the earlier ones
+(c1a625d for stack B, release 1.3's 5518ed9 for stack A) came from block
+flows without the hold trim and the port buffers at far pins. `make
+release-drop-a` ran from start to end; block sign-off and die equivalence
+of the other planner runs ran in their own clones. The die equivalence of
+the 894126e baselines was not run. `make rebuild-all` was not run. Later
+commits add make targets for rerun noise, and change documents and run
+records.
 
 ### Bars of the request
 
@@ -138,14 +142,14 @@ nets, and change documents and run records.
 | | B after the drop | not measured | 4461 of 4461 before and after routing | met |
 | | A after the drop | not measured | 3801 of 3801 before and after routing | met |
 | | A | not measured | 3641 of 3641 before and after routing | met |
-| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -619.4 ps), compute fast: 4 (-65.1 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst memory slow setup +37.7, memory fast hold +19.0 ps) | met at die level and at block sign-off |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | B | compute slow: 265 of 1190 bond ports fail (setup -599.2 ps), compute fast: 4 (-53.8 ps); memory met | flat STA: 0 of 1190 fail on either die at either corner (worst memory slow setup +37.7, memory fast hold +19.0 ps) | met at die level and at block sign-off |
 | | B after the drop | compute slow: 267 of 1270 fail (setup -568.7 ps), compute fast: 7 (-84.8 ps); memory met | flat STA: 0 of 1270 fail (worst memory slow setup +36.6, memory fast hold +19.4 ps) | met at die level and at block sign-off |
 | | A after the drop | compute slow: 185 of 1016 fail (setup -611.5 ps), compute fast: 4 (-70.5 ps); memory met | flat STA: 0 of 1016 fail (worst memory slow setup +36.0, memory fast hold +20.0 ps) | met at die level and at block sign-off |
-| | A | release 1.3: compute slow 177 of 952 fail, fast 2 | flat STA: 0 of 952 fail (worst memory slow setup +39.9, memory fast hold +19.8 ps) | met at die level and at block sign-off |
-| routed clock check | B | pass, single allowance, 2.1 ps to spare | pass, 5.5 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 88.5 routed) | met |
+| | A | compute slow: 179 of 952 fail (setup -565.1 ps), compute fast: 2 (-54.3 ps); memory met | flat STA: 0 of 952 fail (worst memory slow setup +39.9, memory fast hold +19.8 ps) | met at die level and at block sign-off |
+| routed clock check | B | pass, single allowance, 1.4 ps to spare | pass, 5.5 ps to spare (`d2d_lane2_bank_ready`, 94 allowed, 88.5 routed) | met |
 | | B after the drop | fails, 736 transfers over the allowance | pass, 5.4 ps to spare | met |
 | | A after the drop | fails, 660 transfers over the allowance | pass, 7.9 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 96.1 routed) | met |
-| | A | release 1.3: pass, 6.1 ps to spare | pass, 9.0 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 95.0 routed) | met |
+| | A | pass, 6.4 ps to spare | pass, 9.0 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 95.0 routed) | met |
 | every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
 | | B after the drop | `lsu`, `bank` pass their 19 checks; `lane_ft` fails routing and LVS on two M7 shorts between VSS and tie-low pins, as before the drop (8a1f18a) | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
 | | A after the drop | every block passes its 19 checks | every block passes its 19 checks (worst: `lane_ft` slow setup +9.6, `bank` fast hold +9.8 ps) | met |
@@ -153,29 +157,30 @@ nets, and change documents and run records.
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | both equal with `CHECK_BITS=1` (planted swap refused once the planter left out tie-fed nets, known issues); 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
 | | A after the drop | both equal with `CHECK_BITS=1`; 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
-| | A | release 1.3: both equal; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
-| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | B | compute +248.8 / +18.1, memory +342.4 / +16.6 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers after 20 passes | compute +211.1 / +18.1, memory +349.2 / +20.1, TNS 0; die tops 0 DRC | compute setup 37.7 ps behind, outside the baseline's rerun spread (246.3 to 248.8 ps over five runs, `make noise-b`): missed; memory inside its rerun spread (331.8 to 365.1 ps over five runs of the bank) and ahead: met; hold and DRC met |
+| | A | not run on the 894126e baseline (release 1.3's: both equal); 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise (the lowest of its runs), and no new DRC | B | compute +251.8 / +20.9, memory +344.0 / +19.4 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers, the compute die after 20 passes | compute +211.1 / +18.1, memory +349.2 / +20.1, TNS 0; die tops 0 DRC | compute setup 38.2 ps and hold 2.4 ps under the lowest of five runs (249.3 to 251.8 and 20.5 to 21.0 ps, `make noise-b`): missed; memory ahead of the reference run on setup and hold: met; DRC met |
 | | B after the drop | compute +241.1 / +16.2, memory +412.5 / +21.1, TNS 0; compute die top 89 markers after 20 passes | compute +250.1 / +22.6, memory +320.1 / +24.6, TNS 0; die tops 0 DRC | compute, hold and DRC met; memory setup 92.4 ps behind, with no rerun spread of this bank measured but over twice the largest of any bank (43.0 ps): missed |
 | | A after the drop | compute +242.1 / +17.9, memory +413.0 / +25.9, TNS 0; compute die top 4 markers | compute +241.5 / +19.8, memory +348.7 / +24.7, TNS 0; die tops 0 DRC | compute setup 0.6 ps behind, inside the compute die's spread before the drop (20.6 ps), hold ahead: met; memory setup 21.3 ps below the lowest of five drop baseline runs (370.0 to 413.0 ps): missed; memory hold inside its spread (23.3 to 26.0 ps) and DRC: met |
-| | A | release 1.3: compute +240.9 / +22.2, memory +360.6 / +25.9, TNS 0; die tops 0 DRC | compute +229.3 / +21.3, memory +361.1 / +24.6, TNS 0; die tops 0 DRC | compute setup 11.6 ps behind, inside the baseline's 20.6 ps spread: met as written; compute hold 0.9 ps behind, where the baseline's five runs gave the same hold: missed; memory setup ahead, memory hold 1.3 ps behind with no memory rerun noise measured before the drop: not judged; DRC met |
-| interface routed length at least 15% below the baseline | B | 309,907 um | 110,925 um, 64.2% below | met |
+| | A | compute +236.6 / +22.1, memory +362.2 / +24.1, TNS 0; die tops 0 DRC | compute +229.3 / +21.3, memory +361.1 / +24.6, TNS 0; die tops 0 DRC | compute setup 4.4 ps and hold 0.8 ps under the lowest of five runs (233.7 to 254.6 and 22.1 to 23.4 ps, `make noise-a`; the planner's own five runs 209.6 to 229.3 ps): missed; memory above the lowest of five runs on setup (357.5 to 420.1 ps) and hold (22.9 to 25.8 ps): met; DRC met |
+| interface routed length at least 15% below the baseline | B | 309,316 um | 110,925 um, 64.1% below | met |
 | | B after the drop | 321,371.7 um | 117,346 um, 63.5% below | met |
 | | A after the drop | 250,263 um | 82,862.1 um, 66.9% below | met |
-| | A | release 1.3: 235,043 um | 85,190.8 um, 63.8% below | met |
+| | A | 235,164 um | 85,190.8 um, 63.8% below | met |
 | replay keeps every earlier decision (`kept_signals.py`) | B after the drop | not applicable | 4273 kept, 0 moved, 192 added; no check bit on a poor site | met |
 | | A after the drop | not applicable | 3645 kept, 0 moved, 160 added, 0 removed; no check bit on a poor site | met |
 
 Blocks, from their own final reports (SPEF read for each corner; setup at
 slow, hold at fast): stack B planner `lsu` +10.6 / +11.9 ps, `lane_ft`
 +11.8 / +11.4, `bank` +17.7 / +1.9 (f0aeef6); stack B baseline `lsu`
-+136.8 / +15.1, `lane_ft` +6.0 / +12.2, `bank` +145.4 / +9.9 (c1a625d);
++132.2 / +14.9, `lane_ft` +5.4 / +15.0, `bank` +154.8 / +12.7 (894126e);
 stack B after the drop: planner `lsu` +11.2 / +9.4, `lane_ft` +9.1 /
 +12.1, `bank` +18.6 / +1.1 (f0aeef6), baseline `lsu` +132.2 / +14.9,
 `lane_ft` +4.0 / +11.0, `bank` +174.9 / +13.3 (8a1f18a); stack A after the
 drop: planner `lsu` +15.5 / +10.6, `lane_ft` +9.6 / +11.5, `bank` +17.9 /
 +8.4, baseline `lsu` +142.9 / +14.3, `lane_ft` +14.4 / +14.1, `bank` +157.5 /
 +16.9 (8a1f18a); stack A planner `lsu` +17.2 / +7.3, `lane_ft` +12.6 /
-+9.9, `bank` +20.0 / +10.2 (8a1f18a). Every planner block meets setup and
++9.9, `bank` +20.0 / +10.2 (8a1f18a), baseline `lsu` +142.9 / +14.3,
+`lane_ft` +12.1 / +14.8, `bank` +146.0 / +15.7 (894126e). Every planner block meets setup and
 hold in its own final report.
 
 Stack A after the drop was also run at fd36ac7, where its `lane_ft` failed

@@ -89,7 +89,7 @@ run lies below the baseline's lowest.
 
 ## Rerun noise of the memory die
 
-The baseline's `bank` rebuilt at the same four uncertainties (18:19 to
+The baseline's `bank` rebuilt at the same four uncertainties (19:17 to
 20:10, two cores each), the memory die timed flat each time:
 
 ```
