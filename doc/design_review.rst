@@ -617,3 +617,32 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - low
      - The example names the exports and the skew it was worked with.
      - Not recomputed by ``make spec-check``.
+   * - 27
+     - The internal bar was judged by comparing the gap to the baseline's
+       reference run with the spread of its reruns. That accepts a planner
+       figure below every baseline run: stack A before the drop at 5518ed9
+       (+227.2 ps against five runs of 236.6 to 257.2 ps) was written "met
+       as written".
+     - medium
+     - The planner's figure meets the bar only at or above the lowest of the
+       baseline's runs, or above its reference run where no reruns were
+       made, and the baselines before the drop were rebuilt with the block
+       flow of the planner's runs. Stack A's compute die before the drop and
+       stack B's compute die are now listed as missed.
+     - Run records "Stack A's baseline with the 2.0 block flow, and both
+       flows' rerun noise" and "Stack B's baseline with the 2.0 block flow"
+       (894126e). Not covered by a test: the comparison script judges only
+       the bars one run can judge.
+   * - 28
+     - The experiment that put the planner lane's internal cost on "the pins
+       under the bumps" swapped every pin of the lane for the stock
+       placer's, the pass-through edge pins as well as the bond pins, so it
+       did not separate the two.
+     - medium
+     - The cause is read again from the routed lanes' cells: about 600 more
+       cells outside the core in the planner's lane, nearly all repeaters
+       and buffers of pass-throughs that cross the tile between facing edge
+       pins. The known issues name the pass-throughs as the likelier cause;
+       no run moved the edge pins alone and no planner change was built.
+     - Run record "The planner lane's internal cost: pins or wrapper", last
+       section (cell counts of four routed lanes). Not covered by a test.
