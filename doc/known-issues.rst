@@ -374,7 +374,10 @@ run, and the same tree change would move the baseline's bank too, so the
 tree alone does not close the gap. No change was built or run for it, so
 this is not the three attempts after which a target stays missed.
 
-Stack B's baseline ``lane_ft`` fails sign-off's routing and LVS groups with
+Stack B's baseline ``lane_ft`` rebuilt at 894126e fails sign-off's routing
+and LVS groups on three such shorts (``bond_ret_tie[23]``,
+``west2_fwd_tie[32]`` and ``west2_fwd_tie[5]``); stack A's rebuilt baseline
+blocks pass. Stack B's baseline ``lane_ft`` failed the same groups with
 29 M7 shorts between VSS and tie-low pins (``west2_fwd_tie[32]`` at 52.752,
 1.440 um and others), at 0916587. Its 1280 nm slot columns put pins on the
 M7 tracks of the supply straps, which the router then shorts. The
@@ -435,7 +438,11 @@ at it was built or run. Stack B's memory die before the drop is ahead of
 the rebuilt baseline's reference run (+349.2 against +344.0 ps setup,
 +20.1 against +19.4 ps hold): met. After the drop the compute die reads
 +250.1 / +22.6 ps (f0aeef6), ahead of the drop baseline's one run (+241.1 /
-+16.2 ps, 8a1f18a): met.
++16.2 ps, 8a1f18a): met. Stack A's compute die after the drop (+241.5 /
++19.8 ps) lies 0.6 ps above the lowest of the drop baseline's five runs on
+setup (240.9 to 263.5 ps) and above it on hold (16.1 to 19.4 ps): met, by a
+margin smaller than any spread measured (run record "Rerun noise of stack
+A's compute die after the drop").
 
 Stack A's compute die before the drop misses the internal bar by 4.4 ps on
 setup and 0.8 ps on hold. The planner's run of 8a1f18a reads +229.3 /

@@ -112,7 +112,7 @@ at it.
 |---|---|---|
 | stack B | `make planner-b NUM_CORES=6` at f0aeef6 (run record "Fifth run of stack B, and stack B after the drop again") | `make release-baseline-b`, `make noise-b` and `make signoff-blocks STACK=stack_b SIGNOFF_RUN=baseline` at 894126e (run record "Stack B's baseline with the 2.0 block flow") |
 | stack B after the drop | `make drop-planner-b` at f0aeef6, replaying `make planner-b STACK_PLAN_ONLY=1` of the same commit | `make drop-baseline-b` at 8a1f18a (run record "Stack B's baseline after the drop") |
-| stack A after the drop | `make release-drop-a` at 8a1f18a, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit (run record "Stack A after the drop with the hold trim, and its clock uncertainty") | the same target's drop baseline, and its `bank` rebuilt at four uncertainties, now `make noise-memory-drop-a` (run record "Rerun noise of stack A's memory die after the drop") |
+| stack A after the drop | `make release-drop-a` at 8a1f18a, replaying `make planner-a STACK_PLAN_ONLY=1` of the same commit (run record "Stack A after the drop with the hold trim, and its clock uncertainty") | the same target's drop baseline, its `bank` rebuilt at four uncertainties, now `make noise-memory-drop-a` (run record "Rerun noise of stack A's memory die after the drop"), and its lane, now `make noise-drop-a` (run record "Rerun noise of stack A's compute die after the drop") |
 | stack A before the drop | `make planner-a NUM_CORES=6` at 8a1f18a (run record "Stack A before the drop with the 2.0 planner"), and `make noise-planner-a` in the same clone | `make release-baseline-a`, `make noise-a`, the bank's rebuilds that `make noise-memory-a` runs and `make signoff-blocks SIGNOFF_RUN=baseline` at 894126e (run record "Stack A's baseline with the 2.0 block flow, and both flows' rerun noise") |
 
 Each run started in a clean clone of its commit with an empty build folder.
@@ -150,17 +150,17 @@ records.
 | | B after the drop | fails, 736 transfers over the allowance | pass, 5.4 ps to spare | met |
 | | A after the drop | fails, 660 transfers over the allowance | pass, 7.9 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 96.1 routed) | met |
 | | A | pass, 6.4 ps to spare | pass, 9.0 ps to spare (`d2d_lane3_bank_ready`, 104 allowed, 95.0 routed) | met |
-| every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass; `lane_ft` fails routing and LVS (0916587; the c1a625d blocks have the same figures and were not judged again) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
+| every block judged by `signoff` in a fresh process | B | `lsu`, `bank` pass their 19 checks; `lane_ft` fails routing and LVS on three M7 shorts between VSS and tie-low pins (894126e) | every block passes its 19 checks (worst: `lsu` slow setup +12.6, `bank` fast hold +2.1 ps on `cmd_flit_q[9]`) | met after four attempts |
 | | B after the drop | `lsu`, `bank` pass their 19 checks; `lane_ft` fails routing and LVS on two M7 shorts between VSS and tie-low pins, as before the drop (8a1f18a) | every block passes its 19 checks (worst: `lane_ft` slow setup +9.1, `bank` fast hold +1.2 ps on `rsp_credit_q`) | met |
 | | A after the drop | every block passes its 19 checks | every block passes its 19 checks (worst: `lane_ft` slow setup +9.6, `bank` fast hold +9.8 ps) | met |
-| | A | release 1.3: every block passes | every block passes its 19 checks (worst: `lane_ft` slow setup +12.6, `lsu` fast hold +6.2 ps) | met |
+| | A | every block passes its 19 checks (894126e) | every block passes its 19 checks (worst: `lane_ft` slow setup +12.6, `lsu` fast hold +6.2 ps) | met |
 | both dies equal their RTL, no undriven partition input | B | not run; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | B after the drop | both equal with `CHECK_BITS=1` (planted swap refused once the planter left out tie-fed nets, known issues); 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
 | | A after the drop | both equal with `CHECK_BITS=1`; 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
 | | A | not run on the 894126e baseline (release 1.3's: both equal); 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | internal WNS and TNS no worse than the baseline beyond its rerun noise (the lowest of its runs), and no new DRC | B | compute +251.8 / +20.9, memory +344.0 / +19.4 (setup slow / hold fast), TNS 0; die tops 108 and 7 markers, the compute die after 20 passes | compute +211.1 / +18.1, memory +349.2 / +20.1, TNS 0; die tops 0 DRC | compute setup 38.2 ps and hold 2.4 ps under the lowest of five runs (249.3 to 251.8 and 20.5 to 21.0 ps, `make noise-b`): missed; memory ahead of the reference run on setup and hold: met; DRC met |
 | | B after the drop | compute +241.1 / +16.2, memory +412.5 / +21.1, TNS 0; compute die top 89 markers after 20 passes | compute +250.1 / +22.6, memory +320.1 / +24.6, TNS 0; die tops 0 DRC | compute, hold and DRC met; memory setup 92.4 ps behind, with no rerun spread of this bank measured but over twice the largest of any bank (43.0 ps): missed |
-| | A after the drop | compute +242.1 / +17.9, memory +413.0 / +25.9, TNS 0; compute die top 4 markers | compute +241.5 / +19.8, memory +348.7 / +24.7, TNS 0; die tops 0 DRC | compute setup 0.6 ps behind, inside the compute die's spread before the drop (20.6 ps), hold ahead: met; memory setup 21.3 ps below the lowest of five drop baseline runs (370.0 to 413.0 ps): missed; memory hold inside its spread (23.3 to 26.0 ps) and DRC: met |
+| | A after the drop | compute +242.1 / +17.9, memory +413.0 / +25.9, TNS 0; compute die top 4 markers | compute +241.5 / +19.8, memory +348.7 / +24.7, TNS 0; die tops 0 DRC | compute 0.6 ps above the lowest of five runs on setup (240.9 to 263.5 ps, the lane rebuilt as `make noise-drop-a` does) and above it on hold (16.1 to 19.4 ps): met; memory setup 21.3 ps below the lowest of five drop baseline runs (370.0 to 413.0 ps): missed; memory hold inside its spread (23.3 to 26.0 ps) and DRC: met |
 | | A | compute +236.6 / +22.1, memory +362.2 / +24.1, TNS 0; die tops 0 DRC | compute +229.3 / +21.3, memory +361.1 / +24.6, TNS 0; die tops 0 DRC | compute setup 4.4 ps and hold 0.8 ps under the lowest of five runs (233.7 to 254.6 and 22.1 to 23.4 ps, `make noise-a`; the planner's own five runs 209.6 to 229.3 ps): missed; memory above the lowest of five runs on setup (357.5 to 420.1 ps) and hold (22.9 to 25.8 ps): met; DRC met |
 | interface routed length at least 15% below the baseline | B | 309,316 um | 110,925 um, 64.1% below | met |
 | | B after the drop | 321,371.7 um | 117,346 um, 63.5% below | met |
