@@ -209,8 +209,11 @@ uncertainty to 15 ps (f340e6b), with which both stack A runs above pass it.
 - The block flow takes out hold buffers beyond the need once a placement
   pass has legalized them (`d2d_hold_trim`), and puts a buffer at the pin of
   a port whose only cell is a buffer more than 20 um away.
-- `make noise-memory-b`, `make noise-memory-drop-a` and `-b`: the rerun
-  noise of a memory die, before and after the drop.
+- `make noise-memory-a`, `make noise-memory-b`, `make noise-drop-a` and
+  `-b`, `make noise-memory-drop-a` and `-b`: the rerun noise of each die,
+  before and after the drop. Internal timing is judged against the lowest
+  of the baseline's runs, not the gap to its reference run against the
+  spread, which release 1.3 used.
 - Sign-off and die equivalence of the drop runs with the check bits on.
 - One more planted bug in the budget SDC writer, caught by the behaviour
   tests.
