@@ -351,10 +351,10 @@ documents and run records.
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
 | test stack RTL, testbench with reference model | written; A, B and CI configurations pass, with and without check bits |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
-| stack A baseline and planner run | release 1.3, and the 2.0 planner at 8a1f18a: every bar that one run judges met at die and block level; compute die internal setup inside the 1.3 baseline's rerun noise, its internal hold 0.9 ps behind; the compute die grid misses its share |
+| stack A baseline and planner run | release 1.3, the 2.0 planner at 8a1f18a and the baseline rebuilt at 894126e: every bar that one run judges met at die and block level; compute die internal setup 4.4 ps and hold 0.8 ps under the lowest of the baseline's five runs, every planner lane run below every baseline run on setup; the compute die grid misses its share |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
-| stack B | frozen, baseline rebuilt at c1a625d, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup (37.7 ps behind the baseline) |
-| netlist drop | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B) |
+| stack B | frozen, baseline rebuilt at c1a625d and at 894126e, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup and hold (38.2 and 2.4 ps under the lowest of the 894126e baseline's five runs) |
+| netlist drop | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B); stack A's compute die meets its internal bar by 0.6 ps over the drop baseline's five runs |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.
