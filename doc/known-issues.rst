@@ -510,7 +510,9 @@ noise-planner-a`` rebuild each flow's lane with the clock estimate's
 uncertainty moved by 1 to 2 ps (run record "Rerun noise of the compute
 die's internal setup"). Over its five runs the baseline's figure spreads by
 20.6 ps (236.6 to 257.2 ps), so the gap to the reference run lies inside
-its rerun noise and the bar as written holds. The planner's five runs stay
+its rerun noise, which release 1.3 took as met; judged against the lowest
+baseline run, as 2.0 does, it is missed (see "Stack B and the netlist
+drop"). The planner's five runs stay
 within 3.6 ps (225.4 to 229.0 ps), all below the baseline's lowest, 19.2 ps
 under its mean. That is a steady cost of the planner's lane, not noise. On
 the release's lanes the product registers are on average 10 ps worse in
