@@ -242,7 +242,7 @@ same verdicts.
 | no unmated, misaligned, net- or cell-mismatched bump (`d2dcheck` on the written assembly, with `read_3dbx`) | mates by construction | 1738 of 1738 matched, `check_3dblox` 0 markers | met |
 | bump over pin on the routed blocks and dies | not measured | 3641 of 3641 before and after routing | met |
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate, every instance | compute slow: 177 bond ports fail, setup -574.3 ps; compute fast: 2 fail, -61.3 ps; memory met | flat STA of each die: every bond port met at both corners (worst: memory slow setup +37.6 ps, memory fast hold +10.9 ps); routed clock check passes, worst margin 2.7 ps; every block passes sign-off's timing (worst hold +0.7 ps on the `bank`'s `rsp_flit[9]`) | met |
-| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +240.9, fast hold +22.2; memory: setup +360.6, fast hold +25.9; every TNS 0 | compute: setup +227.2, fast hold +22.2; memory: setup +360.6, fast hold +24.5; every TNS 0 | met as written: compute setup 13.7 ps behind, inside the 20.6 ps that the baseline's figure spreads over its five runs (`make noise-a`); memory level, its hold 1.4 ps behind. Weak: the planner's five runs (225.4 to 229.0 ps) all lie below the baseline's (236.6 to 257.2 ps), 19.2 ps between the means, a steady cost whose cause is not found |
+| internal WNS and TNS no worse than the baseline beyond rerun noise | compute: setup +240.9, fast hold +22.2; memory: setup +360.6, fast hold +25.9; every TNS 0 | compute: setup +227.2, fast hold +22.2; memory: setup +360.6, fast hold +24.5; every TNS 0 | met as written: compute setup 13.7 ps behind, inside the 20.6 ps that the baseline's figure spreads over its five runs (`make noise-a`); memory level, its hold 1.4 ps behind. Weak: the planner's five runs (225.4 to 229.0 ps) all lie below the baseline's (236.6 to 257.2 ps), 19.2 ps between the means, a steady cost whose cause is not found. Read against the lowest baseline run, as release 2.0 reads it: missed |
 | no new DRC violation | 0 on every block; die tops 0, 0 (router; antenna check) | 0 on every block and both die tops (router; antenna check of the die tops) | met |
 | interface routed length at least 15% below the baseline | 235,043 um | 82,136.4 um, 65.1% below | met |
 
