@@ -535,8 +535,8 @@ routed lanes' cells (run record "The planner lane's internal cost: pins or
 wrapper", last section) finds the core logic of equal size in both flows
 and about 600 more cells outside it in the planner's lane (2036 against
 1429 at 8a1f18a and 894126e): 350 wire repeaters against 8, 130 port
-buffers at far pins against 6, and 689 of those cells within 10.5 um of the
-west and east edges against 107, all in the bands below and above the
+buffers at far pins against 6, and 688 of those cells within 10.5 um of the
+west and east edges against 103, all in the bands below and above the
 register-file SRAMs where the product registers sit. They repeat the
 pass-throughs, which enter and leave the planner's lane by edge pins facing
 the next lane and so cross the whole tile, while the baseline places its

@@ -44,6 +44,11 @@ are what the request asks of the planner, so the planner cannot give them
 up. A choice of bump sites that keeps a lane's pins off its multiply stage
 could recover part of the cost; it was not built.
 
+Placed cells of the planner's lane (left, 8a1f18a) and the baseline's
+(right, 894126e): SRAMs dark grey, core cells light grey, product
+registers blue, cells outside the core red
+(`img/stack_a_lane_outside_core.png`, drawn by `flow/sta/lane_cells.py`).
+
 The planner's own lane with no budget gave +233.0 ps at 64c7e0d and
 +196.0 ps here, 37 ps apart. Its pins come from the planner of each commit
 and were not compared, so that gap is not explained. Each figure is one run,
@@ -59,22 +64,23 @@ Placements (left: planner's pins, right: stock pins):
 With the 2.0 block flow the planner's lane still lies below the baseline's
 in all ten runs (run record "Stack A's baseline with the 2.0 block flow, and
 both flows' rerun noise"). We read the placed cells of four routed lanes
-(`6_final.odb` in OpenROAD, every instance that is not a tap, filler,
-decap or tie cell, grouped by its name's prefix, clock tree cells left out)
-and counted those outside the lane's core logic `u_core`, that is the
+(`6_final.odb`, listed by `flow/sta/dump_cells.tcl` in OpenROAD, counted by
+`flow/sta/lane_cells.py`: every instance that is not a tap, filler, decap,
+tie or clock tree cell, grouped by its name's prefix) and counted those
+outside the lane's core logic `u_core`, that is the
 wrapper's feedthroughs, the port buffers and the repeaters that repair puts
 on the port and pass-through nets:
 
 | lane | cells outside `u_core` | within 10.5 um of the west or east edge | wire repeaters | port buffers at far pins | placement buffers | wrapper buffers kept | hold buffers | cells in `u_core` |
 |---|---|---|---|---|---|---|---|---|
-| planner, stack A (8a1f18a) | 2036 | 689 | 350 | 130 | 119 | 121 | 666 | 23,927 |
-| baseline, stack A (894126e) | 1429 | 107 | 8 | 6 | 7 | 2 | 637 | 23,925 |
-| planner, stack A after the drop (8a1f18a) | 2120 | 708 | 345 | 128 | 118 | 121 | 742 | 24,757 |
-| baseline, stack A after the drop (8a1f18a) | 1524 | 157 | 29 | 10 | 14 | 6 | 684 | 24,795 |
+| planner, stack A (8a1f18a) | 2036 | 688 | 350 | 130 | 119 | 121 | 666 | 23,925 |
+| baseline, stack A (894126e) | 1429 | 103 | 8 | 6 | 7 | 2 | 637 | 23,923 |
+| planner, stack A after the drop (8a1f18a) | 2120 | 708 | 345 | 128 | 118 | 121 | 742 | 24,755 |
+| baseline, stack A after the drop (8a1f18a) | 1524 | 157 | 29 | 10 | 14 | 6 | 684 | 24,793 |
 
 The core logic is the same size in both flows. The planner's lane carries
 about 600 more cells outside it, nearly all repeaters and buffers on its
-pass-throughs, and 689 of its 2036 such cells sit within 10.5 um of the
+pass-throughs, and 688 of its 2036 such cells sit within 10.5 um of the
 west or east edge, all of them in the bands below and above the
 register-file SRAMs (y 0 to 30 and 60 to 80 um; the SRAMs span y 23.8 to
 about 57 um at both edges). The planner's pass-through pins are edge pins
