@@ -44,11 +44,6 @@ are what the request asks of the planner, so the planner cannot give them
 up. A choice of bump sites that keeps a lane's pins off its multiply stage
 could recover part of the cost; it was not built.
 
-Placed cells of the planner's lane (left, 8a1f18a) and the baseline's
-(right, 894126e): SRAMs dark grey, core cells light grey, product
-registers blue, cells outside the core red
-(`img/stack_a_lane_outside_core.png`, drawn by `flow/sta/lane_cells.py`).
-
 The planner's own lane with no budget gave +233.0 ps at 64c7e0d and
 +196.0 ps here, 37 ps apart. Its pins come from the planner of each commit
 and were not compared, so that gap is not explained. Each figure is one run,
@@ -101,3 +96,8 @@ has changed the edge pins alone. A planner choice that would test it is to
 place the pass-through edge pins at the heights of the SRAMs, over which
 their wires can run on M5 to M7, away from the product registers. It was not
 built.
+
+Placed cells of the planner's lane (left, 8a1f18a) and the baseline's
+(right, 894126e): SRAMs dark grey, core cells light grey, product
+registers blue, cells outside the core red
+(`img/stack_a_lane_outside_core.png`, drawn by `flow/sta/lane_cells.py`).
