@@ -333,16 +333,18 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit eef3e86 with an empty
-HOME on an otherwise idle machine: 15 of 15 targets in 15 minutes 44
-seconds, with `make ci-stack` (935 s) setting the pace and `make mutants`
-(680 s, 10 rows judged and all caught) beside it. At 2a9aed6 it took 15
+`bash .ci/run` passed on a clean clone of commit 040d752 with an empty
+HOME on an otherwise idle machine: 15 of 15 targets in 15 minutes 56
+seconds, with `make ci-stack` (945 s) setting the pace and `make mutants`
+(676 s, 10 rows judged and all caught) beside it. At eef3e86, the last
+change to tested code before it, it took 15 minutes 44 seconds. At 2a9aed6 it took 15
 minutes 38 seconds (the first ten beside block sign-off of three blocks) and
 at 55d0c6d 15 minutes 12 seconds (beside that sign-off and two die
 equivalence runs). Earlier, on an idle machine, 11eb2cb took 14 minutes 36
 seconds and af9103b 15 minutes 9 seconds; fd8bc77 took 34 minutes 4 seconds
 beside full-size runs that held all 15 cores. Later commits change
-documents and run records.
+documents and run records, and add `flow/sta/dump_cells.tcl` and
+`flow/sta/lane_cells.py`, which no test runs.
 
 ### Parts
 
