@@ -545,7 +545,8 @@ likelier cause is therefore the pass-throughs crossing the lane, a choice
 of the planner's feedthrough plan; this is read from cell counts, and no
 run has moved the edge pins alone. Placing the pass-through edge pins at the
 SRAMs' heights, where their wires can run over the SRAMs on M5 to M7, would
-test it; it was not built.
+test it; it was not built. ``flow/sta/lane_cells.py``, which makes those
+counts, has no test of its own.
 Each figure is one run, and the same hardening with the planner's pins gave
 +233.0 ps at 64c7e0d, 37 ps from this run's, which is not explained. The planner's ``lsu`` came out 55.4 ps below the baseline's at
 block level in this run (307.9 against 363.3 ps), which does not set the
