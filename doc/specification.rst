@@ -728,8 +728,9 @@ clock or its phase at the boundary.
 Each die has its own reset (``rst_core_n`` and ``rst_mem_n``), and a reset of
 one die's clock domain alone must leave every link consistent. No port accepts
 a transfer while the logic behind it is in reset. Each end of a link drives a
-registered ready bit to the other, which its reset clears and which it sets in
-the first cycle after release. An end sends and returns credits only while its
+registered ready bit to the other, which its reset clears and which it sets at
+the first clock edge after the master's reset synchronizer lets go, the third
+edge after its reset input rises. An end sends and returns credits only while its
 own ready bit is set and it sees the other end's. While it does not see the
 other end's ready bit it empties its receive buffers, drops anything partly
 received and reloads its credit counter to the depth of the buffer it faces.

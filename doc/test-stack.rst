@@ -65,6 +65,9 @@ port                dir    width    use
 ``d2d_rst_mem_n``   out    1        ``rst_mem_n`` through the bond
 =================== ====== ======== ==========================================
 
+The side that offers holds valid and its data unchanged until the transfer
+is taken.
+
 Widths are given as full / reduced. Command fields, from bit 0 upwards
 (``AW`` is the bank address width, 8 or 6, ``RW`` the register index width, 8
 or 6, ``VW`` the vector width, 64 or 8):
@@ -74,7 +77,8 @@ field    width  meaning
 ======== ====== ==============================================================
 kind     2      0 READ, 1 WRITE, 2 OP, 3 INJECT
 bank     3      target bank; a bank number of ``NUM_LANES`` or more is
-                answered ABORT at once
+                answered ABORT, without going to a bank, when it
+                reaches the head of the ``lsu`` queue
 tag      8      returned with the response
 addr     AW     bank word read or written; for OP the operand word
 op       4      lane operation (OP only)
@@ -90,7 +94,8 @@ flipped bit was corrected in some element), 2 is ERROR (an uncorrectable
 element, whose data bits are returned as stored) and 3 is ABORT. READ returns
 the word, OP returns its result and WRITE, INJECT and ABORT return zero data.
 The status of an OP is that of its operand read, and the lane computes with
-the operand as the bank returned it.
+the operand as the bank returned it. WRITE and INJECT answer OK. A READ does
+not write a corrected word back.
 
 INJECT writes the word like WRITE and then inverts the stored code bits at
 positions ``rd`` and ``rs`` of the code line, so that software can test the
@@ -117,8 +122,10 @@ op   name      result                              register ``rd``
 5    OR        b | a                               written
 6    XOR       b ^ a                               written
 7    SHL       b << a[3:0] (a[2:0] at 8 bits)      written
-8    SHR       b >> a[3:0], logical                written
-9    SRA       b >>> a[3:0], arithmetic            written
+8    SHR       b >> a[3:0], logical (a[2:0] at     written
+               8 bits)
+9    SRA       b >>> a[3:0], arithmetic (a[2:0]    written
+               at 8 bits)
 10   MUL       low half of signed b x a            written
 11   MULH      high half of signed b x a           written
 12   MAC       acc += b x a, result is acc         written
@@ -143,7 +150,8 @@ order is free, and responses can reach the host in any order, so the host
 matches them by tag. A host that reuses a tag before its response arrives
 gets responses that it cannot tell apart.
 
-A command waits at the head of the ``lsu`` queue while its bank's staging
+The ``lsu`` queue holds 258 commands (66 reduced). A command waits at the
+head of the ``lsu`` queue while its bank's staging
 register is busy, its bank has no free id, or its link is down, and commands
 to other banks wait behind it.
 
@@ -249,8 +257,9 @@ queue moves on to the other banks.
 Link start and stop
 ~~~~~~~~~~~~~~~~~~~
 
-An end's ready bit is cleared by its reset and set in the first cycle after
-the reset is released. An end sends, and returns credits, only while its own
+An end's ready bit is cleared by its reset and set at the first clock edge
+after the master's reset synchronizer lets go, the third edge after its reset
+input rises. ``host_cmd_ready`` comes up at the same edge. An end sends, and returns credits, only while its own
 ready bit is set and it sees the other end's ready bit. While it does not see
 the other end's ready bit it empties its receive buffers, drops anything
 partly received and reloads its credit counter to the full count. Ready and
@@ -301,6 +310,8 @@ released and the master's reset synchronizer has let go. The banks drop the
 commands they hold, forget their pending operations and keep their stores.
 The words and registers that a lost command would have written are undefined,
 and the accumulators are zero after the reset.
+
+When both resets are asserted, each has the effect given for it alone.
 
 In both cases every other bank word and lane register keeps its value, and a
 command given in the first cycle after the reset ends is taken as soon as
@@ -441,6 +452,27 @@ command flit is left in a bank when the compute die resets.
 ``make rtl-lint`` checks that the committed die tops match ``gen_tops.py``,
 and reads both die tops of every configuration with ``verilator --lint-only
 -Wall`` (waivers in ``lint.vlt``) and with Yosys ``read_slang``.
+
+Bond model
+~~~~~~~~~~
+
+The generated ``stack`` module has these ports of its own besides the host
+ports. Each is a vector with one bit per lane.
+
+=================== ====== ===================================================
+port                dir    effect while bit ``k`` is high
+=================== ====== ===================================================
+``flip_rd``         in     every ``rd_data`` word of lane link ``k`` has bit 5
+                           inverted
+``flip_wr``         in     every ``wr_data`` word of lane link ``k`` has bit 3
+                           inverted
+``flip_rd_twice``   in     every ``rd_data`` word of lane link ``k`` has its
+                           two top data bits inverted
+``flip_wr_twice``   in     every ``wr_data`` word of lane link ``k`` has its
+                           two top data bits inverted
+``mon_<field>``     out    the bond signal ``<field>`` of lane link ``k`` or
+                           LSU link ``k`` as the receiving die sees it
+=================== ====== ===================================================
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
