@@ -164,7 +164,7 @@ def bond_model(lanes):
     lines.append("")
     lines.append("  // Data crosses the bond BOND_PS late and the forwarded clock does not, so that")
     lines.append("  // data launched on one die never races the other die's clock edge. The flips")
-    lines.append("  // invert one low bit, or the top two data bits of a lane word.")
+    lines.append("  // invert one low bit, or the top two bits of the operand or the result.")
     for name, width, _, link, k, field in bond_signals(lanes):
         flip = ""
         if link == "lane" and field == "rd_data":

@@ -47,6 +47,7 @@ module bank
   localparam int IDS = 1 << IW;
   localparam int RD_W = rd_w(REDUCED);
   localparam int WR_W = wr_w(REDUCED);
+  localparam int WR_PAYLOAD_W = wr_payload_w(REDUCED, CHECK_BITS);
   localparam int CMD_FLITS = cmd_max_flits(REDUCED);
   localparam int RSP_FLITS = rsp_flits(REDUCED, 1'b1);
   localparam int RSP_PKT_W = rsp_pkt_len(REDUCED, 1'b1);
@@ -193,9 +194,14 @@ module bank
   logic            wr_bad;
 
   if (CHECK_BITS != 0) begin : g_wr_check
-    secded_dec #(.K(WR_W)) u_dec (
-      .code(wr_data_q), .data(wr_word), .corrected(), .uncorrectable(wr_bad)
+    logic [WR_PAYLOAD_W-1:0] payload;
+    logic                    uncorrectable;
+
+    secded_dec #(.K(WR_PAYLOAD_W)) u_dec (
+      .code(wr_data_q), .data(payload), .corrected(), .uncorrectable(uncorrectable)
     );
+    assign wr_word = payload[WR_W-1:0];
+    assign wr_bad = uncorrectable || payload[WR_W];
   end else begin : g_wr_plain
     assign wr_word = wr_data_q;
     assign wr_bad = 1'b0;

@@ -33,6 +33,7 @@ module lane
   localparam int IW = id_w(REDUCED);
   localparam int RD_W = rd_w(REDUCED);
   localparam int WR_W = wr_w(REDUCED);
+  localparam int WR_PAYLOAD_W = wr_payload_w(REDUCED, CHECK_BITS);
   localparam int RD_DEPTH = rd_depth(REDUCED);
   localparam int WR_DEPTH = wr_depth(REDUCED);
   localparam int ACC_W = 2 * EW + 8;
@@ -264,12 +265,10 @@ module lane
 
   logic [WR_LINK_W-1:0] wr_code;
 
+  // The poison flag goes inside the code word with the id and result, so that
+  // a flip on the bond is corrected or detected like any other bit.
   if (CHECK_BITS != 0) begin : g_wr_check
-    logic [WR_LINK_W-1:0] code;
-    secded_enc #(.K(WR_W)) u_enc (.data(result_head[WR_W-1:0]), .code(code));
-    // A poisoned result goes out with two check bits inverted, which the bank
-    // decodes as an uncorrectable word.
-    assign wr_code = code ^ (WR_LINK_W'(result_head[WR_W]) << WR_W) ^ (WR_LINK_W'(result_head[WR_W]) << (WR_W + 1));
+    secded_enc #(.K(WR_PAYLOAD_W)) u_enc (.data(result_head), .code(wr_code));
   end else begin : g_wr_plain
     assign wr_code = result_head[WR_W-1:0];
   end

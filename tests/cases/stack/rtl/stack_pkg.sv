@@ -117,12 +117,18 @@ package stack_pkg;
     return id_w(reduced) + vec_w(reduced);
   endfunction
 
+  // with check bits, a poison flag above the result
+  function automatic int wr_payload_w(input int reduced, input int check_bits);
+    return wr_w(reduced) + (check_bits != 0 ? 1 : 0);
+  endfunction
+
   function automatic int rd_link_w(input int reduced, input int check_bits);
     return rd_w(reduced) + (check_bits != 0 ? secded_w(rd_w(reduced)) : 0);
   endfunction
 
   function automatic int wr_link_w(input int reduced, input int check_bits);
-    return wr_w(reduced) + (check_bits != 0 ? secded_w(wr_w(reduced)) : 0);
+    return wr_payload_w(reduced, check_bits) +
+           (check_bits != 0 ? secded_w(wr_payload_w(reduced, check_bits)) : 0);
   endfunction
 
   // host ports

@@ -188,7 +188,7 @@ module stack #(
 
   // Data crosses the bond BOND_PS late and the forwarded clock does not, so that
   // data launched on one die never races the other die's clock edge. The flips
-  // invert one low bit, or the top two data bits of a lane word.
+  // invert one low bit, or the top two bits of the operand or the result.
   assign #(BOND_PS) d2d_lane0_rd_valid = d2d_lane0_rd_valid_sent;
   assign #(BOND_PS) d2d_lane0_rd_data = d2d_lane0_rd_data_sent ^ (RD_LINK_W'(flip_rd[0]) << 5) ^ (RD_LINK_W'(flip_rd_twice[0]) << (RD_W - 1)) ^ (RD_LINK_W'(flip_rd_twice[0]) << (RD_W - 2));
   assign #(BOND_PS) d2d_lane0_rd_credit = d2d_lane0_rd_credit_sent;
