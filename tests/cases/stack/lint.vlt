@@ -17,3 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/sram_1rw.sv" -match "*wide_rdata*"
 lint_off -rule UNUSEDSIGNAL -file "*/bank.sv" -match "*'packet'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lsu.sv" -match "*'s'*"
 lint_off -rule UNUSEDSIGNAL -file "*/lane.sv" -match "*'result_head'*"
+
+// the edge-aligned clear samples the synchronized reset
+lint_off -rule SYNCASYNCNET -file "*" -match "*rst_sync_n*"

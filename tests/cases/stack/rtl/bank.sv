@@ -57,9 +57,13 @@ module bank
   localparam int RSP_CREDIT_W = $clog2(rsp_depth(REDUCED) + 1);
   localparam int RD_CREDIT_W = $clog2(rd_depth(REDUCED) + 1);
 
+  // Flops that drive a bond port are cleared as soon as the reset asserts.
+  // Every other flop takes the clear at a clock edge, so that a reset never
+  // moves the store's inputs between edges.
   logic rst_sync_n;
+  logic clear_n;
 
-  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n));
+  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n), .clear_n(clear_n));
 
   // bond registers
   logic                 cmd_valid_q;
@@ -70,11 +74,12 @@ module bank
   logic                 wr_valid_q;
   logic [WR_LINK_W-1:0] wr_data_q;
   logic                 lane_ready_q;
+  logic                 ready;
   logic                 lsu_up;
   logic                 lane_up;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       cmd_valid_q <= 1'b0;
       rsp_credit_q <= 1'b0;
       lsu_ready_q <= 1'b0;
@@ -95,22 +100,25 @@ module bank
   (* keep *)
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) mem_ready <= 1'b0;
-    else mem_ready <= 1'b1;
+    else mem_ready <= clear_n;
   end
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) bank_ready <= 1'b0;
-    else bank_ready <= 1'b1;
+    else bank_ready <= clear_n;
   end
+
+  // internal copy of both ready ports
+  always_ff @(posedge clk) ready <= clear_n;
 
   always_ff @(posedge clk) begin
     cmd_flit_q <= cmd_flit;
     wr_data_q <= wr_data;
   end
 
-  assign lsu_up = mem_ready && lsu_ready_q;
-  assign lane_up = bank_ready && lane_ready_q;
+  assign lsu_up = ready && lsu_ready_q;
+  assign lane_up = ready && lane_ready_q;
 
   // command flits
   logic         cmd_pop;
@@ -118,7 +126,7 @@ module bank
   logic         cmd_empty;
 
   fifo #(.WIDTH(F), .DEPTH(cmd_depth(REDUCED))) u_cmd_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!lsu_ready_q),
+    .clk(clk), .clear_n(clear_n), .flush(!lsu_ready_q),
     .push(cmd_valid_q), .push_data(cmd_flit_q),
     .pop(cmd_pop), .head(cmd_head), .empty(cmd_empty), .full(), .count()
   );
@@ -148,8 +156,8 @@ module bank
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       gathered <= '0;
       cmd_full <= 1'b0;
     end else if (!lsu_ready_q || cmd_grant) begin
@@ -215,7 +223,7 @@ module bank
   logic          wb_bad;
 
   fifo #(.WIDTH(WR_W + 1), .DEPTH(wr_depth(REDUCED))) u_wb_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!lane_ready_q),
+    .clk(clk), .clear_n(clear_n), .flush(!lane_ready_q),
     .push(wr_valid_q), .push_data({wr_bad, wr_word}),
     .pop(wb_pop), .head(wb_head), .empty(wb_empty), .full(), .count()
   );
@@ -274,8 +282,8 @@ module bank
   assign cmd_grant = cmd_request && !wb_grant;
   assign wb_pop = wb_grant || (!wb_empty && !lsu_ready_q);
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) last_wb <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!clear_n) last_wb <= 1'b0;
     else if (wb_grant || cmd_grant) last_wb <= wb_grant;
   end
 
@@ -333,8 +341,8 @@ module bank
 
   assign read_status = |read_bad ? ST_ERROR : |read_corrected ? ST_CORRECTED : ST_OK;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) pipe_valid <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!clear_n) pipe_valid <= 1'b0;
     else pipe_valid <= cmd_grant || (wb_grant && wb_known);
   end
 
@@ -359,10 +367,8 @@ module bank
   end
 
   // pending table
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      for (int i = 0; i < IDS; i++) pend_valid[i] <= 1'b0;
-    end else if (!lsu_ready_q || !lane_ready_q) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n || !lsu_ready_q || !lane_ready_q) begin
       for (int i = 0; i < IDS; i++) pend_valid[i] <= 1'b0;
     end else begin
       if (wb_grant) pend_valid[wb_id] <= 1'b0;
@@ -391,7 +397,7 @@ module bank
                           pipe_read ? read_status : pipe_status};
 
   fifo #(.WIDTH(RSP_PKT_W + 1), .DEPTH(RSP_QUEUE)) u_rsp_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!lsu_ready_q),
+    .clk(clk), .clear_n(clear_n), .flush(!lsu_ready_q),
     .push(rsp_push), .push_data(rsp_push_data),
     .pop(rsp_send && rsp_last), .head(rsp_head), .empty(rsp_empty), .full(),
     .count(rsp_count)
@@ -406,18 +412,19 @@ module bank
                                                                : rsp_flits(REDUCED, 1'b0));
   assign rsp_send = lsu_up && !rsp_empty && rsp_credits != '0;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n || !lsu_up) begin
       rsp_index <= '0;
       rsp_credits <= RSP_CREDIT_W'(rsp_depth(REDUCED));
-      rsp_valid <= 1'b0;
     end else begin
-      if (!lsu_up) rsp_index <= '0;
-      else if (rsp_send) rsp_index <= rsp_last ? '0 : rsp_index + 1'b1;
-      if (!lsu_up) rsp_credits <= RSP_CREDIT_W'(rsp_depth(REDUCED));
-      else rsp_credits <= rsp_credits + RSP_CREDIT_W'(rsp_credit_q) - RSP_CREDIT_W'(rsp_send);
-      rsp_valid <= rsp_send;
+      if (rsp_send) rsp_index <= rsp_last ? '0 : rsp_index + 1'b1;
+      rsp_credits <= rsp_credits + RSP_CREDIT_W'(rsp_credit_q) - RSP_CREDIT_W'(rsp_send);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) rsp_valid <= 1'b0;
+    else rsp_valid <= rsp_send;
   end
 
   always_ff @(posedge clk) begin
@@ -435,7 +442,7 @@ module bank
   assign lane_push = pipe_valid && pipe_to_lane && lane_up;
 
   fifo #(.WIDTH(RD_W), .DEPTH(2)) u_lane_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!lane_ready_q),
+    .clk(clk), .clear_n(clear_n), .flush(!lane_ready_q),
     .push(lane_push), .push_data({read_data, pipe_id, pipe_rs, pipe_rd, pipe_op}),
     .pop(lane_send), .head(lane_head), .empty(lane_empty), .full(), .count(lane_count)
   );
@@ -448,15 +455,14 @@ module bank
     assign rd_code = lane_head;
   end
 
+  always_ff @(posedge clk) begin
+    if (!clear_n || !lane_up) rd_credits <= RD_CREDIT_W'(rd_depth(REDUCED));
+    else rd_credits <= rd_credits + RD_CREDIT_W'(rd_credit_q) - RD_CREDIT_W'(lane_send);
+  end
+
   always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      rd_credits <= RD_CREDIT_W'(rd_depth(REDUCED));
-      rd_valid <= 1'b0;
-    end else begin
-      if (!lane_up) rd_credits <= RD_CREDIT_W'(rd_depth(REDUCED));
-      else rd_credits <= rd_credits + RD_CREDIT_W'(rd_credit_q) - RD_CREDIT_W'(lane_send);
-      rd_valid <= lane_send;
-    end
+    if (!rst_sync_n) rd_valid <= 1'b0;
+    else rd_valid <= lane_send;
   end
 
   always_ff @(posedge clk) begin

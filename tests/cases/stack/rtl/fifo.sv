@@ -1,4 +1,5 @@
-// Flop FIFO with show-ahead head and synchronous flush; DEPTH is a power of two
+// Flop FIFO with show-ahead head and synchronous clear and flush; DEPTH is a
+// power of two
 module fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
@@ -6,7 +7,7 @@ module fifo #(
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               clear_n,
   input  logic               flush,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
@@ -21,12 +22,8 @@ module fifo #(
   logic [PTR_W-1:0] wr_ptr;
   logic [PTR_W-1:0] rd_ptr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      count <= '0;
-    end else if (flush) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n || flush) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       count <= '0;

@@ -40,19 +40,24 @@ module lane
   localparam int SH_W = $clog2(EW);
   localparam int CREDIT_W = $clog2(WR_DEPTH + 1);
 
+  // Flops that drive a bond port are cleared as soon as the reset asserts.
+  // Every other flop takes the clear at a clock edge, so that a reset never
+  // moves the register file's inputs between edges.
   logic rst_sync_n;
+  logic clear_n;
 
-  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n));
+  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n), .clear_n(clear_n));
 
   // bond registers
   logic                 rd_valid_q;
   logic [RD_LINK_W-1:0] rd_data_q;
   logic                 wr_credit_q;
   logic                 bank_ready_q;
+  logic                 ready;
   logic                 link_up;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       rd_valid_q <= 1'b0;
       wr_credit_q <= 1'b0;
       bank_ready_q <= 1'b0;
@@ -68,12 +73,15 @@ module lane
   (* keep *)
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) lane_ready <= 1'b0;
-    else lane_ready <= 1'b1;
+    else lane_ready <= clear_n;
   end
+
+  // internal copy of lane_ready
+  always_ff @(posedge clk) ready <= clear_n;
 
   always_ff @(posedge clk) rd_data_q <= rd_data;
 
-  assign link_up = lane_ready && bank_ready_q;
+  assign link_up = ready && bank_ready_q;
 
   // receive check
   logic [RD_W-1:0] rd_word;
@@ -94,7 +102,7 @@ module lane
   logic            op_empty;
 
   fifo #(.WIDTH(RD_W + 1), .DEPTH(RD_DEPTH)) u_op_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!bank_ready_q),
+    .clk(clk), .clear_n(clear_n), .flush(!bank_ready_q),
     .push(rd_valid_q), .push_data({rd_bad, rd_word}),
     .pop(op_pop), .head(op_head), .empty(op_empty), .full(), .count()
   );
@@ -122,9 +130,8 @@ module lane
 
   assign op_pop = state == IDLE && link_up && !op_empty && !result_full;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) state <= IDLE;
-    else if (!link_up) state <= IDLE;
+  always_ff @(posedge clk) begin
+    if (!clear_n || !link_up) state <= IDLE;
     else begin
       case (state)
         IDLE:    if (op_pop) state <= CAPTURE;
@@ -207,8 +214,8 @@ module lane
 
     assign result[e*EW +: EW] = value;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-      if (!rst_sync_n) acc <= '0;
+    always_ff @(posedge clk) begin
+      if (!clear_n) acc <= '0;
       else if (acc_load) acc <= acc_next;
     end
   end
@@ -249,7 +256,7 @@ module lane
   assign result_push = state == RETIRE && link_up;
 
   fifo #(.WIDTH(WR_W + 1), .DEPTH(2)) u_result_queue (
-    .clk(clk), .rst_n(rst_sync_n), .flush(!link_up),
+    .clk(clk), .clear_n(clear_n), .flush(!link_up),
     .push(result_push), .push_data({bad_q, result_q, id_q}),
     .pop(result_send), .head(result_head), .empty(result_empty),
     .full(result_full), .count()
@@ -257,9 +264,8 @@ module lane
 
   assign result_send = link_up && !result_empty && credits != '0;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) credits <= CREDIT_W'(WR_DEPTH);
-    else if (!link_up) credits <= CREDIT_W'(WR_DEPTH);
+  always_ff @(posedge clk) begin
+    if (!clear_n || !link_up) credits <= CREDIT_W'(WR_DEPTH);
     else credits <= credits + CREDIT_W'(wr_credit_q) - CREDIT_W'(result_send);
   end
 

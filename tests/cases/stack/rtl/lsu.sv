@@ -56,10 +56,15 @@ module lsu
   localparam int O_DST = O_RS + RW;
   localparam int O_DATA = O_DST + AW;
 
+  // Flops that drive a bond or host output are cleared as soon as the reset
+  // asserts. Every other flop takes the clear at a clock edge, so that a reset
+  // never moves the command queue's SRAM inputs between edges.
   logic rst_sync_n;
+  logic clear_n;
   logic active;
+  logic ready;
 
-  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n));
+  reset_sync u_reset (.clk(clk), .rst_n(rst_n), .rst_sync_n(rst_sync_n), .clear_n(clear_n));
 
   // bond registers
   logic [N-1:0]   cmd_credit_q;
@@ -68,18 +73,21 @@ module lsu
   logic [N-1:0]   mem_ready_q;
   logic [N-1:0]   up;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       cmd_credit_q <= '0;
       rsp_valid_q <= '0;
       mem_ready_q <= '0;
-      active <= 1'b0;
     end else begin
       cmd_credit_q <= cmd_credit;
       rsp_valid_q <= rsp_valid;
       mem_ready_q <= mem_ready;
-      active <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) active <= 1'b0;
+    else active <= clear_n;
   end
 
   // one kept flop per ready port, as in the lane
@@ -87,13 +95,16 @@ module lsu
     (* keep *)
     always_ff @(posedge clk or negedge rst_sync_n) begin
       if (!rst_sync_n) lsu_ready[b] <= 1'b0;
-      else lsu_ready[b] <= 1'b1;
+      else lsu_ready[b] <= clear_n;
     end
   end
 
+  // internal copy of active and the ready ports
+  always_ff @(posedge clk) ready <= clear_n;
+
   always_ff @(posedge clk) rsp_flit_q <= rsp_flit;
 
-  assign up = lsu_ready & mem_ready_q;
+  assign up = {N{ready}} & mem_ready_q;
 
   // command queue
   logic             queue_ready;
@@ -108,8 +119,8 @@ module lsu
     .ADDR_W(AW),
     .MACRO_BITS(REDUCED != 0 ? 21 : 32)
   ) u_queue (
-    .clk(clk), .rst_n(rst_sync_n),
-    .push(host_cmd_valid && host_cmd_ready), .push_data(host_cmd_data), .push_ready(queue_ready),
+    .clk(clk), .clear_n(clear_n),
+    .push(host_cmd_valid && ready && queue_ready), .push_data(host_cmd_data), .push_ready(queue_ready),
     .pop(queue_pop), .head_valid(head_valid), .head(head)
   );
 
@@ -204,27 +215,26 @@ module lsu
   for (genvar b = 0; b < N; b++) begin : g_tx
     assign send[b] = up[b] && stage_valid[b] && credits[b] != '0;
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-      if (!rst_sync_n) begin
+    always_ff @(posedge clk) begin
+      if (!clear_n || !up[b]) begin
         stage_valid[b] <= 1'b0;
         stage_index[b] <= '0;
         credits[b] <= CREDIT_W'(cmd_depth(REDUCED));
-        cmd_valid[b] <= 1'b0;
       end else begin
-        if (!up[b]) begin
-          stage_valid[b] <= 1'b0;
-          stage_index[b] <= '0;
-        end else if (dispatch[b]) begin
+        if (dispatch[b]) begin
           stage_valid[b] <= 1'b1;
           stage_index[b] <= '0;
         end else if (send[b]) begin
           stage_index[b] <= stage_index[b] + 1'b1;
           if (stage_index[b] + 1'b1 == stage_flits[b]) stage_valid[b] <= 1'b0;
         end
-        if (!up[b]) credits[b] <= CREDIT_W'(cmd_depth(REDUCED));
-        else credits[b] <= credits[b] + CREDIT_W'(cmd_credit_q[b]) - CREDIT_W'(send[b]);
-        cmd_valid[b] <= send[b];
+        credits[b] <= credits[b] + CREDIT_W'(cmd_credit_q[b]) - CREDIT_W'(send[b]);
       end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) cmd_valid[b] <= 1'b0;
+      else cmd_valid[b] <= send[b];
     end
 
     always_ff @(posedge clk) begin
@@ -250,7 +260,7 @@ module lsu
     logic [RSP_FIDX_W-1:0] needed;
 
     fifo #(.WIDTH(F), .DEPTH(rsp_depth(REDUCED))) u_rx (
-      .clk(clk), .rst_n(rst_sync_n), .flush(!mem_ready_q[b]),
+      .clk(clk), .clear_n(clear_n), .flush(!mem_ready_q[b]),
       .push(rsp_valid_q[b]), .push_data(rsp_flit_q[b*F +: F]),
       .pop(rx_pop[b]), .head(rx_head[b*F +: F]), .empty(rx_empty[b]), .full(), .count()
     );
@@ -260,21 +270,19 @@ module lsu
     assign needed = entry_data[b][first_id] ? RSP_FIDX_W'(rsp_flits(REDUCED, 1'b1))
                                             : RSP_FIDX_W'(rsp_flits(REDUCED, 1'b0));
 
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-      if (!rst_sync_n) begin
+    always_ff @(posedge clk) begin
+      if (!clear_n || !up[b] || rsp_take[b]) begin
         rsp_index[b] <= '0;
         rsp_done[b] <= 1'b0;
-        rsp_credit[b] <= 1'b0;
-      end else begin
-        if (!up[b] || rsp_take[b]) begin
-          rsp_index[b] <= '0;
-          rsp_done[b] <= 1'b0;
-        end else if (rx_pop[b]) begin
-          rsp_index[b] <= rsp_index[b] + 1'b1;
-          rsp_done[b] <= rsp_index[b] + 1'b1 == needed;
-        end
-        rsp_credit[b] <= rx_pop[b];
+      end else if (rx_pop[b]) begin
+        rsp_index[b] <= rsp_index[b] + 1'b1;
+        rsp_done[b] <= rsp_index[b] + 1'b1 == needed;
       end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) rsp_credit[b] <= 1'b0;
+      else rsp_credit[b] <= rx_pop[b];
     end
 
     for (genvar i = 0; i < RSP_FLITS; i++) begin : g_packet
@@ -336,17 +344,17 @@ module lsu
   end
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      host_rsp_valid <= 1'b0;
+    if (!rst_sync_n) host_rsp_valid <= 1'b0;
+    else if (load) host_rsp_valid <= 1'b1;
+    else if (host_rsp_ready) host_rsp_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       pointer <= '0;
       local_valid <= 1'b0;
     end else begin
-      if (load) begin
-        host_rsp_valid <= 1'b1;
-        pointer <= 32'(winner) == N ? '0 : winner + 1'b1;
-      end else if (host_rsp_ready) begin
-        host_rsp_valid <= 1'b0;
-      end
+      if (load) pointer <= 32'(winner) == N ? '0 : winner + 1'b1;
       if (local_take) local_valid <= 1'b1;
       else if (load && 32'(winner) == N) local_valid <= 1'b0;
     end
@@ -367,8 +375,8 @@ module lsu
                        (abort_any[b] ? abort_id[b] == IW'(i) : rsp_packet[b][2 +: IW] == IW'(i));
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       for (int b = 0; b < N; b++)
         for (int i = 0; i < IDS; i++) begin
           entry_valid[b][i] <= 1'b0;

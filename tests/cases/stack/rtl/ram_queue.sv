@@ -7,7 +7,7 @@ module ram_queue #(
   parameter int MACRO_BITS = 32
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             clear_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             push_ready,
@@ -32,8 +32,8 @@ module ram_queue #(
   assign push_ready = stored != (ADDR_W + 1)'(DEPTH) && !read_now;
   assign write_now = push && push_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       stored <= '0;
@@ -57,7 +57,7 @@ module ram_queue #(
 
   fifo #(.WIDTH(WIDTH), .DEPTH(2)) u_out (
     .clk(clk),
-    .rst_n(rst_n),
+    .clear_n(clear_n),
     .flush(1'b0),
     .push(read_pending),
     .push_data(ram_rdata),

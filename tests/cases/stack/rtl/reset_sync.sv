@@ -1,8 +1,10 @@
-// Asynchronous assert, two-flop synchronous release
+// Asynchronous assert, two-flop synchronous release, and a clear that follows
+// one cycle later and changes only at a clock edge
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic clear_n
 );
 
   logic stage;
@@ -16,5 +18,9 @@ module reset_sync (
       rst_sync_n <= stage;
     end
   end
+
+  // The clear samples the synchronized reset, so its assertion reaches the
+  // logic only at a clock edge and never moves an SRAM input in mid-cycle.
+  always_ff @(posedge clk) clear_n <= rst_sync_n;
 
 endmodule
