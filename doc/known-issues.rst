@@ -31,7 +31,7 @@ Specification
 The pitch rule of the specification asks for the largest multiple of 320 nm at
 which the busiest bond region holds its links with check bits and 20% spare.
 It gives 2880 nm with 80640 nm tiles, and stack A is now frozen at that pitch,
-with 454 clear sites under its SRAM slots for the 308 that region needs.
+with 454 clear sites under its SRAM slots for the 309 that region needs.
 The release runs since 1.1 rebuilt the baseline and the planner at that
 pitch, and the clock estimate takes its tree figures from blocks routed at
 it, but the power figure behind the grid design still comes from the 1920 nm

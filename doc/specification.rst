@@ -705,14 +705,15 @@ lane link word.
    ============== ================= =============== ==========
    link           without check     check bits      with check
    ============== ================= =============== ==========
-   lane link      162               16              178
+   lane link      162               17              179
    LSU link       76                0               76
-   lane link, CI  42                11              53
+   lane link, CI  42                12              54
    LSU link, CI   32                0               32
    ============== ================= =============== ==========
 
-The counts include the valid, credit and ready bits. Field widths are given in
-"Test stack", section "Die-to-die links".
+The counts include the valid, credit and ready bits. With check bits the write
+operand word also carries a poison flag, which is counted here with the check
+bits. Field widths are given in "Test stack", section "Die-to-die links".
 
 Clocks and resets
 -----------------
@@ -814,7 +815,7 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
    ====================== ======= ==================================================
    A and B, lane and bank 80640   lane 3263.7 um2 (bank 3019.6) / 0.65 = 5021 um2,
                                   side 70.9 um, and 69120 holds only 252 clear
-                                  sites of 308 needed
+                                  sites of 309 needed
    A, lsu width           80640   3625.1 um2 / 0.65 / 80.64 um = 69.2 um
    B, lsu width           80640   4160.5 um2 / 0.65 / 80.64 um = 79.4 um
    CI, lane and bank      30720   area gives 23040 (lane 325.7 um2, side 22.4 um),
@@ -840,7 +841,7 @@ offset"). A pitch is admissible when all of the following hold:
   1240 nm. Two square pads run in parallel for 1.2 um, short of the 1.8 um at
   which the wide-metal rule asks for 1.0 um, so 40 nm is enough.
 * The lane tile at that pitch, the smallest whole number of supply periods
-  that holds the lane's area at 65% utilization, leaves at least 308 clear
+  that holds the lane's area at 65% utilization, leaves at least 309 clear
   sites in the busiest region.
 * Stack B finds an offset of whole supply periods at that tile, at which the
   lane link strip (with the SRAMs) and the LSU link strip both hold their bits
@@ -859,9 +860,9 @@ a larger mating tolerance and fewer bumps.
    item                         value    note
    ============================ ======== ====================================
    step                         320      lcm(64, 80) nm
-   bits in the busiest region   256      lane link 178, LSU link 76,
+   bits in the busiest region   257      lane link 179, LSU link 76,
                                          2 unregistered
-   sites needed with spare      308      256 x 1.2, rounded up
+   sites needed with spare      309      257 x 1.2, rounded up
    largest pitch that fits      2880     see the scan below
    working pitch                2880     stacks A and B
    CI stack pitch               1920     outside the rule, see "Floorplans
@@ -879,14 +880,14 @@ a larger mating tolerance and fewer bumps.
    1600   76800      2304    1728     1240    yes
    1920   76800      1600    1200     832     yes
    2240   71680      1024    768      448     yes
-   2560   71680      784     588      384     yes
+   2560   71680      784     588      384     no
    2880   80640      784     588      408     yes
    3200   76800      576     432      288     no
    ====== ========== ======= ======== ======= ======
 
 The rule gives 2880 nm with 80640 nm tiles. Stack A is frozen at that pitch,
 and stack B is laid out at it. 1920 nm, at which stack A was first frozen, is
-admissible, with 832 clear sites for the 308 needed, but the rule yields it
+admissible, with 832 clear sites for the 309 needed, but the rule yields it
 only when the tiles are first rounded to 7680 nm, which is four of its own
 pitches, and that argument is circular. We found no other limit
 that excludes a coarser pitch. A side keeps more edge positions than the 304
@@ -896,8 +897,11 @@ a count of sites, so it does not change. The compute die grid estimate falls,
 because the M9 straps widen with the gap between pad columns. From 2560 nm
 the column gaps without a strap hold the die top's signal tracks on their
 own, so the straps fill their gaps. If the smallest tile were taken first and the largest pitch second, the rule
-would give 2560 nm with 71680 nm tiles, which is closer to the 65%
-utilization than the 80640 nm tiles are.
+would give 2240 nm with 71680 nm tiles, which is closer to the 65%
+utilization than the 80640 nm tiles are. At 2560 nm the same tiles hold
+stack A, but stack B finds no offset of whole supply periods. Eight pitches
+leave the lane link strip 420 signal sites, two short of the 218 it needs
+plus the 204 over its SRAMs.
 
 .. table:: Pitch against the rule
 
@@ -912,7 +916,7 @@ utilization than the 80640 nm tiles are.
    supply period (nm)               7680     10240    11520
    lsu width (nm)                   76800    81920    80640
    stack A compute die width (nm)   384000   368640   403200
-   stack B offset, 8 pitches (nm)   15360    20480    23040
+   stack B offset, 8 pitches (nm)   15360    none     23040
    edge positions left on a side    340      332      378
    CI tile (nm)                     30720    40960    46080
    compute die M9 strap width (nm)  440      1280     1600
@@ -1092,8 +1096,8 @@ are counted in whole columns from the ends:
    ================= ======== =================================================
    smallest offset   5        LSU link 76 bits x 1.2 = 92 sites, the east
                               four columns hold 84 and five hold 112
-   largest offset    8        lane link and unregistered 180 bits x 1.2 =
-                              216 sites plus 180 over SRAM, 396 in all,
+   largest offset    8        lane link and unregistered 181 bits x 1.2 =
+                              218 sites plus 180 over SRAM, 398 in all,
                               19 columns hold 392 and 20 hold 420, so 20 of
                               28 columns stay
    working offset    8        two supply periods, 23040 nm
@@ -1117,7 +1121,7 @@ LSU link, stays clear as well.
    ============== ======= ====== ===== ======
    strip          signal  lost   clear needed
    ============== ======= ====== ===== ======
-   lane link      420     134    286   216
+   lane link      420     134    286   218
    LSU link       168     0      168   92
    ============== ======= ====== ===== ======
 

@@ -173,11 +173,11 @@ field             driven by  full    full +  reduced reduced +
 ``rd_data``       bank       88      96      26      32
 ``rd_credit``     lane       1       1       1       1
 ``wr_valid``      lane       1       1       1       1
-``wr_data``       lane       68      76      10      15
+``wr_data``       lane       68      77      10      16
 ``wr_credit``     bank       1       1       1       1
 ``lane_ready``    lane       1       1       1       1
 ``bank_ready``    bank       1       1       1       1
-total                        162     178     42      53
+total                        162     179     42      54
 ================= ========== ======= ======= ======= =========================
 
 LSU link ``k``, between ``u_lsu`` and ``u_bank<k>``, the same with and
@@ -198,8 +198,8 @@ total                        76      32
 ================= ========== ======= =======
 
 In stack A the compute die therefore has 4 x (162 + 76) = 952 registered
-bond signals, or 1016 with check bits, and stack B has 1190, or 1270. The
-two unregistered signals come on top.
+bond signals, or 4 x (179 + 76) = 1020 with check bits, and stack B has 1190,
+or 1275. The two unregistered signals come on top.
 
 The ``lsu`` ports for the links are buses with one slice per bank, for
 example ``cmd_flit[k*35 +: 35]`` is ``d2d_lsu<k>_cmd_flit`` and
@@ -207,13 +207,20 @@ example ``cmd_flit[k*35 +: 35]`` is ``d2d_lsu<k>_cmd_flit`` and
 the field names.
 
 Lane link words, from bit 0: ``rd_data`` is op (4), rd (RW), rs (RW), id
-(4 or 2) and the operand (VW). ``wr_data`` is id and the result. With
-``CHECK_BITS=1`` the word is followed by an extended Hamming code, check bits
+(4 or 2) and the operand (VW). ``wr_data`` is id and the result, and with
+``CHECK_BITS=1`` a poison flag above them. With ``CHECK_BITS=1`` these data
+bits are followed by an extended Hamming code over all of them, check bits
 then overall parity (8 bits on each full word). The receiver corrects a
 single flipped bit silently. An uncorrectable ``rd_data`` word is run as a
-no-op and its result goes back with two check bits inverted, and the bank
-answers an uncorrectable ``wr_data`` word with status ERROR and leaves the
-bank word unwritten. The id of such a word is trusted as received.
+no-op, and its result goes back with the poison flag set. The bank answers
+ERROR and leaves the bank word unwritten when the decoded ``wr_data`` word
+is uncorrectable or has its poison flag set, and the data of that response
+is not defined. The id of an uncorrectable word is trusted as received.
+
+Because the flag is covered by the code like the id and the result, a
+poisoned word that takes one more flip on the bond is still read as
+poisoned, and one that takes two is uncorrectable. Either way the OP is
+answered ERROR.
 
 LSU link packets are cut into flits, bit 0 first. A command packet starts
 with kind (2), id and addr, and a response with status (2) and id. The id is

@@ -540,7 +540,7 @@ Netlist drop
 ~~~~~~~~~~~~
 
 The netlist drop of our stacks adds SECDED check bits to every lane link,
-which in the reduced stack widens each lane link from 42 to 53 bits. The
+which in the reduced stack widens each lane link from 42 to 54 bits. The
 masters and the die tops change, so the inputs are made again in a folder of
 their own, with ``CHECK_BITS 1`` for the lane and the bank:
 

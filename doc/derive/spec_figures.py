@@ -82,7 +82,7 @@ CONFIGS = {
             "lane": {"cells": 14150, "chip_um2": 3249.4, "srams": ["fakeram7_256x32"] * 2},
             "bank": {"cells": 12228, "chip_um2": 2991.1, "srams": ["fakeram7_256x32"] * 4},
         },
-        "links": {"lane link": {"bits": 162, "check": 16},
+        "links": {"lane link": {"bits": 162, "check": 17},
                   "LSU link": {"bits": 76, "check": 0}},
         "lanes": {"A": 4, "B": 5},
         "lsu_cells_b": 20432,
@@ -95,7 +95,7 @@ CONFIGS = {
             "lane": {"cells": 1628, "chip_um2": 320.4, "srams": ["fakeram7_64x21"]},
             "bank": {"cells": 1817, "chip_um2": 301.3, "srams": ["fakeram7_64x21"]},
         },
-        "links": {"lane link": {"bits": 42, "check": 11},
+        "links": {"lane link": {"bits": 42, "check": 12},
                   "LSU link": {"bits": 32, "check": 0}},
         "lanes": {"CI": 2},
     },
@@ -733,8 +733,16 @@ def check_document(path, f, checker):
                 checker.fail(label, "missing %s" % error)
     for pitch, case in f["cases"].items():
         for row, value in case.items():
-            wanted.append(("Pitch against the rule", row, "%d nm" % pitch,
-                           value if value is not None else float("nan"), 0))
+            if value is not None:
+                wanted.append(("Pitch against the rule", row, "%d nm" % pitch, value, 0))
+                continue
+            # a stack B offset that does not fit reads "none"
+            label = "Pitch against the rule / %s / %d nm" % (row, pitch)
+            try:
+                table = tables["Pitch against the rule"]
+                checker.same(label, table["rows"][row][table["header"].index("%d nm" % pitch)], "none")
+            except (KeyError, ValueError) as error:
+                checker.fail(label, "missing %s" % error)
     for name, master in CONFIGS["full"]["masters"].items():
         wanted.append(("Masters", name, "cells A", master["cells"], 0))
     for name, master in CONFIGS["reduced"]["masters"].items():

@@ -618,7 +618,7 @@ TEST(stack_a_size_plans_in_time) {
   o.lanes = {"R0", "MX", "R0", "MX"};
   o.tilePitches = 36;
   o.laneRead = 100;
-  o.laneWrite = 78;
+  o.laneWrite = 79;
   o.lsuCommand = 50;
   o.lsuResponse = 26;
   cases::Case c = stack::build(o);
@@ -626,7 +626,7 @@ TEST(stack_a_size_plans_in_time) {
   auto p = stages(c, "stack_a_size", Until::Budgets);
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
   CHECK(seconds < 60);
-  CHECK_EQ(p->budgets.size(), size_t(4 * (100 + 78 + 50 + 26)));
+  CHECK_EQ(p->budgets.size(), size_t(4 * (100 + 79 + 50 + 26)));
 }
 
 // Arrangement B sized: five lanes, memory die eight pitches toward the LSU
@@ -636,12 +636,12 @@ TEST(stack_b_size_plans_with_straddling_banks) {
   o.tilePitches = 36;
   o.offsetX = -8;
   o.laneRead = 100;
-  o.laneWrite = 78;
+  o.laneWrite = 79;
   o.lsuCommand = 50;
   o.lsuResponse = 26;
   cases::Case c = stack::build(o);
   auto p = stages(c, "stack_b_size", Until::Budgets);
-  CHECK_EQ(p->budgets.size(), size_t(5 * (100 + 78 + 50 + 26)));
+  CHECK_EQ(p->budgets.size(), size_t(5 * (100 + 79 + 50 + 26)));
   const Link& first = linkNamed(*p, "d2d_lsu0_cmd");
   CHECK_EQ(first.route.pathSrc.size(), size_t(1));
   for (const Budget& b : p->budgets) {

@@ -32,7 +32,7 @@ RTL (lane 3278.7 um2), which gave the same tiles.
 | `lsu` | 17192 | 3596.6 | 1375.9 | 3596.6 / 0.65 / 80.64 = 68.6 um | 80640 x 80640 |
 
 80640 nm is 7 x 11520 nm (28 pitches). A 69120 nm tile would hold the area
-but leaves only 252 clear sites for the 308 the busiest region needs. Every
+but leaves only 252 clear sites for the 309 the busiest region needs. Every
 tile has the same height, so both dies are plain rectangles. With every origin
 on a multiple of 11520 nm (four bump pitches, one supply period and 180 M7
 tracks), the bump lattice and the supply pattern land at the same phase in

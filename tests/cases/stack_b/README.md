@@ -36,7 +36,7 @@ p = 57.6 to 80.64 um.
 
 | strip | columns | signal sites | lost to SRAMs | clear | bits with check bits | needed with 20% spare |
 |---|---|---|---|---|---|---|
-| lane link | 0 to 19 | 420 | 134 | 286 | 180 | 216 |
+| lane link | 0 to 19 | 420 | 134 | 286 | 181 | 218 |
 | LSU link | 20 to 27 | 168 | 0 | 168 | 76 | 92 |
 
 ## SRAM slots
