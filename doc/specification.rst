@@ -729,19 +729,27 @@ clock or its phase at the boundary.
 Each die has its own reset (``rst_core_n`` and ``rst_mem_n``), and a reset of
 one die's clock domain alone must leave every link consistent. No port accepts
 a transfer while the logic behind it is in reset. Each end of a link drives a
-registered ready bit to the other, which its reset clears and which it sets in
-the first cycle after release. An end sends and returns credits only while its
-own ready bit is set and it sees the other end's. While it does not see the
-other end's ready bit it empties its receive buffers, drops anything partly
-received and reloads its credit counter to the depth of the buffer it faces.
-Either reset therefore takes both ends of every link down, and sending resumes
-only when both ends are ready. The ready bits are bond signals and are counted
-in the site budget.
+registered ready bit to the other, which its reset clears and which it sets
+when the logic behind it is released. An end sends and returns credits only
+while its own ready bit is set and it sees the other end's. While it does not
+see the other end's ready bit it empties its receive buffers, drops anything
+partly received and reloads its credit counter to the depth of the buffer it
+faces. Either reset therefore takes both ends of every link down, and sending
+resumes only when both ends are ready. The ready bits are bond signals and are
+counted in the site budget.
 
 What each reset does to commands in flight is given in "Test stack", section
 "Reset of one die". In short, a memory die reset makes the ``lsu`` answer
 ABORT for every command that has left its queue, and a compute die reset loses
-every accepted command without a response. SRAM contents survive both. A
+every accepted command without a response. SRAM contents survive both.
+
+A reset can assert at any time in a cycle, and its assertion must never move
+an SRAM input (enable, write enable, address or write data) between clock
+edges. In silicon such a change can reach the macro inside its setup or hold
+window with write enable high and write a word that no command targets, with
+check bits that match. Inside each master, the assertion reaches the SRAM
+inputs only through flops cleared at a clock edge, while the flops that drive
+ports still clear at once (see "Test stack", section "Clocks and resets"). A
 command given in the first cycle after either reset ends is carried out
 normally once its link is up. The testbench must cover each reset alone, in
 mid-traffic, and such a first access.

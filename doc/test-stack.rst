@@ -256,16 +256,16 @@ queue moves on to the other banks.
 Link start and stop
 ~~~~~~~~~~~~~~~~~~~
 
-An end's ready bit is cleared by its reset and set in the first cycle after
-the reset is released. An end sends, and returns credits, only while its own
-ready bit is set and it sees the other end's ready bit. While it does not see
-the other end's ready bit it empties its receive buffers, drops anything
-partly received and reloads its credit counter to the full count. Ready and
-data pass through the same two registers, so the last data that an end sends
-before its reset reaches the other end before the ready bit drops, and data
-sent to an end that is in reset is lost in its input registers. On release,
-each end sees the other's ready bit at least one cycle before the first data
-word arrives.
+An end's ready bit is cleared as soon as its reset asserts and set when the
+master's logic is released (see "Clocks and resets"). An end sends, and
+returns credits, only while its own ready bit is set and it sees the other
+end's ready bit. While it does not see the other end's ready bit it empties
+its receive buffers, drops anything partly received and reloads its credit
+counter to the full count. Ready and data pass through the same two registers,
+so the last data that an end sends before its reset reaches the other end
+before the ready bit drops, and data sent to an end that is in reset is lost
+in its input registers. On release, each end sees the other's ready bit at
+least one cycle before the first data word arrives.
 
 Clocks and resets
 -----------------
@@ -274,8 +274,20 @@ Clocks and resets
 synthesis counts below use 1000 ps. ``clk_mem`` and ``rst_mem_n`` pass
 through the compute die unregistered and reach the banks as ``d2d_clk_mem``
 and ``d2d_rst_mem_n``. Each master has one clock port ``clk`` and one reset
-port ``rst_n``. The reset asserts asynchronously and is released through two
-flops inside each master. No multicycle or false path is needed.
+port ``rst_n``. No multicycle or false path is needed.
+
+Inside each master the reset asserts asynchronously and is released through
+two flops (``rst_sync_n``). Only the flops that drive a bond port,
+``host_cmd_ready`` or ``host_rsp_valid`` take ``rst_sync_n`` as an
+asynchronous clear, so these outputs drop as soon as the reset asserts.
+Every other flop is cleared synchronously by ``clear_n``, a third flop that
+samples ``rst_sync_n``. The assertion therefore reaches the inputs of the
+SRAMs (enable, write enable, address and write data) only through flops
+cleared at a clock edge, and a write that was set up when the reset asserted
+is made at the next edge with steady inputs. The logic is cleared at the
+second edge after the assertion. The ready flops load ``clear_n``, so the
+ports and the logic behind them are released in the same cycle, four edges
+after ``rst_n`` rises.
 
 Reset of one die
 ~~~~~~~~~~~~~~~~

@@ -59,4 +59,4 @@ top_supply_layer = "M7"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "partition reset, released through the reset_sync pair that block.sdc checks"
+reason = "partition reset, released through the reset_sync pair that block.sdc checks. Its assertion reaches the SRAM inputs only through flops cleared at a clock edge by clear_n, a flop that samples the pair's output"

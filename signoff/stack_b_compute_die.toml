@@ -88,4 +88,4 @@ top_supply_layer = "M9"
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-reason = "die reset, released inside each partition by its reset_sync pair, which the partition's own sign-off checks"
+reason = "die reset, released inside each partition by its reset_sync pair, which the partition's own sign-off checks. Inside each partition its assertion reaches the SRAM inputs only through flops cleared at a clock edge"

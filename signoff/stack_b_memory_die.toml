@@ -81,4 +81,4 @@ top_supply_layer = "M9"
 [[crossing]]
 scheme = "other"
 from = ["d2d_rst_mem_n"]
-reason = "die reset from the compute die, released inside each bank by its reset_sync pair, which the bank's own sign-off checks"
+reason = "die reset from the compute die, released inside each bank by its reset_sync pair, which the bank's own sign-off checks. Inside each bank its assertion reaches the SRAM inputs only through flops cleared at a clock edge"
