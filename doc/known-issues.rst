@@ -39,7 +39,7 @@ freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
 Synthesized cell counts differ from the request's sizes. With the stock
-synthesis the stacks have 122,093 (A) and 152,322 (B) cells against about
+synthesis the stacks have 124,050 (A) and 154,440 (B) cells against about
 126,000 and 153,000. The block flow maps the lane for delay, which gives it
 23,195 cells, so stack A as hardened has about 159,700. Nothing was padded or
 cut to reach a size.

@@ -678,16 +678,16 @@ the flows depend on are given here.
    ======  =======  ==================  =======  ========  ========  ====================================
    master  die      instances A, B, CI  cells A  cells CI  clock     SRAMs, A and B (CI)
    ======  =======  ==================  =======  ========  ========  ====================================
-   lsu     compute  1, 1, 1             16,581   2,492     clk_core  4 fakeram7_256x32 (3 fakeram7_64x21)
-   lane    compute  4, 5, 2             14,150   1,628     clk_core  2 fakeram7_256x32 (1 fakeram7_64x21)
-   bank    memory   4, 5, 2             12,228   1,817     clk_mem   4 fakeram7_256x32 (1 fakeram7_64x21)
+   lsu     compute  1, 1, 1             16,702   2,506     clk_core  4 fakeram7_256x32 (3 fakeram7_64x21)
+   lane    compute  4, 5, 2             14,512   1,611     clk_core  2 fakeram7_256x32 (1 fakeram7_64x21)
+   bank    memory   4, 5, 2             12,325   1,759     clk_mem   4 fakeram7_256x32 (1 fakeram7_64x21)
    ======  =======  ==================  =======  ========  ========  ====================================
 
 Cell counts are those of the stock synthesis of each master on its own, as
 described in "Test stack", section "Synthesis", macros included. Stack A comes
-to 16,581 + 4 x 14,150 + 4 x 12,228 = 122,093 cells, stack B to
-20,432 + 5 x 14,150 + 5 x 12,228 = 152,322 (its ``lsu`` serves five banks),
-and the CI stack to 2,492 + 2 x 1,628 + 2 x 1,817 = 9,382. The request asks
+to 16,702 + 4 x 14,512 + 4 x 12,325 = 124,050 cells, stack B to
+20,255 + 5 x 14,512 + 5 x 12,325 = 154,440 (its ``lsu`` serves five banks),
+and the CI stack to 2,506 + 2 x 1,611 + 2 x 1,759 = 9,246. The request asks
 for about 126,000 and 153,000. The block flow maps the lane with ABC's delay
 script, which gives it 23,195 cells, so the hardened stacks hold more cells
 than these counts.

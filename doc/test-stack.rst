@@ -338,19 +338,19 @@ fakeram7 LEF and Liberty views as macros. The count is the ``cells`` line of
 ======== ========================= ========= ========= =======================
 master   configuration             cells     estimate  SRAMs
 ======== ========================= ========= ========= =======================
-lsu      stack A (4 banks)         16,581    18,000    4 fakeram7_256x32
-lsu      stack B (5 banks)         20,432              4 fakeram7_256x32
-lsu      CI (2 banks)              2,492               3 fakeram7_64x21
-lane     full                      14,150    15,000    2 fakeram7_256x32
-lane     full, ``CHECK_BITS=1``    14,770              2 fakeram7_256x32
-lane     CI                        1,628               1 fakeram7_64x21
-bank     full                      12,228    12,000    4 fakeram7_256x32
-bank     full, ``CHECK_BITS=1``    12,889              4 fakeram7_256x32
-bank     CI                        1,817               1 fakeram7_64x21
+lsu      stack A (4 banks)         16,702    18,000    4 fakeram7_256x32
+lsu      stack B (5 banks)         20,255              4 fakeram7_256x32
+lsu      CI (2 banks)              2,506               3 fakeram7_64x21
+lane     full                      14,512    15,000    2 fakeram7_256x32
+lane     full, ``CHECK_BITS=1``    15,038              2 fakeram7_256x32
+lane     CI                        1,611               1 fakeram7_64x21
+bank     full                      12,325    12,000    4 fakeram7_256x32
+bank     full, ``CHECK_BITS=1``    13,204              4 fakeram7_256x32
+bank     CI                        1,759               1 fakeram7_64x21
 ======== ========================= ========= ========= =======================
 
-Stack A comes to 16,581 + 4 x 14,150 + 4 x 12,228 = 122,093 cells, stack B
-to 20,432 + 5 x 14,150 + 5 x 12,228 = 152,322, and the CI stack to 9,382.
+Stack A comes to 16,702 + 4 x 14,512 + 4 x 12,325 = 124,050 cells, stack B
+to 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440, and the CI stack to 9,246.
 
 The first bank came out at 9,049 cells. We then deepened its command flit
 buffer from 8 to 16 entries and its internal response queue from 4 to 8
@@ -433,11 +433,12 @@ version of the RTL.
 run                 lanes   REDUCED    CHECK     result
 =================== ======= ========== ========= ========================
 ci                  2       1          0         3717 passed, 0 failed
-ci_check            2       1          1         3755 passed, 0 failed
-ci_four_state       2       1          0         1271 passed, 0 failed
+ci_check            2       1          1         3749 passed, 0 failed
+ci_four_state       2       1          0         1267 passed, 0 failed
 stack_a             4       0          0         5737 passed, 0 failed
 stack_a_check       4       0          1         5815 passed, 0 failed
-stack_b             5       0          0         5824 passed, 0 failed
+stack_b             5       0          0         5830 passed, 0 failed
+stack_b_check       5       0          1         5915 passed, 0 failed
 =================== ======= ========== ========= ========================
 
 It then plants one bug at a time in a copy of the RTL and expects the

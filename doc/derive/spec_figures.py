@@ -78,22 +78,22 @@ SRAM_NM = {"fakeram7_256x32": (8360, 42000), "fakeram7_64x21": (5510, 11200)}
 CONFIGS = {
     "full": {
         "masters": {
-            "lsu":  {"cells": 16581, "chip_um2": 3596.6, "srams": ["fakeram7_256x32"] * 4},
-            "lane": {"cells": 14150, "chip_um2": 3249.4, "srams": ["fakeram7_256x32"] * 2},
-            "bank": {"cells": 12228, "chip_um2": 2991.1, "srams": ["fakeram7_256x32"] * 4},
+            "lsu":  {"cells": 16702, "chip_um2": 3596.6, "srams": ["fakeram7_256x32"] * 4},
+            "lane": {"cells": 14512, "chip_um2": 3249.4, "srams": ["fakeram7_256x32"] * 2},
+            "bank": {"cells": 12325, "chip_um2": 2991.1, "srams": ["fakeram7_256x32"] * 4},
         },
         "links": {"lane link": {"bits": 162, "check": 17},
                   "LSU link": {"bits": 76, "check": 0}},
         "lanes": {"A": 4, "B": 5},
-        "lsu_cells_b": 20432,
+        "lsu_cells_b": 20255,
         # block flow synthesis of stack B's lsu (NUM_LANES 5), macros at Liberty area
         "lsu_chip_um2_b": 4132.0,
     },
     "reduced": {
         "masters": {
-            "lsu":  {"cells": 2492, "chip_um2": 512.1, "srams": ["fakeram7_64x21"] * 3},
-            "lane": {"cells": 1628, "chip_um2": 320.4, "srams": ["fakeram7_64x21"]},
-            "bank": {"cells": 1817, "chip_um2": 301.3, "srams": ["fakeram7_64x21"]},
+            "lsu":  {"cells": 2506, "chip_um2": 512.1, "srams": ["fakeram7_64x21"] * 3},
+            "lane": {"cells": 1611, "chip_um2": 320.4, "srams": ["fakeram7_64x21"]},
+            "bank": {"cells": 1759, "chip_um2": 301.3, "srams": ["fakeram7_64x21"]},
         },
         "links": {"lane link": {"bits": 42, "check": 12},
                   "LSU link": {"bits": 32, "check": 0}},

@@ -67,7 +67,7 @@ utilization). The lane and bank are the masters of stack A.
 ## Size
 
 The stock synthesis of each master on its own (the specification's cell
-counts) gives 20,432 + 5 x 14,150 + 5 x 12,228 = 152,322 cells. The block
+counts) gives 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440 cells. The block
 flow maps the lane for delay, and its synthesis gives 21,324 (`lsu`),
 23,195 (`lane`) and 12,424 (`bank`) cells, 199,419 for the stack as
 hardened, before placement and repair add buffers.
