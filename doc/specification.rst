@@ -500,15 +500,18 @@ clock               ``set_clock_transition`` and ``set_clock_latency -source``
 
 A reset port is a die port listed in ``reset_ports`` (``rst_core_n`` and
 ``rst_mem_n``) or an unregistered bond signal of class ``reset``
-(``d2d_rst_mem_n``), and every master port on it is a reset. Each master
-feeds its reset straight into the clears of a two-flop reset synchronizer
+(``d2d_rst_mem_n``), and every master port on it is a reset. Each master feeds
+its reset straight into the clears of a two-flop reset synchronizer
 (``reset_sync``). Assertion is therefore asynchronous, and release reaches the
-logic only through the second flop. A release that misses the first flop's
-recovery time can leave that flop metastable for a cycle. The second flop
-samples the first, which is still 0 at the release, so it stays 0 whichever
-of the release and the clock edge comes first. Neither flop needs a removal
-check. We drop it with the hold false path and keep a bound of one period on
-the path, so that repair still treats the reset net like any other.
+logic only through the second flop. Only the flops that drive ports take that
+asynchronous clear. The rest of the logic is cleared at a clock edge by a
+third flop, which samples the second and has no clear of its own, so the reset
+port still reaches only the two synchronizer flops. A release that misses the
+first flop's recovery time can leave that flop metastable for a cycle. The
+second flop samples the first, which is still 0 at the release, so it stays 0
+whichever of the release and the clock edge comes first. Neither flop needs a
+removal check. We drop it with the hold false path and keep a bound of one
+period on the path, so that repair still treats the reset net like any other.
 ``block.sdc`` refuses the hold false path unless the port reaches nothing but
 the ``RESETN`` pins of exactly two ``u_reset`` flops, through buffers and
 inverters only. That check finds the flops by name, so it relies on the
