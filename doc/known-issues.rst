@@ -31,7 +31,7 @@ Specification
 The pitch rule of the specification asks for the largest multiple of 320 nm at
 which the busiest bond region holds its links with check bits and 20% spare.
 It gives 2880 nm with 80640 nm tiles, and stack A is now frozen at that pitch,
-with 454 clear sites under its SRAM slots for the 308 that region needs.
+with 454 clear sites under its SRAM slots for the 309 that region needs.
 The release runs since 1.1 rebuilt the baseline and the planner at that
 pitch, and the clock estimate takes its tree figures from blocks routed at
 it, but the power figure behind the grid design still comes from the 1920 nm
@@ -39,7 +39,7 @@ freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
 Synthesized cell counts differ from the request's sizes. With the stock
-synthesis the stacks have 122,093 (A) and 152,322 (B) cells against about
+synthesis the stacks have 124,050 (A) and 154,440 (B) cells against about
 126,000 and 153,000. The block flow maps the lane for delay, which gives it
 23,195 cells, so stack A as hardened has about 159,700. Nothing was padded or
 cut to reach a size.

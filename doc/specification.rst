@@ -500,15 +500,18 @@ clock               ``set_clock_transition`` and ``set_clock_latency -source``
 
 A reset port is a die port listed in ``reset_ports`` (``rst_core_n`` and
 ``rst_mem_n``) or an unregistered bond signal of class ``reset``
-(``d2d_rst_mem_n``), and every master port on it is a reset. Each master
-feeds its reset straight into the clears of a two-flop reset synchronizer
+(``d2d_rst_mem_n``), and every master port on it is a reset. Each master feeds
+its reset straight into the clears of a two-flop reset synchronizer
 (``reset_sync``). Assertion is therefore asynchronous, and release reaches the
-logic only through the second flop. A release that misses the first flop's
-recovery time can leave that flop metastable for a cycle. The second flop
-samples the first, which is still 0 at the release, so it stays 0 whichever
-of the release and the clock edge comes first. Neither flop needs a removal
-check. We drop it with the hold false path and keep a bound of one period on
-the path, so that repair still treats the reset net like any other.
+logic only through the second flop. Only the flops that drive ports take that
+asynchronous clear. The rest of the logic is cleared at a clock edge by a
+third flop, which samples the second and has no clear of its own, so the reset
+port still reaches only the two synchronizer flops. A release that misses the
+first flop's recovery time can leave that flop metastable for a cycle. The
+second flop samples the first, which is still 0 at the release, so it stays 0
+whichever of the release and the clock edge comes first. Neither flop needs a
+removal check. We drop it with the hold false path and keep a bound of one
+period on the path, so that repair still treats the reset net like any other.
 ``block.sdc`` refuses the hold false path unless the port reaches nothing but
 the ``RESETN`` pins of exactly two ``u_reset`` flops, through buffers and
 inverters only. That check finds the flops by name, so it relies on the
@@ -678,16 +681,16 @@ the flows depend on are given here.
    ======  =======  ==================  =======  ========  ========  ====================================
    master  die      instances A, B, CI  cells A  cells CI  clock     SRAMs, A and B (CI)
    ======  =======  ==================  =======  ========  ========  ====================================
-   lsu     compute  1, 1, 1             16,581   2,492     clk_core  4 fakeram7_256x32 (3 fakeram7_64x21)
-   lane    compute  4, 5, 2             14,150   1,628     clk_core  2 fakeram7_256x32 (1 fakeram7_64x21)
-   bank    memory   4, 5, 2             12,228   1,817     clk_mem   4 fakeram7_256x32 (1 fakeram7_64x21)
+   lsu     compute  1, 1, 1             16,702   2,506     clk_core  4 fakeram7_256x32 (3 fakeram7_64x21)
+   lane    compute  4, 5, 2             14,512   1,611     clk_core  2 fakeram7_256x32 (1 fakeram7_64x21)
+   bank    memory   4, 5, 2             12,325   1,759     clk_mem   4 fakeram7_256x32 (1 fakeram7_64x21)
    ======  =======  ==================  =======  ========  ========  ====================================
 
 Cell counts are those of the stock synthesis of each master on its own, as
 described in "Test stack", section "Synthesis", macros included. Stack A comes
-to 16,581 + 4 x 14,150 + 4 x 12,228 = 122,093 cells, stack B to
-20,432 + 5 x 14,150 + 5 x 12,228 = 152,322 (its ``lsu`` serves five banks),
-and the CI stack to 2,492 + 2 x 1,628 + 2 x 1,817 = 9,382. The request asks
+to 16,702 + 4 x 14,512 + 4 x 12,325 = 124,050 cells, stack B to
+20,255 + 5 x 14,512 + 5 x 12,325 = 154,440 (its ``lsu`` serves five banks),
+and the CI stack to 2,506 + 2 x 1,611 + 2 x 1,759 = 9,246. The request asks
 for about 126,000 and 153,000. The block flow maps the lane with ABC's delay
 script, which gives it 23,195 cells, so the hardened stacks hold more cells
 than these counts.
@@ -705,14 +708,15 @@ lane link word.
    ============== ================= =============== ==========
    link           without check     check bits      with check
    ============== ================= =============== ==========
-   lane link      162               16              178
+   lane link      162               17              179
    LSU link       76                0               76
-   lane link, CI  42                11              53
+   lane link, CI  42                12              54
    LSU link, CI   32                0               32
    ============== ================= =============== ==========
 
-The counts include the valid, credit and ready bits. Field widths are given in
-"Test stack", section "Die-to-die links".
+The counts include the valid, credit and ready bits. With check bits the write
+operand word also carries a poison flag, which is counted here with the check
+bits. Field widths are given in "Test stack", section "Die-to-die links".
 
 Clocks and resets
 -----------------
@@ -729,19 +733,27 @@ Each die has its own reset (``rst_core_n`` and ``rst_mem_n``), and a reset of
 one die's clock domain alone must leave every link consistent. No port accepts
 a transfer while the logic behind it is in reset. Each end of a link drives a
 registered ready bit to the other, which its reset clears and which it sets at
-the first clock edge after the master's reset synchronizer lets go, the third
-edge after its reset input rises. An end sends and returns credits only while its
-own ready bit is set and it sees the other end's. While it does not see the
-other end's ready bit it empties its receive buffers, drops anything partly
-received and reloads its credit counter to the depth of the buffer it faces.
-Either reset therefore takes both ends of every link down, and sending resumes
-only when both ends are ready. The ready bits are bond signals and are counted
-in the site budget.
+the clock edge that releases the logic behind it, the fourth edge after its
+reset input rises. An end sends and returns credits only while its own ready
+bit is set and it sees the other end's. While it does not see the other end's
+ready bit it empties its receive buffers, drops anything partly received and
+reloads its credit counter to the depth of the buffer it faces. Either reset
+therefore takes both ends of every link down, and sending resumes only when
+both ends are ready. The ready bits are bond signals and are counted in the
+site budget.
 
 What each reset does to commands in flight is given in "Test stack", section
 "Reset of one die". In short, a memory die reset makes the ``lsu`` answer
 ABORT for every command that has left its queue, and a compute die reset loses
-every accepted command without a response. SRAM contents survive both. A
+every accepted command without a response. SRAM contents survive both.
+
+A reset can assert at any time in a cycle, and its assertion must never move
+an SRAM input (enable, write enable, address or write data) between clock
+edges. In silicon such a change can reach the macro inside its setup or hold
+window with write enable high and write a word that no command targets, with
+check bits that match. Inside each master, the assertion reaches the SRAM
+inputs only through flops cleared at a clock edge, while the flops that drive
+ports still clear at once (see "Test stack", section "Clocks and resets"). A
 command given in the first cycle after either reset ends is carried out
 normally once its link is up. The testbench must cover each reset alone, in
 mid-traffic, and such a first access.
@@ -815,7 +827,7 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
    ====================== ======= ==================================================
    A and B, lane and bank 80640   lane 3263.7 um2 (bank 3019.6) / 0.65 = 5021 um2,
                                   side 70.9 um, and 69120 holds only 252 clear
-                                  sites of 308 needed
+                                  sites of 309 needed
    A, lsu width           80640   3625.1 um2 / 0.65 / 80.64 um = 69.2 um
    B, lsu width           80640   4160.5 um2 / 0.65 / 80.64 um = 79.4 um
    CI, lane and bank      30720   area gives 23040 (lane 325.7 um2, side 22.4 um),
@@ -841,7 +853,7 @@ offset"). A pitch is admissible when all of the following hold:
   1240 nm. Two square pads run in parallel for 1.2 um, short of the 1.8 um at
   which the wide-metal rule asks for 1.0 um, so 40 nm is enough.
 * The lane tile at that pitch, the smallest whole number of supply periods
-  that holds the lane's area at 65% utilization, leaves at least 308 clear
+  that holds the lane's area at 65% utilization, leaves at least 309 clear
   sites in the busiest region.
 * Stack B finds an offset of whole supply periods at that tile, at which the
   lane link strip (with the SRAMs) and the LSU link strip both hold their bits
@@ -860,9 +872,9 @@ a larger mating tolerance and fewer bumps.
    item                         value    note
    ============================ ======== ====================================
    step                         320      lcm(64, 80) nm
-   bits in the busiest region   256      lane link 178, LSU link 76,
+   bits in the busiest region   257      lane link 179, LSU link 76,
                                          2 unregistered
-   sites needed with spare      308      256 x 1.2, rounded up
+   sites needed with spare      309      257 x 1.2, rounded up
    largest pitch that fits      2880     see the scan below
    working pitch                2880     stacks A and B
    CI stack pitch               1920     outside the rule, see "Floorplans
@@ -880,14 +892,14 @@ a larger mating tolerance and fewer bumps.
    1600   76800      2304    1728     1240    yes
    1920   76800      1600    1200     832     yes
    2240   71680      1024    768      448     yes
-   2560   71680      784     588      384     yes
+   2560   71680      784     588      384     no
    2880   80640      784     588      408     yes
    3200   76800      576     432      288     no
    ====== ========== ======= ======== ======= ======
 
 The rule gives 2880 nm with 80640 nm tiles. Stack A is frozen at that pitch,
 and stack B is laid out at it. 1920 nm, at which stack A was first frozen, is
-admissible, with 832 clear sites for the 308 needed, but the rule yields it
+admissible, with 832 clear sites for the 309 needed, but the rule yields it
 only when the tiles are first rounded to 7680 nm, which is four of its own
 pitches, and that argument is circular. We found no other limit
 that excludes a coarser pitch. A side keeps more edge positions than the 304
@@ -897,8 +909,11 @@ a count of sites, so it does not change. The compute die grid estimate falls,
 because the M9 straps widen with the gap between pad columns. From 2560 nm
 the column gaps without a strap hold the die top's signal tracks on their
 own, so the straps fill their gaps. If the smallest tile were taken first and the largest pitch second, the rule
-would give 2560 nm with 71680 nm tiles, which is closer to the 65%
-utilization than the 80640 nm tiles are.
+would give 2240 nm with 71680 nm tiles, which is closer to the 65%
+utilization than the 80640 nm tiles are. At 2560 nm the same tiles hold
+stack A, but stack B finds no offset of whole supply periods. Eight pitches
+leave the lane link strip 420 signal sites, two short of the 218 it needs
+plus the 204 over its SRAMs.
 
 .. table:: Pitch against the rule
 
@@ -913,7 +928,7 @@ utilization than the 80640 nm tiles are.
    supply period (nm)               7680     10240    11520
    lsu width (nm)                   76800    81920    80640
    stack A compute die width (nm)   384000   368640   403200
-   stack B offset, 8 pitches (nm)   15360    20480    23040
+   stack B offset, 8 pitches (nm)   15360    none     23040
    edge positions left on a side    340      332      378
    CI tile (nm)                     30720    40960    46080
    compute die M9 strap width (nm)  440      1280     1600
@@ -1093,8 +1108,8 @@ are counted in whole columns from the ends:
    ================= ======== =================================================
    smallest offset   5        LSU link 76 bits x 1.2 = 92 sites, the east
                               four columns hold 84 and five hold 112
-   largest offset    8        lane link and unregistered 180 bits x 1.2 =
-                              216 sites plus 180 over SRAM, 396 in all,
+   largest offset    8        lane link and unregistered 181 bits x 1.2 =
+                              218 sites plus 180 over SRAM, 398 in all,
                               19 columns hold 392 and 20 hold 420, so 20 of
                               28 columns stay
    working offset    8        two supply periods, 23040 nm
@@ -1118,7 +1133,7 @@ LSU link, stays clear as well.
    ============== ======= ====== ===== ======
    strip          signal  lost   clear needed
    ============== ======= ====== ===== ======
-   lane link      420     134    286   216
+   lane link      420     134    286   218
    LSU link       168     0      168   92
    ============== ======= ====== ===== ======
 

@@ -181,11 +181,11 @@ field             driven by  full    full +  reduced reduced +
 ``rd_data``       bank       88      96      26      32
 ``rd_credit``     lane       1       1       1       1
 ``wr_valid``      lane       1       1       1       1
-``wr_data``       lane       68      76      10      15
+``wr_data``       lane       68      77      10      16
 ``wr_credit``     bank       1       1       1       1
 ``lane_ready``    lane       1       1       1       1
 ``bank_ready``    bank       1       1       1       1
-total                        162     178     42      53
+total                        162     179     42      54
 ================= ========== ======= ======= ======= =========================
 
 LSU link ``k``, between ``u_lsu`` and ``u_bank<k>``, the same with and
@@ -206,8 +206,8 @@ total                        76      32
 ================= ========== ======= =======
 
 In stack A the compute die therefore has 4 x (162 + 76) = 952 registered
-bond signals, or 1016 with check bits, and stack B has 1190, or 1270. The
-two unregistered signals come on top.
+bond signals, or 4 x (179 + 76) = 1020 with check bits, and stack B has 1190,
+or 1275. The two unregistered signals come on top.
 
 The ``lsu`` ports for the links are buses with one slice per bank, for
 example ``cmd_flit[k*35 +: 35]`` is ``d2d_lsu<k>_cmd_flit`` and
@@ -215,13 +215,20 @@ example ``cmd_flit[k*35 +: 35]`` is ``d2d_lsu<k>_cmd_flit`` and
 the field names.
 
 Lane link words, from bit 0: ``rd_data`` is op (4), rd (RW), rs (RW), id
-(4 or 2) and the operand (VW). ``wr_data`` is id and the result. With
-``CHECK_BITS=1`` the word is followed by an extended Hamming code, check bits
+(4 or 2) and the operand (VW). ``wr_data`` is id and the result, and with
+``CHECK_BITS=1`` a poison flag above them. With ``CHECK_BITS=1`` these data
+bits are followed by an extended Hamming code over all of them, check bits
 then overall parity (8 bits on each full word). The receiver corrects a
 single flipped bit silently. An uncorrectable ``rd_data`` word is run as a
-no-op and its result goes back with two check bits inverted, and the bank
-answers an uncorrectable ``wr_data`` word with status ERROR and leaves the
-bank word unwritten. The id of such a word is trusted as received.
+no-op, and its result goes back with the poison flag set. The bank answers
+ERROR and leaves the bank word unwritten when the decoded ``wr_data`` word
+is uncorrectable or has its poison flag set, and the data of that response
+is not defined. The id of an uncorrectable word is trusted as received.
+
+Because the flag is covered by the code like the id and the result, a
+poisoned word that takes one more flip on the bond is still read as
+poisoned, and one that takes two is uncorrectable. Either way the OP is
+answered ERROR.
 
 LSU link packets are cut into flits, bit 0 first. A command packet starts
 with kind (2), id and addr, and a response with status (2) and id. The id is
@@ -257,17 +264,17 @@ queue moves on to the other banks.
 Link start and stop
 ~~~~~~~~~~~~~~~~~~~
 
-An end's ready bit is cleared by its reset and set at the first clock edge
-after the master's reset synchronizer lets go, the third edge after its reset
-input rises. ``host_cmd_ready`` comes up at the same edge. An end sends, and returns credits, only while its own
-ready bit is set and it sees the other end's ready bit. While it does not see
-the other end's ready bit it empties its receive buffers, drops anything
-partly received and reloads its credit counter to the full count. Ready and
-data pass through the same two registers, so the last data that an end sends
-before its reset reaches the other end before the ready bit drops, and data
-sent to an end that is in reset is lost in its input registers. On release,
-each end sees the other's ready bit at least one cycle before the first data
-word arrives.
+An end's ready bit is cleared as soon as its reset asserts and set at the
+clock edge that releases the master's logic, the fourth edge after its reset
+input rises (see "Clocks and resets"). ``host_cmd_ready`` comes up at the same
+edge. An end sends, and returns credits, only while its own ready bit is set
+and it sees the other end's ready bit. While it does not see the other end's
+ready bit it empties its receive buffers, drops anything partly received and
+reloads its credit counter to the full count. Ready and data pass through the
+same two registers, so the last data that an end sends before its reset
+reaches the other end before the ready bit drops, and data sent to an end that
+is in reset is lost in its input registers. On release, each end sees the
+other's ready bit at least one cycle before the first data word arrives.
 
 Clocks and resets
 -----------------
@@ -276,8 +283,20 @@ Clocks and resets
 synthesis counts below use 1000 ps. ``clk_mem`` and ``rst_mem_n`` pass
 through the compute die unregistered and reach the banks as ``d2d_clk_mem``
 and ``d2d_rst_mem_n``. Each master has one clock port ``clk`` and one reset
-port ``rst_n``. The reset asserts asynchronously and is released through two
-flops inside each master. No multicycle or false path is needed.
+port ``rst_n``. No multicycle or false path is needed.
+
+Inside each master the reset asserts asynchronously and is released through
+two flops (``rst_sync_n``). Only the flops that drive a bond port,
+``host_cmd_ready`` or ``host_rsp_valid`` take ``rst_sync_n`` as an
+asynchronous clear, so these outputs drop as soon as the reset asserts.
+Every other flop is cleared synchronously by ``clear_n``, a third flop that
+samples ``rst_sync_n``. The assertion therefore reaches the inputs of the
+SRAMs (enable, write enable, address and write data) only through flops
+cleared at a clock edge, and a write that was set up when the reset asserted
+is made at the next edge with steady inputs. The logic is cleared at the
+second edge after the assertion. The ready flops load ``clear_n``, so the
+ports and the logic behind them are released in the same cycle, four edges
+after ``rst_n`` rises.
 
 Reset of one die
 ~~~~~~~~~~~~~~~~
@@ -330,19 +349,19 @@ fakeram7 LEF and Liberty views as macros. The count is the ``cells`` line of
 ======== ========================= ========= ========= =======================
 master   configuration             cells     estimate  SRAMs
 ======== ========================= ========= ========= =======================
-lsu      stack A (4 banks)         16,581    18,000    4 fakeram7_256x32
-lsu      stack B (5 banks)         20,432              4 fakeram7_256x32
-lsu      CI (2 banks)              2,492               3 fakeram7_64x21
-lane     full                      14,150    15,000    2 fakeram7_256x32
-lane     full, ``CHECK_BITS=1``    14,770              2 fakeram7_256x32
-lane     CI                        1,628               1 fakeram7_64x21
-bank     full                      12,228    12,000    4 fakeram7_256x32
-bank     full, ``CHECK_BITS=1``    12,889              4 fakeram7_256x32
-bank     CI                        1,817               1 fakeram7_64x21
+lsu      stack A (4 banks)         16,702    18,000    4 fakeram7_256x32
+lsu      stack B (5 banks)         20,255              4 fakeram7_256x32
+lsu      CI (2 banks)              2,506               3 fakeram7_64x21
+lane     full                      14,512    15,000    2 fakeram7_256x32
+lane     full, ``CHECK_BITS=1``    15,038              2 fakeram7_256x32
+lane     CI                        1,611               1 fakeram7_64x21
+bank     full                      12,325    12,000    4 fakeram7_256x32
+bank     full, ``CHECK_BITS=1``    13,204              4 fakeram7_256x32
+bank     CI                        1,759               1 fakeram7_64x21
 ======== ========================= ========= ========= =======================
 
-Stack A comes to 16,581 + 4 x 14,150 + 4 x 12,228 = 122,093 cells, stack B
-to 20,432 + 5 x 14,150 + 5 x 12,228 = 152,322, and the CI stack to 9,382.
+Stack A comes to 16,702 + 4 x 14,512 + 4 x 12,325 = 124,050 cells, stack B
+to 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440, and the CI stack to 9,246.
 
 The first bank came out at 9,049 cells. We then deepened its command flit
 buffer from 8 to 16 entries and its internal response queue from 4 to 8
@@ -425,11 +444,12 @@ version of the RTL.
 run                 lanes   REDUCED    CHECK     result
 =================== ======= ========== ========= ========================
 ci                  2       1          0         3717 passed, 0 failed
-ci_check            2       1          1         3755 passed, 0 failed
-ci_four_state       2       1          0         1271 passed, 0 failed
+ci_check            2       1          1         3749 passed, 0 failed
+ci_four_state       2       1          0         1267 passed, 0 failed
 stack_a             4       0          0         5737 passed, 0 failed
 stack_a_check       4       0          1         5815 passed, 0 failed
-stack_b             5       0          0         5824 passed, 0 failed
+stack_b             5       0          0         5830 passed, 0 failed
+stack_b_check       5       0          1         5915 passed, 0 failed
 =================== ======= ========== ========= ========================
 
 It then plants one bug at a time in a copy of the RTL and expects the

@@ -36,7 +36,7 @@ p = 57.6 to 80.64 um.
 
 | strip | columns | signal sites | lost to SRAMs | clear | bits with check bits | needed with 20% spare |
 |---|---|---|---|---|---|---|
-| lane link | 0 to 19 | 420 | 134 | 286 | 180 | 216 |
+| lane link | 0 to 19 | 420 | 134 | 286 | 181 | 218 |
 | LSU link | 20 to 27 | 168 | 0 | 168 | 76 | 92 |
 
 ## SRAM slots
@@ -67,7 +67,7 @@ utilization). The lane and bank are the masters of stack A.
 ## Size
 
 The stock synthesis of each master on its own (the specification's cell
-counts) gives 20,432 + 5 x 14,150 + 5 x 12,228 = 152,322 cells. The block
+counts) gives 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440 cells. The block
 flow maps the lane for delay, and its synthesis gives 21,324 (`lsu`),
 23,195 (`lane`) and 12,424 (`bank`) cells, 199,419 for the stack as
 hardened, before placement and repair add buffers.
