@@ -361,6 +361,13 @@ accumulators are known. A run goes through these steps:
    OP reads an uncorrectable word. With ``CHECK_BITS=1``, an OP on every lane
    then gets a double flip in its operand word and another in its result
    word, and the destination word and the register are read back.
+   Then a MAC on every lane gets a double flip in its operand word, so that
+   its result goes back poisoned, together with a single flip in its result
+   word, and once more with a double flip there. Each must be answered ERROR
+   and must leave its destination word and register ``rd`` as they were,
+   which are read back after the flips are dropped. Should a bank be left
+   waiting for a result, ``rst_mem_n`` is pulsed to free it for the rest of
+   the run.
 4. Random traffic runs over the window: 30% READ, 20% WRITE, 45% OP and 5%
    INJECT, one command in 200 to a bank that does not exist. The host takes a
    response in 70% of cycles and keeps at most 40 commands outstanding.

@@ -44,6 +44,7 @@ module tb_stack
   logic [NUM_LANES-1:0] flip_wr = '0;
   logic [NUM_LANES-1:0] flip_rd_twice = '0;
   logic [NUM_LANES-1:0] flip_wr_twice = '0;
+  logic [NUM_LANES-1:0] held_flip_wr = '0;
 
   logic [NUM_LANES-1:0] rd_valid, rd_credit, wr_valid, wr_credit, lane_ready, bank_ready;
   logic [NUM_LANES-1:0] cmd_valid, cmd_credit, rsp_valid, rsp_credit, lsu_ready, mem_ready;
@@ -52,7 +53,8 @@ module tb_stack
     .clk_core(clk), .rst_core_n(rst_core_n), .clk_mem(clk), .rst_mem_n(rst_mem_n),
     .host_cmd_valid(host_cmd_valid), .host_cmd_ready(host_cmd_ready), .host_cmd_data(host_cmd_data),
     .host_rsp_valid(host_rsp_valid), .host_rsp_ready(host_rsp_ready), .host_rsp_data(host_rsp_data),
-    .flip_rd(flip_rd), .flip_wr(flip_wr), .flip_rd_twice(flip_rd_twice), .flip_wr_twice(flip_wr_twice),
+    .flip_rd(flip_rd), .flip_wr(flip_wr | held_flip_wr), .flip_rd_twice(flip_rd_twice),
+    .flip_wr_twice(flip_wr_twice),
     .mon_rd_valid(rd_valid), .mon_rd_credit(rd_credit), .mon_wr_valid(wr_valid),
     .mon_wr_credit(wr_credit), .mon_lane_ready(lane_ready), .mon_bank_ready(bank_ready),
     .mon_cmd_valid(cmd_valid), .mon_cmd_credit(cmd_credit), .mon_rsp_valid(rsp_valid),
@@ -455,6 +457,59 @@ module tb_stack
     wait_idle(2000, "after poisoned operations");
   endtask
 
+  // Words and registers of the poisoned result test, outside the window
+  localparam int POISON_OPERAND = WINDOW + 8;
+  localparam int POISON_DST = WINDOW + 9;
+  localparam int POISON_SCRATCH = WINDOW + 10;
+  localparam int POISON_RD = WINDOW + 4;
+  localparam int POISON_RS = WINDOW + 5;
+
+  // An OP on each lane whose operand word takes a double flip, so that its
+  // result goes back poisoned, and whose result word then takes one more
+  // flip, or two. Either way the bank must still see the result as
+  // uncorrectable.
+  task automatic poison_result_directed();
+    for (int k = 0; k < NUM_LANES; k++)
+      for (int twice = 0; twice < 2; twice++) begin
+        // fresh operands
+        queue_command(command(int'(KIND_WRITE), k, POISON_OPERAND, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_WRITE), k, POISON_DST, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_WRITE), k, POISON_SCRATCH, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_OP), k, POISON_SCRATCH, int'(OP_LOAD), POISON_RD, 0,
+                              POISON_SCRATCH, '0));
+        queue_command(command(int'(KIND_OP), k, POISON_OPERAND, int'(OP_LOAD), POISON_RS, 0,
+                              POISON_SCRATCH, '0));
+        wait_idle(2000, "before a poisoned result");
+
+        // one OP under held flips
+        flip_rd_twice[k] = 1'b1;
+        held_flip_wr[k] = twice == 0;
+        flip_wr_twice[k] = twice != 0;
+        poison_next = 1;
+        queue_command(command(int'(KIND_OP), k, POISON_OPERAND, int'(OP_MAC), POISON_RD, POISON_RS,
+                              POISON_DST, '0));
+        wait_idle(1000, $sformatf("lane %0d OP with a poisoned result and %s flip on it",
+                                  k, twice != 0 ? "a double" : "a single"));
+        flip_rd_twice[k] = 1'b0;
+        held_flip_wr[k] = 1'b0;
+        flip_wr_twice[k] = 1'b0;
+
+        // destination word and register rd read back
+        queue_command(command(int'(KIND_READ), k, POISON_DST, 0, 0, 0, 0, '0));
+        queue_command(command(int'(KIND_OP), k, POISON_SCRATCH, int'(OP_STORE), 0, POISON_RD,
+                              POISON_SCRATCH, '0));
+        wait_idle(1000, "read back after a poisoned result");
+
+        // An OP that is never answered keeps its destination pending for
+        // ever, and later commands to that bank wait on it. The memory die
+        // is reset to free the bank for the rest of the run.
+        if (outstanding != 0) begin
+          mem_reset(3, 0);
+          wait_idle(2000, "after a reset that frees a stuck bank");
+        end
+      end
+  endtask
+
   // A command is offered in every cycle and every response is taken at once.
   // The run ends with the window, because Verilator's SAIF writer counts until
   // $finish and ignores $dumpoff.
@@ -509,7 +564,10 @@ module tb_stack
     end
 
     ecc_directed();
-    if (CHECK_BITS != 0) poison_directed();
+    if (CHECK_BITS != 0) begin
+      poison_directed();
+      poison_result_directed();
+    end
     run_random(COMMANDS / 4);
 
     // memory die reset in mid-traffic, traffic goes on through it
