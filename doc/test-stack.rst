@@ -408,6 +408,12 @@ end, counting each response and each rule below as one check.
   bit was high two cycles earlier.
 * No control output is unknown once the resets are released (this matters
   only in Icarus, which has four states).
+* The ``ce``, ``we``, ``addr`` and ``wdata`` inputs of every SRAM change only
+  in the time step of a rising edge of its clock. ``sram_1rw`` checks this
+  outside synthesis and counts every other change as one failure, naming
+  the instance, the input and the time. In silicon such a change can reach
+  the macro inside its setup or hold window (50 ps each in the
+  ``fakeram7_256x32`` Liberty) and write a word that no command targets.
 * Every command is answered within its time limit, every lane link and every
   LSU link carried traffic, and CORRECTED, ERROR and ABORT were each seen.
 

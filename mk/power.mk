@@ -82,7 +82,7 @@ power-sim:
 	done
 	verilator --binary --timing --trace-saif --trace-underscore -CFLAGS -O0 -j $(POWER_CORES) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ps/1ps --top-module tb_stack -Mdir $(POWER_SIM)/obj $(power_tb_params) \
-	  $(CURDIR)/tests/cases/stack/rtl/stack_pkg.sv $(POWER_SIM)/cells.v \
+	  $(CURDIR)/tests/cases/stack/rtl/stack_pkg.sv $(CURDIR)/tests/cases/stack/rtl/sram_1rw.sv $(POWER_SIM)/cells.v \
 	  $(foreach r,$(power_srams),$(POWER_SIM)/models/$(r).v) \
 	  $(foreach h,$(hardened_masters),$(call hardened_results,$(h))/6_final.v) \
 	  $(foreach die,$(DIES),$(RUN)/plan/verilog/$(die)_die.v) $(POWER_SIM)/stack.sv \

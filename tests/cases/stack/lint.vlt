@@ -8,8 +8,10 @@ lint_off -rule PINCONNECTEMPTY
 // codes used by only some masters
 lint_off -rule UNUSEDPARAM -file "*/stack_pkg.sv"
 
-// the encoder and decoder share one file
+// the encoder and decoder share one file, and so do the RAM and its
+// simulation check
 lint_off -rule DECLFILENAME -file "*/secded.sv"
+lint_off -rule DECLFILENAME -file "*/sram_1rw.sv"
 
 // macro padding bits, flit bits past the longest packet, round-robin index,
 // poison bit without check bits

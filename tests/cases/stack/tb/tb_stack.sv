@@ -510,6 +510,14 @@ module tb_stack
       end
   endtask
 
+  // Every SRAM input that changed away from a clock edge is one failure.
+  task automatic sram_summary();
+    check(sram_check::instances() > 0, "no SRAM input is checked");
+    failed += sram_check::violations;
+    $display("SRAMs checked %0d, inputs changed away from a clock edge %0d",
+             sram_check::instances(), sram_check::violations);
+  endtask
+
   // A command is offered in every cycle and every response is taken at once.
   // The run ends with the window, because Verilator's SAIF writer counts until
   // $finish and ignores $dumpoff.
@@ -618,6 +626,7 @@ module tb_stack
       $display("link %0d: lane rd %0d wr %0d, lsu cmd %0d rsp %0d", k, lane_rd_count[k], lane_wr_count[k],
                lsu_cmd_count[k], lsu_rsp_count[k]);
     if (CHECK_BITS != 0) $display("flipped lane link bits on valid words: %0d", flips_on_words);
+    sram_summary();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_stack failed");
     $finish;
@@ -627,7 +636,7 @@ module tb_stack
   initial begin
     #(longint'(PERIOD) * (COMMANDS * 40 + 200000));
     $display("FAIL: watchdog expired");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("%0d passed, %0d failed", passed, failed + 1 + sram_check::violations);
     $fatal(1, "tb_stack timed out");
   end
 
