@@ -378,7 +378,13 @@ accumulators are known. A run goes through these steps:
 6. The same is done with ``rst_core_n``.
 7. Each reset is pulsed once for less than a cycle, with at most one command
    in flight.
-8. More random traffic, then a drain.
+8. With every random command an OP, each reset is asserted for 3 cycles in a
+   cycle in which a write to a store of its own die is set up for the next
+   edge (a bank store for ``rst_mem_n``, a lane register file for
+   ``rst_core_n``). This is done at 900, 1, 250, 600 and 800 ps after an
+   edge, for each reset in turn, and the kept word and register are read
+   after every release.
+9. More random traffic, then a drain.
 
 With ``CHECK_BITS=1`` the bond model also flips one bit of a lane link word
 in about one cycle in 20 during random traffic.

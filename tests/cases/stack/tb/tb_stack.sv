@@ -369,11 +369,18 @@ module tb_stack
   endtask
 
   task automatic mem_reset(input int length, input bit busy);
-    int held;
     // back up every queue first, so that the reset finds them full
     hold_responses = busy;
     wait_cycles(busy ? 40 : 1);
     #(PERIOD * 3 / 10);
+    mem_reset_assert(busy);
+    wait_cycles(length);
+    #(PERIOD * 4 / 10);
+    mem_reset_release();
+  endtask
+
+  task automatic mem_reset_assert(input bit busy);
+    int held;
     rst_mem_n = 1'b0;
     held = 0;
     for (int t = 0; t < 256; t++)
@@ -388,8 +395,9 @@ module tb_stack
       end
     $display("rst_mem_n asserted at %0t ps with %0d commands outstanding", $time, held);
     if (busy) check(held > 0, "rst_mem_n asserted with no traffic in flight");
-    wait_cycles(length);
-    #(PERIOD * 4 / 10);
+  endtask
+
+  task automatic mem_reset_release();
     rst_mem_n = 1'b1;
     hold_responses = 0;
     release_time = $realtime;
@@ -398,11 +406,18 @@ module tb_stack
   endtask
 
   task automatic core_reset(input int length, input bit busy);
-    int held;
     // back up every queue first, so that the reset finds them full
     hold_responses = busy;
     wait_cycles(busy ? 40 : 1);
     #(PERIOD * 3 / 10);
+    core_reset_assert(busy);
+    wait_cycles(length);
+    #(PERIOD * 4 / 10);
+    core_reset_release();
+  endtask
+
+  task automatic core_reset_assert(input bit busy);
+    int held;
     rst_core_n = 1'b0;
     held = 0;
     for (int t = 0; t < 256; t++)
@@ -416,8 +431,9 @@ module tb_stack
     host_cmd_valid <= 1'b0;
     $display("rst_core_n asserted at %0t ps with %0d commands outstanding", $time, held);
     if (busy) check(held > 0, "rst_core_n asserted with no traffic in flight");
-    wait_cycles(length);
-    #(PERIOD * 4 / 10);
+  endtask
+
+  task automatic core_reset_release();
     rst_core_n = 1'b1;
     hold_responses = 0;
     release_time = $realtime;
@@ -508,6 +524,48 @@ module tb_stack
           wait_idle(2000, "after a reset that frees a stuck bank");
         end
       end
+  endtask
+
+  // Each reset is asserted in a cycle in which an OP result is to be written
+  // into one of the die's own stores (bank store or lane register file), at
+  // the given time after a clock edge. No offset is half a period, because
+  // sram_1rw clears the word of a pending write on the falling edge and a
+  // reset in that time step would race the clear.
+  int reset_offsets [5] = '{PERIOD - 100, 1, PERIOD / 4, PERIOD * 3 / 5, PERIOD * 4 / 5};
+
+  task automatic write_reset(input bit memory, input int offset);
+    string reset;
+    string master;
+    int found;
+    int waited;
+    reset = "rst_core_n";
+    master = "lane";
+    if (memory) begin
+      reset = "rst_mem_n";
+      master = "bank";
+    end
+    // The host stops giving commands before the search, so that its port is
+    // free for the first command after the release.
+    random_left = 100;
+    wait_cycles(30);
+    random_left = 0;
+    found = 0;
+    waited = 0;
+    while (found == 0 && waited < 200) begin
+      @(posedge clk);
+      #(offset);
+      found = sram_check::writes_set_up({".u_", master});
+      waited++;
+    end
+    check(found > 0, $sformatf("no %s SRAM write set up in 200 cycles for %s %0d ps after an edge",
+                               master, reset, offset));
+    $display("%s asserted %0d ps after an edge with %0d %s SRAM writes set up", reset, offset, found, master);
+    if (memory) mem_reset_assert(1);
+    else core_reset_assert(1);
+    wait_cycles(3);
+    #(PERIOD * 4 / 10);
+    if (memory) mem_reset_release();
+    else core_reset_release();
   endtask
 
   // Every SRAM input that changed away from a clock edge is one failure.
@@ -601,6 +659,17 @@ module tb_stack
     wait_cycles(1);
     core_reset(0, 0);
     wait_idle(5000, "after short rst_core_n");
+
+    // both resets at several points of a cycle with OP results being written
+    ops_only = 1;
+    traffic = 1;
+    foreach (reset_offsets[i]) begin
+      write_reset(1, reset_offsets[i]);
+      write_reset(0, reset_offsets[i]);
+    end
+    ops_only = 0;
+    random_left = 0;
+    wait_idle(5000, "after resets on writes");
 
     run_random(COMMANDS / 8);
     traffic = 0;
