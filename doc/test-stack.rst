@@ -391,6 +391,13 @@ accumulators are known. A run goes through these steps:
    OP reads an uncorrectable word. With ``CHECK_BITS=1``, an OP on every lane
    then gets a double flip in its operand word and another in its result
    word, and the destination word and the register are read back.
+   Then a MAC on every lane gets a double flip in its operand word, so that
+   its result goes back poisoned, together with a single flip in its result
+   word, and once more with a double flip there. Each must be answered ERROR
+   and must leave its destination word and register ``rd`` as they were,
+   which are read back after the flips are dropped. Should a bank be left
+   waiting for a result, ``rst_mem_n`` is pulsed to free it for the rest of
+   the run.
 4. Random traffic runs over the window: 30% READ, 20% WRITE, 45% OP and 5%
    INJECT, one command in 200 to a bank that does not exist. The host takes a
    response in 70% of cycles and keeps at most 40 commands outstanding.
@@ -401,7 +408,13 @@ accumulators are known. A run goes through these steps:
 6. The same is done with ``rst_core_n``.
 7. Each reset is pulsed once for less than a cycle, with at most one command
    in flight.
-8. More random traffic, then a drain.
+8. With every random command an OP, each reset is asserted for 3 cycles in a
+   cycle in which a write to a store of its own die is set up for the next
+   edge (a bank store for ``rst_mem_n``, a lane register file for
+   ``rst_core_n``). This is done at 900, 1, 250, 600 and 800 ps after an
+   edge, for each reset in turn, and the kept word and register are read
+   after every release.
+9. More random traffic, then a drain.
 
 With ``CHECK_BITS=1`` the bond model also flips one bit of a lane link word
 in about one cycle in 20 during random traffic.
@@ -431,6 +444,12 @@ end, counting each response and each rule below as one check.
   bit was high two cycles earlier.
 * No control output is unknown once the resets are released (this matters
   only in Icarus, which has four states).
+* The ``ce``, ``we``, ``addr`` and ``wdata`` inputs of every SRAM change only
+  in the time step of a rising edge of its clock. ``sram_1rw`` checks this
+  outside synthesis and counts every other change as one failure, naming
+  the instance, the input and the time. In silicon such a change can reach
+  the macro inside its setup or hold window (50 ps each in the
+  ``fakeram7_256x32`` Liberty) and write a word that no command targets.
 * Every command is answered within its time limit, every lane link and every
   LSU link carried traffic, and CORRECTED, ERROR and ABORT were each seen.
 

@@ -44,6 +44,7 @@ module tb_stack
   logic [NUM_LANES-1:0] flip_wr = '0;
   logic [NUM_LANES-1:0] flip_rd_twice = '0;
   logic [NUM_LANES-1:0] flip_wr_twice = '0;
+  logic [NUM_LANES-1:0] held_flip_wr = '0;
 
   logic [NUM_LANES-1:0] rd_valid, rd_credit, wr_valid, wr_credit, lane_ready, bank_ready;
   logic [NUM_LANES-1:0] cmd_valid, cmd_credit, rsp_valid, rsp_credit, lsu_ready, mem_ready;
@@ -52,7 +53,8 @@ module tb_stack
     .clk_core(clk), .rst_core_n(rst_core_n), .clk_mem(clk), .rst_mem_n(rst_mem_n),
     .host_cmd_valid(host_cmd_valid), .host_cmd_ready(host_cmd_ready), .host_cmd_data(host_cmd_data),
     .host_rsp_valid(host_rsp_valid), .host_rsp_ready(host_rsp_ready), .host_rsp_data(host_rsp_data),
-    .flip_rd(flip_rd), .flip_wr(flip_wr), .flip_rd_twice(flip_rd_twice), .flip_wr_twice(flip_wr_twice),
+    .flip_rd(flip_rd), .flip_wr(flip_wr | held_flip_wr), .flip_rd_twice(flip_rd_twice),
+    .flip_wr_twice(flip_wr_twice),
     .mon_rd_valid(rd_valid), .mon_rd_credit(rd_credit), .mon_wr_valid(wr_valid),
     .mon_wr_credit(wr_credit), .mon_lane_ready(lane_ready), .mon_bank_ready(bank_ready),
     .mon_cmd_valid(cmd_valid), .mon_cmd_credit(cmd_credit), .mon_rsp_valid(rsp_valid),
@@ -367,11 +369,18 @@ module tb_stack
   endtask
 
   task automatic mem_reset(input int length, input bit busy);
-    int held;
     // back up every queue first, so that the reset finds them full
     hold_responses = busy;
     wait_cycles(busy ? 40 : 1);
     #(PERIOD * 3 / 10);
+    mem_reset_assert(busy);
+    wait_cycles(length);
+    #(PERIOD * 4 / 10);
+    mem_reset_release();
+  endtask
+
+  task automatic mem_reset_assert(input bit busy);
+    int held;
     rst_mem_n = 1'b0;
     held = 0;
     for (int t = 0; t < 256; t++)
@@ -386,8 +395,9 @@ module tb_stack
       end
     $display("rst_mem_n asserted at %0t ps with %0d commands outstanding", $time, held);
     if (busy) check(held > 0, "rst_mem_n asserted with no traffic in flight");
-    wait_cycles(length);
-    #(PERIOD * 4 / 10);
+  endtask
+
+  task automatic mem_reset_release();
     rst_mem_n = 1'b1;
     hold_responses = 0;
     release_time = $realtime;
@@ -396,11 +406,18 @@ module tb_stack
   endtask
 
   task automatic core_reset(input int length, input bit busy);
-    int held;
     // back up every queue first, so that the reset finds them full
     hold_responses = busy;
     wait_cycles(busy ? 40 : 1);
     #(PERIOD * 3 / 10);
+    core_reset_assert(busy);
+    wait_cycles(length);
+    #(PERIOD * 4 / 10);
+    core_reset_release();
+  endtask
+
+  task automatic core_reset_assert(input bit busy);
+    int held;
     rst_core_n = 1'b0;
     held = 0;
     for (int t = 0; t < 256; t++)
@@ -414,8 +431,9 @@ module tb_stack
     host_cmd_valid <= 1'b0;
     $display("rst_core_n asserted at %0t ps with %0d commands outstanding", $time, held);
     if (busy) check(held > 0, "rst_core_n asserted with no traffic in flight");
-    wait_cycles(length);
-    #(PERIOD * 4 / 10);
+  endtask
+
+  task automatic core_reset_release();
     rst_core_n = 1'b1;
     hold_responses = 0;
     release_time = $realtime;
@@ -453,6 +471,109 @@ module tb_stack
         queue_command(command(int'(KIND_OP), k, 2, int'(OP_STORE), 0, 3, 6, '0));
       end
     wait_idle(2000, "after poisoned operations");
+  endtask
+
+  // Words and registers of the poisoned result test, outside the window
+  localparam int POISON_OPERAND = WINDOW + 8;
+  localparam int POISON_DST = WINDOW + 9;
+  localparam int POISON_SCRATCH = WINDOW + 10;
+  localparam int POISON_RD = WINDOW + 4;
+  localparam int POISON_RS = WINDOW + 5;
+
+  // An OP on each lane whose operand word takes a double flip, so that its
+  // result goes back poisoned, and whose result word then takes one more
+  // flip, or two. Either way the bank must still see the result as
+  // uncorrectable.
+  task automatic poison_result_directed();
+    for (int k = 0; k < NUM_LANES; k++)
+      for (int twice = 0; twice < 2; twice++) begin
+        // fresh operands
+        queue_command(command(int'(KIND_WRITE), k, POISON_OPERAND, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_WRITE), k, POISON_DST, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_WRITE), k, POISON_SCRATCH, 0, 0, 0, 0, random_vector()));
+        queue_command(command(int'(KIND_OP), k, POISON_SCRATCH, int'(OP_LOAD), POISON_RD, 0,
+                              POISON_SCRATCH, '0));
+        queue_command(command(int'(KIND_OP), k, POISON_OPERAND, int'(OP_LOAD), POISON_RS, 0,
+                              POISON_SCRATCH, '0));
+        wait_idle(2000, "before a poisoned result");
+
+        // one OP under held flips
+        flip_rd_twice[k] = 1'b1;
+        held_flip_wr[k] = twice == 0;
+        flip_wr_twice[k] = twice != 0;
+        poison_next = 1;
+        queue_command(command(int'(KIND_OP), k, POISON_OPERAND, int'(OP_MAC), POISON_RD, POISON_RS,
+                              POISON_DST, '0));
+        wait_idle(1000, $sformatf("lane %0d OP with a poisoned result and %s flip on it",
+                                  k, twice != 0 ? "a double" : "a single"));
+        flip_rd_twice[k] = 1'b0;
+        held_flip_wr[k] = 1'b0;
+        flip_wr_twice[k] = 1'b0;
+
+        // destination word and register rd read back
+        queue_command(command(int'(KIND_READ), k, POISON_DST, 0, 0, 0, 0, '0));
+        queue_command(command(int'(KIND_OP), k, POISON_SCRATCH, int'(OP_STORE), 0, POISON_RD,
+                              POISON_SCRATCH, '0));
+        wait_idle(1000, "read back after a poisoned result");
+
+        // An OP that is never answered keeps its destination pending for
+        // ever, and later commands to that bank wait on it. The memory die
+        // is reset to free the bank for the rest of the run.
+        if (outstanding != 0) begin
+          mem_reset(3, 0);
+          wait_idle(2000, "after a reset that frees a stuck bank");
+        end
+      end
+  endtask
+
+  // Each reset is asserted in a cycle in which an OP result is to be written
+  // into one of the die's own stores (bank store or lane register file), at
+  // the given time after a clock edge. No offset is half a period, because
+  // sram_1rw clears the word of a pending write on the falling edge and a
+  // reset in that time step would race the clear.
+  int reset_offsets [5] = '{PERIOD - 100, 1, PERIOD / 4, PERIOD * 3 / 5, PERIOD * 4 / 5};
+
+  task automatic write_reset(input bit memory, input int offset);
+    string reset;
+    string master;
+    int found;
+    int waited;
+    reset = "rst_core_n";
+    master = "lane";
+    if (memory) begin
+      reset = "rst_mem_n";
+      master = "bank";
+    end
+    // The host stops giving commands before the search, so that its port is
+    // free for the first command after the release.
+    random_left = 100;
+    wait_cycles(30);
+    random_left = 0;
+    found = 0;
+    waited = 0;
+    while (found == 0 && waited < 200) begin
+      @(posedge clk);
+      #(offset);
+      found = sram_check::writes_set_up({".u_", master});
+      waited++;
+    end
+    check(found > 0, $sformatf("no %s SRAM write set up in 200 cycles for %s %0d ps after an edge",
+                               master, reset, offset));
+    $display("%s asserted %0d ps after an edge with %0d %s SRAM writes set up", reset, offset, found, master);
+    if (memory) mem_reset_assert(1);
+    else core_reset_assert(1);
+    wait_cycles(3);
+    #(PERIOD * 4 / 10);
+    if (memory) mem_reset_release();
+    else core_reset_release();
+  endtask
+
+  // Every SRAM input that changed away from a clock edge is one failure.
+  task automatic sram_summary();
+    check(sram_check::instances() > 0, "no SRAM input is checked");
+    failed += sram_check::violations;
+    $display("SRAMs checked %0d, inputs changed away from a clock edge %0d",
+             sram_check::instances(), sram_check::violations);
   endtask
 
   // A command is offered in every cycle and every response is taken at once.
@@ -509,7 +630,10 @@ module tb_stack
     end
 
     ecc_directed();
-    if (CHECK_BITS != 0) poison_directed();
+    if (CHECK_BITS != 0) begin
+      poison_directed();
+      poison_result_directed();
+    end
     run_random(COMMANDS / 4);
 
     // memory die reset in mid-traffic, traffic goes on through it
@@ -536,6 +660,17 @@ module tb_stack
     core_reset(0, 0);
     wait_idle(5000, "after short rst_core_n");
 
+    // both resets at several points of a cycle with OP results being written
+    ops_only = 1;
+    traffic = 1;
+    foreach (reset_offsets[i]) begin
+      write_reset(1, reset_offsets[i]);
+      write_reset(0, reset_offsets[i]);
+    end
+    ops_only = 0;
+    random_left = 0;
+    wait_idle(5000, "after resets on writes");
+
     run_random(COMMANDS / 8);
     traffic = 0;
     wait_idle(20000, "final drain");
@@ -560,6 +695,7 @@ module tb_stack
       $display("link %0d: lane rd %0d wr %0d, lsu cmd %0d rsp %0d", k, lane_rd_count[k], lane_wr_count[k],
                lsu_cmd_count[k], lsu_rsp_count[k]);
     if (CHECK_BITS != 0) $display("flipped lane link bits on valid words: %0d", flips_on_words);
+    sram_summary();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_stack failed");
     $finish;
@@ -569,7 +705,7 @@ module tb_stack
   initial begin
     #(longint'(PERIOD) * (COMMANDS * 40 + 200000));
     $display("FAIL: watchdog expired");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    $display("%0d passed, %0d failed", passed, failed + 1 + sram_check::violations);
     $fatal(1, "tb_stack timed out");
   end
 
