@@ -462,13 +462,13 @@ version of the RTL.
 =================== ======= ========== ========= ========================
 run                 lanes   REDUCED    CHECK     result
 =================== ======= ========== ========= ========================
-ci                  2       1          0         3717 passed, 0 failed
-ci_check            2       1          1         3749 passed, 0 failed
-ci_four_state       2       1          0         1267 passed, 0 failed
-stack_a             4       0          0         5737 passed, 0 failed
-stack_a_check       4       0          1         5815 passed, 0 failed
-stack_b             5       0          0         5830 passed, 0 failed
-stack_b_check       5       0          1         5915 passed, 0 failed
+ci                  2       1          0         3961 passed, 0 failed
+ci_check            2       1          1         4082 passed, 0 failed
+ci_four_state       2       1          0         1512 passed, 0 failed
+stack_a             4       0          0         5977 passed, 0 failed
+stack_a_check       4       0          1         6216 passed, 0 failed
+stack_b             5       0          0         6077 passed, 0 failed
+stack_b_check       5       0          1         6358 passed, 0 failed
 =================== ======= ========== ========= ========================
 
 It then plants one bug at a time in a copy of the RTL and expects the

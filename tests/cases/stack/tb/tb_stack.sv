@@ -428,7 +428,14 @@ module tb_stack
       end
     outstanding = 0;
     u_ref.core_reset();
-    host_cmd_valid <= 1'b0;
+    // The host is synchronous to the clock, so its offer is withdrawn at the
+    // next edge, not at the assertion.
+    fork
+      begin
+        @(posedge clk);
+        host_cmd_valid <= 1'b0;
+      end
+    join_none
     $display("rst_core_n asserted at %0t ps with %0d commands outstanding", $time, held);
     if (busy) check(held > 0, "rst_core_n asserted with no traffic in flight");
   endtask
