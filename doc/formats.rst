@@ -81,8 +81,8 @@ lattice origin and supply pattern are inputs, never outputs.
    {
      "format": "d2d-bumpplan-1",
      "name": "stack_a",
-     "pitch_nm": 2880,
-     "lattice_origin_nm": [1440, 1440],
+     "pitch_nm": 2560,
+     "lattice_origin_nm": [1280, 1280],
      "supply_pattern": {
        "period": [4, 4],
        "sites": [ {"offset": [0, 0], "net": "VDD"},
@@ -98,7 +98,7 @@ lattice origin and supply pattern are inputs, never outputs.
        {"name": "compute", "floorplan": "compute.fp.json", "role": "bottom",
         "orient": "R0", "loc_nm": [0, 0], "z_um": 0.0, "thickness_um": 50.0},
        {"name": "memory", "floorplan": "memory.fp.json", "role": "top",
-        "orient": "MZ_MY", "loc_nm": [80640, 0], "z_um": 50.0, "thickness_um": 50.0}
+        "orient": "MZ_MY", "loc_nm": [81920, 0], "z_um": 50.0, "thickness_um": 50.0}
      ],
      "timing": {
        "clocks": {
@@ -119,7 +119,7 @@ lattice origin and supply pattern are inputs, never outputs.
          "clock_source_latency_ps": 0
        }
      },
-     "poor_site_margin_nm": 5760,
+     "poor_site_margin_nm": 5120,
      "assembly_lef": {
        "tech": "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
        "cells": ["../../../flow/common/d2d_bump.lef"]
@@ -249,13 +249,13 @@ build the die floorplan database. It holds only what the floorplan fixes.
      "format": "d2d-placement-1",
      "die": "compute",
      "design": "compute_die",
-     "size_nm": [403200, 80640],
+     "size_nm": [368640, 71680],
      "instances": [
        {"name": "u_lsu",   "master": "lsu",  "origin_nm": [0, 0],      "orient": "R0"},
-       {"name": "u_lane0", "master": "lane", "origin_nm": [80640, 0],  "orient": "R0"},
-       {"name": "u_lane1", "master": "lane", "origin_nm": [161280, 0], "orient": "MX"},
-       {"name": "u_lane2", "master": "lane", "origin_nm": [241920, 0], "orient": "R0"},
-       {"name": "u_lane3", "master": "lane", "origin_nm": [322560, 0], "orient": "MX"}
+       {"name": "u_lane0", "master": "lane", "origin_nm": [81920, 0],  "orient": "R0"},
+       {"name": "u_lane1", "master": "lane", "origin_nm": [153600, 0], "orient": "MX"},
+       {"name": "u_lane2", "master": "lane", "origin_nm": [225280, 0], "orient": "R0"},
+       {"name": "u_lane3", "master": "lane", "origin_nm": [296960, 0], "orient": "MX"}
      ]
    }
 

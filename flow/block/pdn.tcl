@@ -16,7 +16,7 @@ add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5
 # Each strap is centred 320 nm west of the M7 track nearest its bump column
 # centre, so that track stays free for a signal pin at the non-supply rows of
 # the same column and keeps 96 nm to the strap. The track lies 16 nm east of
-# the centre at a 1920 nm pitch and 16 nm west of it at 2880 nm.
+# the centre at the 1920 and 2560 nm pitches and 16 nm west of it at 2880 nm.
 # pdngen takes the offset to the strap centre, from the core edge.
 set pitch $::env(BLOCK_PITCH_NM)
 set core [[ord::get_db_block] getCoreArea]

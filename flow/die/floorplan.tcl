@@ -125,7 +125,7 @@ foreach bterm [$block getBTerms] {
 # Ports that do not cross the bond leave on the west edge on M8, between the
 # supply stripes, one track apart in a group about each bump row. A group
 # reaches to 640 nm short of the gap line, which gives five slots a row at a
-# 1920 nm pitch and eleven at 2880 nm.
+# 1920 nm pitch and nine at 2560 nm.
 set pitch [dict get $bumpplan pitch_nm]
 set m8 [$tech findLayer M8]
 set reach [expr {($pitch / 2 - 640) / 160 * 2}]
@@ -260,7 +260,7 @@ puts "die top: [dict size $stripes] M8 stripes, $cut_count V7 cuts onto straps, 
 # gaps are the only way north or south for die-top signals, so every supply
 # period keeps DIE_STRAP_SIGNAL_TRACKS M9 tracks for them. The gaps without a
 # strap count first, and the rest is left free on both sides of each strap
-# (at a 1920 nm pitch one track a side and 440 nm straps, at 2880 nm none and
+# (at a 1920 nm pitch one track a side and 440 nm straps, at 2560 nm none and
 # straps that fill the gap). Straps of 500 nm or more are wide metal, legal
 # beside single pads but not beside the other net's tab-joined pad pairs, so
 # a column of those east of a strap stops the floorplan.

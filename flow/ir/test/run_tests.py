@@ -303,7 +303,7 @@ def test_summary():
 # Stand-in compute die
 
 def test_standin():
-    for pitch, tile, feeds, size in ((1920, 76800, 100, 0.64), (2880, 80640, 70, 1.6)):
+    for pitch, tile, feeds, size in ((1920, 76800, 100, 0.64), (2560, 71680, 70, 1.28), (2880, 80640, 70, 1.6)):
         out = BUILD / "standin" / str(pitch)
         status, text = run([FLOW / "standin_die.py", "--bumpplan", STACK / "bumpplan.json", "--pitch", pitch,
                             "--tile", tile, "--out", out])

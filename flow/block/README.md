@@ -71,17 +71,18 @@ later. The pitch comes from the stack's bump plan (`BLOCK_PITCH_NM`, set by
 signals at rows 1 and 2 of each period) takes the M7 track nearest the bump
 centre. Each strap is centred 320 nm west of that track, so it keeps 96 nm to
 the pin, more than the 72 nm M7 wide-wire spacing. The track lies 16 nm east
-of the centre at 1920 nm (CI stack) and 16 nm west of it at 2880 nm
-(stack A), which puts the strap 304 or 336 nm west of the centre:
+of the centre at 1920 nm (CI stack) and at 2560 nm (stacks A and B), which
+puts the strap 304 nm west of the centre. At 2880 nm, which the block tests
+still cover, it lies 16 nm west and the strap 336 nm west of the centre.
 
-| item | stack A lane and lsu | stack A bank | CI lane and lsu | CI bank |
+| item | stacks A and B, lane and lsu | stacks A and B, bank | CI lane and lsu | CI bank |
 |---|---|---|---|---|
-| supply period | 11520 | 11520 | 7680 | 7680 |
-| VDD bump column centres | 1440 | 10080 | 960 | 6720 |
-| VDD strap | 896 to 1312 | 9536 to 9952 | 448 to 864 | 6208 to 6624 |
-| VSS bump column centres | 7200 | 4320 | 4800 | 2880 |
-| VSS strap | 6656 to 7072 | 3776 to 4192 | 4288 to 4704 | 2368 to 2784 |
-| signal pin in a supply column | 1408 to 1440 | 10048 to 10080 | 960 to 992 | 6720 to 6752 |
+| supply period | 10240 | 10240 | 7680 | 7680 |
+| VDD bump column centres | 1280 | 8960 | 960 | 6720 |
+| VDD strap | 768 to 1184 | 8448 to 8864 | 448 to 864 | 6208 to 6624 |
+| VSS bump column centres | 6400 | 3840 | 4800 | 2880 |
+| VSS strap | 5888 to 6304 | 3328 to 3744 | 4288 to 4704 | 2368 to 2784 |
+| signal pin in a supply column | 1280 to 1312 | 8960 to 8992 | 960 to 992 | 6720 to 6752 |
 
 Every x is in nm in the master frame and repeats with the supply period.
 
@@ -244,7 +245,8 @@ with the intended clock, derates, limits, drivers, loads and budgets.
 
 `check_block.tcl` fails when `BLOCK_PITCH_NM` is missing or is not a multiple
 of 320 nm, and a pitch other than the one the block was built at fails its
-strap columns. The 2880 nm rules are tested on a blank block
+strap columns. The rules of a pitch whose track lies west of the bump centre
+(2880 nm) are tested on a blank block
 (`tests/cases/block_pitch`) with the stack A lane's straps, where every grid
 pin must lie on the track 16 nm west of its bump centre.
 

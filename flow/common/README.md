@@ -14,22 +14,22 @@ would force a pitch near 4 um.
 The pad side follows from the M9 spacing table of the ASAP7 technology LEF. A
 wire wider than 1.0 um needs 1.0 um to a neighbour only where the two run in
 parallel for more than 1.8 um, and 0.04 um otherwise. Two pads side by side run
-in parallel for exactly the pad side s. Stack A is at a 2880 nm pitch and the CI
-stack at 1920 nm:
+in parallel for exactly the pad side s. Stacks A and B are at a 2560 nm pitch
+and the CI stack at 1920 nm:
 
-| pad side s | required spacing | gap at 1920 nm | gap at 2880 nm | legal |
+| pad side s | required spacing | gap at 1920 nm | gap at 2560 nm | legal |
 |---|---|---|---|---|
-| 1200 nm | 40 nm | 720 nm | 1680 nm | yes |
-| s < 1800 nm | 40 nm | 1920 - s | 2880 - s | yes |
-| s >= 1800 nm | 1000 nm | at most 120 nm | at most 1080 nm | not at 1920 nm, up to 1880 nm at 2880 nm |
+| 1200 nm | 40 nm | 720 nm | 1360 nm | yes |
+| s < 1800 nm | 40 nm | 1920 - s | 2560 - s | yes |
+| s >= 1800 nm | 1000 nm | at most 120 nm | at most 760 nm | no |
 
 Any side up to 1799 nm is legal at both pitches, and we keep 1200 nm. That
-leaves a channel of 720 nm (CI) or 1680 nm (stack A) between pads for die-top
+leaves a channel of 720 nm (CI) or 1360 nm (stacks A and B) between pads for die-top
 M9 wiring. The two-cut rule on M9 applies only
 above 1.805 um of width and does not bind.
 
 A signal pin of a partition is an M7 pin inside the pad footprint. Bump centres
 lie at p/2 + p i for pitch p, and a pitch is a whole number of M7 pitches (30
-at 1920 nm, 45 at 2880 nm), so the nearest M7 track keeps one offset in every
-column. It lies 16 nm east of the bump centre at 1920 nm (x = 976 + 1920i)
-and 16 nm west of it at 2880 nm (x = 1424 + 2880i).
+at 1920 nm, 40 at 2560 nm), so the nearest M7 track keeps one offset in every
+column. It lies 16 nm east of the bump centre at both pitches (x = 976 + 1920i
+and x = 1296 + 2560i).

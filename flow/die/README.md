@@ -42,7 +42,7 @@ that runs beside the wire for 1.8 um needs 500 nm of space. A column gap must
 hold the wire, its spacing on both sides and half a track of offset, so the
 route step stops when the gap (bump pitch less pad) is smaller than 440 + 160 +
 80 nm. That leaves 120 nm in the 720 nm gaps of the 1920 nm pitch, and the
-1680 nm gaps of a 2880 nm pitch take it easily. `DIE_CLOCK_WIDTH_NM` sets
+1360 nm gaps of a 2560 nm pitch take it easily. `DIE_CLOCK_WIDTH_NM` sets
 another width.
 
 The global router may drop the rule from a net in a congested region
@@ -68,7 +68,7 @@ pad drops a 600 nm M9 tab into the gap beside it, and a V8 and V7 stack
 wherever a strap of its net lies under the pad itself. A pad with neither
 stops the floorplan step. For example, a VDD pad in row 0 of the compute die
 has no stripe below it at the die edge that reaches a strap, but the VDD strap
-of its column lies 336 nm (stack A) or 304 nm (CI) west of the pad centre, inside the pad, and the via
+of its column lies 304 nm west of the pad centre, inside the pad, and the via
 stack joins it there.
 
 North-south M9 straps carry the supply along the columns. Each supply column
@@ -102,8 +102,9 @@ blocks 51 of the router's 64. With 16 (640 nm straps) it still had 4918 violatio
 detailed routing pass, against 67 without straps. Routed without straps, the
 release's compute die top uses more than 20 gap tracks in 24% of its cells of
 one supply period by one bump row, and at most 35. So 20 tracks are short at
-1920 nm, while the 40 that the open gaps give at 2880 nm cover the most it
-used. At 1920 nm the floorplan
+1920 nm. The 32 that the open gaps give at 2560 nm are three short of the most
+it used, and a die top of stacks A and B that routes late can set
+`DIE_STRAP_SIGNAL_TRACKS` above 32, which leaves a track free beside each strap. At 1920 nm the floorplan
 step reports `die top: 8 M9 tracks a column gap, 20 of them free for signals
 a supply period`, and it stops when a strap would have no room left
 (`DIE_STRAP_SIGNAL_TRACKS=36` at 1920 nm, for example). The drop that each
@@ -169,8 +170,9 @@ global placement and then the stock pin placer with every signal port on an M7
 slot pattern. Slot rows lie under the bump rows, and slot columns start on
 the M7 track nearest a bump centre and repeat at the pitch, or at
 `BASELINE_SLOT_COLUMN_NM` where a tile has fewer bump sites than a master has
-ports. Stack A at 2880 nm sets 1920 nm, because its `lane_ft` has 1000 ports
-and a tile 784 sites, which gives 1176 slots a tile. Edge pins on M4 and M5
+ports. Stacks A and B set 1280 nm, because a tile has 784 sites and their
+`lane_ft` has 1000 and 1304 ports. That gives 1540 slots a tile, while 1920 nm
+columns would give only 1036. Edge pins on M4 and M5
 cannot be used, because the abstract blocks M1 to M7.
 
 A channel that a lane copy does not use still reaches gates inside the block,

@@ -53,7 +53,7 @@ Each level runs with two loads:
   with a duty of 0.5, and OpenSTA propagates that through the logic. The
   fakeram macros take the power their Liberty gives.
 * `design`: a power density over the tile, by default the specification's
-  design figure of 3.6 W/mm2 (23.4 mW for an 80.64 um stack A tile), shared between the
+  design figure of 3.6 W/mm2 (18.5 mW for a 71.68 um stack A lane tile), shared between the
   cells and macros in proportion to their area. `IR_DESIGN_W_PER_MM2` sets
   the density, for example to a measured figure. The summary names it and
   fails any partition whose design power is not that density over its tile,

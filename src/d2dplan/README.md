@@ -62,7 +62,7 @@ A site's cost for one instance pair is its Manhattan distance to the bit's regis
 
 Bond pins sit on the pin-layer track nearest the bump centre. Edge pins use the two tracks nearest the edge that keep half a pitch inside it. Along the edge they sit on a lattice of half steps (a step is six track pitches, 384 nm on M7) counted from the middle of the side, the outer track taking the even positions and the inner track the odd ones. Pins on one track are then a step apart, so their ends stay 192 nm apart, and no two pins of a side share a height. Counting from the middle keeps the lattice and its parity under MX, because a position y maps to H - y.
 
-The die top bridges facing pins with M8 wires and draws its own M8 supply stripes, so `buildEdgeSlots` finds those stripes the way the die-top flow does, from the supply bumps written into each die's bump map, and drops every position whose pin (plus 40 nm M8 spacing and half a 40 nm bridge) would reach into a 320 nm stripe in a copy that has a neighbour on that side. The count left on each master side is the edge capacity the route search works with. An 80640 nm stack A side has 417 positions, and the stripes every 5760 nm leave 378.
+The die top bridges facing pins with M8 wires and draws its own M8 supply stripes, so `buildEdgeSlots` finds those stripes the way the die-top flow does, from the supply bumps written into each die's bump map, and drops every position whose pin (plus 40 nm M8 spacing and half a 40 nm bridge) would reach into a 320 nm stripe in a copy that has a neighbour on that side. The count left on each master side is the edge capacity the route search works with. A 71680 nm stack A side has 371 positions, and the stripes every 5120 nm leave 332.
 
 Pins joined by a facing pair anywhere in the stack form a component, and a component is placed as a whole: the first pin tries positions nearest the height of its bump, every other position follows from the die transforms, and the try fails if any pin lands off the lattice, too near another pin of its side, or in a stripe's band in a copy where it is bridged. With R0 and MX neighbours this gives a pin at height y on one side of the edge and H - y on the master's other side, as the specification requires. A final check refuses any two overlapping pins of one master.
 
