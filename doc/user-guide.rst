@@ -55,8 +55,8 @@ and each partition instance with its master, origin and orientation (see
 the die-top netlist. A few rules decide whether the planner will accept the
 floorplan at all:
 
-* Each tile side is a whole number of supply periods (four pitches, 11520 nm
-  in stack A and 7680 nm in the CI stack), and each origin lies on a lattice
+* Each tile side is a whole number of supply periods (four pitches, 10240 nm
+  in stacks A and B and 7680 nm in the CI stack), and each origin lies on a lattice
   cell corner.
 * Instances are R0 or MX. Copies in a row alternate R0 and MX, because two
   copies that face each other across an edge cannot pass a directional
@@ -582,20 +582,20 @@ Stack B
 
 Stack B has the ``lsu`` and five lanes on the compute die, alternating R0
 and MX from the west, and five banks on the flipped memory die. The memory
-die is placed 23040 nm west of stack A's position (eight pitches, two supply
-periods), so bank k lies over the east part of lane k and the west part of
-lane k + 1, and bank 0 reaches over the ``lsu``'s east edge. The offset
+die is placed 20480 nm west of the ``lsu``'s east edge (eight pitches, two
+supply periods), so bank k lies over the east part of lane k and the west
+part of lane k + 1, and bank 0 reaches over the ``lsu``'s east edge. The offset
 must be a whole number of supply periods, along the row only, because every
 copy of a master has to see the same supply sites and the same lane-to-bank
 map.
 
 Under the offset the bits of bank k bond in two strips. The lane link of
-bank k bonds over lane k, in the strip from the lane's west edge to 57.6 um,
-and the LSU link of bank k bonds one lane earlier, in the 23.04 um strip at
+bank k bonds over lane k, in the strip from the lane's west edge to 51.2 um,
+and the LSU link of bank k bonds one lane earlier, in the 20.48 um strip at
 the east end of lane k - 1 (of the ``lsu`` for bank 0). Each strip needs its
 bits with check bits and 20% spare on sites clear on both dies, so stack B's
-lane, bank and ``lsu`` keep their SRAMs west of 55.1 um in their own frames.
-Stack A's lane has a column at 69.714 um, which is why stack B has slot files
+lane, bank and ``lsu`` keep their SRAMs west of 48.7 um in their own frames.
+Stack A's lane has a column at 60.858 um, which is why stack B has slot files
 of its own. The specification's "Stack B offset" section gives the counts.
 
 Stack B's refusals show what goes wrong when the arrangement breaks one of
@@ -608,14 +608,14 @@ lane 2 turned to MY                              ``instance u_lane2 on die compu
                                                  residue (3, 0) sites``
 memory die moved north by one pitch              ``instance u_bankK on die memory: supply sites differ ..., residue (0, 3)
                                                  sites``
-memory die moved north by one supply period      ``link ...: pairs ... map differently, residue (0, 23040) nm``
-memory die moved east by 1000 nm                 ``instance u_bankK on die memory: off the bump lattice, residue (1880, 0) nm``
+memory die moved north by one supply period      ``link ...: pairs ... map differently, residue (0, 20480) nm``
+memory die moved east by 1000 nm                 ``instance u_bankK on die memory: off the bump lattice, residue (1560, 0) nm``
 ================================================ ============================================================================
 
 A move across the row by a whole supply period keeps every supply site, but
 the R0 and MX pairs of a lane link then map by different translations, twice
 the move apart. The off-lattice residue is given in the die's own frame, which is mirrored
-for the memory die, so 1000 nm east reads as 1880 nm (2880 less 1000).
+for the memory die, so 1000 nm east reads as 1560 nm (2560 less 1000).
 ``tests/plan/test_stack_b_refusals.py`` runs all four.
 
 The netlist drop at full size

@@ -9,49 +9,49 @@ from conftest import refusal
 from test_mating import check_mating
 
 PREFIX = "d2dplan: error: "
-PITCH = 2880
-TILE = 80640
+PITCH = 2560
+TILE = 71680
 
 # Lane 2 turned to MY. Site (a, b) of the lane master is centred at
-# (1440 + 2880 a, 1440 + 2880 b) in the master frame. u_lane0 (R0 at x 80640)
-# puts it on lattice column 28 + a, u_lane2 (MY at x 241920) on
-# (241920 + 80640 - 1440 - 2880 a - 1440) / 2880 = 111 - a, and both on row b.
-# The first site, (0, 0), is a VDD site in u_lane0 (column 28, 0 mod 4) and a
-# signal site in u_lane2 (column 111, 3 mod 4), so the residue is
-# (111 - 28, 0) mod 4 = (3, 0). Origins stay on lattice corners (241920 is 84
+# (1280 + 2560 a, 1280 + 2560 b) in the master frame. u_lane0 (R0 at x 92160)
+# puts it on lattice column 36 + a, u_lane2 (MY at x 235520) on
+# (235520 + 71680 - 1280 - 2560 a - 1280) / 2560 = 119 - a, and both on row b.
+# The first site, (0, 0), is a VDD site in u_lane0 (column 36, 0 mod 4) and a
+# signal site in u_lane2 (column 119, 3 mod 4), so the residue is
+# (119 - 36, 0) mod 4 = (3, 0). Origins stay on lattice corners (235520 is 92
 # pitches) and the size is unchanged, so the supply row is the first of the
 # table to fail. The pin tracks, the next row, would differ by 32 nm.
 LANE2_MY = "instance u_lane2 on die compute: supply sites differ from u_lane0, residue (3, 0) sites"
 
-# Memory die moved north by one supply period (11520 nm, four pitches).
+# Memory die moved north by one supply period (10240 nm, four pitches).
 # Banks stay on lattice corners, and their rows go from b to b + 4 (R0) and to
-# (11520 + 80640 - 1440 - 2880 b - 1440) / 2880 = 31 - b, that is 3 - b mod 4
+# (10240 + 71680 - 1280 - 2560 b - 1280) / 2560 = 31 - b, that is 3 - b mod 4
 # (MX), which the stack pattern maps onto itself. The supply check passes and
 # the map check fails. A lane k / bank k pair maps the lane frame to the bank
-# frame by (57600 - u, v - 11520) when both are R0 and (57600 - u, v + 11520)
+# frame by (51200 - u, v - 10240) when both are R0 and (51200 - u, v + 10240)
 # when both are MX, so the lane links span two regions with residue
-# (0, +-23040) nm, twice the move.
-NORTH_NM = 11520
+# (0, +-20480) nm, twice the move.
+NORTH_NM = 10240
 NORTH_RESIDUE = 2 * NORTH_NM
 
 # Memory die moved north by one pitch instead. The R0 bank rows become b + 1
 # and the MX rows 28 - b, so the supply sites of u_bank1 and u_bank3 (MX)
 # differ from those of u_bank0 (R0) before any map is compared. The first
 # differing site, scanning from the master origin, is (1, 0): VSS in u_bank0
-# (column 47 - 1 = 46, row 1) and a signal site in u_bank1 (column 75 - 1 = 74,
-# row 28). The residue is (74 - 46, 28 - 1) mod 4 = (0, 3), and u_bank3 gives
+# (column 55 - 1 = 54, row 1) and a signal site in u_bank1 (column 83 - 1 = 82,
+# row 28). The residue is (82 - 54, 28 - 1) mod 4 = (0, 3), and u_bank3 gives
 # the same.
 NORTH_PITCH = (r"instance u_bank[13] on die memory: supply sites differ from u_bank0, "
                r"residue \(0, 3\) sites")
 
-# Memory die 1000 nm east of its lattice position, at loc x 58600. MZ_MY puts
-# die x at assembly 58600 + 403200 - x = 461800 - x, and lattice cell corners
-# lie on multiples of 2880 in the assembly, so in the die frame they lie at
-# x = 461800 mod 2880 = 1000 (mod 2880). Every bank origin is a multiple of
-# 2880 and lies 0 - 1000 = 1880 (mod 2880) nm east of a corner of its die's
+# Memory die 1000 nm east of its lattice position, at loc x 72680. MZ_MY puts
+# die x at assembly 72680 + 358400 - x = 431080 - x, and lattice cell corners
+# lie on multiples of 2560 in the assembly, so in the die frame they lie at
+# x = 431080 mod 2560 = 1000 (mod 2560). Every bank origin is a multiple of
+# 2560 and lies 0 - 1000 = 1560 (mod 2560) nm east of a corner of its die's
 # lattice, with no residue in y. In the assembly frame the same footprints
 # start 1000 nm east of a corner, because the die flip reverses x.
-OFF_LATTICE = r"instance u_bank[0-4] on die memory: off the bump lattice, residue \(1880, 0\) nm"
+OFF_LATTICE = r"instance u_bank[0-4] on die memory: off the bump lattice, residue \(1560, 0\) nm"
 
 
 @pytest.fixture(scope="session")
@@ -130,7 +130,7 @@ def test_memory_die_north_by_a_period(planner, make_stack_b):
 
 
 def test_memory_die_north_by_a_pitch(planner, make_stack_b):
-    folder = make_stack_b("stack_b_memory_north", memory_loc=(57600, PITCH))
+    folder = make_stack_b("stack_b_memory_north", memory_loc=(71680, PITCH))
     text = message(refusal(planner, folder))
     assert re.fullmatch(NORTH_PITCH, text), f"message differs from the specification:\n  {text}\n  {NORTH_PITCH}"
 

@@ -60,8 +60,10 @@ def build(orient_override=None, memory_loc=None):
     lanes = sorted(i["name"] for i in instances["compute"] if i["master"] == "lane")
     banks = sorted(i["name"] for i in instances["memory"] if i["master"] == "bank")
 
-    # Masters. Every tile of stack B is a square as high as its die.
+    # Masters. Lane and bank tiles are squares as high as their die, and the
+    # lsu reaches from the die's west edge to the first lane.
     side = placements["compute"]["size_nm"][1]
+    lsu_width = min(i["origin_nm"][0] for i in instances["compute"] if i["master"] == "lane")
     rd_width, wr_width = LANE_BITS
     cmd_width, resp_width = LSU_BITS
     reset = [stackgen.port("rst_n", "rst_n", None, "input")]
@@ -73,7 +75,7 @@ def build(orient_override=None, memory_loc=None):
     for k in range(len(banks)):
         lsu_ports += stackgen.bus_ports(f"cmd{k}", cmd_width, "output")
         lsu_ports += stackgen.bus_ports(f"resp{k}", resp_width, "input")
-    lsu = stackgen.master((side, side), lsu_ports, sram_blockages("lsu"))
+    lsu = stackgen.master((lsu_width, side), lsu_ports, sram_blockages("lsu"))
     bank = stackgen.master((side, side),
                            stackgen.bus_ports("rd_data", rd_width, "output")
                            + stackgen.bus_ports("wr_data", wr_width, "input")
@@ -142,9 +144,9 @@ CASES = {
     # an MY lane, whose supply sites are not those of u_lane0
     "stack_b_lane2_my": {"orient_override": {"u_lane2": "MY"}},
     # memory die one supply period north
-    "stack_b_memory_north": {"memory_loc": (57600, 11520)},
+    "stack_b_memory_north": {"memory_loc": (71680, 10240)},
     # memory die 1000 nm east of its lattice position
-    "stack_b_memory_off_lattice": {"memory_loc": (58600, 0)},
+    "stack_b_memory_off_lattice": {"memory_loc": (72680, 0)},
 }
 
 

@@ -10,7 +10,7 @@ STACK_MASTERS = lsu lane bank
 CHECK_BITS ?= 0
 
 lsu_PARAMS = NUM_LANES 5 REDUCED 0
-lsu_TILE_UM = 80.64 80.64
+lsu_TILE_UM = 92.16 71.68
 lsu_SRAMS = fakeram7_256x32
 lsu_MACROS = tests/cases/stack_b/lsu.macros
 lsu_CLOCK = clk_core
@@ -24,7 +24,7 @@ lane_PARAMS = REDUCED 0 CHECK_BITS $(CHECK_BITS)
 # Repair removes no buffer in the lane, so its wrapper's feedthrough
 # buffers stay once they are freed after global placement.
 lane_FLOW_VARS = ABC_AREA=1 SKIP_BUFFER_REMOVAL=1
-lane_TILE_UM = 80.64 80.64
+lane_TILE_UM = 71.68 71.68
 lane_SRAMS = fakeram7_256x32
 lane_MACROS = tests/cases/stack_b/lane.macros
 lane_CLOCK = clk_core
@@ -34,7 +34,7 @@ lane_VSS_COLUMN = 2
 
 # The die flip moves the memory die's supply columns to 3 and 1 mod 4.
 bank_PARAMS = REDUCED 0 CHECK_BITS $(CHECK_BITS)
-bank_TILE_UM = 80.64 80.64
+bank_TILE_UM = 71.68 71.68
 bank_SRAMS = fakeram7_256x32
 bank_MACROS = tests/cases/stack_b/bank.macros
 bank_CLOCK = clk_mem
@@ -43,8 +43,8 @@ bank_VDD_COLUMN = 3
 bank_VSS_COLUMN = 1
 
 # The baseline's lane_ft has 1304 pins with its tie outputs, more than the
-# 1148 slots of 1920 nm columns, so its pin slots stand in columns 1280 nm
-# apart (20 M7 tracks) under each bump row, about 1700 slots a tile.
+# 1036 slots of 1920 nm columns, so its pin slots stand in columns 1280 nm
+# apart (20 M7 tracks) under each bump row, 1540 slots a tile.
 BASELINE_SLOT_COLUMN_NM = 1280
 
 # The baseline's die tops of stack B ran past 64 detailed-route passes

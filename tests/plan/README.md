@@ -11,7 +11,7 @@ These tests run the `d2dplan` binary on the small stacks of `tests/cases/plan` a
 | file | behaviour |
 |---|---|
 | `test_refusals.py` | every refusal exits 2 with one `d2dplan: error:` line worded as in the specification's refusal table, leaves no output or scratch folder, and leaves every input byte-identical. Of the budget refusals, `row_350ps` is refused because no route of the LSU link to bank 2 fits 350 ps, `row_380ps` because an LSU bit needs 120 ps of hold (100 ps skew and 20 ps margin) that the bounds of its stages cannot take, with its launch and capture register ports named, and `lane_corners` at the period its route check asks for because a read port's setup share is below `register_delay`. A `timing.hold_corner_ratio` of 0, 0.0, -0.43, 1.01, `"0.43"` or `true` is refused with the wrong-value message that names `timing.hold_corner_ratio` |
-| `test_stack_b_refusals.py` | on stack B's own geometry, made from `tests/cases/stack_b`, an MY lane is refused for its supply sites with residue (3, 0), the memory die moved north by one supply period for its pair maps with residue (0, 23040) nm, by one pitch for the supply sites of an MX bank with residue (0, 3), and 1000 nm east for its lattice with residue (1880, 0) nm, each as `test_refusals.py` requires. The unchanged stack plans, every bump mates, and each lane link bonds over its own lane and each LSU link over the lane before (bank 0's over the `lsu`) |
+| `test_stack_b_refusals.py` | on stack B's own geometry, made from `tests/cases/stack_b`, an MY lane is refused for its supply sites with residue (3, 0), the memory die moved north by one supply period for its pair maps with residue (0, 20480) nm, by one pitch for the supply sites of an MX bank with residue (0, 3), and 1000 nm east for its lattice with residue (1560, 0) nm, each as `test_refusals.py` requires. The unchanged stack plans, every bump mates, and each lane link bonds over its own lane and each LSU link over the lane before (bank 0's over the `lsu`) |
 | `test_packed.py` | on the packed-bus stacks of `packedgen.py`, the `lsu`'s `cmd_flit` and `rsp_flit` take a side per bank's bit range: bank 0's range gets bond pins inside the `lsu` under its own bumps, and every other range gets edge pins on the east side that face lane 0's, on a route through lane 0. In `packed_wide` the east side's edge positions, counted by the rules of "Pins" from the written supply bumps, hold three ranges and not four, and the stack still plans without an edge refusal. Every bump mates and the budgets match the recomputed split |
 | `test_mating.py` | every bump of one die meets a bump of the other at the same assembly point with the same net and cell, on the lattice, on the right kind of site, and inside the instances where its route crosses the bond |
 | `test_edges.py` | no route crosses an edge where a master faces itself, and a channel fed through three R0/MX lanes has facing pins on every shared edge |

@@ -58,9 +58,9 @@ The shifted stacks use supply patterns made of whole rows (`offset_x`) or whole 
 |---|---|---|
 | `stack_b` | none | plans, every bump mates |
 | `stack_b_lane2_my` | `u_lane2` MY instead of R0 | refused, supply residue (3, 0) sites |
-| `stack_b_memory_north` | memory die loc (57600, 11520), one supply period north | refused, map residue (0, 23040) nm |
-| `stack_b_memory_north` with loc (57600, 2880) | memory die one pitch north | refused, supply residue (0, 3) sites on an MX bank |
-| `stack_b_memory_off_lattice` | memory die loc (58600, 0) | refused, lattice residue (1880, 0) nm |
+| `stack_b_memory_north` | memory die loc (71680, 10240), one supply period north | refused, map residue (0, 20480) nm |
+| `stack_b_memory_north` with loc (71680, 2560) | memory die one pitch north | refused, supply residue (0, 3) sites on an MX bank |
+| `stack_b_memory_off_lattice` | memory die loc (72680, 0) | refused, lattice residue (1560, 0) nm |
 
 ## Packed LSU buses
 
