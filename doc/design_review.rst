@@ -141,8 +141,8 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        wrong reason. A two-column supply pattern shifts between tiles 114 um
        apart and cuts signal sites from 588 to 392.
      - high
-     - The pitch is a multiple of 320 nm (2880 nm in stack A, 1920 nm in
-       CI). Tile sides are multiples of the pitch and of the supply period,
+     - The pitch is a multiple of 320 nm (2560 nm in stacks A and B,
+       1920 nm in CI). Tile sides are multiples of the pitch and of the supply period,
        origins lie on the lattice, and the supply pattern maps onto itself
        under MX. The planner checks lattice,
        supply and track phase per instance and names the instance and
@@ -343,14 +343,15 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        2172 bumps a die, all matched.
    * - 14
      - Every bank's LSU link ports share one bank-frame site in the LSU link
-       strip. Over bank 0 it lies in the ``lsu`` (map (138240 - u, v)) and
-       over bank k in lane k - 1 (map (138240 - u, 80640 - v)). Two regions
+       strip. Over bank 0 it lies in the ``lsu`` (map (143360 - u, v)) and
+       over bank k in lane k - 1 (map (122880 - u, 71680 - v)),
+       at the 2560 nm pitch. Two regions
        with different compute masters hold one bank port, and the plan did
        not say how one pin serves both. Matched separately, the ``lsu``
        region's best bank rows (2 to 13 in a worked case) and the lanes'
        (14 to 25) do not overlap, so bank 0's bump or banks 1 to 4's would
        leave the pin. Moving all LSU links to the lane link strip instead
-       needs 5 x 76 = 380 pins on the ``lsu``'s east edge, which holds 378.
+       needs 5 x 76 = 380 pins on the ``lsu``'s east edge, which holds 332.
      - high
      - Every master port a bit bonds through is tied to its partners by the
        pairs' maps, and the tied ports form one unit whose site is chosen
@@ -363,7 +364,7 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        routing).
    * - 15
      - Lane 4's east strip has no bank above it (the memory die ends at
-       x = 460.8 um, the compute die at 483.84 um), but lane 4 shares the
+       x = 430.08 um, the compute die at 450.56 um), but lane 4 shares the
        lane master's bond pins of that strip. Its 38 bond inputs of bank 5's
        would-be LSU link feed pass-through buffers and float. The tie rule
        covered channel inputs on edges only.
@@ -381,8 +382,8 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        by a fast compute die against a slow memory die, which holds for the
        lane links only.
      - low
-     - The example is recomputed from the arrival table (214.3 - 135.5 + 10,
-       rounded up to 89 ps), and the text says which corner pair sets each
+     - The example is recomputed from the arrival table (now
+       211.6 - 134.4 + 15, rounded up to 93 ps), and the text says which corner pair sets each
        kind of link. Stack B's LSU allowances rest on the ``lsu``'s slow
        tree, which is measured on B's own routed blocks before B is frozen.
      - ``make spec-check`` recomputes every allowance in the table (the
@@ -391,20 +392,20 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        run record.
    * - 17
      - The tile table gave B's ``lsu`` stack A's area (3625.1 um2, 69.2 um).
-       B's ``lsu`` takes 4160.5 um2 at LEF footprint, 79.4 um, 64% of its
-       tile.
+       B's ``lsu`` takes 4160.5 um2 at LEF footprint, 89.3 um at a
+       71680 nm height, 63% of its 92160 nm tile.
      - low
      - B's ``lsu`` has its own row of the tile table, from its block flow
        synthesis (4132.0 um2 with the macros at Liberty area).
      - ``make spec-check`` (``Tile sizes / B, lsu width``): passing.
    * - 18
      - Edge pins were set back "at least half a pitch inside the tile". Read
-       as half a bump pitch, the outer east track would be x = 79.184 um, the
+       as half a bump pitch, the outer east track would be x = 70.416 um, the
        track of the last bump column's bond pins, and a bond pin 672 nm long
        would short two edge pins in every row.
      - low
      - The set-back is half an M7 track pitch (32 nm), and the spec gives the
-       east tracks of an 80640 nm tile (80.528 and 80.592 um).
+       east tracks of a 71680 nm tile (71.568 and 71.632 um).
      - ``tests/plan/test_pins.py`` (bond pins inside their pads) and
        ``tests/plan/test_edges.py``: passing at fe82bb0 in CI. No short on
        the routed blocks: block DRC of ``make planner-b``, running.

@@ -28,15 +28,20 @@ on this build.
 Specification
 -------------
 
-The pitch rule of the specification asks for the largest multiple of 320 nm at
-which the busiest bond region holds its links with check bits and 20% spare.
-It gives 2880 nm with 80640 nm tiles, and stack A is now frozen at that pitch,
-with 454 clear sites under its SRAM slots for the 308 that region needs.
-The release runs since 1.1 rebuilt the baseline and the planner at that
-pitch, and the clock estimate takes its tree figures from blocks routed at
-it, but the power figure behind the grid design still comes from the 1920 nm
-freeze.
+The pitch rule of the specification takes the smallest tile that holds the
+lane at 65% utilization and then the largest multiple of 320 nm in that tile
+at which the busiest bond region holds its links with check bits and 20%
+spare. It gives 2560 nm with 71680 nm tiles, and stacks A and B are frozen at
+that pitch, with 444 clear sites under stack A's SRAM slots for the 308 that
+region needs. Every release figure of stacks A and B was measured on the
+80640 nm tiles of the 2880 nm freeze and has not been made again at 2560 nm,
+and the clock estimate still takes its tree figures from those blocks. The
+power figure behind the grid design comes from the 1920 nm freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
+
+At floorplan the lane fills 66% of its core and the ``lsu`` 64%, while the
+bank fills 61%, because it shares the lane's tile and has fewer cells. The
+bank's 61% is the figure furthest from the request's 65%.
 
 Synthesized cell counts differ from the request's sizes. With the stock
 synthesis the stacks have 122,093 (A) and 152,322 (B) cells against about
@@ -44,15 +49,14 @@ synthesis the stacks have 122,093 (A) and 152,322 (B) cells against about
 23,195 cells, so stack A as hardened has about 159,700. Nothing was padded or
 cut to reach a size.
 
-Stack B's ``lsu`` keeps the 80640 nm tile. With five bank links it
-synthesizes to 4132.0 um2 (4160.5 um2 with the SRAM LEFs), 64% of the tile
-and 67% of its core, against the 65% the request names for the whole stack.
-Its floorplan slack is +103.1 ps, and the tile was kept so that the bump
-lattice and the lane strips stay those of stack A.
+Stack B's ``lsu`` serves five bank links and synthesizes to 4132.0 um2
+(4160.5 um2 with the SRAM LEFs). It is 92160 nm wide, 63% of its tile and
+66% of its core at floorplan, with a floorplan slack of +103.1 ps, the least
+of any master.
 
 The compute die grid misses its 10 mV share at the 3.6 W/mm2 design figure
 (see "Stack A runs"). The die-top flow draws north-south M9 straps by
-default, 440 nm wide at the 1920 nm pitch and 1600 nm at 2880 nm, and keeps
+default, 440 nm wide at the 1920 nm pitch and 1280 nm at 2560 nm, and keeps
 20 M9 tracks in every supply period for the die top's signals. With a
 package feed along the north and south edges only, meeting 10 mV would take
 the whole width of every column gap (a stand-in die at 2880 nm with straps in
@@ -157,20 +161,14 @@ routed die netlists have no undriven partition input.
 
 The baseline's pin slots take the pitch of the stack's bump plan and the M7
 track nearest each bump centre, and package pins go on the west die edge only.
-At 2880 nm the stack A compute die has 308 west-edge slots for its 193
+At 2560 nm the stack A compute die has 252 west-edge slots for its 193
 package ports.
 
-Stack B's baseline ``lane_ft`` has 1304 pins, more than the 1148 slots of
-columns 1920 nm apart, so stack B's baseline takes its slots in columns
-1280 nm apart (``BASELINE_SLOT_COLUMN_NM``), which the pin placer accepts.
-Stack A keeps 1920 nm.
-
-``make block-grid-pins``, which puts every port of a master on a free site
-for a run without a plan, cannot place the stack A ``lsu`` at 2880 nm. Its
-497 ports need more than the 454 free sites of an 80640 nm tile, and the
-script stops with an error. The planner's flow puts the ``lsu``'s 304 link
-pins on its east edge, and the baseline's pin slots stand in columns 1920 nm
-apart (1176 a tile), so neither is affected.
+The baseline's ``lane_ft`` has 1000 pins in stack A and 1304 in stack B,
+while columns 1920 nm apart give 1036 slots on a 71680 nm tile, so both
+stacks take their slots in columns 1280 nm apart (1540 a tile,
+``BASELINE_SLOT_COLUMN_NM``). The pin placer has not yet placed the stack A
+``lane_ft`` on them at 2560 nm.
 
 Test stack RTL
 --------------

@@ -26,10 +26,10 @@ assembly frame is the compute die's frame.
 Every frame change here is a pair of axis mirrors plus a translation, because
 instances are mirrored and never turned, and the die flip is itself a mirror.
 A bank instance on the memory die therefore reaches the assembly through two
-maps. For the stack A memory die (MZ_MY, width 322560 nm, loc (80640, 0)) an
+maps. For the stack A memory die (MZ_MY, width 286720 nm, loc (81920, 0)) an
 R0 bank at die origin (ox, oy) maps its master point (u, v) to
-(403200 - ox - u, oy + v), and an MX bank maps it to
-(403200 - ox - u, oy + H - v).
+(368640 - ox - u, oy + v), and an MX bank maps it to
+(368640 - ox - u, oy + H - v).
 
 The planner accepts these orientations and refuses the rest:
 
@@ -118,8 +118,8 @@ maps, the difference (tx, ty) of the second map from the first.
 A master port can bond through pairs of different regions. In stack B every
 bank's LSU link ports sit at one site of the bank frame in the LSU link
 strip. Over bank 0 that site lies in the ``lsu`` (pair ``u_lsu``/``u_bank0``,
-map (138240 - u, v)), and over bank k it lies in lane k - 1 (the pair of
-lane k - 1 and bank k, map (138240 - u, 80640 - v)), where the
+map (143360 - u, v)), and over bank k it lies in lane k - 1 (the pair of
+lane k - 1 and bank k, map (122880 - u, 71680 - v)), where the
 link enters by the lane's feedthrough bond port. The pin of a bit is placed
 once per master, so every master port that a bit bonds through is tied to its
 partner ports by the pairs' maps, and the tied ports form one unit whose site
@@ -188,8 +188,8 @@ A bond pin is an M7 pin on the M7 track nearest the bump centre, inside the
 pad square. Edge pins of two abutted partitions face each other across the
 shared edge at the same height in the die. They are set back from the edge
 onto the two M7 tracks nearest it whose pins lie at least half an M7 track
-pitch (32 nm) inside the tile, at x = 80.528 and 80.592 um on the east side of
-an 80640 nm tile, well clear of the bond pins of the last bump column (79.184
+pitch (32 nm) inside the tile, at x = 71.568 and 71.632 um on the east side of
+a 71680 nm tile, well clear of the bond pins of the last bump column (70.416
 um), and the die top joins each facing pair by a short M8 bridge, which is
 the only die-top signal wire allowed between neighbours. A pass-through port
 gets no port buffer, and the block's repair step buffers the wire as its
@@ -239,11 +239,11 @@ this moved no pin.
    =========================== ==== ===============================================
 
 The positions left in every copy that has a neighbour on a side are that
-side's capacity in the route search. An 80640 nm stack A side has 417
+side's capacity in the route search. A 71680 nm stack A side has 371
 positions between its corner margins. The stack supply pattern puts a stripe
 on every gap between rows 3 and 0 (VDD) and between rows 1 and 2 (VSS) of a
-period, one every 5760 nm, and each of the 13 stripes inside the tile takes
-the three positions within 316 nm of its gap. That leaves 378 positions for the 304 pins of
+period, one every 5120 nm, and each of the 13 stripes inside the tile takes
+the three positions within 316 nm of its gap. That leaves 332 positions for the 304 pins of
 the lane's west side and the ``lsu``'s east side (four LSU links of 76 bits).
 
 When the links need more pins on a side than it holds, the plan is refused
@@ -450,7 +450,7 @@ partitions up to 90 ps of die-level delay and a 205 ps ramp at their clock
 roots in the release run of the 1920 nm freeze. The width stays below the
 500 nm at which wide-metal spacing applies, and with its spacing and half a
 track of offset it passes between the pads of a 720 nm column gap, which is
-the gap at the CI stack's 1920 nm pitch. At 2880 nm the gap is 1680 nm.
+the gap at the CI stack's 1920 nm pitch. At 2560 nm the gap is 1360 nm.
 
 Before routing the file is an estimate (``flow/stack/clock_estimate.py``).
 Each die's clock wire is modelled as a riser from the entry to the row of
@@ -750,36 +750,37 @@ Floorplans and bump plan
 ------------------------
 
 Every tile of one die row has the same height, and lanes and banks have the
-same size, so bank k lies exactly over lane k in stack A. In every stack the
-``lsu`` tile happens to be the same square as the lanes. Lanes alternate R0
+same size, so bank k lies exactly over lane k in stack A. The ``lsu`` has the
+lanes' height and the width its area needs, which in the CI stack is the
+lanes' width. Lanes alternate R0
 and MX from lane 0, and bank k takes lane k's orientation. The lattice origin
-is a half pitch from every tile corner, (1440, 1440) in stacks A and B and
+is a half pitch from every tile corner, (1280, 1280) in stacks A and B and
 (960, 960) in the CI stack, and every tile side and origin is a multiple of
-four pitches, one supply period (11520 nm in A and B, 7680 nm in CI).
+four pitches, one supply period (10240 nm in A and B, 7680 nm in CI).
 
 .. table:: Floorplans
 
    ========== ================== ================== ==================== ===============
    stack      compute die (nm)   memory die (nm)    memory die loc (nm)  tiles (nm)
    ========== ================== ================== ==================== ===============
-   A          403200 x 80640     322560 x 80640     (80640, 0)           80640
-   B          483840 x 80640     403200 x 80640     (57600, 0)           80640
+   A          368640 x 71680     286720 x 71680     (81920, 0)           71680
+   B          450560 x 71680     358400 x 71680     (71680, 0)           71680
    CI         92160 x 30720      61440 x 30720      (30720, 0)           30720
    ========== ================== ================== ==================== ===============
 
-Stack B offsets the memory die west by d = 23040 nm, a whole number of
+Stack B offsets the memory die west by d = 20480 nm, a whole number of
 pitches that is not a whole tile, so bank k straddles lanes k - 1 and k and
 bank 0 straddles the ``lsu`` and lane 0. The bounds on d are derived below.
 
-Stacks A and B use a pitch of 2880 nm, the pitch that the rule under "Pitch"
+Stacks A and B use a pitch of 2560 nm, the pitch that the rule under "Pitch"
 gives, a square pad of 1200 nm on M9, and the supply pattern of period 4 x 4 sites with VDD at (0, 0) and (0, 3) and VSS at (2, 1)
 and (2, 2), one supply site in four. The poor-site margin is two pitches
-(5760 nm).
+(5120 nm).
 
 The CI stack keeps a pitch of 1920 nm with the same pad, supply pattern and
 margin of two pitches (3840 nm). It is a reduced case, which the pitch rule
 does not cover, and its small tiles keep CI within its time. It also runs
-every flow at a second pitch, so a figure that holds only at 2880 nm shows up
+every flow at a second pitch, so a figure that holds only at 2560 nm shows up
 there.
 
 Derived figures
@@ -795,7 +796,7 @@ Tile sizes
 
 A tile takes the synthesized area of its master, cells plus SRAM macros at
 their LEF footprint, at 65% utilization, rounded up to whole supply periods
-(11520 nm at the working pitch, 7680 nm at the CI stack's). Lanes and banks
+(10240 nm at the working pitch, 7680 nm at the CI stack's). Lanes and banks
 share one square tile, sized for the larger of the two, and the ``lsu`` takes
 the same height and the width its area needs. The tile must also hold the busiest region's bits with
 20% spare (see "Pitch"), and the larger of the two sizes is taken.
@@ -813,19 +814,22 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
    ====================== ======= ==================================================
    item                   nm      arithmetic
    ====================== ======= ==================================================
-   A and B, lane and bank 80640   lane 3263.7 um2 (bank 3019.6) / 0.65 = 5021 um2,
-                                  side 70.9 um, and 69120 holds only 252 clear
-                                  sites of 308 needed
-   A, lsu width           80640   3625.1 um2 / 0.65 / 80.64 um = 69.2 um
-   B, lsu width           80640   4160.5 um2 / 0.65 / 80.64 um = 79.4 um
+   A and B, lane and bank 71680   lane 3263.7 um2 (bank 3019.6) / 0.65 = 5021 um2,
+                                  side 70.9 um
+   A, lsu width           81920   3625.1 um2 / 0.65 / 71.68 um = 77.8 um
+   B, lsu width           92160   4160.5 um2 / 0.65 / 71.68 um = 89.3 um
    CI, lane and bank      30720   area gives 23040 (lane 325.7 um2, side 22.4 um),
                                   but 23040 holds only 87 clear sites of 105
                                   needed
    CI, lsu width          30720   527.9 um2 / 0.65 / 30.72 um = 26.4 um
    ====================== ======= ==================================================
 
-For stack A, 80640 nm is 28 pitches, seven supply periods. The earlier RTL on
-which the clock was set gave the lane 3278.7 um2 and the same tiles.
+For stacks A and B, 71680 nm is 28 pitches, seven supply periods. The lane
+fills 63.5% of it and the bank 58.8%, the ``lsu`` 61.7% of its tile in stack
+A and 63.0% in stack B. The lane's cells can grow by about 3% before it
+passes 65% and by about 7% before it passes 67%, and a lane link one bit
+wider would need 309 sites of the 444 clear ones. The earlier RTL on which the
+clock was set gave the lane 3278.7 um2 and the same tiles.
 
 Pitch
 ~~~~~
@@ -851,25 +855,45 @@ A site is lost to an SRAM when its pad square overlaps the macro. The lane and
 bank SRAM columns are stacked, so the bank's four macros set the count. Each
 macro is counted at the worst lattice phase, where its window of lost sites
 starts at the supply column and row that leave the most signal sites under
-it. The rule takes the largest admissible pitch, because a coarser pitch gives
-a larger mating tolerance and fewer bumps.
+it.
+
+The rule fixes the tile first and the pitch second. The tile is the smallest
+that holds the lane, the larger of lane and bank, at 65% utilization on the
+step of four pitches of 320 nm (1280 nm), because the request asks for a
+utilization of about 65%. The pitch is then the largest admissible pitch whose
+supply period divides that tile, because a coarser pitch gives a larger
+mating tolerance and fewer bumps. The lane needs 5021 um2 at 65%, a side of
+70.9 um, so the tile is 71680 nm (56 steps). Its supply period must divide
+the tile, so the pitch must divide 17920 nm, which leaves the multiples of
+320 nm up to 2560 nm that do (320, 640, 1280, 2240 and 2560 nm) and 4480,
+8960 and 17920 nm. From 4480 nm up a tile has at most 16 x 16 sites, 192 of
+them signal sites, short of the 308 needed before any SRAM, and 2560 nm holds the busiest region with 384 clear sites at the worst phase, so
+the working pitch is 2560 nm.
 
 .. table:: Pitch
 
-   ============================ ======== ====================================
-   item                         value    note
-   ============================ ======== ====================================
-   step                         320      lcm(64, 80) nm
-   bits in the busiest region   256      lane link 178, LSU link 76,
-                                         2 unregistered
-   sites needed with spare      308      256 x 1.2, rounded up
-   largest pitch that fits      2880     see the scan below
-   working pitch                2880     stacks A and B
-   CI stack pitch               1920     outside the rule, see "Floorplans
-                                         and bump plan"
-   clear sites, stack A slots   454      588 signal sites less 134 under the
-                                         committed SRAM slots
-   ============================ ======== ====================================
+   ============================= ======== ====================================
+   item                          value    note
+   ============================= ======== ====================================
+   step                          320      lcm(64, 80) nm
+   bits in the busiest region    256      lane link 178, LSU link 76,
+                                          2 unregistered
+   sites needed with spare       308      256 x 1.2, rounded up
+   smallest tile at 65%          71680    lane 5021 um2, side 70.9 um, on
+                                          the 1280 nm step
+   largest pitch in that tile    2560     28 x 28 sites, see the scan below
+   largest pitch at its own tile 2880     the pitch taken first, 80640 nm
+                                          tiles
+   working pitch                 2560     stacks A and B
+   CI stack pitch                1920     outside the rule, see "Floorplans
+                                          and bump plan"
+   clear sites, stack A slots    444      588 signal sites less 144 under the
+                                          committed SRAM slots
+   ============================= ======== ====================================
+
+The scan below gives each pitch its own tile, the smallest whole number of its
+supply periods that holds the lane at 65%, and counts the clear sites of the
+busiest region at the worst phase.
 
 .. table:: Pitch scan
 
@@ -885,20 +909,21 @@ a larger mating tolerance and fewer bumps.
    3200   76800      576     432      288     no
    ====== ========== ======= ======== ======= ======
 
-The rule gives 2880 nm with 80640 nm tiles. Stack A is frozen at that pitch,
-and stack B is laid out at it. 1920 nm, at which stack A was first frozen, is
-admissible, with 832 clear sites for the 308 needed, but the rule yields it
-only when the tiles are first rounded to 7680 nm, which is four of its own
-pitches, and that argument is circular. We found no other limit
-that excludes a coarser pitch. A side keeps more edge positions than the 304
-pins of the busiest side need, because the die top's M8 stripes thin out with
-the pitch. The mating tolerance grows with the pitch, and the supply ratio is
-a count of sites, so it does not change. The compute die grid estimate falls,
-because the M9 straps widen with the gap between pad columns. From 2560 nm
-the column gaps without a strap hold the die top's signal tracks on their
-own, so the straps fill their gaps. If the smallest tile were taken first and the largest pitch second, the rule
-would give 2560 nm with 71680 nm tiles, which is closer to the 65%
-utilization than the 80640 nm tiles are.
+If the largest pitch were taken first, the scan would give 2880 nm, whose own
+tile is 80640 nm because 71680 nm is not a whole number of its 11520 nm supply
+periods. That tile puts the lane at 50.2%, far below the request's 65%, and
+the request's figure is the one we keep. Taking the tile first costs 320 nm of
+pitch, so the mating tolerance is 1280 nm instead of 1440 nm and a tile holds
+the same 784 sites. 1920 nm also fits a 71680 nm tile by sites, but its supply
+period (7680 nm) does not divide it.
+
+A side keeps more edge positions than the 304 pins of the busiest side need,
+because the die top's M8 stripes thin out with the pitch. The mating
+tolerance grows with the pitch, and the supply ratio is a count of sites, so
+it does not change. The compute die grid estimate falls with a coarser pitch,
+because the M9 straps widen with the gap between pad columns, and it falls
+with a shorter tile. From 2560 nm the column gaps without a strap hold the
+die top's signal tracks on their own, so the straps fill their gaps.
 
 .. table:: Pitch against the rule
 
@@ -920,40 +945,35 @@ utilization than the 80640 nm tiles are.
    compute die grid estimate (mV)   47.1     18.8     21.4
    ================================ ======== ======== ========
 
-Stack A was first frozen at 1920 nm and has been frozen again at 2880 nm. The
-tiles and the ``lsu`` are now 80640 nm squares of 28 x 28 sites, and the
-memory die sits at (80640, 0). The lattice origin moved to (1440, 1440), and
-the supply period, which is also the repeat of the partition M7 straps, to
-11520 nm. The M7 track nearest a bump centre (tracks at x = 16 + 64k in every
-master frame) now lies 16 nm west of it instead of 16 nm east. The block flow
-therefore centres each M7 strap 320 nm west of that track at either pitch,
-which keeps 96 nm between the strap and the pin beside it. The compute die
-spans 140 columns, so the die flip still puts the memory die's VDD columns at
-3 mod 4 and its VSS columns at 1 mod 4 in the bank frame.
+Stacks A and B are laid out at 2560 nm with 71680 nm tiles of 28 x 28 sites.
+The ``lsu`` is 81920 nm wide in stack A and 92160 nm in stack B, and the
+stack A memory die sits at (81920, 0). The lattice origin is (1280, 1280),
+and the supply period, which is also the repeat of the partition M7 straps,
+is 10240 nm. The M7 track nearest a bump centre (tracks at x = 16 + 64k in
+every master frame) lies 16 nm east of it, as at 1920 nm. The block flow
+centres each M7 strap 320 nm west of that track at every pitch, which keeps
+96 nm between the strap and the pin beside it. The stack A compute die spans
+144 columns, so the die flip puts the memory die's VDD columns at 3 mod 4 and
+its VSS columns at 1 mod 4 in the bank frame.
 
-The SRAM slots of all three masters were set again by the same rules as
-before. The columns stand at the tile ends with their pins facing the core or
-a 4 um channel, and the bank's columns are stacked over the lane's under the
-bond map (W - u, v). Of the positions that keep the columns at the ends, the
-committed slots (x = 2.538 and 69.714 um, y = 23.76 um) leave the most clear
-sites, 454. Stack B has slots of its own, because the lane's east column
-lies in B's LSU link strip (see "Stack B offset"). Stack B keeps an offset of eight pitches (23040 nm), the
-largest of the 5 to 8 pitches that fit at this tile. The flows and their tests
-take the pitch from each stack's bump plan.
+The SRAM columns of stack A stand at the tile ends with their pins facing the
+core or a 4 um channel, and the bank's columns are stacked over the lane's
+under the bond map (W - u, v). Of the positions that keep the columns at the
+ends, the committed slots (x = 2.484 and 60.858 um, y = 14.85 um) leave the
+most clear sites, 444. Stack B has slots of its own, because its lane link
+strip ends 20.48 um short of the lane's east edge (see "Stack B offset"). The
+flows and their tests take the pitch from each stack's bump plan.
 
 The CI stack stays at 1920 nm with 30720 nm tiles (see "Floorplans and bump
-plan"). At 2880 nm its tiles would grow to 46080 nm, because 34560 nm leaves
-95 clear sites for the 105 needed, and the CI stack would get 2.25 times the
+plan"). At 2560 nm its tiles would grow to 40960 nm, because 30720 nm leaves
+95 clear sites for the 105 needed, and the CI stack would get 1.78 times the
 area per tile within the same time budget.
 
-The re-freeze invalidated every stack A figure that was measured on hardened
-blocks or routed dies at 1920 nm: the baseline and its three seeds, the
-planner runs, block sign-off, die equivalence, the drop analysis and the tree
-insertion of each master. All of them were made again on the new floorplans,
-and the clock arrival estimate below takes each master's tree from routed
-blocks with 80640 nm tiles. The power figure behind the grid design is still
-the one measured on the 76800 nm blocks. The transfer budgets and the edge
-capacity in "Pins", which the script recomputes, have moved with the tile.
+The tree insertion that the clock arrival estimate below takes for each
+master was measured on routed blocks with 80640 nm tiles, and the power
+figure behind the grid design on the 76800 nm blocks. Neither has been
+measured at 2560 nm. The transfer budgets and the edge capacity in "Pins",
+which the script recomputes, have moved with the tile.
 
 Supply pattern and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1011,16 +1031,16 @@ along the north and south edges of the compute die.
 * Compute die grid: one M9 strap per net every four pitches, in the gap east
   of each supply column. The column gaps are the die top's only way north or
   south, and 20 M9 tracks in every supply period are kept for its signals.
-  At 2880 nm the two gaps without a strap already hold 40 tracks, so each
-  strap fills its 1680 nm gap less the spacing and is 1600 nm wide. At
+  At 2560 nm the two gaps without a strap already hold 32 tracks, so each
+  strap fills its 1360 nm gap less the spacing and is 1280 nm wide. At
   1920 nm the same rule leaves one track free on either side of a 440 nm
-  strap. At 2880 nm that gives 0.356 x 11520 / 1600 = 2.56 ohm/sq, and an
-  80.64 um strip fed from both edges drops
-  J R H^2 / 8 = 1.03e-5 x 2.56 x 80.64^2 / 8 = 21.4 mV.
-* Bond: each VDD pad feeds 66.4 um2 (eight sites), 341 uA, through an assumed
+  strap. At 2560 nm that gives 0.356 x 10240 / 1280 = 2.85 ohm/sq, and a
+  71.68 um strip fed from both edges drops
+  J R H^2 / 8 = 1.03e-5 x 2.85 x 71.68^2 / 8 = 18.8 mV.
+* Bond: each VDD pad feeds 52.4 um2 (eight sites), 270 uA, through an assumed
   1 ohm of pad interface.
 * Memory die grid: the pads sit over the partitions' M7 supply straps, so the
-  drop is the V8 and V7 stack, (6.3 + 8.2) / 4 cuts = 3.6 ohm at 341 uA.
+  drop is the V8 and V7 stack, (6.3 + 8.2) / 4 cuts = 3.6 ohm at 270 uA.
 
 .. table:: IR drop shares
 
@@ -1028,19 +1048,19 @@ along the north and south edges of the compute die.
    level              share (mV)   estimate (mV)  check
    ================== ============ ============== =================================
    limit              35           --             5% of 700 mV
-   compute die grid   10           21.4           flow drop analysis, compute die
-   bond               1            0.34           not analysed, estimate only
-   memory die grid    4            1.24           flow drop analysis, memory die
+   compute die grid   10           18.8           flow drop analysis, compute die
+   bond               1            0.27           not analysed, estimate only
+   memory die grid    4            0.98           flow drop analysis, memory die
    partition grid     20           --             flow drop analysis, each master
    ================== ============ ============== =================================
 
 The shares add up to the limit along the memory die's path. The compute die's
 own path (compute die grid and lane grid) takes 30 mV of the 35. The compute
 die grid as estimated does not support the design figure, because it drops
-21.4 mV against its 10 mV share. The estimate is pessimistic over the lanes,
+18.8 mV against its 10 mV share. The estimate is pessimistic over the lanes,
 because it puts the design figure on both dies, while a lane and the bank
-above it draw 3.76 W/mm2 together. Even that measured current, without
-margin, drops 11.2 mV, although the ``lsu`` strip alone (8.4 mV) fits.
+above it draw 3.76 W/mm2 together. That measured current, without margin,
+drops 9.8 mV, just inside the share, and the ``lsu`` strip alone 7.4 mV.
 
 The estimate also leaves out the partitions' M7 straps, which carry part of
 the current north and south. At 1920 nm the drop analysis on the floorplans
@@ -1049,12 +1069,14 @@ partition, gave 26.8 mV on VDD and 29.0 mV on VSS, the most over the lanes
 (``lsu`` 21.9 mV). The same floorplan step and analysis also ran on a
 stand-in compute die whose tiles are blank apart from the partitions' M7
 straps (``make ir-standin``). At 1920 nm the stand-in gives the figures of
-the real blocks to 0.01 mV. At 2880 nm, with 1600 nm straps, it gives
-17.0 mV on VDD and 19.7 mV on VSS.
+the real blocks to 0.01 mV. At 2560 nm, with 1280 nm straps on 71680 nm
+tiles, it gives 14.2 mV on VDD and 16.6 mV on VSS (``make ir-standin
+STANDIN_PITCH=2560 STANDIN_TILE=71680`` on the stack A files of commit
+e6baaa5), against 17.0 and 19.7 mV at 2880 nm with 80640 nm tiles.
 
 The share cannot be met at the design figure at either pitch while the
 package feeds the die along its north and south edges only. On the 2880 nm
-stand-in, even straps in all four column gaps and M8 stripes that fill their
+stand-in with 80640 nm tiles, even straps in all four column gaps and M8 stripes that fill their
 row gaps drop 9.0 and 10.7 mV, and they leave the die top no M9 track to
 route north or south and no place for the clock entries. The M8 stripes stay
 320 nm wide. They run east and west, so wider ones do little for the drop
@@ -1067,7 +1089,7 @@ at most 3.9 mV of their 20 mV and the memory die grid and bond 0.2 mV of
 their 5 mV, so every path stays within 35 mV (at most 32.7 mV at 1920 nm).
 The compute die grid misses its share, but the limit holds.
 
-The memory die grid's share would still be met with one VDD pad in about 26 sites, so the working pattern of one VDD site in eight is far denser
+The memory die grid's share would still be met with one VDD pad in about 33 sites, so the working pattern of one VDD site in eight is far denser
 than the drop needs. It is kept, because the ratio was fixed before work
 started, every partition M7 supply strap column needs pads above it, and the
 site budget holds with it.
@@ -1081,8 +1103,8 @@ wide over lane k - 1 (for bank 0, over the ``lsu``). Each strip must hold its
 bits with 20% spare. The SRAM columns of lane and bank must therefore be placed
 in the lane link strip, clear of the d strip at the east end of each lane
 (lane frame x from W - d to W). The stack A slots do not allow this, because
-the lane's east column at x = 69.714 um lies in the strip from 57.6 to
-80.64 um, so stack B has slots of its own. An 80640 nm tile has 28 sites in a column. A supply column
+the lane's east column at x = 60.858 um lies in the strip from 51.2 to
+71.68 um, so stack B has slots of its own. A 71680 nm tile has 28 sites in a column. A supply column
 (0 or 2 mod 4) has 14 signal sites and every other column 28, and the strips
 are counted in whole columns from the ends:
 
@@ -1097,18 +1119,19 @@ are counted in whole columns from the ends:
                               216 sites plus 180 over SRAM, 396 in all,
                               19 columns hold 392 and 20 hold 420, so 20 of
                               28 columns stay
-   working offset    8        two supply periods, 23040 nm
+   working offset    8        two supply periods, 20480 nm
    ================= ======== =================================================
 
-We take d = 23040 nm for stack B. It is a whole number of supply periods, so
+We take d = 20480 nm for stack B. It is a whole number of supply periods, so
 the bank keeps the supply strap columns it has in stack A.
 
 Under the offset a lane point (u, v) meets the bank point (W - d - u, v), so
-the lane link strip is x = 0 to 57.6 um in both the lane frame and the bank
-frame. Stack B's SRAM columns all stand west of 55.1 um in their own frames:
-the lane's at x = 2.538 and 46.71 um, and the bank's and the ``lsu``'s at
-2.538, 14.904, 34.344 and 46.71 um, all at y = 23.76 um. The lane's two
-columns lie under two of the bank's, 8 nm apart because both keep to the
+the lane link strip is x = 0 to 51.2 um in both the lane frame and the bank
+frame. Stack B's SRAM columns all end west of 48.7 um in their own frames,
+clear of the pads of the strip's first column, which start at 51.88 um: the
+lane's at x = 2.484 and 40.338 um, and the bank's and the ``lsu``'s at
+2.484, 14.85, 27.972 and 40.338 um, all at y = 14.85 um. The lane's two
+columns lie under two of the bank's, 18 nm apart because both keep to the
 54 nm site grid. Counted as for stack A, the committed slots leave the strips
 the clear sites below, and the ``lsu``'s east strip, which carries bank 0's
 LSU link, stays clear as well.
@@ -1118,7 +1141,7 @@ LSU link, stays clear as well.
    ============== ======= ====== ===== ======
    strip          signal  lost   clear needed
    ============== ======= ====== ===== ======
-   lane link      420     134    286   216
+   lane link      420     144    276   216
    LSU link       168     0      168   92
    ============== ======= ====== ===== ======
 
@@ -1169,8 +1192,8 @@ middle of the compute die see the least die-top wire, but with the 440 nm
 wire the die-level part differs by less than 5 ps between partitions. Most
 of it is the package driver's delay on about 90 fF and the tree's growth
 with the ramp, both larger at the slow corner, and the ``lsu`` arrives last
-because its own tree is the slowest. The memory die's entry lies 17.3 ps
-(slow) and 14.5 ps (fast) behind the compute die's, which is the feed from
+because its own tree is the slowest. The memory die's entry lies 17.1 ps
+(slow) and 14.3 ps (fast) behind the compute die's, which is the feed from
 the compute die's entry to the bond site plus the 10 ps bond. Each file's
 uncertainty is 10 ps: with its own flow's figures, the worst error of a
 transfer's estimated skew against that flow's routed dies of the same run was
@@ -1184,22 +1207,22 @@ routed clock check of each later run is what bounds them.
    stack A          slow (ps)  fast (ps)
    ================ ========== ==========
    compute entry    0.0        0.0
-   u_lsu            214.3      136.0
-   u_lane0          177.8      111.7
-   u_lane1          174.6      108.4
-   u_lane2          177.8      111.7
-   u_lane3          179.3      113.1
-   memory entry     17.3       14.5
-   u_bank0          187.3      118.2
-   u_bank1          185.8      116.7
-   u_bank2          185.8      116.7
-   u_bank3          187.3      118.2
+   u_lsu            211.6      134.1
+   u_lane0          175.2      109.8
+   u_lane1          172.9      107.4
+   u_lane2          175.7      110.2
+   u_lane3          177.0      111.5
+   memory entry     17.1       14.3
+   u_bank0          185.8      117.3
+   u_bank1          184.6      116.0
+   u_bank2          184.6      116.0
+   u_bank3          185.8      117.3
    ================ ========== ==========
 
-As an example, the LSU link to bank 3 is launched at 214.3 ps with the compute
-die slow and captured at 17.3 + 118.2 = 135.5 ps with the memory die fast.
+As an example, the LSU link to bank 3 is launched at 211.6 ps with the compute
+die slow and captured at 17.1 + 117.3 = 134.4 ps with the memory die fast.
 That pair of corners is the worst of the four, so the transfer's allowance is
-78.8 + 15 ps rounded up to 94 ps. The allowance of every link follows. An LSU link
+77.2 + 15 ps rounded up to 93 ps. The allowance of every link follows. An LSU link
 is counted from ``u_lsu`` to the bank and a lane link from the bank to its
 lane.
 
@@ -1208,10 +1231,10 @@ lane.
    ============== ====== ====== ====== ====== ======
    link           bank 0 bank 1 bank 2 bank 3 bank 4
    ============== ====== ====== ====== ====== ======
-   A, LSU link    94     96     96     94     --
+   A, LSU link    93     94     94     93     --
    A, lane link   106    107    104    104    --
-   B, LSU link    104    105    108    105    104
-   B, lane link   95     97     94     94     94
+   B, LSU link    101    102    105    102    101
+   B, lane link   96     98     94     93     93
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
@@ -1226,8 +1249,8 @@ ps), which the die clock cannot change.
 
 Stack B's figures come from its committed placements and from the tree
 insertion of its own first routed blocks (``lsu`` 166.3 ps, lane 149.7 ps and
-bank 153.0 ps at the slow corner), so its LSU link allowances are 2 to 3 ps
-wider than with stack A's trees and its lane link allowances 12 ps narrower, because
+bank 153.0 ps at the slow corner), so its LSU link allowances are 2 ps
+wider than with stack A's trees and its lane link allowances 12 to 13 ps narrower, because
 its lane and bank trees are closer to each other. Stack B's uncertainty is
 15 ps, not 10: in its third planner run (ab47e0a) the banks arrived 7.8 to
 13.1 ps after this estimate at the slow corner, and the worst transfer
@@ -1245,25 +1268,26 @@ measured for that stack. ``make spec-check`` runs the estimate on the
 committed files and compares both tables above.
 
 The split of one period (1250 ps) for typical paths follows, with the bond
-delay and the path's own skew allowance taken off first (A = 1250 - 10 - 94 =
-1146 ps for the far LSU link of stack A). Lengths are estimated from tile
-centres. The far LSU link of stack A runs from the ``lsu`` centre (40.32 um)
-across three lanes (241.92 um) to the middle of lane 3 (40.32 um), plus a
-quarter tile (20.16 um) across the row, 343 um in all. With three lanes
+delay and the path's own skew allowance taken off first (A = 1250 - 10 - 93 =
+1147 ps for the far LSU link of stack A). Lengths are estimated from tile
+centres. The far LSU link of stack A runs from the ``lsu`` centre (40.96 um)
+across three lanes (215.04 um) to the middle of lane 3 (35.84 um), plus a
+quarter tile (17.92 um) across the row, 310 um in all. With three lanes
 crossed, the pass-through from the bond pin to lane 3's edge and no port
-buffers it needs 100 + 343 + 4 x 30 = 563 ps at the slow corner, which is
+buffers it needs 100 + 310 + 4 x 30 = 530 ps at the slow corner, which is
 less than the 600 ps first estimated with a port buffer at every boundary.
-In stack B the bond strip of bank 4 is the east 23.04 um of lane 3, and its
-middle lies 69.12 um into the lane, which makes the path 372 um and 592 ps.
-On both far links the capture side's data-path estimate is its 40 ps of wire,
+In stack B the ``lsu`` centre lies 46.08 um from its west edge and the bond
+strip of bank 4 is the east 20.48 um of lane 3, whose middle lies 61.44 um
+into the lane, which makes the path 340 um and 560 ps.
+On both far links the capture side's data-path estimate is its 36 ps of wire,
 so it takes 7 ps of the hold need in both stacks, and the
 launch side's register and long route cover the rest without buffers.
 
 A lane link is shown at the bank with the largest allowance in its stack. On
 each die the register lies a quarter tile from the bond site in x and in y,
-40 um of wire, so both sides have the same estimate of 140 ps. The setup time
-splits evenly, and the hold need splits by the data-path estimates, 140 to
-40 ps. Because a master takes the worst share over its instances, the figures
+36 um of wire, so both sides have the same estimate of 136 ps. The setup time
+splits evenly, and the hold need splits by the data-path estimates, 136 to
+36 ps. Because a master takes the worst share over its instances, the figures
 of bank 1 would set the lane link ports of every lane and bank of stack A if
 all lane links had these estimates.
 
@@ -1272,10 +1296,10 @@ all lane links had these estimates.
    =========================== =========== =========== ====== ============= ============== ============ =============
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
-   A, LSU to bank 3            563         140         94     917           229            107          7
-   B, LSU to bank 4            592         140         104    918           218            117          7
-   A, bank 1 to lane 1         140         140         107    566           567            99           28
-   B, bank 1 to lane 1         140         140         97     571           572            91           26
+   A, LSU to bank 3            530         136         93     912           235            106          7
+   B, LSU to bank 4            560         136         101    916           223            114          7
+   A, bank 1 to lane 1         136         136         107    566           567            101          26
+   B, bank 1 to lane 1         136         136         98     571           571            94           24
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface

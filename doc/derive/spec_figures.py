@@ -49,7 +49,7 @@ PERIOD_PS = 1250
 LANE_SLACK_1000_PS = -118.5        # lane after placement at 1000 ps, ABC delay script
 SUPPLY_PERIOD = 4
 SUPPLY_SITES = {(0, 0): "VDD", (0, 3): "VDD", (2, 1): "VSS", (2, 2): "VSS"}
-WORKING_PITCH_NM = 2880
+WORKING_PITCH_NM = 2560
 # The CI stack is a reduced case outside the pitch rule and keeps 1920 nm.
 CI_PITCH_NM = 1920
 PAD_NM = 1200
@@ -283,6 +283,21 @@ def pitch_scan():
     return rows
 
 
+def smallest_tile(config):
+    # Smallest tile on the pitch step that holds the larger of lane and bank
+    # at the utilization, whatever the pitch
+    step = SUPPLY_PERIOD * lcm(M7_PITCH_NM, M8_M9_PITCH_NM)
+    areas = [master_area(config, name) for name in ("lane", "bank")]
+    return round_up(math.sqrt(max(areas) / UTILIZATION) * 1000, step)
+
+
+def rule_pitch(scan, tile):
+    # Largest admissible pitch whose supply period divides the tile
+    fitting = [row[0] for row in scan if row[6] and tile % (SUPPLY_PERIOD * row[0]) == 0
+               and row[1] == tile]
+    return fitting[-1] if fitting else 0
+
+
 def edge_positions(pitch, side):
     # West or east side, positions counted from the middle, less those near
     # the die top's M8 stripes, which lie on every second gap between rows
@@ -473,14 +488,15 @@ def split(launch, capture, period, bond, skew, hold_margin, register):
     return available, launch_share, available - launch_share, launch_hold, hold - launch_hold
 
 
-def path_examples(height, lsu_width, offset_nm, t, skews):
+def path_examples(height, lsu_widths, offset_nm, t, skews):
     tile = height / 1000
     examples = []
 
     # far LSU links: lsu centre to its east edge, three lanes crossed, then to
     # the bond site in the fourth lane (its middle in A, its east strip in B)
     strip = offset_nm / 1000
-    for stack, bank, last_lane in (("A", 3, tile / 2), ("B", 4, tile - strip / 2)):
+    for stack, bank, last_lane, lsu_width in (("A", 3, tile / 2, lsu_widths[0]),
+                                              ("B", 4, tile - strip / 2, lsu_widths[1])):
         length = lsu_width / 1000 / 2 + 3 * tile + last_lane + tile / 4
         # three lanes crossed and the pass-through from the bond pin to the
         # edge of the fourth
@@ -543,6 +559,8 @@ def figures(cases):
     feasible = [row for row in scan if row[6]]
     f["pitch_lcm_nm"] = lcm(M7_PITCH_NM, M8_M9_PITCH_NM)
     f["largest_pitch_nm"] = feasible[-1][0] if feasible else 0
+    f["smallest_tile_nm"] = smallest_tile("full")
+    f["rule_pitch_nm"] = rule_pitch(scan, f["smallest_tile_nm"])
     f["scan"] = scan
     f["tiles"] = {config: tile_sizes(config, PITCHES[config]) for config in CONFIGS}
     full = f["tiles"]["full"]
@@ -554,7 +572,8 @@ def figures(cases):
     f["offset"] = offset_bound(WORKING_PITCH_NM, full["side"])
     f["offset_nm"] = WORKING_OFFSET_PITCHES * WORKING_PITCH_NM
     f["arrivals"], f["skews"] = clock_figures(cases, f["tiles"], f["offset_nm"])
-    f["paths"] = path_examples(full["side"], full["lsu_width"], f["offset_nm"], f["timing"], f["skews"])
+    f["paths"] = path_examples(full["side"], (full["lsu_width"], full["lsu_width_b"]), f["offset_nm"],
+                               f["timing"], f["skews"])
     f["cases"] = {pitch: pitch_case(pitch) for pitch in COMPARED_PITCHES_NM}
     f["package"] = package_figures(PERIOD_PS, HOST_SKEW_PS)
     return f
@@ -568,7 +587,9 @@ def report(f):
     for row in f["scan"]:
         if 1280 <= row[0] <= 3200:
             print("%5d %6d %6d %6d %5d %4d %s" % row)
-    print("largest pitch that fits: %d nm" % f["largest_pitch_nm"])
+    print("largest pitch that fits at its own tile: %d nm" % f["largest_pitch_nm"])
+    print("smallest tile at %d%%: %d nm, largest pitch that fits it: %d nm" % (
+        round(100 * UTILIZATION), f["smallest_tile_nm"], f["rule_pitch_nm"]))
     for config, tile in f["tiles"].items():
         for name, value in tile["areas"].items():
             print("%s area %s: %.1f um2, at 65%%: %.1f um2, side %.2f um" % (
@@ -696,7 +717,9 @@ def check_document(path, f, checker):
     ir = f["ir"]
     wanted = [
         ("Pitch", "step", "value", f["pitch_lcm_nm"], 0),
-        ("Pitch", "largest pitch that fits", "value", f["largest_pitch_nm"], 0),
+        ("Pitch", "smallest tile at 65%", "value", f["smallest_tile_nm"], 0),
+        ("Pitch", "largest pitch in that tile", "value", f["rule_pitch_nm"], 0),
+        ("Pitch", "largest pitch at its own tile", "value", f["largest_pitch_nm"], 0),
         ("Pitch", "working pitch", "value", WORKING_PITCH_NM, 0),
         ("Pitch", "CI stack pitch", "value", CI_PITCH_NM, 0),
         ("Pitch", "bits in the busiest region", "value", f["bits_with_check"], 0),
@@ -783,11 +806,12 @@ def check_document(path, f, checker):
 
     side = f["tiles"]["full"]["side"]
     lsu_width = f["tiles"]["full"]["lsu_width"]
+    lsu_width_b = f["tiles"]["full"]["lsu_width_b"]
     small = f["tiles"]["reduced"]["side"]
     small_lsu = f["tiles"]["reduced"]["lsu_width"]
     floorplans = {
         "A": ([lsu_width + 4 * side, side], [4 * side, side], [lsu_width, 0]),
-        "B": ([lsu_width + 5 * side, side], [5 * side, side], [lsu_width - f["offset_nm"], 0]),
+        "B": ([lsu_width_b + 5 * side, side], [5 * side, side], [lsu_width_b - f["offset_nm"], 0]),
         "CI": ([small_lsu + 2 * small, small], [2 * small, small], [small_lsu, 0]),
     }
     for stack, (compute, memory, loc) in floorplans.items():
@@ -878,7 +902,7 @@ def check_cases(root, f, checker, spec_path):
 
     for stack, config, lanes in (("stack_a", "full", 4), ("stack_b", "full", 5), ("stack_ci", "reduced", 2)):
         side = tiles[config]["side"]
-        lsu_width = tiles[config]["lsu_width"]
+        lsu_width = tiles[config]["lsu_width_b" if stack == "stack_b" else "lsu_width"]
         sizes = {"compute": [lsu_width + lanes * side, side], "memory": [lanes * side, side]}
         loc = [lsu_width - (f["offset_nm"] if stack == "stack_b" else 0), 0]
         folder = os.path.join(root, stack)

@@ -1,4 +1,4 @@
-# Blank block on a 2880 nm lattice with the stack A lane's M7 supply straps
+# Blank block on a 2880 nm lattice with a lane's M7 supply straps at that pitch
 set case [file normalize [file join [file dirname [info script]] ../../../tests/cases/block_pitch]]
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef

@@ -247,8 +247,8 @@ with the intended clock, derates, limits, drivers, loads and budgets.
 of 320 nm, and a pitch other than the one the block was built at fails its
 strap columns. The rules of a pitch whose track lies west of the bump centre
 (2880 nm) are tested on a blank block
-(`tests/cases/block_pitch`) with the stack A lane's straps, where every grid
-pin must lie on the track 16 nm west of its bump centre.
+(`tests/cases/block_pitch`) with a lane's straps at that pitch, where every
+grid pin must lie on the track 16 nm west of its bump centre.
 
 The feedthrough keep is run on a netlist whose buffers carry names close to
 `u_ft_N` (`tests/cases/keep_feedthroughs`), where exactly the `u_ft_N`
