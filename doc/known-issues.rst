@@ -43,6 +43,11 @@ At floorplan the lane fills 66% of its core and the ``lsu`` 64%, while the
 bank fills 61%, because it shares the lane's tile and has fewer cells. The
 bank's 61% is the figure furthest from the request's 65%.
 
+Stack B's lane link strip counts its SRAMs at their best lattice phase, while
+stack A's busiest region counts them at the worst. At the worst phase the
+strip would be two sites short at 2560 nm, and the rule would give 2240 nm.
+The committed slots leave the strip 276 clear sites for the 218 it needs.
+
 Synthesized cell counts differ from the request's sizes. With the stock
 synthesis the stacks have 124,050 (A) and 154,440 (B) cells against about
 126,000 and 153,000. The block flow maps the lane for delay, which gives it
@@ -191,6 +196,22 @@ bug is run on the full-size stack.
 
 No netlist has been simulated, no clock skew between the dies has been
 simulated, and both resets have not been asserted at once in the testbench.
+
+The SRAM input check counts a change in the same time step as a rising clock
+edge as made at the edge, so an asynchronous change exactly on an edge would
+pass it. The testbench asserts the resets on pending SRAM writes at five
+phases (1, 250, 600, 800 and 900 ps after an edge) but not at the falling
+edge, where the reset would race the word clear that ``sram_1rw`` makes in
+simulation.
+
+The logic behind the SRAMs is cleared at the second clock edge after a reset
+asserts, so for one cycle it runs on with its bond outputs already low. A
+command that the host offers in that cycle can be written into the ``lsu``
+queue and is then lost with the queue at the clear. The release takes one
+cycle more than with an asynchronous clear.
+
+The gate-level power flow compiles ``sram_1rw.sv`` for its SRAM check package
+and has not been run since.
 
 Planner chain
 -------------
