@@ -206,8 +206,9 @@ simulation.
 
 The logic behind the SRAMs is cleared at the second clock edge after a reset
 asserts, so for one cycle it runs on with its bond outputs already low. A
-command that the host offers in that cycle can be written into the ``lsu``
-queue and is then lost with the queue at the clear. The release takes one
+command that the host offers in that cycle is written into the ``lsu`` queue
+although ``host_cmd_ready`` is low, and the clear then drops it, so the host
+still holds it. The release takes one
 cycle more than with an asynchronous clear.
 
 The gate-level power flow compiles ``sram_1rw.sv`` for its SRAM check package
