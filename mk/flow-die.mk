@@ -53,7 +53,10 @@ clock-check-b:
 	$(MAKE) --no-print-directory clock-check STACK=stack_b
 
 baseline: baseline-plan baseline-blocks die-tops
-# A stack may stop the baseline's die-top router early (BASELINE_DIE_DROUTE_END_ITER in its flow.mk).
+# The baseline's die-top router stops after 20 passes, and a stack may set
+# another limit in its flow.mk. At 2560 nm the baseline's compute die top of
+# stack A still had 4981 markers after five passes, about five minutes each.
+BASELINE_DIE_DROUTE_END_ITER ?= 20
 baseline: DIE_DROUTE_END_ITER = $(BASELINE_DIE_DROUTE_END_ITER)
 
 # Each flow's clock estimate takes the tree insertion of its own blocks: the
