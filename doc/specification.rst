@@ -1252,8 +1252,8 @@ lane.
    ============== ====== ====== ====== ====== ======
    A, LSU link    93     94     94     93     --
    A, lane link   106    107    104    104    --
-   B, LSU link    101    102    105    102    101
-   B, lane link   96     98     94     93     93
+   B, LSU link    97     96     99     96     97
+   B, lane link   120    122    118    118    118
    CI, LSU link   77     77     --     --     --
    CI, lane link  78     77     --     --     --
    ============== ====== ====== ====== ====== ======
@@ -1267,10 +1267,12 @@ difference between the corners (bank slow 151.5 ps against lane fast 84.7
 ps), which the die clock cannot change.
 
 Stack B's figures come from its committed placements and from the tree
-insertion of its own first routed blocks (``lsu`` 166.3 ps, lane 149.7 ps and
-bank 153.0 ps at the slow corner), so its LSU link allowances are 2 ps
-wider than with stack A's trees and its lane link allowances 12 to 13 ps narrower, because
-its lane and bank trees are closer to each other. Stack B's uncertainty is
+insertion of the planner's blocks of its first run at 2560 nm (``lsu`` 176.2
+ps, lane 148.3 ps and bank 175.7 ps at the slow corner). That run took the
+insertion measured on the 80640 nm blocks (bank 153.0 ps), its banks' trees
+came about 30 ps after the estimate, and its routed clock check failed by
+20.4 ps. With the bank's tree 27 ps longer than the lane's, stack B's lane
+link allowances are 11 to 18 ps wider than stack A's. Stack B's uncertainty is
 15 ps, not 10: in its third planner run (ab47e0a) the banks arrived 7.8 to
 13.1 ps after this estimate at the slow corner, and the worst transfer
 (``d2d_lane2_bank_ready``, 89 ps allowed) saw 91.6 ps, 12.6 to 13.6 ps
@@ -1316,9 +1318,9 @@ all lane links had these estimates.
    path                        launch e    capture e   skew   launch share  capture share  launch hold  capture hold
    =========================== =========== =========== ====== ============= ============== ============ =============
    A, LSU to bank 3            530         136         93     912           235            106          7
-   B, LSU to bank 4            560         136         101    916           223            114          7
+   B, LSU to bank 4            560         136         97     919           224            110          7
    A, bank 1 to lane 1         136         136         107    566           567            101          26
-   B, bank 1 to lane 1         136         136         98     571           571            94           24
+   B, bank 1 to lane 1         136         136         122    559           559            113          29
    =========================== =========== =========== ====== ============= ============== ============ =============
 
 Package interface
