@@ -33,10 +33,13 @@ lane at 65% utilization and then the largest multiple of 320 nm in that tile
 at which the busiest bond region holds its links with check bits and 20%
 spare. It gives 2560 nm with 71680 nm tiles, and stacks A and B are frozen at
 that pitch, with 444 clear sites under stack A's SRAM slots for the 309 that
-region needs. Every release figure of stacks A and B was measured on the
-80640 nm tiles of the 2880 nm freeze and has not been made again at 2560 nm,
-and the clock estimate still takes its tree figures from those blocks. The
-power figure behind the grid design comes from the 1920 nm freeze.
+region needs. The release 2.0 figures of stacks A and B were measured on
+the 80640 nm tiles of the 2880 nm freeze and on the RTL before its two mends.
+Of the arrangements at 2560 nm only stack A before the drop has been laid out
+in both flows so far (see "Current design at 2560 nm"). Stack A's clock
+estimate still takes its tree figures from the 80640 nm blocks, and stack
+B's from its first planner run at 2560 nm. The power figure behind the grid
+design comes from the 1920 nm freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
 At floorplan the lane fills 66% of its core and the ``lsu`` 64%, while the
@@ -303,6 +306,62 @@ as equivalent. Of the lines left in the area, two would not build and one
 more is a comment. ``tests/mutants/run.py`` does not pass
 ``PLANTESTS_PYTHON`` to make, so outside CI the Python with pytest must come
 first on PATH.
+
+Current design at 2560 nm
+-------------------------
+
+Every arrangement has to be laid out again on the mended RTL at 2560 nm.
+Stack A before the drop has been, in both flows (run record "Stacks A and B
+on the mended RTL at 2560 nm"), and stack B before the drop only in part.
+Neither stack has been laid out after the drop, and no rerun noise of the
+banks, no planner rerun noise and no planner IR analysis has been measured on
+the current design.
+
+Stack A's compute die internal setup is 24.3 ps behind the baseline's
+reference run (+211.7 against +236.0 ps at the slow corner) and its memory
+die's 4.0 ps behind (+421.0 against +425.0 ps). The baseline's lane rebuilt
+at four other uncertainties (``make noise-a``) gave 235.1 to 251.9 ps, so the
+compute die misses by 23.4 ps under the lowest of five runs, about as far as
+it did at 80640 nm (the lane cost of the planner's pass-throughs, see "Stack
+A runs"). The memory die has no
+rerun spread on this design, so by the judging rule its setup is missed
+until one is measured. Both internal hold figures are ahead of the
+baseline's.
+
+Stack A's planner passes the routed clock check with only 0.3 ps to spare.
+Its banks' trees came 14 to 15 ps after the estimate, which still takes the
+tree insertion measured on the 80640 nm blocks. The baseline's own clock
+check fails on the same design (324 transfers, worst by 23.9 ps), because
+its trees also moved from the figures in ``clock_trees.baseline.json``.
+
+The planner's hardened ``lsu`` and ``bank`` of the stack A run were lost
+after their figures were taken. A comparison rerun in the same clone, after
+documents and stack B's files had changed there, redid the masters'
+floorplans, and that step removes each master's block folder. So the
+planner's die-top sign-off, its IR analysis and its bank point proofs were
+not run on this design. The chain removes a hardened block whenever the
+floorplan inputs of its master change, which includes any edit under
+``flow/block``, comments and the README too.
+
+The baseline's die tops of stack A stop at the 20-pass limit with 48 and 2
+router markers, and fail die-top sign-off's layout check on them.
+
+Stack B's first planner run at 2560 nm (2403612) failed the routed clock
+check by 20.4 ps on 810 of 1190 transfers, because its banks' trees came about
+30 ps after an estimate that took the 80640 nm blocks' insertion. With the
+insertion measured on that run's blocks the second run (c2d34bb) passes it,
+with 0.1 ps to spare on ``d2d_lane2_bank_ready``. A margin that thin leaves no
+room for the trees to move between builds, as they have by up to 14.4 ps
+before.
+
+Stack B's baseline on the current design has blocks but no routed dies. Its
+compute die top reached three router passes (11624 markers) in an hour
+beside the other runs and was stopped, so its flat STA, clock check, length
+and comparisons, its block sign-off and its die equivalence were not run, and
+stack B's internal and length bars are not judged on the current design.
+Its ``lane_ft`` misses setup in its own final report (-24.2 ps).
+
+Stack B's planner ``bank`` meets hold in its own final report by 0.6 ps.
 
 Stack B and the netlist drop
 ----------------------------

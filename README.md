@@ -83,7 +83,79 @@ run, with each stage's exit status in `build/release-status-drop-a.txt` or
 `-drop-b.txt`), and `make rebuild-all`, which rebuilds every result of both
 stacks from the committed files.
 
-## Release 2.0
+## Current design: mended RTL at 2560 nm
+
+Since release 2.0 the test stack RTL has two mends, and stacks A and B are
+frozen again at a 2560 nm pitch with 71680 nm tiles.
+
+- A poisoned lane result carries a poison flag inside its SECDED-protected
+  write word, so one more flip on the bond can no longer make it pass as
+  clean. With check bits the `wr_data` word is 77 bits and the lane link 179.
+- Every input of the bank stores, the lane register files and the `lsu`
+  queue SRAM changes only at a clock edge when either reset asserts, because
+  the logic behind them is cleared at an edge by a third flop of the reset
+  synchronizer.
+- The tiles are the smallest that hold the lane at 65% utilization, as the
+  request asks. At floorplan the `lsu` fills 64% of its core, the lane 66% and the bank 61%.
+  Routed, stack A's blocks stand at 70%, 71% and 65% (instance utilization
+  of the planner's blocks, run below).
+
+Both mends have testbench tests that failed before them and pass after (run
+record "Poisoned lane results and SRAM inputs at a reset assertion"). Every
+arrangement has to be laid out again on this RTL. Stack A before the drop
+has been, in both flows. Stack B before the drop has a planner run that meets every bar it can judge
+alone, and baseline blocks without routed dies, so its comparisons are open.
+Neither stack has been laid out after the drop. Release 2.0's figures further
+down are of the earlier RTL and the 80640 nm tiles, and do not describe the
+current design.
+
+### Runs behind the figures
+
+| arrangement | planner | baseline |
+|---|---|---|
+| stack A | `make release-a` at 28e952a, its planner part (run record "Stacks A and B on the mended RTL at 2560 nm") | the same target's baseline blocks; its die tops routed again at 8b8a2db with the 20-pass limit, then `sta-a`, `clock-check-a`, `length-a`, `check-driven`, block sign-off, die equivalence, the bank's point proofs, and `make noise-a` (same record) |
+| stack B | `make planner-b NUM_CORES=6` at c2d34bb, with the tree insertion measured on the planner's blocks of `make release-b` at 2403612, whose routed clock check had failed by 20.4 ps; block sign-off and die equivalence in the same clone (same record) | `make release-b` at 2403612: blocks only, its die-top route stopped after three passes |
+
+### Bars of the request on the current design
+
+| bar | arrangement | baseline | planner | state |
+|---|---|---|---|---|
+| every bump mates (`d2dcheck`, `read_3dbx`, `check_3dblox`) | A | mates by construction | 1738 of 1738 matched, 3476 compared, 0 differing, 0 markers | met |
+| | B | mates by construction | 2172 of 2172 matched, 4344 compared, 0 differing, 0 markers | met |
+| bump over pin on the routed blocks and dies | A | not measured | 3641 of 3641 before and after routing | met |
+| | B | not measured | 4269 of 4269 before and after routing | met |
+| every bump-to-register path meets setup and hold, slow and fast, 5% derate | A | compute slow: 196 of 952 bond ports fail (setup -472.4 ps), compute fast: 1 (-0.4 ps); memory met | flat STA: 0 of 952 fail on either die at either corner (worst memory slow setup +36.0, memory fast hold +15.7 ps) | met at die level and at block sign-off |
+| | B | not measured, no routed dies | flat STA: 0 of 1190 fail on either die at either corner (worst memory slow setup +36.5, memory fast hold +15.7 ps) | met at die level and at block sign-off |
+| routed clock check | A | fails, 324 transfers over the allowance, worst by 23.9 ps | pass, 0.3 ps to spare (`d2d_lane2_bank_ready`, 104 allowed, 103.7 routed) | met |
+| | B | not measured | pass, 0.1 ps to spare (`d2d_lane2_bank_ready`, 118 allowed, 117.9 routed) | met |
+| every block judged by `signoff` in a fresh process | A | every block passes its 19 checks | every block passes its 19 checks (worst: `lsu` slow setup +8.9, `bank` fast hold +5.4 ps) | met |
+| | B | not run | every block passes its 19 checks (worst: `lane_ft` slow setup +12.7, `bank` fast hold +1.9 ps) | met |
+| both dies equal their RTL, no undriven partition input | A | both dies equal, planted swap and drop refused; the bank's 3 undecided points proved; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
+| | B | not run | both dies equal, planted swap and drop refused; 0 undriven | met |
+| internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | A | compute +236.0 / +19.9, memory +425.0 / +20.8 (setup slow / hold fast), TNS 0; die tops 48 and 2 markers after 20 passes | compute +211.7 / +26.2, memory +421.0 / +24.1, TNS 0; die tops 0 DRC | compute setup 23.4 ps under the lowest of five baseline runs (235.1 to 251.9 ps, `make noise-a`): missed; compute hold above the lowest (18.8 to 22.2 ps): met; memory setup 4.0 ps behind the reference run with no rerun spread measured: missed; memory hold and DRC: met |
+| | B | blocks only (own reports below) | compute +236.8 / +20.3, memory +323.2 / +22.7, TNS 0; die tops 0 DRC | not judged: no routed baseline dies |
+| interface routed length at least 15% below the baseline | A | 235,422 um | 91,090.2 um, 61.3% below | met |
+| | B | not measured | 118,636.8 um | not judged: no routed baseline dies |
+
+Blocks, from their own final reports (setup at slow, hold at fast): stack A
+planner `lsu` +8.8 / +17.6 ps, `lane_ft` +11.5 / +12.1, `bank` +17.1 / +4.6,
+baseline `lsu` +126.9 / +17.8, `lane_ft` +15.1 / +17.0, `bank` +127.2 /
++13.6 (28e952a); stack B planner `lsu` +12.3 / +10.0, `lane_ft` +12.7 / +13.0,
+`bank` +16.6 / +0.6 (c2d34bb), baseline `lsu` +91.7 / +13.6, `lane_ft`
+-24.2 / +14.0, `bank` +128.7 / +13.4 (2403612). Stack B's baseline lane
+misses setup in its own report.
+
+On stack A the baseline's IR analysis (`make ir-a`) passes every path but
+the compute die grid (13.0 / 15.2 mV of 10 with OpenSTA power, VDD / VSS),
+the known miss. The planner's IR, the planner's die-top sign-off and its
+bank point proofs were not measured: a comparison rerun in the same clone,
+after documents and stack B's files had changed, floorplanned the masters
+again and that step removed the planner's hardened `lsu` and `bank` before
+it was stopped. Every planner figure above was taken before that. The
+baseline's die-top sign-off fails layout on its router markers and the
+memory die's timing on slack.
+
+## Release 2.0 (earlier RTL, 80640 nm tiles)
 
 Release 2.0 adds stack B (eleven instances, the memory die eight pitches
 west) and the netlist drop that adds SECDED check bits to every lane link,
@@ -333,30 +405,26 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 040d752 with an empty
-HOME on an otherwise idle machine: 15 of 15 targets in 15 minutes 56
-seconds, with `make ci-stack` (945 s) setting the pace and `make mutants`
-(676 s, 10 rows judged and all caught) beside it. At eef3e86, the last
-change to tested code before it, it took 15 minutes 44 seconds. At 2a9aed6 it took 15
-minutes 38 seconds (the first ten beside block sign-off of three blocks) and
-at 55d0c6d 15 minutes 12 seconds (beside that sign-off and two die
-equivalence runs). Earlier, on an idle machine, 11eb2cb took 14 minutes 36
-seconds and af9103b 15 minutes 9 seconds; fd8bc77 took 34 minutes 4 seconds
-beside full-size runs that held all 15 cores. Later commits change
-documents and run records, and add `flow/sta/dump_cells.tcl` and
-`flow/sta/lane_cells.py`, which no test runs.
+`bash .ci/run` passed on a clean clone of commit 19a55b9 with an empty HOME:
+15 of 15 targets in 17 minutes 35 seconds, beside full-size runs that held
+most of the machine, with `make ci-stack` (1047 s) setting the pace and
+`make mutants` (599 s, 10 rows judged and all caught) beside it. At c2d34bb
+it failed `make spec-check` on 19 of stack B's derived figures after stack
+B's tree file changed, which 19a55b9 mends. Later commits change documents
+and run records. On an idle machine, 040d752 took 15 minutes 56 seconds.
 
 ### Parts
 
 | part | state |
 |---|---|
 | specification, data formats, design review table, user guide | written; `make spec-check` recomputes every derived figure |
-| test stack RTL, testbench with reference model | written; A, B and CI configurations pass, with and without check bits |
+| test stack RTL, testbench with reference model | written, with the poison flag and the edge-cleared SRAM inputs; A, B and CI configurations pass, with and without check bits, and the SRAM input check passes at every SRAM |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
-| stack A baseline and planner run | release 1.3, the 2.0 planner at 8a1f18a and the baseline rebuilt at 894126e: every bar that one run judges met at die and block level; compute die internal setup 4.4 ps and hold 0.8 ps under the lowest of the baseline's five runs, every planner lane run below every baseline run on setup; the compute die grid misses its share |
+| stack A baseline and planner run, release 2.0 | release 1.3, the 2.0 planner at 8a1f18a and the baseline rebuilt at 894126e: every bar that one run judges met at die and block level; compute die internal setup 4.4 ps and hold 0.8 ps under the lowest of the baseline's five runs, every planner lane run below every baseline run on setup; the compute die grid misses its share |
+| current design at 2560 nm | stack A laid out in both flows: every bar met but the internal setup of both dies (compute 23.4 ps under the lowest of five baseline runs, memory 4.0 ps behind the baseline's one run); stack B's planner meets every bar it can judge alone, its baseline has no routed dies; neither stack laid out after the drop |
 | static IR drop | built; the compute die grid misses its share on both runs, every path meets 35 mV at the design figure |
-| stack B | frozen, baseline rebuilt at c1a625d and at 894126e, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup and hold (38.2 and 2.4 ps under the lowest of the 894126e baseline's five runs) |
-| netlist drop | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B); stack A's compute die meets its internal bar by 0.6 ps over the drop baseline's five runs |
+| stack B, release 2.0 | frozen, baseline rebuilt at c1a625d and at 894126e, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup and hold (38.2 and 2.4 ps under the lowest of the 894126e baseline's five runs) |
+| netlist drop, release 2.0 | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B); stack A's compute die meets its internal bar by 0.6 ps over the drop baseline's five runs |
 
 Everything that is missed, failing, unbuilt or weak is in
 `doc/known-issues.rst`.

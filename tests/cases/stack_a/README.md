@@ -120,7 +120,7 @@ bump centre.
 ## Freeze
 
 The baseline runs on this arrangement, so its inputs are frozen: the RTL in
-`tests/cases/stack/rtl` as of commit 3545d4b, the placements, bump plan,
+`tests/cases/stack/rtl` as of commit eddcff1 (with the poison flag and the edge-cleared SRAM inputs), the placements, bump plan,
 `flow.mk` and SRAM slots in this folder, and the block flow in `flow/block`
 and `flow/common`. A change to any of them invalidates the baseline figures
 and needs the baseline run again. Stack A is frozen at 2560 nm with 71680 nm
