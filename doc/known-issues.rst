@@ -321,10 +321,10 @@ Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
 die's 4.0 ps behind (+421.0 against +425.0 ps). The baseline's lane rebuilt
 at four other uncertainties (``make noise-a``) gave 235.1 to 251.9 ps, so the
-compute die misses by 23.4 ps under the lowest of five runs, about as far as
-it did at 80640 nm (the lane cost of the planner's pass-throughs, see "Stack
-A runs"). The memory die has no
-rerun spread on this design, so by the judging rule its setup is missed
+compute die misses by 23.4 ps under the lowest of five runs, against 4.4 ps
+at 80640 nm. There the cost was traced to the repeaters of the pass-throughs
+that cross the planner's lane (see "Stack A runs"). On the current design
+the cause has not been measured. The memory die has no rerun spread on this design, so by the judging rule its setup is missed
 until one is measured. Both internal hold figures are ahead of the
 baseline's.
 

@@ -78,8 +78,8 @@ compute internal_hold_wns_ps 19.9 19.2 18.8 22.2 21.4 3.4
 ```
 
 So the planner's compute die setup (+211.7 ps) is 23.4 ps under the lowest
-of the five baseline runs, about where it was at 80640 nm, and its hold is
-above them. The memory die's setup is 4.0 ps behind the baseline's reference
+of the five baseline runs (4.4 ps under at 80640 nm), and its hold is above
+them. Its cause was not read from the paths of this run. The memory die's setup is 4.0 ps behind the baseline's reference
 run, and no bank was rebuilt for a spread.
 
 Routed lanes of stack A, planner (left) and baseline (right), from each
