@@ -324,7 +324,9 @@ at four other uncertainties (``make noise-a``) gave 235.1 to 251.9 ps, so the
 compute die misses by 23.4 ps under the lowest of five runs, against 4.4 ps
 at 80640 nm. There the cost was traced to the repeaters of the pass-throughs
 that cross the planner's lane (see "Stack A runs"). On the current design
-the cause has not been measured. The memory die has no rerun spread on this design, so by the judging rule its setup is missed
+the worst path of both flows is again the lane's register file read into a
+product register (``u_lane3/u_core/g_elem[1].product[25]`` for the planner,
+``product[23]`` for the baseline), but the cells along it were not counted. The memory die has no rerun spread on this design, so by the judging rule its setup is missed
 until one is measured. Both internal hold figures are ahead of the
 baseline's.
 

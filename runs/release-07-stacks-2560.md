@@ -79,7 +79,10 @@ compute internal_hold_wns_ps 19.9 19.2 18.8 22.2 21.4 3.4
 
 So the planner's compute die setup (+211.7 ps) is 23.4 ps under the lowest
 of the five baseline runs (4.4 ps under at 80640 nm), and its hold is above
-them. Its cause was not read from the paths of this run. The memory die's setup is 4.0 ps behind the baseline's reference
+them. The worst path of both flows is the lane's register file read into a
+product register of element 1 (`u_lane3/u_core/u_rf` to
+`g_elem[1].product[25]` for the planner, `product[23]` for the baseline), as
+at 80640 nm; the cells along it were not counted. The memory die's setup is 4.0 ps behind the baseline's reference
 run, and no bank was rebuilt for a spread.
 
 Routed lanes of stack A, planner (left) and baseline (right), from each
