@@ -114,6 +114,11 @@ baseline_kept = \
     continue; \
   fi;
 
+# The flow below redoes a stage when an input is newer than its result, so a
+# budget or netlist written again with the same content keeps its old file
+# and date: FILE.new replaces FILE only when the two differ.
+keep_if_same = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
 baseline-blocks:
 	mkdir -p $(RUN)/budgets
 	while read master hardened wrapper; do \
@@ -121,7 +126,8 @@ baseline-blocks:
 	  $(DIE_PYTHON) flow/baseline/budget_sdc.py --baseline $(RUN)/plan/baseline.json \
 	    --bumpplan $(STACK_DIR)/bumpplan.json --die $$die --netlist $(RUN)/plan/$${die}_die.json \
 	    --master $$master --hardened $$hardened $$( [ "$$wrapper" = - ] || echo --wrapper $(RUN)/plan/$$wrapper ) \
-	    --out $(RUN)/budgets/$$hardened.budget.sdc || exit 1; \
+	    --out $(RUN)/budgets/$$hardened.budget.sdc.new || exit 1; \
+	  $(call keep_if_same,$(RUN)/budgets/$$hardened.budget.sdc); \
 	done < $(RUN)/plan/harden.txt
 	mkdir -p $(RUN)/netlists
 	pids=""; \
@@ -135,7 +141,8 @@ baseline-blocks:
 	        FLOW_BLOCK_BUILD=$(RUN)/blocks FLOW_BLOCK_CORES=$(DIE_CORES); \
 	      netlist=$(RUN)/netlists/$$hardened.netlist.v; \
 	      cat $(RUN)/blocks/$(STACK)/$$master/results/asap7/$$master/floorplan/1_2_yosys.v \
-	        $(RUN)/plan/$${wrapper%.v}.netlist.v > $$netlist; \
+	        $(RUN)/plan/$${wrapper%.v}.netlist.v > $$netlist.new; \
+	      $(call keep_if_same,$$netlist); \
 	    fi; \
 	    OR_SEED=$(SEED) BASELINE_SLOT_COLUMN_NM=$(BASELINE_SLOT_COLUMN_NM) \
 	    PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/baseline/tie_pins.tcl \
