@@ -202,7 +202,7 @@ sta:
 	    STA_BLOCKS="$(foreach h,$(hardened_masters),$(h) $(call hardened_results,$(h))/6_final.v $(call hardened_results,$(h))/6_final.spef)" \
 	    sta -no_init -no_splash -exit flow/sta/flat_sta.tcl > $(RUN)/sta/$$die/$$corner.log 2>&1 \
 	      || { echo "flat sta $$die $$corner failed, see $(RUN)/sta/$$die/$$corner.log" >&2; exit 1; }; \
-	    grep -E "^(corner|bond_ports|interface|internal)" $(RUN)/sta/$$die/$$corner/summary.txt | sed "s/^/$$die /"; \
+	    grep -E "^(corner|bond_ports|interface|internal|package)" $(RUN)/sta/$$die/$$corner/summary.txt | sed "s/^/$$die /"; \
 	  done; \
 	done
 

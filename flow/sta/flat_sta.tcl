@@ -222,6 +222,41 @@ report_checks -through [concat $bond_inputs $bond_outputs] -path_delay max -grou
 report_checks -through [concat $bond_inputs $bond_outputs] -path_delay min -group_path_count 5 \
   -digits 1 > $out/interface_hold.rpt
 
+# Package ports, against the bump plan's package figures: listed with their
+# slack, not judged here (the partitions' budgets and their sign-off hold
+# them). A reset has no hold check at the die top, so its hold reads "-".
+set package_table [open $out/package.tsv w]
+puts $package_table "port\tdirection\tsetup_ps\thold_ps"
+set package_untimed {}
+set package_failing 0
+set package_worst_setup 1e9
+set package_worst_hold 1e9
+foreach port [concat $package_inputs $package_outputs] {
+  set name [get_full_name $port]
+  set setup [get_property $port slack_max]
+  set hold [get_property $port slack_min]
+  if {![string is double -strict $setup] || abs($setup) > 1e20} {
+    lappend package_untimed $name
+    continue
+  }
+  set worst_setup_here [expr {min($package_worst_setup, $setup)}]
+  if {[lsearch -exact $reset_ports $name] >= 0} {
+    puts $package_table [format "%s\t%s\t%.1f\t-" $name [get_property $port direction] $setup]
+    set package_worst_setup $worst_setup_here
+    if {$setup < 0} { incr package_failing }
+    continue
+  }
+  if {![string is double -strict $hold] || abs($hold) > 1e20} {
+    lappend package_untimed $name
+    continue
+  }
+  puts $package_table [format "%s\t%s\t%.1f\t%.1f" $name [get_property $port direction] $setup $hold]
+  set package_worst_setup $worst_setup_here
+  set package_worst_hold [expr {min($package_worst_hold, $hold)}]
+  if {$setup < 0 || $hold < 0} { incr package_failing }
+}
+close $package_table
+
 # Internal paths
 # Everything that starts or ends at a port is cut, so what is left is register
 # to register and register to SRAM inside the partitions and across the die top.
@@ -260,10 +295,16 @@ puts $summary [format "internal_setup_wns_ps %.1f" $internal_wns]
 puts $summary [format "internal_setup_tns_ps %.1f" $internal_tns]
 puts $summary [format "internal_hold_wns_ps %.1f" $internal_hold_wns]
 puts $summary [format "internal_hold_tns_ps %.1f" $internal_hold_tns]
+puts $summary "package_ports [expr {[llength $package_inputs] + [llength $package_outputs]}]"
+puts $summary "package_ports_untimed [llength $package_untimed]"
+puts $summary "package_ports_failing $package_failing"
+puts $summary [format "package_setup_wns_ps %.1f" $package_worst_setup]
+puts $summary [format "package_hold_wns_ps %.1f" $package_worst_hold]
 puts $summary "max_slew_violations $slew_violations"
 puts $summary "max_capacitance_violations $capacitance_violations"
 puts $summary "max_fanout_violations $fanout_violations"
 foreach name $untimed { puts $summary "untimed $name" }
+foreach name $package_untimed { puts $summary "package_untimed $name" }
 close $summary
 puts "flat sta: [file join $out summary.txt]"
 
