@@ -298,8 +298,9 @@ puts $summary [format "internal_hold_tns_ps %.1f" $internal_hold_tns]
 puts $summary "package_ports [expr {[llength $package_inputs] + [llength $package_outputs]}]"
 puts $summary "package_ports_untimed [llength $package_untimed]"
 puts $summary "package_ports_failing $package_failing"
-puts $summary [format "package_setup_wns_ps %.1f" $package_worst_setup]
-puts $summary [format "package_hold_wns_ps %.1f" $package_worst_hold]
+foreach {key worst} [list package_setup_wns_ps $package_worst_setup package_hold_wns_ps $package_worst_hold] {
+  puts $summary "$key [expr {$worst < 1e9 ? [format %.1f $worst] : "-"}]"
+}
 puts $summary "max_slew_violations $slew_violations"
 puts $summary "max_capacitance_violations $capacitance_violations"
 puts $summary "max_fanout_violations $fanout_violations"
