@@ -217,7 +217,10 @@ bond port), `summary.txt` and path reports. Internal WNS and TNS are taken
 after every path to or from a port has been cut, so they cover register to
 register and register to SRAM paths, across partitions too. A bond port with
 no timed path fails the run. The unregistered clock and reset ports are left
-out of the interface table. The check also writes `clock_arrival.tsv` (every
+out of the interface table. `package.tsv` lists every package port's setup
+and hold slack the same way, with summary lines for their worst figures. It
+is a record and judges nothing, because each partition's own sign-off holds
+its package budget. A reset port has no hold check there. The check also writes `clock_arrival.tsv` (every
 copy's mean, earliest and latest register clock arrival), `feeds.tsv` (the
 delay from a package input to the unregistered bond output it feeds, such as
 `clk_mem` to `d2d_clk_mem`), and `electrical.rpt` with the counts of pins over
