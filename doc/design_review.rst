@@ -1,25 +1,27 @@
 Design review
 =============
 
-The plan of the planner and its test stack was reviewed twice against the
-customer's request, by working concrete cases through it and recomputing its
-budgets. Rows 1 to 8 come from the first review of the architecture and rows 9
-to 13 from the second. Each fault was shown with the failing case given here
-and fixed in the plan before design work, and the fixes are written into the
-specification. Some failing cases use the tile sizes of the time, and row 13
-uses the current ones.
+This table records the faults found in the plan of the planner and its test
+stack, each shown against the customer's request by working a concrete case
+through the plan or recomputing its budgets, and the fix that followed. Rows
+1 to 8 come from the first review of the architecture and rows 9 to 13 from
+the second, and each of those faults was fixed in the plan before design
+work. The fixes are written into the specification. Rows 1 to 12 use the
+tile sizes of their time, and rows 13 to 18 the current ones (2560 nm pitch,
+71680 nm tiles, stack B's memory die offset by d = 20480 nm).
 
 Rows 14 to 18 come from a third review, of the stack B plan alone (floorplan,
 strips, offset, site budget, far-link budgets and the replay of the drop),
-with the stack B case as committed in 4d8d0af. The first block run of
-stack B was started beside it, and the faults it found needed no change to
-the case files. Rows 14 and 15 describe what the planner already did in
-its units and tie outputs but the specification did not state, and rows 16
-to 18 are faults of the documents. The review also reproduced the strip
-counts (286 clear sites for 216 needed in the lane link strip, 168 for 92 in
-each LSU link strip), the far link to bank 4 (372 um, 592 ps, setup split
-925 / 219 ps, hold 109 / 7 ps), the supply phase of every bank under the
-offset and stack A's skew allowances, and found no fault in them.
+with the stack B case as committed in 4d8d0af. Rows 14 and 15 describe what
+the planner already did in its units and tie outputs but the specification
+did not state, and rows 16 to 18 are faults of the documents. On that case,
+at its 2880 nm pitch, the review also reproduced the strip counts (286 clear
+sites for 216 needed in the lane link strip, 168 for 92 in each LSU link
+strip), the far link to bank 4 (372 um, 592 ps, setup split 925 / 219 ps,
+hold 109 / 7 ps), the supply phase of every bank under the offset and stack
+A's skew allowances, and found no fault in them. The specification's
+"Stack B offset" section gives the current strip counts (276 clear sites for
+218 needed in the lane link strip).
 
 Rows 19 to 21 come from a review of the hold bound at register ports in
 "Budgets", which holds a copy's hold share one ``register_delay`` below the
@@ -34,12 +36,14 @@ share of bank 4's copy, and the ``lsu`` input, whose setup share is 554 ps,
 takes 62 ps. Every transfer of both stacks still has
 ``hL + hC = s + hold_margin``, and the narrowest window written on stack B is
 100 ps at a bank output and 85 ps on a lane pass-through. The three faults need a shorter period or a larger skew
-than either stack has. The CI stack was not planned, and whether a bank
-block meets 57 ps of hold inside 157 ps of setup was not judged, because no
-block of stack B has been hardened with the bound yet.
+than either stack has. The CI stack was not planned, and no bank block was
+hardened with 57 ps of hold inside 157 ps of setup. Stack B's planner blocks,
+planned with the bound and the corner ratio of "Budgets", pass their 19
+sign-off checks on the current design (run record "Stacks A and B on the
+mended RTL at 2560 nm").
 
-Row 22 comes from block sign-off of the third stack B run (ab47e0a), not from
-a review, and changed the hold split of "Budgets". Rows 23 to 26 come from a
+Row 22 comes from block sign-off of the third stack B run (ab47e0a) and
+changed the hold split of "Budgets". Rows 23 to 26 come from a
 review of that change, which modelled the split from the specification
 alone, reproduced every hold window that the planner wrote on the stack A and
 stack B exports of the fd36ac7 runs (1202 and 1278 windows) and on eleven
@@ -57,36 +61,30 @@ decisions) and of stack B. All three wrote ``decisions.json`` and every
 estimates in ``report.txt`` moved, by one ``feedthrough_delay`` on each route
 that bonds in a partition it passes through.
 
+Rows 27 and 28 are faults in how the results of release 2.0 were read.
+
 The last column gives the tests and runs that cover each fault, with a status:
 
 ============================== ==================================================
 status                         meaning
 ============================== ==================================================
-passing                        run here on the committed tree, and it passed
+passing                        passed in the CI run named below
 passing in the recorded run    passed in the run record or document named, not
-                               rerun here
-written, not run here          the test is in the repository but was not run
-                               for this table
-running, not yet measured      the full-size stack A run that gives the figure
-                               was still running when this table was updated
-not yet built                  no such test or run exists in the repository
-open                           the fault stands, and neither its fix nor its
-                               test is in the repository
-fixed, tests to be written     the fix is in the repository, and the tests
-                               named are not yet written
+                               rerun for this table
 ============================== ==================================================
 
-The tests marked passing were run by ``bash .ci/run`` on a clean clone of
-commit ac97f0c: ``make d2dplan-test``, ``make plan-test`` (279 passed, two
-listed expected failures), ``make d2dcheck-test``, ``make tcl-test``, ``make
-spec-check`` (312 passed), ``make die-test``, ``make clock-test``, ``make
-drop-test``, ``make flow-block-test``, ``make ir-test``, ``make power-test``,
+The tests marked passing were run by ``tests/run_all.sh`` in the CI run of
+commit 0af354f, which passed all 15 targets: ``make d2dplan-test`` (47 of
+47), ``make plan-test`` (281 passed, two listed expected failures), ``make
+d2dcheck-test``, ``make tcl-test``, ``make spec-check`` (314 passed), ``make
+die-test`` (22 passed), ``make clock-test``, ``make drop-test``, ``make
+flow-block-test`` (131 passed), ``make ir-test``, ``make power-test``,
 ``make equiv-test``, ``make rtl-test``, ``make mutants`` and ``make
 ci-stack``, every one with no failure.
 
 The tests of rows 19 to 21 were run with ``make d2dplan-test`` (47 tests)
 and ``make plan-test`` (264 passed, two listed expected failures) on the
-tree of commit 59e601c, and again by ``.ci/run`` at ac97f0c. Each new test was also run
+tree of commit 59e601c, and again in the CI run of 0af354f. Each new test was also run
 against the planner of 19d70a9, before the fix, and failed as its row says.
 
 .. list-table::
@@ -131,8 +129,11 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - Engine tests ``offset_along_the_row_shares_one_map_per_link`` and
        ``offset_across_the_row_is_refused_with_the_residue``, refusal case
        ``pair_maps_differ`` (``tests/plan/test_refusals.py``): passing.
-       Full-size run B: not yet built (there is no stack B floorplan or bump
-       plan in ``tests/cases``).
+       Full-size run B (``tests/cases/stack_b``) plans and mates every bump
+       with the memory die offset along the row: passing in the recorded
+       runs "Second run of stack B: the hold window across corners"
+       (0916587) and "Stacks A and B on the mended RTL at 2560 nm"
+       (c2d34bb), 2172 of 2172 bumps matched.
    * - 3
      - A 2 um lattice is off the M7 grid (2000 = 31 x 64 + 16, so three columns
        in four miss a track). Tile widths that are not pitch multiples put the
@@ -155,9 +156,11 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ``make spec-check``: passing. ``make ci-stack`` mated 278 of 278 bumps,
        and every registered signal's pin lay under its bump on the routed
        blocks: passing in the recorded run. Bump over pin on the routed
-       blocks and routed die tops of stack A at 2880 nm, 3641 of 3641:
-       passing in the recorded run ("Stack A with each flow's own clock
-       trees").
+       blocks and die tops of the current design: passing in the recorded
+       runs, stack B 4269 of 4269 before and after routing ("Stacks A and B
+       on the mended RTL at 2560 nm", c2d34bb), stack A after the drop 3811
+       of 3811 and stack B after the drop 4473 of 4473 ("Stack B's baseline
+       dies and both stacks after the drop at 2560 nm", f117687).
    * - 4
      - The site budget removed only the lane's SRAMs. A bank's four
        fakeram7_256x32 block about 263 signal sites of a 58 um tile. With the
@@ -173,7 +176,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        the drop, ``tests/plan/test_replay.py``
        (``test_check_bits_keep_earlier_decisions``) and e2e test
        ``replay_keeps_decisions_and_adds_new_bits``: passing. Run B after the
-       drop: not yet built.
+       drop replays the c2d34bb run with 4273 signals kept, 0 moved and 204
+       added: passing in the recorded run "Stack B's baseline dies and both stacks
+       after the drop at 2560 nm" (f117687).
    * - 5
      - A transfer split in thirds gives each die about 333 ps of 1 ns. The LSU
        link to bank 3 runs about 220 um through four abutments, about 600 ps
@@ -186,9 +191,11 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - Engine test ``budgets_add_up_to_one_period`` and
        ``tests/plan/test_budgets.py`` (``test_budgets_fit_one_period``,
        ``test_far_link_takes_more_on_compute``): passing. Flat STA of the
-       planner's stack A at 2880 nm: setup passing at both corners on both
-       dies (compute slow +178.9 ps, memory slow +37.6 ps) ("Stack A with
-       each flow's own clock trees"). The block flow does give pass-through ports port
+       current design, every bond port on both dies at both corners: passing
+       in the recorded runs, 0 of 952 failing on stack A (28e952a) and 0 of
+       1190 on stack B (c2d34bb) ("Stacks A and B on the mended RTL at
+       2560 nm"), and 0 of 1020 and 0 of 1275 after the drop (f117687).
+       The block flow does give pass-through ports port
        buffers, because without them the wrapper's buffer drove the die-top
        hop and the next lane's wire, and flat timing counted 34 such pins
        over the slew limit (d35569b). A short ``lane_ft`` pass-through with
@@ -205,7 +212,7 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - The baseline runs ``place_pins`` with an M7 pin pattern over each block
        alone and joins bumps to pins and feedthrough hops on M8 and M9.
      - ``flow/baseline/test/run_tests.py`` (``make die-test``, on a
-       two-lane case): written, not run here. The stand-in die tops routed
+       two-lane case): passing. The stand-in die tops routed
        with no DRC violation and no unrouted net: passing in the recorded run
        ("Die top: stand-in bring-up on the CI geometry"). Full-size baseline
        run A routed both die tops with no open net and no DRC violation:
@@ -237,13 +244,16 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - Each partition grid carries M7 straps with supply pins under the
        supply columns. M8 and M9 take resistance from the extraction rules.
      - ``flow/block/test/run_tests.py`` (``make flow-block-test``,
-       ``check_block`` on the CI lane floorplan): written, not run here. The
+       ``check_block`` on the CI lane floorplan): passing. The
        block check of the stack A floorplans with M7 straps: passing in the
        recorded run ("Stack A: synthesis and floorplan of every master").
        The stand-in die tops joined every supply pad to the partition straps:
        passing in the recorded run. ``make ir-a`` on the stack A baseline
-       ("Static IR drop on the stack A baseline"): supply reach of all nine
-       partition copies passing, PSM runs with M8 and M9 resistance passing.
+       ("Static IR drop on stack A"): supply reach of all nine partition
+       copies passing, PSM runs with M8 and M9 resistance passing. On the
+       current design the drop analysis of stack A's baseline and stack B's
+       planner passes every path, and only the compute die grid misses its
+       share (row 12).
    * - 9
      - The budgets covered setup only. Both clocks come from one source, and
        with the dies at opposite corners their insertion delays differ by
@@ -261,15 +271,15 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ``tests/plan/test_budget_split.py``: passing.
        ``tests/plan/test_clock_skew.py`` and ``make clock-test``, with the
        clock file's uncertainty: passing. Routed clock check
-       (``flow/sta/check_clock.py``) of the planner's stack A at 2880 nm, 952
-       transfers with the 440 nm die clock, each flow's own tree figures and
-       a 10 ps uncertainty: passing in the recorded run, worst margin 2.7 ps;
-       flat STA hold at both corners, every bond port timed against its own
-       copy's registers: passing on both dies (compute fast +30.7 ps, memory
-       fast +10.9 ps); block-level hold of the planner's blocks against those
-       budgets at sign-off: passing on all three (worst +0.7 ps on the
-       ``bank``'s ``rsp_flit[9]``) ("Stack A with each flow's own clock
-       trees"). The margins are thin; see the known issues.
+       (``flow/sta/check_clock.py``) of the current design with 15 ps of
+       uncertainty: passing in the recorded runs, worst margin 0.3 ps on
+       stack A's 952 transfers (28e952a) and 0.1 ps on stack B's 1190
+       (c2d34bb), both on ``d2d_lane2_bank_ready`` ("Stacks A and B on the
+       mended RTL at 2560 nm"). Flat STA hold at both corners, every bond
+       port timed against its own copy's registers, and block-level hold of
+       the planner's blocks against those budgets at sign-off: passing in
+       the same runs (stack B's worst block hold +1.9 ps on the ``bank``).
+       The margins are thin; see the known issues.
    * - 10
      - With straight feedthroughs a channel keeps its number through every
        lane. The LSU link to bank 2 enters lane 0 on channel 2, so lane 2
@@ -303,8 +313,7 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        for each reset alone in mid-traffic, a short pulse of each, and a read
        in the first cycle after release, in every configuration of
        ``make rtl-test``, and the planted ``bug_flush`` and ``bug_credit``:
-       passing in the recorded run ("Test stack", section "Verification"),
-       not rerun here.
+       passing (results in "Test stack", section "Verification").
    * - 12
      - The IR-drop limit was shared between the die grid and the partition
        grids only. The memory die's current also flows through the compute
@@ -317,20 +326,21 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        supply: compute die grid, bond, memory die grid and bank grid. The
        compute die grid's share is sized for both dies' current.
      - IR share derivation, ``make spec-check``: passing. ``make ir`` judges
-       each level and the sum along each path at the measured design figure
-       of 3.6 W/mm2, on both runs of stack A at 2880 nm with M9 straps
-       ("Stack A with each flow's own clock trees"):
-       partition grids (at most 4.9 mV of 20), memory die grid (0.12 of 4),
-       bond estimate (0.34 of 1) and every path passing at the design
-       figure; compute die grid failing
-       at 17.0 (VDD) and 19.7 mV (VSS) of 10 on both runs, the cause and the
-       stand-in figures in "Compute die grid at the design figure".
+       each level and the sum along each path. On the current design it ran
+       on stack A's baseline (28e952a) and stack B's planner (c2d34bb):
+       every path passing, compute die grid failing
+       at 13.0 / 15.2 mV (stack A baseline) and 13.2 / 15.4 mV (stack B
+       planner) of 10 with OpenSTA's power, VDD / VSS, in the recorded runs
+       "Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline
+       dies and both stacks after the drop at 2560 nm". Stack A's planner
+       was not analysed. The cause and the stand-in figures are in "Compute
+       die grid at the design figure".
    * - 13
      - The planner's own check required one master-to-master map for every
        instance pair of two bonded masters. In arrangement B with an offset
-       of d = 15360 nm and 76800 nm tiles, lane k meets bank k with the map
-       (61440 - u, v) and lane k - 1 meets bank k with
-       (138240 - u, 76800 - v), so the check refused the second release.
+       of d = 20480 nm and 71680 nm tiles, lane k meets bank k with the map
+       (51200 - u, v) and lane k - 1 meets bank k with
+       (122880 - u, 71680 - v), so the check refused the second release.
      - high
      - A bond region is a master pair with one map. Equal maps are required
        only within a region, and each link gets a region that holds every one
@@ -339,8 +349,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        ``stack_b_size_plans_with_straddling_banks``, e2e test
        ``offset_memory_die_mates``, and ``tests/plan/test_mating.py``
        (``test_offset_is_not_whole_tile``): passing. Full-size run B: passing
-       in the recorded run "Second run of stack B" (0916587), which planned
-       2172 bumps a die, all matched.
+       in the recorded runs "Second run of stack B: the hold window across
+       corners" (0916587) and "Stacks A and B on the mended RTL at 2560 nm"
+       (c2d34bb), each of which planned 2172 bumps a die, all matched.
    * - 14
      - Every bank's LSU link ports share one bank-frame site in the LSU link
        strip. Over bank 0 it lies in the ``lsu`` (map (143360 - u, v)) and
@@ -359,9 +370,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        two different maps is refused.
      - Stack B plan of the planner's chain (``make planner-b``) with
        ``d2dcheck`` and ``read_3dbx`` on its written assembly: passing in the
-       recorded run "Second run of stack B" (2172 of 2172 matched, 4344
-       compared and 0 differing, bump over pin 4269 of 4269 before and after
-       routing).
+       recorded run "Stacks A and B on the mended RTL at 2560 nm" (c2d34bb,
+       2172 of 2172 matched, 4344 compared and 0 differing, bump over pin
+       4269 of 4269 before and after routing).
    * - 15
      - Lane 4's east strip has no bank above it (the memory die ends at
        x = 430.08 um, the compute die at 450.56 um), but lane 4 shares the
@@ -373,8 +384,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        output beside it, two M7 tracks east inside the same pad square, and
        the die top joins the pair in that copy ("Routes and feedthroughs").
      - The driven-inputs check on the routed die tops of ``make planner-b``:
-       passing in the recorded run "Second run of stack B" (0 undriven inputs
-       on both dies, lane 4's tied bond inputs included).
+       passing in the recorded run "Stack B's baseline dies and both stacks
+       after the drop at 2560 nm" (c2d34bb, 0 undriven inputs on both dies,
+       lane 4's tied bond inputs included).
    * - 16
      - The worked skew example gave 130.0 ps against 14.5 + 192.2 ps and a
        20 ps uncertainty, 97 ps, while the allowance table gives 89 ps for
@@ -388,8 +400,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        tree, which is measured on B's own routed blocks before B is frozen.
      - ``make spec-check`` recomputes every allowance in the table (the
        example's figures are typed from it): passing. B's tree figures:
-       ``make tree-figures`` on B's routed blocks, recorded in the stack B
-       run record.
+       ``make tree-figures`` on the planner's routed blocks of stack B at
+       2560 nm (2403612), recorded in "Stacks A and B on the mended RTL at
+       2560 nm".
    * - 17
      - The tile table gave B's ``lsu`` stack A's area (3625.1 um2, 69.2 um).
        B's ``lsu`` takes 4160.5 um2 at LEF footprint, 89.3 um at a
@@ -407,8 +420,10 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
      - The set-back is half an M7 track pitch (32 nm), and the spec gives the
        east tracks of a 71680 nm tile (71.568 and 71.632 um).
      - ``tests/plan/test_pins.py`` (bond pins inside their pads) and
-       ``tests/plan/test_edges.py``: passing at fe82bb0 in CI. No short on
-       the routed blocks: block DRC of ``make planner-b``, running.
+       ``tests/plan/test_edges.py``: passing. No short on the routed
+       blocks: every stack B planner block passes its 19 sign-off checks,
+       routing and LVS included, in the recorded run "Stacks A and B on the
+       mended RTL at 2560 nm" (c2d34bb).
    * - 19
      - The bound sends a bank's excess hold to the compute die, where the hold
        split by data path puts most of it on a lane pass-through that nothing
@@ -586,7 +601,9 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
        hold and miss one slew pin each (120.2 and 124.2 ps against 120).
        With the port buffers at far pins, the ``lane_ft`` of stack B after
        the drop (f0aeef6) and of stack A before and after the drop (8a1f18a)
-       pass all 19 checks. Not covered by a test.
+       pass all 19 checks, and so does every planner ``lane_ft`` of the
+       current design, before the drop (28e952a, c2d34bb) and after it
+       (f117687). Not covered by a test.
    * - 24
      - ``hold_corner_ratio`` is the flop's fast-over-slow delay (0.43), but
        the bound argues from hold buffers, whose ratio is 0.38 on the
@@ -613,7 +630,7 @@ against the planner of 19d70a9, before the fix, and failed as its row says.
    * - 26
      - The specification's example of the bound (bank 0's ``rsp_flit[11]``
        keeps 57 ps, the ``lsu`` 62 ps) sums to 119 ps, while the skew table
-       gives 104 ps on that link, so ``hL + hC`` would be 124 ps. The example
+       gives 97 ps on that link, so ``hL + hC`` would be 117 ps. The example
        was worked on the 0916587 exports, with 99 ps of skew.
      - low
      - The example names the exports and the skew it was worked with.

@@ -110,6 +110,7 @@ lattice origin and supply pattern are inputs, never outputs.
        "wire_delay_ps_per_um": 1.0,
        "feedthrough_delay_ps": 30,
        "register_delay_ps": 100,
+       "hold_corner_ratio": 0.43,
        "package": {
          "input_delay_ps": {"max": 300, "min": 0},
          "output_delay_ps": {"max": 160, "min": -60},

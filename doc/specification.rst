@@ -170,9 +170,9 @@ the router refuses. So the wrapper drives a tie-low output beside every channel
 input that some copy leaves unused, and in those copies the die top joins the
 input to its tie output by a net of two pins. In stack A lane 1 ties one
 forward and one return channel (76 inputs), lane 2 two of each (152) and
-lane 3 three of each (228), while lane 0 uses every channel. One tie-low output
-per copy was tried before and dropped, because its nets had up to 229 pins
-along the lane edges.
+lane 3 three of each (228), while lane 0 uses every channel. Every input gets
+a tie output of its own, because one tie output per copy would make nets of
+up to 229 pins along the lane edges.
 
 A bond input is tied the same way when some copy leaves it without a mate.
 In stack B the LSU link of bank k + 1 bonds over the east strip of lane k,
@@ -221,8 +221,7 @@ on the third track and an inner input's on the fourth. Each of those tracks
 keeps the full step between its pins. In a copy that leaves the input unused,
 the die top joins the pair with an M8 jumper at the pin height, inward from the
 pin where no bridge runs. A tied input must therefore clear the stripes in
-every copy, not only where it is bridged. In stack A at the 1920 nm freeze
-this moved no pin.
+every copy, not only where it is bridged.
 
 .. table:: Edge pins
 
@@ -336,12 +335,13 @@ d / ``hold_corner_ratio`` at the slow one, so a window of S less the fixed
 delay at the slow corner holds only that much times the ratio of fast-corner
 hold. The test stacks take 0.43, the ratio of the DFFHQNx1 clock-to-output
 delays (45.8 ps fast, 95.8 ps slow) times that of the derates (0.95 / 1.05).
-Without the key the ratio is 1. The first stack B run planned with ratio 1
-gave bank 0's ``rsp_flit`` 85 to 91 ps of hold under a smallest setup share of
-185 ps (bank 4's copy), and the hardened bank missed hold on those outputs by
-up to 43.6 ps at the fast corner while bank 4's copy had 48.4 ps of setup
-slack at the slow corner; the path's fast delay was 0.45 of its slow delay,
-so no hold buffer fitted.
+Without the key the ratio is 1, which asks a window for as much hold at the
+fast corner as it has room at the slow one. A block's delays at the fast
+corner are about half as long, so such a window cannot be padded. With ratio
+1, bank 0's ``rsp_flit`` outputs on stack B get 85 to 91 ps of hold inside an
+85 ps window (a smallest setup share of 185 ps less ``register_delay``), and
+no hold buffer fits (run record "Second run of stack B: the hold window
+across corners").
 
 Every written window is then at least the fixed delay wide at a register
 port or on a pass-through. The sum of the bounds
@@ -352,30 +352,31 @@ in path order taking what rounding leaves. A stage that would go over its
 bound takes the bound, and the rest is split again over the die's other
 stages in the same way. A stage's bound is the hold that its setup window can
 pay for, so a pass-through with a narrow window takes little of the need and
-a register port with setup to spare takes most of it. Split by data path, as
-up to release 2.0's third stack B run, lane 0's long pass-through of bank
-0's response took most of the compute die's part inside a window that its
-hold buffers did not fit, and the ``lane_ft`` missed output hold at sign-off
-by 7.9 ps on ``ft_bank_rsp_flit_w0[27]`` while the ``lsu`` input behind it
-had over 400 ps of setup share. With ratio 1 and the 0916587 exports, bank 0's
-``rsp_flit[11]`` keeps 57 ps (157 - 100), and the ``lsu`` takes the
-other 62 ps on its input, whose own setup share is 554 ps. The plan is
-refused, with the port and the figures named, when a smallest setup share is
-below the fixed delay of its stage, or when a transfer's hold need is more
-than the room of both dies together (see "Refusals"). Neither happens in
-stack A or stack B. With ratio 1 the bounds changed no figure of stack A and
-moved hold on 43 transfers of stack B, all from the response outputs of
-banks 0 and 1 (``rsp_flit`` and ``rsp_valid``) to the compute die. With the
-ratio of 0.43 the hold split differs from ratio 1 on 37 of stack A's 952
-transfers and on 125 of stack B's 1190 (planner rerun on the floorplan
-exports of the 0916587 runs, with the split by data path of that time). On
-the exports of stack B's fd36ac7 run, the split by bounds changes 302
-lines of the ``lsu`` budget and 278 of the ``lane_ft`` budget against the
-split by data path, and none of the ``bank``'s. The ``lane_ft``
-pass-throughs' minimum delays fall from 33.5 ps on average (59 ps at most,
-139 of 304 at 30 ps or more) to 24.9 ps (35 ps at most, 17 at 30 ps or
-more), and the ``lsu`` outputs' hold shares rise from 64.5 to 67.6 ps on
-average. For every transfer ``hL + hC = s + hold_margin`` still holds.
+a register port with setup to spare takes most of it. A split by data path
+would give lane 0's long pass-through of bank 0's response most of the
+compute die's part, inside a window that its hold buffers do not fit, while
+the ``lsu`` input behind it has over 400 ps of setup share. On the stack B
+exports of run record "Fourth run of stack B: uncertainty and the hold split
+by bounds", the split by bounds differs from a split by data path on 302
+lines of the ``lsu`` budget, 278 of the ``lane_ft`` budget and none of the
+``bank``'s. It gives the ``lane_ft`` pass-throughs 24.9 ps of minimum delay
+on average (35 ps at most, 17 of 304 at 30 ps or more) against 33.5 ps (59 ps
+at most, 139 at 30 ps or more), and the ``lsu`` outputs 67.6 ps of hold share
+on average against 64.5 ps.
+
+In the example above (ratio 1, 0916587 exports), bank 0's ``rsp_flit[11]``
+keeps 57 ps (157 - 100), and the ``lsu`` takes the other 62 ps on its input,
+whose own setup share is 554 ps. On those exports the bounds leave stack A
+as it is and move hold on 43 transfers of stack B, all from the response
+outputs of banks 0 and 1 (``rsp_flit`` and ``rsp_valid``) to the compute
+die. With a split by data path, the ratio of 0.43 changes the hold split of
+37 of stack A's 952 transfers and 125 of stack B's 1190 against ratio 1.
+
+The plan is refused, with the port and the figures named, when a smallest
+setup share is below the fixed delay of its stage, or when a transfer's hold
+need is more than the room of both dies together (see "Refusals"). Neither
+happens in stack A or stack B. For every transfer
+``hL + hC = s + hold_margin``.
 
 The shares are written per port in ``sdc/MASTER.budget.sdc``:
 
@@ -405,10 +406,8 @@ that pin before ``hold_margin - hold share`` after the registers' mean clock
 arrival, once the launch side and every pass-through before it have their
 shares. An output, and a pass-through, keeps its share as it is. The bond's
 delay is not counted towards hold, because ``bond_delay_ps`` is an upper
-estimate. Release 1.1 and earlier wrote ``-hold share`` there, which
-counted the hold time twice (once in the margin and once in the partition's
-library check), and the planner's partitions then missed hold at block level
-by up to 11 ps on bond inputs that flat timing of the die met.
+estimate. An input written ``-hold share`` would count the hold time twice,
+once in the margin and once in the partition's library check.
 
 The unregistered bond signals named in the bump plan (``d2d_clk_mem`` and
 ``d2d_rst_mem_n``) are placed as a class of their own, on the clear sites
@@ -437,7 +436,7 @@ is the worst difference over the four corner pairs, rounded up to a whole ps:
 
 ``s = max over (k_bottom, k_top) of | r_L - r_C |``
 
-It replaces the single ``die_skew_ps`` of earlier plans in both the setup
+It takes the place of the bump plan's single ``die_skew_ps`` in both the setup
 split and the hold need of that transfer. A master's budget is the worst over
 all its instances, as for every other share. Flat STA times each bond port
 against the mean clock arrival of the registers of the instance that holds
@@ -818,8 +817,10 @@ mapped by ABC's delay script, as recorded in "Stack A", section "Tile sizes"
 (lane 3249.4, bank 2991.1 and ``lsu`` 3596.6 um2) and in "CI stack" (lane
 320.4, bank 301.3 and ``lsu`` 512.1 um2). Stack B's ``lsu`` serves five banks and
 takes 4132.0 um2, as recorded in the stack B case. Those figures hold the macros at
-their Liberty area, and we swap in the LEF footprint (351.1 um2 for
-fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
+their Liberty area. The tiles here are sized with the macros at their LEF
+footprint instead (351.1 um2 for fakeram7_256x32, 61.7 um2 for
+fakeram7_64x21), which is slightly larger. The Liberty areas give the lane
+4999 um2 at 65% and a side of 70.7 um, the same 71680 nm tile.
 
 .. table:: Tile sizes
 
@@ -831,7 +832,7 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
    A, lsu width           81920   3625.1 um2 / 0.65 / 71.68 um = 77.8 um
    B, lsu width           92160   4160.5 um2 / 0.65 / 71.68 um = 89.3 um
    CI, lane and bank      30720   area gives 23040 (lane 325.7 um2, side 22.4 um),
-                                  but 23040 holds only 87 clear sites of 105
+                                  but 23040 holds only 87 clear sites of 106
                                   needed
    CI, lsu width          30720   527.9 um2 / 0.65 / 30.72 um = 26.4 um
    ====================== ======= ==================================================
@@ -839,8 +840,8 @@ fakeram7_256x32, 61.7 um2 for fakeram7_64x21), which is slightly larger.
 For stacks A and B, 71680 nm is 28 pitches, seven supply periods. The lane
 fills 63.5% of it and the bank 58.8%, the ``lsu`` 61.7% of its tile in stack
 A and 63.0% in stack B. The lane's cells can grow by about 3% before it
-passes 65% and by about 7% before it passes 67%, and a lane link one bit
-wider would need 309 sites of the 444 clear ones. The earlier RTL on which the
+passes 65% and by about 7% before it passes 67%, and the busiest region
+needs 309 of its 444 clear sites. The earlier RTL on which the
 clock was set gave the lane 3278.7 um2 and the same tiles.
 
 Pitch
@@ -978,14 +979,16 @@ flows and their tests take the pitch from each stack's bump plan.
 
 The CI stack stays at 1920 nm with 30720 nm tiles (see "Floorplans and bump
 plan"). At 2560 nm its tiles would grow to 40960 nm, because 30720 nm leaves
-95 clear sites for the 105 needed, and the CI stack would get 1.78 times the
+95 clear sites for the 106 needed, and the CI stack would get 1.78 times the
 area per tile within the same time budget.
 
-The tree insertion that the clock arrival estimate below takes for each
-master was measured on routed blocks with 80640 nm tiles, and the power
-figure behind the grid design on the 76800 nm blocks. Neither has been
-measured at 2560 nm. The transfer budgets and the edge capacity in "Pins",
-which the script recomputes, have moved with the tile.
+The tree insertion that the clock arrival estimate below takes for stack A's
+masters, in both flows, and for stack B's baseline was measured on routed
+blocks with 80640 nm tiles. Stack B's planner takes the insertion measured on
+its own routed blocks at 2560 nm (2403612). The power figure behind the grid
+design was measured on the 76800 nm blocks and not at 2560 nm. The transfer
+budgets and the edge capacity in "Pins", which the script recomputes, follow
+the tile.
 
 Supply pattern and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1096,10 +1099,15 @@ route north or south and no place for the clock entries. The M8 stripes stay
 2880 nm), and the planner keeps bridged edge pins clear of a 320 nm stripe
 ("Edge pins").
 
-The total is met all the same. At the design figure the partition grids drop
-at most 3.9 mV of their 20 mV and the memory die grid and bond 0.2 mV of
-their 5 mV, so every path stays within 35 mV (at most 32.7 mV at 1920 nm).
-The compute die grid misses its share, but the limit holds.
+The total is met all the same. On the current design the drop analysis of
+stack A's baseline and of stack B's planner passes every path within 35 mV,
+and only the compute die grid misses its share, at 13.0 / 15.2 mV and
+13.2 / 15.4 mV (VDD / VSS) with OpenSTA's power (run records "Stacks A and B
+on the mended RTL at 2560 nm" and "Stack B's baseline dies and both stacks
+after the drop at 2560 nm"). At the design figure on the 1920 nm blocks the
+partition grids dropped at most 3.9 mV of their 20 mV, the memory die grid
+and bond 0.2 mV of their 5 mV, and the worst path 32.7 mV (run record
+"Compute die grid at the design figure").
 
 The memory die grid's share would still be met with one VDD pad in about 33 sites, so the working pattern of one VDD site in eight is far denser
 than the drop needs. It is kept, because the ratio was fixed before work
@@ -1213,12 +1221,22 @@ of it is the package driver's delay on about 90 fF and the tree's growth
 with the ramp, both larger at the slow corner, and the ``lsu`` arrives last
 because its own tree is the slowest. The memory die's entry lies 17.1 ps
 (slow) and 14.3 ps (fast) behind the compute die's, which is the feed from
-the compute die's entry to the bond site plus the 10 ps bond. Each file's
-uncertainty is 10 ps: with its own flow's figures, the worst error of a
-transfer's estimated skew against that flow's routed dies of the same run was
-8.7 ps for the planner (bank 3 to lane 3) and 8.4 ps for the baseline (``lsu``
-to bank 1). Both errors are measured on the run that gave the figures, so the
-routed clock check of each later run is what bounds them.
+the compute die's entry to the bond site plus the 10 ps bond.
+
+The baselines' files take an uncertainty of 10 ps. It is stack A's worst
+error of a transfer's estimated skew against the routed baseline dies of the
+run that gave the figures (8.4 ps, ``lsu`` to bank 1), rounded up, and stack
+B's baseline keeps it. The planner's files of stacks A and B take 15 ps. The
+planner's error on that run was 8.7 ps
+(bank 3 to lane 3), but a bank's tree moves by up to 15 ps when it is
+hardened again, and the planner's banks have arrived up to 13.1 ps after the
+estimate at the slow corner on stack B (run record "Fourth run of stack B:
+uncertainty and the hold split by bounds") and up to 11.0 ps on stack A after
+the drop (run record "Stack A after the drop with the hold trim, and its
+clock uncertainty"). On the current design stack A's planner banks arrive
+14 to 15 ps after the estimate, and the routed clock check passes with
+0.3 ps to spare (run record "Stacks A and B on the mended RTL at 2560 nm").
+The routed clock check of each run is what bounds the error.
 
 .. table:: Clock arrival estimate
 
@@ -1267,24 +1285,11 @@ difference between the corners (bank slow 151.5 ps against lane fast 84.7
 ps), which the die clock cannot change.
 
 Stack B's figures come from its committed placements and from the tree
-insertion of the planner's blocks of its first run at 2560 nm (``lsu`` 176.2
-ps, lane 148.3 ps and bank 175.7 ps at the slow corner). That run took the
-insertion measured on the 80640 nm blocks (bank 153.0 ps), its banks' trees
-came about 30 ps after the estimate, and its routed clock check failed by
-20.4 ps. With the bank's tree 27 ps longer than the lane's, stack B's lane
-link allowances are 11 to 18 ps wider than stack A's. Stack B's uncertainty is
-15 ps, not 10: in its third planner run (ab47e0a) the banks arrived 7.8 to
-13.1 ps after this estimate at the slow corner, and the worst transfer
-(``d2d_lane2_bank_ready``, 89 ps allowed) saw 91.6 ps, 12.6 to 13.6 ps
-over its estimated skew. That error and the 14.4 ps by which stack A's baseline bank
-tree moved between two builds are both above 10 ps, and 15 ps covers both.
-Stack A's planner uncertainty is 15 ps too. After the drop its banks
-arrived 7.9 to 10.0 ps (fd36ac7) and 8.8 to 11.0 ps (f0aeef6) after the
-estimate at the slow corner, and at f0aeef6 the transfer
-``d2d_lane3_bank_ready`` saw 99.0 ps against the 99 ps that 10 ps of
-uncertainty allowed, so the clock check failed. The baselines' files keep
-10 ps, as frozen. The CI stack's
-``clock_trees.json`` gives every master the stack A lane's tree, which is not
+insertion of the planner's routed blocks of its first run at 2560 nm
+(2403612): ``lsu`` 176.2 ps, lane 148.3 ps and bank 175.7 ps at the slow
+corner. With the bank's tree 27 ps longer than the lane's, stack B's lane
+link allowances are 14 to 15 ps wider than stack A's, bank for bank. The CI
+stack's ``clock_trees.json`` gives every master the stack A lane's tree, which is not
 measured for that stack. ``make spec-check`` runs the estimate on the
 committed files and compares both tables above.
 

@@ -363,16 +363,16 @@ bank     CI                        1,759               1 fakeram7_64x21
 Stack A comes to 16,702 + 4 x 14,512 + 4 x 12,325 = 124,050 cells, stack B
 to 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440, and the CI stack to 9,246.
 
-The first bank came out at 9,049 cells. We then deepened its command flit
-buffer from 8 to 16 entries and its internal response queue from 4 to 8
-packets, which lets a bank that waits on a pending destination keep taking
-commands. That brought it to about 12,200.
+The bank's 16-entry command flit buffer and 8-packet response queue, which
+let a bank that waits on a pending destination keep taking commands, cost it
+about 3,100 cells. With 8 entries and 4 packets an earlier version of the
+bank came to 9,049 cells, against about 12,200 with the deeper buffers.
 
 The lane's multiplier takes its register operand straight from the SRAM
 output and registers the product, and the execute cycle adds it to the
-accumulator. When the multiplier was fed from the same flops as the element
-adder, the SAT sweep in ABC (``&fraig -x``) of the stock synthesis ran for
-over 15 minutes without finishing.
+accumulator. A multiplier fed from the same flops as the element adder keeps
+the SAT sweep in ABC (``&fraig -x``) of the stock synthesis busy for over 15
+minutes.
 
 Verification
 ------------
@@ -519,8 +519,10 @@ What is not covered
 * Both clocks are one signal in the testbench. Skew between ``clk_core`` and
   ``d2d_clk_mem`` is left to the flat STA of the dies.
 * Resets are asserted only one die at a time and never overlap.
-* Only the RTL is simulated. No synthesized netlist is simulated, and timing
-  is left to the block and die flows.
+* Only the RTL is simulated here, and timing is left to the block and die
+  flows. No netlist of the current RTL has been simulated. The power flow ran
+  this testbench on the routed netlists of an earlier RTL (specification,
+  section "Supply pattern and IR drop").
 * A lane link going down while its bank's LSU link stays up cannot happen in
   this stack, because the lanes and the ``lsu`` share ``rst_core_n``. The bank
   then drops its pending operations without answering them, which would leave

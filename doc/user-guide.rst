@@ -16,8 +16,10 @@ its bump in every copy. A lane placed MX therefore gets the same pin file as a
 lane placed R0. The rules behind each decision are in the specification, and
 the layout of every file is in "Data formats".
 
-This release is 1.3. ``d2dplan --version`` prints it, and ``package require
-d2d`` returns it in ``openroad``.
+The planner and the Tcl package are version 1.3. ``d2dplan --version``
+prints it, and ``package require d2d`` returns it in ``openroad``. Release
+2.0 of the stack figures and the current design were planned with this
+version.
 
 The flow
 --------
@@ -39,7 +41,8 @@ step  command                          runs in                        result
 ===== ================================ ============================== ==========================================
 
 ``make ci-stack`` runs this chain on the reduced stack, and "Stack flow"
-describes how. The worked example below does the same steps by hand.
+describes how. The worked example below runs the same steps one command at
+a time.
 
 Inputs to prepare
 -----------------
@@ -68,8 +71,8 @@ floorplan at all:
 Bump plan
 ~~~~~~~~~
 
-The bump plan (``d2d-bumpplan-1``) is written by hand before work starts and
-the planner does not change it. It holds the pitch, the lattice origin, the
+The bump plan (``d2d-bumpplan-1``) is written before work starts, and the
+planner does not change it. It holds the pitch, the lattice origin, the
 supply pattern, the bump cell and pad size, the glob that marks bond ports
 (``d2d_*``), the unregistered bond signals, each die's role, orientation and
 location, the timing figures the budget split works from, and the LEFs to
@@ -334,11 +337,18 @@ The reduced stack (``tests/cases/stack_ci``, described in "CI stack") has the
 ``lsu`` and two lanes on the compute die (lane 1 mirrored) under a memory die
 with two banks, one small SRAM in each lane and bank and three in the
 ``lsu``. It is the stack that ``make ci-stack`` runs. The commands below run
-it by hand in a scratch folder outside the repository, with ``REPO`` set to
-the checkout and ``FLOW_HOME`` to ORFS. The figures quoted come from a run of
-commit 558c7ec in such a folder (``ci-example``), recorded in "User guide: the
-reduced stack by hand". Note that ``make -C $REPO`` resolves relative paths
-against the repository, so every path given to it must be absolute.
+it step by step in a scratch folder outside the repository, with ``REPO`` set
+to the checkout and ``FLOW_HOME`` to ORFS. The figures quoted come from runs
+in such a folder on the RTL before the lane result's poison flag and the
+edge-cleared SRAM inputs. Most are from a run of commit 558c7ec
+(``ci-example``), recorded in "User guide: the reduced stack by hand". The
+clock estimate, the pin files, the kept pins and the bank's slacks come from
+a later rerun of the same steps with the planner of that time, taken into
+this guide at commit 29cfec6. Neither RTL change moves a port before the
+drop, and ``make ci-stack`` at commit 0af354f mates the same 278 bumps a
+die. Note that
+``make -C $REPO`` resolves relative paths against the repository, so every
+path given to it must be absolute.
 
 Preparing the inputs
 ~~~~~~~~~~~~~~~~~~~~
@@ -559,14 +569,18 @@ above. The plan replays the first one:
 
    ../build/d2dplan/d2dplan plan --bumpplan bumpplan.json --clocks ../clocks.json --out plan --previous ../plan/decisions.json
 
-It plans 172 bond signals, 22 more than before. The report's "Changes
-against ../plan/decisions.json" section lists the 22 added bits with their
-sites (for example ``added d2d_lane0_rd_data[26] at site (24, 14)``), and
-none is removed or moved. All 150 earlier signals keep their sites, all 340
-earlier pins keep their rectangles, and no route changes. Thirty kept signals
-now carry the reason ``replay``, because a free site would be cheaper for
-them. ``d2dcheck`` matches 300 of 300 bumps on each die, and
-``d2d::apply_changes`` accepts the new change list with the new exports.
+On the current RTL the drop adds 24 bits, so the replay plans
+2 x (54 + 32) + 2 = 174 bond signals, and each die carries 302 bumps with
+the 128 supply bumps. The run quoted here was made before the poison flag,
+when the reduced lane link had 53 bits with check bits. It planned 172 bond
+signals, 22 more than before. The report's "Changes against
+../plan/decisions.json" section listed the 22 added bits with their sites
+(for example ``added d2d_lane0_rd_data[26] at site (24, 14)``), and none was
+removed or moved. All 150 earlier signals kept their sites, all 340 earlier
+pins kept their rectangles, and no route changed. Thirty kept signals
+carried the reason ``replay``, because a free site would have been cheaper
+for them. ``d2dcheck`` matched 300 of 300 bumps on each die, and
+``d2d::apply_changes`` accepted the new change list with the new exports.
 The first change list is refused against the new exports as stale.
 
 Full-size stacks
@@ -639,8 +653,10 @@ drop is copied from that run, and the baseline does the same for a master
 whose parameters do not name ``CHECK_BITS`` and whose budget is unchanged.
 In our stacks the baseline keeps its ``lsu``. The planner's ``lsu`` is
 hardened again, because the check logic lengthens the bank's estimate behind
-the LSU link ports, which moves the split of those links (``cmd_flit[0]``
-of stack B from 706 / 435 to 695 / 446 ps). The baseline is otherwise rebuilt from its
+the LSU link ports, which moves the split of those links. In the first
+drop run of stack B, for example, ``cmd_flit[0]`` went from 706 / 435 to
+695 / 446 ps (run record "Netlist drop at full size on stacks A and B"). The
+baseline is otherwise rebuilt from its
 own script on the new netlist. ``make release-drop-a`` and ``make
 release-drop-b`` add the comparison, the die equivalence with the check bits
 on and block sign-off. ``make noise-drop-a`` and ``-b`` then rebuild the
@@ -668,6 +684,6 @@ points a block owner meets first are these:
 * For the clock arrival that the budgets count from, and for the channel
   inputs that carry nothing in a copy, see the specification.
 * The die-top M8 stripe width and bridge spacing are typed into the planner.
-  A change in the die-top flow must be copied there by hand.
+  A change in the die-top flow must be made in the planner as well.
 * The route search stops at 400,000 nodes and keeps the best plan found. The
   report's summary says when this happened.
