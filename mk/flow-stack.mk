@@ -1,4 +1,4 @@
-# Planner chain on the test stacks: CI size in CI, stack A outside it
+# Planner chain on the test stacks: CI size in CI, stacks A and B outside it
 
 STACK_PLANNER_BUILD = $(abspath $(BUILD))/stack/d2dplan
 STACK_FLOW_CORES ?= $(NUM_CORES)

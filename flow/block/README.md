@@ -119,34 +119,27 @@ repair, and `post_cts.tcl` sources the SDC again with
 new buffers, because the stock 20% stopped the CI `lsu` short of its hold
 repair with RSZ-0060.
 
-Hold is repaired to a margin of 20 ps and setup to 15 ps. Hold came out up
-to 12 ps worse after detailed routing than at global route: with a 10 ps
-margin the `lsu` of the ba854fa baseline ended at -1.8 ps on an SRAM input.
-The setup margin stops hold repair from taking the last setup slack of a
-path. In the release run of f648954, with no setup margin, hold repair put
-eight BUFx2 on the `lsu`'s `rsp_flit[66]`, whose setup then missed by 7.7 ps
-after routing.
+Hold is repaired to a margin of 20 ps and setup to 15 ps. The hold margin
+is wide because hold can come out up to 12 ps worse after detailed routing
+than at global route. The setup margin stops hold repair from taking the last
+setup slack of a path, which without it can string enough buffers on a bond
+input of the `lsu` to miss setup after routing (run records "Release 1.0 run
+of stack A" and "Release 1.1 run of stack A at 2880 nm").
 
-Repair after the tree can leave more hold buffers than the margin needs. On
-the stack B `lsu` of fd36ac7 it strung six BUFx2 on the bond outputs
-`cmd_flit[41]` and `cmd_flit[48]`, whose routed hold then stood 98.5 and
-93.2 ps above the need at the fast corner while their setup missed by 0.4
-and 7.2 ps at sign-off; read back at the tree in a fresh session, that
-database's worst setup was -212.2 ps. With those six taken out, repair run
-again on the same database put in four and left hold at 24.9 ps. So
+Repair after the tree can leave far more hold buffers than the margin needs,
+and their delay then eats into the setup slack of the same paths. So
 `d2d_hold_trim` runs after repair, once a placement pass has legalized the
-new buffers, and before the ECO. Run before that pass, on the flow's own
-databases of 032d395, it found no buffer to take out (0 of 1177 candidates
-on the stack B `lsu`). It walks every hold
-buffer whose setup slack is under 100 ps (`HOLD_TRIM_SETUP_BELOW_PS`), the
-worst setup first, and takes out each one whose paths keep the hold margin
-plus 10 ps (`HOLD_TRIM_GUARD_PS`) with it in place. Each removal is timed at
-once on the merged net, and one that leaves a load under the hold margin is
-undone by a buffer of the same cell at the same place. A buffer that drives
-a port is left, so that the port's net keeps its name. On that `lsu`'s
-database at the tree it took out 611 of 1783 candidates and put back 226 in
-11 s; worst setup went from -212.2 to +8.5 ps and worst hold stayed at 13.9
-ps (run record "Hold buffers beyond the need").
+new buffers, and before the ECO. Run before that pass, it finds no buffer to
+take out. It walks every hold buffer whose setup slack is under 100 ps
+(`HOLD_TRIM_SETUP_BELOW_PS`), the worst setup first, and takes out each one
+whose paths keep the hold margin plus 10 ps (`HOLD_TRIM_GUARD_PS`) with it in
+place. Each removal is timed at once on the merged net, and one that leaves a
+load under the hold margin is undone by a buffer of the same cell at the same
+place. A buffer that drives
+a port is left, so that the port's net keeps its name. On a stack B `lsu` at
+the tree it took out 611 of 1783 candidates and put back 226 in 11 s, and
+worst setup went from -212.2 to +8.5 ps with worst hold unchanged (run record
+"Hold buffers beyond the need, and a pass-through port driven from afar").
 
 Where repair cannot reach the hold margin without breaking the setup margin,
 it leaves the endpoint as it is (RSZ-0064). `hold_eco.tcl` then walks each
@@ -158,11 +151,10 @@ no buffer. An endpoint that no buffer mends then gets threshold voltage
 swaps: each step tries every LVT or SLVT cell of its shortest path as RVT,
 launching register included, and keeps the swap with the largest hold gain
 that leaves no pin of the cell under the setup margin. A swap is a smaller
-step than a buffer. On the planner's `bank` at the tree, on `rsp_flit[33]`, a
-BUFx2 gives about 11 ps of hold for 27 ps of setup, the launching register as
-RVT 7.7 ps for 26.4 ps, and its LVT output buffer as RVT 1.9 ps for 7.5 ps.
-`replace_cell` drops the estimated parasitics of the nets on the cell's
-inputs, so every trial and undo estimates the cell's nets again.
+step than a buffer. On a planner `bank` of the 2880 nm layout at the tree, on
+`rsp_flit[33]`, a BUFx2 gave about 11 ps of hold for 27 ps of setup, the
+launching register as RVT 7.7 ps for 26.4 ps, and its LVT output buffer as
+RVT 1.9 ps for 7.5 ps.
 Because a swap keeps the footprint, the swaps run again on global-route
 parasitics (`post_grt.tcl`), where hold has lost a few ps since the tree.
 `replace_cell` drops the estimated parasitics of the nets on the cell's
@@ -170,43 +162,39 @@ inputs, the clock net of a flop among them, so the pass estimates the cell's
 nets again after every trial, undo and swap. On global-route parasitics
 those are placement estimates, made before and after each trial alike, and
 the routes' parasitics are estimated again after each step (with the timing
-that follows, 3.1 s on the global-route database of the d35569b `bank`).
+that follows, 3.1 s on the global-route database of a `bank`).
 
 The feedthrough buffers of a wrapper (`u_ft_N`) are marked dont_touch before
 the floorplan step (`keep_feedthroughs.tcl`), because the stock flow removes
-every buffer ahead of timing-driven global placement, and in the release 1.1
-run that left a `lane_ft` channel bit with no cell and two ports on one net.
-The mark comes off after global placement (`free_feedthroughs.tcl`), since
-hold repair stops with RSZ-3009 when the only load of a net it must buffer is
-dont_touch. The stock port buffering skipped the ports next to a kept buffer,
-so the same script puts a BUFx2 at each such pin. Without them a `u_ft_N`
-buffer drove the die-top hop and the next lane's input wire, and 34 of those
-pins broke the slew limit in flat timing of the d35569b planner run. A
-`u_ft_N` buffer that then stands between two port buffers is removed, so that
-a pass-through between two ports has the two port buffers and the wire
-between them, which repair sizes and buffers. Kept as a third cell, it took a
-short `lane_ft` pass-through of the 6b0208c planner run to 61.1 ps against
-its 57 ps window. The lane then runs with `SKIP_BUFFER_REMOVAL = 1`, so later
-repair takes no buffer out.
+every buffer ahead of timing-driven global placement, which can leave a
+channel bit with no cell and two ports on one net. The mark comes off after
+global placement (`free_feedthroughs.tcl`), since hold repair stops with
+RSZ-3009 when the only load of a net it must buffer is dont_touch. The stock
+port buffering skips the ports next to a kept buffer, so the same script puts
+a BUFx2 at each such pin. Without it a `u_ft_N` buffer drives the die-top hop
+and the next lane's input wire itself, and breaks the slew limit in flat
+timing. A `u_ft_N` buffer that then stands between two port buffers is
+removed, so that a pass-through between two ports has the two port buffers
+and the wire between them, which repair sizes and buffers. Three cells do not
+fit the window of a short pass-through (61.1 ps against 57 ps in run record
+"Release 1.2 run of stack A"). The lane then runs with
+`SKIP_BUFFER_REMOVAL = 1`, so later repair takes no buffer out.
 
 Timing-driven global placement can also put a port's only cell far from the
-pin. On the stack B `lane_ft` of fd36ac7 the buffer of a pass-through output
-stood 79 um from its pin, by the input, and drove the whole wire alone.
-`repair_design` repairs no net whose load is a port, and that pin was 124.2
-ps at sign-off against the 120 ps limit. So `free_feedthroughs.tcl` also puts
-a BUFx2_ASAP7_75t_L at the centre of the pin of every signal port other than
+pin, where it drives the whole wire alone, and `repair_design` repairs no net
+whose load is a port. So `free_feedthroughs.tcl` also puts a
+BUFx2_ASAP7_75t_L at the centre of the pin of every signal port other than
 the clock whose net has one port and one cell, when that cell is a buffer and
 its origin lies more than `PORT_BUFFER_REACH_UM` (20 um, Manhattan) from the
-pin centre. A flop or gate at a port is left to the stock port buffering.
+pin centre. A flop or gate at a port is left to the stock port buffering
+(run record "Hold buffers beyond the need, and a pass-through port driven
+from afar").
 
 Slew is repaired with a 30% margin (`SLEW_MARGIN`), so to 84 ps against the
 120 ps limit. Repair runs on estimated parasitics after placement and after
-global routing, and never after detailed routing. On the stack A `lsu` a
-long net came out at least 15% slower than its global route estimate, and two
-pins ended over the limit at sign-off (run record "Block flow: port budgets
-and the lsu slew failure"). With a 20% margin, three `lane_ft` channel
-outputs of the d35569b planner run came out 30% slower and ended at up to
-125.6 ps.
+global routing, and never after detailed routing, and a long net can come out
+15% to 30% slower after routing than its estimate (run records "Block flow:
+port budgets and the lsu slew failure" and "Release 1.2 run of stack A").
 
 Routing uses M2 to M7 only. M8 and M9 belong to the die top.
 
@@ -238,10 +226,12 @@ are allowed and counted.
 `flow/common/check_stack.py` checks a stack folder: sizes and origins on the
 supply period of its bump plan, dies tiled exactly, bank k over lane k with one master map for
 every pair, and strap columns under supply sites of their own net in every
-instance. `make flow-block-test` runs both on the committed stacks and the CI
-lane floorplan, and on broken copies that each check must refuse. It also
-reads `block.sdc` on that floorplan and compares what OpenSTA writes back
-with the intended clock, derates, limits, drivers, loads and budgets.
+instance. `make flow-block-test` runs `check_stack.py` on stack A and the CI
+stack and `check_block.tcl` on the CI lane floorplan, and both on broken
+copies that each check must refuse. Stack B is not checked, because its banks
+straddle two lanes. The test also reads `block.sdc` on that floorplan and
+compares what OpenSTA writes back with the intended clock, derates, limits,
+drivers, loads and budgets.
 
 `check_block.tcl` fails when `BLOCK_PITCH_NM` is missing or is not a multiple
 of 320 nm, and a pitch other than the one the block was built at fails its

@@ -21,16 +21,16 @@ Each die goes through three OpenROAD sessions, and each keeps its database in
 
 A signal pad is connected to the net of the die port of the same name, and the
 port's pin is the pad square on M9. Supply pads go to `VDD` and `VSS`. Package
-ports (those that do not match the bond pattern) leave the west edge on M8, five
-tracks to a bump row, between the supply stripes. The clock ports named in the
-bump plan's `timing.clocks` are the exception. They enter on M9 at the south
-edge, in the column gaps nearest the middle of the die that no supply shape
-takes, so that the die-level clock wire to the farthest partition is about
-half a die long. Each partition's clock pin sits on the free bump site nearest
-its tile centre (`flow/block/place_pins.tcl`), and the top die's clock bump is
-the free site nearest the middle of the bond overlap. The die top has no
-cells, so each clock is one wire from its entry to every partition's own
-tree.
+ports (those that do not match the bond pattern) leave the west edge on M8, nine
+tracks to a bump row, between the supply stripes (252 slots on a die 71680 nm
+high). The clock ports named in the bump plan's `timing.clocks` are the
+exception. They enter on M9 at the south edge, in the column gaps nearest the
+middle of the die that no supply shape takes, so that the die-level clock
+wire to the farthest partition is about half a die long. Each partition's
+clock pin sits on the free bump site nearest its tile centre
+(`flow/block/place_pins.tcl`), and the top die's clock bump is the free site
+nearest the middle of the bond overlap. The die top has no cells, so each
+clock is one wire from its entry to every partition's own tree.
 
 That wire is routed with a rule of its own (`DIE_CLOCK`), 440 nm wide with
 80 nm spacing on M8 and M9, on every net that reaches a partition clock pin
@@ -48,10 +48,9 @@ another width.
 The global router may drop the rule from a net in a congested region
 (GRT-0273, which it did for `clk_mem` on the stack A compute die), but only
 in its own guides. The detailed router still routes the net with the rule.
-Both planner die tops of stack A routed clean with it. The baseline's
-compute die, which also carries the lane hops on M8, still had 3 markers
-after 63 detailed routing passes (run record "Die clock: a 440 nm wire, and
-an estimate with driver, ramp and uncertainty").
+The planner's die tops of stacks A and B route clean with it. The baseline's
+compute die tops, which also carry the lane hops on M8, stop at the router's
+pass limit with markers left (see "Make targets").
 
 The extraction rules hold one width a layer and give a wider wire the
 resistance of a minimum-width one, so `extract.tcl` scales the resistance of
@@ -62,10 +61,10 @@ The supply grid follows the bump plan's supply pattern. With VDD at site
 offsets (0, 0) and (0, 3) and VSS at (2, 1) and (2, 2), the gap between bump
 rows 3 and 0 of each period touches VDD pads only and the gap between rows 1
 and 2 touches VSS pads only. Each such gap gets a 320 nm M8 stripe of its net,
-which leaves 200 nm to the pads on either side. A stripe drops V7 cuts on an
-80 nm grid wherever it crosses a partition M7 strap of its net. Every supply
-pad drops a 600 nm M9 tab into the gap beside it, and a V8 and V7 stack
-wherever a strap of its net lies under the pad itself. A pad with neither
+which leaves 520 nm to the pads on either side at a 2560 nm pitch. A stripe
+drops V7 cuts on an 80 nm grid wherever it crosses a partition M7 strap of its
+net. Every supply pad drops a 600 nm M9 tab into the gap beside it, and a V8
+and V7 stack wherever a strap of its net lies under the pad itself. A pad with neither
 stops the floorplan step. For example, a VDD pad in row 0 of the compute die
 has no stripe below it at the die edge that reaches a strap, but the VDD strap
 of its column lies 304 nm west of the pad centre, inside the pad, and the via
@@ -76,10 +75,9 @@ gets a strap of its net in the column gap east of it, and the straps repeat
 at the supply period over the whole die, also over partitions that have no
 pads above them, such as the `lsu`. A strap runs from the south edge to the
 north edge and drops V8 cuts on a 120 nm grid onto every M8 stripe of its
-net. A strap whose phase puts it past the die edge is left out, so at a
-1920 nm pitch the compute die of stack A has 50 straps of each net and the
-memory die 39 VDD and 40 VSS. `DIE_M9_STRAPS=0` leaves them out (the release
-runs of stack A were made that way).
+net. A strap whose phase puts it past the die edge is left out. The compute
+die has 72 straps in stack A and 88 in stack B. The straps are on by default,
+and `DIE_M9_STRAPS=0` leaves them out.
 
 The column gaps are the only place where the die top can route a signal north
 or south, because the pads fill M9 in between. Every supply period keeps
@@ -95,21 +93,19 @@ gives these straps:
 | 2560 nm | 16 | 0 | 1280 nm | 32 of 64 |
 | 2880 nm | 20 | 0 | 1600 nm | 40 of 80 |
 
-The figure of 20 tracks is the one that the baseline's compute die top of
-stack A routed clean with at 1920 nm, though late. On the release's blocks
-it took 30 detailed routing passes against 9 without straps, and on earlier
-blocks 51 of the router's 64. With 16 (640 nm straps) it still had 4918 violations after the fourth
-detailed routing pass, against 67 without straps. Routed without straps, the
-release's compute die top uses more than 20 gap tracks in 24% of its cells of
-one supply period by one bump row, and at most 35. So 20 tracks are short at
-1920 nm. The 32 that the open gaps give at 2560 nm are three short of the most
-it used, and a die top of stacks A and B that routes late can set
-`DIE_STRAP_SIGNAL_TRACKS` above 32, which leaves a track free beside each strap. At 1920 nm the floorplan
-step reports `die top: 8 M9 tracks a column gap, 20 of them free for signals
-a supply period`, and it stops when a strap would have no room left
-(`DIE_STRAP_SIGNAL_TRACKS=36` at 1920 nm, for example). The drop that each
-width gives is in the run records "Compute die grid with M9 straps" and
-"Compute die grid at the design figure".
+The default of 20 tracks comes from the 1920 nm pitch, where the baseline's
+compute die top of stack A routed clean with 20, though late, and still had
+thousands of violations after four passes with 16. At 2560 nm the two open
+gaps already hold 32, so the straps fill their gaps. A 1920 nm compute die top
+routed without straps used up to 35 gap tracks in a cell of one supply period
+by one bump row, three more than 32, so a die top that routes late can set
+`DIE_STRAP_SIGNAL_TRACKS` above 32, which leaves a track free beside each
+strap. The floorplan step reports the tracks (`die top: 16 M9 tracks a column
+gap, 32 of them free for signals a supply period` on stacks A and B), and it
+stops when a strap would have no room left (`DIE_STRAP_SIGNAL_TRACKS=36` at
+1920 nm, for example). The run records "Compute die grid with M9 straps" and
+"Compute die grid at the design figure" give the routing passes and the drop
+of each width.
 
 The M8 stripes stay 320 nm wide. They run east and west, so they do little
 for the drop between the north and south edges (doubling them at 1920 nm
@@ -119,8 +115,8 @@ edge pins clear of a 320 nm stripe.
 A strap of 500 nm or more is wide metal, and one of 1000 nm or more must keep
 1 um from any shape that runs beside it for 1.8 um or more (500 nm below
 1000 nm). A single pad runs beside it for only 1.2 um and needs the normal
-40 nm. The VDD pads of rows 3 and 0 are one shape with their tabs (3.12 um
-long at a 1920 nm pitch), and so are the VSS pads of rows 1 and 2, so a
+40 nm. The VDD pads of rows 3 and 0 are one shape with their tabs (3.76 um
+long at a 2560 nm pitch), and so are the VSS pads of rows 1 and 2, so a
 strap must lie beside a column of its own net only. The floorplan step stops
 when the supply pattern would put a column of the other net east of a strap.
 
@@ -184,10 +180,11 @@ the M7 track 128 nm east of its channel pin. It runs after `place_pins` in the
 pin file and again before global placement (as `PRE_GLOBAL_PLACE_TCL`),
 because the stock IO placement step places the channel pins once more. The
 die top then joins input and tie pin with a two-pin net in each copy that
-leaves the input unused. In stack A, lane 1 joins the ties of `west3_fwd` and `east2_ret`,
-lane 3 those of `west1_fwd` to `west3_fwd` and `east0_ret` to `east2_ret`, and
-lane 0 none. A tie pin does not go west of its channel pin, because the supply
-strap of a supply column lies there.
+leaves the input unused. In stack A, lane 0 joins none, lane 1 the ties of
+`west3_fwd` and `east2_ret`, lane 2 those of `west2_fwd`, `west3_fwd`,
+`east1_ret` and `east2_ret`, and lane 3 those of `west1_fwd` to `west3_fwd`
+and `east0_ret` to `east2_ret`. A tie pin does not go west of its channel pin,
+because the supply strap of a supply column lies there.
 
 ## Flat STA
 
@@ -198,7 +195,7 @@ driver is taken to be a BUFx24. Bond port delays count from the mean clock
 arrival of the registers of the partition copy that holds the port, which is
 the reference that copy's block was hardened against, and package ports from
 the registers' mean arrival over the die (`at_mean_arrival` from the sign-off
-helpers). For a signal whose transfer gives this die a share S of the period P,
+scripts). For a signal whose transfer gives this die a share S of the period P,
 with bond delay B, die skew K and hold minimums H:
 
 | port | `-max` | `-min` |
@@ -247,16 +244,28 @@ routing stops the measurement.
 | `make baseline-a [SEED=n]` | plan, hardening of each master with baseline pins, both die tops, in `build/die/stack_a/baseline[_seedN]` |
 | `make sta-a` | flat STA of both dies at both corners |
 | `make length-a` | interface length per die and in total |
+| `make clock-check-a` | the routed clock check (`check_clock.py`) on both dies' flat STA tables |
 | `make signoff-dies SIGNOFF_RUN=planner\|baseline [STACK=stack_b]` | `signoff` on both die tops of a run of stack A, or of stack B with `STACK=stack_b` (timing, logic and layout groups), the partitions as hardened blocks, each group in `build/signoff/RUN-DIE_die-GROUP` (`build/signoff/stack_b-RUN-DIE_die-GROUP` for stack B). `SIGNOFF_RUN=planner_drop\|baseline_drop` takes the runs after the netlist drop |
 | `make noise-a`, `make noise-planner-a` | the baseline's and the planner's lane rebuilt at clock uncertainties of 8, 9, 11 and 12 ps, each timed flat in the reference run's die tops, and the spread of internal timing over them |
+| `make noise-memory-a` | the baseline's bank rebuilt the same way, for the memory die |
+| `make noise-drop-a`, `make noise-memory-drop-a` | the lane and the bank of the baseline after the netlist drop (`baseline_drop`), the same way |
 | `make die-test` | baseline plan tests on `tests/cases/baseline`, including the clock file's uncertainty and the lane wrapper's gate-level form against its RTL form. A failing test that the known issues name is counted apart, and the target fails once that test passes |
+
+The `-a` targets above have `-b` forms that do the same on stack B
+(`make baseline-b`, `sta-b`, `length-b`, `clock-check-b`, `noise-b`,
+`noise-planner-b`, `noise-memory-b`, `noise-drop-b` and
+`noise-memory-drop-b`).
 
 `make die-tops` routes the dies of a run side by side, each on `DIE_CORES`
 threads. `DIE_DROUTE_END_ITER` stops the detailed router after that many
-passes and leaves the rest of its markers in `route.summary`. A stack sets
-it for its baseline with `BASELINE_DIE_DROUTE_END_ITER` in its `flow.mk`;
-stack B does, at 20 passes, because its baseline's die tops had not
-converged after 64 passes and about six hours.
+passes and leaves the rest of its markers in `route.summary`. `make baseline`
+sets it to `BASELINE_DIE_DROUTE_END_ITER`, 20 passes unless a stack's
+`flow.mk` sets another limit, because the baseline's compute die tops, with
+the lane hops on M8, converge slowly. At 2560 nm the baseline's die tops stop
+there with 48 markers on the compute die and 2 on the memory die in stack A,
+and 763 and 2 in stack B (run records "Stacks A and B on the mended RTL at
+2560 nm" and "Stack B's baseline dies and both stacks after the drop at
+2560 nm"). The planner's die tops have no limit by default.
 
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every

@@ -91,13 +91,15 @@ top. Each must give its own failure.
 
 `signoff`'s check `rtl` gives ABC at most 3000 SAT conflicts for each
 compare point. A point it cannot decide within that passes on 64 random runs
-of 20,000 cycles, with a note. In the `bank` these are bit 21 of the write data
-of two of its four SRAMs (`g_store[1]` and `g_store[2]`). That bit is the
-overall parity of a SECDED word, which XORs the 16 data bits and the 5 check
-bits. Six data bits (3, 6, 8, 9, 13 and 15) lie in an odd number of check
-bits and cancel. The RTL and the netlist cancel them in different XOR trees
-behind the write-data mux, so ABC's sweep finds little to merge between the
-two cones, and the SAT solver needs several times the limit.
+of 20,000 cycles, with a note. The `bank` has a few such points (three on
+stack A's baseline `bank` of the current design). In the design of run record
+"The bank's two undecided equivalence points" they were bit 21 of the write
+data of two of its four SRAMs (`g_store[1]` and `g_store[2]`). That bit is
+the overall parity of a SECDED word, which XORs the 16 data bits and the 5
+check bits. Six data bits (3, 6, 8, 9, 13 and 15) lie in an odd number of
+check bits and cancel. The RTL and the netlist cancel them in different XOR
+trees behind the write-data mux, so ABC's sweep finds little to merge between
+the two cones, and the SAT solver needs several times the limit.
 
 `decide_points.py` takes the check's folder (`OUT/rtl`) and decides those
 points again without a conflict limit. It reads the last question the check

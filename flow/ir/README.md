@@ -31,17 +31,17 @@ south edges. `ir_inputs.py --strap-feed` puts one at each end of every M9
 strap, by the same rule that `flow/die/floorplan.tcl` places the straps (the
 gap east of each supply column of the bottom die, at the supply period), as a
 square touching the die edge and as wide as the gap less the M9 spacing on
-either side. On stack A at a 1920 nm pitch that is 100 points a net, 20 of
-them over the `lsu`. A strap that the floorplan did not build leaves its
-points off metal, and the run stops. `make ir` passes `--strap-feed` unless
-`DIE_M9_STRAPS=0`, and then the feed points are the outermost pad row of
-each net at either edge, for die tops built without straps.
+either side. On stack A that is 72 points a net, 16 of them over the `lsu`.
+A strap that the floorplan did not build leaves its points off metal, and the
+run stops. `make ir` passes `--strap-feed` unless `DIE_M9_STRAPS=0`, and then
+the feed points are the outermost pad row of each net at either edge, for die
+tops built without straps.
 
 Each strap end is an ideal source at the nominal voltage. The package, its
 connection to the die edge and any edge ring are outside the model, and the
 die top draws no ring, so the figure is the drop of the die top and the
 partition straps alone. PSM does take the feed at the strap end and not at
-the first node inside the die. On the stack A compute die (1920 nm, design
+the first node inside the die. On a compute die of stack A at 1920 nm (design
 figure), moving the VSS feed points from the strap ends to the first VSS
 stripe, 3.84 um in, lowered the VSS figure from 29.0 to 21.1 mV.
 
@@ -95,14 +95,16 @@ partition whose straps have no path to a pad is named in `reach.tsv`.
 | `make ir-standin [STANDIN_PITCH=nm STANDIN_TILE=nm]` | the compute die grid of a stand-in die at the design figure, in `build/ir/standin_PITCH` |
 
 The stand-in die serves a pitch that has no hardened blocks yet.
-`standin_die.py` writes a compute die of stack A's shape (the `lsu` and four
-lanes, all one tile wide) whose tiles are blank apart from the partitions'
-M7 supply straps, with supply pads over the lanes only. The die top's own
-floorplan step builds its grid, and `die_ir.tcl` loads every tile and the
-bank above each lane at the design figure and feeds the strap ends. At
-1920 nm it gives the figures of the stack A baseline's real blocks to
-0.01 mV, because the die-level analysis sees a partition only through its M7
-straps.
+`standin_die.py` writes a compute die of the `lsu` and four lanes in a row,
+every tile as wide as a lane (so its `lsu` is narrower than stack A's
+81920 nm), blank apart from the partitions' M7 supply straps, with supply
+pads over the lanes only. The target's default is 1920 nm with 76800 nm
+tiles, so stacks A and B need `STANDIN_PITCH=2560 STANDIN_TILE=71680`. The
+die top's own floorplan step builds its grid, and `die_ir.tcl` loads every
+tile and the bank above each lane at the design figure and feeds the strap
+ends. On the 1920 nm layout of stack A it gave the figures of the baseline's
+real blocks to 0.01 mV, because the die-level analysis sees a partition only
+through its M7 straps.
 
 `IR_ACTIVITY`, `IR_DESIGN_W_PER_MM2`, the shares (`IR_TOTAL_MV`,
 `IR_PARTITION_MV`, `IR_BOTTOM_DIE_MV`, `IR_BOND_MV`, `IR_TOP_DIE_MV`) and

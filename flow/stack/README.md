@@ -1,15 +1,15 @@
 # Stack flow
 
 The stack flow takes a test stack from its RTL through the planner to routed
-blocks and checks the result the way a separate reviewer would. It is the only
+blocks and checks the result by reading back what it wrote. It is the only
 place where the parts meet: the block flow, the `d2d` Tcl package, `d2dplan`,
 `d2dcheck` and, at full size, the die-top flow, flat STA and the length
 measurement. `run_stack.sh` is a plain sequence of those tools, and
 `stack_files.py` does the few file steps between them.
 
 `make ci-stack` runs it on `tests/cases/stack_ci` in CI, up to the routed die
-tops. `make planner-a` runs it on `tests/cases/stack_a` and goes on to the die
-tops' measurements.
+tops. `make planner-a` and `make planner-b` run it on `tests/cases/stack_a` and
+`tests/cases/stack_b` and go on to the die tops' measurements.
 Everything goes to `build/stack/STACK/`, and every stage keeps its database.
 
 ## Stages
@@ -99,9 +99,10 @@ OpenROAD's `write_verilog` and checks it against the hardened masters' LEFs
 and the bump LEF. A pad pin is `INOUT` and counts as neither driver nor load.
 The check exits with 1 on an undriven input, an input on a constant or a net
 with several drivers, and with 2 when it cannot read its inputs or finds no
-partition input at all. On the full-size runs of commit 32a75c9 (planner) and
-the baseline, before the tie outputs, it found 456 undriven inputs on each
-compute die (lane 1 76, lane 2 152, lane 3 228) and none on the memory dies.
+partition input at all. The inputs at risk are the channel inputs that a lane
+copy does not use. Each drives a gate inside the block, so the die top joins
+it to the tie-low output beside it in the wrapper instead of leaving it open
+(run record "Tie outputs on unused channel inputs").
 
 Unregistered signals (`d2d_clk_mem`, `d2d_rst_mem_n`) are counted but not
 held to bump over pin, because the planner gives them no partition pin and
@@ -134,6 +135,8 @@ entries as moved, and the report names the missing file. A file that appears
 only after counts its entries as added.
 
 The report has one line for each moved, added and removed entry, for example
+on a stack A plan of the 2880 nm layout with one pin of `lsu` moved up one
+pitch
 
 ```
 moved pin lsu cmd_credit[1]: M7 80.592 21.504 0.032 0.192 -> M7 80.592 24.384 0.032 0.192
@@ -153,12 +156,11 @@ signals are normal in a drop and do not fail the check.
 With status 2 the check prints one line `kept_signals: error: FILE:LINE: reason`
 on standard error, with line 0 when the fault is in a folder or a whole file.
 
-The stack A plan and pins of the 5518ed9 run compared with themselves give
-3645 kept (1908 signal bumps and 1737 pins) and status 0. A copy with one pin
-of `lsu` moved up one pitch gives the report above and status 1. The chain
-runs it as step `kept-signals` when it replays an earlier run
-(`STACK_PREVIOUS_WORK`, set by `make drop-a` and `make drop-b`), right after
-the change list is applied and before any block is hardened again.
+A stack A plan and its pins compared with themselves give 3645 kept (1908
+signal bumps and 1737 pins) and status 0, and a copy with one pin moved gives
+status 1. The chain runs it as step `kept-signals` when it replays an earlier
+run (`STACK_PREVIOUS_WORK`, set by `make drop-a` and `make drop-b`), right
+after the change list is applied and before any block is hardened again.
 
 ## Make targets
 
@@ -167,7 +169,14 @@ the change list is applied and before any block is hardened again.
 | `make ci-stack` | the chain on stack CI, up to the routed die tops and their driven-input check |
 | `make check-driven RUN=DIR [DRIVEN_OUT=DIR]` | the driven-input check on the routed die tops of a run folder |
 | `make planner-a` | the chain on stack A, then die tops, flat STA at both corners, interface length and the comparison with `build/die/stack_a/baseline` |
+| `make planner-b` | the same on stack B, compared with `build/die/stack_b/baseline` |
+| `make drop-a` | the netlist drop on stack A: the baseline rebuilt in `build/die/stack_a/baseline_drop` with its flat STA, clock check, length and driven-input check, and the chain replaying the planner run before the drop in `build/stack/stack_a_drop` |
+| `make drop-baseline-a`, `make drop-planner-a` | either half of `make drop-a` alone |
+| `make drop-plan-a` | the replay alone, up to the kept-signal check, with no block hardened |
 | `make rebuild-all` | the release runs of stacks A and B with their rerun noise, then the release runs of the netlist drop (`make release-drop-a`, `make release-drop-b`) |
+
+The drop targets have `-b` forms for stack B (`make drop-b`, `drop-baseline-b`,
+`drop-planner-b` and `drop-plan-b`).
 
 The core count is `NUM_CORES`, split evenly between the masters of a
 side-by-side step.

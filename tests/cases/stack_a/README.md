@@ -20,10 +20,12 @@ utilization, rounded up to a whole number of supply periods (10240 nm at the
 2560 nm pitch). Lanes and banks share one square tile sized for the larger of
 the two, and the `lsu` takes the same height and the width its area needs. The
 tile must also hold the busiest region's bits with 20% spare, and the
-specification's "Pitch" section derives both the pitch and the tile. The areas are those of the synthesis that
-set the clock (slow corner libraries, 1250 ps, the lane mapped by ABC's delay
-script), from the RTL of the freeze below. The clock was set on an earlier
-RTL (lane 3278.7 um2), which gave the same tiles.
+specification's "Pitch" section derives both the pitch and the tile. The
+areas are those of the synthesis that set the clock (slow corner libraries,
+1250 ps, the lane mapped by ABC's delay script), from the RTL before the
+poison flag and the edge-cleared SRAM inputs. The clock was set on an earlier
+RTL still (lane 3278.7 um2), which gave the same tiles, and the current RTL
+fills the tiles as the floorplans under "Freeze" show.
 
 | master | cells | area (um2) | SRAMs (um2) | arithmetic | tile (nm) |
 |---|---|---|---|---|---|
@@ -32,11 +34,11 @@ RTL (lane 3278.7 um2), which gave the same tiles.
 | `lsu` | 17192 | 3596.6 | 1375.9 | 3596.6 / 0.65 / 71.68 = 77.2 um | 81920 x 71680 |
 
 71680 nm is 7 x 10240 nm (28 pitches), the smallest tile on the 1280 nm step
-of the pitch rule that holds the lane at 65%. The lane fills 63.5% of it with
-the macros at their LEF footprint, so its cells can grow by about 3% before
-it passes 65%, and by about 7% before it passes 67%. The busiest region keeps
-444 clear sites for the 309 it needs, so a few more bits also fit. Every tile
-has the same height, so both dies are plain rectangles. With every origin on a
+of the pitch rule that holds the lane at 65%. On that RTL the lane fills 63.5%
+of it with the macros at their LEF footprint, which leaves room for about 3%
+more cells below 65% and about 7% below 67%. The busiest region keeps 444
+clear sites for the 309 it needs, so a few more bits also fit. Every tile has
+the same height, so both dies are plain rectangles. With every origin on a
 multiple of 10240 nm (four bump pitches, one supply period and 160 M7
 tracks), the bump lattice and the supply pattern land at the same phase in
 every instance, mirrored or not, and the M7 tracks stay at x = 16 + 64k nm in

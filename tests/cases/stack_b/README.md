@@ -63,19 +63,22 @@ stack B.
 
 ## Tile sizes
 
-B's `lsu` serves five banks. The block flow's synthesis (slow corner
-libraries, 1250 ps, area script) gives it 21,324 cells and 4132.0 um2 with
-the macros at their Liberty area, 4160.5 um2 at their LEF footprint, and
-4160.5 / 0.65 / 71.68 = 89.3 um, so it is 92160 nm wide (nine supply periods,
-63.0% utilization). The lane and bank are the masters of stack A.
+B's `lsu` serves five banks. Its width was set from the block flow's
+synthesis (slow corner libraries, 1250 ps, area script) of the RTL before the
+poison flag and the edge-cleared SRAM inputs, which gave it 21,324 cells and
+4132.0 um2 with the macros at their Liberty area, 4160.5 um2 at their LEF
+footprint, and 4160.5 / 0.65 / 71.68 = 89.3 um, so it is 92160 nm wide (nine
+supply periods, 63.0% of the tile on that RTL). On the current RTL it fills
+66% of its core at floorplan (see "Freeze"). The lane and bank are the
+masters of stack A.
 
 ## Size
 
 The stock synthesis of each master on its own (the specification's cell
 counts) gives 20,255 + 5 x 14,512 + 5 x 12,325 = 154,440 cells. The block
-flow maps the lane for delay, and its synthesis gives 21,324 (`lsu`),
-23,195 (`lane`) and 12,424 (`bank`) cells, 199,419 for the stack as
-hardened, before placement and repair add buffers.
+flow maps the lane for delay, and on the RTL before the two mends its
+synthesis gave 21,324 (`lsu`), 23,195 (`lane`) and 12,424 (`bank`) cells,
+199,419 for the stack as hardened, before placement and repair add buffers.
 
 ## Freeze
 
@@ -83,10 +86,13 @@ Stack B is frozen at a 2560 nm pitch with 71680 nm lane and bank tiles: the
 RTL in `tests/cases/stack/rtl`, the placements, bump plan, `flow.mk`, SRAM
 slots and tree files in this folder, and the block and die flows in `flow/`.
 Every hardened figure of the 2880 nm freeze (80640 nm tiles) is out of date.
-Its tree files hold the insertion measured on B's own routed blocks of the
-first run (run record "First run of stack B"), on 80640 nm tiles, with only
-their tile sizes set to the new tiles. The floorplans built from these files
-(slow corner, 1250 ps, ideal clocks, no wires) read:
+`clock_trees.json` holds the insertion measured on the planner's routed
+blocks of the first stack B run at 2560 nm (run record "Stacks A and B on the
+mended RTL at 2560 nm"). `clock_trees.baseline.json` holds the insertion
+measured on B's baseline blocks of its first run (run record "First run of
+stack B"), on 80640 nm tiles, with only its tile sizes set to the new tiles.
+The floorplans built from these files (slow corner, 1250 ps, ideal clocks, no
+wires) read:
 
 | master | tile (nm) | utilization of the core | slack at floorplan (ps) |
 |---|---|---|---|

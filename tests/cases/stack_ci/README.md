@@ -3,16 +3,18 @@
 The CI stack is the reduced arrangement that CI takes from planning to routed
 blocks. It has two narrow lanes (lane 1 mirrored), two banks and one load-store
 unit, built from the small RTL configuration, with one fakeram7_64x21 in each
-lane and bank and three in the load-store unit. The rules of stack A apply unchanged: tile sides and origins are
-multiples of 7680 nm, lanes alternate R0 and MX from lane 0, and bank k takes
-the orientation of lane k.
+lane and bank and three in the load-store unit. The rules of stack A apply
+unchanged: tile sides and origins are whole supply periods (7680 nm at the CI
+stack's 1920 nm pitch), lanes alternate R0 and MX from lane 0, and bank k
+takes the orientation of lane k.
 
 Tiles follow the rule of stack A (synthesized area at 65% utilization,
 rounded up to a multiple of 7680 nm), with one more bound: the busiest bond
 region must hold its bits with 20% spare in sites clear on both dies. In the
 small configuration lane k carries its lane link (42 bits) and the LSU link to
 bank k (32 bits), plus the two unregistered signals, so it needs
-76 x 1.2 = 92 clear sites.
+76 x 1.2 = 92 clear sites. The areas are those of the block flow's synthesis
+of the RTL before the poison flag and the edge-cleared SRAM inputs.
 
 | master | cells | area (um2) | area / 0.65 | by area | tile (nm) |
 |---|---|---|---|---|---|
