@@ -16,7 +16,7 @@ that every bump lies inside its region. ``check_3dblox`` reports the facing.
 
 OpenROAD's ``check_3dblox`` reported no marker on any of the faulty mating
 cases it could read (unmated, misaligned, swapped nets, microbump on C4, MZ
-written for MZ_MY). Those results were read by hand from one-off runs and are
+written for MZ_MY). Those results were read from the logs of one-off runs and are
 not repeated by a test.
 
 OpenROAD's unfolded model, which ``check_3dblox`` uses, places a bump by its
@@ -35,10 +35,10 @@ spare. It gives 2560 nm with 71680 nm tiles, and stacks A and B are frozen at
 that pitch, with 444 clear sites under stack A's SRAM slots for the 309 that
 region needs. The release 2.0 figures of stacks A and B were measured on
 the 80640 nm tiles of the 2880 nm freeze and on the RTL before its two mends.
-Of the arrangements at 2560 nm only stack A before the drop has been laid out
-in both flows so far (see "Current design at 2560 nm"). Stack A's clock
-estimate still takes its tree figures from the 80640 nm blocks, and stack
-B's from its first planner run at 2560 nm. The power figure behind the grid
+How far each arrangement at 2560 nm has been laid out is under "Current
+design at 2560 nm". Stack A's clock estimate still takes its tree figures
+from the 80640 nm blocks, and stack B's from its first planner run at
+2560 nm. The power figure behind the grid
 design comes from the 1920 nm freeze.
 The CI stack stays at 1920 nm, outside the rule. The arithmetic is in the specification's "Pitch" section.
 
@@ -53,12 +53,13 @@ The committed slots leave the strip 276 clear sites for the 218 it needs.
 
 Synthesized cell counts differ from the request's sizes. With the stock
 synthesis the stacks have 124,050 (A) and 154,440 (B) cells against about
-126,000 and 153,000. The block flow maps the lane for delay, which gives it
-23,195 cells, so stack A as hardened has about 159,700. Nothing was padded or
-cut to reach a size.
+126,000 and 153,000. The block flow maps the lane for delay, which gave it
+23,195 cells on the RTL before its mends (stack A as hardened then about
+159,700); that count was not taken again on the mended RTL. Nothing was
+padded or cut to reach a size.
 
-Stack B's ``lsu`` serves five bank links and synthesizes to 4132.0 um2
-(4160.5 um2 with the SRAM LEFs). It is 92160 nm wide, 63% of its tile and
+Stack B's ``lsu`` serves five bank links and synthesized to 4132.0 um2
+(4160.5 um2 with the SRAM LEFs) on the RTL before its mends. It is 92160 nm wide, 63% of its tile and
 66% of its core at floorplan, with a floorplan slack of +103.1 ps, the least
 of any master.
 
@@ -70,8 +71,9 @@ package feed along the north and south edges only, meeting 10 mV would take
 the whole width of every column gap (a stand-in die at 2880 nm with straps in
 all four gaps and M8 filling the row gaps still gave 9.0 and 10.7 mV), so
 the share cannot be met at either pitch. The supply ratio and the pitch stay
-as fixed. The straps cost the die-top router: the baseline's compute die top
-at 2880 nm took 20 detailed routing passes.
+as fixed. The straps cost the die-top router: the baselines' die tops stop
+at the 20-pass limit with router markers left (see "Current design at
+2560 nm").
 
 Each transfer's skew allowance comes from a floorplan estimate of every
 instance's clock arrival ("Clock arrival and skew" in the specification). The
@@ -79,16 +81,15 @@ estimate takes each partition's clock pin at its tile centre rather than on
 the free site the block flow picks, loads the bottom die's feed to the top
 die's clock bump with one pin rather than the whole top-die clock net, and
 gives the top die's entry no corner dependence. Each flow's tree insertion
-figures were measured on its own routed blocks of the 1.3 run (f0b8701) and
-are used for the next build of those blocks, whose trees move with their new
-budgets. The baseline bank's tree measured 140.7 ps (a6fe9e2) and 155.1 ps
+figures were measured on its own routed blocks of an earlier run (stack A
+and the baselines on the 1.3 run f0b8701, stack B's planner on its first
+run at 2560 nm, 2403612) and are used for the next build of those blocks,
+whose trees move with their new budgets. The baseline bank's tree measured 140.7 ps (a6fe9e2) and 155.1 ps
 (f0b8701) at the slow corner, so a master's tree can move by 15 ps between
-builds, more than the 10 ps uncertainty. The 10 ps is the worst error of a
-transfer's estimated skew against the routed dies of the run that gave the
-figures (8.7 ps planner, 8.4 ps baseline), not a bound. In the 5518ed9 run
-the planner's routed clock check passed with 2.7 ps to spare (bank 3 to lane
-3, 99 ps allowed, 96.3 ps routed); the banks came 4 to 7 ps after the
-estimate at the slow corner.
+builds. The planner's files take 15 ps of uncertainty and the baselines'
+10 ps; neither is a bound. On the current design the planner's routed clock
+check passes with 0.3 ps to spare on stack A and 0.1 ps on stack B (see
+"Current design at 2560 nm").
 The CI stack's tree figures are assumed, not measured.
 ``flow/sta/check_clock.py`` compares the routed arrivals with the budgets and
 is the check of record. An instance named twice under one die in the clock
@@ -121,7 +122,7 @@ then be refused in pin placement. In stack A no pin moved.
 
 The stripe width and the M8 bridge width and spacing of the edge pin rules
 are typed into the planner, so a change in the die-top flow has to be copied
-there by hand.
+there too.
 
 A refusal names the deepest state that failed in the route search, which is
 not always the one to change. Before packed buses were taken per bit range,
@@ -175,8 +176,7 @@ package ports.
 The baseline's ``lane_ft`` has 1000 pins in stack A and 1304 in stack B,
 while columns 1920 nm apart give 1036 slots on a 71680 nm tile, so both
 stacks take their slots in columns 1280 nm apart (1540 a tile,
-``BASELINE_SLOT_COLUMN_NM``). The pin placer has not yet placed the stack A
-``lane_ft`` on them at 2560 nm.
+``BASELINE_SLOT_COLUMN_NM``).
 
 Test stack RTL
 --------------
@@ -197,8 +197,10 @@ The reduced stack cannot catch a bank that keeps its command flits through a
 compute die reset, because its ``lsu`` has only four ids a bank. That planted
 bug is run on the full-size stack.
 
-No netlist has been simulated, no clock skew between the dies has been
-simulated, and both resets have not been asserted at once in the testbench.
+No netlist of the current RTL has been simulated (the gate-level power
+flow ran on routed netlists of an earlier design), no clock skew between the
+dies has been simulated, and both resets have not been asserted at once in
+the testbench.
 
 The SRAM input check counts a change in the same time step as a rising clock
 edge as made at the edge, so an asynchronous change exactly on an edge would
@@ -215,7 +217,7 @@ still holds it. The release takes one
 cycle more than with an asynchronous clear.
 
 The gate-level power flow compiles ``sram_1rw.sv`` for its SRAM check package
-and has not been run since.
+and has not been run since that check was added.
 
 Planner chain
 -------------
@@ -279,23 +281,12 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI runs under the 20 minutes aimed at only on an otherwise idle machine. At
-af9103b it took 15 minutes 9 seconds from a clean clone with an empty HOME,
-with nothing but two short timing reads beside it: ``make ci-stack`` set the
-pace at 894 s (591 s hardening the three CI blocks side by side, 111 s for
-their floorplans, 110 s for the two die tops one after the other), with
-``make mutants`` (670 s) beside it and the foreground targets done after
-about 9 minutes. Beside full-size runs it takes longer: 26 minutes 23
-seconds at 995ba94, 31 minutes at 51f6163, 44 minutes 46 seconds at
-ac97f0c and 46 minutes 46 seconds at 2d66938. The gain from 26 minutes came
-from running the planted bugs beside the reduced stack instead of after it.
-The die tops of a run are now routed side by side, which took the reduced
-stack's from 110 to 67 s, and CI at 11eb2cb took 14 minutes 36 seconds on
-an idle machine. Not tried: cores split by block load in place of an even
-split, one Liberty read per process, and starting the block run from the
-floorplan stage's database. When last measured, before this run, every
-OpenROAD step of the reduced stack spent 19 to 22 s reading its Liberty
-files; that was not measured again.
+CI stays under the 20 minutes aimed at only on an otherwise idle machine
+(15 minutes 56 seconds at 040d752). Beside full-size runs it takes longer,
+49 minutes 20 seconds at 0af354f beside three flows of stack A. ``make
+ci-stack`` sets the pace, with ``make mutants`` beside it. Not tried: cores
+split by block load in place of an even split, one Liberty read per process,
+and starting the block run from the floorplan stage's database.
 
 The planted-bug area of the budget SDC writer cannot plant a wrong figure.
 The lines that print a budget figure offer no target to any operator, so a
@@ -367,6 +358,12 @@ Stack B's planner ``bank`` meets hold in its own final report by 0.6 ps.
 
 Stack B and the netlist drop
 ----------------------------
+
+This section and "Stack A runs" hold the items of releases 2.0 and 1.3, on
+the RTL before its two mends and the 80640 nm tiles. Their figures are not
+those of the current design, which is under "Current design at 2560 nm";
+the flow weaknesses they name still stand unless that section says
+otherwise.
 
 The routed clock check of stack B passes in the fourth run (fd36ac7), with
 5.5 ps to spare on ``d2d_lane2_bank_ready`` (94 ps allowed, 88.5 routed).
@@ -541,8 +538,8 @@ Three routers of one run at a time is what this 47 GB machine holds with
 room to spare. One block's detailed router peaks at 6 to 7.4 GB, and nine of
 them beside two die routes made the kernel kill the baseline's ``lane_ft``
 of stack B in detailed route (0916587). Its rerun started again from
-synthesis, because the ORFS steps before the kill were redone by date. A
-24 GB swap file was added by hand; it is not part of the machine's setup.
+synthesis, because the ORFS steps before the kill were redone by date. Four
+full flows at once need a swap file beyond the machine's 47 GB.
 
 Stack A runs
 ------------
@@ -692,7 +689,7 @@ fails, because the blocks' own runs use ``--only`` and so say PARTIAL, never
 PASS.
 
 Block sign-off, the bank's point proofs, and the planner's drop analysis
-and die equivalence ran by hand in the release clone of 5518ed9 as soon as
+and die equivalence ran as single targets in the release clone of 5518ed9 as soon as
 their inputs were done, because ``make release-a`` runs them only after both
 flows have finished. The die tops' sign-off (``make signoff-dies``, fe2502c)
 and the rerun-noise rebuilds (``make noise-a`` at 74c2130, ``make
@@ -714,8 +711,8 @@ not by the number that must be hardened again.
 The bond is analysed only by an estimate (pad current times an assumed
 1 ohm).
 
-``signoff``'s check ``rtl`` leaves two of the ``bank``'s 6986 points
-undecided (bit 21 of the write data of two SRAMs, a SECDED parity bit) and
+``signoff``'s check ``rtl`` leaves a few of the ``bank``'s points
+undecided (three on stack A's baseline ``bank`` of the current design) and
 passes them on random simulation. ``make equiv-points`` proves them without
 the check's conflict limit, but it runs outside CI and rests on the check's
 own pairing of registers. The die equivalence check trusts each block to

@@ -27,12 +27,15 @@ with five lanes and five banks and the memory die offset by eight pitches
 | `flow/stack/` | the planner chain from RTL to routed blocks and dies |
 | `flow/ir/` | static IR drop of every supply level, supply reach and the sum along each path |
 | `flow/equiv/` | die netlists against their RTL, and sign-off of a run's blocks |
-| `signoff/` | `signoff` configurations of the stack A and CI blocks and of the stack A die tops |
+| `flow/power/` | power of every partition from a gate-level run of the testbench |
+| `signoff/` | `signoff` configurations of the blocks of stacks A, B and CI and of the die tops of stacks A and B, and the pending list |
 | `tests/cases/stack/` | test stack RTL, die tops, testbench and reference model |
 | `tests/cases/stack_a/`, `tests/cases/stack_b/`, `tests/cases/stack_ci/` | placements, bump plans and flow settings of each stack |
 | `tests/plan/`, `tests/tcl/`, `tests/threedblox/` | behaviour tests of the planner, the Tcl layer and the 3Dblox convention |
 | `tests/mutants/` | planted-bug table and runner |
-| `doc/` | specification, data formats, test stack, design review table, known issues |
+| `tests/clock/`, `tests/drop/` | the clock estimate and routed clock check, and the drop's kept-signal check, on hand-made cases |
+| `tests/fixtures/` | files taken from elsewhere for the tests (none so far) |
+| `doc/` | specification, data formats, test stack, user guide, design review table, known issues |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -175,7 +178,7 @@ run on stack B). Both compute die misses are a lane's multiply path, a cost
 traced to the pass-throughs that cross the planner's lane and their
 repeaters; the memory misses are a bank's write path into its SRAMs, about
 18 ps of it the bank tree's SRAM skew on stack A. Each miss is in
-`doc/known-issues.rst` with its cause; none has had three attempts aimed
+the known issues with its cause; none has had three attempts aimed
 at it.
 
 ### Runs behind the figures
@@ -304,7 +307,7 @@ pass compared before the baseline was done; the second pass,
 compute die grid and the `lane_ft` VSS path), and 0 for every other stage:
 both flows, STA, clock check, length, driven inputs, die equivalence, block
 sign-off and the bank's point proofs. Block sign-off and point proofs also
-ran by hand in the same clone as soon as their blocks were done, with the
+ran as single targets in the same clone as soon as their blocks were done, with the
 same verdicts.
 
 ### Bars of the request
@@ -381,7 +384,7 @@ uncertainty and missed output hold at block sign-off on the planner's
   tie-low outputs beside unused channel inputs, the 3Dblox assembly and
   reasons; `d2dplan --version`.
 - The Tcl package `d2d` 1.3 and the mating checker `d2dcheck`.
-- A user guide (`doc/user-guide.rst`), tried on the reduced stack.
+- A user guide, tried on the reduced stack.
 - Stack A at 2880 nm with 80640 nm tiles. The CI stack stays at 1920 nm.
 - Block flow, shared by the baseline: hold repaired to 20 ps with a 15 ps
   setup margin, slew repaired to 70% of the limit, a hold ECO after the tree
@@ -426,5 +429,5 @@ and run records. On an idle machine, 040d752 took 15 minutes 56 seconds.
 | stack B, release 2.0 | frozen, baseline rebuilt at c1a625d and at 894126e, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup and hold (38.2 and 2.4 ps under the lowest of the 894126e baseline's five runs) |
 | netlist drop, release 2.0 | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B); stack A's compute die meets its internal bar by 0.6 ps over the drop baseline's five runs |
 
-Everything that is missed, failing, unbuilt or weak is in
-`doc/known-issues.rst`.
+Everything that is missed, failing, unbuilt or weak is in the known
+issues (`doc/`).
