@@ -302,59 +302,105 @@ Current design at 2560 nm
 -------------------------
 
 Every arrangement has to be laid out again on the mended RTL at 2560 nm.
-Stack A before the drop has been, in both flows (run record "Stacks A and B
-on the mended RTL at 2560 nm"), and stack B before the drop only in part.
-Neither stack has been laid out after the drop, and no rerun noise of the
-banks, no planner rerun noise and no planner IR analysis has been measured on
-the current design.
+Stack A and stack B before the drop have been, in both flows (run records
+"Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline dies
+and both stacks after the drop at 2560 nm"). After the drop, both planner
+runs are complete. Stack A's drop baseline has its blocks, built at f117687
+and again with equal figures at 0af354f, but its die tops finished in
+neither run; stack B's drop baseline has its blocks and a routed memory die
+top but no routed compute die top. So after the drop neither stack has a
+comparison on any bar that needs the baseline. No rerun noise of the banks and no planner rerun noise has
+been measured on the current design.
 
 Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
 die's 4.0 ps behind (+421.0 against +425.0 ps). The baseline's lane rebuilt
 at four other uncertainties (``make noise-a``) gave 235.1 to 251.9 ps, so the
 compute die misses by 23.4 ps under the lowest of five runs, against 4.4 ps
-at 80640 nm. There the cost was traced to the repeaters of the pass-throughs
-that cross the planner's lane (see "Stack A runs"). On the current design
-the worst path of both flows is again the lane's register file read into a
-product register (``u_lane3/u_core/g_elem[1].product[25]`` for the planner,
-``product[23]`` for the baseline), but the cells along it were not counted. The memory die has no rerun spread on this design, so by the judging rule its setup is missed
-until one is measured. Both internal hold figures are ahead of the
-baseline's.
+at 80640 nm. At 80640 nm the cost was traced to the repeaters of the
+pass-throughs that cross the planner's lane (see "Stack A runs"). On the
+current design that is not the cause. The worst path of both flows is the
+lane's register file read into a product register of element 1
+(``u_lane3/u_core/u_rf`` to ``g_elem[1].product[25]`` for the planner,
+``product[23]`` for the baseline). In the planner's run (28e952a, read
+again at 0af354f with the same figures) the path takes 1006.9 ps of data
+delay over 27 gates after the SRAM, three of them buffers (116.8 ps), and
+the capturing register's clock comes 19.2 ps before the SRAM's. In the
+baseline's (8b8a2db) it takes 979.5 ps over 26 gates, three of them buffers
+(119.7 ps), with the capture clock 22.6 ps before the launch. So the
+planner's data path is 27.4 ps longer over one more gate with about equal
+buffering, and its skew 3.4 ps better, which puts the gap in the
+multiplier's own logic delay after placement and repair, not in repeaters
+or skew. Why the same logic lands slower in the planner's
+lane was not traced further. The memory die has no rerun spread on this
+design, so by the judging rule its setup is missed until one is measured.
+Both internal hold figures are ahead of the baseline's.
 
-Stack A's planner passes the routed clock check with only 0.3 ps to spare.
-Its banks' trees came 14 to 15 ps after the estimate, which still takes the
-tree insertion measured on the 80640 nm blocks. The baseline's own clock
-check fails on the same design (324 transfers, worst by 23.9 ps), because
-its trees also moved from the figures in ``clock_trees.baseline.json``.
+The planner passes the routed clock check with thin margins: 0.3 ps on
+stack A, 0.1 ps on stack B, 2.6 ps on stack B after the drop, 10.8 ps on
+stack A after the drop. Stack A's banks' trees came 14 to 15 ps after the
+estimate, which still takes the tree insertion measured on the 80640 nm
+blocks. Stack B's first run at 2560 nm (2403612) failed the check by
+20.4 ps on 810 of 1190 transfers, because its banks' trees came about 30 ps
+after that estimate; with the insertion measured on that run's blocks the
+second run (c2d34bb) passes it. A margin that thin leaves no room for the
+trees to move between builds, as they have by up to 14.4 ps before. The
+baselines fail their own clock check on the same designs (stack A 324
+transfers, worst by 23.9 ps; stack B 1028, worst by 64.5 ps). On stack A
+the baseline's trees also moved from the figures in
+``clock_trees.baseline.json``; on stack B the cause was not traced.
 
-The planner's hardened ``lsu`` and ``bank`` of the stack A run were lost
-after their figures were taken. A comparison rerun in the same clone, after
-documents and stack B's files had changed there, redid the masters'
-floorplans, and that step removes each master's block folder. So the
-planner's die-top sign-off, its IR analysis and its bank point proofs were
-not run on this design. The chain removes a hardened block whenever the
-floorplan inputs of its master change, which includes any edit under
-``flow/block``, comments and the README too.
+The baselines' die tops stop at the 20-pass limit with router markers
+(stack A 48 and 2, stack B 763 and 2), and fail die-top sign-off's layout
+check on them. Stack B's baseline ``lane_ft`` misses setup in its own final
+report (-24.2 ps) and at block sign-off (output setup, ``west0_fwd[34]`` to
+``bond_fwd[34]``, 5 of 451 endpoints); that is the baseline's own figure,
+left as it is, and no pending row can take it since the baseline's blocks
+share their sign-off names with the planner's. After the drop its
+``lane_ft`` misses setup in its own report by 2.2 ps.
 
-The baseline's die tops of stack A stop at the 20-pass limit with 48 and 2
-router markers, and fail die-top sign-off's layout check on them.
+Stack B after the drop: the planner's memory die internal setup is +64.5 ps,
+against +323.2 ps before the drop. Its worst path runs from a write-data
+select in ``u_bank4`` with a high fanout, through 12 buffers that zig-zag
+across the 71.7 um bank, to the ``wd_in`` pin of a store SRAM whose clock
+comes 42 ps before its registers'. The drop baseline's memory die routed but
+its internal figure was not read, so the bar is not judged; at 80640 nm the
+same die missed it by 92.4 ps, and this one is very likely missed too. No
+change aimed at it was built.
 
-Stack B's first planner run at 2560 nm (2403612) failed the routed clock
-check by 20.4 ps on 810 of 1190 transfers, because its banks' trees came about
-30 ps after an estimate that took the 80640 nm blocks' insertion. With the
-insertion measured on that run's blocks the second run (c2d34bb) passes it,
-with 0.1 ps to spare on ``d2d_lane2_bank_ready``. A margin that thin leaves no
-room for the trees to move between builds, as they have by up to 14.4 ps
-before.
+The drop baselines' compute die tops route slowly. Stack B's took about 12
+minutes a router pass beside the other runs and had not finished when the
+machine was replaced. Stack A's, run again at 0af354f on five threads, spent
+40 minutes in global routing and then about 10 minutes a pass (14492, 8286,
+5707 and 4316 markers after the first four), so its 20 passes would take
+about four hours, and it was stopped after the fourth because it could not
+end within the time given to the run. The die-top figures of both drop
+baselines, and the length, clock and internal bars after the drop, are
+open.
 
-Stack B's baseline on the current design has blocks but no routed dies. Its
-compute die top reached three router passes (11624 markers) in an hour
-beside the other runs and was stopped, so its flat STA, clock check, length
-and comparisons, its block sign-off and its die equivalence were not run, and
-stack B's internal and length bars are not judged on the current design.
-Its ``lane_ft`` misses setup in its own final report (-24.2 ps).
+The planner's ``bank`` meets hold in its own final report by 0.6 ps on stack
+B (c2d34bb) and by 5.0 ps after the drop.
 
-Stack B's planner ``bank`` meets hold in its own final report by 0.6 ps.
+Die-top sign-off extracts the 440 nm die clock wires at the resistance of a
+minimum-width wire, about 11 times the flow's SPEF, on every die of this
+design (``signoff`` 1.6d). The late clock ramp makes the dies miss hold on
+host inputs and output setup on bank outputs at die level, while flat STA
+with the flow's SPEF meets them; these stand in ``signoff/pending`` as
+``tool:`` rows. Flat STA (``make sta``) lists the package ports in
+``package.tsv`` with their slack as information; it does not judge them.
+The reset wire ``rst_core_n`` is one bare wire from its package pin to every
+partition, and misses the blocks' 120 ps slew limit on every planner compute
+die (stack A 249.3 ps, stack B 339.4 ps, stack A after the drop 249.7 ps,
+stack B after the drop 319.5 ps at SS), and flat STA reports it too (6
+pins at the slow corner on stack A, 7 on stack B). That is a real
+miss of the die tops, listed in the pending list; no buffer or wider wire
+was tried.
+
+The chain removes a hardened block whenever the floorplan inputs of its
+master change, which includes any edit under ``flow/block``, comments and
+the README too. That is how the planner's stack A blocks of 28e952a were
+lost before their IR, die-top sign-off and point proofs were run; those ran
+on the planner built again at 0af354f, whose figures equal the first run's.
 
 Stack B and the netlist drop
 ----------------------------
@@ -706,14 +752,19 @@ changes, the next run redoes the die floorplans and exports once (about three
 minutes), and they come out the same.
 
 The hardening step splits its cores by the number of masters in the list,
-not by the number that must be hardened again.
+not by the number that must be hardened again, and rounds down, so
+``NUM_CORES=5`` gives each of stack A's three masters one thread. At
+0af354f that took the planner's blocks 200 minutes to harden, most of it in
+detailed routing.
 
 The bond is analysed only by an estimate (pad current times an assumed
 1 ohm).
 
 ``signoff``'s check ``rtl`` leaves a few of the ``bank``'s points
-undecided (three on stack A's baseline ``bank`` of the current design) and
-passes them on random simulation. ``make equiv-points`` proves them without
+undecided and passes them on random simulation. On the current design it
+leaves three in each flow's stack A ``bank`` (on the planner's, bit 21 of
+the write data of three of its four SRAMs), and ``make equiv-points`` proved
+all of them. ``make equiv-points`` proves them without
 the check's conflict limit, but it runs outside CI and rests on the check's
 own pairing of registers. The die equivalence check trusts each block to
 match its master and wrapper. The drop runs are checked with the check bits
