@@ -281,9 +281,12 @@ A block's hold ECO, its feedthrough keep and its port buffering for
 feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
-CI stays under the 20 minutes aimed at only on an otherwise idle machine
-(15 minutes 56 seconds at 040d752). Beside full-size runs it takes longer,
-49 minutes 20 seconds at 0af354f beside three flows of stack A. ``make
+CI misses the 20 minutes aimed at. On an otherwise idle machine it took 15
+minutes 56 seconds at 040d752, but 26 minutes 32 seconds at aacd531 on the
+machine that replaced it, where ``make ci-stack`` alone took 1581 s against
+894 to 1047 s before; the cause was not measured. Beside full-size runs it
+takes longer, 49 minutes 20 seconds at 0af354f beside three flows of stack
+A. ``make
 ci-stack`` sets the pace, with ``make mutants`` beside it. Not tried: cores
 split by block load in place of an even split, one Liberty read per process,
 and starting the block run from the floorplan stage's database.

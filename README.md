@@ -451,13 +451,13 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit 94b41a1 with an empty HOME:
-15 of 15 targets in 31 minutes 18 seconds, beside full-size runs of stack A
-that held part of the machine, with `make ci-stack` (1865 s) setting the
-pace and `make mutants` (1159 s, 10 rows judged and all caught) beside it.
-Later commits change documents, run records and the sign-off pending list,
-which CI does not read; `make spec-check` passes on them. On an idle machine
-040d752 took 15 minutes 56 seconds.
+`bash .ci/run` passed on a clean clone of commit aacd531 with an empty HOME:
+15 of 15 targets in 26 minutes 32 seconds with no other run on the machine,
+over the 20 minutes aimed at, with `make ci-stack` (1581 s) setting the pace
+and `make mutants` (1049 s, 10 rows judged and all caught) beside it. Later
+commits change documents only. At 94b41a1, beside full-size runs of stack A,
+it took 31 minutes 18 seconds; on an earlier machine 040d752 took 15
+minutes 56 seconds.
 
 ### Parts
 
