@@ -505,10 +505,10 @@ port                dir    effect while bit ``k`` is high
                            inverted
 ``flip_wr``         in     every ``wr_data`` word of lane link ``k`` has bit 3
                            inverted
-``flip_rd_twice``   in     every ``rd_data`` word of lane link ``k`` has its
-                           two top data bits inverted
-``flip_wr_twice``   in     every ``wr_data`` word of lane link ``k`` has its
-                           two top data bits inverted
+``flip_rd_twice``   in     every ``rd_data`` word of lane link ``k`` has the
+                           two top bits of its operand inverted
+``flip_wr_twice``   in     every ``wr_data`` word of lane link ``k`` has the
+                           two top bits of its result inverted
 ``mon_<field>``     out    the bond signal ``<field>`` of lane link ``k`` or
                            LSU link ``k`` as the receiving die sees it
 =================== ====== ===================================================
