@@ -173,6 +173,15 @@ track nearest each bump centre, and package pins go on the west die edge only.
 At 2560 nm the stack A compute die has 252 west-edge slots for its 193
 package ports.
 
+The baseline's blocks are hardened by ORFS's make, which goes by file
+dates, while the planner's chain keeps a digest of each stage's inputs. So
+``make baseline`` or ``make drop-baseline`` in a fresh clone hardens every
+baseline block again from synthesis, even where a build folder holds blocks
+of the same inputs, and it always routes both die tops again. Stack A's
+drop baseline die tops were therefore routed with ``make die-tops`` and the
+later checks one by one (run record "Stack A after the drop: baseline die
+tops and the comparison at 03c139d").
+
 The baseline's ``lane_ft`` has 1000 pins in stack A and 1304 in stack B,
 while columns 1920 nm apart give 1036 slots on a 71680 nm tile, so both
 stacks take their slots in columns 1280 nm apart (1540 a tile,
@@ -307,13 +316,13 @@ Current design at 2560 nm
 Every arrangement has to be laid out again on the mended RTL at 2560 nm.
 Stack A and stack B before the drop have been, in both flows (run records
 "Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline dies
-and both stacks after the drop at 2560 nm"). After the drop, both planner
-runs are complete. Stack A's drop baseline has its blocks, built at f117687
-and again with equal figures at 0af354f, but its die tops finished in
-neither run; stack B's drop baseline has its blocks and a routed memory die
-top but no routed compute die top. So after the drop neither stack has a
-comparison on any bar that needs the baseline. No rerun noise of the banks and no planner rerun noise has
-been measured on the current design.
+and both stacks after the drop at 2560 nm"), and stack A after the drop
+too (run record "Stack A after the drop: baseline die tops and the
+comparison at 03c139d"). Stack B's drop planner run is complete, but its
+drop baseline has no routed compute die top, and its blocks and memory die
+top were lost with an earlier machine. So stack B after the drop has no
+comparison on any bar that needs the baseline. No rerun noise of the banks
+and no planner rerun noise has been measured on the current design.
 
 Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
@@ -339,6 +348,19 @@ lane was not traced further. The memory die has no rerun spread on this
 design, so by the judging rule its setup is missed until one is measured.
 Both internal hold figures are ahead of the baseline's.
 
+After the drop (03c139d) stack A's compute die misses the internal bar on
+hold by 0.5 ps: +23.5 ps against the drop baseline's five runs of 24.0 to
+27.8 ps (``make noise-drop-a``; its setup, +249.2 ps, is above all five,
+211.9 to 227.5 ps). The planner's worst hold path lies in the ``lsu``, from
+the command queue's read pointer to the address of its queue SRAM
+(``u_queue.rd_ptr[4]`` to ``addr_in[4]``), not on the interface. The
+baseline's worst is in the ``lsu`` in its reference run (27.8 ps, a
+response register into a receive buffer) and in lane 3's operation queue
+into its register file SRAM in the two lowest rebuilds (25.2 and 24.0 ps).
+The rerun noise rebuilds the lane only, so the ``lsu``'s own rebuild
+spread, in which the planner's path lies, is not measured. No change aimed at it was built. The memory die meets the bar
+after the drop: setup +312.4 against +307.6 ps, hold +25.3 ps on both.
+
 The planner passes the routed clock check with thin margins: 0.3 ps on
 stack A, 0.1 ps on stack B, 2.6 ps on stack B after the drop, 10.8 ps on
 stack A after the drop. Stack A's banks' trees came 14 to 15 ps after the
@@ -349,14 +371,15 @@ after that estimate; with the insertion measured on that run's blocks the
 second run (c2d34bb) passes it. A margin that thin leaves no room for the
 trees to move between builds, as they have by up to 14.4 ps before. The
 baselines fail their own clock check on the same designs (stack A 324
-transfers, worst by 23.9 ps; stack B 1028, worst by 64.5 ps). On stack A
+transfers, worst by 23.9 ps; stack B 1028, worst by 64.5 ps; stack A after
+the drop 179, worst by 4.2 ps). On stack A
 the baseline's trees also moved from the figures in
 ``clock_trees.baseline.json``; on stack B the cause was not traced.
 
 The baselines' die tops stop at the 20-pass limit with router markers
-(stack A 48 and 2, stack B 763 and 2), and fail die-top sign-off's layout
-check on them. Stack B's baseline ``lane_ft`` misses setup in its own final
-report (-24.2 ps) and at block sign-off (output setup, ``west0_fwd[34]`` to
+(stack A 48 and 2, stack B 763 and 2, stack A after the drop 78 and 0), and
+those with markers fail die-top sign-off's layout check on them. Stack
+B's baseline ``lane_ft`` misses setup in its own final report (-24.2 ps) and at block sign-off (output setup, ``west0_fwd[34]`` to
 ``bond_fwd[34]``, 5 of 451 endpoints); that is the baseline's own figure,
 left as it is, and no pending row can take it since the baseline's blocks
 share their sign-off names with the planner's. After the drop its
@@ -371,15 +394,13 @@ its internal figure was not read, so the bar is not judged; at 80640 nm the
 same die missed it by 92.4 ps, and this one is very likely missed too. No
 change aimed at it was built.
 
-The drop baselines' compute die tops route slowly. Stack B's took about 12
-minutes a router pass beside the other runs and had not finished when the
-machine was replaced. Stack A's, run again at 0af354f on five threads, spent
-40 minutes in global routing and then about 10 minutes a pass (14492, 8286,
-5707 and 4316 markers after the first four), so its 20 passes would take
-about four hours, and it was stopped after the fourth because it could not
-end within the time given to the run. The die-top figures of both drop
-baselines, and the length, clock and internal bars after the drop, are
-open.
+The drop baselines' compute die tops route slowly. Stack A's (03c139d)
+spent 45 minutes in global routing and 1 h 42 min on eight threads in its
+20 detailed router passes, and stopped with 78 markers. Stack B's took
+about 12 minutes a router pass beside the other runs and had not finished
+when the machine was replaced; the die-top figures of stack B's drop
+baseline, and stack B's length, clock and internal bars after the drop,
+are open.
 
 The planner's ``bank`` meets hold in its own final report by 0.6 ps on stack
 B (c2d34bb) and by 5.0 ps after the drop.

@@ -263,9 +263,10 @@ sets it to `BASELINE_DIE_DROUTE_END_ITER`, 20 passes unless a stack's
 `flow.mk` sets another limit, because the baseline's compute die tops, with
 the lane hops on M8, converge slowly. At 2560 nm the baseline's die tops stop
 there with 48 markers on the compute die and 2 on the memory die in stack A,
-and 763 and 2 in stack B (run records "Stacks A and B on the mended RTL at
-2560 nm" and "Stack B's baseline dies and both stacks after the drop at
-2560 nm"). The planner's die tops have no limit by default.
+and 763 and 2 in stack B, and with 78 on stack A's compute die after the
+drop (run records "Stacks A and B on the mended RTL at 2560 nm", "Stack B's
+baseline dies and both stacks after the drop at 2560 nm" and "Stack A after
+the drop: baseline die tops and the comparison at 03c139d"). The planner's die tops have no limit by default.
 
 `RUN=DIR` points `sta` and `length` at another run folder with the same layout,
 such as a planner run. `SEED` sets `OR_SEED` for the detailed router of every
