@@ -296,7 +296,14 @@ machine that replaced it, where ``make ci-stack`` alone took 1581 s against
 894 to 1047 s before; the cause was not measured. Beside full-size runs it
 takes longer, 49 minutes 20 seconds at 0af354f beside three flows of stack
 A. ``make
-ci-stack`` sets the pace, with ``make mutants`` beside it. Not tried: cores
+ci-stack`` sets the pace, with ``make mutants`` beside it. One ``make
+ci-stack`` at 03c139d on six cores, beside full-size runs, spent 1978 s of
+its run in hardening the blocks, led by the ``lsu``: 3 min 54 s of global
+routing and 18 min 13 s of detailed routing on two threads, against 1 min 52
+s and 9 to 10 min for the lane and the bank; and 15 or 16 of the 19 ORFS stages
+of each block took 25 s or more: the fill stage, which reads the Liberty of both
+corners and copies the database, took 25 s of one core. That run's times
+are not those of an idle machine. Not tried: cores
 split by block load in place of an even split, one Liberty read per process,
 and starting the block run from the floorplan stage's database.
 
