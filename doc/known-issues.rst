@@ -291,9 +291,10 @@ feedthroughs are tested on small placed designs only. The feedthrough keep
 and release go by instance name (``u_ft_N``), whatever the cell.
 
 CI misses the 20 minutes aimed at. On an otherwise idle machine it took 15
-minutes 56 seconds at 040d752, but 26 minutes 32 seconds at aacd531 on the
-machine that replaced it, where ``make ci-stack`` alone took 1581 s against
-894 to 1047 s before; the cause was not measured. Beside full-size runs it
+minutes 56 seconds at 040d752, but 26 minutes 32 seconds at aacd531 and 30
+minutes 24 seconds at 45caaa7 on the machine that replaced it, where ``make
+ci-stack`` alone took 1581 and 1809 s against 894 to 1047 s before; the
+cause of the change between machines was not measured. Beside full-size runs it
 takes longer, 49 minutes 20 seconds at 0af354f beside three flows of stack
 A. ``make
 ci-stack`` sets the pace, with ``make mutants`` beside it. One ``make

@@ -455,13 +455,14 @@ Figures name the run that made them. Run records are in `runs/`.
 
 ### CI
 
-`bash .ci/run` passed on a clean clone of commit aacd531 with an empty HOME:
-15 of 15 targets in 26 minutes 32 seconds with no other run on the machine,
-over the 20 minutes aimed at, with `make ci-stack` (1581 s) setting the pace
-and `make mutants` (1049 s, 10 rows judged and all caught) beside it. Later
-commits change documents only. At 94b41a1, beside full-size runs of stack A,
-it took 31 minutes 18 seconds; on an earlier machine 040d752 took 15
-minutes 56 seconds.
+`bash .ci/run` passed on a clean clone of commit 45caaa7 with an empty HOME:
+15 of 15 targets in 30 minutes 24 seconds with no other run on the machine,
+over the 20 minutes aimed at, with `make ci-stack` (1809 s) setting the pace
+and `make mutants` (1173 s, 10 rows judged and all caught) beside it. Later
+commits change documents only. At aacd531 it took 26 minutes 32 seconds
+(`make ci-stack` 1581 s) on the same machine, and at 94b41a1,
+beside full-size runs of stack A, 31 minutes 18 seconds; on an earlier
+machine 040d752 took 15 minutes 56 seconds.
 
 ### Parts
 
