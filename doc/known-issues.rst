@@ -326,11 +326,14 @@ Stack A and stack B before the drop have been, in both flows (run records
 "Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline dies
 and both stacks after the drop at 2560 nm"), and stack A after the drop
 too (run record "Stack A after the drop: baseline die tops and the
-comparison at 03c139d"). Stack B's drop planner run is complete, but its
-drop baseline has no routed compute die top, and its blocks and memory die
-top were lost with an earlier machine. So stack B after the drop has no
-comparison on any bar that needs the baseline. No rerun noise of the banks
-and no planner rerun noise has been measured on the current design.
+comparison at 03c139d"). Stack B's drop planner run is complete (f117687).
+Its drop baseline was built again at 52b3560 (run record "Stack B after the
+drop: the drop baseline rebuilt and compared at 52b3560"): blocks, memory
+die top and memory die figures are in, but its compute die top was still in
+detailed routing when this was written, so stack B's bond port, clock,
+length and compute internal comparisons after the drop are open. No rerun
+noise of the banks and no planner rerun noise has been measured on the
+current design.
 
 Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
@@ -393,22 +396,28 @@ left as it is, and no pending row can take it since the baseline's blocks
 share their sign-off names with the planner's. After the drop its
 ``lane_ft`` misses setup in its own report by 2.2 ps.
 
-Stack B after the drop: the planner's memory die internal setup is +64.5 ps,
-against +323.2 ps before the drop. Its worst path runs from a write-data
-select in ``u_bank4`` with a high fanout, through 12 buffers that zig-zag
-across the 71.7 um bank, to the ``wd_in`` pin of a store SRAM whose clock
-comes 42 ps before its registers'. The drop baseline's memory die routed but
-its internal figure was not read, so the bar is not judged; at 80640 nm the
-same die missed it by 92.4 ps, and this one is very likely missed too. No
-change aimed at it was built.
+Stack B after the drop misses the internal bar on the memory die: the
+planner's setup is +64.5 ps (f117687), the drop baseline's +261.5 ps
+(52b3560), 197.0 ps behind, against +323.2 ps for the planner before the
+drop. Both flows' worst path is the same: from a write-data select register
+in ``u_bank4`` (``_24295_``) to the ``wd_in`` pins of a store SRAM
+(``g_store[0]``). The baseline drives it through seven buffers and eleven
+logic gates in 909.4 ps; the planner's goes through 12 buffers that zig-zag
+across the 71.7 um bank, into an SRAM whose clock comes 42 ps before its
+registers'. The memory hold is ahead (+21.7 against +18.8 ps). At 80640 nm
+the same die missed by 92.4 ps. The bank's rerun spread was not measured
+(``make noise-memory-drop-b`` not run), but the gap is over four times the
+largest spread measured in this project (43.0 ps). No change aimed at it
+was built, and why the planner's bank places that select so far from the
+SRAM was not traced.
 
 The drop baselines' compute die tops route slowly. Stack A's (03c139d)
 spent 45 minutes in global routing and 1 h 42 min on eight threads in its
-20 detailed router passes, and stopped with 78 markers. Stack B's took
-about 12 minutes a router pass beside the other runs and had not finished
-when the machine was replaced; the die-top figures of stack B's drop
-baseline, and stack B's length, clock and internal bars after the drop,
-are open.
+20 detailed router passes, and stopped with 78 markers. Stack B's
+(52b3560) took 7 to 15 minutes a pass on eleven threads beside the other
+runs, with 7595 markers left after nine passes and 4324 after thirteen
+(stack A's had 2910 after nine), and had not finished when this was
+written.
 
 The planner's ``bank`` meets hold in its own final report by 0.6 ps on stack
 B (c2d34bb) and by 5.0 ps after the drop.
