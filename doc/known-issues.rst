@@ -328,12 +328,15 @@ and both stacks after the drop at 2560 nm"), and stack A after the drop
 too (run record "Stack A after the drop: baseline die tops and the
 comparison at 03c139d"). Stack B's drop planner run is complete (f117687).
 Its drop baseline was built again at 52b3560 (run record "Stack B after the
-drop: the drop baseline rebuilt and compared at 52b3560"): blocks, memory
-die top and memory die figures are in, but its compute die top was still in
-detailed routing when this was written, so stack B's bond port, clock,
-length and compute internal comparisons after the drop are open. No rerun
-noise of the banks and no planner rerun noise has been measured on the
-current design.
+drop: the drop baseline rebuilt and compared at 52b3560"), and compared by
+hand with the planner's figures of f117687, since the planner was not run
+again and ``compare.py`` needs both runs' folders. There the planner meets
+every comparison but the memory die's internal setup (below), and its
+compute die lies above all five of the drop baseline's runs on setup and
+hold (``make noise-drop-b``: 202.2 to 207.0 and 20.0 to 20.5 ps, planner
++208.8 and +24.4 ps). The planner's undriven inputs after the drop on stack
+B were not read. No rerun noise of the banks and no planner rerun noise
+has been measured on the current design.
 
 Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
@@ -383,12 +386,14 @@ second run (c2d34bb) passes it. A margin that thin leaves no room for the
 trees to move between builds, as they have by up to 14.4 ps before. The
 baselines fail their own clock check on the same designs (stack A 324
 transfers, worst by 23.9 ps; stack B 1028, worst by 64.5 ps; stack A after
-the drop 179, worst by 4.2 ps). On stack A
+the drop 179, worst by 4.2 ps; stack B after the drop 304, worst by 16.2
+ps). On stack A
 the baseline's trees also moved from the figures in
 ``clock_trees.baseline.json``; on stack B the cause was not traced.
 
 The baselines' die tops stop at the 20-pass limit with router markers
-(stack A 48 and 2, stack B 763 and 2, stack A after the drop 78 and 0), and
+(stack A 48 and 2, stack B 763 and 2, stack A after the drop 78 and 0,
+stack B after the drop 552 and 7), and
 those with markers fail die-top sign-off's layout check on them. Stack
 B's baseline ``lane_ft`` misses setup in its own final report (-24.2 ps) and at block sign-off (output setup, ``west0_fwd[34]`` to
 ``bond_fwd[34]``, 5 of 451 endpoints); that is the baseline's own figure,
@@ -414,10 +419,9 @@ SRAM was not traced.
 The drop baselines' compute die tops route slowly. Stack A's (03c139d)
 spent 45 minutes in global routing and 1 h 42 min on eight threads in its
 20 detailed router passes, and stopped with 78 markers. Stack B's
-(52b3560) took 7 to 15 minutes a pass on eleven threads beside the other
-runs, with 7595 markers left after nine passes and 4324 after thirteen
-(stack A's had 2910 after nine), and had not finished when this was
-written.
+(52b3560) took 31 minutes in global routing and about 3 h 30 min for its
+20 passes on eleven threads beside the other runs, with 7595 markers left
+after nine passes (stack A's had 2910) and 552 at the end.
 
 The planner's ``bank`` meets hold in its own final report by 0.6 ps on stack
 B (c2d34bb) and by 5.0 ps after the drop.

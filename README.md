@@ -107,17 +107,14 @@ frozen again at a 2560 nm pitch with 71680 nm tiles.
 
 Both mends have testbench tests that failed before them and pass after (run
 record "Poisoned lane results and SRAM inputs at a reset assertion"). Every
-arrangement has been laid out again on this RTL by the planner, and stacks
-A and B before the drop and stack A after it by the baseline too. Stack B's
-drop baseline was built again at 52b3560: its blocks, memory die top and
-memory die figures are in, and its compute die top was still in detailed
-routing when this was written, so stack B's comparisons after the drop
-that need the compute die are open. Release 2.0's figures further down are of the earlier RTL
+arrangement has been laid out again on this RTL by the planner and by the
+baseline (stack B's drop baseline at 52b3560); on stack B after the drop
+the planner's figures are those of f117687. Release 2.0's figures further down are of the earlier RTL
 and the 80640 nm tiles, and do not describe the current design.
 
 Every bar that one run judges is met by the planner on all four
-arrangements, and every comparison with the baseline that has been made
-is met but the internal one. That is missed on stack A before the drop
+arrangements, and every comparison with the baseline is met but the
+internal one. That is missed on stack A before the drop
 (compute die setup 23.4 ps under the lowest of five baseline runs, memory
 die setup 4.0 ps behind the baseline's one run) and after it (compute die
 hold 0.5 ps under the lowest of five baseline runs), and on stack B after
@@ -131,7 +128,7 @@ the drop on the memory die (setup +64.5 ps against the drop baseline's
 | stack A | `make release-a` at 28e952a, its planner part (run record "Stacks A and B on the mended RTL at 2560 nm"); the planner built again in a clean clone of 0af354f with equal figures, and its block sign-off, die-top sign-off, IR analysis, bank point proofs and die equivalence there (record "Stack A's planner checks and drop baseline at 0af354f") | the same target's baseline blocks; its die tops routed again at 8b8a2db with the 20-pass limit, then `sta-a`, `clock-check-a`, `length-a`, `check-driven`, block sign-off, die equivalence, the bank's point proofs, and `make noise-a` (same record) |
 | stack B | `make planner-b NUM_CORES=6` at c2d34bb, with the tree insertion measured on the planner's blocks of `make release-b` at 2403612; block sign-off, die equivalence, IR and die-top sign-off in the same clone, and the comparison against the baseline's dies (records "Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline dies and both stacks after the drop at 2560 nm") | `make release-b` at 2403612 for the blocks, its die tops routed with `make die-tops` in the same clone, then `sta-b`, `clock-check-b`, `length-b`, `check-driven`, block sign-off and die equivalence (second record) |
 | stack A after the drop | `make drop-planner-a NUM_CORES=9` at 03c139d, replaying the 28e952a plan, with block and die-top sign-off and die equivalence there (record "Stack A after the drop: baseline die tops and the comparison at 03c139d"); its figures equal those of `make release-drop-a` at f117687 | blocks and memory die top of `make drop-baseline-a` at 0af354f, with block sign-off there (record "Stack A's planner checks and drop baseline at 0af354f"); the compute die top routed at 03c139d in the same build folder, then `sta`, `clock-check`, `length`, `check-driven`, die equivalence, die-top sign-off and `make noise-drop-a` (record "Stack A after the drop: baseline die tops and the comparison at 03c139d") |
-| stack B after the drop | `make release-drop-b` at f117687, replaying the c2d34bb plan, and `signoff-dies STACK=stack_b SIGNOFF_RUN=planner_drop` (second record) | the steps of `make drop-baseline-b` one by one at 52b3560 in an empty build folder: blocks, both die tops, `sta` of the memory die, die equivalence of the memory die, and block sign-off (record "Stack B after the drop: the drop baseline rebuilt and compared at 52b3560"); the compute die top was still routing when this was written |
+| stack B after the drop | `make release-drop-b` at f117687, replaying the c2d34bb plan, and `signoff-dies STACK=stack_b SIGNOFF_RUN=planner_drop` (second record) | the steps of `make drop-baseline-b` one by one at 52b3560 in an empty build folder: blocks, both die tops, `sta`, `clock-check`, `length`, `check-driven`, die equivalence, block sign-off and `make noise-drop-b` (record "Stack B after the drop: the drop baseline rebuilt and compared at 52b3560") |
 
 ### Bars of the request on the current design
 
@@ -148,11 +145,11 @@ the drop on the memory die (setup +64.5 ps against the drop baseline's
 | every bump-to-register path meets setup and hold, slow and fast, 5% derate | A | compute slow: 196 of 952 bond ports fail (setup -472.4 ps), compute fast: 1 (-0.4 ps); memory met | flat STA: 0 of 952 fail on either die at either corner (worst memory slow setup +36.0, memory fast hold +15.7 ps) | met at die level and at block sign-off |
 | | B | compute slow: 268 of 1190 fail (setup -593.0 ps), compute fast: 4 (-112.9 ps); memory met | flat STA: 0 of 1190 fail (worst memory slow setup +36.5, memory fast hold +15.7 ps) | met at die level and at block sign-off |
 | | A after the drop | compute slow: 187 of 1020 fail (setup -461.7 ps), compute fast and memory met | flat STA: 0 of 1020 fail (worst memory slow setup +38.0, memory fast hold +17.3 ps) | met at die level and at block sign-off |
-| | B after the drop | memory: 0 of 1275 fail at either corner; compute die not yet routed | flat STA: 0 of 1275 fail | met at die level and at block sign-off |
+| | B after the drop | compute slow: 265 of 1275 fail (setup -544.7 ps), compute fast: 2 (-38.6 ps); memory met | flat STA: 0 of 1275 fail | met at die level and at block sign-off |
 | routed clock check | A | fails, 324 transfers over the allowance, worst by 23.9 ps | pass, 0.3 ps to spare (`d2d_lane2_bank_ready`, 104 allowed, 103.7 routed) | met |
 | | B | fails, 1028 transfers, worst by 64.5 ps (`d2d_lsu1_cmd_valid`, 94 allowed, 158.5 routed) | pass, 0.1 ps to spare (`d2d_lane2_bank_ready`, 118 allowed, 117.9 routed) | met |
 | | A after the drop | fails, 179 transfers, worst by 4.2 ps (`d2d_lane2_rd_valid`, 96 allowed, 100.2 routed) | pass, 10.8 ps to spare (`d2d_lane2_bank_ready`, 104 allowed, 93.2 routed) | met |
-| | B after the drop | compute die not yet routed | pass, 2.6 ps to spare (`d2d_lsu1_cmd_credit`, 96 allowed, 93.4 routed) | met |
+| | B after the drop | fails, 304 transfers, worst by 16.2 ps (`d2d_lsu1_cmd_valid`, 94 allowed, 110.2 routed) | pass, 2.6 ps to spare (`d2d_lsu1_cmd_credit`, 96 allowed, 93.4 routed) | met |
 | every block judged by `signoff` in a fresh process | A | every block passes its 19 checks | every block passes its 19 checks (worst: `lsu` slow setup +8.9, `bank` fast hold +5.4 ps) | met |
 | | B | `lsu`, `bank` pass their 19 checks; `lane_ft` fails output setup by 24.2 ps, as in its own report | every block passes its 19 checks (worst: `lane_ft` slow setup +12.7, `bank` fast hold +1.9 ps) | met |
 | | A after the drop | every block passes its 19 checks (0af354f) | every block passes its 19 checks (03c139d) | met |
@@ -160,15 +157,15 @@ the drop on the memory die (setup +64.5 ps against the drop baseline's
 | both dies equal their RTL, no undriven partition input | A | both dies equal, planted swap and drop refused; the bank's 3 undecided points proved; 0 undriven | both dies equal, planted swap and drop refused; the bank's 3 undecided points proved (0af354f); 0 undriven | met |
 | | B | both dies equal, planted swap and drop refused; 0 undriven | both dies equal, planted swap and drop refused; 0 undriven | met |
 | | A after the drop | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | met |
-| | B after the drop | memory die equal with `CHECK_BITS=1`, planted swap and drop refused; compute die not yet routed | both dies equal with `CHECK_BITS=1`; undriven inputs not read | equal: met; undriven: not read |
+| | B after the drop | both dies equal with `CHECK_BITS=1`, planted swap and drop refused; 0 undriven | both dies equal with `CHECK_BITS=1`; undriven inputs not read | equal: met; undriven: not read |
 | internal WNS and TNS no worse than the baseline beyond its rerun noise, and no new DRC | A | compute +236.0 / +19.9, memory +425.0 / +20.8 (setup slow / hold fast), TNS 0; die tops 48 and 2 markers after 20 passes | compute +211.7 / +26.2, memory +421.0 / +24.1, TNS 0; die tops 0 DRC | compute setup 23.4 ps under the lowest of five baseline runs (235.1 to 251.9 ps, `make noise-a`): missed; compute hold above the lowest (18.8 to 22.2 ps): met; memory setup 4.0 ps behind the reference run with no rerun spread measured: missed; memory hold and DRC: met |
 | | B | compute +205.0 / +13.9, memory +255.3 / +20.4; die tops 763 and 2 markers after 20 passes | compute +236.8 / +20.3, memory +323.2 / +22.7, TNS 0; die tops 0 DRC | ahead of the baseline's run on both dies, setup and hold; DRC: met |
 | | A after the drop | compute +211.9 / +27.8, memory +307.6 / +25.3, TNS 0; compute die top 78 markers after 20 passes | compute +249.2 / +23.5, memory +312.4 / +25.3, TNS 0; die tops 0 DRC | compute setup above all five baseline runs (211.9 to 227.5 ps, `make noise-drop-a`): met; compute hold 0.5 ps under the lowest of the five (24.0 to 27.8 ps): missed; memory setup ahead and hold equal (25.3 ps) to the baseline's run: met; DRC: met |
-| | B after the drop | memory +261.5 / +18.8, TNS 0, die top 7 markers after 20 passes (52b3560); compute die not yet routed | compute +208.8 / +24.4, memory +64.5 / +21.7; die tops 0 DRC | memory setup 197.0 ps behind the baseline's run: missed; memory hold ahead; compute not judged |
+| | B after the drop | compute +206.2 / +20.0, memory +261.5 / +18.8, TNS 0; die tops 552 and 7 markers after 20 passes (52b3560) | compute +208.8 / +24.4, memory +64.5 / +21.7, TNS 0; die tops 0 DRC | compute above all five baseline runs on setup (202.2 to 207.0 ps) and hold (20.0 to 20.5 ps, `make noise-drop-b`): met; memory setup 197.0 ps behind the baseline's run: missed; memory hold ahead and DRC: met |
 | interface routed length at least 15% below the baseline | A | 235,422 um | 91,090.2 um, 61.3% below | met |
 | | B | 309,685 um | 118,636.8 um, 61.7% below | met |
 | | A after the drop | 261,005 um | 93,683.7 um, 64.1% below | met |
-| | B after the drop | compute die not yet routed | 126,894 um | not judged |
+| | B after the drop | 345,145 um | 126,894 um, 63.2% below | met |
 | replay keeps every earlier decision (`kept_signals.py`) | A after the drop | not applicable | 3645 kept, 0 moved, 170 added, 0 removed | met |
 | | B after the drop | not applicable | 4273 kept, 0 moved, 204 added, 0 removed | met |
 
@@ -473,7 +470,7 @@ machine 040d752 took 15 minutes 56 seconds.
 | test stack RTL, testbench with reference model | written, with the poison flag and the edge-cleared SRAM inputs; A, B and CI configurations pass, with and without check bits, and the SRAM input check passes at every SRAM |
 | planner engine, Tcl layer, mating checker | written and tested on small cases, the reduced stack and stacks A and B |
 | stack A baseline and planner run, release 2.0 | release 1.3, the 2.0 planner at 8a1f18a and the baseline rebuilt at 894126e: every bar that one run judges met at die and block level; compute die internal setup 4.4 ps and hold 0.8 ps under the lowest of the baseline's five runs, every planner lane run below every baseline run on setup; the compute die grid misses its share |
-| current design at 2560 nm | stacks A and B and stack A after the drop laid out in both flows, stack B after the drop by the planner, its drop baseline but for the compute die top; every bar that one run judges met on all four; internal bar missed on stack A before the drop (compute setup 23.4 ps under the lowest of five baseline runs, memory setup 4.0 ps behind its one run), after it (compute hold 0.5 ps under the lowest of five) and on stack B after it (memory setup 197.0 ps behind its one run); stack B's comparisons after the drop that need the compute die are open |
+| current design at 2560 nm | stacks A and B before and after the drop laid out in both flows; every bar that one run judges met on all four; internal bar missed on stack A before the drop (compute setup 23.4 ps under the lowest of five baseline runs, memory setup 4.0 ps behind its one run), after it (compute hold 0.5 ps under the lowest of five) and on stack B after it (memory setup 197.0 ps behind its one run); every other comparison met |
 | static IR drop | built; on the current design the compute die grid misses its 10 mV share in every run measured (stack A both flows, stack B's planner), and every path meets 35 mV |
 | stack B, release 2.0 | frozen, baseline rebuilt at c1a625d and at 894126e, planner run five times; the fifth (f0aeef6) meets every bar but the compute die's internal setup and hold (38.2 and 2.4 ps under the lowest of the 894126e baseline's five runs) |
 | netlist drop, release 2.0 | replay keeps every earlier signal on both stacks; both drop baselines rebuilt (8a1f18a); every bar met on both stacks but the memory die's internal setup (21.3 ps below the drop baseline's rerun spread on stack A, 92.4 ps behind on stack B); stack A's compute die meets its internal bar by 0.6 ps over the drop baseline's five runs |

@@ -17,8 +17,9 @@ with the figures of f117687.
     make die-tops ... DIES=memory DIE_CORES=3 DIE_DROUTE_END_ITER=20
     make die-tops ... DIES=compute DIE_CORES=11 DIE_DROUTE_END_ITER=20
     make sta | clock-check | length | check-driven STACK=stack_b RUN=build/die/stack_b/baseline_drop
+    make equiv STACK=stack_b RUN=build/die/stack_b/baseline_drop CHECK_BITS=1 DIES=memory (and DIES=compute)
     make signoff-blocks STACK=stack_b SIGNOFF_RUN=baseline_drop
-    make noise-drop-b NOISE_CORES=2
+    make noise-drop-b NOISE_CORES=2, then make sta DIES=compute on each rebuild and make noise-summary
 
 These are the steps of `make drop-baseline-b` called one by one, so that
 each die top could have its own thread count; with no stack B baseline
@@ -59,31 +60,40 @@ The memory die top stopped at the 20-pass limit with 7 router markers (the
 same count as at f117687).
 
 The compute die top's global routing took 31 minutes on eleven threads.
-Its detailed router ran 7 to 15 minutes a pass beside the other runs; the
-markers after each pass so far:
+Its detailed router ran 5 to 15 minutes a pass beside the other runs,
+about 3 h 30 min for its 20 passes, and stopped at the limit with 552 markers:
 
 ```
-19164 14215 11121 9531 8859 8356 7992 7709 7595 7059 5875 4950 4324
+19164 14215 11121 9531 8859 8356 7992 7709 7595 7059 5875 4950 4324 3975 3266 2511 2281 7112 1123 658 552
+unrouted_nets 0
+drc_violations 552
+antenna_violations 0
 ```
 
 Stack A's drop baseline had 2910 after nine passes where this one has
-7595. The compute die top was still routing when this record was
-written.
+7595.
 
 ## The comparison
 
-Only the memory die can be compared so far (`make sta STACK=stack_b
-DIES=memory`, setup at slow, hold at fast):
+The planner was not run again (see above), so `compare.py` was not run;
+the table sets the baseline's reports of this run beside the planner's
+figures of f117687 (setup at slow, hold at fast).
 
 | figure | baseline (52b3560) | planner (f117687) |
 |---|---|---|
-| bond ports failing, memory slow / fast | 0 / 0 of 1275 | 0 / 0 of 1275 |
+| bond ports failing, compute slow / fast | 265 of 1275 (setup -544.7 ps) / 2 (setup -38.6 ps) | 0 / 0 |
+| bond ports failing, memory | 0 / 0 | 0 / 0 |
+| compute internal setup (slow) / hold (fast), ps | +206.2 / +20.0 | +208.8 / +24.4 |
 | memory internal setup (slow) / hold (fast), ps | +261.5 / +18.8 | +64.5 / +21.7 |
-| memory die top router markers | 7 | 0 |
-| memory die against its RTL, `CHECK_BITS=1` | equal, planted swap and drop refused | equal |
+| routed clock check | fails, 304 transfers, worst -16.2 ps (`d2d_lsu1_cmd_valid`, 94 allowed, 110.2 routed) | pass, 2.6 ps to spare |
+| die-top router markers, compute / memory | 552 / 7 | 0 / 0 |
+| interface routed length, um | 345,145 (compute 245,573.5, memory 99,571.2) | 126,894 (63.2% less) |
+| dies against their RTL, `CHECK_BITS=1` | both equal, planted swap and drop refused | both equal |
+| undriven partition inputs | 0 | not read |
 
-The memory die's slow corner has 108 pins over the slew limit in the
-baseline's report (`max_slew_violations`).
+The baseline's worst bond port is `d2d_lsu4_rsp_flit[24]` into the `lsu`
+(-544.7 ps at slow). Its slow corner reports 1338 pins over the slew
+limit on the compute die and 108 on the memory die.
 
 ## Memory die: internal setup
 
@@ -107,12 +117,28 @@ bank (`make noise-memory-drop-b`) was not run.
 uncertainties of 8, 9, 11 and 12 ps. Each rebuild has the reference's 1323
 pins (`same_pins.py`); their own final reports read setup -2.2, +0.9,
 -0.2 and -1.1 ps and hold +14.4, +14.2, +14.3 and +14.0 ps. The target's
-flat STA step failed, as it must, because the reference's compute die top
-was not routed yet; its timing of the compute die with each rebuild waits
-for that die top.
+flat STA step failed the first time, because the reference's compute die
+top was still routing; once it was routed, `make sta DIES=compute` on each
+rebuild and `make noise-summary` gave:
+
+```
+# die figure (ps) reference u8 u9 u11 u12 spread
+compute internal_setup_wns_ps 206.2 203.5 202.2 207.0 204.5 4.8
+compute internal_setup_tns_ps 0.0 0.0 0.0 0.0 0.0 0.0
+compute internal_hold_wns_ps 20.0 20.5 20.2 20.4 20.1 0.5
+compute internal_hold_tns_ps 0.0 0.0 0.0 0.0 0.0 0.0
+```
+
+The planner's compute die (+208.8 / +24.4 ps) lies above all five runs on
+setup and on hold: the compute die meets the internal bar. The baseline's
+worst setup path is lane 0's register file SRAM into a product register
+of element 3, its worst hold path a result register into that SRAM.
 
 ## Not run
 
-The planner's stack B drop run again (stopped, see above); the bank's
-undecided compare points at block sign-off (`make equiv-points`);
-`make noise-memory-drop-b`; IR analysis of either drop run.
+The planner's stack B drop run again (stopped, see above), and so
+`compare.py`; the bank's undecided compare points at block sign-off
+(`make equiv-points`); `make noise-memory-drop-b`; the baseline's die-top
+sign-off (`make signoff-dies STACK=stack_b SIGNOFF_RUN=baseline_drop`)
+was started after the checks above and its result was not read; IR
+analysis of either drop run.
