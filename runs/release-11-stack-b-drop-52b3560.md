@@ -134,6 +134,14 @@ setup and on hold: the compute die meets the internal bar. The baseline's
 worst setup path is lane 0's register file SRAM into a product register
 of element 3, its worst hold path a result register into that SRAM.
 
+## Picture
+
+`img/stack_b_2560_drop_baseline_compute_die_wires.png`: the drop
+baseline's routed compute die top with its M8 and M9 signal wires, from
+`flow/die/snapshot.tcl` with `SNAPSHOT_WIRES=1`, reduced to 32 colours with
+`magick -colors 32`. The planner's die tops of f117687 are gone, so it has
+no partner picture.
+
 ## Not run
 
 The planner's stack B drop run again (stopped, see above), and so
