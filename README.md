@@ -128,7 +128,7 @@ the drop on the memory die (setup +64.5 ps against the drop baseline's
 | stack A | `make release-a` at 28e952a, its planner part (run record "Stacks A and B on the mended RTL at 2560 nm"); the planner built again in a clean clone of 0af354f with equal figures, and its block sign-off, die-top sign-off, IR analysis, bank point proofs and die equivalence there (record "Stack A's planner checks and drop baseline at 0af354f") | the same target's baseline blocks; its die tops routed again at 8b8a2db with the 20-pass limit, then `sta-a`, `clock-check-a`, `length-a`, `check-driven`, block sign-off, die equivalence, the bank's point proofs, and `make noise-a` (same record) |
 | stack B | `make planner-b NUM_CORES=6` at c2d34bb, with the tree insertion measured on the planner's blocks of `make release-b` at 2403612; block sign-off, die equivalence, IR and die-top sign-off in the same clone, and the comparison against the baseline's dies (records "Stacks A and B on the mended RTL at 2560 nm" and "Stack B's baseline dies and both stacks after the drop at 2560 nm") | `make release-b` at 2403612 for the blocks, its die tops routed with `make die-tops` in the same clone, then `sta-b`, `clock-check-b`, `length-b`, `check-driven`, block sign-off and die equivalence (second record) |
 | stack A after the drop | `make drop-planner-a NUM_CORES=9` at 03c139d, replaying the 28e952a plan, with block and die-top sign-off and die equivalence there (record "Stack A after the drop: baseline die tops and the comparison at 03c139d"); its figures equal those of `make release-drop-a` at f117687 | blocks and memory die top of `make drop-baseline-a` at 0af354f, with block sign-off there (record "Stack A's planner checks and drop baseline at 0af354f"); the compute die top routed at 03c139d in the same build folder, then `sta`, `clock-check`, `length`, `check-driven`, die equivalence, die-top sign-off and `make noise-drop-a` (record "Stack A after the drop: baseline die tops and the comparison at 03c139d") |
-| stack B after the drop | `make release-drop-b` at f117687, replaying the c2d34bb plan, and `signoff-dies STACK=stack_b SIGNOFF_RUN=planner_drop` (second record) | the steps of `make drop-baseline-b` one by one at 52b3560 in an empty build folder: blocks, both die tops, `sta`, `clock-check`, `length`, `check-driven`, die equivalence, block sign-off and `make noise-drop-b` (record "Stack B after the drop: the drop baseline rebuilt and compared at 52b3560") |
+| stack B after the drop | `make release-drop-b` at f117687, replaying the c2d34bb plan, and `signoff-dies STACK=stack_b SIGNOFF_RUN=planner_drop` (second record) | the steps of `make drop-baseline-b` one by one at 52b3560 in an empty build folder: blocks, both die tops, `sta`, `clock-check`, `length`, `check-driven`, die equivalence, block and die-top sign-off and `make noise-drop-b` (record "Stack B after the drop: the drop baseline rebuilt and compared at 52b3560") |
 
 ### Bars of the request on the current design
 

@@ -134,6 +134,13 @@ setup and on hold: the compute die meets the internal bar. The baseline's
 worst setup path is lane 0's register file SRAM into a product register
 of element 3, its worst hold path a result register into that SRAM.
 
+## Die-top sign-off of the baseline
+
+`make signoff-dies STACK=stack_b SIGNOFF_RUN=baseline_drop`: logic passes
+on both dies; layout fails `routing` on both (the router markers above);
+timing fails `slack` and `electrical` on the compute die and `electrical` on
+the memory die. Their items were not analysed further.
+
 ## Picture
 
 `img/stack_b_2560_drop_baseline_compute_die_wires.png`: the drop
@@ -146,7 +153,4 @@ no partner picture.
 
 The planner's stack B drop run again (stopped, see above), and so
 `compare.py`; the bank's undecided compare points at block sign-off
-(`make equiv-points`); `make noise-memory-drop-b`; the baseline's die-top
-sign-off (`make signoff-dies STACK=stack_b SIGNOFF_RUN=baseline_drop`)
-was started after the checks above and its result was not read; IR
-analysis of either drop run.
+(`make equiv-points`); `make noise-memory-drop-b`; IR analysis of either drop run.
