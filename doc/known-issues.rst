@@ -335,8 +335,11 @@ every comparison but the memory die's internal setup (below), and its
 compute die lies above all five of the drop baseline's runs on setup and
 hold (``make noise-drop-b``: 202.2 to 207.0 and 20.0 to 20.5 ps, planner
 +208.8 and +24.4 ps). The planner's undriven inputs after the drop on stack
-B were not read. No rerun noise of the banks and no planner rerun noise
-has been measured on the current design.
+B were not read. At the drop baseline's block sign-off, 918 of the bank's
+7089 compare points at the ``rtl`` check rest on 20000 random cycles, not on
+a proof, and ``make equiv-points`` was not run on them. No rerun noise of
+the banks and no planner rerun noise has been measured on the current
+design.
 
 Stack A's compute die internal setup is 24.3 ps behind the baseline's
 reference run (+211.7 against +236.0 ps at the slow corner) and its memory
